@@ -1,0 +1,412 @@
+Jeanel-URX interface
+====================
+
+This document gives what is seen at the ports and registers of ``urx``. The
+arithmetic behind the decisions and the sample schedule are in the plan.
+
+Ports
+-----
+
+All core ports are sampled or driven on the rising edge of ``clk``, and the
+ring ports on the rising edge of ``ring_clk``. Every input is registered at
+its pin and every output leaves a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``tx_sym``
+     - in
+     - 32
+     - clk
+     - west
+     - two transmit symbols per pair, pair p on bits 8p+7 to 8p, earlier
+       symbol in the low nibble
+   * - ``tx_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - ``tx_sym`` holds symbols this cycle
+   * - ``adc_sample``
+     - in
+     - 40
+     - clk
+     - south
+     - one 10-bit two's complement sample per pair, pair p on bits 10p+9 to
+       10p
+   * - ``adc_valid``
+     - in
+     - 1
+     - clk
+     - south
+     - ``adc_sample`` holds an upstream sample of all four pairs
+   * - ``dec_symbol``
+     - out
+     - 16
+     - clk
+     - east
+     - one decision per pair, pair p on bits 4p+3 to 4p
+   * - ``dec_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - ``dec_symbol`` holds new decisions this cycle
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - west
+     - ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - ring reset, active low
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring_clk
+     - west
+     - ring byte from the previous node
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - west
+     - ``ring_in_data`` holds a byte
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring_clk
+     - west
+     - ring byte to the next node, zero while ``ring_out_valid`` is low
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - west
+     - ``ring_out_data`` holds a byte
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable, low in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - north
+     - test mode, bypasses the reset synchronizers, low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - north
+     - scan chain inputs, chain 7 on ``ring_clk``, chains 0 to 6 on ``clk``
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - north
+     - scan chain outputs, driven low until the chains are stitched
+
+Symbol code
+~~~~~~~~~~~
+
+A 4-bit symbol code c is read as a two's complement number from -8 to 7 and
+stands for the PAM16 level L = 2c + 1, from -15 to +15. ``tx_sym``,
+``dec_symbol`` and the history use the same code.
+
+Core port behaviour
+~~~~~~~~~~~~~~~~~~~
+
+Every cycle out of reset, the history takes the two symbols of each pair from
+``tx_sym``. A cycle with ``tx_valid`` low stores code 0 for both symbols and
+sets the sticky ``tx_gap`` status bit.
+
+Every accepted ``adc_valid`` gives exactly one ``dec_valid`` pulse, 7 cycles
+later. If ``adc_valid`` is sampled high at edge E0, ``dec_valid`` and the four
+decisions are driven from the register updated at edge E0 + 7 and are sampled
+by the deframer at edge E0 + 8. ``dec_symbol`` holds its value until the next
+decision and is zero after a core reset. A pair whose canceller is halted
+still gets decisions, formed with an echo estimate of zero.
+
+An ``adc_valid`` that comes fewer than 24 cycles after the previous accepted
+one is discarded. It gives no decision, sets the sticky ``sample_overrun``
+status bit and drops the sample lock. This only happens with a faulty
+``adc_valid``, because upstream samples are 32 or 33 cycles apart.
+
+Ring protocol
+-------------
+
+The register ring is a byte-wide daisy chain in the ``ring_clk`` domain.
+Frames are exactly 8 bytes on consecutive cycles with ``ring_in_valid`` high.
+Frames may follow each other without an idle cycle, subject to the spacing
+rule below.
+
+.. list-table:: Frame bytes
+   :header-rows: 1
+
+   * - byte
+     - request
+     - response
+   * - 0
+     - hop count H
+     - 0
+   * - 1
+     - bit 7 = 0, bit 0 = write, other bits 0
+     - bit 7 = 1, bits 2:1 status, bit 0 = write
+   * - 2, 3
+     - register address, high byte first
+     - the request's address
+   * - 4 to 7
+     - write data, most significant byte first (any value for a read)
+     - read data for a read with status 0, else zero
+
+A node forwards every frame it is not addressed by one cycle later, with the
+hop count of a request decremented and a response unchanged. A request that
+arrives with H = 0 is addressed to this node. The node forwards nothing for
+it, executes it and sends the response in a fixed slot. If the request's first
+byte is sampled at ring edge c0, the response is driven from the output
+register from edge c0 + 16 to edge c0 + 23. The slot covers the round trip to
+the core through the crossings (about six ring cycles) with margin.
+
+A frame whose first byte arrives from edge c0 + 8 to edge c0 + 23 after a
+frame addressed to this node would collide with the response. It is
+discarded, not forwarded, and sets the sticky ``frame_error`` bit. The ring
+master must therefore leave 24 cycles between the first byte of a frame for
+this node and the first byte of the next frame. A frame cut short (valid low
+before byte 7) is forwarded as received, is not executed and sets
+``frame_error``.
+
+Status codes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - OK
+     - done
+   * - 1
+     - NOT_READY
+     - a core register or memory was addressed while the core is in reset,
+       its coefficient clear is running, or it did not answer in the slot
+   * - 2
+     - BUSY
+     - a coefficient word of a running canceller, or an FFE tap of a pair
+       whose FFE adapts, was addressed
+   * - 3
+     - ADDRESS
+     - the address is not mapped, or a read-only register was written
+
+A request that ends with a status other than 0 changes nothing.
+
+Register map
+------------
+
+Addresses are word addresses. Registers marked ring live in the ring domain
+and are answered there. Registers marked core are reached through the
+request and acknowledge handshake. The map is the same in both revisions. The
+final revision's DFE fields read zero in the base, and writes to them are
+ignored with status 0.
+
+.. list-table:: Block registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - domain
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - REVISION
+     - ring
+     - RO
+     - 0x55520001 (base), 0x55520002 (final)
+     - bits 31:16 block code 0x5552, bits 7:0 revision
+   * - 0x0001
+     - SCRATCH
+     - ring
+     - RW
+     - 0
+     - bits 31:0 free
+   * - 0x0002
+     - STATUS
+     - core
+     - RO and W1C
+     - 0
+     - bit 0 ``locked`` (live), bit 4 ``lock_lost``, bit 5 ``tx_gap``, bit 6
+       ``sample_overrun`` (sticky, write 1 to clear)
+   * - 0x0003
+     - RING_STATUS
+     - ring
+     - RO and W1C
+     - 0
+     - bit 0 ``core_ready`` (live), bit 4 ``frame_error`` (sticky, write 1 to
+       clear)
+
+Pair p (0 to 3) has its registers at base B = 0x0010 * (p + 1).
+
+.. list-table:: Pair registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - domain
+     - access
+     - reset
+     - fields
+   * - B + 0x0
+     - CONTROL
+     - ring
+     - RW
+     - 0
+     - bit 0 ``cancel_enable``, bit 1 ``cancel_adapt``, bit 2 ``ffe_adapt``,
+       bit 3 ``train``, bit 4 ``dfe_adapt`` (final only)
+   * - B + 0x1
+     - DELAY
+     - ring
+     - RW
+     - 48
+     - bits 10:0 bulk delay D in symbols
+   * - B + 0x2
+     - STEP
+     - ring
+     - RW
+     - 0x00000606
+     - bits 3:0 ``cancel_step``, bits 11:8 ``ffe_step``, bits 19:16
+       ``dfe_step`` (final only)
+   * - B + 0x3
+     - ACTIVE
+     - core
+     - RO
+     - 48
+     - bits 10:0 the delay the core holds, bits 20:16 the CONTROL bits the
+       core holds
+   * - B + 0x4 to B + 0xB
+     - FFE0 to FFE7
+     - core
+     - RW
+     - FFE0 0x4000, others 0
+     - bits 15:0 FFE tap, read sign-extended
+   * - B + 0xC to B + 0xF
+     - DFE1 to DFE4
+     - core
+     - RW
+     - 0
+     - bits 15:0 DFE tap (final only), read sign-extended
+
+A DELAY write stores the written value bits 15:0 clamped to the range 48 to
+1400. Read-back gives the stored value.
+
+Coefficient memory
+~~~~~~~~~~~~~~~~~~
+
+Word w (0 to 255) of coefficient SRAM b (0 or 1) of pair p is at address
+0x1000 + 0x200 * p + 0x100 * b + w. Set s uses words 30s to 30s + 29. The
+layout of taps in words is given in the plan. Words 240 to 255 are not used by
+the canceller but can be read and written.
+
+A coefficient access is taken only while the pair's ``cancel_enable`` is 0 in
+the core (see ACTIVE) and no coefficient clear is running, else it returns
+BUSY or NOT_READY.
+
+Resets
+------
+
+Each domain has its own reset. Both are asserted asynchronously and released
+through a two-stage synchronizer, so a domain leaves reset on the second
+rising edge of its clock after its reset pin rises and first acts on its
+inputs at the third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core domain
+     - ring domain
+   * - ``rst_n`` low
+     - history, sample timing, canceller, receive, FFE taps and sticky status
+       are reset, ``dec_valid`` stays low, core registers answer NOT_READY
+     - configuration registers keep their values, config reads and writes
+       work
+   * - ``rst_n`` released
+     - all coefficient words of every pair are cleared to zero over 256
+       cycles, then ``core_ready`` rises; the core asks the ring for a full
+       copy of the configuration and runs on reset values until the copy
+       arrives
+     - the ring answers the copy request with an update between frames
+   * - ``ring_rst_n`` low
+     - keeps running on its last configuration copy
+     - configuration returns to reset values, ``ring_out_valid`` stays low,
+       frames are ignored
+   * - ``ring_rst_n`` released
+     - takes the reset configuration in one copy
+     - after leaving reset the node waits until it samples
+       ``ring_in_valid`` low, then accepts a frame from the next edge
+
+A core reset alone therefore ends with the core holding exactly what the ring
+reads back. A ring reset alone ends with the core holding the reset values.
+The number of writes before either reset does not matter.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ring write of CONTROL, DELAY or STEP while the pair runs
+     - the core copies the whole register set in one cycle. A pass takes D
+       and the enables at its start and holds them, so each pass and each
+       sample uses one consistent set. Which pass sees the new values first
+       depends on the crossing delay and is free.
+   * - coefficient access while the pair's canceller runs
+     - BUSY, nothing changes
+   * - coefficient access during the clear after a core reset
+     - NOT_READY, nothing changes
+   * - FFE tap write while ``ffe_adapt`` is set in the core
+     - BUSY, nothing changes
+   * - FFE tap write or read while adaptation is off
+     - taken between samples, the next sample after the write uses the new
+       tap
+   * - core access while ``rst_n`` is low, or from a request pending when the
+       core reset started
+     - NOT_READY. The core takes a request only after it has seen the request
+       low since its reset ended, so nothing issued before or during a reset
+       is executed afterwards.
+   * - frame arriving within the response slot
+     - discarded, ``frame_error``
+   * - two SRAM ports on one address in one cycle
+     - never happens, by the schedule in the plan; the RTL asserts it
+   * - ``adc_valid`` early, late, missing or extra
+     - the lock drops (``lock_lost``), the canceller stops estimating and
+       adapting, every stored error is invalidated, taps are kept, and the
+       timing locks again at the next 33-cycle interval

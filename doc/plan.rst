@@ -1,0 +1,344 @@
+Jeanel-URX plan
+===============
+
+Jeanel-URX is the upstream receiver of a four-pair HDBaseT-class extender
+transmitter. On each pair it cancels the echo of the transmitter's own
+downstream symbols from the upstream ADC samples, equalizes what is left and
+slices it into PAM16 decisions for the upstream deframer. It runs on one
+140 MHz core clock in IHP SG13G2, with twelve two-port 256x32 SRAMs
+(``RM_IHPSG13_2P_256x32_c2_bm_bist``) in one flat standard-cell level. The
+ports, registers and ring protocol are in the interface document.
+
+Data flow
+---------
+
+The transmit DSP hands over two PAM16 symbols per pair every cycle, 280 MBd
+per pair. An upstream sample arrives every 64.125 downstream symbols, that is
+every 32.0625 cycles, so 16 samples take 15 intervals of 32 cycles and one of
+33 (513 cycles, 1026 symbols).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instances
+     - function
+   * - history
+     - ``urx_history``
+     - ``u_history0`` to ``u_history3``
+     - packs symbols into words, writes the history SRAM, reads the current
+       window and the window 513 symbols back
+   * - canceller
+     - ``urx_canceller``
+     - ``u_cancel0`` to ``u_cancel3``
+     - reads both coefficient SRAMs, forms the echo estimate, updates each tap
+       by LMS and writes it back
+   * - receive
+     - ``urx_receive``
+     - ``u_receive0`` to ``u_receive3``
+     - subtracts the estimate, 8-tap FFE, PAM16 slicer, error, FFE adaptation
+   * - DFE
+     - ``urx_dfe``
+     - final revision
+     - 4-tap decision feedback with its own adaptation
+   * - sample timing
+     - ``urx_sample_timing``
+     - ``u_timing``
+     - locks to ``adc_valid``, predicts arrivals, gives set, symbol base and
+       pass start
+   * - ring
+     - ``urx_ring_node``, ``urx_regs``
+     - ``u_ring``, ``u_regs``
+     - ring frames and the configuration registers (ring domain)
+   * - crossings
+     - ``urx_config_sync``, ``urx_status_sync``
+     - ``u_config_sync``, ``u_status_sync``
+     - configuration copy into the core, core access handshake
+   * - wrappers
+     - ``urx_sram_2p``, ``urx_clock_gate``, ``urx_sync``,
+       ``urx_reset_sync``
+     - many
+     - the only modules that name kit cells or macros
+
+``CANCEL_MULTS`` (M) is the number of canceller multipliers per pair, a
+parameter of ``urx`` equal to 3 or 4. A pass lasts 30 cycles, so a set has
+T = 30 M taps (120 taps spanning 430 ns, or 90 spanning 321 ns). The value is
+chosen from the first synthesis, as recorded in runs/.
+
+Arithmetic
+----------
+
+This section defines every decision bit for bit. The reference model and the
+RTL both follow it. ``sat_n(v)`` clamps v to the range of an n-bit two's
+complement number, ``>>>`` is an arithmetic shift right (rounding toward minus
+infinity), and ``L(c) = 2c + 1`` is the level of symbol code c.
+
+Symbol index
+~~~~~~~~~~~~
+
+The history numbers the symbols of each pair in arrival order. At each clock
+edge the two symbols of a pair are sampled from ``tx_sym`` (code 0 for both if
+``tx_valid`` is low). If the pair sampled at edge E gets the indices 2E and
+2E + 1 (low nibble first), the symbol base of a sample is defined from the
+edge E0 at which its ``adc_valid`` is sampled.
+
+Sample places and sets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Once locked (see Sample timing), each sample has a place j from 0 to 15, with
+place 0 for the sample that ends the 33-cycle interval. Its coefficient set is
+p = j mod 8, and its symbol base is
+
+    n = 2 E0(place 0) + 64 j + floor(j / 8)
+
+taking the most recent sample with place 0. So n advances by 64 symbols per
+sample and by 65 once in eight, and n(k) - n(k - 8) = 513 for every sample.
+
+Echo estimate
+~~~~~~~~~~~~~
+
+Tap m (0 to T - 1) of set p multiplies the symbol s[n - D - (T - 1) + m], so
+tap 0 is the oldest and tap T - 1 the newest symbol of the window. With the
+taps c_p[m] (16-bit two's complement) as read at the start of the pass:
+
+    acc = sum over m of c_p[m] * L(s[n - D - (T - 1) + m])
+
+    est = sat14(acc >>> 7)
+
+A sample that has no estimate (see Schedule) uses est = 0.
+
+Receive path
+~~~~~~~~~~~~
+
+With x the 10-bit ADC sample of the pair:
+
+    r(k) = sat13(4 x - est)
+
+    y(k) = sat16((f0 r(k) + f1 r(k-1) + ... + f7 r(k-7)) >>> 14)
+
+    d(k) = min(max(y(k) >>> 8, -8), 7)
+
+    e(k) = sat13(y(k) - 128 L(d(k)))
+
+r(k - i) are the residuals of the previous accepted samples, zero after a core
+reset. The FFE taps f0 to f7 are 16-bit two's complement with 14 fraction bits
+(reset value f0 = 1.0 = 0x4000). d(k) is the code driven on ``dec_symbol``. One
+PAM16 level step is thus 128 in y, which is 32 ADC codes with f0 = 1.0.
+
+FFE adaptation
+~~~~~~~~~~~~~~
+
+If ``ffe_adapt`` is set and ``train`` is clear, after sample k every FFE tap is
+updated, and sample k + 1 uses the new taps:
+
+    f_i = sat16(f_i + ((e(k) r(k - i) + 2^(s - 1)) >>> s)),  i = 0 to 7,
+    s = ffe_step + 10
+
+Canceller adaptation
+~~~~~~~~~~~~~~~~~~~~
+
+The error stored for sample k in its set p is
+
+    err_p = r(k) if ``train`` is set, else e(k)
+
+together with ``err_valid_p`` = 1 and ``err_delay_p`` = D, if sample k had an
+estimate. If it had none, ``err_valid_p`` is cleared. A lock loss clears
+every ``err_valid``.
+
+The pass for sample k (set p) updates every tap of the set, and the new taps
+replace the old ones in the SRAM, if ``cancel_adapt`` is set, ``err_valid_p``
+is 1 and ``err_delay_p`` equals the D of this pass. The symbols are those of
+the set's previous use, 513 symbols back:
+
+    c_p[m] = sat16(c_p[m] + ((err_p L(s[n - 513 - D - (T - 1) + m])
+             + 2^(u - 1)) >>> u)),  u = cancel_step + 4
+
+The estimate of sample k uses the taps as read, before this update.
+
+Training
+~~~~~~~~
+
+With the far end silent and zero taps, y is pure echo and the slicer error
+carries no information about it, so LMS on e(k) cannot start from zero taps.
+While ``train`` is set the canceller adapts on the residual r(k) instead, and
+FFE adaptation is frozen. Software sets ``train`` with the far end silent,
+waits for the residual to settle, and then clears it to switch to the slicer
+error.
+
+Sample timing
+-------------
+
+``urx_sample_timing`` runs from the end of the core reset whatever the
+enables. It measures the interval from each accepted sample to the next.
+
+- Unlocked, a sample that arrives exactly 33 cycles after the previous
+  accepted sample locks the timing and gets place 0.
+- Locked, the sample after place j is predicted 32 cycles later, or 33 cycles
+  later after place 15. A sample at any other edge, or no sample at the
+  predicted edge, is a departure. The lock drops at that edge, ``lock_lost``
+  is set and every ``err_valid`` is cleared. A departing sample cannot lock
+  the timing itself.
+- The set and symbol base follow from the place and the edge of place 0, so
+  halting and re-enabling a pair never rotates its sets.
+
+Schedule
+--------
+
+Pass
+~~~~
+
+The pass for a predicted sample starts 36 cycles before the sample's predicted
+arrival edge, so the pass for place j + 2 starts during the interval after
+place j. At its start the pass takes D, ``cancel_enable``, ``cancel_adapt`` and
+``train`` from the core's configuration copy and holds them for the pass and
+for the error of its sample. A pass starts only while the timing is locked,
+``cancel_enable`` is set and no coefficient clear runs. Once started it always
+finishes, including its updates, even if the lock drops during it. Its
+estimate is used only if its sample then arrives at the predicted edge.
+
+A sample has an estimate if its pass ran and the history held its whole
+window, that is n - D - (T - 1) >= 0 counting symbols from the end of the
+core reset. Because the first pass starts 36 cycles before its arrival, the
+first sample with an estimate after a lock is place 2 after the locking
+sample.
+
+The pass reads word 30p + i of both coefficient SRAMs on port A in pass
+cycle i, i = 0 to 29, oldest taps first. With M = 4, word i of SRAM 0 holds
+taps 4i (bits 15:0) and 4i + 1 (bits 31:16), and word i of SRAM 1 holds taps
+4i + 2 and 4i + 3. With M = 3, SRAM 0 holds taps 3i and 3i + 1, SRAM 1 holds
+tap 3i + 2 in bits 15:0, and its bits 31:16 are not used. Updated words are
+written back on port B a fixed number of cycles after they are read. The
+write-back address always lies in another set than the words being read, or
+in the same pass at a word already read, so the two ports never meet on one
+address.
+
+History ports
+~~~~~~~~~~~~~
+
+The history SRAM word w holds symbols 8w to 8w + 7, symbol 8w + i in bits
+4i + 3 to 4i, at address w mod 256. Port A writes one word every 4 cycles and
+reads the window 513 symbols back in the three free slots of each four. Port B
+reads the current window. Each window takes at most 16 words per pass. The
+exact read order and slot positions are given in the section below, with the
+derivation of the delay bounds.
+
+Delay bounds
+~~~~~~~~~~~~
+
+D must lie from 48 to 1400 symbols. The lower bound comes from the newest
+symbol of the window, which must be written before the last read of the pass.
+The upper bound comes from the oldest symbol of the window 513 back, which
+must not be overwritten before its read. The ring clamps a written DELAY into
+this range. The derivation with the exact slot positions is below.
+
+Coefficient clear
+~~~~~~~~~~~~~~~~~
+
+After a core reset the canceller writes zero to all 256 words of both
+coefficient SRAMs of every pair on port B, one word per cycle, before any pass
+or ring access. Nothing else clears taps. A lock loss keeps them, because the
+set of a sample follows its physical phase. Halting and re-enabling a pair
+keeps its taps, so they can be read and preloaded over the ring and are used
+by the first pass after the enable.
+
+Receive pipeline
+----------------
+
+The ADC sample to decision latency must be at most 15 cycles in both
+revisions. It is counted from the edge that samples ``adc_valid`` to the edge
+at which ``dec_valid`` for that sample is sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0
+     - ``adc_valid`` and the samples are registered at the south pins
+   * - 1
+     - each sample reaches its pair's receive unit in the spine
+   * - 2
+     - the estimate, ready since the arrival, is subtracted, r(k)
+   * - 3 and 4
+     - f0 r(k), two stages
+   * - 5
+     - the partial sum of the other seven products is added, y(k)
+   * - 6
+     - slicer, decision d(k) and error e(k)
+   * - 7
+     - the output register drives ``dec_symbol`` and ``dec_valid``
+   * - 8
+     - the deframer samples ``dec_valid``
+
+That is 8 cycles of the 15. Each pair's FFE has one 16 by 13 multiplier. In
+the gap after sample k it forms the eight update products e(k) r(k - i) and
+then the seven products f_i r(k + 1 - i) of the next partial sum, which takes
+15 multiplier cycles from edge 7 and ends by edge 24. This is why accepted
+samples must be at least 24 cycles apart. In the final revision the DFE's four
+products of past decisions join the partial sum in the same gap, so the DFE
+adds an adder and no stage.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - use
+   * - clk
+     - ``clk``
+     - 7.142 ns (140 MHz)
+     - core
+   * - ring_clk
+     - ``ring_clk``
+     - 40 ns (25 MHz)
+     - register ring, asynchronous to clk
+   * - shift
+     - ``clk`` and ``ring_clk``
+     - 40 ns (25 MHz)
+     - scan shift, both clocks from the tester
+
+Each domain has its own reset, asserted asynchronously and released through
+``urx_reset_sync``. Configuration is written in the ring domain. After each
+write, and once after a ring reset ends, the ring node toggles an update flag,
+which is synchronized into the core. The core then copies the whole register
+set in one cycle. After a core reset ends the core raises a copy request level,
+which is synchronized into the ring domain. The ring answers it with a toggle
+between frames, and the core drops the request at the copy. Every copy is
+enabled from the synchronized flag, never from a reset synchronizer.
+
+Core registers and the coefficient memory are reached by a four-phase request
+and acknowledge handshake. The ring holds address, data and direction stable
+while its request is high, and the core holds status and read data stable
+while its acknowledge is high. A core-ready level, synchronized into the ring
+domain, tells the ring node whether to issue a request at all. The response
+slot of 16 ring cycles covers two synchronizer delays each way and the core
+access.
+
+Clock gates are ``urx_clock_gate`` around ``sg13g2_slgcp_1``, with the test
+enable driven by ``scan_en``. The gated groups are each pair's canceller
+pipeline and history packer, each receive unit's adaptation, and the register
+banks.
+
+The SRAM clock pins are clocked about 0.8 ns ahead of the registers at the
+slow corner. Read access is about 5.3 ns there and data and address hold
+about 1.0 ns, so an early clock helps both. Every SRAM output is registered
+in a flip-flop placed at its pin.
+
+Scan
+----
+
+The design has full scan with eight chains. Chains 0 to 6 are on clk and
+chain 7 is on ring_clk, so no chain crosses a domain, and no chain ends on a
+synchronizer's first stage. In ``scan_mode`` the reset synchronizers are
+bypassed. The modes are ``func`` (``scan_en`` and ``scan_mode`` low) and
+``shift`` (both high, both clocks at 40 ns).
+
+Floorplan
+---------
+
+The floorplan, pin order and power grid are in the floorplan document.
