@@ -172,8 +172,8 @@ rule below.
      - request
      - response
    * - 0
-     - hop count H
-     - 0
+     - hop count H, 0 to 254
+     - 0xFF
    * - 1
      - bit 7 = 0, bit 0 = write, other bits 0
      - bit 7 = 1, bits 2:1 status, bit 0 = write
@@ -185,8 +185,10 @@ rule below.
      - read data for a read with status 0, else zero
 
 A node forwards every frame it is not addressed by one cycle later, with the
-hop count of a request decremented and a response unchanged. A request that
-arrives with H = 0 is addressed to this node. The node forwards nothing for
+hop count of a request decremented and a response unchanged. A frame whose
+first byte is 0xFF is a response, so the first byte alone tells a node what
+to do with a frame. A request that arrives with H = 0 is addressed to this
+node. The node forwards nothing for
 it, executes it and sends the response in a fixed slot. If the request's first
 byte is sampled at ring edge c0, the response is driven from the output
 register from edge c0 + 16 to edge c0 + 23. The slot covers the round trip to

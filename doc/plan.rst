@@ -217,20 +217,114 @@ History ports
 ~~~~~~~~~~~~~
 
 The history SRAM word w holds symbols 8w to 8w + 7, symbol 8w + i in bits
-4i + 3 to 4i, at address w mod 256. Port A writes one word every 4 cycles and
-reads the window 513 symbols back in the three free slots of each four. Port B
-reads the current window. Each window takes at most 16 words per pass. The
-exact read order and slot positions are given in the section below, with the
-derivation of the delay bounds.
+4i + 3 to 4i, at address w mod 256. Below, cycle t is the clock period that
+begins at edge t, and a port "reads word w in cycle t" when its address
+register holds w during cycle t, so the SRAM reads at edge t + 1 and the word
+is in its capture register from edge t + 2. The history takes the pair
+registered at the pins at edge t, symbols 2t and 2t + 1, in cycle t.
+
+Port A writes word w, whose last pair is taken in cycle 4w + 3, in the first
+cycle from 4w + 4 on in which the window 513 symbols back does not read. That
+window never reads in four consecutive cycles, so the write always happens by
+cycle 4w + 7, before word w + 1 is complete.
+
+A pass for the sample predicted at edge E0, with symbol base n and delay D,
+takes its configuration at edge P = E0 - 36. Both windows are read in the same
+pattern, the current window on port B and the window 513 symbols back on
+port A. A window starts at symbol x0, which is n - D - (T - 1) for the current
+window and 513 less for the other, in word w0 = floor(x0 / 8) at offset
+o0 = x0 mod 8. Pass cycle i uses the M symbols from offset
+o_i = (o0 + i M) mod 8 of the word pair in hand, and the pair moves on by one
+word after every pass cycle with o_i + M >= 8. The reads follow this pattern
+exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - history reads (each port)
+     - coefficient SRAMs
+   * - P
+     - word w0
+     -
+   * - P + 1
+     - word w0 + 1
+     - port A reads word 30p
+   * - P + 2 + i, i = 0 to 28
+     - the next word, if o_i + M >= 8 and the window's newest word is not
+       yet read
+     - port A reads word 30p + i + 1
+   * - P + 3 + i
+     - the symbols of pass cycle i are selected from the capture register
+       (upper word) and the word before it
+     -
+   * - P + 4 + i
+     - the current symbols are registered beside the taps of word 30p + i,
+       the window 513 back enters the update products
+     -
+   * - P + 6 + i
+     -
+     - port B writes word 30p + i back, while port A reads word 30p + i + 5
+   * - P + 35
+     -
+     - the accumulator holds the whole sum
+   * - P + 36 = E0
+     -
+     - the estimate register is loaded, valid from the arrival
+
+Each window thus takes 12 or 13 words (M = 3) or 15 or 16 words (M = 4), read
+in cycles P to P + 30. The next pass starts at P + 32 at the earliest, so
+passes never share a read cycle. As an example with M = 4 and o0 = 5, pass
+cycle 0 uses offsets 5 to 8 and so needs both first words, and the third word
+is read in cycle P + 2, the fourth in P + 4 and so on every second cycle. With
+o0 = 3 the third word is read in cycle P + 3. A window is read only when the
+pass uses it, the current one when the pass estimates and the other when it
+updates. On port A the window 513 back reads in cycles P, P + 1 and possibly
+P + 2, so a word completed in cycle P - 1 is written in cycle P + 3 at the
+latest, and at other times a write waits at most one cycle.
 
 Delay bounds
 ~~~~~~~~~~~~
 
-D must lie from 48 to 1400 symbols. The lower bound comes from the newest
-symbol of the window, which must be written before the last read of the pass.
-The upper bound comes from the oldest symbol of the window 513 back, which
-must not be overwritten before its read. The ring clamps a written DELAY into
-this range. The derivation with the exact slot positions is below.
+D must lie from 48 to 1400 symbols. The ring clamps a written DELAY into this
+range. We write n = 2 E0 + f, where f is 1 for places 8 to 15 and 0 otherwise,
+and d for the cycles that a write waits for port A (0 to 3).
+
+The lower bound comes from the newest symbol x = n - D of the current window.
+Let r = x mod 8 be its place in word W = floor(x / 8). The window moves into
+the word before W after pass cycle i, where i + 1 = 30 - floor((9 + r) / M),
+so W is read in cycle E0 - 5 - floor((9 + r) / M). W is written in cycle
+4W + 4 + d, and 4W = E0 + (f - D - r) / 2. The read must come at least one
+cycle after the write, which gives
+
+    D >= 20 + 2 d + 2 floor((9 + r) / M) + f - r
+
+The worst case over r, with d = 3 and f = 1, is D >= 31 for M = 4 (at r = 0)
+and D >= 33 for M = 3. At D = 48 the newest word is therefore read at least 7
+cycles after its write. An enumeration of the schedule above, with the actual
+write delays at every word alignment and arrival phase, gives 25 (M = 4) and
+26 (M = 3) as the smallest working D, and at least 11 cycles to spare at
+D = 48.
+
+The upper bound comes from the oldest symbol y = n - 513 - D - (T - 1) of the
+window 513 back, in word W0 = floor(y / 8) at place s = y mod 8. W0 is read in
+cycle E0 - 36, and its address is written again with word W0 + 256 in cycle
+4W0 + 1028 + d at the earliest. The read must come at least one cycle before
+that write, which gives
+
+    D <= 1614 - T + 2 d + f - s
+
+With d = 0, f = 0 and s = 7 this is D <= 1487 for M = 4 (T = 120) and
+D <= 1517 for M = 3 (T = 90). At D = 1400 the oldest word is read at least 43
+cycles (M = 4) or 58 cycles (M = 3) before it is overwritten. The later words
+of that window are read faster than they are overwritten, and the current
+window lies 513 symbols nearer, so neither binds. The enumeration gives 1490
+(M = 4) and 1520 (M = 3) as the largest working D.
+
+Both windows lie wholly between the last word written and the word 256 words
+before it, so a read never meets the write of port A on one address. The RTL
+asserts at every history read that the word was written after the core reset
+and not yet overwritten.
 
 Coefficient clear
 ~~~~~~~~~~~~~~~~~

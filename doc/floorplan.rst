@@ -1,0 +1,264 @@
+Jeanel-URX floorplan
+====================
+
+The block is a rectangle of about 3:2 with two columns of six SRAMs, one at
+the west edge and one at the east edge, and a logic spine between them. In
+each column the SRAMs face each other in pairs across three channels, so
+every SRAM has its pins toward a channel and its back against another SRAM
+or the core edge. The flow builds all of this by script from the synthesized
+netlist (``flow/floorplan.tcl`` and ``flow/pdn.tcl``), and finds the SRAMs by
+their master, ``RM_IHPSG13_2P_256x32_c2_bm_bist``, and their instance names.
+
+Outline
+-------
+
+Utilization here is the standard-cell area over the core area less the SRAM
+area. The base revision's scan netlist at 52% sets the core, and the flow
+computes the die and core from that figure rather than from a stock core
+utilization, which would count the SRAMs. The same outline reads about 72%
+when the SRAMs are counted as cells.
+
+The first synthesis of the base revision with ``CANCEL_MULTS`` = 4 gives the
+sizes below. The flow takes the core height to the nearest whole row for a
+3:2 outline and the width to the nearest site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - from
+   * - standard-cell area
+     - 876,105 um2
+     - synthesized scan netlist, 44,845 cells
+   * - SRAM area
+     - 1,155,200 um2
+     - 12 x 702.83 x 136.97 um
+   * - core area
+     - 2,840,000 um2
+     - 876,105 / 0.52 + 1,155,200
+   * - core height
+     - 1,375.92 um
+     - sqrt(2,840,000 / 1.5), 364 rows of 3.78 um
+   * - core width
+     - 2,064.00 um
+     - core area over the height, in 0.48 um sites
+   * - die
+     - 2,079.36 x 1,391.04 um
+     - 16 sites (7.68 um) and 2 rows (7.56 um) around the core
+   * - spine width
+     - 658.34 um
+     - 2,064.00 - 2 x 702.83
+
+Until the outline is frozen at RTL freeze, it follows the netlist. From then
+on ``CORE_WIDTH`` and ``CORE_HEIGHT`` hold it, so that the final revision,
+near 56%, is placed in exactly the base outline.
+
+Columns and channels
+--------------------
+
+From north to south, each column holds one pair's coefficient sandwich, the
+history sandwich of two pairs and the other pair's coefficient sandwich.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place in the column
+     - west column
+     - east column
+     - orientation
+   * - north edge
+     - ``u_cancel0.u_coef_ram0``
+     - ``u_cancel2.u_coef_ram0``
+     - R0
+   * - north channel
+     - pair 0 canceller
+     - pair 2 canceller
+     -
+   * - 
+     - ``u_cancel0.u_coef_ram1``
+     - ``u_cancel2.u_coef_ram1``
+     - MX
+   * - 
+     - ``u_history0.u_history_ram``
+     - ``u_history2.u_history_ram``
+     - R0
+   * - middle channel
+     - history of pairs 0 and 1
+     - history of pairs 2 and 3
+     -
+   * - 
+     - ``u_history1.u_history_ram``
+     - ``u_history3.u_history_ram``
+     - MX
+   * - 
+     - ``u_cancel1.u_coef_ram0``
+     - ``u_cancel3.u_coef_ram0``
+     - R0
+   * - south channel
+     - pair 1 canceller
+     - pair 3 canceller
+     -
+   * - south edge
+     - ``u_cancel1.u_coef_ram1``
+     - ``u_cancel3.u_coef_ram1``
+     - MX
+
+The macro's LEF puts every signal pin on its south edge in R0, so the SRAM
+above a channel stands in R0 and the one below it in MX. Each SRAM is placed
+with its pin edge on a row boundary. An SRAM then takes 37 rows, and two
+SRAMs back to back take 73 rows, which leaves a gap of 2.0 um between them
+and gives the channels all the other rows. The column's rows are therefore
+
+    364 = 37 + c + 73 + h + 73 + c + 37,
+
+so 2c + h = 144 rows. We give the history channel the 80 um that its pin
+logic needs, rounded to 22 rows (83.16 um), and each canceller channel gets
+the remaining 61 rows (230.58 um). The four canceller channels are 38% of the
+core less the SRAMs, the two history channels 7% and the spine 55%.
+
+A channel holds only what must sit at the SRAM pins: read capture and
+write-back registers, the updaters, address and enable drivers, the tie cells
+and, after the clock tree, the hold cells. The multipliers, adder tree,
+accumulator, per-set errors and symbol alignment sit in the spine at the
+channel's mouth, together with the four receive units, the sample timing,
+the ring node and the crossings.
+
+Halos and keep-outs
+-------------------
+
+Rows are cut one row (3.78 um) beyond an SRAM's north and south edges and
+10 um beyond its east and west edges, so no cell can be placed in the halo.
+The halo on the pin edge leaves the router room to reach the Metal2 pins. The
+2.0 um gap between back-to-back SRAMs lies inside both halos.
+
+Pins
+----
+
+Pins are placed by script in the order below, on the die edge. West and east
+pins are on Metal3 at a pitch of three tracks (1.26 um), centred on the middle
+height of the history channel in their column. North and south pins are on
+Metal2 at a pitch of four tracks (1.92 um), centred on the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - order
+   * - west, north to south
+     - Metal3
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]``
+       to ``[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``,
+       ``tx_valid``, ``tx_sym[0]`` to ``[31]``
+   * - east, north to south
+     - Metal3
+     - ``dec_valid``, ``dec_symbol[0]`` to ``[15]``
+   * - south, west to east
+     - Metal2
+     - ``adc_sample[0]`` to ``[19]``, ``adc_valid``, ``adc_sample[20]`` to
+       ``[39]``
+   * - north, west to east
+     - Metal2
+     - ``scan_in[0]`` to ``[7]``, ``scan_en``, ``scan_mode``, ``rst_n``,
+       ``clk``, ``scan_out[0]`` to ``[7]``
+
+The transmit symbols of pairs 0 and 1 and the ring enter the west history
+channel next to their own units. Those of pairs 2 and 3 cross the spine on
+Metal3 and Metal5. The ADC samples of pairs 0 and 1 enter at the west half of
+the spine's south end and those of pairs 2 and 3 at the east half. The
+decisions leave from the east history channel.
+
+Power grid
+----------
+
+Standard cells take their supply on Metal1 rails. Vertical TopMetal1 straps
+cover the whole block and are its supply pins. Horizontal Metal5 straps run
+over the SRAMs and the spine and stop at the channels, where Metal5 is one of
+only two horizontal signal layers. TopMetal2 is left to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - joins
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - 3.78 um (each row)
+     - TopMetal1 through via stacks at every crossing
+   * - Metal4
+     - vertical
+     - 4.42 um
+     - SRAM pins
+     - Metal5 at every crossing, on VDD!, VDDARRAY! and VSS!
+   * - Metal5
+     - horizontal
+     - 2.0 um
+     - 30.24 um for each net
+     - TopMetal1 at every crossing
+   * - TopMetal1
+     - vertical
+     - 3.0 um
+     - 75.6 um for each pair
+     - block supply pins
+
+Each Metal5 strap lies over a Metal1 rail of its own net, and the VSS strap
+is three rows above the VDD strap. pdngen wants the first strap layer above
+the rails to run across them, so the flow draws the Metal5 straps itself and
+lets pdngen place the vias to TopMetal1 and to the SRAM pins. In the channels
+the rails reach TopMetal1 through the via stacks alone.
+
+Clocking plan
+-------------
+
+The SRAM clock pins are not balanced with the registers. Read access is
+about 5.3 ns at the slow corner and data and address hold about 1.0 ns, so
+we clock the 24 SRAM clock pins about 0.8 ns before the registers' mean
+arrival at the slow corner. That helps both the read path and input hold,
+and write setup keeps several nanoseconds. With only 0.5 ns, slow-corner hold
+on DIN and ADDR is about 0.2 ns short on some 600 pins.
+
+At the clock tree step the SRAM clock pins are taken off the net before the
+register tree is built, because the tree builder would balance them with the
+registers. Once the tree is built, they are joined to a tap of the register
+tree at the channel mouth whose arrival is about 0.8 ns before the register
+mean at the slow corner. The post-tree report of SRAM clock arrivals against
+the register mean, and the hold report on the SRAM ADDR and DIN pins at both
+corners, confirm the figure. Each SRAM output is captured by a flip-flop
+placed at its pin, and the channel area allows one delay cell per driven SRAM
+input for hold repair.
+
+Placement
+----------
+
+Synthesis leaves one tie cell of each kind. The flow shares the tied pins out
+at most eight to a tie cell, grouped by SRAM in pin order, and places each
+new tie cell just outside the halo beside its pins. The base netlist has
+6,032 tied pins, 3,052 of them on SRAMs (253 to 255 per SRAM) and the rest
+on the reset pins of flip-flops without a reset, and so 769 tie cells.
+
+Global placement is timing-driven with a target density of 0.62, and keeps
+the synthesized netlist. The resize stage then adds port buffers and repairs
+slew, capacitance and fanout at both corners, and detailed placement
+legalizes. ``scripts/utilization.tcl`` reports the utilization by both
+formulas and the cell density of each channel and of the spine, and
+``scripts/check_floorplan.tcl`` holds the placed design and the flow
+settings to the targets in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - density after global placement
+   * - canceller channels 0 to 3
+     - 0.51 to 0.52
+   * - history channels
+     - 0.65 to 0.66
+   * - spine
+     - 0.55
+   * - whole core, plan formula
+     - 0.523

@@ -1,0 +1,634 @@
+// Receive path of one pair: echo subtraction, 8-tap FFE, PAM16 slicer, error and FFE adaptation.
+// One 16 by 13 multiplier in two stages serves the whole FFE. It forms f0 r(k) at edges 3 and 4, and in
+// the gap after each sample first the eight update products e(k) r(k - i), then the seven products of the
+// next sample's partial sum. A tap written over the ring while the unit is idle corrects the partial sum
+// with two products before it takes effect, so the next sample always sees taps and sum that agree.
+
+module urx_receive (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [9:0]  sample,
+  input  logic        sample_accept,
+  input  logic [13:0] est_value,
+  input  logic        ffe_adapt,
+  input  logic        train,
+  input  logic [3:0]  ffe_step,
+  input  logic [31:0] dfe_sum,
+  output logic [3:0]  decision,
+  output logic        decision_valid,
+  output logic [12:0] res_value,
+  output logic        res_strobe,
+  output logic [12:0] err_value,
+  output logic        err_strobe,
+  input  logic        tap_req,
+  input  logic        tap_write,
+  input  logic [2:0]  tap_index,
+  input  logic [15:0] tap_wdata,
+  output logic        tap_done,
+  output logic [1:0]  tap_status,
+  output logic [15:0] tap_rdata
+);
+
+  localparam logic [2:0] KIND_NONE = 3'd0;
+  localparam logic [2:0] KIND_SAMPLE = 3'd1;
+  localparam logic [2:0] KIND_UPDATE = 3'd2;
+  localparam logic [2:0] KIND_PARTIAL = 3'd3;
+  localparam logic [2:0] KIND_ADJUST_SUB = 3'd4;
+  localparam logic [2:0] KIND_ADJUST_ADD = 3'd5;
+
+  localparam logic [1:0] ADJUST_IDLE = 2'd0;
+  localparam logic [1:0] ADJUST_SUB = 2'd1;
+  localparam logic [1:0] ADJUST_ADD = 2'd2;
+  localparam logic [1:0] ADJUST_WAIT = 2'd3;
+
+  localparam logic [1:0] STATUS_OK = 2'd0;
+  localparam logic [1:0] STATUS_BUSY = 2'd2;
+
+  function automatic logic signed [12:0] saturate13(input logic signed [17:0] value);
+    if (value > 18'sd4095) begin
+      return 13'sd4095;
+    end
+    if (value < -18'sd4096) begin
+      return -13'sd4096;
+    end
+    return value[12:0];
+  endfunction
+
+  function automatic logic signed [15:0] saturate16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'sd32767;
+    end
+    if (value < -19'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
+  endfunction
+
+  // Sample and estimate in the spine, edge 1. Every clock gate here also opens in reset, so its registers
+  // take their reset values even when the reset was low from the first instant and had no falling edge.
+  logic              valid1;
+  logic              sample_clock;
+  logic signed [9:0] sample_q;
+  logic signed [13:0] estimate_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+    end else begin
+      valid1 <= sample_accept;
+    end
+  end
+
+  urx_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(sample_accept || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_q <= '0;
+      estimate_q <= '0;
+    end else begin
+      sample_q <= sample;
+      estimate_q <= est_value;
+    end
+  end
+
+  // Residual r(k) and its history, edge 2
+  logic               valid2;
+  logic               residual_clock;
+  logic signed [12:0] residual [8];
+  logic signed [17:0] residual_wide;
+
+  assign residual_wide = 18'(sample_q) * 18'sd4 - 18'(estimate_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid2 <= 1'b0;
+    end else begin
+      valid2 <= valid1;
+    end
+  end
+
+  urx_clock_gate u_residual_gate (
+    .clk(clk),
+    .enable(valid1 || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(residual_clock)
+  );
+
+  always_ff @(posedge residual_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        residual[i] <= '0;
+      end
+    end else begin
+      residual[0] <= saturate13(residual_wide);
+      for (int i = 1; i < 8; i++) begin
+        residual[i] <= residual[i - 1];
+      end
+    end
+  end
+
+  assign res_value = residual[0];
+  assign res_strobe = valid2;
+
+  // Taps, gap sequencer and pending tap write
+  logic signed [15:0] tap [8];
+  logic signed [12:0] error;
+  logic               gap_busy;
+  logic [3:0]         gap_count;
+  logic               gap_adapt;
+  logic [3:0]         gap_step;
+  logic               pending;
+  logic [2:0]         pending_index;
+  logic signed [15:0] pending_data;
+  logic [1:0]         adjust_state;
+
+  // Multiplier operands, registered: f0 and r(k) at edge 2, the gap and correction products one cycle
+  // ahead of the multiplier
+  logic signed [15:0] operand_a;
+  logic signed [12:0] operand_b;
+  logic [2:0]         operand_kind;
+  logic [2:0]         operand_index;
+  logic [2:0]         partial_index;
+  logic               abort;
+  logic               adjust_start;
+
+  assign partial_index = 3'(gap_count - 4'd7);
+
+  // One tap and one residual read port serve the gap and the correction
+  logic [2:0]         tap_pick_index;
+  logic [2:0]         residual_pick_index;
+  logic signed [15:0] tap_pick;
+  logic signed [12:0] residual_pick;
+
+  assign tap_pick_index = gap_busy ? partial_index : pending_index;
+  assign residual_pick_index = (gap_busy && gap_count < 4'd8) ? gap_count[2:0] : tap_pick_index - 3'd1;
+  assign tap_pick = tap[tap_pick_index];
+  assign residual_pick = residual[residual_pick_index];
+
+  // A sample arriving during a correction abandons it, and the write is then taken directly.
+  assign abort = valid1 && adjust_state != ADJUST_IDLE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_a <= '0;
+      operand_b <= '0;
+      operand_kind <= KIND_NONE;
+      operand_index <= '0;
+    end else begin
+      operand_kind <= KIND_NONE;
+      if (valid1) begin
+        operand_a <= tap[0];
+        operand_b <= saturate13(residual_wide);
+        operand_kind <= KIND_SAMPLE;
+      end else if (gap_busy && gap_count < 4'd8) begin
+        operand_a <= 16'(error);
+        operand_b <= residual_pick;
+        operand_kind <= KIND_UPDATE;
+        operand_index <= gap_count[2:0];
+      end else if (gap_busy) begin
+        operand_a <= tap_pick;
+        operand_b <= residual_pick;
+        operand_kind <= KIND_PARTIAL;
+        operand_index <= partial_index;
+      end else if (adjust_start) begin
+        operand_a <= tap_pick;
+        operand_b <= residual_pick;
+        operand_kind <= KIND_ADJUST_SUB;
+        operand_index <= pending_index;
+      end else if (adjust_state == ADJUST_SUB) begin
+        operand_a <= pending_data;
+        operand_kind <= KIND_ADJUST_ADD;
+      end
+    end
+  end
+
+  // Multiplier stage 1, edge 3 for the sample: four 13 by 4 partial products, one per nibble of A
+  logic [2:0]         stage1_kind;
+  logic [2:0]         stage1_index;
+  logic signed [17:0] partial [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_kind <= KIND_NONE;
+      stage1_index <= '0;
+      for (int i = 0; i < 4; i++) begin
+        partial[i] <= '0;
+      end
+    end else begin
+      if (abort && operand_kind >= KIND_ADJUST_SUB) begin
+        stage1_kind <= KIND_NONE;
+      end else begin
+        stage1_kind <= operand_kind;
+      end
+      stage1_index <= operand_index;
+      partial[0] <= operand_b * $signed({1'b0, operand_a[3:0]});
+      partial[1] <= operand_b * $signed({1'b0, operand_a[7:4]});
+      partial[2] <= operand_b * $signed({1'b0, operand_a[11:8]});
+      partial[3] <= operand_b * $signed(operand_a[15:12]);
+    end
+  end
+
+  // Multiplier stage 2, edge 4 for the sample: the 29-bit product
+  logic [2:0]         stage2_kind;
+  logic [2:0]         stage2_index;
+  logic               stage2_first;
+  logic               stage2_last;
+  logic signed [28:0] product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_kind <= KIND_NONE;
+      stage2_index <= '0;
+      stage2_first <= 1'b0;
+      stage2_last <= 1'b0;
+      product <= '0;
+    end else begin
+      if (abort && stage1_kind >= KIND_ADJUST_SUB) begin
+        stage2_kind <= KIND_NONE;
+      end else begin
+        stage2_kind <= stage1_kind;
+      end
+      stage2_index <= stage1_index;
+      stage2_first <= stage1_kind == KIND_PARTIAL && stage1_index == 3'd1;
+      stage2_last <= stage1_kind == KIND_PARTIAL && stage1_index == 3'd7;
+      product <= 29'(partial[0]) + (29'(partial[1]) <<< 4) + (29'(partial[2]) <<< 8) + (29'(partial[3]) <<< 12);
+    end
+  end
+
+  // FFE output y(k), edge 5
+  logic signed [31:0] partial_sum;
+  logic signed [31:0] accumulator;
+  logic               valid5;
+  logic signed [15:0] y_value;
+  logic signed [32:0] y_sum;
+
+  assign y_sum = 33'(product) + 33'(partial_sum);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid5 <= 1'b0;
+      y_value <= '0;
+    end else begin
+      valid5 <= stage2_kind == KIND_SAMPLE;
+      if (stage2_kind == KIND_SAMPLE) begin
+        y_value <= saturate16(19'(y_sum >>> 14));
+      end
+    end
+  end
+
+  // Slicer and error, edge 6
+  logic signed [7:0]  y_high;
+  logic signed [3:0]  slice;
+  logic signed [4:0]  level;
+  logic signed [17:0] error_wide;
+
+  assign y_high = y_value[15:8];
+  assign slice = (y_high > 8'sd7) ? 4'sd7 : (y_high < -8'sd8) ? -4'sd8 : y_high[3:0];
+  assign level = 5'(slice) * 5'sd2 + 5'sd1;
+  assign error_wide = 18'(y_value) - 18'(level) * 18'sd128;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision <= '0;
+      decision_valid <= 1'b0;
+      error <= '0;
+    end else begin
+      decision_valid <= valid5;
+      if (valid5) begin
+        decision <= slice;
+        error <= saturate13(error_wide);
+      end
+    end
+  end
+
+  assign err_value = error;
+  assign err_strobe = decision_valid;
+
+  // Gap sequencer: 8 update products when adapting, then 7 partial-sum products
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_busy <= 1'b0;
+      gap_count <= '0;
+      gap_adapt <= 1'b0;
+      gap_step <= '0;
+    end else begin
+      if (valid5) begin
+        gap_busy <= 1'b1;
+        gap_adapt <= ffe_adapt && !train;
+        gap_step <= ffe_step;
+        gap_count <= (ffe_adapt && !train) ? 4'd0 : 4'd8;
+      end else if (gap_busy) begin
+        gap_busy <= gap_count != 4'd14;
+        gap_count <= gap_count + 4'd1;
+      end
+    end
+  end
+
+  // Rounded update step, one stage after the product. Adding half an LSB after a shift by s - 1 and then
+  // halving gives the same result as adding 2^(s - 1) before the shift by s, on a much shorter adder.
+  logic [7:0]         delta_select;
+  logic signed [15:0] delta;
+  logic [4:0]         shift;
+  logic signed [19:0] scaled;
+  logic signed [20:0] rounded;
+
+  assign shift = 5'(gap_step) + 5'd9;
+  assign scaled = 20'(product >>> shift);
+  assign rounded = 21'(scaled) + 21'sd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delta_select <= '0;
+      delta <= '0;
+    end else begin
+      delta_select <= (stage2_kind == KIND_UPDATE && gap_adapt) ? 8'(1) << stage2_index : 8'd0;
+      if (stage2_kind == KIND_UPDATE) begin
+        delta <= 16'(rounded >>> 1);
+      end
+    end
+  end
+
+  // Partial sum accumulation and correction, on one adder. The DFE sum enters with the first product.
+  logic               commit_adjust;
+  logic               accumulate;
+  logic               negate;
+  logic signed [31:0] addend;
+  logic signed [31:0] sum;
+
+  assign commit_adjust = stage2_kind == KIND_ADJUST_ADD && !abort;
+  assign accumulate = stage2_kind == KIND_PARTIAL || (stage2_kind == KIND_ADJUST_SUB && !abort);
+  assign negate = stage2_kind == KIND_ADJUST_SUB;
+
+  always_comb begin
+    if (stage2_first) begin
+      addend = dfe_sum;
+    end else if (stage2_kind == KIND_ADJUST_SUB) begin
+      addend = partial_sum;
+    end else begin
+      addend = accumulator;
+    end
+  end
+
+  assign sum = addend + (negate ? ~32'(product) : 32'(product)) + 32'(negate);
+
+  logic accumulator_clock;
+  logic partial_sum_clock;
+
+  urx_clock_gate u_accumulator_gate (
+    .clk(clk),
+    .enable(accumulate || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(accumulator_clock)
+  );
+
+  urx_clock_gate u_partial_sum_gate (
+    .clk(clk),
+    .enable(stage2_last || commit_adjust || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(partial_sum_clock)
+  );
+
+  always_ff @(posedge accumulator_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= '0;
+    end else begin
+      accumulator <= sum;
+    end
+  end
+
+  always_ff @(posedge partial_sum_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_sum <= '0;
+    end else begin
+      partial_sum <= sum;
+    end
+  end
+
+  // Tap access from the ring. A write commits at once while a partial sum is still to be formed from the
+  // new taps (a sample in flight or the update phase of a gap), else through a correction of the partial sum.
+  // It waits while an adaptive update is being written, so the taps need only one write port.
+  logic direct_window;
+  logic commit_direct;
+  logic commit;
+
+  assign direct_window = valid1 || operand_kind == KIND_SAMPLE || stage1_kind == KIND_SAMPLE
+                         || stage2_kind == KIND_SAMPLE || valid5 || (gap_busy && gap_count < 4'd8);
+  assign commit_direct = pending && (pending_index == 3'd0 || direct_window) && !(|delta_select);
+  assign commit = commit_direct || (pending && commit_adjust);
+  assign adjust_start = pending && !commit_direct && !gap_busy && adjust_state == ADJUST_IDLE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adjust_state <= ADJUST_IDLE;
+    end else begin
+      if (abort || commit) begin
+        adjust_state <= ADJUST_IDLE;
+      end else if (adjust_start) begin
+        adjust_state <= ADJUST_SUB;
+      end else if (adjust_state == ADJUST_SUB) begin
+        adjust_state <= ADJUST_ADD;
+      end else if (adjust_state == ADJUST_ADD) begin
+        adjust_state <= ADJUST_WAIT;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      pending_index <= '0;
+      pending_data <= '0;
+      tap_done <= 1'b0;
+      tap_status <= STATUS_OK;
+      tap_rdata <= '0;
+    end else begin
+      tap_done <= 1'b0;
+      if (tap_req && ffe_adapt) begin
+        tap_done <= 1'b1;
+        tap_status <= STATUS_BUSY;
+        tap_rdata <= '0;
+      end else if (tap_req && tap_write) begin
+        pending <= 1'b1;
+        pending_index <= tap_index;
+        pending_data <= tap_wdata;
+      end else if (tap_req) begin
+        tap_done <= 1'b1;
+        tap_status <= STATUS_OK;
+        tap_rdata <= tap[tap_index];
+      end
+      if (commit) begin
+        pending <= 1'b0;
+        tap_done <= 1'b1;
+        tap_status <= STATUS_OK;
+        tap_rdata <= '0;
+      end
+    end
+  end
+
+  // Tap registers, each clocked only when it changes
+  logic               tap_write_enable [8];
+  logic               tap_clock [8];
+  logic signed [15:0] tap_selected;
+  logic signed [15:0] tap_updated;
+  logic signed [15:0] tap_write_value;
+  logic signed [15:0] tap0_q;
+  logic signed [15:0] tap1_q;
+  logic signed [15:0] tap2_q;
+  logic signed [15:0] tap3_q;
+  logic signed [15:0] tap4_q;
+  logic signed [15:0] tap5_q;
+  logic signed [15:0] tap6_q;
+  logic signed [15:0] tap7_q;
+
+  assign tap[0] = tap0_q;
+  assign tap[1] = tap1_q;
+  assign tap[2] = tap2_q;
+  assign tap[3] = tap3_q;
+  assign tap[4] = tap4_q;
+  assign tap[5] = tap5_q;
+  assign tap[6] = tap6_q;
+  assign tap[7] = tap7_q;
+
+  always_comb begin
+    tap_selected = '0;
+    for (int i = 0; i < 8; i++) begin
+      tap_selected = tap_selected | (delta_select[i] ? tap[i] : 16'd0);
+    end
+  end
+
+  assign tap_updated = saturate16(19'(tap_selected) + 19'(delta));
+  assign tap_write_value = commit ? pending_data : tap_updated;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      tap_write_enable[i] = (commit && pending_index == 3'(i)) || delta_select[i] || !rst_n;
+    end
+  end
+
+  urx_clock_gate u_tap0_gate (
+    .clk(clk),
+    .enable(tap_write_enable[0]),
+    .test_enable(scan_en),
+    .clk_gated(tap_clock[0])
+  );
+
+  always_ff @(posedge tap_clock[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap0_q <= 16'sh4000;
+    end else begin
+      tap0_q <= tap_write_value;
+    end
+  end
+
+  urx_clock_gate u_tap1_gate (
+    .clk(clk),
+    .enable(tap_write_enable[1]),
+    .test_enable(scan_en),
+    .clk_gated(tap_clock[1])
+  );
+
+  always_ff @(posedge tap_clock[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap1_q <= '0;
+    end else begin
+      tap1_q <= tap_write_value;
+    end
+  end
+
+  urx_clock_gate u_tap2_gate (
+    .clk(clk),
+    .enable(tap_write_enable[2]),
+    .test_enable(scan_en),
+    .clk_gated(tap_clock[2])
+  );
+
+  always_ff @(posedge tap_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap2_q <= '0;
+    end else begin
+      tap2_q <= tap_write_value;
+    end
+  end
+
+  urx_clock_gate u_tap3_gate (
+    .clk(clk),
+    .enable(tap_write_enable[3]),
+    .test_enable(scan_en),
+    .clk_gated(tap_clock[3])
+  );
+
+  always_ff @(posedge tap_clock[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap3_q <= '0;
+    end else begin
+      tap3_q <= tap_write_value;
+    end
+  end
+
+  urx_clock_gate u_tap4_gate (
+    .clk(clk),
+    .enable(tap_write_enable[4]),
+    .test_enable(scan_en),
+    .clk_gated(tap_clock[4])
+  );
+
+  always_ff @(posedge tap_clock[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap4_q <= '0;
+    end else begin
+      tap4_q <= tap_write_value;
+    end
+  end
+
+  urx_clock_gate u_tap5_gate (
+    .clk(clk),
+    .enable(tap_write_enable[5]),
+    .test_enable(scan_en),
+    .clk_gated(tap_clock[5])
+  );
+
+  always_ff @(posedge tap_clock[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap5_q <= '0;
+    end else begin
+      tap5_q <= tap_write_value;
+    end
+  end
+
+  urx_clock_gate u_tap6_gate (
+    .clk(clk),
+    .enable(tap_write_enable[6]),
+    .test_enable(scan_en),
+    .clk_gated(tap_clock[6])
+  );
+
+  always_ff @(posedge tap_clock[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap6_q <= '0;
+    end else begin
+      tap6_q <= tap_write_value;
+    end
+  end
+
+  urx_clock_gate u_tap7_gate (
+    .clk(clk),
+    .enable(tap_write_enable[7]),
+    .test_enable(scan_en),
+    .clk_gated(tap_clock[7])
+  );
+
+  always_ff @(posedge tap_clock[7] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap7_q <= '0;
+    end else begin
+      tap7_q <= tap_write_value;
+    end
+  end
+
+endmodule
