@@ -199,8 +199,10 @@ frame addressed to this node would collide with the response. It is
 discarded, not forwarded, and sets the sticky ``frame_error`` bit. The ring
 master must therefore leave 24 cycles between the first byte of a frame for
 this node and the first byte of the next frame. A frame cut short (valid low
-before byte 7) is forwarded as received, is not executed and sets
-``frame_error``.
+before byte 7) sets ``frame_error``. If it is for another node it is forwarded
+as received. If it is for this node it is neither forwarded nor executed, and
+it gets no response. Bytes ignored while the node waits after its reset set
+nothing.
 
 Status codes
 ~~~~~~~~~~~~
@@ -325,7 +327,15 @@ Pair p (0 to 3) has its registers at base B = 0x0010 * (p + 1).
      - bits 15:0 DFE tap (final only), read sign-extended
 
 A DELAY write stores the written value bits 15:0 clamped to the range 48 to
-1400. Read-back gives the stored value.
+1400. Read-back gives the stored value. Bits that no field names read 0, and
+writes to them are ignored.
+
+A configuration write reaches the core's copy within 8 ring cycles after the
+edge that samples the frame's last byte. After a ring reset the copy of the
+reset values lands within 8 ring cycles after the node leaves reset. After a
+core reset the coefficient clear starts within 4 cycles after the core leaves
+reset and takes 256 cycles, and the configuration copy lands within 8 ring
+cycles after ``core_ready`` rises in the ring domain.
 
 Coefficient memory
 ~~~~~~~~~~~~~~~~~~

@@ -129,8 +129,8 @@ PAM16 level step is thus 128 in y, which is 32 ADC codes with f0 = 1.0.
 FFE adaptation
 ~~~~~~~~~~~~~~
 
-If ``ffe_adapt`` is set and ``train`` is clear, after sample k every FFE tap is
-updated, and sample k + 1 uses the new taps:
+If ``ffe_adapt`` is set and ``train`` is clear at edge 5 of sample k, after
+sample k every FFE tap is updated, and sample k + 1 uses the new taps:
 
     f_i = sat16(f_i + ((e(k) r(k - i) + 2^(s - 1)) >>> s)),  i = 0 to 7,
     s = ffe_step + 10
@@ -144,7 +144,8 @@ The error stored for sample k in its set p is
 
 together with ``err_valid_p`` = 1 and ``err_delay_p`` = D, if sample k had an
 estimate. If it had none, ``err_valid_p`` is cleared. A lock loss clears
-every ``err_valid``.
+every ``err_valid``, including that of a sample whose error is still being
+formed in the receive pipeline.
 
 The pass for sample k (set p) updates every tap of the set, and the new taps
 replace the old ones in the SRAM, if ``cancel_adapt`` is set, ``err_valid_p``
@@ -178,7 +179,9 @@ enables. It measures the interval from each accepted sample to the next.
   later after place 15. A sample at any other edge, or no sample at the
   predicted edge, is a departure. The lock drops at that edge, ``lock_lost``
   is set and every ``err_valid`` is cleared. A departing sample cannot lock
-  the timing itself.
+  the timing itself, and neither can the first sample after a missed
+  prediction, which is a late sample (a sample one cycle late after a
+  32-cycle interval would otherwise lock on the wrong phase).
 - The set and symbol base follow from the place and the edge of place 0, so
   halting and re-enabling a pair never rotates its sets.
 
@@ -190,12 +193,13 @@ Pass
 
 The pass for a predicted sample starts 36 cycles before the sample's predicted
 arrival edge, so the pass for place j + 2 starts during the interval after
-place j. At its start the pass takes D, ``cancel_enable``, ``cancel_adapt`` and
-``train`` from the core's configuration copy and holds them for the pass and
+place j. At its start the pass takes D, ``cancel_enable``, ``cancel_adapt``,
+``train`` and ``cancel_step`` from the core's configuration copy and holds them for the pass and
 for the error of its sample. A pass starts only while the timing is locked,
 ``cancel_enable`` is set and no coefficient clear runs. Once started it always
 finishes, including its updates, even if the lock drops during it. Its
-estimate is used only if its sample then arrives at the predicted edge.
+estimate is used only if the lock that predicted the sample still holds when
+the sample arrives at the predicted edge.
 
 A sample has an estimate if its pass ran and the history held its whole
 window, that is n - D - (T - 1) >= 0 counting symbols from the end of the

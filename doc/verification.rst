@@ -1,0 +1,130 @@
+Verification
+============
+
+Testbench
+---------
+
+The testbench ``urx_tb`` drives ``urx`` from its pins alone and checks every
+``dec_valid`` and ``dec_symbol`` bit for bit against a reference model. The
+model is written from the Arithmetic, Sample timing and Schedule sections of
+the plan and works at sample level: it builds the symbol history from the
+``tx_sym`` stream, locks to the ``adc_valid`` edges, forms the estimate, the
+residual, the FFE output, the decision and the error, and adapts the FFE and
+the canceller with the plan's rounding and saturation. It also follows the
+error valid bit and its D, training, the coefficient clear after a core reset,
+the lock loss that keeps the taps, the 24-cycle acceptance rule, the pass
+that starts 36 cycles before the predicted arrival, and the rule that a sample
+has an estimate only once the history holds its whole window counted from the
+end of the core reset. ``CANCEL_MULTS`` is one constant of the model package
+and must equal the design's default.
+
+The ring crosses into the core asynchronously, so the bench cannot know the
+edge at which a configuration copy, an FFE tap write or the end of the
+coefficient clear takes effect. For each pair the model keeps one copy of the
+state for every order in which such a change can fall among that pair's
+passes and samples. Copies that disagree with a decision or with a ring
+read-back are dropped, copies that become equal are merged, and the run fails
+when no copy agrees. The model runs 320 cycles behind the design, so every
+ring access is posted to it before it reaches the first edge at which the
+access could act. We assume a copy lands within 64 core cycles after the last
+byte of the ring write, within 160 cycles after a ring reset and within 400
+cycles after a core reset, and that the clear ends 240 to 320 cycles after the
+core leaves reset.
+
+The signal generator transmits random PAM16 symbols on all pairs. Each pair
+has its own echo, a hybrid pulse with a slow tail and one reflection that
+spans 80 symbols after a bulk delay of D + 2, sampled at the eight phases of
+the 64.125-symbol spacing. The far end sends PAM16 at 17 ADC codes per level
+unit through a channel with 2% of postcursor, with noise of 0.5 codes rms, and
+the sum is quantized to 10 bits. Upstream samples come at the real cadence of
+fifteen 32-cycle intervals and one of 33, and the bench can drop, add, delay
+or advance one of them, or drop ``tx_valid`` for a cycle. The ring master sends
+frames on ``ring_in_*``, checks that nothing leaves the node before the
+response slot, and checks every response byte in its slot.
+
+The runs, with their wall time on the development machine (about 18 s
+together):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 18 12
+
+   * - run
+     - what it covers
+     - review cases
+     - time
+   * - ``workload``
+     - Four pairs at D = 48, 310, 777 and 1234. Training with the far end
+       silent from zero taps for 2,600 samples, which must lower the residual
+       echo power by a factor of 3 or more, then slicer-directed adaptation of
+       the canceller and FFE with the far end on, with fewer than 10% symbol
+       errors. Prints ``FIGURE decision_interval_cycles`` and ``FIGURE
+       adc_to_decision_cycles`` and gives the activity for power.
+     - R5, R12, S1
+     - 5.2 s
+   * - ``core_reset``
+     - Core resets in mid-traffic after one and after two ring writes since a
+       ring reset, with a write during the reset, and one with none. ``rst_n``
+       is held low for several microseconds during STATUS reads, coefficient
+       and FFE writes, and one request whose last byte meets the reset edge.
+       An access in the first ring cycle after the reset ends gets NOT_READY.
+       ACTIVE is compared with the ring's read-back. Pairs at D = 600 and
+       1400 run through a reset and are compared with the model, and taps
+       preloaded after a reset are used by the first passes.
+     - R1, R3, R7, S2
+     - 1.3 s
+   * - ``ring_reset``
+     - Ring resets in mid-traffic after one, two and three writes, with a
+       frame during the reset, an access at the first edge that accepts a
+       frame, and a frame still running when the node leaves reset. ACTIVE
+       must return to the reset values and the core's behaviour must follow.
+     - R1
+     - 0.7 s
+   * - ``limits``
+     - Pairs at D = 48 and 1400 (and 300, 900) with one ``adc_valid`` dropped,
+       added 4 and 26 cycles after a sample, delayed by 2 and by 1, advanced
+       by 2, a dropped place 0 and one cycle without ``tx_valid``, each with a
+       STATUS check and a write-one-to-clear. D is then stepped over eight
+       values at each limit, and every word alignment of both history
+       windows must occur at both limits. Coefficient words are read back at
+       the end.
+     - R2, R10, S3
+     - 1.6 s
+   * - ``phases``
+     - Halt and re-enable with the same D until the first pass after the
+       enable has fallen on each of the 16 places, with halts shorter and
+       longer than eight samples. The residual echo after the re-enable is
+       compared with the one before the halt.
+     - R2, S3
+     - 4.2 s
+   * - ``offsets``
+     - D, ``cancel_enable``, ``cancel_adapt``, ``ffe_adapt`` and ``train``
+       written with the write's last byte at each of the 32 cycle offsets
+       within a sample interval, one field per pair, with coefficient and
+       FFE read-back to resolve the model's copies.
+     - R6
+     - 4.5 s
+   * - ``registers``
+     - REVISION, SCRATCH, reset values, DELAY clamping, STEP and CONTROL
+       fields, ADDRESS for unmapped and read-only addresses, DFE registers,
+       coefficient words 0, 239 and 255 of every SRAM, FFE sign extension,
+       BUSY while the canceller runs or the FFE adapts, sticky STATUS bits,
+       forwarding of frames for other nodes and of responses, frames at 8,
+       15, 23 and 24 cycles after a frame to this node, a frame cut short,
+       and NOT_READY in and just after a core reset.
+     - R3
+     - 0.8 s
+
+Every run has a watchdog of 3 ms of simulated time and ends with ``BENCH
+PASS`` only when every check passed. A run that prints ``ERROR`` lines ends
+with ``BENCH FAIL``.
+
+Not covered by this testbench: the four-state run of R7 (unknown values after
+reset), the flow runs R4, R8, R9 and R11, scan, and the final revision's DFE.
+That no SRAM port pair meets on one address is asserted in the RTL, not here.
+The model keeps its copies per pair, so the bench does not check that one
+configuration copy reaches all four pairs at the same edge. A cut-short frame addressed to this node may
+leave either nothing or its received bytes. The case of a sample exactly one
+cycle late after a 32-cycle interval, and that of an early sample followed by
+a 33-cycle interval that ends at the edge an earlier pass predicted, are not
+driven.

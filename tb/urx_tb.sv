@@ -1,0 +1,1772 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of urx
+module urx_tb;
+  import urx_model_pkg::*;
+
+  // The model trails the design by LAG cycles, so that every ring access can post its change
+  // earlier the model reaches the first edge at which the change may act.
+  localparam int LAG = 320;
+  localparam int DEPTH = 1024;
+  localparam int BUCKETS = 64;
+  localparam real RING_PERIOD = 40.0;
+
+  localparam logic [15:0] REVISION_ADDRESS = 16'h0000;
+  localparam logic [15:0] SCRATCH_ADDRESS = 16'h0001;
+  localparam logic [15:0] STATUS_ADDRESS = 16'h0002;
+  localparam logic [15:0] RING_STATUS_ADDRESS = 16'h0003;
+  localparam int CONTROL = 0;
+  localparam int DELAY = 1;
+  localparam int STEP = 2;
+  localparam int ACTIVE = 3;
+  localparam int FFE0 = 4;
+  localparam int DFE1 = 12;
+  localparam logic [1:0] OK = 2'd0;
+  localparam logic [1:0] NOT_READY = 2'd1;
+  localparam logic [1:0] BUSY = 2'd2;
+  localparam logic [1:0] ADDRESS = 2'd3;
+
+  // control values
+  localparam logic [31:0] ENABLE = 32'h1;
+  localparam logic [31:0] ADAPT = 32'h2;
+  localparam logic [31:0] FFE_ADAPT = 32'h4;
+  localparam logic [31:0] TRAIN = 32'h8;
+
+  typedef enum int {
+    EV_RESET_ASSERT,
+    EV_RESET_RELEASE,
+    EV_CONFIG,
+    EV_TAP,
+    EV_COEF_WRITE,
+    EV_STATUS_CLEAR,
+    EV_STATUS_CHECK,
+    EV_ACTIVE_CHECK,
+    EV_COEF_CHECK,
+    EV_FFE_CHECK,
+    EV_BUCKET
+  } event_kind_t;
+
+  typedef struct {
+    event_kind_t  kind;
+    longint       stamp;
+    int           pair;
+    int           bank;
+    int           word;
+    logic [31:0]  value;
+    longint       first;
+    longint       last;
+    pair_config_t settings;
+  } model_event_t;
+
+  // ports
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic [31:0] tx_sym = '0;
+  logic        tx_valid = 0;
+  logic [39:0] adc_sample = '0;
+  logic        adc_valid = 0;
+  wire  [15:0] dec_symbol;
+  wire         dec_valid;
+  logic        ring_clk = 0;
+  logic        ring_rst_n = 0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_in_valid = 0;
+  wire  [7:0]  ring_out_data;
+  wire         ring_out_valid;
+  wire  [7:0]  scan_out;
+
+  urx dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tx_sym(tx_sym),
+    .tx_valid(tx_valid),
+    .adc_sample(adc_sample),
+    .adc_valid(adc_valid),
+    .dec_symbol(dec_symbol),
+    .dec_valid(dec_valid),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  string   test_name = "workload";
+  real     period_ns = 7.142;
+  int      errors = 0;
+  bit      started = 0;
+  longint  cycle = 0;
+  realtime core_edge_time = 0;
+  longint  ring_cycle = 0;
+  realtime ring_edge_time = 0;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.142;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #13.0;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    core_edge_time = $realtime;
+  end
+
+  int repeats[string];
+  int printed = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (!repeats.exists(message)) repeats[message] = 0;
+    repeats[message]++;
+    if (printed < 60 && repeats[message] <= 2) begin
+      printed++;
+      $display("ERROR at %0.1f ns (cycle %0d, model cycle %0d): %s", $realtime, cycle, model_cycle, message);
+      if (printed == 60) $display("ERROR further errors not printed");
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model state
+  // ------------------------------------------------------------------
+  urx_symbols    symbols;
+  urx_timing     timing;
+  urx_signal     signal;
+  urx_pair_model candidates[4][$];
+  longint        model_cycle = 1;
+  model_event_t  events[$];
+  longint        decision_edges[$];
+  longint        decision_sources[$];
+  logic [15:0]   held_symbol = '0;
+  pair_config_t  release_config[4];
+  int            max_candidates = 1;
+
+  // records of the design's pins, by cycle
+  logic [31:0] record_tx[DEPTH];
+  bit          record_tx_valid[DEPTH];
+  bit          record_adc_valid[DEPTH];
+  int          record_adc[DEPTH][4];
+  int          record_far[DEPTH][4];
+  real         record_far_level[DEPTH][4];
+  bit          record_far_on[DEPTH];
+  bit          record_dec_valid[DEPTH];
+  logic [15:0] record_dec_symbol[DEPTH];
+
+  // measurements
+  int     bucket = -1;
+  real    residual_power[4][BUCKETS];
+  int     residual_samples[4][BUCKETS];
+  real    estimate_power[4][BUCKETS];
+  int     estimate_samples[4][BUCKETS];
+  int     symbol_errors[4][BUCKETS];
+  int     symbol_samples[4][BUCKETS];
+  longint decision_count = 0;
+  longint first_decision = -1;
+  longint last_decision = -1;
+  int     max_latency = 0;
+  int     status_checks = 0;
+  int     active_checks = 0;
+  int     coefficient_checks = 0;
+  int     ffe_checks = 0;
+  int     alignment_seen[4][2][8];
+  bit     had_pass[4];
+  int     first_pass_place[4][$];
+  int     pass_phase_seen[4][16];
+
+  function automatic void post(model_event_t ev);
+    int position;
+    if (ev.stamp < 1) ev.stamp = 1;
+    if (ev.first < 1) ev.first = 1;
+    if (ev.stamp < model_cycle) begin
+      fail($sformatf("bench posted event %s for cycle %0d after the model reached %0d", ev.kind.name(), ev.stamp,
+                     model_cycle));
+      ev.stamp = model_cycle;
+    end
+    position = events.size();
+    while (position > 0 && events[position - 1].stamp > ev.stamp) position--;
+    events.insert(position, ev);
+  endfunction
+
+  function automatic model_event_t new_event(event_kind_t kind, longint stamp);
+    model_event_t ev;
+    ev.kind = kind;
+    ev.stamp = stamp;
+    ev.pair = 0;
+    ev.bank = 0;
+    ev.word = 0;
+    ev.value = '0;
+    ev.first = stamp;
+    ev.last = stamp;
+    ev.settings = '0;
+    return ev;
+  endfunction
+
+  function automatic void prune(int p, urx_pair_model kept[$], string what);
+    if (kept.size() == 0) begin
+      fail($sformatf("pair %0d: %s matches none of %0d model copies", p, what, candidates[p].size()));
+    end else begin
+      candidates[p] = kept;
+    end
+  endfunction
+
+  function automatic void handle_event(model_event_t ev, longint e);
+    case (ev.kind)
+      EV_RESET_ASSERT: begin
+        timing.reset_assert(e);
+        for (int p = 0; p < 4; p++) begin
+          foreach (candidates[p][i]) candidates[p][i].reset_assert();
+          had_pass[p] = 0;
+        end
+        decision_edges.delete();
+        decision_sources.delete();
+        held_symbol = '0;
+      end
+
+      EV_RESET_RELEASE: begin
+        longint origin;
+        origin = ev.stamp + 2;
+        timing.reset_release(origin);
+        for (int p = 0; p < 4; p++) begin
+          urx_pair_model list[$];
+          list = candidates[p];
+          foreach (list[i])
+            list[i].reset_release(origin, origin + 240, origin + 320, release_config[p], origin - 2, origin + 400);
+          merge(list);
+          candidates[p] = list;
+        end
+      end
+
+      EV_CONFIG: begin
+        foreach (candidates[ev.pair][i])
+          if (!candidates[ev.pair][i].in_reset) candidates[ev.pair][i].post_config(ev.settings, ev.first, ev.last);
+      end
+
+      EV_TAP: begin
+        foreach (candidates[ev.pair][i])
+          candidates[ev.pair][i].post_tap(ev.word, int'($signed(ev.value[15:0])), ev.first, ev.last);
+      end
+
+      EV_COEF_WRITE: begin
+        foreach (candidates[ev.pair][i]) candidates[ev.pair][i].coef[ev.bank][ev.word] = ev.value;
+      end
+
+      EV_STATUS_CLEAR: timing.clear_flags(ev.value, e);
+
+      EV_STATUS_CHECK: begin
+        logic [31:0] expected;
+        logic [31:0] stable;
+        expected = timing.status_image();
+        stable = timing.status_stable_mask(ev.first - 2);
+        status_checks++;
+        $display("STATUS read 0x%08x at cycle %0d, model 0x%08x, bits checked 0x%02x", ev.value, ev.last, expected,
+                 stable & 32'h71);
+        if (((ev.value ^ expected) & stable & 32'h71) != 0)
+          fail($sformatf("STATUS read 0x%08x, model 0x%08x (bits checked 0x%02x)", ev.value, expected, stable & 32'h71));
+      end
+
+      EV_ACTIVE_CHECK: begin
+        urx_pair_model kept[$];
+        active_checks++;
+        foreach (candidates[ev.pair][i])
+          if (active_image(candidates[ev.pair][i].settings) == (ev.value & 32'h001f_07ff)) kept.push_back(candidates[ev.pair][i]);
+        prune(ev.pair, kept, $sformatf("ACTIVE 0x%08x (model 0x%08x)", ev.value,
+                                       active_image(candidates[ev.pair][0].settings)));
+      end
+
+      EV_COEF_CHECK: begin
+        urx_pair_model kept[$];
+        logic [31:0] mask;
+        mask = used_bits(ev.bank);
+        coefficient_checks++;
+        foreach (candidates[ev.pair][i])
+          if (((candidates[ev.pair][i].coef[ev.bank][ev.word] ^ ev.value) & mask) == 0) kept.push_back(candidates[ev.pair][i]);
+        prune(ev.pair, kept, $sformatf("coefficient bank %0d word %0d read 0x%08x (model 0x%08x)", ev.bank, ev.word,
+                                       ev.value, candidates[ev.pair][0].coef[ev.bank][ev.word]));
+      end
+
+      EV_FFE_CHECK: begin
+        urx_pair_model kept[$];
+        ffe_checks++;
+        foreach (candidates[ev.pair][i])
+          if (32'(candidates[ev.pair][i].ffe[ev.word]) == ev.value) kept.push_back(candidates[ev.pair][i]);
+        prune(ev.pair, kept, $sformatf("FFE%0d read 0x%08x (model 0x%08x)", ev.word, ev.value,
+                                       32'(candidates[ev.pair][0].ffe[ev.word])));
+      end
+
+      EV_BUCKET: bucket = int'($signed(ev.value));
+
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_decision(int p, int observed, longint e);
+    urx_pair_model kept[$];
+    foreach (candidates[p][i])
+      if (candidates[p][i].decision_due && candidates[p][i].decision_edge == e && candidates[p][i].decision == observed)
+        kept.push_back(candidates[p][i]);
+    if (kept.size() == 0) begin
+      urx_pair_model c;
+      c = candidates[p][0];
+      fail($sformatf("pair %0d decision for the sample at cycle %0d: design %0d, model %0d (%0d copies); x %0d estimate %0d (valid %0d) r %0d y %0d",
+                     p, e - 7, observed, c.decision, candidates[p].size(), c.last_x, c.last_estimate,
+                     c.last_has_estimate, c.last_r, c.last_y));
+      kept = candidates[p];
+    end
+    foreach (kept[i]) begin
+      kept[i].decision_due = 0;
+      kept[i].last_decision = observed;
+    end
+    candidates[p] = kept;
+  endfunction
+
+  function automatic void model_step(longint e);
+    int slot;
+    timing_event_t ev;
+    bit expected_valid;
+    longint source;
+    slot = int'(e % DEPTH);
+
+    while (events.size() > 0 && events[0].stamp <= e) handle_event(events.pop_front(), e);
+
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] word;
+      word = record_tx_valid[slot] ? record_tx[slot] : 32'h0;
+      symbols.put(p, 2 * e, int'($signed(word[8 * p +: 4])));
+      symbols.put(p, 2 * e + 1, int'($signed(word[8 * p + 4 +: 4])));
+    end
+
+    ev = timing.step(e, record_adc_valid[slot], record_tx_valid[slot]);
+    if (ev.accepted) begin
+      decision_edges.push_back(e + 7);
+      decision_sources.push_back(e);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      urx_pair_model list[$];
+      list = candidates[p];
+      expand(list, e, ev);
+      foreach (list[i]) list[i].step(e, ev, record_adc[slot][p]);
+      if (ev.accepted || ev.pass_start) merge(list);
+      candidates[p] = list;
+      if (list.size() > max_candidates) max_candidates = list.size();
+      if (list.size() > 400) begin
+        fail($sformatf("pair %0d: more than 400 model copies", p));
+        candidates[p] = '{list[0]};
+      end
+    end
+
+    if (ev.accepted) measure_sample(e, ev, slot);
+
+    // outputs registered at this edge
+    expected_valid = decision_edges.size() > 0 && decision_edges[0] == e;
+    source = 0;
+    if (expected_valid) begin
+      void'(decision_edges.pop_front());
+      source = decision_sources.pop_front();
+    end
+    if (record_dec_valid[slot] != expected_valid) begin
+      fail($sformatf("dec_valid %0d at cycle %0d, model %0d", record_dec_valid[slot], e, expected_valid));
+    end else if (expected_valid) begin
+      int source_slot;
+      source_slot = int'(source % DEPTH);
+      for (int p = 0; p < 4; p++) begin
+        int observed;
+        observed = int'($signed(record_dec_symbol[slot][4 * p +: 4]));
+        check_decision(p, observed, e);
+        if (bucket >= 0 && record_far_on[source_slot]) begin
+          symbol_samples[p][bucket]++;
+          if (observed != record_far[source_slot][p]) symbol_errors[p][bucket]++;
+        end
+      end
+      if (e + 1 - source > max_latency) max_latency = int'(e + 1 - source);
+      if (first_decision < 0) first_decision = e;
+      last_decision = e;
+      decision_count++;
+    end
+    if (!record_dec_valid[slot] && record_dec_symbol[slot] != held_symbol)
+      fail($sformatf("dec_symbol changed to 0x%04x without dec_valid at cycle %0d", record_dec_symbol[slot], e));
+    if (record_dec_valid[slot]) held_symbol = record_dec_symbol[slot];
+  endfunction
+
+  function automatic void measure_sample(longint e, timing_event_t ev, int slot);
+    for (int p = 0; p < 4; p++) begin
+      urx_pair_model c;
+      real residual;
+      c = candidates[p][0];
+      residual = real'(c.last_r) - 4.0 * record_far_level[slot][p];
+      if (bucket >= 0) begin
+        residual_power[p][bucket] += residual * residual;
+        residual_samples[p][bucket]++;
+        if (c.last_has_estimate) begin
+          estimate_power[p][bucket] += residual * residual;
+          estimate_samples[p][bucket]++;
+        end
+      end
+      if (c.last_base >= 0) begin
+        longint relative;
+        relative = c.last_base - 2 * c.origin;
+        alignment_seen[p][0][int'(relative % 8)]++;
+        alignment_seen[p][1][int'((relative - 513 + 8 * 1024) % 8)]++;
+        if (!had_pass[p]) begin
+          first_pass_place[p].push_back(ev.place);
+          pass_phase_seen[p][ev.place]++;
+        end
+      end
+      had_pass[p] = c.last_base >= 0;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Signal generator and upstream sample cadence
+  // ------------------------------------------------------------------
+  longint nominal_edge = 40;
+  int     nominal_place = 3;
+  longint last_nominal_edge = 8;
+  int     last_nominal_place = 2;
+  longint present_edge = 40;
+  longint extra_edge = -1;
+  longint last_present_edge = -100;
+  longint tx_gap_cycle = -1;
+  int     drop_place = -1;
+  int     delay_place = -1;
+  int     delay_amount = 0;
+  int     early_place = -1;
+  int     early_amount = 0;
+  int     extra_place = -1;
+  int     extra_offset = 0;
+  longint sample_count = 0;
+  int     pending_value[4];
+  real    pending_far_level[4];
+  int     pending_far_code[4];
+  bit     pending_far_on;
+  int     presented_value[4];
+
+  function automatic void advance_cadence();
+    last_nominal_edge = nominal_edge;
+    last_nominal_place = nominal_place;
+    nominal_edge += (nominal_place == 15) ? 33 : 32;
+    nominal_place = (nominal_place + 1) % 16;
+    signal.next_far_symbols();
+    present_edge = nominal_edge;
+    if (drop_place == nominal_place) begin
+      present_edge = -1;
+      drop_place = -1;
+    end
+    if (delay_place == nominal_place) begin
+      present_edge += delay_amount;
+      delay_place = -1;
+    end
+    if (early_place == nominal_place) begin
+      present_edge -= early_amount;
+      early_place = -1;
+    end
+    if (extra_place == nominal_place) begin
+      extra_edge = nominal_edge + extra_offset;
+      extra_place = -1;
+    end
+    sample_count++;
+  endfunction
+
+  // drives the inputs that edge e samples
+  function automatic void generate_inputs(longint e);
+    logic [31:0] word;
+    logic [39:0] samples;
+    int slot;
+    bit sample;
+    slot = int'(e % DEPTH);
+    word = signal.transmit(e);
+    sample = 0;
+
+    if (e == nominal_edge - 20) begin
+      for (int p = 0; p < 4; p++) begin
+        pending_value[p] = signal.adc(p, 2 * nominal_edge + ((nominal_place >= 8) ? 1 : 0), nominal_place % 8);
+        pending_far_level[p] = signal.last_far[p];
+        pending_far_code[p] = signal.far_code[p];
+      end
+      pending_far_on = signal.far_enable;
+    end
+
+    samples = {signal.random32(), signal.random32()};
+    record_far_on[slot] = 0;
+    for (int p = 0; p < 4; p++) begin
+      record_adc[slot][p] = 0;
+      record_far[slot][p] = 0;
+      record_far_level[slot][p] = 0.0;
+    end
+    if (e == present_edge || e == extra_edge) begin
+      sample = 1;
+      if (e == present_edge) begin
+        foreach (presented_value[p]) presented_value[p] = pending_value[p];
+        record_far_on[slot] = pending_far_on;
+        for (int p = 0; p < 4; p++) begin
+          record_far[slot][p] = pending_far_code[p];
+          record_far_level[slot][p] = pending_far_level[p];
+        end
+        last_present_edge = e;
+      end
+      for (int p = 0; p < 4; p++) begin
+        samples[10 * p +: 10] = 10'(presented_value[p]);
+        record_adc[slot][p] = presented_value[p];
+      end
+    end
+    if (e >= nominal_edge && e >= present_edge) advance_cadence();
+
+    tx_sym = word;
+    tx_valid = (e != tx_gap_cycle);
+    adc_valid = sample;
+    adc_sample = samples;
+    record_tx[slot] = word;
+    record_tx_valid[slot] = (e != tx_gap_cycle);
+    record_adc_valid[slot] = sample;
+  endfunction
+
+  always @(negedge clk) begin
+    if (started) begin
+      int slot;
+      slot = int'(cycle % DEPTH);
+      record_dec_valid[slot] = dec_valid;
+      record_dec_symbol[slot] = dec_symbol;
+      generate_inputs(cycle + 1);
+      while (model_cycle <= cycle - LAG) begin
+        model_step(model_cycle);
+        model_cycle++;
+      end
+    end
+  end
+
+  // nominal arrival at or earlier cycle c
+  function automatic longint arrival_before(longint c, output int place);
+    longint a;
+    int pl;
+    a = last_nominal_edge;
+    pl = last_nominal_place;
+    while (a + ((pl == 15) ? 33 : 32) <= c) begin
+      a += (pl == 15) ? 33 : 32;
+      pl = (pl + 1) % 16;
+    end
+    place = pl;
+    return a;
+  endfunction
+
+  // first nominal arrival of place j after cycle c
+  function automatic longint next_arrival_of(int j, longint c);
+    longint a;
+    int pl;
+    a = last_nominal_edge;
+    pl = last_nominal_place;
+    while (a <= c || pl != j) begin
+      a += (pl == 15) ? 33 : 32;
+      pl = (pl + 1) % 16;
+    end
+    return a;
+  endfunction
+
+  task automatic wait_samples(input int n);
+    longint target;
+    target = sample_count + n;
+    while (sample_count < target) @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_model(input longint c);
+    while (model_cycle <= c) @(negedge clk);
+  endtask
+
+  task automatic set_bucket(input int b);
+    model_event_t ev;
+    ev = new_event(EV_BUCKET, cycle + 1);
+    ev.value = 32'(b);
+    post(ev);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring master
+  // ------------------------------------------------------------------
+  logic [8:0]  ring_log[256];
+  longint      ring_core_cycle[256];
+  longint      last_frame_start = -100;
+  longint      ring_accept_from = 0;
+  longint      ring_bytes_seen = 0;
+  longint      ring_bytes_expected = 0;
+  bit          frame_error_flag = 0;
+  logic [31:0] scratch = '0;
+  logic [31:0] control[4];
+  logic [31:0] delay_register[4];
+  logic [31:0] step_register[4];
+  longint      last_config_cycle = 0;
+  longint      last_sent = 0;
+  longint      last_answered = 0;
+  logic [1:0]  last_status = OK;
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    ring_edge_time = $realtime;
+    ring_core_cycle[int'(ring_cycle % 256)] = cycle;
+  end
+
+  always @(negedge ring_clk) begin
+    ring_log[int'(ring_cycle % 256)] = {ring_out_valid, ring_out_data};
+    if (started) begin
+      if (!ring_out_valid && ring_out_data != 8'h00) fail("ring_out_data not zero while ring_out_valid is low");
+      if (!ring_rst_n && ring_out_valid) fail("ring_out_valid high during ring reset");
+      if (ring_out_valid) ring_bytes_seen++;
+    end
+  end
+
+  function automatic void ring_defaults();
+    scratch = '0;
+    frame_error_flag = 0;
+    for (int p = 0; p < 4; p++) begin
+      control[p] = '0;
+      delay_register[p] = 32'(DELAY_MIN);
+      step_register[p] = 32'h0000_0606;
+    end
+  endfunction
+
+  function automatic pair_config_t ring_config(int p);
+    return config_from_registers(control[p], delay_register[p], step_register[p]);
+  endfunction
+
+  // core cycle at a future ring edge
+  function automatic longint core_cycle_at(longint ring_edge);
+    realtime t;
+    t = ring_edge_time + RING_PERIOD * (ring_edge - ring_cycle);
+    return cycle + longint'($floor((t - core_edge_time) / period_ns));
+  endfunction
+
+  task automatic send_frame(input logic [7:0] bytes[8], input int length, input longint start, output longint c0);
+    if (start < 0) begin
+      @(negedge ring_clk);
+      while (ring_cycle + 1 < last_frame_start + 24 || ring_cycle + 1 < ring_accept_from) @(negedge ring_clk);
+    end else begin
+      while (ring_cycle < start - 1) @(negedge ring_clk);
+      if (ring_cycle != start - 1) fail($sformatf("frame start %0d missed", start));
+    end
+    c0 = ring_cycle + 1;
+    last_frame_start = c0;
+    for (int i = 0; i < length; i++) begin
+      ring_in_valid = 1;
+      ring_in_data = bytes[i];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 0;
+    ring_in_data = '0;
+  endtask
+
+  // two frames to this node, the second starting gap cycles after the first
+  task automatic send_two_frames(input logic [7:0] first[8], input logic [7:0] second[8], input int gap, output longint c0);
+    @(negedge ring_clk);
+    while (ring_cycle + 1 < last_frame_start + 24) @(negedge ring_clk);
+    c0 = ring_cycle + 1;
+    for (int i = 0; i < gap + 8; i++) begin
+      ring_in_valid = (i < 8) || (i >= gap);
+      ring_in_data = (i < 8) ? first[i] : ((i >= gap) ? second[i - gap] : 8'h00);
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    last_frame_start = c0 + gap;
+  endtask
+
+  // the response to a frame whose first byte was sampled at c0
+  function automatic void check_response(longint c0, bit write, logic [15:0] address, output logic [1:0] status,
+                                         output logic [31:0] read_data);
+    logic [8:0] response[8];
+    for (longint c = c0 + 1; c < c0 + 16; c++)
+      if (ring_log[int'(c % 256)][8]) fail($sformatf("ring output at slot offset %0d of a frame to this node", c - c0));
+    for (int i = 0; i < 8; i++) response[i] = ring_log[int'((c0 + 16 + i) % 256)];
+    status = 2'bxx;
+    read_data = '0;
+    if (!response[0][8]) begin
+      fail($sformatf("no response to %s 0x%04x in its slot", write ? "write" : "read", address));
+      status = NOT_READY;
+    end else begin
+      ring_bytes_expected += 8;
+      foreach (response[i])
+        if (!response[i][8]) fail($sformatf("response byte %0d missing", i));
+      if (response[0][7:0] != 8'hff) fail($sformatf("response byte 0 is 0x%02x", response[0][7:0]));
+      if (response[1][7] != 1'b1 || response[1][6:3] != 4'h0 || response[1][0] != write)
+        fail($sformatf("response byte 1 is 0x%02x for a %s", response[1][7:0], write ? "write" : "read"));
+      if ({response[2][7:0], response[3][7:0]} != address)
+        fail($sformatf("response address 0x%02x%02x for 0x%04x", response[2][7:0], response[3][7:0], address));
+      status = response[1][2:1];
+      read_data = {response[4][7:0], response[5][7:0], response[6][7:0], response[7][7:0]};
+      if ((write || status != OK) && read_data != 0) fail($sformatf("response data 0x%08x not zero", read_data));
+    end
+  endfunction
+
+  function automatic void frame_bytes(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                      output logic [7:0] bytes[8]);
+    bytes[0] = 8'h00;
+    bytes[1] = {7'h00, write};
+    bytes[2] = address[15:8];
+    bytes[3] = address[7:0];
+    bytes[4] = data[31:24];
+    bytes[5] = data[23:16];
+    bytes[6] = data[15:8];
+    bytes[7] = data[7:0];
+  endfunction
+
+  // one request to this node and its response in the fixed slot
+  task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] data, input longint start,
+                             output logic [1:0] status, output logic [31:0] read_data);
+    logic [7:0] bytes[8];
+    longint c0;
+    frame_bytes(write, address, data, bytes);
+    send_frame(bytes, 8, start, c0);
+    while (ring_cycle < c0 + 24) @(negedge ring_clk);
+    @(negedge ring_clk);
+    check_response(c0, write, address, status, read_data);
+    if (ring_log[int'((c0 + 24) % 256)][8]) fail("ring output after the response slot");
+    last_sent = ring_core_cycle[int'((c0 + 7) % 256)];
+    last_answered = ring_core_cycle[int'((c0 + 16) % 256)];
+    last_status = status;
+  endtask
+
+  function automatic bit is_pair_register(logic [15:0] address);
+    return address >= 16'h0010 && address < 16'h0050;
+  endfunction
+
+  function automatic bit is_coefficient(logic [15:0] address);
+    return address >= 16'h1000 && address < 16'h1800;
+  endfunction
+
+  function automatic void post_config(int p, longint sent);
+    model_event_t ev;
+    ev = new_event(EV_CONFIG, sent - 27);
+    ev.pair = p;
+    ev.settings = ring_config(p);
+    ev.first = sent - 27;
+    ev.last = sent + 64;
+    post(ev);
+    last_config_cycle = sent + 64;
+  endfunction
+
+  // what an accepted write changes
+  function automatic void apply_write(logic [15:0] address, logic [31:0] data, longint sent, longint answered);
+    model_event_t ev;
+    if (address == SCRATCH_ADDRESS) scratch = data;
+    if (address == RING_STATUS_ADDRESS && data[4]) frame_error_flag = 0;
+    if (address == STATUS_ADDRESS) begin
+      ev = new_event(EV_STATUS_CLEAR, answered);
+      ev.value = data;
+      post(ev);
+    end
+    if (is_pair_register(address)) begin
+      int p;
+      int offset;
+      p = int'(address[7:4]) - 1;
+      offset = int'(address[3:0]);
+      if (offset == CONTROL) control[p] = data & 32'hf;
+      if (offset == DELAY) delay_register[p] = 32'(clamp_delay(data));
+      if (offset == STEP) step_register[p] = data & 32'h0f0f;
+      if (offset <= STEP) post_config(p, sent);
+      if (offset >= FFE0 && offset < FFE0 + 8) begin
+        ev = new_event(EV_TAP, sent - 2);
+        ev.pair = p;
+        ev.word = offset - FFE0;
+        ev.value = data;
+        ev.first = sent - 2;
+        ev.last = answered + 6;
+        post(ev);
+      end
+    end
+    if (is_coefficient(address)) begin
+      ev = new_event(EV_COEF_WRITE, answered);
+      ev.pair = int'(address[10:9]);
+      ev.bank = int'(address[8]);
+      ev.word = int'(address[7:0]);
+      ev.value = data;
+      post(ev);
+    end
+  endfunction
+
+  // what a read shows, checked when the model reaches it
+  function automatic void check_read(logic [15:0] address, logic [31:0] data, longint sent, longint answered);
+    model_event_t ev;
+    if (address == STATUS_ADDRESS) begin
+      ev = new_event(EV_STATUS_CHECK, answered + 2);
+      ev.value = data;
+      ev.first = sent;
+      ev.last = answered;
+      post(ev);
+    end
+    if (is_pair_register(address)) begin
+      int p;
+      int offset;
+      p = int'(address[7:4]) - 1;
+      offset = int'(address[3:0]);
+      case (offset)
+        CONTROL: if ((data & 32'h1f) != control[p]) fail($sformatf("CONTROL%0d read 0x%08x, written 0x%0x", p, data, control[p]));
+        DELAY: if (data != delay_register[p]) fail($sformatf("DELAY%0d read 0x%08x, stored %0d", p, data, delay_register[p]));
+        STEP: if ((data & 32'h000f_0f0f) != step_register[p]) fail($sformatf("STEP%0d read 0x%08x, written 0x%08x", p, data, step_register[p]));
+        ACTIVE: begin
+          ev = new_event(EV_ACTIVE_CHECK, answered);
+          ev.pair = p;
+          ev.value = data;
+          post(ev);
+        end
+        default: begin
+          if (offset >= FFE0 && offset < FFE0 + 8) begin
+            if (data[31:16] != {16{data[15]}}) fail($sformatf("FFE%0d of pair %0d read 0x%08x, not sign-extended", offset - FFE0, p, data));
+            ev = new_event(EV_FFE_CHECK, answered);
+            ev.pair = p;
+            ev.word = offset - FFE0;
+            ev.value = data;
+            post(ev);
+          end
+          if (offset >= DFE1 && data != 0) fail($sformatf("DFE%0d of pair %0d read 0x%08x in the base revision", offset - DFE1 + 1, p, data));
+        end
+      endcase
+    end
+    if (is_coefficient(address)) begin
+      ev = new_event(EV_COEF_CHECK, answered);
+      ev.pair = int'(address[10:9]);
+      ev.bank = int'(address[8]);
+      ev.word = int'(address[7:0]);
+      ev.value = data;
+      post(ev);
+    end
+    if (address == REVISION_ADDRESS && data != 32'h5552_0001) fail($sformatf("REVISION read 0x%08x", data));
+    if (address == SCRATCH_ADDRESS && data != scratch) fail($sformatf("SCRATCH read 0x%08x, written 0x%08x", data, scratch));
+    if (address == RING_STATUS_ADDRESS && data[4] != frame_error_flag)
+      fail($sformatf("RING_STATUS frame_error %0d, expected %0d", data[4], frame_error_flag));
+  endfunction
+
+  // One process runs every ring access, so that the long access sequence exists once in the
+  // simulation model rather than at each of the many call sites.
+  bit          request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic [1:0]  request_expected;
+  longint      request_start;
+  logic [31:0] request_result;
+  bit          request_busy = 0;
+
+  task automatic execute_request();
+    logic [1:0] status;
+    logic [31:0] read_data;
+    ring_access(request_write, request_address, request_data, request_start, status, read_data);
+    if (status !== request_expected)
+      fail($sformatf("%s 0x%04x gave status %0d, expected %0d", request_write ? "write" : "read", request_address,
+                     status, request_expected));
+    if (status === OK && request_write) apply_write(request_address, request_data, last_sent, last_answered);
+    if (status === OK && !request_write) check_read(request_address, read_data, last_sent, last_answered);
+    request_result = read_data;
+  endtask
+
+  initial begin
+    forever begin
+      wait (request_busy);
+      execute_request();
+      request_busy = 0;
+    end
+  end
+
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected,
+                        output logic [31:0] read_data, input longint start = -1);
+    while (request_busy) @(negedge ring_clk);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_expected = expected;
+    request_start = start;
+    request_busy = 1;
+    while (request_busy) @(negedge ring_clk);
+    read_data = request_result;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected = OK,
+                                input longint start = -1);
+    logic [31:0] unused;
+    access(1, address, data, expected, unused, start);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data, input logic [1:0] expected = OK,
+                               input longint start = -1);
+    access(0, address, 32'h0, expected, data, start);
+  endtask
+
+  task automatic check_register(input logic [15:0] address, input logic [1:0] expected = OK, input longint start = -1);
+    logic [31:0] data;
+    access(0, address, 32'h0, expected, data, start);
+  endtask
+
+  function automatic logic [15:0] pair_address(int p, int offset);
+    return 16'(16 * (p + 1) + offset);
+  endfunction
+
+  function automatic logic [15:0] coef_address(int p, int bank, int word);
+    return 16'(16'h1000 + 16'h200 * p + 16'h100 * bank + word);
+  endfunction
+
+  task automatic wait_config_settled();
+    while (cycle <= last_config_cycle + 8) @(negedge clk);
+  endtask
+
+  task automatic check_core_ready(input bit expected);
+    logic [31:0] data;
+    read_register(RING_STATUS_ADDRESS, data);
+    if (data[0] != expected) fail($sformatf("core_ready is %0d, expected %0d", data[0], expected));
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    for (int i = 0; i < 12; i++) begin
+      read_register(RING_STATUS_ADDRESS, data);
+      if (data[0]) return;
+    end
+    fail("core_ready did not rise within 12 reads after the core reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+  function automatic bit release_safe(longint origin);
+    if (last_present_edge > origin - 8) return 0;
+    if (present_edge >= 0 && present_edge < origin + 6) return 0;
+    if (extra_edge >= origin - 8 && extra_edge < origin + 6) return 0;
+    return 1;
+  endfunction
+
+  task automatic assert_core_reset();
+    model_event_t ev;
+    @(negedge clk);
+    #0.5;
+    rst_n = 0;
+    ev = new_event(EV_RESET_ASSERT, cycle + 1);
+    post(ev);
+  endtask
+
+  // anywhere in the cycle, away from the rising edge
+  task automatic assert_core_reset_now();
+    model_event_t ev;
+    if ($realtime - core_edge_time < 0.5 || $realtime - core_edge_time > period_ns - 0.5) #1.0;
+    rst_n = 0;
+    ev = new_event(EV_RESET_ASSERT, cycle + 1);
+    post(ev);
+  endtask
+
+  task automatic release_core_reset();
+    model_event_t ev;
+    @(negedge clk);
+    while (!release_safe(cycle + 3)) @(negedge clk);
+    #0.5;
+    rst_n = 1;
+    for (int p = 0; p < 4; p++) release_config[p] = ring_config(p);
+    ev = new_event(EV_RESET_RELEASE, cycle + 1);
+    post(ev);
+  endtask
+
+  // a core reset that starts just after a frame's last byte
+  longint reset_ring_edge = -1;
+
+  always @(posedge ring_clk) begin
+    if (ring_cycle == reset_ring_edge) begin
+      #5.0;
+      assert_core_reset_now();
+    end
+  end
+
+  task automatic assert_ring_reset();
+    @(negedge ring_clk);
+    #1.0;
+    ring_rst_n = 0;
+    ring_defaults();
+  endtask
+
+  // returns the first edge that accepts a frame
+  task automatic release_ring_reset(output longint accept_from);
+    longint released;
+    @(negedge ring_clk);
+    #1.0;
+    ring_rst_n = 1;
+    accept_from = ring_cycle + 4;
+    ring_accept_from = accept_from;
+    released = cycle;
+    for (int p = 0; p < 4; p++) begin
+      model_event_t ev;
+      ev = new_event(EV_CONFIG, released - 27);
+      ev.pair = p;
+      ev.settings = ring_config(p);
+      ev.first = released - 27;
+      ev.last = released + 160;
+      post(ev);
+    end
+    last_config_cycle = released + 160;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common sequences
+  // ------------------------------------------------------------------
+  task automatic power_up();
+    longint accept_from;
+    rst_n = 0;
+    ring_rst_n = 0;
+    ring_defaults();
+    started = 1;
+    #95.0;
+    release_ring_reset(accept_from);
+    wait_cycles(6);
+    release_core_reset();
+    wait_core_ready();
+  endtask
+
+  task automatic configure_pair(input int p, input int delay_value, input logic [31:0] step, input logic [31:0] control_value);
+    write_register(pair_address(p, DELAY), 32'(delay_value));
+    write_register(pair_address(p, STEP), step);
+    write_register(pair_address(p, CONTROL), control_value);
+  endtask
+
+  // compares the core's settings with the ring's for every pair
+  task automatic compare_active();
+    wait_config_settled();
+    for (int p = 0; p < 4; p++) begin
+      check_register(pair_address(p, CONTROL));
+      check_register(pair_address(p, DELAY));
+      check_register(pair_address(p, ACTIVE));
+    end
+  endtask
+
+  // reads back words until the copies of the model agree on every word the design has
+  task automatic resolve_coefficients(input int p, input int limit);
+    for (int n = 0; n < limit; n++) begin
+      int bank;
+      int word;
+      bit found;
+      wait_model(cycle + 2);
+      found = 0;
+      for (int w = 0; w < 256 && !found; w++)
+        for (int b = 0; b < 2 && !found; b++)
+          foreach (candidates[p][i])
+            if (!found && ((candidates[p][i].coef[b][w] ^ candidates[p][0].coef[b][w]) & used_bits(b)) != 0) begin
+              found = 1;
+              bank = b;
+              word = w;
+            end
+      if (!found) return;
+      check_register(coef_address(p, bank, word));
+    end
+  endtask
+
+  task automatic resolve_ffe(input int p, input int limit);
+    for (int n = 0; n < limit; n++) begin
+      int index;
+      bit found;
+      wait_model(cycle + 2);
+      found = 0;
+      for (int t = 0; t < 8 && !found; t++)
+        foreach (candidates[p][i])
+          if (!found && candidates[p][i].ffe[t] != candidates[p][0].ffe[t]) begin
+            found = 1;
+            index = t;
+          end
+      if (!found) return;
+      check_register(pair_address(p, FFE0 + index));
+    end
+  endtask
+
+  // a few words of every set, newest and oldest taps, checked bit for bit
+  task automatic sample_coefficients(input int p, input int words_per_set);
+    for (int s = 0; s < 8; s++) begin
+      check_register(coef_address(p, 1, 30 * s + 29));
+      if (words_per_set > 1) check_register(coef_address(p, 0, 30 * s + 28 - 3 * s));
+      if (words_per_set > 2) check_register(coef_address(p, 0, 30 * s + (7 * s) % 30));
+    end
+  endtask
+
+  function automatic void clear_measurements();
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < BUCKETS; b++) begin
+        residual_power[p][b] = 0.0;
+        residual_samples[p][b] = 0;
+        estimate_power[p][b] = 0.0;
+        estimate_samples[p][b] = 0;
+        symbol_errors[p][b] = 0;
+        symbol_samples[p][b] = 0;
+      end
+  endfunction
+
+  function automatic real mean_power(int p, int b);
+    return (estimate_samples[p][b] > 0) ? estimate_power[p][b] / estimate_samples[p][b] : -1.0;
+  endfunction
+
+  // ring edge whose frame ends at the given offset after a nominal arrival
+  function automatic longint start_for_offset(int offset);
+    for (longint k = 1; k < 400; k++) begin
+      longint c0;
+      longint sent;
+      int place;
+      c0 = ring_cycle + k;
+      if (c0 < last_frame_start + 24 || c0 < ring_accept_from) continue;
+      sent = core_cycle_at(c0 + 7);
+      if (sent - arrival_before(sent, place) == offset) return c0;
+    end
+    return -1;
+  endfunction
+
+  // ring edge whose frame ends 14 to 22 cycles earlier the pass of the given place would start
+  function automatic longint start_before_pass(int place);
+    longint pass_edge;
+    pass_edge = next_arrival_of(place, cycle + 160) - PASS_LEAD;
+    for (longint k = 1; k < 400; k++) begin
+      longint c0;
+      longint sent;
+      c0 = ring_cycle + k;
+      if (c0 < last_frame_start + 24 || c0 < ring_accept_from) continue;
+      sent = core_cycle_at(c0 + 7);
+      if (sent >= pass_edge - 22 && sent <= pass_edge - 14) return c0;
+      if (sent > pass_edge - 14) begin
+        pass_edge += 513;
+        k = 0;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic write_at_offset(input logic [15:0] address, input logic [31:0] data, input int offset);
+    longint start;
+    @(negedge ring_clk);
+    start = start_for_offset(offset);
+    if (start < 0) fail($sformatf("no ring edge found for offset %0d", offset));
+    write_register(address, data, OK, start);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------
+  task automatic training_echo(input int delays[4], input real amplitude);
+    for (int p = 0; p < 4; p++) signal.build_echo(p, delays[p] + 2, amplitude);
+  endtask
+
+  // sustained traffic on all four pairs: training, then slicer-directed adaptation with the far end on
+  task automatic test_workload();
+    int delays[4] = '{48, 310, 777, 1234};
+    int train_samples;
+    if (!$value$plusargs("train=%d", train_samples)) train_samples = 2600;
+    training_echo(delays, 10.0);
+    power_up();
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, FFE0), 32'h7878);
+    for (int p = 0; p < 4; p++) configure_pair(p, delays[p], 32'h0602, ENABLE | ADAPT | TRAIN);
+    wait_samples(24);
+    set_bucket(0);
+    wait_samples(256);
+    set_bucket(-1);
+    wait_samples(train_samples - 512);
+    set_bucket(1);
+    wait_samples(256);
+    set_bucket(-1);
+
+    // freeze, let the far end in, then adapt on the slicer error
+    for (int p = 0; p < 4; p++) begin
+      write_register(pair_address(p, CONTROL), ENABLE);
+      write_register(pair_address(p, STEP), 32'h0606);
+    end
+    wait_config_settled();
+    signal.far_enable = 1;
+    wait_samples(8);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | ADAPT | FFE_ADAPT);
+    wait_samples(600);
+    set_bucket(2);
+    wait_samples(512);
+    set_bucket(-1);
+    wait_samples(16);
+    wait_model(cycle);
+
+    for (int p = 0; p < 4; p++) begin
+      real start;
+      real trained;
+      real tracking;
+      start = mean_power(p, 0);
+      trained = mean_power(p, 1);
+      tracking = mean_power(p, 2);
+      $display("pair %0d D %0d: residual echo power %0.1f at the start of training, %0.1f after %0d samples (%0.1f dB), %0.1f with the far end on; symbol errors %0d of %0d",
+               p, delays[p], start, trained, train_samples, 10.0 * $log10(start / trained), tracking,
+               symbol_errors[p][2], symbol_samples[p][2]);
+      if (!(trained * 3.0 < start)) fail($sformatf("pair %0d: residual echo fell by less than a factor of 3 in training", p));
+      if (!(tracking < trained * 2.0)) fail($sformatf("pair %0d: residual echo grew with slicer-directed adaptation", p));
+      if (symbol_errors[p][2] * 10 > symbol_samples[p][2]) fail($sformatf("pair %0d: more than 10%% symbol errors", p));
+    end
+    $display("FIGURE decision_interval_cycles %0.4f", real'(last_decision - first_decision) / real'(decision_count - 1));
+    $display("FIGURE adc_to_decision_cycles %0d", max_latency);
+  endtask
+
+  // core reset alone, after one and after two ring writes, with a write during the reset
+  task automatic test_core_reset();
+    int delays[4] = '{48, 1400, 600, 200};
+    logic [31:0] data;
+    longint accept_from;
+    longint start;
+    training_echo(delays, 10.0);
+    power_up();
+
+    // one write since the ring reset, then a core reset with requests during it
+    write_register(pair_address(0, CONTROL), ENABLE | ADAPT | TRAIN);
+    wait_samples(64);
+    @(negedge ring_clk);
+    start = ring_cycle + 2;
+    while (start < last_frame_start + 24) start++;
+    reset_ring_edge = start + 7;
+    write_register(pair_address(0, FFE0 + 1), 32'h1234, NOT_READY, start);
+    if (rst_n) fail("the core reset was not asserted with the frame");
+    check_register(STATUS_ADDRESS, NOT_READY);
+    write_register(coef_address(0, 1, 29), 32'h1111_2222, NOT_READY);
+    check_core_ready(0);
+    write_register(pair_address(1, DELAY), 32'd1400);
+    write_register(pair_address(0, FFE0), 32'h7878, NOT_READY);
+    release_core_reset();
+    // first ring cycle after the core leaves reset
+    @(negedge clk);
+    @(negedge clk);
+    @(negedge ring_clk);
+    check_register(STATUS_ADDRESS, NOT_READY, ring_cycle + 1);
+    wait_core_ready();
+    check_register(STATUS_ADDRESS);
+    check_register(pair_address(0, FFE0 + 1));
+    check_register(pair_address(0, FFE0));
+    compare_active();
+    wait_samples(64);
+
+    // two writes since a ring reset
+    assert_ring_reset();
+    wait_cycles(40);
+    release_ring_reset(accept_from);
+    wait_samples(4);
+    write_register(pair_address(1, DELAY), 32'd1400);
+    write_register(pair_address(1, CONTROL), ENABLE | ADAPT | TRAIN);
+    wait_samples(48);
+    assert_core_reset();
+    write_register(pair_address(2, DELAY), 32'd600);
+    release_core_reset();
+    wait_core_ready();
+    check_register(STATUS_ADDRESS);
+    compare_active();
+
+    // four writes, no write during the reset; pairs at D = 600 and 1400 run through it
+    write_register(pair_address(2, STEP), 32'h0602);
+    write_register(pair_address(2, CONTROL), ENABLE | ADAPT | TRAIN);
+    write_register(pair_address(3, DELAY), 32'd200);
+    wait_samples(200);
+    assert_core_reset();
+    wait_cycles(20);
+    release_core_reset();
+    wait_core_ready();
+    compare_active();
+
+    // taps preloaded after the core reset and earlier any enable are used by the first passes
+    for (int s = 0; s < 8; s++) write_register(coef_address(3, 1, 30 * s + 29), {16'(16'h2000 + 16'h300 * s), 16'hf000});
+    write_register(coef_address(3, 0, 0), 32'h0800_f800);
+    write_register(coef_address(3, 1, 255), 32'hdead_beef);
+    write_register(pair_address(3, STEP), 32'h0604);
+    write_register(pair_address(3, CONTROL), ENABLE | ADAPT);
+    wait_samples(300);
+
+    for (int p = 1; p < 4; p++) write_register(pair_address(p, CONTROL), ADAPT | TRAIN);
+    wait_config_settled();
+    for (int p = 1; p < 4; p++) sample_coefficients(p, 2);
+    check_register(coef_address(3, 0, 0));
+    check_register(coef_address(3, 1, 255));
+    compare_active();
+  endtask
+
+  // ring reset alone, after one and after two ring writes, with a write during the reset
+  task automatic test_ring_reset();
+    int delays[4] = '{48, 300, 500, 700};
+    logic [7:0] bytes[8];
+    longint accept_from;
+    longint c0;
+    training_echo(delays, 10.0);
+    power_up();
+
+    write_register(pair_address(0, CONTROL), ENABLE | ADAPT | TRAIN);
+    wait_samples(96);
+    assert_ring_reset();
+    wait_cycles(20);
+    frame_bytes(1, pair_address(0, CONTROL), 32'h0, bytes);
+    send_frame(bytes, 8, ring_cycle + 2, c0);
+    wait_cycles(120);
+    release_ring_reset(accept_from);
+    check_register(REVISION_ADDRESS, OK, accept_from);
+    compare_active();
+    wait_samples(48);
+
+    // two writes, then a frame that is still running when the node leaves reset
+    write_register(pair_address(1, DELAY), 32'd300);
+    write_register(pair_address(1, CONTROL), ENABLE | ADAPT | TRAIN);
+    wait_samples(96);
+    assert_ring_reset();
+    frame_bytes(1, pair_address(1, DELAY), 32'd900, bytes);
+    send_frame(bytes, 8, ring_cycle + 2, c0);
+    wait_cycles(40);
+    release_ring_reset(accept_from);
+    frame_bytes(1, SCRATCH_ADDRESS, 32'h5555_aaaa, bytes);
+    send_frame(bytes, 8, accept_from - 1, c0);
+    ring_accept_from = c0 + 9;
+    wait_cycles(10);
+    write_register(RING_STATUS_ADDRESS, 32'h10);
+    check_register(SCRATCH_ADDRESS);
+    compare_active();
+    wait_samples(48);
+
+    // three writes, no write during the reset
+    write_register(pair_address(2, DELAY), 32'd500);
+    write_register(pair_address(2, CONTROL), ENABLE | ADAPT | TRAIN);
+    write_register(pair_address(3, CONTROL), ENABLE);
+    wait_samples(64);
+    assert_ring_reset();
+    wait_cycles(60);
+    release_ring_reset(accept_from);
+    check_register(pair_address(2, CONTROL), OK, accept_from);
+    compare_active();
+    wait_samples(48);
+  endtask
+
+  // departures of the sample cadence at both delay limits, and all word alignments of both windows
+  task automatic test_limits();
+    int delays[4] = '{48, 1400, 300, 900};
+    training_echo(delays, 10.0);
+    power_up();
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, FFE0), 32'h7878);
+    for (int p = 0; p < 4; p++) configure_pair(p, delays[p], 32'h0602, ENABLE | ADAPT | TRAIN);
+    wait_samples(600);
+    signal.far_enable = 1;
+
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] clear;
+      case (k)
+        0: drop_place = 5;
+        1: begin extra_place = 7; extra_offset = 4; end
+        2: begin extra_place = 9; extra_offset = 26; end
+        3: begin delay_place = 11; delay_amount = 2; end
+        4: begin delay_place = 0; delay_amount = 1; end
+        5: begin early_place = 3; early_amount = 2; end
+        6: tx_gap_cycle = cycle + 40;
+        default: drop_place = 0;
+      endcase
+      wait_samples(40);
+      check_register(STATUS_ADDRESS);
+      write_register(STATUS_ADDRESS, 32'h70);
+      check_register(STATUS_ADDRESS);
+      wait_samples(8);
+    end
+
+    for (int k = 1; k <= 8; k++) begin
+      write_register(pair_address(0, DELAY), 32'(48 + k % 8));
+      write_register(pair_address(1, DELAY), 32'(1400 - k % 8));
+      wait_samples(24);
+    end
+
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ADAPT | TRAIN);
+    wait_config_settled();
+    for (int p = 0; p < 4; p++) sample_coefficients(p, 2);
+    wait_model(cycle);
+    for (int p = 0; p < 2; p++)
+      for (int w = 0; w < 2; w++)
+        for (int a = 0; a < 8; a++)
+          if (alignment_seen[p][w][a] == 0)
+            fail($sformatf("pair %0d never used word alignment %0d of the %s window", p, a, w ? "update" : "estimate"));
+  endtask
+
+  // halt and re-enable with the same D at each of the 16 arrival phases
+  int shift[4] = '{0, 0, 0, 0};
+
+  task automatic test_phases();
+    int delays[4] = '{200, 450, 800, 1100};
+    training_echo(delays, 10.0);
+    power_up();
+    for (int p = 0; p < 4; p++) configure_pair(p, delays[p], 32'h0602, ENABLE | ADAPT | TRAIN);
+    wait_samples(1600);
+    clear_measurements();
+    for (int p = 0; p < 4; p++) begin
+      first_pass_place[p].delete();
+      for (int j = 0; j < 16; j++) pass_phase_seen[p][j] = 0;
+    end
+    for (int j = 0; j < 16; j++) begin
+      int q;
+      q = j % 4;
+      for (int attempt = 0; attempt < 4 && !phase_done(j); attempt++) begin
+        int id;
+        int seen_before;
+        int target;
+        longint start;
+        id = 2 * j;
+        clear_bucket(id);
+        clear_bucket(id + 1);
+        set_bucket(id);
+        wait_samples(32);
+        set_bucket(-1);
+        write_register(pair_address(q, CONTROL), ADAPT | TRAIN);
+        wait_samples(j % 4 + 2 * (j / 4));
+        @(negedge ring_clk);
+        target = (j - shift[q] + 16) % 16;
+        start = start_before_pass(target);
+        seen_before = first_pass_place[q].size();
+        write_register(pair_address(q, CONTROL), ENABLE | ADAPT | TRAIN, OK, start);
+        set_bucket(id + 1);
+        wait_samples(34);
+        set_bucket(-1);
+        wait_model(cycle);
+        if (first_pass_place[q].size() > seen_before) begin
+          int got;
+          got = first_pass_place[q][seen_before];
+          $display("pair %0d re-enabled for phase %2d: first pass at place %2d; residual echo power %0.1f before the halt, %0.1f after the re-enable",
+                   q, j, got, mean_power(q, id), mean_power(q, id + 1));
+          if (!(mean_power(q, id + 1) < 2.5 * mean_power(q, id) + 50.0))
+            fail($sformatf("pair %0d: residual echo after the re-enable is %0.1f, before %0.1f", q, mean_power(q, id + 1),
+                           mean_power(q, id)));
+          shift[q] = ((got - target + 24) % 16) - 8;
+        end
+      end
+    end
+    begin
+      int covered;
+      covered = 0;
+      for (int j = 0; j < 16; j++) covered += phase_done(j);
+      $display("re-enable phases covered: %0d of 16", covered);
+      if (covered < 16) fail("not every arrival phase saw a re-enable");
+    end
+  endtask
+
+  function automatic bit phase_done(int j);
+    for (int p = 0; p < 4; p++)
+      if (pass_phase_seen[p][j] > 0) return 1;
+    return 0;
+  endfunction
+
+  function automatic void clear_bucket(int b);
+    for (int p = 0; p < 4; p++) begin
+      residual_power[p][b] = 0.0;
+      residual_samples[p][b] = 0;
+      estimate_power[p][b] = 0.0;
+      estimate_samples[p][b] = 0;
+      symbol_errors[p][b] = 0;
+      symbol_samples[p][b] = 0;
+    end
+  endfunction
+
+  // D and every enable written at every cycle offset within a sample interval
+  task automatic test_offsets();
+    int delays[4] = '{150, 400, 650, 900};
+    logic [31:0] pair3_states[4] = '{ENABLE | TRAIN, ENABLE, ENABLE | ADAPT, ENABLE | ADAPT | TRAIN};
+    logic [31:0] pair3;
+    training_echo(delays, 10.0);
+    power_up();
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, FFE0), 32'h7878);
+    configure_pair(0, 150, 32'h0602, ENABLE | ADAPT | TRAIN);
+    configure_pair(1, 400, 32'h0602, ENABLE | ADAPT | TRAIN);
+    configure_pair(2, 650, 32'h0002, ENABLE);
+    configure_pair(3, 900, 32'h0602, ENABLE | ADAPT | TRAIN);
+    wait_samples(800);
+    signal.far_enable = 1;
+    pair3 = ENABLE | ADAPT | TRAIN;
+
+    for (int offset = 0; offset < 32; offset++) begin
+      write_at_offset(pair_address(0, CONTROL), (offset % 2 == 0) ? ADAPT | TRAIN : ENABLE | ADAPT | TRAIN, offset);
+      write_at_offset(pair_address(1, DELAY), (offset % 2 == 0) ? 32'd440 : 32'd400, offset);
+      write_at_offset(pair_address(2, CONTROL), (offset % 2 == 0) ? ENABLE | FFE_ADAPT : ENABLE, offset);
+      pair3 = pair3_states[(2 * offset) % 4];
+      write_at_offset(pair_address(3, CONTROL), pair3, offset);
+      pair3 = pair3_states[(2 * offset + 1) % 4];
+      write_at_offset(pair_address(3, CONTROL), pair3, offset);
+      wait_samples(6);
+
+      write_register(pair_address(3, CONTROL), pair3 & ~ENABLE);
+      wait_config_settled();
+      wait_model(cycle);
+      resolve_coefficients(3, 4);
+      if (offset % 2 == 1) resolve_ffe(2, 4);
+      write_register(pair_address(3, CONTROL), pair3);
+      $display("offset %2d: model copies per pair %0d %0d %0d %0d", offset, candidates[0].size(), candidates[1].size(),
+               candidates[2].size(), candidates[3].size());
+    end
+
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), 32'h0);
+    wait_config_settled();
+    for (int p = 0; p < 4; p++) begin
+      sample_coefficients(p, 1);
+      resolve_coefficients(p, 6);
+      resolve_ffe(p, 4);
+    end
+  endtask
+
+  // register map details that do not depend on CANCEL_MULTS
+  task automatic test_registers();
+    int delays[4] = '{100, 200, 300, 400};
+    logic [31:0] data;
+    logic [7:0] bytes[8];
+    logic [16:0] delay_values[12] = '{17'd0, 17'd47, 17'd48, 17'd49, 17'd700, 17'd1399, 17'd1400, 17'd1401, 17'h7ff,
+                                      17'hffff, 17'h10030, 17'h10100};
+    logic [15:0] unmapped[8] = '{16'h0004, 16'h000f, 16'h0050, 16'h00ff, 16'h0800, 16'h0fff, 16'h1800, 16'hffff};
+    longint c0;
+    longint first;
+    training_echo(delays, 10.0);
+    power_up();
+
+    // block registers
+    check_register(REVISION_ADDRESS);
+    write_register(REVISION_ADDRESS, 32'h1234_5678, ADDRESS);
+    check_register(REVISION_ADDRESS);
+    check_register(SCRATCH_ADDRESS);
+    foreach (delay_values[i]) begin
+      write_register(SCRATCH_ADDRESS, {delay_values[i][15:0], ~delay_values[i][15:0]});
+      check_register(SCRATCH_ADDRESS);
+    end
+    check_register(RING_STATUS_ADDRESS);
+
+    // reset values of the pair registers
+    for (int p = 0; p < 4; p++) begin
+      check_register(pair_address(p, CONTROL));
+      check_register(pair_address(p, DELAY));
+      check_register(pair_address(p, STEP));
+      check_register(pair_address(p, ACTIVE));
+      for (int t = 0; t < 8; t++) check_register(pair_address(p, FFE0 + t));
+      for (int t = 0; t < 4; t++) check_register(pair_address(p, DFE1 + t));
+    end
+
+    // DELAY clamping
+    foreach (delay_values[i]) begin
+      write_register(pair_address(i % 4, DELAY), {15'h0, delay_values[i]});
+      check_register(pair_address(i % 4, DELAY));
+    end
+    write_register(pair_address(0, STEP), 32'hffff_ffff);
+    check_register(pair_address(0, STEP));
+    write_register(pair_address(0, STEP), 32'h0000_0606);
+    write_register(pair_address(1, CONTROL), 32'hffff_fff0);
+    check_register(pair_address(1, CONTROL));
+    write_register(pair_address(1, CONTROL), 32'h0);
+    compare_active();
+
+    // unmapped and read-only addresses
+    foreach (unmapped[i]) begin
+      check_register(unmapped[i], ADDRESS);
+      write_register(unmapped[i], 32'hffff_ffff, ADDRESS);
+    end
+    write_register(pair_address(2, ACTIVE), 32'h0000_0123, ADDRESS);
+    check_register(pair_address(2, ACTIVE));
+    check_register(SCRATCH_ADDRESS);
+
+    // DFE registers of the final revision read zero and ignore writes
+    write_register(pair_address(3, DFE1 + 2), 32'h0000_1234);
+    check_register(pair_address(3, DFE1 + 2));
+
+    // coefficient memory, including the words the canceller does not use
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 2; b++) begin
+        write_register(coef_address(p, b, 0), {8'(p), 8'(b), 16'h0a00});
+        write_register(coef_address(p, b, 239), {8'(p), 8'(b), 16'h0aef});
+        write_register(coef_address(p, b, 255), {8'(p), 8'(b), 16'h0aff});
+      end
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 2; b++) begin
+        check_register(coef_address(p, b, 0));
+        check_register(coef_address(p, b, 239));
+        check_register(coef_address(p, b, 255));
+      end
+
+    // FFE taps read sign-extended
+    write_register(pair_address(2, FFE0 + 3), 32'h0000_8001);
+    check_register(pair_address(2, FFE0 + 3));
+    write_register(pair_address(2, FFE0 + 3), 32'h0000_0000);
+
+    // BUSY while the canceller runs or the FFE adapts
+    configure_pair(0, 100, 32'h0606, ENABLE | FFE_ADAPT);
+    wait_config_settled();
+    check_register(coef_address(0, 0, 0), BUSY);
+    write_register(coef_address(0, 0, 0), 32'h5a5a_5a5a, BUSY);
+    write_register(pair_address(0, FFE0 + 1), 32'h0000_0100, BUSY);
+    check_register(pair_address(0, FFE0 + 1), BUSY);
+    check_register(coef_address(1, 0, 0));
+    write_register(pair_address(0, CONTROL), 32'h0);
+    wait_config_settled();
+    check_register(coef_address(0, 0, 0));
+    check_register(pair_address(0, FFE0 + 1));
+
+    // STATUS sticky bits and write-one-to-clear
+    wait_samples(24);
+    tx_gap_cycle = cycle + 20;
+    extra_place = (nominal_place + 2) % 16;
+    extra_offset = 5;
+    wait_samples(40);
+    check_register(STATUS_ADDRESS);
+    write_register(STATUS_ADDRESS, 32'h20);
+    check_register(STATUS_ADDRESS);
+    write_register(STATUS_ADDRESS, 32'h41);
+    check_register(STATUS_ADDRESS);
+    write_register(STATUS_ADDRESS, 32'h10);
+    check_register(STATUS_ADDRESS);
+
+    // forwarding of frames for other nodes and of responses
+    frame_bytes(1, SCRATCH_ADDRESS, 32'h0bad_0bad, bytes);
+    bytes[0] = 8'h03;
+    send_frame(bytes, 8, -1, c0);
+    repeat (10) @(negedge ring_clk);
+    for (int i = 0; i < 8; i++) begin
+      logic [8:0] seen;
+      seen = ring_log[int'((c0 + 1 + i) % 256)];
+      if (seen != {1'b1, (i == 0) ? 8'h02 : bytes[i]}) fail($sformatf("forwarded byte %0d is 0x%03x", i, seen));
+    end
+    ring_bytes_expected += 8;
+    for (int k = 0; k < 2; k++) begin
+      frame_bytes(0, SCRATCH_ADDRESS, 32'h0, bytes);
+      bytes[0] = 8'hff;
+      bytes[1] = (k == 0) ? 8'h80 : 8'h83;
+      send_frame(bytes, 8, -1, c0);
+      repeat (10) @(negedge ring_clk);
+      for (int i = 0; i < 8; i++)
+        if (ring_log[int'((c0 + 1 + i) % 256)] != {1'b1, bytes[i]})
+          fail($sformatf("response frame from another node, byte %0d: sent 0x%02x, left as 0x%03x", i, bytes[i],
+                         ring_log[int'((c0 + 1 + i) % 256)]));
+      ring_bytes_expected += 8;
+    end
+    check_register(SCRATCH_ADDRESS);
+
+    // frames inside the response slot and cut short
+    for (int k = 0; k < 4; k++) begin
+      int gap;
+      logic [7:0] first_bytes[8];
+      logic [7:0] second[8];
+      logic [1:0] status;
+      gap = (k == 0) ? 8 : ((k == 1) ? 15 : ((k == 2) ? 23 : 24));
+      frame_bytes(0, REVISION_ADDRESS, 32'h0, first_bytes);
+      frame_bytes(1, SCRATCH_ADDRESS, 32'h0000_0c00 + 32'(gap), second);
+      send_two_frames(first_bytes, second, gap, c0);
+      while (ring_cycle < c0 + gap + 34) @(negedge ring_clk);
+      check_response(c0, 0, REVISION_ADDRESS, status, data);
+      if (status != OK || data != 32'h5552_0001) fail($sformatf("read earlier a frame at gap %0d gave %0d 0x%08x", gap, status, data));
+      if (gap < 24) begin
+        frame_error_flag = 1;
+        for (longint c = c0 + 24; c < c0 + gap + 34; c++)
+          if (ring_log[int'(c % 256)][8]) fail($sformatf("a frame %0d cycles after one to this node was forwarded or answered", gap));
+      end else begin
+        check_response(c0 + gap, 1, SCRATCH_ADDRESS, status, data);
+        if (status != OK) fail("write 24 cycles after a frame to this node was refused");
+        scratch = 32'h0000_0c00 + 32'(gap);
+      end
+      check_register(RING_STATUS_ADDRESS);
+      check_register(SCRATCH_ADDRESS);
+      write_register(RING_STATUS_ADDRESS, 32'h10);
+      check_register(RING_STATUS_ADDRESS);
+    end
+    // a request for this node cut short is neither forwarded nor executed
+    frame_bytes(1, SCRATCH_ADDRESS, 32'h0000_0777, bytes);
+    first = ring_bytes_seen;
+    send_frame(bytes, 5, -1, c0);
+    frame_error_flag = 1;
+    repeat (30) @(negedge ring_clk);
+    if (ring_bytes_seen - first != 0)
+      fail($sformatf("a request for this node cut short after 5 bytes left %0d bytes", ring_bytes_seen - first));
+    ring_bytes_expected += ring_bytes_seen - first;
+    $display("frame cut short: %0d bytes forwarded", ring_bytes_seen - first);
+    check_register(RING_STATUS_ADDRESS);
+    check_register(SCRATCH_ADDRESS);
+    write_register(RING_STATUS_ADDRESS, 32'h10);
+
+    // NOT_READY while the core is in reset and while it clears
+    assert_core_reset();
+    check_register(STATUS_ADDRESS, NOT_READY);
+    check_register(pair_address(1, ACTIVE), NOT_READY);
+    check_register(pair_address(1, FFE0), NOT_READY);
+    write_register(coef_address(1, 0, 5), 32'h1, NOT_READY);
+    write_register(SCRATCH_ADDRESS, 32'h0000_abcd);
+    check_core_ready(0);
+    release_core_reset();
+    @(negedge clk);
+    @(negedge clk);
+    @(negedge ring_clk);
+    check_register(coef_address(1, 0, 5), NOT_READY, ring_cycle + 1);
+    check_register(pair_address(1, FFE0), NOT_READY);
+    wait_core_ready();
+    check_register(coef_address(1, 0, 5));
+    check_register(coef_address(1, 0, 0));
+    check_register(pair_address(1, FFE0));
+    compare_active();
+    check_register(SCRATCH_ADDRESS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+  function automatic void finish_run();
+    if (ring_bytes_seen != ring_bytes_expected)
+      fail($sformatf("ring output bytes %0d, expected %0d", ring_bytes_seen, ring_bytes_expected));
+    for (int p = 0; p < 4; p++)
+      if (candidates[p][0].model_faults != 0) fail($sformatf("pair %0d: model used a window outside the history", p));
+    $display("run %s: %0d cycles, %0d decisions, %0d STATUS, %0d ACTIVE, %0d coefficient and %0d FFE reads checked, at most %0d model copies per pair",
+             test_name, cycle, decision_count, status_checks, active_checks, coefficient_checks, ffe_checks,
+             max_candidates);
+    foreach (repeats[message])
+      if (repeats[message] > 2) $display("ERROR repeated %0d times: %s", repeats[message], message);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  initial begin
+    #(3_000_000.0);
+    fail("watchdog: the run did not finish within 3 ms of simulated time");
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    symbols = new();
+    timing = new();
+    signal = new(32'h2468_ace1);
+    for (int p = 0; p < 4; p++) begin
+      urx_pair_model m;
+      m = new(p, symbols);
+      candidates[p].push_back(m);
+      had_pass[p] = 0;
+      for (int j = 0; j < 16; j++) pass_phase_seen[p][j] = 0;
+      for (int w = 0; w < 2; w++)
+        for (int a = 0; a < 8; a++) alignment_seen[p][w][a] = 0;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      record_tx[i] = '0;
+      record_tx_valid[i] = 0;
+      record_adc_valid[i] = 0;
+      record_far_on[i] = 0;
+      record_dec_valid[i] = 0;
+      record_dec_symbol[i] = '0;
+      for (int p = 0; p < 4; p++) begin
+        record_adc[i][p] = 0;
+        record_far[i][p] = 0;
+        record_far_level[i][p] = 0.0;
+      end
+    end
+    for (int i = 0; i < 256; i++) begin
+      ring_log[i] = '0;
+      ring_core_cycle[i] = 0;
+    end
+    clear_measurements();
+    ring_defaults();
+    $display("urx_tb: test %s, clk period %0.3f ns, CANCEL_MULTS %0d", test_name, period_ns, CANCEL_MULTS);
+
+    case (test_name)
+      "workload": test_workload();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "limits": test_limits();
+      "phases": test_phases();
+      "offsets": test_offsets();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(LAG + 40);
+    finish_run();
+  end
+
+endmodule
