@@ -18,7 +18,7 @@ computes the die and core from that figure rather than from a stock core
 utilization, which would count the SRAMs. The same outline reads about 72%
 when the SRAMs are counted as cells.
 
-The first synthesis of the base revision with ``CANCEL_MULTS`` = 4 gives the
+Synthesis of the base revision with ``CANCEL_MULTS`` = 4 gives the
 sizes below. The flow takes the core height to the nearest whole row for a
 3:2 outline and the width to the nearest site.
 
@@ -29,26 +29,26 @@ sizes below. The flow takes the core height to the nearest whole row for a
      - value
      - from
    * - standard-cell area
-     - 876,105 um2
-     - synthesized scan netlist, 44,845 cells
+     - 833,421 um2
+     - synthesized scan netlist, 41,925 cells
    * - SRAM area
      - 1,155,200 um2
      - 12 x 702.83 x 136.97 um
    * - core area
-     - 2,840,000 um2
-     - 876,105 / 0.52 + 1,155,200
+     - 2,757,900 um2
+     - 833,421 / 0.52 + 1,155,200
    * - core height
-     - 1,375.92 um
-     - sqrt(2,840,000 / 1.5), 364 rows of 3.78 um
+     - 1,357.02 um
+     - sqrt(2,757,900 / 1.5), 359 rows of 3.78 um
    * - core width
-     - 2,064.00 um
+     - 2,032.32 um
      - core area over the height, in 0.48 um sites
    * - die
-     - 2,079.36 x 1,391.04 um
+     - 2,047.68 x 1,372.14 um
      - 16 sites (7.68 um) and 2 rows (7.56 um) around the core
    * - spine width
-     - 658.34 um
-     - 2,064.00 - 2 x 702.83
+     - 626.66 um
+     - 2,032.32 - 2 x 702.83
 
 Until the outline is frozen at RTL freeze, it follows the netlist. From then
 on ``CORE_WIDTH`` and ``CORE_HEIGHT`` hold it, so that the final revision,
@@ -110,12 +110,12 @@ with its pin edge on a row boundary. An SRAM then takes 37 rows, and two
 SRAMs back to back take 73 rows, which leaves a gap of 2.0 um between them
 and gives the channels all the other rows. The column's rows are therefore
 
-    364 = 37 + c + 73 + h + 73 + c + 37,
+    359 = 37 + c + 73 + h + 73 + c + 37,
 
-so 2c + h = 144 rows. We give the history channel the 80 um that its pin
-logic needs, rounded to 22 rows (83.16 um), and each canceller channel gets
-the remaining 61 rows (230.58 um). The four canceller channels are 38% of the
-core less the SRAMs, the two history channels 7% and the spine 55%.
+so 2c + h = 139 rows. We give the history channel the 80 um that its pin
+logic needs, 21 rows (79.38 um), and each canceller channel gets the
+remaining 59 rows (223.02 um). The four canceller channels are 39% of the
+core less the SRAMs, the two history channels 7% and the spine 54%.
 
 A channel holds only what must sit at the SRAM pins: read capture and
 write-back registers, the updaters, address and enable drivers, the tie cells
@@ -238,13 +238,13 @@ Placement
 Synthesis leaves one tie cell of each kind. The flow shares the tied pins out
 at most eight to a tie cell, grouped by SRAM in pin order, and places each
 new tie cell just outside the halo beside its pins. The base netlist has
-6,032 tied pins, 3,052 of them on SRAMs (253 to 255 per SRAM) and the rest
-on the reset pins of flip-flops without a reset, and so 769 tie cells.
+6,019 tied pins, 3,052 of them on SRAMs (253 to 255 per SRAM) and 2,967 on
+the reset pins of flip-flops that have no reset, and so 767 tie cells.
 
 Global placement is timing-driven with a target density of 0.62, and keeps
-the synthesized netlist. The resize stage then adds port buffers and repairs
-slew, capacitance and fanout at both corners, and detailed placement
-legalizes. ``scripts/utilization.tcl`` reports the utilization by both
+the synthesized netlist. The resize stage then adds port buffers, repairs
+slew, capacitance and fanout at both corners and repairs setup, and detailed
+placement legalizes. ``scripts/utilization.tcl`` reports the utilization by both
 formulas and the cell density of each channel and of the spine, and
 ``scripts/check_floorplan.tcl`` holds the placed design and the flow
 settings to the targets in CI.
@@ -255,10 +255,10 @@ settings to the targets in CI.
    * - region
      - density after global placement
    * - canceller channels 0 to 3
-     - 0.51 to 0.52
+     - 0.50 to 0.51
    * - history channels
-     - 0.65 to 0.66
+     - 0.62
    * - spine
-     - 0.55
+     - 0.57
    * - whole core, plan formula
      - 0.523

@@ -1,0 +1,98 @@
+# Jeanel-URX implementation flow
+
+BUILD ?= build/urx_base
+THREADS ?= 4
+
+# Design
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+CANCEL_MULTS ?= 4
+SDC_FILES ?= constraints/urx_func.sdc
+
+# Floorplan: the plan's utilization sets the core unless the outline is given
+UTILIZATION ?= 0.52
+HISTORY_CHANNEL_HEIGHT ?= 80
+CORE_WIDTH ?=
+CORE_HEIGHT ?=
+
+# Placement and routing
+PLACE_DENSITY ?= 0.62
+SIGNAL_LAYERS ?= Metal2-Metal5
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export BUILD THREADS RTL_FILES CANCEL_MULTS SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
+  CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR
+
+YOSYS = yosys -q
+OPENROAD = openroad -no_splash -exit -threads $(THREADS)
+
+.PHONY: all synth floorplan place flow-ci check-floorplan test-floorplan-check images clean FORCE
+all: place
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/detail_place.odb $(BUILD)/utilization_detail.rpt
+
+# CI: the flow through global placement, held to the floorplan targets
+flow-ci: check-floorplan test-floorplan-check
+
+# Stage inputs. A stage reruns when the content of its inputs or settings changes.
+# The OpenROAD stages run in this order, each from the database of the one before;
+# clock tree and routing stages follow detail_place in the same form.
+STAGES = floorplan pdn ties global_place resize detail_place
+synth_inputs = $(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/abc.script
+synth_settings = $(CANCEL_MULTS)
+floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl flow/common.tcl
+floorplan_settings = $(UTILIZATION) $(HISTORY_CHANNEL_HEIGHT) $(CORE_WIDTH) $(CORE_HEIGHT)
+pdn_inputs = $(BUILD)/floorplan.odb flow/pdn.tcl flow/channels.tcl flow/common.tcl
+ties_inputs = $(BUILD)/pdn.odb flow/ties.tcl flow/common.tcl
+global_place_inputs = $(BUILD)/ties.odb flow/global_place.tcl flow/common.tcl $(SDC_FILES)
+global_place_settings = $(PLACE_DENSITY) $(SIGNAL_LAYERS)
+resize_inputs = $(BUILD)/global_place.odb flow/resize.tcl flow/common.tcl $(SDC_FILES)
+detail_place_inputs = $(BUILD)/resize.odb flow/detail_place.tcl flow/common.tcl $(SDC_FILES)
+
+.SECONDEXPANSION:
+.PRECIOUS: $(BUILD)/%.stamp $(BUILD)/%.odb
+
+$(BUILD)/synth.stamp $(STAGES:%=$(BUILD)/%.stamp): $(BUILD)/%.stamp: $$($$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ echo '$($*_settings)'; sha256sum $($*_inputs); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(YOSYS) -l $(BUILD)/synth.log -c flow/synth.tcl
+	@grep -E "cells$$|Chip area" $(BUILD)/synth.stat.txt
+
+$(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
+	$(OPENROAD) flow/$*.tcl > $(BUILD)/$*.log 2>&1 || { tail -30 $(BUILD)/$*.log; exit 1; }
+
+# Utilization by both formulas, and the density of each channel and the spine
+$(BUILD)/utilization_%.rpt: $(BUILD)/%_place.odb scripts/utilization.tcl flow/channels.tcl
+	DB=$< $(OPENROAD) scripts/utilization.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+	@grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^license" $@.log > $@
+	@cat $@
+
+# Floorplan check on the globally placed design, and once on a bad copy that it must reject.
+# A constraint that matches nothing stops CI too.
+check-floorplan: $(BUILD)/global_place.odb $(BUILD)/utilization_global.rpt
+	@if grep -E "STA-[0-9]+.*not found" $(BUILD)/global_place.log; then echo "a constraint matches nothing"; exit 1; fi
+	DB=$(BUILD)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+test-floorplan-check: $(BUILD)/global_place.odb
+	DB=$(BUILD)/global_place.odb BAD_DB=$(BUILD)/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan_bad.tcl \
+	  > $(BUILD)/floorplan_bad.log 2>&1 || { tail -20 $(BUILD)/floorplan_bad.log; exit 1; }
+	@if DB=$(BUILD)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad_check.log 2>&1; then \
+	  echo "floorplan check passed a bad floorplan"; exit 1; \
+	else \
+	  grep FAIL $(BUILD)/floorplan_bad_check.log; echo "floorplan check rejected the bad floorplan"; \
+	fi
+
+# Layout pictures
+images: $(BUILD)/detail_place.odb
+	DB=$< IMAGE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/layout_image.tcl \
+	  > $(BUILD)/images.log 2>&1
+
+clean:
+	rm -rf $(BUILD)
