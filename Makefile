@@ -5,7 +5,7 @@ THREADS ?= 4
 
 # Design
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-CANCEL_MULTS ?= 4
+CANCEL_MULTS ?= 3
 SDC_FILES ?= constraints/urx_func.sdc
 
 # Floorplan: the plan's utilization sets the core unless the outline is given

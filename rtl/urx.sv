@@ -1,7 +1,7 @@
 // Jeanel-URX top: port registers, resets, the four pair slices, sample timing and the register ring
 
 module urx #(
-  parameter int CANCEL_MULTS = 4,
+  parameter int CANCEL_MULTS = 3,
   parameter int REVISION = 1
 ) (
   input  logic        clk,

@@ -2,7 +2,7 @@
 package urx_model_pkg;
 
   // Must equal the default of the design's CANCEL_MULTS, since the bench cannot override it.
-  localparam int CANCEL_MULTS = 4;
+  localparam int CANCEL_MULTS = 3;
   localparam int TAPS = 30 * CANCEL_MULTS;
   localparam int DELAY_MIN = 48;
   localparam int DELAY_MAX = 1400;

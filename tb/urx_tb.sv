@@ -1396,7 +1396,7 @@ module urx_tb;
     for (int j = 0; j < 16; j++) begin
       int q;
       q = j % 4;
-      for (int attempt = 0; attempt < 4 && !phase_done(j); attempt++) begin
+      for (int attempt = 0; attempt < 6 && !phase_done(j); attempt++) begin
         int id;
         int seen_before;
         int target;
@@ -1592,6 +1592,23 @@ module urx_tb;
     wait_config_settled();
     check_register(coef_address(0, 0, 0));
     check_register(pair_address(0, FFE0 + 1));
+
+    // taps held at the negative limit keep adapting, with odd step sizes
+    for (int s = 0; s < 8; s++)
+      for (int w = 0; w < 30; w += 6) begin
+        write_register(coef_address(1, 0, 30 * s + w), 32'h8000_8002);
+        write_register(coef_address(1, 1, 30 * s + w), 32'h8009_8000);
+      end
+    write_register(pair_address(1, FFE0 + 2), 32'h0000_8000);
+    write_register(pair_address(1, FFE0 + 6), 32'h0000_8005);
+    configure_pair(1, 300, 32'h0305, ENABLE | ADAPT | FFE_ADAPT);
+    wait_samples(160);
+    write_register(pair_address(1, CONTROL), 32'h0);
+    wait_config_settled();
+    sample_coefficients(1, 3);
+    check_register(pair_address(1, FFE0 + 2));
+    check_register(pair_address(1, FFE0 + 6));
+    write_register(pair_address(1, STEP), 32'h0606);
 
     // STATUS sticky bits and write-one-to-clear
     wait_samples(24);
