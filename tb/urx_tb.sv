@@ -1593,22 +1593,27 @@ module urx_tb;
     check_register(coef_address(0, 0, 0));
     check_register(pair_address(0, FFE0 + 1));
 
-    // taps held at the negative limit keep adapting, with odd step sizes
-    for (int s = 0; s < 8; s++)
-      for (int w = 0; w < 30; w += 6) begin
-        write_register(coef_address(1, 0, 30 * s + w), 32'h8000_8002);
-        write_register(coef_address(1, 1, 30 * s + w), 32'h8009_8000);
-      end
-    write_register(pair_address(1, FFE0 + 2), 32'h0000_8000);
-    write_register(pair_address(1, FFE0 + 6), 32'h0000_8005);
-    configure_pair(1, 300, 32'h0305, ENABLE | ADAPT | FFE_ADAPT);
+    // taps held at the negative limit keep adapting, with odd step sizes on every pair
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 8; s++)
+        for (int w = 0; w < 30; w += 10) begin
+          write_register(coef_address(p, 0, 30 * s + w), 32'h8000_8002);
+          write_register(coef_address(p, 1, 30 * s + w), 32'h8009_8000);
+        end
+      write_register(pair_address(p, FFE0 + 2), 32'h0000_8000);
+      write_register(pair_address(p, FFE0 + 6), 32'h0000_8005);
+    end
+    for (int p = 0; p < 4; p++)
+      configure_pair(p, 300 + 40 * p, {20'h0, 4'(2 * p + 1), 4'h0, 4'(7 - 2 * p)}, ENABLE | ADAPT | FFE_ADAPT);
     wait_samples(160);
-    write_register(pair_address(1, CONTROL), 32'h0);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), 32'h0);
     wait_config_settled();
-    sample_coefficients(1, 3);
-    check_register(pair_address(1, FFE0 + 2));
-    check_register(pair_address(1, FFE0 + 6));
-    write_register(pair_address(1, STEP), 32'h0606);
+    for (int p = 0; p < 4; p++) begin
+      sample_coefficients(p, 3);
+      check_register(pair_address(p, FFE0 + 2));
+      check_register(pair_address(p, FFE0 + 6));
+      write_register(pair_address(p, STEP), 32'h0606);
+    end
 
     // STATUS sticky bits and write-one-to-clear
     wait_samples(24);
