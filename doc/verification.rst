@@ -82,8 +82,9 @@ together):
      - 0.7 s
    * - ``limits``
      - Pairs at D = 48 and 1400 (and 300, 900) with one ``adc_valid`` dropped,
-       added 4 and 26 cycles after a sample, delayed by 2 and by 1, advanced
-       by 2, a dropped place 0 and one cycle without ``tx_valid``, each with a
+       added 4 and 26 cycles after a sample, delayed by 2, delayed by 1 after
+       the 33-cycle interval and after a 32-cycle one, advanced by 2, a
+       dropped place 0 and one cycle without ``tx_valid``, each with a
        STATUS check and a write-one-to-clear. D is then stepped over eight
        values at each limit, and every word alignment of both history
        windows must occur at both limits. Coefficient words are read back at
@@ -108,7 +109,9 @@ together):
      - REVISION, SCRATCH, reset values, DELAY clamping, STEP and CONTROL
        fields, ADDRESS for unmapped and read-only addresses, DFE registers,
        coefficient words 0, 239 and 255 of every SRAM, FFE sign extension,
-       BUSY while the canceller runs or the FFE adapts, sticky STATUS bits,
+       BUSY while the canceller runs or the FFE adapts, canceller and FFE
+       taps adapting at the negative limit with a different odd step size on
+       each pair, sticky STATUS bits,
        forwarding of frames for other nodes and of responses, frames at 8,
        15, 23 and 24 cycles after a frame to this node, a frame cut short,
        and NOT_READY in and just after a core reset.
@@ -123,8 +126,8 @@ Not covered by this testbench: the four-state run of R7 (unknown values after
 reset), the flow runs R4, R8, R9 and R11, scan, and the final revision's DFE.
 That no SRAM port pair meets on one address is asserted in the RTL, not here.
 The model keeps its copies per pair, so the bench does not check that one
-configuration copy reaches all four pairs at the same edge. A cut-short frame addressed to this node may
-leave either nothing or its received bytes. The case of a sample exactly one
-cycle late after a 32-cycle interval, and that of an early sample followed by
-a 33-cycle interval that ends at the edge an earlier pass predicted, are not
-driven.
+configuration copy reaches all four pairs at the same edge. The case of an
+early sample followed by a 33-cycle interval that ends at the edge an earlier
+pass predicted is not driven. The phases run aims each re-enable at one pass,
+but the crossing can move it by one sample, so it makes up to six attempts
+per place and fails if a place is never reached.

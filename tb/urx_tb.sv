@@ -1343,7 +1343,7 @@ module urx_tb;
     wait_samples(600);
     signal.far_enable = 1;
 
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 9; k++) begin
       logic [31:0] clear;
       case (k)
         0: drop_place = 5;
@@ -1353,6 +1353,7 @@ module urx_tb;
         4: begin delay_place = 0; delay_amount = 1; end
         5: begin early_place = 3; early_amount = 2; end
         6: tx_gap_cycle = cycle + 40;
+        7: begin delay_place = 6; delay_amount = 1; end
         default: drop_place = 0;
       endcase
       wait_samples(40);
