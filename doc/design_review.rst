@@ -27,7 +27,7 @@ test or run that covers it. Test names are runs of the testbench
      - After its reset the core asks for a full copy by a synchronized level,
        answered by a toggle between frames. The ring node toggles once when
        its own reset ends. Every copy is enabled from the synchronized flag.
-     - TBD
+     - ``core_reset``, ``ring_reset``
    * - R2
      - high
      - Counting samples from the enable rotated the eight sets after a halt
@@ -37,7 +37,7 @@ test or run that covers it. Test names are runs of the testbench
        interval and the symbol count. Sample timing runs from the core reset,
        predicts arrivals and drops the lock on any departure. The history
        advances every cycle.
-     - TBD
+     - ``limits``, ``phases``
    * - R3
      - high
      - With ``rst_n`` low a ring status read or coefficient write got no
@@ -46,7 +46,7 @@ test or run that covers it. Test names are runs of the testbench
      - A synchronized core-ready level, status NOT_READY, a fixed response
        slot, and requests taken only after being seen low since the core
        reset.
-     - TBD
+     - ``core_reset``, ``registers``
    * - R4
      - high
      - With the multipliers in the canceller channels the channels would be
@@ -54,55 +54,55 @@ test or run that covers it. Test names are runs of the testbench
      - Channels hold only pin-bound logic. Multipliers, adder tree,
        accumulator, errors and alignment sit in the spine at each channel's
        mouth. Back-to-back SRAMs abut. Metal5 straps stay out of the channels.
-     - TBD
+     - channel and spine density after global placement, by scripts/utilization.tcl and the floorplan check in CI (runs/)
    * - R5
      - medium
      - A pass started after sample k-1 gave the estimate at about t(k)+8 and
        a latency of 14 to 15 cycles.
      - Each pass starts 36 cycles before the predicted arrival, so the
        estimate is ready at the arrival.
-     - TBD
+     - ``workload`` at D = 48 (FIGURE adc_to_decision_cycles)
    * - R6
      - medium
      - D changed while errors were in flight, and pass k+8 paired an error
        formed with the old D with symbols 100 positions away.
      - D and the enables are held for a whole pass, each error carries its D,
        and a mismatched update is skipped.
-     - TBD
+     - ``offsets``, with the RTL assertion that each update's window is its error's
    * - R7
      - medium
      - Nothing cleared the coefficient SRAMs, and after a core reset at
        D = 600 the first samples used symbols from before the reset.
      - A clear of every coefficient word after the core reset, and an
        estimate only once the history holds the whole window.
-     - TBD
+     - ``core_reset`` at D = 600, and the four-state check in tests/
    * - R8
      - medium
      - With the SRAM clock 0.5 ns early, slow-corner hold on DIN and ADDR was
        about 0.2 ns short on some 600 pins.
      - SRAM clocks about 0.8 ns early at the slow corner, and a delay cell per
        driven SRAM input budgeted in the channels.
-     - TBD
+     - post-clock-tree hold report at the SRAM inputs (open)
    * - R9
      - medium
      - The stock utilization counts the SRAMs, so the same outline reads 76%
        there and sizing by it gives a die 46% larger.
      - The flow sets die and core from the plan's formula and reports both
        figures.
-     - TBD
+     - scripts/utilization.tcl beside sign-off's utilisation_pct (runs/)
    * - R10
      - medium
      - Both history windows through port B needed all 32 slots in 48 of 64
        cases.
      - The window 513 symbols back is read on port A in the three slots of
        four that its writes leave free.
-     - TBD
+     - ``limits`` at both delay limits, with the RTL assertions on history reads and SRAM addresses
    * - R11
      - medium
      - About 250 tied SRAM pins per SRAM got one tie cell each, about 3,000
        cells.
      - Tie cells are shared up to the fanout limit of 8.
-     - TBD
+     - tie count in the ties report of each flow run (runs/)
    * - R12
      - low
      - The latency table stopped at the decision register, one edge short.
@@ -116,7 +116,7 @@ test or run that covers it. Test names are runs of the testbench
        than a level.
      - A per-pair training mode in which the canceller adapts on the residual
        and FFE adaptation is frozen.
-     - TBD
+     - ``workload`` (training from zero taps)
    * - S2
      - high
      - Taps preloaded over the ring after a core reset were erased by the
@@ -124,14 +124,14 @@ test or run that covers it. Test names are runs of the testbench
      - The cold pass is replaced by a clear of all coefficient words after
        the core reset, before any pass or ring access. Nothing else clears
        taps.
-     - TBD
+     - ``core_reset`` (taps preloaded after the reset)
    * - S3
      - high
      - After a halt, or a lock loss, an old error of the same D was applied
        to the symbols 513 back, which belonged to another sample.
      - Each error carries a valid bit, cleared when its set's sample passes
        without an estimate and on every lock loss.
-     - TBD
+     - ``limits``, ``phases`` (bit-exact over each re-enable)
 
 Changes after review
 --------------------
