@@ -201,6 +201,28 @@ foreach net {VDD VSS} {
   }
 }
 
+# Supplies: every supply pin on a net, and each net one connected grid
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      incr unconnected
+      if {$unconnected <= 5} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+}
+if {$unconnected > 5} {
+  fail "$unconnected supply pins are unconnected"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    fail "power grid of $net: $message"
+  }
+}
+
 if {$failures > 0} {
   puts "floorplan check: $failures failures"
   exit 1

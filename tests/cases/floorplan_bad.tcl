@@ -1,5 +1,5 @@
 # A floorplan that breaks its targets: one SRAM turned away from its channel, one pin on the
-# wrong edge, a row in a halo and a Metal5 strap across a channel
+# wrong edge, a row in a halo, a Metal5 strap across a channel and a cell cut off its supply
 source [file dirname [info script]]/../../flow/channels.tcl
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -31,5 +31,14 @@ odb::dbRow_create $block halo_row [$row getSite] [lindex $history 1] [expr {[lin
 set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer Metal5] \
   [lindex $history 1] [expr {[lindex $history 2] + 20000}] [lindex $history 3] [expr {[lindex $history 2] + 22000}] STRIPE
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set supply [$inst findITerm VDD]
+  if {$supply ne "NULL"} {
+    $supply disconnect
+    break
+  }
+}
 
 write_db $::env(BAD_DB)
