@@ -131,3 +131,93 @@ early sample followed by a 33-cycle interval that ends at the edge an earlier
 pass predicted is not driven. The phases run aims each re-enable at one pass,
 but the crossing can move it by one sample, so it makes up to six attempts
 per place and fails if a place is never reached.
+
+Own checks
+----------
+
+Two short simulations cover what the sign-off command does not: unknown
+values after reset, and the scan shift. Both run in Icarus Verilog (version
+12 or later with delayed timing-check signals, so 13 here) on the kit's cell
+models and on the SRAM model compiled with ``FUNCTIONAL``, write their logs
+under ``build/checks/``, and exit non-zero on a failure. A missing tool or
+file, a compile error or a time-out is a failure too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - check
+     - input
+     - bad input that it must reject
+     - time
+   * - ``check-xprop``
+     - the RTL, the synthesized netlist and the stitched netlist
+     - ``tests/cases/xprop_bad.sh``
+     - 2 s RTL, 20 to 30 s netlist
+   * - ``check-scan``
+     - the stitched netlist and the flow's chain report
+     - ``tests/cases/scan_broken_chain.sh``
+     - 40 to 50 s
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``tests/xprop`` starts ``urx`` with every flip-flop and SRAM word unknown and
+both resets asserted, and releases the core reset at 300 ns and the ring
+reset at 420 ns. Transmit symbols come every cycle with one gap, ADC samples
+at the 32/33-cycle cadence from time zero, and the ring carries twelve frames
+after its reset: writes that start three cancellers and change a delay, a
+request and a response for other nodes, and reads and writes of REVISION,
+STATUS, ACTIVE, an FFE tap and a coefficient word after the clear. The run
+lasts 13.6 us.
+
+From the third rising edge of each clock after its reset is released, the
+bench checks ``dec_valid``, ``dec_symbol`` and ``scan_out`` in the middle of
+every core cycle, and ``ring_out_valid`` and ``ring_out_data`` in the middle
+of every ring cycle. MEN and WEN of both ports of all twelve SRAMs, and the
+address of an enabled port, are checked in every core cycle from the first,
+during the resets as well. The SRAM model skips a write on an unknown enable,
+where the macro could write, so only this check sees it. The run must also
+give at least 50 decisions and 8 responses and forward one frame, so that a
+design that stalls cannot pass.
+
+The bad cases remove the reset value of ``dec_symbol`` from the RTL and from
+the netlist flip-flop that drives ``dec_symbol[0]``, and remove the
+coefficient clear after a core reset from the RTL (review case R7). Each must
+give an unknown ``dec_symbol``.
+
+The run does not check values, which is the testbench's job, and it covers
+one power-up with both resets, not a reset of one domain in mid-traffic. RTL
+simulation is optimistic where an ``if`` sees an unknown condition, so the
+netlist run is the one that counts. Scan mode and timing are not simulated,
+and the FFE, training and coefficient paths see one configuration only.
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan`` first traces each chain in the netlist from ``scan_in``
+through the SCD and Q pins of the scan flip-flops, across buffers,
+inverters and assigns, to ``scan_out``. The trace fails on a chain that
+breaks, forks or ends at another port, on a flip-flop clocked from the other
+domain (chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``), on a scan
+flip-flop that is on no chain, and on a length that differs from the flow's
+chain report.
+
+The simulation then holds ``scan_en`` and ``scan_mode`` high and both resets
+inactive, runs both clocks at 40 ns with ``ring_clk`` a quarter period
+behind, and toggles the functional inputs at random. Every chain gets
+0011 0101 followed by a pseudo-random sequence of its own, until the longest
+chain has passed 64 bits. Each bit that has passed a whole chain is compared
+at ``scan_out`` with ``scan_in`` delayed by the traced length. Because the
+flip-flops start unknown, the comparison also shows that the shift flushes
+them. With ``ring_clk`` behind, a chain that crossed between the domains
+would shift by a wrong number of stages.
+
+The bad cases cut one chain connection, which the trace must report, and tie
+the scan enable of one flip-flop low, which only the simulation can find. On
+the synthesized netlist, before stitching, the trace fails on all eight
+chains.
+
+The check covers the shift only. Capture with ``scan_en`` low, the reset
+bypass in capture, fault coverage, the SRAMs (their BIST ports are tied off)
+and the timing of the shift paths are not covered here.
