@@ -2,6 +2,7 @@
 
 BUILD ?= build/urx_base
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 
 # Design
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -18,30 +19,45 @@ CORE_HEIGHT ?=
 PLACE_DENSITY ?= 0.62
 SIGNAL_LAYERS ?= Metal2-Metal5
 
+# Clock tree: leaf clusters within the kit's fanout limit, SRAM clock pins early by this much at the slow corner
+CTS_CLUSTER_SIZE ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_BUF_DISTANCE ?= 200
+SRAM_CLOCK_ADVANCE ?= 0.8
+HOLD_MARGIN ?= 0.05
+
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
-  CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR
+  CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan place flow-ci check-floorplan test-floorplan-check images clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route eco gds signoff flow-ci check-floorplan test-floorplan-check images clean FORCE
+all: gds
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb $(BUILD)/utilization_detail.rpt
+cts: $(BUILD)/cts.odb $(BUILD)/clock_cts.rpt
+route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# Everything from the RTL, then the sign-off run on the result
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
+	signoff run signoff/urx_base.toml
 
 # CI: the flow through global placement, held to the floorplan targets
 flow-ci: check-floorplan test-floorplan-check
 
 # Stage inputs. A stage reruns when the content of its inputs or settings changes.
-# The OpenROAD stages run in this order, each from the database of the one before;
-# clock tree and routing stages follow detail_place in the same form.
-STAGES = floorplan pdn ties global_place resize detail_place
+# The OpenROAD stages run in this order, each from the database of the one before.
+STAGES = floorplan pdn ties global_place scan resize detail_place cts global_route detail_route eco
 synth_inputs = $(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/abc.script
 synth_settings = $(CANCEL_MULTS)
 floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl flow/common.tcl
@@ -50,8 +66,16 @@ pdn_inputs = $(BUILD)/floorplan.odb flow/pdn.tcl flow/channels.tcl flow/common.t
 ties_inputs = $(BUILD)/pdn.odb flow/ties.tcl flow/common.tcl
 global_place_inputs = $(BUILD)/ties.odb flow/global_place.tcl flow/common.tcl $(SDC_FILES)
 global_place_settings = $(PLACE_DENSITY) $(SIGNAL_LAYERS)
-resize_inputs = $(BUILD)/global_place.odb flow/resize.tcl flow/common.tcl $(SDC_FILES)
+scan_inputs = $(BUILD)/global_place.odb flow/scan.tcl flow/common.tcl
+resize_inputs = $(BUILD)/scan.odb flow/resize.tcl flow/common.tcl $(SDC_FILES)
 detail_place_inputs = $(BUILD)/resize.odb flow/detail_place.tcl flow/common.tcl $(SDC_FILES)
+cts_inputs = $(BUILD)/detail_place.odb flow/cts.tcl flow/common.tcl flow/channels.tcl $(SDC_FILES)
+cts_settings = $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_ADVANCE) $(HOLD_MARGIN)
+global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/common.tcl $(SDC_FILES)
+global_route_settings = $(HOLD_MARGIN)
+detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl flow/common.tcl
+eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/common.tcl $(SDC_FILES)
+eco_settings = $(HOLD_MARGIN)
 
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%.stamp $(BUILD)/%.odb
@@ -65,8 +89,34 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(YOSYS) -l $(BUILD)/synth.log -c flow/synth.tcl
 	@grep -E "cells$$|Chip area" $(BUILD)/synth.stat.txt
 
+# Detailed routing, in its own stage and in the ECO, takes its own thread count
+stage_threads = $(if $(filter detail_route eco,$(1)),$(ROUTE_THREADS),$(THREADS))
+
 $(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
-	$(OPENROAD) flow/$*.tcl > $(BUILD)/$*.log 2>&1 || { tail -30 $(BUILD)/$*.log; exit 1; }
+	THREADS=$(call stage_threads,$*) openroad -no_splash -exit -threads $(call stage_threads,$*) flow/$*.tcl \
+	  > $(BUILD)/$*.log 2>&1 || { tail -30 $(BUILD)/$*.log; exit 1; }
+
+# Extracted parasitics of a routed database
+$(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
+	DB=$< SPEF=$@ $(OPENROAD) flow/extract.tcl > $(BUILD)/$*_extract.log 2>&1 || { tail -30 $(BUILD)/$*_extract.log; exit 1; }
+
+# Clock latency and skew at each corner, from the database after the tree
+$(BUILD)/clock_%.rpt: $(BUILD)/%.odb scripts/clock_report.tcl
+	for corner in slow typ fast; do \
+	  DB=$< CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/clock_$*_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/clock_$*_$$corner.log >&2; exit 1; }; \
+	  grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^license" $(BUILD)/clock_$*_$$corner.log; \
+	done > $@
+	@cat $@
+
+# The final database is the routed one after the ECO stage, and the GDS is streamed from its DEF
+$(BUILD)/final.odb: $(BUILD)/eco.odb
+	cp $(BUILD)/eco.odb $@
+	cp $(BUILD)/eco.def $(BUILD)/final.def
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/final.def -rd out=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd sram=$(SRAM_DIR) > $(BUILD)/gds.log 2>&1 || { tail -30 $(BUILD)/gds.log; exit 1; }
 
 # Utilization by both formulas, and the density of each channel and the spine
 $(BUILD)/utilization_%.rpt: $(BUILD)/%_place.odb scripts/utilization.tcl flow/channels.tcl

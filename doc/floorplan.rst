@@ -224,13 +224,35 @@ on DIN and ADDR is about 0.2 ns short on some 600 pins.
 
 At the clock tree step the SRAM clock pins are taken off the net before the
 register tree is built, because the tree builder would balance them with the
-registers. Once the tree is built, they are joined to a tap of the register
-tree at the channel mouth whose arrival is about 0.8 ns before the register
-mean at the slow corner. The post-tree report of SRAM clock arrivals against
-the register mean, and the hold report on the SRAM ADDR and DIN pins at both
-corners, confirm the figure. Each SRAM output is captured by a flip-flop
-placed at its pin, and the channel area allows one delay cell per driven SRAM
-input for hold repair.
+registers. The tree has leaf clusters of at most 8 sinks within 60 um, the
+kit's fanout limit, and a trunk buffer at least every 200 um. Once it is
+built, the four clock pins around each channel are driven by one buffer in
+that channel, fed from the tap of the clk register tree (reached from the
+clk port through buffers only) whose arrival brings the pins nearest 0.8 ns
+before the register mean at the slow corner. The buffer's size trims the
+rest. ``scripts/clock_report.tcl`` reports, at each corner, the register
+latencies, the SRAM clock pins and the registers on port paths against the
+register mean. Each SRAM output is captured by a flip-flop placed at its pin,
+and the channel area allows one delay cell per driven SRAM input for hold
+repair.
+
+The tree builder balances a gated branch by its own estimate of the gate's
+delay, which left gated groups up to 0.45 ns ahead of the free registers.
+After the tree, each gated group whose mean arrival is more than half a
+buffer ahead of the free registers' mean gets buffers at its gate's clock
+input, in two measured rounds.
+
+Scan
+----
+
+The flip-flops are scan flip-flops from synthesis, with ``scan_en`` on every
+SCE pin. After global placement ``flow/scan.tcl`` sorts the registers of each
+clock into a serpentine over horizontal strips 30.24 um (eight rows) high.
+The strips run east to west because only Metal5 crosses the SRAM columns.
+The clk registers are cut into chains 0 to 6 of nearly equal length and the
+ring_clk registers form chain 7. A chain that would end on the first stage of
+a synchronizer swaps its last two registers. ``scan.rpt`` lists each chain's
+length and its end registers.
 
 Placement
 ----------
@@ -242,9 +264,13 @@ new tie cell just outside the halo beside its pins. The base netlist has
 the reset pins of flip-flops that have no reset, and so 767 tie cells.
 
 Global placement is timing-driven with a target density of 0.62, and keeps
-the synthesized netlist. The resize stage then adds port buffers, repairs
-slew, capacitance and fanout at both corners and repairs setup, and detailed
-placement legalizes. ``scripts/utilization.tcl`` reports the utilization by both
+the synthesized netlist. The resize stage then adds port buffers and repairs
+slew, capacitance and fanout at both corners with a 20% margin, against the
+1.0 ns transition limit that both mode SDCs set. Detailed placement legalizes
+first and repairs setup on the legal placement, then legalizes the repairs.
+After every setup repair, buffers of repair_timing that only pass a signal
+from one buffer to the next are removed, because repair_timing strings such
+chains on side paths and legalization then spreads them. ``scripts/utilization.tcl`` reports the utilization by both
 formulas and the cell density of each channel and of the spine, and
 ``scripts/check_floorplan.tcl`` holds the placed design and the flow
 settings to the targets in CI.
@@ -262,3 +288,16 @@ settings to the targets in CI.
      - 0.57
    * - whole core, plan formula
      - 0.523
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5 over tracks on the cells' grid (0.48 um
+in x, 0.42 um in y). The global router keeps 30% of every layer for the
+detailed router. After global routing the flow repairs slew, capacitance,
+setup and hold on the routed estimate, adds sg13g2_antennanp diodes where the
+wires need them, and places fill cells (sg13g2_fill_1 to sg13g2_fill_8, no
+decap cells) before detailed routing. The ECO stage repairs what the
+extracted routed design still misses and reroutes only the nets it touches.
+The GDS is streamed by KLayout from the final DEF with the kit's LEF, GDS and
+layer map, read where they lie at run time.

@@ -1,0 +1,63 @@
+# ECO on the routed database: repairs against extracted parasitics, and new wires only for the nets they touch
+source [file dirname [info script]]/common.tcl
+read_db $build/detail_route.odb
+set ::clock_tree_built 1
+read_constraints
+read_spef $build/detail_route.spef
+set block [ord::get_db_block]
+
+proc summary {} {
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  return [format "worst slack %.3f ns, total %.2f ns, hold %.3f ns, slew violations %d, capacitance violations %d" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $slew $capacitance]
+}
+
+# Each net's pins and their places, to find the nets that the repairs touch
+proc net_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach term [$net getITerms] {
+      lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]@[[$term getInst] getLocation]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+set report [open $build/eco.rpt w]
+puts $report "routed: [summary]"
+flush $report
+set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
+  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+
+if {$needed} {
+  set before [net_shapes $block]
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -max_passes 3
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  set after [net_shapes $block]
+  set touched 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts $report "nets touched: $touched"
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  global_connect
+}
+close $report
+
+write_db $build/eco.odb
+write_def $build/eco.def

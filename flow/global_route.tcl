@@ -1,0 +1,51 @@
+# Global route, repair on its parasitics, antenna diodes and fill
+source [file dirname [info script]]/common.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_constraints
+
+# Metal2 to Metal5 on the cells' grid. The adjustment keeps a third of each layer for the
+# detailed router, which ran three times faster on this kit with it.
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set report [open $build/global_route.rpt w]
+puts $report "routed: worst slack [format %.3f [sta::worst_slack -max]] ns, total [format %.2f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+
+# Electrical, setup and hold repair against the routed wires, each followed by legalization
+# and rerouting of the nets that moved
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -max_passes 5 -repair_tns 100
+remove_buffer_chains
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route_congestion_timing.rpt
+estimate_parasitics -global_routing
+puts $report "repaired: worst slack [format %.3f [sta::worst_slack -max]] ns, total [format %.2f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+
+# Antenna diodes where the routed wires need them
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $build/global_route_antennas.rpt
+
+# Fill cells go in before detailed routing. Decap cells stay out, because they break Metal1 spacing.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+write_db $build/global_route.odb
+
+# Functional mode as sign-off sees it
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -global_routing
+puts $report "func: worst slack [format %.3f [sta::worst_slack -max]] ns, total [format %.2f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+close $report
+set report $build/global_route.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area

@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run of the flow on the base revision. WNS, TNS and hold are at
+the slow corner (hold at both corners) in functional mode, from the stage's
+own report: ideal clocks before the tree, propagated clocks after it, and
+placement or global-route parasitics until the routed database is extracted.
+Area is the standard-cell area over the core less the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - repair before legalization
+     - 41,925 cells
+     - detailed placement
+     - -1.00
+     - -29.09
+     - -0.68 (ideal)
+     - not routed
+     - not routed
+     - 0.603
+     - placement_repair_order
+   * - repair after legalization, no buffering moves
+     - 37,836 cells
+     - detailed placement
+     - -0.825
+     - -20.67
+     - -0.69 (ideal)
+     - not routed
+     - not routed
+     - 0.606
+     - placement_repair_order
+   * - repair after legalization, chains removed
+     - 37,836 cells
+     - detailed placement
+     - -0.517
+     - -8.17
+     - -0.69 (ideal)
+     - not routed
+     - not routed
+     - 0.607
+     - placement_repair_order
+   * - clock tree, 200 um trunk, clk taps
+     - 37,836 cells
+     - clock tree
+     - -0.932
+     - -48.58
+     - 0.032
+     - not routed
+     - not routed
+     - 0.675
+     - clock_tree
+   * - clock tree, gated branches trimmed
+     - 37,836 cells
+     - clock tree
+     - -0.570
+     - -12.18
+     - 0.003
+     - not routed
+     - not routed
+     - 0.675
+     - clock_tree
+   * - latest RTL, full flow to the clock tree
+     - 37,541 cells
+     - clock tree
+     - -0.674
+     - -11.13
+     - 0.032
+     - 10,571 (5 iterations, not converged)
+     - not routed
+     - 0.679
+     - global_route_overflow
+   * - second placement pass with channel regions
+     - 37,541 cells
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - 1,645 against 1,829 (5 iterations, before repair)
+     - not routed
+     - 0.52
+     - global_route_overflow
