@@ -48,9 +48,10 @@ route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-# Everything from the RTL, then the sign-off run on the result
+# Everything from the RTL, then the sign-off run on the result and the project's own checks
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
 	signoff run signoff/urx_base.toml
+	$(MAKE) check-xprop check-xprop-netlist check-scan test-xprop-check test-scan-check
 
 # CI: the flow through global placement, held to the floorplan targets
 flow-ci: check-floorplan test-floorplan-check
@@ -146,3 +147,6 @@ images: $(BUILD)/detail_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Own checks and CI
+include checks.mk

@@ -126,3 +126,4 @@ foreach flops $chains {
 close $report
 
 write_db $build/scan.odb
+write_verilog $build/scan.v

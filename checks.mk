@@ -1,0 +1,36 @@
+# Own checks and the CI run. Each own check also runs once on a bad copy that it must reject.
+CHECKS ?= build/checks/$(notdir $(BUILD))
+CI_OUT ?= build/ci
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-early check-xprop check-xprop-netlist check-scan test-xprop-check test-scan-check
+
+check-xprop: $(BUILD)/synth.v
+	tests/xprop/run.sh rtl $(CHECKS)/xprop_rtl
+	tests/xprop/run.sh $(BUILD)/synth.v $(CHECKS)/xprop_synth
+
+check-xprop-netlist: $(BUILD)/scan.v
+	tests/xprop/run.sh $(BUILD)/scan.v $(CHECKS)/xprop_scan
+
+check-scan: $(BUILD)/scan.v $(BUILD)/scan.odb
+	tests/scan/run.sh $(BUILD)/scan.v $(CHECKS)/scan $(BUILD)/scan.rpt
+
+test-xprop-check: $(BUILD)/synth.v
+	tests/cases/xprop_bad.sh $(BUILD)/synth.v $(CHECKS)/xprop_bad
+
+test-scan-check: $(BUILD)/scan.v
+	tests/cases/scan_broken_chain.sh $(BUILD)/scan.v $(CHECKS)/scan_bad
+
+# The stitched netlist, written by the scan stage
+$(BUILD)/scan.v: $(BUILD)/scan.odb ;
+
+# CI: sign-off's function checks on the RTL, the flow through global placement with
+# the floorplan check, the early constraint check on the placed database, and the
+# four-state run with its bad case
+ci: ci-function flow-ci ci-early check-xprop test-xprop-check
+
+ci-function:
+	signoff run signoff/urx_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+
+ci-early: $(BUILD)/global_place.odb
+	signoff run signoff/urx_base.toml --early $(BUILD)/global_place.odb --out $(CI_OUT)/early
