@@ -1,7 +1,9 @@
 // Canceller logic in the spine: tap register, estimate multipliers, adder tree, accumulator and the
 // first half of the updaters. Both multipliers take the symbol level 2c + 1 as three radix-4 Booth
-// digits (1 - 2c0, c0 + c1 - 2c2 and c2 - c3), so each product is a sum of three rows. The accumulator
-// is kept in carry-save form and resolved only for the estimate.
+// digits (1 - 2c0, c0 + c1 - 2c2 and c2 - c3), so each product is a sum of three rows. The product
+// stage registers only the operands and the decoded digits. The estimate rows go straight into the
+// carry-save tree of the accumulator, which is resolved only for the estimate, and the update rows are
+// summed and scaled in the next stage, so the tap itself is added on the way to the write-back register.
 module urx_cancel_spine #(
     parameter int M = 4
 ) (
@@ -13,68 +15,39 @@ module urx_cancel_spine #(
     input  logic [4*M-1:0]    previous_symbols,
     input  logic              sum_first,
     input  logic [12:0]       update_error,
+    input  logic [13:0]       update_negated,
     input  logic [3:0]        update_step,
     output logic [67:0]       tap_sums,
-    output logic [13:0]       estimate
+    output logic [19:0]       estimate_upper,
+    output logic              estimate_carry
 );
+
+    localparam int ROWS = 3 * M + 3;
 
     logic               pipe_clk;
     logic [63:0]        taps;
-    logic [18*M-1:0]    increments;
-    logic [21*M-1:0]    products;
+    logic [M-1:0]       update_invert0;
+    logic [M-1:0]       update_plus1;
+    logic [M-1:0]       update_plus2;
+    logic [M-1:0]       update_minus1;
+    logic [M-1:0]       update_minus2;
+    logic [M-1:0]       update_plus4;
+    logic [M-1:0]       update_minus4;
+    logic [15*M-1:0]    scaled;
+    logic [63:0]        passed;
+    logic [16*M-1:0]    multiplicands;
+    logic [M-1:0]       invert0;
+    logic [M-1:0]       single1;
+    logic [M-1:0]       double1;
+    logic [M-1:0]       invert1;
+    logic [M-1:0]       single2;
+    logic [M-1:0]       invert2;
+    logic [6:0]         fixup;
     logic [26:0]        acc_sum;
     logic [26:0]        acc_carry;
     logic [26:0]        next_sum;
     logic [26:0]        next_carry;
-    logic [26:0]        acc_total;
-    logic signed [19:0] shifted;
-
-    // Multiple of a level 2c + 1, with the negated rows completed by the fix-up bits
-    function automatic logic [20:0] level_product(input logic [20:0] value, input logic [3:0] code);
-        logic [20:0] row0;
-        logic [20:0] row1;
-        logic [20:0] row2;
-        logic        negate1;
-        logic        negate2;
-        row0 = value ^ {21{code[0]}};
-        case (code[2:0])
-            3'b001, 3'b010: begin
-                row1 = value;
-                negate1 = 1'b0;
-            end
-            3'b011: begin
-                row1 = value << 1;
-                negate1 = 1'b0;
-            end
-            3'b100: begin
-                row1 = ~(value << 1);
-                negate1 = 1'b1;
-            end
-            3'b101, 3'b110: begin
-                row1 = ~value;
-                negate1 = 1'b1;
-            end
-            default: begin
-                row1 = '0;
-                negate1 = 1'b0;
-            end
-        endcase
-        case (code[3:2])
-            2'b01: begin
-                row2 = value;
-                negate2 = 1'b0;
-            end
-            2'b10: begin
-                row2 = ~value;
-                negate2 = 1'b1;
-            end
-            default: begin
-                row2 = '0;
-                negate2 = 1'b0;
-            end
-        endcase
-        return row0 + (row1 << 2) + (row2 << 4) + {16'd0, negate2, 1'b0, negate1, 1'b0, code[0]};
-    endfunction
+    logic [7:0]         total_low;
 
     urx_clock_gate u_pipe_gate (
         .clk         (clk),
@@ -88,14 +61,32 @@ module urx_cancel_spine #(
         taps <= capture;
     end
 
-    // Estimate products
+    // Estimate products, registered as the tap and its Booth digits. The row of a negative digit is the
+    // inverted multiple, and the ones that complete the negations are gathered into one fix-up word.
     always_ff @(posedge pipe_clk) begin
+        logic [6:0] ones;
+        ones = '0;
         for (int k = 0; k < M; k++) begin
-            products[21*k +: 21] <= level_product(21'(signed'(taps[16*k +: 16])), current_symbols[4*k +: 4]);
+            logic [3:0] code;
+            logic       negate1;
+            logic       negate2;
+            code = current_symbols[4*k +: 4];
+            negate1 = code[2] & ~(code[1] & code[0]);
+            negate2 = code[3] & ~code[2];
+            multiplicands[16*k +: 16] <= taps[16*k +: 16];
+            invert0[k] <= code[0];
+            single1[k] <= code[1] ^ code[0];
+            double1[k] <= code[2:0] == 3'b011 || code[2:0] == 3'b100;
+            invert1[k] <= negate1;
+            single2[k] <= code[3] ^ code[2];
+            invert2[k] <= negate2;
+            ones = ones + {2'd0, negate2, 1'b0, negate1, 1'b0, code[0]};
         end
+        fixup <= ones;
     end
 
-    // Adder tree and accumulator, a carry-save tree over the products and both accumulator rows
+    // Adder tree and accumulator, a carry-save tree over the product rows, the fix-up word and both
+    // accumulator rows. Each level compresses the rows in groups of three, and rows left over pass on.
     function automatic logic [53:0] compress(input logic [26:0] a, input logic [26:0] b, input logic [26:0] c);
         logic [26:0] sum;
         logic [26:0] carry;
@@ -105,22 +96,47 @@ module urx_cancel_spine #(
     endfunction
 
     always_comb begin
-        logic [26:0] rows [6];
-        logic [53:0] level1a;
-        logic [53:0] level1b;
-        logic [53:0] level2;
-        logic [53:0] level3;
-        for (int k = 0; k < 4; k++) begin
-            rows[k] = (k < M) ? 27'(signed'(products[21*k +: 21])) : 27'd0;
+        logic [26:0] rows [ROWS];
+        logic [26:0] reduced [ROWS];
+        logic [53:0] pair;
+        int          count;
+        int          groups;
+        for (int k = 0; k < M; k++) begin
+            logic [26:0] value;
+            logic [26:0] multiple1;
+            value = 27'(signed'(multiplicands[16*k +: 16]));
+            multiple1 = ({27{single1[k]}} & value) | ({27{double1[k]}} & (value << 1));
+            rows[3*k] = value ^ {27{invert0[k]}};
+            rows[3*k+1] = (multiple1 ^ {27{invert1[k]}}) << 2;
+            rows[3*k+2] = (({27{single2[k]}} & value) ^ {27{invert2[k]}}) << 4;
         end
-        rows[4] = sum_first ? 27'd0 : acc_sum;
-        rows[5] = sum_first ? 27'd0 : acc_carry;
-        level1a = compress(rows[0], rows[1], rows[2]);
-        level1b = compress(rows[3], rows[4], rows[5]);
-        level2 = compress(level1a[26:0], level1a[53:27], level1b[26:0]);
-        level3 = compress(level2[26:0], level2[53:27], level1b[53:27]);
-        next_sum = level3[26:0];
-        next_carry = level3[53:27];
+        rows[3*M] = 27'(fixup);
+        rows[3*M+1] = sum_first ? 27'd0 : acc_sum;
+        rows[3*M+2] = sum_first ? 27'd0 : acc_carry;
+
+        count = ROWS;
+        for (int level = 0; level < ROWS; level++) begin
+            groups = count / 3;
+            for (int i = 0; i < ROWS; i++) begin
+                reduced[i] = '0;
+            end
+            for (int i = 0; i < ROWS / 3; i++) begin
+                if (i < groups) begin
+                    pair = compress(rows[3*i], rows[3*i+1], rows[3*i+2]);
+                    reduced[2*i] = pair[26:0];
+                    reduced[2*i+1] = pair[53:27];
+                end
+            end
+            for (int i = 0; i < ROWS; i++) begin
+                if (i >= 3 * groups && i < count) begin
+                    reduced[i - groups] = rows[i];
+                end
+            end
+            count = count - groups;
+            rows = reduced;
+        end
+        next_sum = rows[0];
+        next_carry = rows[1];
     end
 
     always_ff @(posedge pipe_clk) begin
@@ -128,42 +144,64 @@ module urx_cancel_spine #(
         acc_carry <= next_carry;
     end
 
-    // Estimate, sat14(acc >>> 7)
-    assign acc_total = acc_sum + acc_carry;
-    assign shifted = acc_total[26:7];
+    // Estimate, acc >>> 7, as the sum of the upper bits and the carry out of the seven bits below. The
+    // canceller adds the carry and saturates after its estimate register, because the whole carry chain
+    // and the saturation do not fit one cycle.
+    assign total_low = {1'b0, acc_sum[6:0]} + {1'b0, acc_carry[6:0]};
+    assign estimate_upper = acc_sum[26:7] + acc_carry[26:7];
+    assign estimate_carry = total_low[7];
 
-    always_comb begin
-        if (shifted > 20'sd8191) begin
-            estimate = 14'h1fff;
-        end else if (shifted < -20'sd8192) begin
-            estimate = 14'h2000;
-        end else begin
-            estimate = shifted[13:0];
-        end
-    end
-
-    // Update products of the error and the symbols 513 back
+    // Update products of the error and the symbols 513 back, registered as decoded digits. The error
+    // and its negation are held for the whole pass, so each row is a plain selection.
     always_ff @(posedge pipe_clk) begin
         for (int k = 0; k < M; k++) begin
-            logic [20:0] product;
-            product = level_product(21'(signed'(update_error)), previous_symbols[4*k +: 4]);
-            increments[18*k +: 18] <= product[17:0];
+            logic [3:0] code;
+            code = previous_symbols[4*k +: 4];
+            update_invert0[k] <= code[0];
+            update_plus1[k] <= code[2:0] == 3'b001 || code[2:0] == 3'b010;
+            update_plus2[k] <= code[2:0] == 3'b011;
+            update_minus2[k] <= code[2:0] == 3'b100;
+            update_minus1[k] <= code[2:0] == 3'b101 || code[2:0] == 3'b110;
+            update_plus4[k] <= code[3:2] == 2'b01;
+            update_minus4[k] <= code[3:2] == 2'b10;
         end
     end
 
-    // Updated taps before saturation, c + ((e L + 2^(u-1)) >>> u) with u = cancel_step + 4. Adding the
-    // rounding half before the shift is the same as adding bit u - 1 of the product after it, which we
-    // add as a carry. Taps without a multiplier pass through.
+    // Update products e L, scaled by 2^-(u-1) with u = cancel_step + 4
     always_ff @(posedge pipe_clk) begin
+        logic [17:0] plus;
+        logic [17:0] minus;
+        plus = 18'(signed'(update_error));
+        minus = 18'(signed'(update_negated));
+        for (int k = 0; k < M; k++) begin
+            logic [17:0]        row0;
+            logic [17:0]        row1;
+            logic [17:0]        row2;
+            logic signed [17:0] product;
+            row0 = update_invert0[k] ? minus : plus;
+            row1 = ({18{update_plus1[k]}} & plus) | ({18{update_plus2[k]}} & (plus << 1))
+                   | ({18{update_minus1[k]}} & minus) | ({18{update_minus2[k]}} & (minus << 1));
+            row2 = ({18{update_plus4[k]}} & plus) | ({18{update_minus4[k]}} & minus);
+            product = signed'(row0 + (row1 << 2) + (row2 << 4));
+            scaled[15*k +: 15] <= 15'(product >>> (5'd3 + 5'(update_step)));
+        end
+        for (int k = M; k < 4; k++) begin
+            passed[16*k +: 16] <= taps[16*k +: 16];
+        end
+    end
+
+    // Updated taps before saturation, c + ((e L + 2^(u-1)) >>> u). Adding the rounding half before the
+    // shift by u is the same as adding bit u - 1 of the product after it, the low bit of the scaled
+    // product. Taps without a multiplier pass through.
+    always_comb begin
         for (int k = 0; k < 4; k++) begin
             if (k < M) begin
-                logic signed [17:0] delta;
-                logic signed [17:0] below;
-                delta = signed'(increments[18*k +: 18]) >>> (5'd4 + 5'(update_step));
-                below = signed'(increments[18*k +: 18]) >>> (5'd3 + 5'(update_step));
-                tap_sums[17*k +: 17] <= 17'(signed'(taps[16*k +: 16])) + 17'(delta) + {16'd0, below[0]};
+                logic signed [14:0] scaled_product;
+                scaled_product = signed'(scaled[15*k +: 15]);
+                tap_sums[17*k +: 17] = 17'(signed'(multiplicands[16*k +: 16])) + 17'(scaled_product >>> 1)
+                                       + {16'd0, scaled_product[0]};
             end else begin
-                tap_sums[17*k +: 17] <= 17'(signed'(taps[16*k +: 16]));
+                tap_sums[17*k +: 17] = 17'(signed'(passed[16*k +: 16]));
             end
         end
     end

@@ -54,6 +54,8 @@ module urx_canceller #(
     localparam logic [1:0] STATUS_BUSY = 2'd2;
 
     // Pass launch
+    logic        next_valid;
+    logic [10:0] next_delay;
     logic        window;
     logic        pass_run;
     logic [7:0]  pass_word0;
@@ -85,6 +87,7 @@ module urx_canceller #(
 
     // Stage context
     logic [12:0] update_error;
+    logic [13:0] update_negated;
     logic [3:0]  update_step;
     logic [7:0]  update_word0;
     logic        tail_estimate;
@@ -94,8 +97,12 @@ module urx_canceller #(
     logic [10:0] tail_base;
 
     // Estimate and error of the sample
-    logic [13:0] estimate;
-    logic [13:0] est_hold;
+    logic [19:0] estimate_upper;
+    logic        estimate_carry;
+    logic [19:0] est_hold;
+    logic        est_carry;
+    logic signed [19:0] est_total;
+    logic [13:0] est_saturated;
     logic        est_ready;
     logic [2:0]  est_set;
     logic [10:0] est_delay;
@@ -149,12 +156,25 @@ module urx_canceller #(
     logic [31:0] unused_b0;
     logic [31:0] unused_b1;
 
+    // Stored error state of the set of the next pass, registered in the cycle before the pass starts,
+    // when the set is already given. No error of that set is written or cleared in that cycle, so this is
+    // the state at the start, and the history launch does not wait for the set lookup.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_valid <= 1'b0;
+            next_delay <= 11'd0;
+        end else begin
+            next_valid <= error_valid[pass_set];
+            next_delay <= error_delay[pass_set];
+        end
+    end
+
     // A pass runs while enabled and after the clear. It estimates if the history holds its whole window,
     // and it updates if the stored error of its set was formed under the same delay.
     assign window = pass_full | ({1'b0, pass_base} >= {1'b0, delay} + 12'(T - 1));
     assign pass_run = pass_start & cancel_enable & ~clear_busy;
     assign read_current = pass_run & window;
-    assign read_previous = pass_run & cancel_adapt & error_valid[pass_set] & (error_delay[pass_set] == delay);
+    assign read_previous = pass_run & cancel_adapt & next_valid & (next_delay == delay);
     assign read_delay = delay;
     assign pass_word0 = {pass_set, 5'd0} - {4'd0, pass_set, 1'b0};
 
@@ -258,6 +278,7 @@ module urx_canceller #(
     // uses it until the cycle before, and this pass from the cycle after.
     always_ff @(posedge stage_clk) begin
         update_error <= context_error;
+        update_negated <= -14'(signed'(context_error));
     end
 
     always_ff @(posedge stage_clk or negedge rst_n) begin
@@ -344,9 +365,11 @@ module urx_canceller #(
         .previous_symbols (previous_symbols),
         .sum_first        (token_first[4]),
         .update_error     (update_error),
+        .update_negated   (update_negated),
         .update_step      (update_step),
         .tap_sums         (tap_sums),
-        .estimate         (estimate)
+        .estimate_upper   (estimate_upper),
+        .estimate_carry   (estimate_carry)
     );
 
     // Coefficient SRAMs, port A reads and port B writes
@@ -380,7 +403,21 @@ module urx_canceller #(
 
     // Estimate of the sample, taken at the predicted arrival edge
     always_ff @(posedge result_clk) begin
-        est_hold <= estimate;
+        est_hold <= estimate_upper;
+        est_carry <= estimate_carry;
+    end
+
+    // sat14(acc >>> 7), completed in the cycle after the estimate register
+    assign est_total = signed'(est_hold + 20'(est_carry));
+
+    always_comb begin
+        if (est_total > 20'sd8191) begin
+            est_saturated = 14'h1fff;
+        end else if (est_total < -20'sd8192) begin
+            est_saturated = 14'h2000;
+        end else begin
+            est_saturated = est_total[13:0];
+        end
     end
 
     always_ff @(posedge result_clk or negedge rst_n) begin
@@ -409,7 +446,7 @@ module urx_canceller #(
 
     // An early or late sample gets no estimate
     assign est_valid = est_ready & locked & ~(sample_accept & ~sample_predicted);
-    assign est_value = est_valid ? est_hold : 14'd0;
+    assign est_value = est_valid ? est_saturated : 14'd0;
 
     // Errors per set
     assign error_commit = error_pending & (est_train ? res_strobe : err_strobe);
@@ -525,8 +562,12 @@ module urx_canceller #(
         end
     end
 
-    // Every update pairs the error with the window that formed it
+    // Every update pairs the error with the window that formed it, and the error state looked up ahead
+    // of a pass is the state at its start
     always @(posedge clk) begin
+        if (rst_n && pass_start) begin
+            assert (next_valid == error_valid[pass_set] && next_delay == error_delay[pass_set]);
+        end
         if (rst_n && read_previous) begin
             assert (error_base[pass_set] == pass_base - 11'd513);
         end

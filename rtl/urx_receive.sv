@@ -208,18 +208,92 @@ module urx_receive (
     end
   end
 
-  // Multiplier stage 1, edge 3 for the sample: four 13 by 4 partial products, one per nibble of A
+  // Multiplier stage 1, edge 3 for the sample: the radix-4 Booth rows of A times the seven digits of B,
+  // reduced to two rows by a carry-save tree. The low byte of the product is resolved here and its carry
+  // is kept, so stage 2 only adds the upper 21 bits.
+  localparam int PRODUCT_ROWS = 8;
+
   logic [2:0]         stage1_kind;
   logic [2:0]         stage1_index;
-  logic signed [17:0] partial [4];
+  logic [28:0]        rows_sum;
+  logic [28:0]        rows_carry;
+  logic [8:0]         low_total;
+  logic [7:0]         low_byte;
+  logic               low_carry;
+  logic [20:0]        upper_sum;
+  logic [20:0]        upper_carry;
+
+  function automatic logic [57:0] compress(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
+    logic [28:0] sum;
+    logic [28:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  always_comb begin
+    logic [28:0] rows [PRODUCT_ROWS];
+    logic [28:0] reduced [PRODUCT_ROWS];
+    logic [57:0] pair;
+    logic [28:0] multiplicand;
+    logic [14:0] booth_bits;
+    logic [28:0] ones;
+    int          count;
+    int          groups;
+    multiplicand = 29'(operand_a);
+    booth_bits = {operand_b[12], operand_b, 1'b0};
+    ones = '0;
+    for (int i = 0; i < 7; i++) begin
+      logic [2:0]  group;
+      logic        single;
+      logic        double;
+      logic        negative;
+      logic [28:0] multiple;
+      group = booth_bits[2*i +: 3];
+      single = group[1] ^ group[0];
+      double = group == 3'b011 || group == 3'b100;
+      negative = group[2] & ~(group[1] & group[0]);
+      multiple = ({29{single}} & multiplicand) | ({29{double}} & (multiplicand << 1));
+      rows[i] = (multiple ^ {29{negative}}) << (2 * i);
+      ones[2*i] = negative;
+    end
+    rows[7] = ones;
+
+    count = PRODUCT_ROWS;
+    for (int level = 0; level < PRODUCT_ROWS; level++) begin
+      groups = count / 3;
+      for (int i = 0; i < PRODUCT_ROWS; i++) begin
+        reduced[i] = '0;
+      end
+      for (int i = 0; i < PRODUCT_ROWS / 3; i++) begin
+        if (i < groups) begin
+          pair = compress(rows[3*i], rows[3*i+1], rows[3*i+2]);
+          reduced[2*i] = pair[28:0];
+          reduced[2*i+1] = pair[57:29];
+        end
+      end
+      for (int i = 0; i < PRODUCT_ROWS; i++) begin
+        if (i >= 3 * groups && i < count) begin
+          reduced[i - groups] = rows[i];
+        end
+      end
+      count = count - groups;
+      rows = reduced;
+    end
+    rows_sum = rows[0];
+    rows_carry = rows[1];
+  end
+
+  assign low_total = {1'b0, rows_sum[7:0]} + {1'b0, rows_carry[7:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_kind <= KIND_NONE;
       stage1_index <= '0;
-      for (int i = 0; i < 4; i++) begin
-        partial[i] <= '0;
-      end
+      low_byte <= '0;
+      low_carry <= 1'b0;
+      upper_sum <= '0;
+      upper_carry <= '0;
     end else begin
       if (abort && operand_kind >= KIND_ADJUST_SUB) begin
         stage1_kind <= KIND_NONE;
@@ -227,18 +301,22 @@ module urx_receive (
         stage1_kind <= operand_kind;
       end
       stage1_index <= operand_index;
-      partial[0] <= operand_b * $signed({1'b0, operand_a[3:0]});
-      partial[1] <= operand_b * $signed({1'b0, operand_a[7:4]});
-      partial[2] <= operand_b * $signed({1'b0, operand_a[11:8]});
-      partial[3] <= operand_b * $signed(operand_a[15:12]);
+      low_byte <= low_total[7:0];
+      low_carry <= low_total[8];
+      upper_sum <= rows_sum[28:8];
+      upper_carry <= rows_carry[28:8];
     end
   end
 
-  // Multiplier stage 2, edge 4 for the sample: the 29-bit product
+  // Multiplier stage 2, edge 4 for the sample: the 29-bit product. The kind is also decoded here into the
+  // selects of the accumulation adder, so that the adder and its clock gates start from registers.
   logic [2:0]         stage2_kind;
   logic [2:0]         stage2_index;
   logic               stage2_first;
   logic               stage2_last;
+  logic               stage2_partial;
+  logic               stage2_subtract;
+  logic               stage2_restore;
   logic signed [28:0] product;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -247,6 +325,9 @@ module urx_receive (
       stage2_index <= '0;
       stage2_first <= 1'b0;
       stage2_last <= 1'b0;
+      stage2_partial <= 1'b0;
+      stage2_subtract <= 1'b0;
+      stage2_restore <= 1'b0;
       product <= '0;
     end else begin
       if (abort && stage1_kind >= KIND_ADJUST_SUB) begin
@@ -257,15 +338,19 @@ module urx_receive (
       stage2_index <= stage1_index;
       stage2_first <= stage1_kind == KIND_PARTIAL && stage1_index == 3'd1;
       stage2_last <= stage1_kind == KIND_PARTIAL && stage1_index == 3'd7;
-      product <= 29'(partial[0]) + (29'(partial[1]) <<< 4) + (29'(partial[2]) <<< 8) + (29'(partial[3]) <<< 12);
+      stage2_partial <= stage1_kind == KIND_PARTIAL;
+      stage2_subtract <= stage1_kind == KIND_ADJUST_SUB && !abort;
+      stage2_restore <= stage1_kind == KIND_ADJUST_ADD && !abort;
+      product <= {upper_sum + upper_carry + 21'(low_carry), low_byte};
     end
   end
 
-  // FFE output y(k), edge 5
+  // FFE output y(k), edge 5. The register holds y before its saturation, which the slicer stage applies,
+  // so that the long carry chain of the sum has the cycle to itself.
   logic signed [31:0] partial_sum;
   logic signed [31:0] accumulator;
   logic               valid5;
-  logic signed [15:0] y_value;
+  logic signed [18:0] y_wide;
   logic signed [32:0] y_sum;
 
   assign y_sum = 33'(product) + 33'(partial_sum);
@@ -273,21 +358,23 @@ module urx_receive (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid5 <= 1'b0;
-      y_value <= '0;
+      y_wide <= '0;
     end else begin
       valid5 <= stage2_kind == KIND_SAMPLE;
       if (stage2_kind == KIND_SAMPLE) begin
-        y_value <= saturate16(19'(y_sum >>> 14));
+        y_wide <= 19'(y_sum >>> 14);
       end
     end
   end
 
   // Slicer and error, edge 6
+  logic signed [15:0] y_value;
   logic signed [7:0]  y_high;
   logic signed [3:0]  slice;
   logic signed [4:0]  level;
   logic signed [17:0] error_wide;
 
+  assign y_value = saturate16(y_wide);
   assign y_high = y_value[15:8];
   assign slice = (y_high > 8'sd7) ? 4'sd7 : (y_high < -8'sd8) ? -4'sd8 : y_high[3:0];
   assign level = 5'(slice) * 5'sd2 + 5'sd1;
@@ -355,27 +442,47 @@ module urx_receive (
   end
 
   // Partial sum accumulation and correction, on one adder. The DFE sum enters with the first product.
+  // The adder is split at bit 16 and the carry between the halves is registered beside the sum, so the
+  // accumulator and the partial sum stand for their upper half plus that carry at bit 16. A partial sum
+  // left with a carry is resolved in the next cycle, at least two cycles before a sample adds it.
   logic               commit_adjust;
   logic               accumulate;
   logic               negate;
   logic signed [31:0] addend;
+  logic               addend_carry;
+  logic [31:0]        operand;
+  logic [16:0]        sum_low;
+  logic [15:0]        sum_high;
   logic signed [31:0] sum;
+  logic               accumulator_carry;
+  logic               partial_carry;
+  logic               partial_load;
+  logic [15:0]        partial_resolved;
 
-  assign commit_adjust = stage2_kind == KIND_ADJUST_ADD && !abort;
-  assign accumulate = stage2_kind == KIND_PARTIAL || (stage2_kind == KIND_ADJUST_SUB && !abort);
-  assign negate = stage2_kind == KIND_ADJUST_SUB;
+  assign commit_adjust = stage2_restore && !abort;
+  assign accumulate = stage2_partial || (stage2_subtract && !abort);
+  assign negate = stage2_subtract;
 
   always_comb begin
     if (stage2_first) begin
       addend = dfe_sum;
-    end else if (stage2_kind == KIND_ADJUST_SUB) begin
+      addend_carry = 1'b0;
+    end else if (stage2_subtract) begin
       addend = partial_sum;
+      addend_carry = partial_carry;
     end else begin
       addend = accumulator;
+      addend_carry = accumulator_carry;
     end
   end
 
-  assign sum = addend + (negate ? ~32'(product) : 32'(product)) + 32'(negate);
+  assign operand = negate ? ~32'(product) : 32'(product);
+  assign sum_low = {1'b0, addend[15:0]} + {1'b0, operand[15:0]} + 17'(negate);
+  assign sum_high = addend[31:16] + operand[31:16] + 16'(addend_carry);
+  assign sum = {sum_high, sum_low[15:0]};
+
+  assign partial_load = stage2_last || commit_adjust;
+  assign partial_resolved = partial_sum[31:16] + 16'(partial_carry);
 
   logic accumulator_clock;
   logic partial_sum_clock;
@@ -389,7 +496,7 @@ module urx_receive (
 
   urx_clock_gate u_partial_sum_gate (
     .clk(clk),
-    .enable(stage2_last || commit_adjust || !rst_n),
+    .enable(partial_load || partial_carry || !rst_n),
     .test_enable(scan_en),
     .clk_gated(partial_sum_clock)
   );
@@ -397,16 +504,30 @@ module urx_receive (
   always_ff @(posedge accumulator_clock or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
+      accumulator_carry <= 1'b0;
     end else begin
       accumulator <= sum;
+      accumulator_carry <= sum_low[16];
     end
   end
 
   always_ff @(posedge partial_sum_clock or negedge rst_n) begin
     if (!rst_n) begin
       partial_sum <= '0;
-    end else begin
+      partial_carry <= 1'b0;
+    end else if (partial_load) begin
       partial_sum <= sum;
+      partial_carry <= sum_low[16];
+    end else begin
+      partial_sum[31:16] <= partial_resolved;
+      partial_carry <= 1'b0;
+    end
+  end
+
+  // The sample adds a resolved partial sum
+  always @(posedge clk) begin
+    if (rst_n && stage2_kind == KIND_SAMPLE) begin
+      assert (!partial_carry);
     end
   end
 
@@ -471,10 +592,26 @@ module urx_receive (
     end
   end
 
+  // Tap that an adaptive update adds to, read in the cycle of its product so that the update cycle starts
+  // from a register. A ring write that commits to the same tap at that edge is taken instead, which keeps
+  // the value equal to the tap register in the update cycle.
+  logic signed [15:0] tap_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_base <= '0;
+    end else if (stage2_kind == KIND_UPDATE) begin
+      if (commit && pending_index == stage2_index) begin
+        tap_base <= pending_data;
+      end else begin
+        tap_base <= tap[stage2_index];
+      end
+    end
+  end
+
   // Tap registers, each clocked only when it changes
   logic               tap_write_enable [8];
   logic               tap_clock [8];
-  logic signed [15:0] tap_selected;
   logic signed [15:0] tap_updated;
   logic signed [15:0] tap_write_value;
   logic signed [15:0] tap0_q;
@@ -495,14 +632,7 @@ module urx_receive (
   assign tap[6] = tap6_q;
   assign tap[7] = tap7_q;
 
-  always_comb begin
-    tap_selected = '0;
-    for (int i = 0; i < 8; i++) begin
-      tap_selected = tap_selected | (delta_select[i] ? tap[i] : 16'd0);
-    end
-  end
-
-  assign tap_updated = saturate16(19'(tap_selected) + 19'(delta));
+  assign tap_updated = saturate16(19'(tap_base) + 19'(delta));
   assign tap_write_value = commit ? pending_data : tap_updated;
 
   always_comb begin

@@ -40,6 +40,7 @@ module urx_sample_timing (
     logic [3:0]  next_place;
     logic [10:0] next_base;
     logic        next_base_carry;
+    logic        pass_next;
     logic        pass_due;
     logic        pass_step_extra;
     logic [10:0] pass_base_next;
@@ -64,7 +65,9 @@ module urx_sample_timing (
     assign {next_base_carry, next_base} = {1'b0, base} + 12'd64 + {11'd0, (next_place[2:0] == 3'd0)};
 
     // pass_start for place j + 2 is high in the cycle that ends 36 cycles before its arrival edge, so it is
-    // registered 26 cycles after place j, or 27 when either interval on the way is 33
+    // registered 26 cycles after place j, or 27 when either interval on the way is 33. Its set is registered
+    // a cycle earlier, so that the cancellers can look up the stored error of that set ahead of the start.
+    assign pass_next = locked & (since == PASS_POINT - 6'd1 + {5'd0, (place == 4'd14) | (place == 4'd15)});
     assign pass_due = locked & ~departure & (since == PASS_POINT + {5'd0, (place == 4'd14) | (place == 4'd15)});
     assign pass_step_extra = (place[2:0] == 3'd6) | (place[2:0] == 3'd7);
     assign {pass_base_carry, pass_base_next} = {1'b0, base} + 12'd128 + {11'd0, pass_step_extra};
@@ -121,8 +124,10 @@ module urx_sample_timing (
             pass_full <= 1'b0;
         end else begin
             pass_start <= pass_due;
-            if (pass_due) begin
+            if (pass_next) begin
                 pass_set <= place[2:0] + 3'd2;
+            end
+            if (pass_due) begin
                 pass_base <= pass_base_next;
                 pass_full <= base_full | pass_base_carry;
             end
