@@ -133,7 +133,9 @@ module urx_cancel_spine #(
                 end
             end
             count = count - groups;
-            rows = reduced;
+            for (int i = 0; i < ROWS; i++) begin
+              rows[i] = reduced[i];
+            end
         end
         next_sum = rows[0];
         next_carry = rows[1];

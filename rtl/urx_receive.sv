@@ -278,7 +278,9 @@ module urx_receive (
         end
       end
       count = count - groups;
-      rows = reduced;
+      for (int i = 0; i < PRODUCT_ROWS; i++) begin
+        rows[i] = reduced[i];
+      end
     end
     rows_sum = rows[0];
     rows_carry = rows[1];
