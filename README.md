@@ -30,7 +30,7 @@ sign-off figure.
 |---|---|---|---|
 | core clock | 140 MHz (7.142 ns) | WNS +0.124 ns, TNS 0 after detailed placement | 95c49b6 placement |
 | core clock after the clock tree | 140 MHz | WNS -0.674 ns, hold +0.032 ns | older RTL (37,541 cells), runs/clock_tree.rst |
-| ring clock | 25 MHz | slack above 18 ns on ring paths | 95c49b6 placement |
+| ring clock | 25 MHz | 18.6 ns of slack or more on the ring output ports | 95c49b6 placement |
 | hold | slow and fast corner | repaired after the tree on the older RTL only | runs/clock_tree.rst |
 | throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles mean, worst pair | bench `workload`, 95c49b6 |
 | ADC sample to decision | 15 cycles at most | 8 cycles | bench `workload`, 95c49b6 |
