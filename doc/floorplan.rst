@@ -117,12 +117,42 @@ logic needs, 21 rows (79.38 um), and each canceller channel gets the
 remaining 59 rows (223.02 um). The four canceller channels are 39% of the
 core less the SRAMs, the two history channels 7% and the spine 54%.
 
-A channel holds only what must sit at the SRAM pins: read capture and
-write-back registers, the updaters, address and enable drivers, the tie cells
-and, after the clock tree, the hold cells. The multipliers, adder tree,
-accumulator, per-set errors and symbol alignment sit in the spine at the
-channel's mouth, together with the four receive units, the sample timing,
-the ring node and the crossings.
+Nothing vertical crosses an SRAM, so a net that joins two channels of one
+column has to leave through one mouth and come back through the other. No
+cell in a channel may therefore reach another channel of its column. Global
+placement puts the cells of each channel in a placement group over that
+channel's rows, found from the netlist as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - placed in
+   * - registers whose D or Q pin is on an SRAM pin (read capture, write-back,
+       address and enable)
+     - the channel that the SRAM faces
+   * - other registers of ``u_cancelN``
+     - canceller channel N, unless their fanout reaches another channel
+   * - other registers of ``u_historyN`` outside the streams ``u_current``
+       and ``u_previous``
+     - the history channel of pairs N
+   * - the history streams, the receive units, the sample timing, the ring
+       node, the crossings and every register moved out of a channel
+     - the spine
+   * - a gate or tie cell
+     - a channel if everything that it drives ends in that channel, the spine
+       otherwise
+
+The pin logic alone is about 14,500 um2 a canceller channel, which would
+leave those channels near 0.10 and the spine near 0.89. Each canceller's own
+multipliers, adder tree and accumulator therefore stay in its channel as far
+as their fanout allows, and the history streams, the errors that fan out to
+more than one channel and everything shared sit in the spine. A net from the
+spine into two channels of one column gets a buffer at each channel's mouth,
+so that its trunk runs down the spine. The groups are
+removed after global placement, so that repair and hold buffers can still go
+next to the SRAM pins. ``global_place_regions.rpt`` lists the cell area given
+to each region.
 
 Halos and keep-outs
 -------------------
@@ -250,8 +280,10 @@ SCE pin. After global placement ``flow/scan.tcl`` sorts the registers of each
 clock into a serpentine over horizontal strips 30.24 um (eight rows) high.
 The strips run east to west because only Metal5 crosses the SRAM columns.
 The clk registers are cut into chains 0 to 6 of nearly equal length and the
-ring_clk registers form chain 7. A chain that would end on the first stage of
-a synchronizer swaps its last two registers. ``scan.rpt`` lists each chain's
+ring_clk registers form chain 7. The last register of a chain drives
+scan_out in functional mode as well, so each chain ends on a register with a
+reset, and never on the first stage of a synchronizer. The nearest such
+register along the chain is moved to its end. ``scan.rpt`` lists each chain's
 length and its end registers.
 
 Placement
@@ -263,7 +295,8 @@ new tie cell just outside the halo beside its pins. The base netlist has
 6,019 tied pins, 3,052 of them on SRAMs (253 to 255 per SRAM) and 2,967 on
 the reset pins of flip-flops that have no reset, and so 767 tie cells.
 
-Global placement is timing-driven with a target density of 0.62, and keeps
+Global placement is driven by wirelength, in the channel and spine groups
+above, with a target density of 0.62, and keeps
 the synthesized netlist. The resize stage then adds port buffers and repairs
 slew, capacitance and fanout at both corners with a 20% margin, against the
 1.0 ns transition limit that both mode SDCs set. Detailed placement legalizes
@@ -281,20 +314,24 @@ settings to the targets in CI.
    * - region
      - density after global placement
    * - canceller channels 0 to 3
-     - 0.50 to 0.51
+     - 0.556 to 0.558
    * - history channels
-     - 0.62
+     - 0.387
    * - spine
-     - 0.57
+     - 0.564
    * - whole core, plan formula
-     - 0.523
+     - 0.525
 
 Routing
 -------
 
 Signals are routed on Metal2 to Metal5 over tracks on the cells' grid (0.48 um
 in x, 0.42 um in y). The global router keeps 30% of every layer for the
-detailed router. After global routing the flow repairs slew, capacitance,
+detailed router. With Metal5 as its top layer, the global router gives Metal5
+no capacity over an SRAM, although the macro's LEF obstructs only Metal1 to
+Metal4. It therefore gets TopMetal1 as its top layer with all of that
+layer's capacity taken away, and Metal5 then keeps its tracks over the SRAMs.
+Detailed routing stays on Metal2 to Metal5. After global routing the flow repairs slew, capacitance,
 setup and hold on the routed estimate, adds sg13g2_antennanp diodes where the
 wires need them, and places fill cells (sg13g2_fill_1 to sg13g2_fill_8, no
 decap cells) before detailed routing. The ECO stage repairs what the

@@ -62,6 +62,16 @@ proc first_stage {inst} {
   return [regexp {u_\w*(sync|reset)\w*\.(meta|stage1)\$} [$inst getName]]
 }
 
+# A flip-flop without a reset has its reset pin on a tie cell
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
 # Cut the core domain into seven chains of nearly equal length
 set chains {}
 set core_flops [serpentine [dict get $domains clk] $strip]
@@ -79,9 +89,13 @@ set report [open $build/scan.rpt w]
 puts $report [format "%-6s %-9s %7s  %-40s %s" chain clock length first last]
 set index 0
 foreach flops $chains {
-  if {[first_stage [lindex $flops end]]} {
-    set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+  # The last flip-flop of a chain drives scan_out in functional mode too, so it must have a
+  # reset, or scan_out stays unknown after reset. The nearest such flip-flop moves to the end.
+  for {set last [expr {[llength $flops] - 1}]} {$last > 0} {incr last -1} {
+    set flop [lindex $flops $last]
+    if {[has_reset $flop] && ![first_stage $flop]} break
   }
+  set flops [concat [lreplace $flops $last $last] [list $flop]]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {

@@ -75,3 +75,6 @@ sits in a channel. Detailed routing was not started, because of the
 overflow, and so no DRC count, GDS or ECO exists for this netlist. The stream
 script was checked on the placed DEF of the clock tree stage (234 cells, no
 cell without a layout).
+
+Both steps were taken afterwards, as the record "Global route: Metal5 over the
+SRAMs, and placement by channel" describes.

@@ -90,3 +90,43 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - 0.52
      - global_route_overflow
+   * - TopMetal1 above Metal5 in the global router
+     - 37,541 cells
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - 1,456 (5 iterations, before repair)
+     - not routed
+     - 0.52
+     - global_route_channels
+   * - placement by channel, spine group, mouth buffers
+     - 37,541 cells
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - 375 (5 iterations, before repair)
+     - not routed
+     - 0.525
+     - global_route_channels
+   * - placement by channel, full flow
+     - 37,541 cells
+     - clock tree, global route not converged
+     - -0.543
+     - -17.82
+     - 0.009
+     - 583 (50 iterations, Metal4 497, not converged)
+     - not routed
+     - 0.680
+     - global_route_channels
+   * - RTL of commit f2f2d0c, placement by channel
+     - 36,526 cells
+     - clock tree, global route not converged
+     - 0.050
+     - 0.00
+     - 0.022
+     - 872 (50 iterations, Metal4 775, not converged)
+     - not routed
+     - 0.679
+     - global_route_channels
