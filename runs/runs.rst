@@ -130,3 +130,23 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - 0.679
      - global_route_channels
+   * - RTL timing fixes, runs r1 to r6
+     - 36,526 cells
+     - detailed placement
+     - 0.124
+     - 0.00
+     - -0.688 (ideal)
+     - not routed
+     - not routed
+     - 0.608
+     - rtl_timing
+   * - commit 95c49b6 from a fresh clone, CI and placement
+     - 36,526 cells
+     - detailed placement
+     - 0.124
+     - 0.00
+     - -0.688 (ideal)
+     - not routed
+     - not routed
+     - 0.608
+     - base_placement

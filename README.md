@@ -29,9 +29,9 @@ sign-off figure.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 140 MHz (7.142 ns) | WNS +0.124 ns, TNS 0 after detailed placement | 95c49b6 placement |
-| core clock after the clock tree | 140 MHz | WNS -0.674 ns, hold +0.032 ns | older RTL (37,541 cells), runs/clock_tree.rst |
+| core clock after the clock tree | 140 MHz | WNS +0.050 ns, TNS 0, hold +0.022 ns (placement parasitics) | RTL f2f2d0c with the channel placement, runs/global_route_channels.rst |
 | ring clock | 25 MHz | 18.6 ns of slack or more on the ring output ports | 95c49b6 placement |
-| hold | slow and fast corner | repaired after the tree on the older RTL only | runs/clock_tree.rst |
+| hold | slow and fast corner | +0.022 ns after repair at both corners, placement parasitics | RTL f2f2d0c, runs/global_route_channels.rst |
 | throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles mean, worst pair | bench `workload`, 95c49b6 |
 | ADC sample to decision | 15 cycles at most | 8 cycles | bench `workload`, 95c49b6 |
 | size | about 31,000 cells (estimate) | 36,514 after synthesis, 44,046 placed with 748 ties | 95c49b6, runs/sizing.rst |
@@ -42,7 +42,7 @@ sign-off figure.
 | channel density (R4) | similar in every channel and the spine | cancellers 0.51, histories 0.63, spine 0.56 after global placement | 95c49b6 |
 | SRAM clock advance (R8) | about 0.8 ns early at the slow corner | 0.67 to 0.85 ns | older RTL, runs/clock_tree.rst |
 | scan | full scan, 8 chains, chain 7 on ring_clk | 7 chains of 1,015 or 1,016 flops on clk, 369 on ring_clk | 95c49b6 placement |
-| routing | Metal1 to Metal5, power on Metal5 and TopMetal1 | not routed: global route overflows | runs/global_route_overflow.rst |
+| routing | Metal1 to Metal5, power on Metal5 and TopMetal1 | not routed: global route overflow 872 after 50 iterations | RTL f2f2d0c, runs/global_route_channels.rst |
 | static IR drop | 3% per rail | not run | |
 | SIGNOFF PASS | both revisions | not reached | |
 
@@ -52,22 +52,21 @@ Closed: the specification and review table, the reference model and the
 bench (seven runs, all passing, with mutants and coverage under `signoff` in
 CI), the full RTL of the base revision with `CANCEL_MULTS` = 3, the
 constraints of both modes, and the flow through detailed placement with scan
-stitching and a clock tree. Placed timing meets the period before the clock
-tree.
+stitching and a clock tree. Placed timing meets the period before and after
+the clock tree, and the four-state and scan shift checks pass on the stitched
+netlist (`make check-xprop-netlist check-scan`, runs/scan_chain_ends.rst).
 
 Open, and so the design is not signed off:
 
-- Global routing does not converge. Nets that join two channels of one SRAM
-  column must leave through the spine, and the global router gives Metal5 over
-  the SRAMs no capacity although the macro obstructs only Metal1 to Metal4.
-  There is no routed database, GDS, ECO, whole sign-off run, power, IR drop,
-  DRC or LVS result yet.
-- The clock tree and its hold repair were last run on an older RTL
-  (WNS -0.674 ns after the tree).
-- In the stitched netlist three chains end on flip-flops without a reset, so
-  `scan_out` is unknown in functional mode after reset. The four-state check
-  on that netlist (`make check-xprop-netlist`) fails for this reason and is
-  not part of CI.
+- Global routing does not converge. Placing each channel's logic by region
+  and letting the global router see TopMetal1 (without which it gives Metal5
+  over an SRAM no capacity) took the overflow from 10,571 to 872, most of it
+  still over the SRAMs beside the history channels, where spine loads of the
+  history capture registers sit up to 230 um from the channel mouth. There is
+  no routed database, GDS, ECO, whole sign-off run, power, IR drop, DRC or
+  LVS result yet.
+- The timing after the clock tree is from the flow's own report with
+  placement parasitics, not from extracted parasitics.
 - The cell count is well above the 31,000-cell estimate (runs/sizing.rst).
 - The final revision with the DFE has not been started. Its registers are
   reserved in the map and its slot is in the receive pipeline.
