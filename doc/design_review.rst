@@ -51,9 +51,12 @@ test or run that covers it. Test names are runs of the testbench
      - high
      - With the multipliers in the canceller channels the channels would be
        about 76% dense while the spine sat near 35%.
-     - Channels hold only pin-bound logic. Multipliers, adder tree,
-       accumulator, errors and alignment sit in the spine at each channel's
-       mouth. Back-to-back SRAMs abut. Metal5 straps stay out of the channels.
+     - Back-to-back SRAMs abut, Metal5 straps stay out of the channels, and
+       each cell is placed by region. Logic that would join two channels of
+       one column sits in the spine. Pin-bound logic alone would leave the
+       canceller channels near 10% and the spine near 89%, so each
+       canceller's multipliers and adder tree stay in its own channel where
+       their connections allow.
      - channel and spine density after global placement, by scripts/utilization.tcl and the floorplan check in CI (runs/)
    * - R5
      - medium
