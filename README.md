@@ -35,11 +35,11 @@ sign-off figure.
 | throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles mean, worst pair | bench `workload`, 95c49b6 |
 | ADC sample to decision | 15 cycles at most | 8 cycles | bench `workload`, 95c49b6 |
 | size | about 31,000 cells (estimate) | 36,514 after synthesis, 44,046 placed with 748 ties | 95c49b6, runs/sizing.rst |
-| utilization | 52% of core less SRAMs, by the plan's formula | 52.0% at the floorplan, 52.4% after global placement, 60.8% after repair | 95c49b6 |
+| utilization | 52% of core less SRAMs, by the plan's formula | 52.0% at the floorplan, 52.4% after global placement, 60.8% after repair | 95c49b6 (52.6% after global placement in the CI run of 3e2bf75) |
 | sign-off's utilisation_pct | (counts SRAMs) | 77.9% on the detailed-placed database | signoff --only placement, 95c49b6 |
 | outline | 3:2 rectangle | core 1,990.56 x 1,330.56 um, die 2,005.92 x 1,345.68 um | 95c49b6 floorplan |
 | pins | transmit and ring west, ADC south, decisions east | held by the floorplan check | make ci |
-| channel density (R4) | similar in every channel and the spine | cancellers 0.51, histories 0.63, spine 0.56 after global placement | 95c49b6 |
+| channel density (R4) | similar in every channel and the spine | cancellers 0.61, histories 0.39, spine 0.53 after global placement by region | CI run of 3e2bf75 (0.51, 0.63, 0.56 without regions at 95c49b6) |
 | SRAM clock advance (R8) | about 0.8 ns early at the slow corner | 0.67 to 0.85 ns | older RTL, runs/clock_tree.rst |
 | scan | full scan, 8 chains, chain 7 on ring_clk | 7 chains of 1,015 or 1,016 flops on clk, 369 on ring_clk | 95c49b6 placement |
 | routing | Metal1 to Metal5, power on Metal5 and TopMetal1 | not routed: global route overflow 872 after 50 iterations | RTL f2f2d0c, runs/global_route_channels.rst |
