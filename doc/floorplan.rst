@@ -16,10 +16,10 @@ Utilization here is the standard-cell area over the core area less the SRAM
 area. The base revision's scan netlist at 52% sets the core, and the flow
 computes the die and core from that figure rather than from a stock core
 utilization, which would count the SRAMs. The same outline reads about 72%
-when the SRAMs are counted as cells.
+when the SRAMs are counted as cells (73% after global placement).
 
-Synthesis of the base revision with ``CANCEL_MULTS`` = 4 gives the
-sizes below. The flow takes the core height to the nearest whole row for a
+Synthesis of the base revision at commit 95c49b6, with ``CANCEL_MULTS`` = 3,
+gives the sizes below. The flow takes the core height to the nearest whole row for a
 3:2 outline and the width to the nearest site.
 
 .. list-table::
@@ -29,26 +29,26 @@ sizes below. The flow takes the core height to the nearest whole row for a
      - value
      - from
    * - standard-cell area
-     - 833,421 um2
-     - synthesized scan netlist, 41,925 cells
+     - 776,423 um2
+     - synthesized scan netlist, 36,514 cells
    * - SRAM area
      - 1,155,200 um2
      - 12 x 702.83 x 136.97 um
    * - core area
-     - 2,757,900 um2
-     - 833,421 / 0.52 + 1,155,200
+     - 2,648,560 um2
+     - 776,423 / 0.52 + 1,155,200, rounded up to rows and sites
    * - core height
-     - 1,357.02 um
-     - sqrt(2,757,900 / 1.5), 359 rows of 3.78 um
+     - 1,330.56 um
+     - sqrt(2,648,560 / 1.5), 352 rows of 3.78 um
    * - core width
-     - 2,032.32 um
+     - 1,990.56 um
      - core area over the height, in 0.48 um sites
    * - die
-     - 2,047.68 x 1,372.14 um
+     - 2,005.92 x 1,345.68 um
      - 16 sites (7.68 um) and 2 rows (7.56 um) around the core
    * - spine width
-     - 626.66 um
-     - 2,032.32 - 2 x 702.83
+     - 584.90 um
+     - 1,990.56 - 2 x 702.83
 
 Until the outline is frozen at RTL freeze, it follows the netlist. From then
 on ``CORE_WIDTH`` and ``CORE_HEIGHT`` hold it, so that the final revision,
@@ -110,12 +110,12 @@ with its pin edge on a row boundary. An SRAM then takes 37 rows, and two
 SRAMs back to back take 73 rows, which leaves a gap of 2.0 um between them
 and gives the channels all the other rows. The column's rows are therefore
 
-    359 = 37 + c + 73 + h + 73 + c + 37,
+    352 = 37 + c + 73 + h + 73 + c + 37,
 
-so 2c + h = 139 rows. We give the history channel the 80 um that its pin
-logic needs, 21 rows (79.38 um), and each canceller channel gets the
-remaining 59 rows (223.02 um). The four canceller channels are 39% of the
-core less the SRAMs, the two history channels 7% and the spine 54%.
+so 2c + h = 132 rows. We give the history channel the 80 um that its pin
+logic needs, rounded up to 22 rows (83.16 um), and each canceller channel
+gets the remaining 55 rows (207.90 um). The four canceller channels are 39%
+of the core less the SRAMs, the two history channels 8% and the spine 52%.
 
 Nothing vertical crosses an SRAM, so a net that joins two channels of one
 column has to leave through one mouth and come back through the other. No
