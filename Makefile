@@ -11,7 +11,7 @@ SDC_FILES ?= constraints/urx_func.sdc
 
 # Floorplan: the plan's utilization sets the core unless the outline is given
 UTILIZATION ?= 0.52
-HISTORY_CHANNEL_HEIGHT ?= 80
+HISTORY_CHANNEL_HEIGHT ?= 120
 CORE_WIDTH ?=
 CORE_HEIGHT ?=
 
@@ -72,10 +72,10 @@ resize_inputs = $(BUILD)/scan.odb flow/resize.tcl flow/common.tcl $(SDC_FILES)
 detail_place_inputs = $(BUILD)/resize.odb flow/detail_place.tcl flow/common.tcl $(SDC_FILES)
 cts_inputs = $(BUILD)/detail_place.odb flow/cts.tcl flow/common.tcl flow/channels.tcl $(SDC_FILES)
 cts_settings = $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_ADVANCE) $(HOLD_MARGIN)
-global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/common.tcl $(SDC_FILES)
+global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.tcl flow/common.tcl $(SDC_FILES)
 global_route_settings = $(HOLD_MARGIN)
 detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl flow/common.tcl
-eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/common.tcl $(SDC_FILES)
+eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/route_layers.tcl flow/common.tcl $(SDC_FILES)
 eco_settings = $(HOLD_MARGIN)
 
 .SECONDEXPANSION:

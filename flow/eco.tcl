@@ -1,5 +1,6 @@
 # ECO on the routed database: repairs against extracted parasitics, and new wires only for the nets they touch
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/route_layers.tcl
 read_db $build/detail_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -36,6 +37,7 @@ set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
 if {$needed} {
   set before [net_shapes $block]
   remove_fillers
+  global_route_layers
   global_route -start_incremental
   repair_design
   repair_timing -setup -max_passes 3

@@ -1,18 +1,11 @@
 # Global route, repair on its parasitics, antenna diodes and fill
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/route_layers.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints
 
-# Metal2 to Metal5 on the cells' grid. The adjustment keeps a third of each layer for the
-# detailed router, which ran three times faster on this kit with it.
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
-
-# With Metal5 as its top layer the global router gives Metal5 no capacity over the SRAMs,
-# although their LEF obstructs only Metal1 to Metal4, so no net could cross a column. TopMetal1
-# goes on top with no capacity at all, which gives Metal5 its tracks there and puts no guide on it.
-set_routing_layers -signal Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
+global_route_layers
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -116,7 +116,10 @@ set spine [spine_box $block $sram_cell]
 foreach region [region_densities $block [concat $channels [list $spine]]] {
   lassign $region name area rows
   set density [expr {$rows > 0 ? $area / $rows : 0}]
-  if {abs($density - $utilization) > $density_tolerance} {
+  # A history channel is sized for the wires between its two SRAMs and the spine, not for
+  # its cells, so only its upper bound applies there.
+  if {$density - $utilization > $density_tolerance
+      || (![string match history* $name] && $utilization - $density > $density_tolerance)} {
     fail [format "%s density %.3f against utilization %.3f" $name $density $utilization]
   }
 }
