@@ -112,10 +112,17 @@ and gives the channels all the other rows. The column's rows are therefore
 
     352 = 37 + c + 73 + h + 73 + c + 37,
 
-so 2c + h = 132 rows. We give the history channel the 80 um that its pin
-logic needs, rounded up to 22 rows (83.16 um), and each canceller channel
-gets the remaining 55 rows (207.90 um). The four canceller channels are 39%
-of the core less the SRAMs, the two history channels 8% and the spine 52%.
+so 2c + h = 132 rows. The history channel's height is set by the wires
+through its mouth, not by its cells: its two SRAMs put 218 signal pins each
+along their whole 703 um edge, and 327 to 379 nets run from the channel to
+the spine. At 22 rows (83.16 um) Metal3 and Metal5 gave the mouth 317
+horizontal tracks after the router's adjustment and global routing
+overflowed; at 32 rows (120.96 um, ``HISTORY_CHANNEL_HEIGHT`` = 120) they
+give 460 and it converges (runs/global_route_history_channel.rst). Each
+canceller channel gets the remaining 50 rows (189.00 um). The four canceller
+channels are 36% of the core less the SRAMs, the two history channels 11%
+and the spine 52%. The floorplan check bounds a history channel's density
+from above only.
 
 Nothing vertical crosses an SRAM, so a net that joins two channels of one
 column has to leave through one mouth and come back through the other. No
@@ -314,20 +321,23 @@ settings to the targets in CI.
    * - region
      - density after global placement
    * - canceller channels 0 to 3
-     - 0.556 to 0.558
+     - 0.671 to 0.672
    * - history channels
-     - 0.387
+     - 0.258
    * - spine
-     - 0.564
+     - 0.528
    * - whole core, plan formula
-     - 0.525
+     - 0.526
+
+These are from the run of commit f2b6874 (``build/urx_base``).
 
 Routing
 -------
 
 Signals are routed on Metal2 to Metal5 over tracks on the cells' grid (0.48 um
-in x, 0.42 um in y). The global router keeps 30% of every layer for the
-detailed router. With Metal5 as its top layer, the global router gives Metal5
+in x, 0.42 um in y). The global router keeps 30% of Metal2 and Metal3, which
+carry the cells' pins and most short wires, and 10% of Metal4 and Metal5 for
+the detailed router. With Metal5 as its top layer, the global router gives Metal5
 no capacity over an SRAM, although the macro's LEF obstructs only Metal1 to
 Metal4. It therefore gets TopMetal1 as its top layer with all of that
 layer's capacity taken away, and Metal5 then keeps its tracks over the SRAMs.
