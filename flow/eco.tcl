@@ -56,7 +56,8 @@ if {$needed} {
   puts $report "nets touched: $touched"
   global_route -end_incremental
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  set_routing_layers -signal Metal2-Metal5
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
   global_connect
 }
 close $report

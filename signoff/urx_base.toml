@@ -2,10 +2,14 @@ include = "signoff/urx_base.limits.toml"
 design = "designs/urx_base.json"
 patience = 4
 
+# The build folder of the flow (make's BUILD)
+[vars]
+build = "build/urx_base"
+
 [files]
-synth = "build/urx_base/synth.v"
-odb = "build/urx_base/final.odb"
-gds = "build/urx_base/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
