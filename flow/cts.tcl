@@ -17,10 +17,12 @@ foreach sram $srams {
 }
 
 # Register tree. Leaf clusters stay within the kit's fanout limit of 8, and the trunk gets a
-# buffer at least every CTS_BUF_DISTANCE. Non-default rules are left off, since repair_timing
+# buffer at least every CTS_BUF_DISTANCE. A leaf buffer drives at most eight flip-flops within
+# CTS_CLUSTER_DIAMETER, which sg13g2_buf_4 does; with sg13g2_buf_16 allowed the builder used it
+# for all 1,792 buffers (81,000 um2, 8% of the cell area). Non-default rules are left off, since repair_timing
 # after the tree stops on them (ODB-0445).
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]

@@ -21,7 +21,8 @@ proc net_shapes {block} {
     if {[$net isSpecial]} continue
     set pins {}
     foreach term [$net getITerms] {
-      lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]@[[$term getInst] getLocation]
+      set inst [$term getInst]
+      lappend pins [$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
     }
     dict set shapes [$net getName] [lsort $pins]
   }
@@ -37,12 +38,32 @@ set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
 if {$needed} {
   set before [net_shapes $block]
   remove_fillers
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   global_route_layers
   global_route -start_incremental
   repair_design
   repair_timing -setup -max_passes 3
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+  # Only new and resized cells move in legalization. Every other cell is locked, so that its
+  # wires stay valid; moved neighbours would otherwise need their nets rerouted as well.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts $report "cells locked in legalization: [llength $locked]"
   set after [net_shapes $block]
   set touched 0
   dict for {name pins} $after {
