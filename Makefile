@@ -50,7 +50,7 @@ gds: $(BUILD)/final.gds
 
 # Everything from the RTL, then the sign-off run on the result and the project's own checks
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
-	signoff run signoff/urx_base.toml
+	signoff run signoff/urx_base.toml -D build=$(BUILD)
 	$(MAKE) check-xprop check-xprop-netlist check-scan test-xprop-check test-scan-check
 
 # CI: the flow through global placement, held to the floorplan targets
@@ -115,6 +115,10 @@ $(BUILD)/final.odb: $(BUILD)/eco.odb
 	cp $(BUILD)/eco.odb $@
 	cp $(BUILD)/eco.def $(BUILD)/final.def
 
+# Gate netlist of the final database, for the project's own checks
+$(BUILD)/final.v: $(BUILD)/final.odb scripts/write_netlist.tcl
+	DB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > $(BUILD)/final_netlist.log 2>&1 || { tail -20 $(BUILD)/final_netlist.log; exit 1; }
+
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/final.def -rd out=$@ \
 	  -rd platform=$(PLATFORM_DIR) -rd sram=$(SRAM_DIR) > $(BUILD)/gds.log 2>&1 || { tail -30 $(BUILD)/gds.log; exit 1; }
@@ -141,7 +145,7 @@ test-floorplan-check: $(BUILD)/global_place.odb
 	fi
 
 # Layout pictures
-images: $(BUILD)/detail_place.odb
+images: $(BUILD)/final.odb
 	DB=$< IMAGE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/layout_image.tcl \
 	  > $(BUILD)/images.log 2>&1
 

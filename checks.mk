@@ -9,11 +9,14 @@ check-xprop: $(BUILD)/synth.v
 	tests/xprop/run.sh rtl $(CHECKS)/xprop_rtl
 	tests/xprop/run.sh $(BUILD)/synth.v $(CHECKS)/xprop_synth
 
-check-xprop-netlist: $(BUILD)/scan.v
+# The stitched netlist of the scan stage, and the final netlist after routing and the ECO
+check-xprop-netlist: $(BUILD)/scan.v $(BUILD)/final.v
 	tests/xprop/run.sh $(BUILD)/scan.v $(CHECKS)/xprop_scan
+	tests/xprop/run.sh $(BUILD)/final.v $(CHECKS)/xprop_final
 
-check-scan: $(BUILD)/scan.v $(BUILD)/scan.odb
+check-scan: $(BUILD)/scan.v $(BUILD)/scan.odb $(BUILD)/final.v
 	tests/scan/run.sh $(BUILD)/scan.v $(CHECKS)/scan $(BUILD)/scan.rpt
+	tests/scan/run.sh $(BUILD)/final.v $(CHECKS)/scan_final $(BUILD)/scan.rpt
 
 test-xprop-check: $(BUILD)/synth.v
 	tests/cases/xprop_bad.sh $(BUILD)/synth.v $(CHECKS)/xprop_bad
