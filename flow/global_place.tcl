@@ -27,10 +27,6 @@ foreach sram [sram_instances $block $sram_cell] {
 # Registers go by their RTL names, and a register on an SRAM pin stays at that pin. Each
 # canceller's own logic fills its channel, and the history streams and everything shared go to
 # the spine. The pin logic alone would leave the canceller channels near 0.10 and the spine near 0.89.
-# Each canceller's error store (eight errors and their delays, about 12,000 um2 with its read
-# multiplexer) sits in the spine beside the receive unit that writes it: with it in the channel, the canceller
-# channels reached 0.85 after repair against 0.70 in the spine, and detailed routing of that
-# placement started at 36,075 violations, most of them Metal2 shorts.
 proc is_register {inst} {
   return [regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]
 }
@@ -55,8 +51,6 @@ foreach inst [$block getInsts] {
   } elseif {[is_register $inst]} {
     if {[set channel [sram_neighbour $inst]] ne ""} {
       dict set label $name $channel
-    } elseif {[regexp {^u_cancel\d\.(error_store|error_delay|context_error|next_delay)\[} $name]} {
-      dict set label $name $spine
     } elseif {[regexp {^u_cancel(\d)\.} $name -> pair]} {
       dict set label $name [lsearch $regions cancel$pair]
     } elseif {[regexp {^u_history\d\.u_(current|previous)\.} $name]} {
