@@ -79,8 +79,19 @@ if {$needed} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   set_routing_layers -signal Metal2-Metal5
   detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-  global_connect
 }
+
+# Diodes for antenna violations that routing left or the new wires made, and their nets rerouted
+remove_fillers
+set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+if {$repaired} {
+  set_routing_layers -signal Metal2-Metal5
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+}
+puts $report "antenna repair: [expr {$repaired ? "diodes added" : "nothing to repair"}]"
+check_antennas -report_file $build/eco_antennas.rpt
+global_connect
 close $report
 
 write_db $build/eco.odb
