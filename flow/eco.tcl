@@ -1,4 +1,5 @@
-# ECO on the routed database: repairs against extracted parasitics, and new wires only for the nets they touch
+# ECO on the routed database: repairs against the extracted parasitics, legalization of the new cells
+# only, and every signal net routed again
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/route_layers.tcl
 read_db $build/detail_route.odb
@@ -14,21 +15,6 @@ proc summary {} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $slew $capacitance]
 }
 
-# Each net's pins and their places, to find the nets that the repairs touch
-proc net_shapes {block} {
-  set shapes [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      lappend pins [$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
-    }
-    dict set shapes [$net getName] [lsort $pins]
-  }
-  return $shapes
-}
-
 set report [open $build/eco.rpt w]
 puts $report "routed: [summary]"
 flush $report
@@ -36,20 +22,19 @@ set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
   || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 
 if {$needed} {
-  set before [net_shapes $block]
   remove_fillers
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  global_route_layers
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -max_passes 3
+
+  # Repairs against the extracted wires. Sign-off times the slow corner with 1.12 times the
+  # extracted capacitance, so slew and capacitance keep a 20% margin and setup 0.15 ns.
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.15 -max_passes 5
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-  # Only new and resized cells move in legalization. Every other cell is locked, so that its
-  # wires stay valid; moved neighbours would otherwise need their nets rerouted as well.
+  # Only new and resized cells move in legalization. Every other cell is locked.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -63,22 +48,30 @@ if {$needed} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts $report "cells locked in legalization: [llength $locked]"
-  set after [net_shapes $block]
-  set touched 0
-  dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} { incr added }
   }
-  puts $report "nets touched: $touched"
-  global_route -end_incremental
+  puts $report "cells locked in legalization: [llength $locked], cells added: $added"
+
+  # Every signal net is routed again on guides from a new global route. Keeping the routed wires
+  # and rerouting only the touched nets made the detailed router start at 87,370 violations, as
+  # good as a new route but from a worse start (runs/routed_base.rst).
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  puts $report "signal nets rerouted: $destroyed"
+  flush $report
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  global_route_layers
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $build/eco_congestion.rpt
   set_routing_layers -signal Metal2-Metal5
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 }
 
 # Diodes for antenna violations that routing left or the new wires made, and their nets rerouted
