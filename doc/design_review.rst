@@ -57,14 +57,14 @@ test or run that covers it. Test names are runs of the testbench
        canceller channels near 10% and the spine near 89%, so each
        canceller's multipliers and adder tree stay in its own channel where
        their connections allow.
-     - channel and spine density after global placement, by scripts/utilization.tcl and the floorplan check in CI (runs/)
+     - channel and spine density by scripts/utilization.tcl, held by the floorplan check in CI: canceller channels 0.67, history channels 0.26 (sized for their wires, runs/global_route_history_channel.rst), spine 0.53 after global placement, and 0.83, 0.37 and 0.68 after repair (runs/routed_base.rst)
    * - R5
      - medium
      - A pass started after sample k-1 gave the estimate at about t(k)+8 and
        a latency of 14 to 15 cycles.
      - Each pass starts 36 cycles before the predicted arrival, so the
        estimate is ready at the arrival.
-     - ``workload`` at D = 48 (FIGURE adc_to_decision_cycles)
+     - ``workload`` at D = 48 (FIGURE adc_to_decision_cycles: 8 cycles, bench run of sign-off)
    * - R6
      - medium
      - D changed while errors were in flight, and pass k+8 paired an error
@@ -85,14 +85,14 @@ test or run that covers it. Test names are runs of the testbench
        about 0.2 ns short on some 600 pins.
      - SRAM clocks about 0.8 ns early at the slow corner, and a delay cell per
        driven SRAM input budgeted in the channels.
-     - post-clock-tree hold report at the SRAM inputs (open)
+     - scripts/clock_report.tcl after the tree: SRAM clock pins 0.73 to 0.84 ns before the register mean at the slow corner; sign-off's hold at every corner on the routed design, where no SRAM input is among the hold misses (runs/routed_base.rst)
    * - R9
      - medium
      - The stock utilization counts the SRAMs, so the same outline reads 76%
        there and sizing by it gives a die 46% larger.
      - The flow sets die and core from the plan's formula and reports both
        figures.
-     - scripts/utilization.tcl beside sign-off's utilisation_pct (runs/)
+     - scripts/utilization.tcl beside sign-off's utilisation_pct: 0.520 at the floorplan and 0.526 after global placement by the plan's formula, 0.732 with the SRAMs (README)
    * - R10
      - medium
      - Both history windows through port B needed all 32 slots in 48 of 64
@@ -105,7 +105,7 @@ test or run that covers it. Test names are runs of the testbench
      - About 250 tied SRAM pins per SRAM got one tie cell each, about 3,000
        cells.
      - Tie cells are shared up to the fanout limit of 8.
-     - tie count in the ties report of each flow run (runs/)
+     - tie count in the ties report of each flow run: 749 tie cells for 5,872 tied pins in run B of runs/routed_base.rst
    * - R12
      - low
      - The latency table stopped at the decision register, one edge short.

@@ -298,9 +298,11 @@ Placement
 
 Synthesis leaves one tie cell of each kind. The flow shares the tied pins out
 at most eight to a tie cell, grouped by SRAM in pin order, and places each
-new tie cell just outside the halo beside its pins. The base netlist has
-6,019 tied pins, 3,052 of them on SRAMs (253 to 255 per SRAM) and 2,967 on
-the reset pins of flip-flops that have no reset, and so 767 tie cells.
+new tie cell just outside the halo beside its pins. The base netlist of
+commit 3c130ee has 5,872 tied pins, 3,052 of them on SRAMs (253 to 255 per
+SRAM) and 2,820 on standard cells, almost all the reset pins of flip-flops
+that have no reset, and so 749 tie cells (ties report of run B in
+runs/routed_base.rst).
 
 Global placement is driven by wirelength, in the channel and spine groups
 above, with a target density of 0.62, and keeps
