@@ -85,26 +85,70 @@ net again on guides from a new global route, after repairs made with a 20%
 slew and capacitance margin and a 0.15 ns setup margin, since sign-off times
 the slow corner with 1.12 times the extracted capacitance.
 
-Sign-off of run B before the ECO
---------------------------------
+Whole sign-off run of run B before the ECO
+------------------------------------------
 
-``signoff run`` on run B's routed database before the ECO (the database of
-the detailed route stage streamed by the flow's stream script) gave, in the
-checks that had finished:
+``signoff run signoff/urx_base.toml -D build=...`` (sign-off 1.6d, 6 cores,
+about 35 minutes, half of it in DRC) on run B's routed database before the
+ECO: the detailed route stage's database, streamed to GDS by
+``flow/stream.py``, with the synthesized netlist of the same run. The
+tool's lines, in the order it printed them::
 
-::
+   PASS  lock, design, size, structure, bench, crossings, equiv, coverage
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: net3890 on Metal4 at _34942_/C1 (ratio 221.53, at most 200.00)
+   PASS  grid, macros, placement, parasitics
+   FAIL  electrical   5 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 279 pins over; worst _52907_/A1 1.773 ns (at most 1)
+           fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_history1.u_history_ram.u_macro/A_DOUT[8] 77.67 fF (at most 64)
+           fail fanout/func/slow_1p08V_125C: 4 pins over; worst clkbuf_0_u_receive0.residual_clock/X 16 (at most 8)
+   PASS  corners
+   FAIL  slack        35 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -1.6717 ns (at least 0), pass_set[1]$_DFFE_PN0P_/Q to
+                u_cancel2.read_word[3]$_DFFE_PN0P_/D; 309 of 15702 endpoints miss, by 76.95 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.047412 ns (at least 0), u_cancel0.coef1_wdata[30]$_DFF_PN0_/Q
+                to u_cancel0.tail_train$_DFF_PN0_/SCD; 3 of 15603 endpoints miss
+   PASS  exceptions, constrained
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 167.75 ps (at most 150), u_cancel0.coef_b_addr[4]$_DFFE_PN0P_/CLK; 2 of 7475 pins over
+   PASS  sdc, routing, power, lvs, gatesim, ir, rtl, mutants, drc (1,898 s), goals
+   N/A   frozen, rebuilt, levels, faults
+   ERROR record       runs/signoff.csv has no row for urx_base: run once with --record, and commit it
 
-   FAIL  antenna      net3890 on Metal4 at _34942_/C1 (ratio 221.53, at most 200.00)
-   FAIL  electrical   slew/func/slow_1p08V_125C: 279 pins over; worst 1.773 ns (at most 1)
-                      capacitance: u_history1.u_history_ram.u_macro/A_DOUT[8] 77.67 fF (at most 64)
-                      fanout: clkbuf_0_u_receive0.residual_clock/X 16 (at most 8)
-   FAIL  slack        setup/func/slow_1p08V_125C: -1.6717 ns, pass_set[1] to u_cancel2.read_word[3];
-                      309 of 15702 endpoints miss, by 76.95 ns in all
-                      hold/func/fast_1p32V_m40C: -0.047412 ns, 3 of 15603 endpoints
-   FAIL  clocks       slew/func/typ_1p20V_25C: 167.75 ps (at most 150) at u_cancel0.coef_b_addr[4]
-   PASS  placement, grid, macros, parasitics, corners, constrained, exceptions, sdc,
-         routing, power, ir, lvs
+Its figures: 48,303 placed cells, 999,141 um2 of standard cells,
+utilisation_pct 81.3, 4.50 m of wire and 447,992 vias, 141.8 mW at the
+workload (SRAMs 67.7 mW, clock 22.9 mW), static IR drop 0.14% (1.64 mV),
+clock insertion 2.64 ns and skew 0.97 ns at the slow corner, port skew
+0.66 ns, 0 DRC violations, lines 99.5% and branches 98.9% covered, mutants
+90% and 90%. Hold and setup slack by mode and corner:
 
-The flow's own timing of the same database read -1.028 ns where sign-off
-reads -1.672 ns: sign-off's slow corner scales the extracted capacitance by
-1.12, which the broadcast nets above feel most.
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - hold (ns)
+   * - func, slow
+     - -1.672
+     - -0.010
+   * - func, typ
+     - +1.804
+     - -0.023
+   * - func, fast
+     - +2.399
+     - -0.047
+   * - shift, slow
+     - +23.382
+     - -0.010
+   * - shift, typ
+     - +26.064
+     - -0.023
+   * - shift, fast
+     - +27.493
+     - -0.047
+
+Each miss stands in signoff/pending. The flow's own timing of the same
+database read -1.028 ns where sign-off reads -1.672 ns: sign-off's slow
+corner scales the extracted capacitance by 1.12, which the broadcast nets
+above feel most. The IR drop is small because sign-off feeds each rail
+over all 27 of its TopMetal1 pin shapes as ideal supplies.

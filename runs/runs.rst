@@ -150,3 +150,43 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - 0.608
      - base_placement
+   * - history channels of 22 rows, adjustment 0.1 on Metal4 and Metal5 (trial)
+     - 36,526 cells
+     - global route trial on the clock-tree database of RTL f2f2d0c
+     - not timed
+     - not timed
+     - not timed
+     - 57 (50 iterations, Metal4 53)
+     - not routed
+     - 0.679
+     - global_route_history_channel
+   * - run A: history channels of 32 rows, commit f2b6874
+     - 36,514 cells
+     - detailed routing
+     - -0.908 (routed, extracted)
+     - -29.40
+     - -0.108
+     - 0 (50 iterations)
+     - 0 after 10 iterations
+     - 0.686
+     - routed_base
+   * - run B: smaller clock buffers, commit 251aefb
+     - 36,514 cells
+     - detailed routing
+     - -1.028 (routed, extracted)
+     - -21.18
+     - -0.055
+     - 0 (50 iterations)
+     - 0 after 9 iterations
+     - 0.669
+     - routed_base
+   * - run B, whole sign-off run before the ECO
+     - 48,303 placed
+     - GDS of the routed database
+     - -1.672 (sign-off)
+     - -76.95
+     - -0.047
+     - 0
+     - sign-off DRC and LVS clean
+     - 0.669 (81.3% by sign-off)
+     - routed_base

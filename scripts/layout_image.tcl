@@ -8,5 +8,5 @@ foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Instances/*" visible true
-save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 1400 $::env(IMAGE)
+save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 900 $::env(IMAGE)
 exit

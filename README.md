@@ -10,68 +10,88 @@ and is configured over a byte-wide register ring on a 25 MHz clock. This
 repository holds the base revision; the final revision adds a 4-tap DFE per
 pair in the same outline.
 
-![placed design](runs/layout.png)
+![routed design](runs/layout.png)
 
-The base revision after detailed placement (commit 95c49b6): two columns of
-six SRAMs, the canceller channels between the coefficient SRAMs of each pair,
-the history channels in the middle of each column, and the spine between the
-columns. Metal5 straps run over the SRAMs and the spine only, and TopMetal1
-straps are the supply pins.
+The base revision after detailed routing (run B of runs/routed_base.rst):
+two columns of six SRAMs, the canceller channels between the coefficient
+SRAMs of each pair, the history channels in the middle of each column, and
+the spine between the columns, with Metal2 to Metal5 and the TopMetal1
+supply straps shown.
 
 ## Targets and results
 
-Figures from the run of commit 95c49b6 in a fresh clone (`make ci`, then
-`make place`), recorded in runs/runs.rst, unless the row names another run.
-Timing is at the slow corner (1.08 V, 125 C) in `func`, with 5% OCV, 200 ps
-setup uncertainty, ideal clocks and placement parasitics, so it is not a
-sign-off figure.
+Figures from the whole `signoff run signoff/urx_base.toml` (sign-off 1.6d)
+of run B's routed database before the ECO stage (runs/routed_base.rst): RTL
+of commit 95c49b6, flow of commit 251aefb, configuration of commit add8e70.
+Timing is sign-off's: extracted parasitics, 5% OCV, slow corner 1.08 V and
+125 C with 1.12 times the extracted capacitance, fast corner 1.32 V and
+-40 C, in `func` and `shift`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | WNS +0.124 ns, TNS 0 after detailed placement | 95c49b6 placement |
-| core clock after the clock tree | 140 MHz | WNS +0.050 ns, TNS 0, hold +0.022 ns (placement parasitics) | RTL f2f2d0c with the channel placement, runs/global_route_channels.rst |
-| ring clock | 25 MHz | 18.6 ns of slack or more on the ring output ports | 95c49b6 placement |
-| hold | slow and fast corner | +0.022 ns after repair at both corners, placement parasitics | RTL f2f2d0c, runs/global_route_channels.rst |
-| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles mean, worst pair | bench `workload`, 95c49b6 |
-| ADC sample to decision | 15 cycles at most | 8 cycles | bench `workload`, 95c49b6 |
-| size | about 31,000 cells (estimate) | 36,514 after synthesis, 44,046 placed with 748 ties | 95c49b6, runs/sizing.rst |
-| utilization | 52% of core less SRAMs, by the plan's formula | 52.0% at the floorplan, 52.4% after global placement, 60.8% after repair | 95c49b6 (52.6% after global placement in the CI run of 3e2bf75) |
-| sign-off's utilisation_pct | (counts SRAMs) | 77.9% on the detailed-placed database | signoff --only placement, 95c49b6 |
-| outline | 3:2 rectangle | core 1,990.56 x 1,330.56 um, die 2,005.92 x 1,345.68 um | 95c49b6 floorplan |
-| pins | transmit and ring west, ADC south, decisions east | held by the floorplan check | make ci |
-| channel density (R4) | similar in every channel and the spine | cancellers 0.61, histories 0.39, spine 0.53 after global placement by region | CI run of 3e2bf75 (0.51, 0.63, 0.56 without regions at 95c49b6) |
-| SRAM clock advance (R8) | about 0.8 ns early at the slow corner | 0.67 to 0.85 ns | older RTL, runs/clock_tree.rst |
-| scan | full scan, 8 chains, chain 7 on ring_clk | 7 chains of 1,015 or 1,016 flops on clk, 369 on ring_clk | 95c49b6 placement |
-| routing | Metal1 to Metal5, power on Metal5 and TopMetal1 | not routed: global route overflow 872 after 50 iterations | RTL f2f2d0c, runs/global_route_channels.rst |
-| static IR drop | 3% per rail | not run | |
-| SIGNOFF PASS | both revisions | not reached | |
+| core clock | 140 MHz (7.142 ns) | setup WNS -1.672 ns at the slow corner, 309 of 15,702 endpoints, TNS -76.95 ns; +1.80 ns at typ, +2.40 ns at fast | sign-off, routed before the ECO |
+| ring clock and scan shift | 25 MHz (40 ns) | shift setup +23.38 ns at the slow corner | sign-off |
+| hold | every corner, both modes | -0.047 ns at the fast corner on 3 scan inputs, -0.023 ns at typ, -0.010 ns at slow | sign-off |
+| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles mean, every pair | bench `workload` in sign-off |
+| ADC sample to decision | 15 cycles at most | 8 cycles | bench `workload` in sign-off |
+| size | about 31,000 cells (estimate) | 36,514 after synthesis, 48,303 placed with 749 ties, the tree and repairs | sign-off (runs/sizing.rst) |
+| utilization | 52% of the core less the SRAMs, by the plan's formula | 52.0% at the floorplan, 52.6% after global placement, 66.9% after global-route repair | scripts/utilization.tcl, run B |
+| sign-off's utilisation_pct | (counts the SRAMs) | 81.3% routed | sign-off |
+| outline | 3:2 rectangle | core 1,990.56 x 1,330.56 um, die 2,005.92 x 1,345.68 um | floorplan, sign-off |
+| channel density (R4) | no channel or spine far from the rest | canceller channels 0.67, history channels 0.26 (sized for their wires), spine 0.53 after global placement; 0.83, 0.37, 0.68 after repair | scripts/utilization.tcl, run B |
+| SRAM clock advance (R8) | about 0.8 ns early at the slow corner | 0.73 to 0.84 ns (mean 0.80) after the tree | scripts/clock_report.tcl, run B |
+| clock tree | Liberty's limits, ports near the mean arrival | insertion 2.64 ns, skew 0.97 ns at the slow corner; port registers within 0.30 ns of the mean; slew 167.75 ps at typ on 2 pins against 150 ps | sign-off |
+| electrical | Liberty's and the SDC's limits | 279 pins over the 1 ns slew limit at the slow corner; 4 SRAM outputs over 64 fF; 4 clock buffers with fanout 16 against 8 | sign-off |
+| routing | Metal1 to Metal5, power on Metal5 and TopMetal1 | no overflow, no router violation, 4.50 m of wire; 1 net over the antenna ratio (221.5 against 200) | sign-off |
+| DRC and LVS | the kit's decks, no waiver | DRC clean (density not checked by sign-off), LVS clean with the SRAMs as black boxes | sign-off |
+| power | at the workload | 141.8 mW (SRAMs 67.7, clock 22.9) | sign-off, workload activity |
+| static IR drop | 3% per rail | 0.14% on VDD, 0.12% on VSS, fed over the 27 TopMetal1 pin shapes of each rail | sign-off |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass: lines 99.5%, branches 98.9%, mutants 90% | sign-off |
+| SIGNOFF PASS | both revisions | not reached: antenna, slack, clocks and electrical fail, each in signoff/pending | sign-off |
+
+The design is one flat level, so there is no separate flat timing to run.
 
 ## Status
 
+RTL freeze: the base revision's RTL is frozen at commit 95c49b6. Later RTL
+changes need a reason from a report, the review or a failing test. Its
+outline, set by the plan's 52% utilization of the synthesized netlist:
+
+| item | value |
+|---|---|
+| standard-cell area of the synthesized netlist | 776,423 um2 (36,514 cells) |
+| SRAM area | 1,155,200 um2 (12 x 702.83 x 136.97 um) |
+| core | 1,990.56 x 1,330.56 um (352 rows) |
+| die | 2,005.92 x 1,345.68 um |
+| utilization by the plan's formula (cells over the core less the SRAMs) | 0.520 at the floorplan, 0.526 after global placement |
+| sign-off's utilisation_pct (counts the SRAMs) | 81.3 on the routed database |
+
 Closed: the specification and review table, the reference model and the
-bench (seven runs, all passing, with mutants and coverage under `signoff` in
-CI), the full RTL of the base revision with `CANCEL_MULTS` = 3, the
-constraints of both modes, and the flow through detailed placement with scan
-stitching and a clock tree. Placed timing meets the period before and after
-the clock tree, and the four-state and scan shift checks pass on the stitched
-netlist (`make check-xprop-netlist check-scan`, runs/scan_chain_ends.rst).
+bench (seven runs, with mutants and coverage under `signoff` in CI), the full
+RTL of the base revision with `CANCEL_MULTS` = 3, the constraints of both
+modes, and the flow from synthesis to GDS with scan stitching, a clock tree,
+global and detailed routing and an ECO stage. The base revision routes with
+no violation, and its GDS passes sign-off's DRC and LVS.
 
-Open, and so the design is not signed off:
+Open, and so the design is not signed off (each miss is a row of
+signoff/pending with its figure):
 
-- Global routing does not converge. Placing each channel's logic by region
-  and letting the global router see TopMetal1 (without which it gives Metal5
-  over an SRAM no capacity) took the overflow from 10,571 to 872, most of it
-  still over the SRAMs beside the history channels, where spine loads of the
-  history capture registers sit up to 230 um from the channel mouth. There is
-  no routed database, GDS, ECO, whole sign-off run, power, IR drop, DRC or
-  LVS result yet.
-- The timing after the clock tree is from the flow's own report with
-  placement parasitics, not from extracted parasitics.
+- Setup at the slow corner misses by 1.67 ns, on broadcasts from the spine
+  into the canceller channels (`pass_set` to `u_cancelN.read_word`) that run
+  on weak repair buffers; 279 pins also break the 1 ns slew limit there.
+- Four SRAM outputs exceed their 64 fF pin limit, the root buffers of the
+  receive units' gated `residual_clock` trees drive 16 leaves against a
+  fanout limit of 8, two register clock pins see 168 ps of slew at typ
+  against 150, and one net breaks the antenna ratio.
+- Hold misses by up to 47 ps on three scan inputs at the fast corner.
+- The ECO stage, which repairs with margins for sign-off's RC and routes
+  every net again, has not yet given a database that sign-off has judged
+  (runs/routed_base.rst).
+- The IR drop is judged with every TopMetal1 pin shape as an ideal supply;
+  the chip's TopMetal2 feed is not modelled.
 - The cell count is well above the 31,000-cell estimate (runs/sizing.rst).
 - The final revision with the DFE has not been started. Its registers are
   reserved in the map and its slot is in the receive pipeline.
-
-The design is one flat level, so there is no separate flat timing run.
 
 ## Using the repository
 
@@ -79,7 +99,9 @@ The design is one flat level, so there is no separate flat timing run.
 |---|---|
 | `make ci` | the CI run: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, ties, global placement, scan, repair and detailed placement in `build/urx_base/` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/urx_base.toml` and the project's own checks (hours, outside CI) |
+| `make cts`, `make route` | on to the clock tree, then global and detailed routing with antenna repair and fill |
+| `make gds` | extraction, the ECO stage and the GDS of the final database (`final.odb`, `final.gds`) |
+| `make signoff` | every stage to GDS, then `signoff run signoff/urx_base.toml` and the project's own checks on the final netlist (hours, outside CI) |
 | `make check-xprop`, `make check-scan` | the four-state run and the scan shift simulation |
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
