@@ -9,11 +9,13 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 CANCEL_MULTS ?= 3
 SDC_FILES ?= constraints/urx_func.sdc
 
-# Floorplan: the plan's utilization sets the core unless the outline is given
+# Floorplan: the plan's utilization sets the core unless the outline is given. The outline is
+# held at the one that 0.52 gives for the netlist of the RTL freeze (commit 95c49b6); with
+# CORE_WIDTH and CORE_HEIGHT empty, the floorplan derives it again from the netlist.
 UTILIZATION ?= 0.52
 HISTORY_CHANNEL_HEIGHT ?= 120
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
+CORE_WIDTH ?= 1990.56
+CORE_HEIGHT ?= 1330.56
 
 # Placement and routing
 PLACE_DENSITY ?= 0.62
