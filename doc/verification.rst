@@ -151,13 +151,24 @@ file, a compile error or a time-out is a failure too.
      - bad input that it must reject
      - time
    * - ``check-xprop``
-     - the RTL, the synthesized netlist and the stitched netlist
+     - the RTL, the synthesized netlist, the stitched netlist and the final
+       netlist (``final.v``, written from the final database)
      - ``tests/cases/xprop_bad.sh``
      - 2 s RTL, 20 to 30 s netlist
    * - ``check-scan``
-     - the stitched netlist and the flow's chain report
+     - the stitched netlist and the final netlist, against the flow's chain
+       report
      - ``tests/cases/scan_broken_chain.sh``
      - 40 to 50 s
+
+The scan shift simulation first failed on the routed netlist of run B in
+runs/routed_base.rst, with every chain losing bits from the first shifted-out
+bit on, while the stitched netlist passed. The kit's cell models have no
+delay, so behind a clock tree a flip-flop whose clock passes fewer buffers
+takes its new value before the next flip-flop of the chain samples it.
+``tests/scan/run.sh`` therefore simulates a run-time copy of the cell models
+in which every flip-flop output has 0.1 ns of delay; with it the routed
+netlist passes (72 s), and both bad cases are still rejected on it.
 
 Four-state run
 ~~~~~~~~~~~~~~

@@ -20,6 +20,15 @@ for f in tests/scan/urx_scan_tb.sv tests/scan/trace_chains.tcl "$netlist" $repor
   [ -f "$f" ] || fail "$f not found"
 done
 mkdir -p "$out"
+
+# The kit's cell models have no delay, so behind a clock tree a flip-flop whose clock comes
+# through fewer buffers takes its new value before the next one in the chain samples it, and
+# bits are lost. A run-time copy of the models gives every flip-flop output 0.1 ns.
+grep -q "buf (Q, int_fwire_IQ);" "$cells/sg13g2_stdcell.v" || fail "flip-flop outputs not found in the cell models"
+sed -E 's/^([[:space:]]*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #(0.1) (\2, \3);/' \
+  "$cells/sg13g2_stdcell.v" > "$out/sg13g2_stdcell_q_delay.v"
+models="$cells/sg13g2_udp.v $out/sg13g2_stdcell_q_delay.v
+  $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 start=$(date +%s)
 
 # Chains in the netlist
