@@ -65,13 +65,20 @@ if {$needed} {
   }
   puts $report "signal nets rerouted: $destroyed"
   flush $report
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
   global_route_layers
   pin_access
   global_route -congestion_iterations 50 -congestion_report_file $build/eco_congestion.rpt
+
+  # Diodes on the global routes first, as in the global route stage: without them the new
+  # route left 106 antenna violations, and repairing those after detailed routing aborted
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
   set_routing_layers -signal Metal2-Metal5
   detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+  # The routed database is kept before the antenna pass below
+  write_db $build/eco_routed.odb
 }
 
 # Diodes for antenna violations that routing left or the new wires made, and their nets rerouted
