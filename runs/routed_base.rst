@@ -85,6 +85,29 @@ net again on guides from a new global route, after repairs made with a 20%
 slew and capacitance margin and a 0.15 ns setup margin, since sign-off times
 the slow corner with 1.12 times the extracted capacitance.
 
+The ECO stage, second form
+--------------------------
+
+On run B, with 197 buffers from repair_design, 29 cells resized for setup
+and 141 hold buffers (338 cells added, 48,231 locked in legalization), its
+own view went from WNS -1.028 ns, hold -0.055 ns, 106 slew violations to
+setup +0.048 ns against a 0.15 ns margin and hold +0.050 ns. It then routed
+all 47,765 signal nets again. Detailed routing went 36,949, 18,207, 17,727,
+1,863, 273, 51, 49, 49, 0 over nine iterations, in about 60 minutes beside
+a sign-off run. The antenna pass that followed found 106 violations,
+inserted 151 diodes and aborted::
+
+   [INFO GRT-0012] Found 106 antenna violations.
+   [INFO GRT-0015] Inserted 151 diodes.
+   .../stl_vector.h:1149: ... Assertion '__n < this->size()' failed.
+   Signal 6 received
+
+so no ECO database was written and sign-off has not judged one. The
+stage now places diodes on the new global route before detailed routing,
+as the global route stage does (which left 21 violations after routing),
+and writes the routed database before its last antenna pass. It has not
+been run since.
+
 Whole sign-off run of run B before the ECO
 ------------------------------------------
 
@@ -147,7 +170,9 @@ clock insertion 2.64 ns and skew 0.97 ns at the slow corner, port skew
      - +27.493
      - -0.047
 
-Each miss stands in signoff/pending. The flow's own timing of the same
+The run was repeated with ``--record`` and gave the same figures and
+SIGNOFF OPEN (every failing item has its row in signoff/pending), and
+runs/signoff.csv holds its figures. Each miss stands in signoff/pending. The flow's own timing of the same
 database read -1.028 ns where sign-off reads -1.672 ns: sign-off's slow
 corner scales the extracted capacitance by 1.12, which the broadcast nets
 above feel most. The IR drop is small because sign-off feeds each rail

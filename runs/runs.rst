@@ -190,3 +190,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - sign-off DRC and LVS clean
      - 0.669 (81.3% by sign-off)
      - routed_base
+   * - run B, ECO stage (repairs, full reroute)
+     - 338 cells added
+     - detailed routing of the ECO; aborted in the antenna pass
+     - +0.048 (own view, before rerouting)
+     - 0.00
+     - +0.050
+     - not reported
+     - 0 after 9 iterations, then 106 antenna violations
+     - not measured
+     - routed_base

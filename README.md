@@ -47,7 +47,7 @@ Timing is sign-off's: extracted parasitics, 5% OCV, slow corner 1.08 V and
 | power | at the workload | 141.8 mW (SRAMs 67.7, clock 22.9) | sign-off, workload activity |
 | static IR drop | 3% per rail | 0.14% on VDD, 0.12% on VSS, fed over the 27 TopMetal1 pin shapes of each rail | sign-off |
 | function | bench on RTL and netlists, coverage, mutants, equivalence | all pass: lines 99.5%, branches 98.9%, mutants 90% | sign-off |
-| SIGNOFF PASS | both revisions | not reached: antenna, slack, clocks and electrical fail, each in signoff/pending | sign-off |
+| SIGNOFF PASS | both revisions | SIGNOFF OPEN: antenna, slack, clocks and electrical fail, each in signoff/pending | sign-off, with `--record` (runs/signoff.csv) |
 
 The design is one flat level, so there is no separate flat timing to run.
 
@@ -84,9 +84,11 @@ signoff/pending with its figure):
   fanout limit of 8, two register clock pins see 168 ps of slew at typ
   against 150, and one net breaks the antenna ratio.
 - Hold misses by up to 47 ps on three scan inputs at the fast corner.
-- The ECO stage, which repairs with margins for sign-off's RC and routes
-  every net again, has not yet given a database that sign-off has judged
-  (runs/routed_base.rst).
+- The ECO stage has not given a database yet. Its repairs cleared setup,
+  hold and slew in its own view (with margins for sign-off's RC) and its full
+  reroute reached no violation, but the antenna pass after it aborted in
+  repair_antennas (runs/routed_base.rst). So the whole sign-off run read the
+  routed database before the ECO, not make's `final.odb`.
 - The IR drop is judged with every TopMetal1 pin shape as an ideal supply;
   the chip's TopMetal2 feed is not modelled.
 - The cell count is well above the 31,000-cell estimate (runs/sizing.rst).
