@@ -22,7 +22,9 @@ supply straps shown.
 
 Figures from the whole `signoff run signoff/urx_base.toml` (sign-off 1.6d)
 of run B's routed database before the ECO stage (runs/routed_base.rst): RTL
-of commit 95c49b6, flow of commit 251aefb, configuration of commit add8e70.
+of commit 95c49b6, flow of commit 251aefb (the flow of later commits places
+and routes the same way; they change the ECO stage and fix the outline),
+configuration of commit add8e70.
 Timing is sign-off's: extracted parasitics, 5% OCV, slow corner 1.08 V and
 125 C with 1.12 times the extracted capacitance, fast corner 1.32 V and
 -40 C, in `func` and `shift`.
@@ -71,7 +73,10 @@ bench (seven runs, with mutants and coverage under `signoff` in CI), the full
 RTL of the base revision with `CANCEL_MULTS` = 3, the constraints of both
 modes, and the flow from synthesis to GDS with scan stitching, a clock tree,
 global and detailed routing and an ECO stage. The base revision routes with
-no violation, and its GDS passes sign-off's DRC and LVS.
+no violation, and its GDS passes sign-off's DRC and LVS. The project's scan
+shift simulation (every chain of 1,015 or 1,016 flip-flops on clk and 369 on
+ring_clk) and four-state check pass on its routed netlist, and reject their
+bad cases.
 
 Open, and so the design is not signed off (each miss is a row of
 signoff/pending with its figure):
