@@ -53,7 +53,7 @@ gds: $(BUILD)/final.gds
 # Everything from the RTL, then the sign-off run on the result and the project's own checks
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
 	signoff run signoff/urx_base.toml -D build=$(BUILD)
-	$(MAKE) check-xprop check-xprop-netlist check-scan test-xprop-check test-scan-check
+	$(MAKE) check-xprop check-xprop-netlist check-scan test-xprop-check test-xprop-check-final test-scan-check
 
 # CI: the flow through global placement, held to the floorplan targets
 flow-ci: check-floorplan test-floorplan-check

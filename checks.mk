@@ -3,7 +3,7 @@ CHECKS ?= build/checks/$(notdir $(BUILD))
 CI_OUT ?= build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early check-xprop check-xprop-netlist check-scan test-xprop-check test-scan-check
+.PHONY: ci ci-function ci-early check-xprop check-xprop-netlist check-scan test-xprop-check test-xprop-check-final test-scan-check
 
 check-xprop: $(BUILD)/synth.v
 	tests/xprop/run.sh rtl $(CHECKS)/xprop_rtl
@@ -21,8 +21,12 @@ check-scan: $(BUILD)/scan.v $(BUILD)/scan.odb $(BUILD)/final.v
 test-xprop-check: $(BUILD)/synth.v
 	tests/cases/xprop_bad.sh $(BUILD)/synth.v $(CHECKS)/xprop_bad
 
-test-scan-check: $(BUILD)/scan.v
+test-xprop-check-final: $(BUILD)/final.v
+	tests/cases/xprop_bad.sh $(BUILD)/final.v $(CHECKS)/xprop_bad_final
+
+test-scan-check: $(BUILD)/scan.v $(BUILD)/final.v
 	tests/cases/scan_broken_chain.sh $(BUILD)/scan.v $(CHECKS)/scan_bad
+	tests/cases/scan_broken_chain.sh $(BUILD)/final.v $(CHECKS)/scan_bad_final
 
 # The stitched netlist, written by the scan stage
 $(BUILD)/scan.v: $(BUILD)/scan.odb ;

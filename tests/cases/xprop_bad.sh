@@ -26,13 +26,14 @@ if [ "$(diff "$rtl_root/rtl/urx_canceller.sv" "$out/no_clear/rtl/urx_canceller.s
   exit 1
 fi
 
-# Netlist copy with RESET_B of the flip-flop that drives dec_symbol[0] tied high
+# Netlist copy with RESET_B of the flip-flop that drives dec_symbol[0] tied high, found by its
+# output or, behind an output buffer, by its register name
 awk '
   /^ *sg13g2_sdfrb/ { held = 1; block = "" }
   held {
     block = block $0 "\n"
     if ($0 ~ /\);/) {
-      if (block ~ /\.Q\(dec_symbol\[0\]\)/) { gsub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)", block); edits++ }
+      if (block ~ /\.Q\(dec_symbol\[0\]\)/ || block ~ /\\dec_symbol\[0\]\$/) { gsub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)", block); edits++ }
       printf "%s", block
       held = 0
     }
