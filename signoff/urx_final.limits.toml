@@ -83,3 +83,8 @@ max = 32.07
 [[goal]]
 figure = "bench_adc_to_decision_cycles"
 max = 15
+
+# outline set at RTL freeze by 52% utilization of the base netlist: die 2,005.92 x 1,345.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 2699330
