@@ -4,6 +4,9 @@
 // the predicted arrival edge. In the same pass the updaters add the stored error of the set, times the
 // symbols of its previous use 513 symbols back, to every tap and write the word back on port B five
 // cycles after its read. After a core reset the canceller first clears both SRAMs on port B.
+// The pass schedule comes from the sample timing in the spine one cycle ahead, and the canceller starts
+// each pass from its own register stage, which also takes the pair's configuration, so that no path
+// runs from the spine's registers to the channel's in one cycle.
 module urx_canceller #(
     parameter int CANCEL_MULTS = 4
 ) (
@@ -20,15 +23,15 @@ module urx_canceller #(
     input  logic [2:0]                sample_set,
     input  logic                      locked,
     input  logic                      lock_lost,
-    input  logic                      pass_start,
-    input  logic [2:0]                pass_set,
-    input  logic [10:0]               pass_base,
-    input  logic                      pass_full,
+    input  logic                      pass_issue,
+    input  logic [2:0]                issue_set,
+    input  logic [10:0]               issue_base,
+    input  logic                      issue_full,
+    output logic                      pass_launch,
     input  logic [12:0]               res_value,
     input  logic                      res_strobe,
     input  logic [12:0]               err_value,
     input  logic                      err_strobe,
-    output logic [10:0]               read_delay,
     output logic                      read_current,
     output logic                      read_previous,
     input  logic [4*CANCEL_MULTS-1:0] current_symbols,
@@ -52,6 +55,17 @@ module urx_canceller #(
     localparam logic [1:0] STATUS_OK = 2'd0;
     localparam logic [1:0] STATUS_NOT_READY = 2'd1;
     localparam logic [1:0] STATUS_BUSY = 2'd2;
+
+    // Pass schedule and configuration, registered from the spine
+    logic        pass_start;
+    logic [2:0]  pass_set;
+    logic [10:0] pass_base;
+    logic        pass_full;
+    logic        pass_enable;
+    logic        pass_adapt;
+    logic        pass_train;
+    logic [10:0] pass_delay;
+    logic [3:0]  pass_step;
 
     // Pass launch
     logic        next_valid;
@@ -156,6 +170,36 @@ module urx_canceller #(
     logic [31:0] unused_b0;
     logic [31:0] unused_b1;
 
+    // The register stage: the start follows the issue unless the lock is lost in the cycle between, as the
+    // sample timing would have decided. The configuration is taken in the same cycle as the issued pass, so a
+    // pass and the history windows that it launches use one set of values (a ring write that lands in that
+    // cycle reaches the pass a cycle later, which the crossing's free delay allows).
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_start <= 1'b0;
+            pass_set <= 3'd0;
+            pass_base <= 11'd0;
+            pass_full <= 1'b0;
+            pass_enable <= 1'b0;
+            pass_adapt <= 1'b0;
+            pass_train <= 1'b0;
+            pass_delay <= 11'd0;
+            pass_step <= 4'd0;
+        end else begin
+            pass_start <= pass_issue & ~lock_lost;
+            pass_set <= issue_set;
+            pass_base <= issue_base;
+            pass_full <= issue_full;
+            pass_enable <= cancel_enable;
+            pass_adapt <= cancel_adapt;
+            pass_train <= train;
+            pass_delay <= delay;
+            pass_step <= cancel_step;
+        end
+    end
+
+    assign pass_launch = pass_start;
+
     // Stored error state of the set of the next pass, registered in the cycle before the pass starts,
     // when the set is already given. No error of that set is written or cleared in that cycle, so this is
     // the state at the start, and the history launch does not wait for the set lookup.
@@ -171,11 +215,10 @@ module urx_canceller #(
 
     // A pass runs while enabled and after the clear. It estimates if the history holds its whole window,
     // and it updates if the stored error of its set was formed under the same delay.
-    assign window = pass_full | ({1'b0, pass_base} >= {1'b0, delay} + 12'(T - 1));
-    assign pass_run = pass_start & cancel_enable & ~clear_busy;
+    assign window = pass_full | ({1'b0, pass_base} >= {1'b0, pass_delay} + 12'(T - 1));
+    assign pass_run = pass_start & pass_enable & ~clear_busy;
     assign read_current = pass_run & window;
-    assign read_previous = pass_run & cancel_adapt & next_valid & (next_delay == delay);
-    assign read_delay = delay;
+    assign read_previous = pass_run & pass_adapt & next_valid & (next_delay == pass_delay);
     assign pass_word0 = {pass_set, 5'd0} - {4'd0, pass_set, 1'b0};
 
     // Register banks that load on pass events run on gated clocks
@@ -224,10 +267,10 @@ module urx_canceller #(
             context_update <= read_previous;
             context_set <= pass_set;
             context_word0 <= pass_word0;
-            context_delay <= delay;
-            context_train <= train;
+            context_delay <= pass_delay;
+            context_train <= pass_train;
             context_base <= pass_base;
-            context_step <= cancel_step;
+            context_step <= pass_step;
         end
     end
 
@@ -522,7 +565,7 @@ module urx_canceller #(
     always_comb begin
         if (clear_busy) begin
             access_status = STATUS_NOT_READY;
-        end else if (cancel_enable || busy) begin
+        end else if (pass_enable || busy) begin
             access_status = STATUS_BUSY;
         end else begin
             access_status = STATUS_OK;

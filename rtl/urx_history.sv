@@ -2,7 +2,9 @@
 // The packer collects four symbol pairs into one word and writes it on port A in the first cycle that
 // the stream 513 symbols back leaves free, which is never more than three cycles late. Port B reads the
 // current window. Both streams deliver CANCEL_MULTS symbols per pass cycle, the current one registered
-// beside the taps and the previous one a cycle earlier, as the updaters need it.
+// beside the taps and the previous one a cycle earlier, as the updaters need it. The streams take the
+// base and delay of each pass in the cycle that the sample timing issues it, and the pass start from the
+// canceller's register stage a cycle later.
 module urx_history #(
     parameter int CANCEL_MULTS = 4
 ) (
@@ -12,8 +14,8 @@ module urx_history #(
     input  logic [7:0]                tx_pair,
     input  logic [10:0]               sym_count,
     input  logic                      pass_start,
-    input  logic [10:0]               pass_base,
-    input  logic [10:0]               read_delay,
+    input  logic [10:0]               issue_base,
+    input  logic [10:0]               issue_delay,
     input  logic                      read_current,
     input  logic                      read_previous,
     output logic [4*CANCEL_MULTS-1:0] current_symbols,
@@ -123,8 +125,8 @@ module urx_history #(
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .launch        (pass_start & read_current),
-        .launch_base   (pass_base),
-        .launch_delay  (read_delay),
+        .issue_base    (issue_base),
+        .issue_delay   (issue_delay),
         .read_request  (current_request),
         .read_word     (current_word),
         .sram_rdata    (b_rdata),
@@ -141,8 +143,8 @@ module urx_history #(
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .launch        (pass_start & read_previous),
-        .launch_base   (pass_base),
-        .launch_delay  (read_delay),
+        .issue_base    (issue_base),
+        .issue_delay   (issue_delay),
         .read_request  (previous_request),
         .read_word     (previous_word),
         .sram_rdata    (a_rdata),

@@ -10,8 +10,8 @@ module urx_history_stream #(
     input  logic           rst_n,
     input  logic           scan_en,
     input  logic           launch,
-    input  logic [10:0]    launch_base,
-    input  logic [10:0]    launch_delay,
+    input  logic [10:0]    issue_base,
+    input  logic [10:0]    issue_delay,
     output logic           read_request,
     output logic [7:0]     read_word,
     input  logic [31:0]    sram_rdata,
@@ -23,6 +23,8 @@ module urx_history_stream #(
     localparam int T = 30 * M;
     localparam logic [10:0] SPAN = 11'(T - 1 + BACK);
 
+    logic [10:0] launch_base;
+    logic [10:0] launch_delay;
     logic [10:0] first_symbol;
     logic [2:0]  first_offset;
     logic [7:0]  last_position;
@@ -51,8 +53,20 @@ module urx_history_stream #(
     logic [31:0] lower;
     logic [63:0] pair;
 
-    // Window start
-    assign first_symbol = launch_base - launch_delay - SPAN;
+    // Window start, formed in the cycle that the pass is issued, so that the launch a cycle later finds it
+    // in a register. The canceller takes the same base and delay into its register stage in that cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            launch_base <= 11'd0;
+            launch_delay <= 11'd0;
+            first_symbol <= 11'd0;
+        end else begin
+            launch_base <= issue_base;
+            launch_delay <= issue_delay;
+            first_symbol <= issue_base - issue_delay - SPAN;
+        end
+    end
+
     assign first_offset = first_symbol[2:0];
     assign last_position = {5'd0, first_offset} + 8'(T - 1);
     assign word_count = {1'b0, last_position[6:3]} + 5'd1;

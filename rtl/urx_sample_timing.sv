@@ -2,7 +2,8 @@
 // We measure the interval from each accepted sample to the next and lock on the one 33-cycle interval
 // in every 16 samples. Locked, each sample is predicted 32 cycles after the last (33 after place 15),
 // and any other arrival or a missing one drops the lock. The place of a sample gives its coefficient set
-// and its symbol base, and each pass is started 36 cycles before its predicted arrival edge.
+// and its symbol base, and each pass is started 36 cycles before its predicted arrival edge. The pass is
+// issued here one cycle before its start, and each canceller starts it from its own register stage.
 module urx_sample_timing (
     input  logic        clk,
     input  logic        rst_n,
@@ -13,10 +14,10 @@ module urx_sample_timing (
     output logic [2:0]  sample_set,
     output logic        locked,
     output logic        lock_lost,
-    output logic        pass_start,
-    output logic [2:0]  pass_set,
-    output logic [10:0] pass_base,
-    output logic        pass_full,
+    output logic        pass_issue,
+    output logic [2:0]  issue_set,
+    output logic [10:0] issue_base,
+    output logic        issue_full,
     output logic [10:0] sym_count,
     output logic        sym_filled,
     output logic [10:0] sym_total
@@ -40,8 +41,8 @@ module urx_sample_timing (
     logic [3:0]  next_place;
     logic [10:0] next_base;
     logic        next_base_carry;
-    logic        pass_next;
-    logic        pass_due;
+    logic        issue_next;
+    logic        issue_due;
     logic        pass_step_extra;
     logic [10:0] pass_base_next;
     logic        pass_base_carry;
@@ -64,11 +65,14 @@ module urx_sample_timing (
     // Symbol base advances 64 per sample and 65 into places 0 and 8
     assign {next_base_carry, next_base} = {1'b0, base} + 12'd64 + {11'd0, (next_place[2:0] == 3'd0)};
 
-    // pass_start for place j + 2 is high in the cycle that ends 36 cycles before its arrival edge, so it is
-    // registered 26 cycles after place j, or 27 when either interval on the way is 33. Its set is registered
-    // a cycle earlier, so that the cancellers can look up the stored error of that set ahead of the start.
-    assign pass_next = locked & (since == PASS_POINT - 6'd1 + {5'd0, (place == 4'd14) | (place == 4'd15)});
-    assign pass_due = locked & ~departure & (since == PASS_POINT + {5'd0, (place == 4'd14) | (place == 4'd15)});
+    // The pass start for place j + 2 is high in the cycle that ends 36 cycles before its arrival edge. Each
+    // canceller registers it from pass_issue, less a lock loss in that cycle, so pass_issue is registered
+    // 25 cycles after place j, or 26 when either interval on the way is 33, and is high in the cycle before
+    // the start. The set is issued a cycle earlier still, so that each canceller holds it when it looks up
+    // the stored error of that set ahead of the start. No sample is due in the cycle of the issue, so with
+    // no departure in it the timing is still locked in the next cycle, in which the start is decided.
+    assign issue_next = locked & (since == PASS_POINT - 6'd2 + {5'd0, (place == 4'd14) | (place == 4'd15)});
+    assign issue_due = locked & ~departure & (since == PASS_POINT - 6'd1 + {5'd0, (place == 4'd14) | (place == 4'd15)});
     assign pass_step_extra = (place[2:0] == 3'd6) | (place[2:0] == 3'd7);
     assign {pass_base_carry, pass_base_next} = {1'b0, base} + 12'd128 + {11'd0, pass_step_extra};
 
@@ -115,21 +119,21 @@ module urx_sample_timing (
         end
     end
 
-    // Pass start
+    // Pass issue
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pass_start <= 1'b0;
-            pass_set <= 3'd0;
-            pass_base <= 11'd0;
-            pass_full <= 1'b0;
+            pass_issue <= 1'b0;
+            issue_set <= 3'd0;
+            issue_base <= 11'd0;
+            issue_full <= 1'b0;
         end else begin
-            pass_start <= pass_due;
-            if (pass_next) begin
-                pass_set <= place[2:0] + 3'd2;
+            pass_issue <= issue_due;
+            if (issue_next) begin
+                issue_set <= place[2:0] + 3'd2;
             end
-            if (pass_due) begin
-                pass_base <= pass_base_next;
-                pass_full <= base_full | pass_base_carry;
+            if (issue_due) begin
+                issue_base <= pass_base_next;
+                issue_full <= base_full | pass_base_carry;
             end
         end
     end
