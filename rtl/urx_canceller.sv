@@ -605,11 +605,12 @@ module urx_canceller #(
         end
     end
 
-    // Every update pairs the error with the window that formed it, and the error state looked up ahead
-    // of a pass is the state at its start
+    // Every update pairs the error with the window that formed it, the error state looked up ahead
+    // of a pass is the state at its start, and a pass starts only while the timing is locked
     always @(posedge clk) begin
         if (rst_n && pass_start) begin
             assert (next_valid == error_valid[pass_set] && next_delay == error_delay[pass_set]);
+            assert (locked);
         end
         if (rst_n && read_previous) begin
             assert (error_base[pass_set] == pass_base - 11'd513);
