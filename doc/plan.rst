@@ -132,7 +132,7 @@ FFE adaptation
 If ``ffe_adapt`` is set and ``train`` is clear at edge 5 of sample k, after
 sample k every FFE tap is updated, and sample k + 1 uses the new taps:
 
-    f_i = sat16(f_i + ((e(k) r(k - i) + 2^(s - 1)) >>> s)),  i = 0 to 7,
+    f_i = sat16(f_i - ((e(k) r(k - i) + 2^(s - 1)) >>> s)),  i = 0 to 7,
     s = ffe_step + 10
 
 Canceller adaptation

@@ -634,7 +634,7 @@ module urx_receive (
   assign tap[6] = tap6_q;
   assign tap[7] = tap7_q;
 
-  assign tap_updated = saturate16(19'(tap_base) + 19'(delta));
+  assign tap_updated = saturate16(19'(tap_base) - 19'(delta));
   assign tap_write_value = commit ? pending_data : tap_updated;
 
   always_comb begin

@@ -625,7 +625,7 @@ package urx_model_pkg;
         for (int i = 0; i < 8; i++) begin
           int past;
           past = (i == 0) ? r : residual[i - 1];
-          ffe[i] = int'(saturate(ffe[i] + rounded_shift(longint'(e) * past, s), 16));
+          ffe[i] = int'(saturate(ffe[i] - rounded_shift(longint'(e) * past, s), 16));
         end
       end
       for (int i = 7; i > 0; i--) residual[i] = residual[i - 1];
