@@ -7,6 +7,7 @@ ROUTE_THREADS ?= 8
 # Design
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 CANCEL_MULTS ?= 3
+DEFINES ?=
 SDC_FILES ?= constraints/urx_func.sdc
 
 # Floorplan: the plan's utilization sets the core unless the outline is given. The outline is
@@ -32,7 +33,7 @@ HOLD_MARGIN ?= 0.05
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-export BUILD THREADS RTL_FILES CANCEL_MULTS SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
+export BUILD THREADS RTL_FILES CANCEL_MULTS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN
 
@@ -60,24 +61,25 @@ flow-ci: check-floorplan test-floorplan-check
 
 # Stage inputs. A stage reruns when the content of its inputs or settings changes.
 # The OpenROAD stages run in this order, each from the database of the one before.
+flow_common = flow/common.tcl flow/rc.tcl
 STAGES = floorplan pdn ties global_place scan resize detail_place cts global_route detail_route eco
 synth_inputs = $(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/abc.script
-synth_settings = $(CANCEL_MULTS)
-floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl flow/common.tcl
+synth_settings = $(CANCEL_MULTS) $(DEFINES)
+floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl $(flow_common)
 floorplan_settings = $(UTILIZATION) $(HISTORY_CHANNEL_HEIGHT) $(CORE_WIDTH) $(CORE_HEIGHT)
-pdn_inputs = $(BUILD)/floorplan.odb flow/pdn.tcl flow/channels.tcl flow/common.tcl
-ties_inputs = $(BUILD)/pdn.odb flow/ties.tcl flow/common.tcl
-global_place_inputs = $(BUILD)/ties.odb flow/global_place.tcl flow/common.tcl $(SDC_FILES)
+pdn_inputs = $(BUILD)/floorplan.odb flow/pdn.tcl flow/channels.tcl $(flow_common)
+ties_inputs = $(BUILD)/pdn.odb flow/ties.tcl $(flow_common)
+global_place_inputs = $(BUILD)/ties.odb flow/global_place.tcl $(flow_common) $(SDC_FILES)
 global_place_settings = $(PLACE_DENSITY) $(SIGNAL_LAYERS)
-scan_inputs = $(BUILD)/global_place.odb flow/scan.tcl flow/common.tcl
-resize_inputs = $(BUILD)/scan.odb flow/resize.tcl flow/common.tcl $(SDC_FILES)
-detail_place_inputs = $(BUILD)/resize.odb flow/detail_place.tcl flow/common.tcl $(SDC_FILES)
-cts_inputs = $(BUILD)/detail_place.odb flow/cts.tcl flow/common.tcl flow/channels.tcl $(SDC_FILES)
+scan_inputs = $(BUILD)/global_place.odb flow/scan.tcl $(flow_common)
+resize_inputs = $(BUILD)/scan.odb flow/resize.tcl $(flow_common) $(SDC_FILES)
+detail_place_inputs = $(BUILD)/resize.odb flow/detail_place.tcl $(flow_common) $(SDC_FILES)
+cts_inputs = $(BUILD)/detail_place.odb flow/cts.tcl flow/clock_gates.tcl $(flow_common) flow/channels.tcl $(SDC_FILES)
 cts_settings = $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_ADVANCE) $(HOLD_MARGIN)
-global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.tcl flow/common.tcl $(SDC_FILES)
+global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.tcl flow/sram_pins.tcl $(flow_common) $(SDC_FILES)
 global_route_settings = $(HOLD_MARGIN)
-detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl flow/common.tcl
-eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/route_layers.tcl flow/common.tcl $(SDC_FILES)
+detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)
+eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_settings = $(HOLD_MARGIN)
 
 .SECONDEXPANSION:
@@ -100,11 +102,11 @@ $(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
 	  > $(BUILD)/$*.log 2>&1 || { tail -30 $(BUILD)/$*.log; exit 1; }
 
 # Extracted parasitics of a routed database
-$(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
+$(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl $(flow_common)
 	DB=$< SPEF=$@ $(OPENROAD) flow/extract.tcl > $(BUILD)/$*_extract.log 2>&1 || { tail -30 $(BUILD)/$*_extract.log; exit 1; }
 
 # Clock latency and skew at each corner, from the database after the tree
-$(BUILD)/clock_%.rpt: $(BUILD)/%.odb scripts/clock_report.tcl
+$(BUILD)/clock_%.rpt: $(BUILD)/%.odb scripts/clock_report.tcl flow/rc.tcl
 	for corner in slow typ fast; do \
 	  DB=$< CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/clock_$*_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/clock_$*_$$corner.log >&2; exit 1; }; \

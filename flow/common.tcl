@@ -12,10 +12,12 @@ read_liberty -corner slow $sram/lib/${sram_cell}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $sram/lib/${sram_cell}_fast_1p32V_m55C.lib
 
+source [file dirname [info script]]/rc.tcl
+
 # Wire parasitics and the functional constraints. Scan enable and scan mode are left free
 # in the flow, so that the shift paths are repaired along with the functional ones.
 proc read_constraints {} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc {slow fast}
   set_routing_layers -signal $::env(SIGNAL_LAYERS)
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc

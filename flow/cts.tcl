@@ -16,15 +16,24 @@ foreach sram $srams {
   }
 }
 
+# Clock gates are cloned so that each drives at most a leaf cluster, and the tree is built on the
+# two clock ports' nets alone, with each gate as a leaf. The enables' new loads are buffered first.
+source [file dirname [info script]]/clock_gates.tcl
+lassign [clone_clock_gates $::env(CTS_CLUSTER_SIZE)] gates clones
+puts "clock gates $gates, clones $clones"
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Register tree. Leaf clusters stay within the kit's fanout limit of 8, and the trunk gets a
 # buffer at least every CTS_BUF_DISTANCE. A leaf buffer drives at most eight flip-flops within
 # CTS_CLUSTER_DIAMETER, which sg13g2_buf_4 does; with sg13g2_buf_16 allowed the builder used it
 # for all 1,792 buffers (81,000 um2, 8% of the cell area). Non-default rules are left off, since repair_timing
 # after the tree stops on them (ODB-0445).
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+clock_tree_synthesis -clk_nets {clk ring_clk} -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -apply_ndr none
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

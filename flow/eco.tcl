@@ -1,18 +1,38 @@
-# ECO on the routed database: repairs against the extracted parasitics, legalization of the new cells
-# only, and every signal net routed again
+# ECO on the routed database: repairs against the extracted parasitics at each corner, new and
+# resized cells legalized with every other cell locked, and only the nets that changed routed again
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/route_layers.tcl
 read_db $build/detail_route.odb
 set ::clock_tree_built 1
 read_constraints
-read_spef $build/detail_route.spef
+read_corner_spef $build/detail_route.spef {slow fast}
 set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc summary {} {
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   return [format "worst slack %.3f ns, total %.2f ns, hold %.3f ns, slew violations %d, capacitance violations %d" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $slew $capacitance]
+}
+
+# Pins of every net, with the master, place and orientation of each pin's cell
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend terms [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach term [$net getBTerms] {
+      lappend terms [$term getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
 }
 
 set report [open $build/eco.rpt w]
@@ -22,19 +42,24 @@ set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
   || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 
 if {$needed} {
-  remove_fillers
+  set before [net_pins $block]
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  remove_fillers
 
-  # Repairs against the extracted wires. Sign-off times the slow corner with 1.12 times the
-  # extracted capacitance, so slew and capacitance keep a 20% margin and setup 0.15 ns.
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.15 -max_passes 5
+  # The global router takes the routed wires as its starting state, with the layers and
+  # adjustments of the global route stage, so that the guides of untouched nets stand
+  global_route_layers
+  global_route -start_incremental
+
+  # The flow's corners now carry sign-off's parasitics, so the margins are small
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin 0.03 -max_passes 5
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-  # Only new and resized cells move in legalization. Every other cell is locked.
+  # Only new and resized cells move in legalization
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -54,37 +79,31 @@ if {$needed} {
   }
   puts $report "cells locked in legalization: [llength $locked], cells added: $added"
 
-  # Every signal net is routed again on guides from a new global route. Keeping the routed wires
-  # and rerouting only the touched nets made the detailed router start at 87,370 violations, as
-  # good as a new route but from a worse start (runs/routed_base.rst).
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr destroyed
+  # A net is routed again if any of its pins changed, or its cells' masters, places or orientations
+  set after [net_pins $block]
+  set touched 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
   }
-  puts $report "signal nets rerouted: $destroyed"
+  puts $report "nets routed again: $touched"
+  puts $report "repaired: [summary]"
   flush $report
-  global_route_layers
-  pin_access
-  global_route -congestion_iterations 50 -congestion_report_file $build/eco_congestion.rpt
-
-  # Diodes on the global routes first, as in the global route stage: without them the new
-  # route left 106 antenna violations, and repairing those after detailed routing aborted
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+  filler_placement $fill_cells
   global_connect
   set_routing_layers -signal Metal2-Metal5
   detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-
-  # The routed database is kept before the antenna pass below
-  write_db $build/eco_routed.odb
 }
 
 # Diodes for antenna violations that routing left or the new wires made, and their nets rerouted
 remove_fillers
 set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 if {$repaired} {
   set_routing_layers -signal Metal2-Metal5
   detailed_route -output_drc $build/eco_drc.rpt -verbose 1

@@ -201,11 +201,15 @@ foreach group $groups {
 }
 
 # A net from the spine into two channels of one column gets a buffer at each channel's mouth,
-# so that its trunk runs down the spine and not over the SRAMs between the channels
+# so that its trunk runs down the spine and not over the SRAMs between the channels. Gated clocks
+# are left to the clock tree: a mouth buffer on the configuration copy's clock left four
+# registers 0.9 ns behind the rest.
 set mouth_buffers 0
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getName] in {clk ring_clk scan_en}} continue
+  set clock_pins [lmap term [$net getITerms] { expr {[[$term getMTerm] getName] in {CLK GCLK} ? 1 : 0} }]
+  if {1 in $clock_pins} continue
   set driver ""
   set loads [dict create]
   foreach term [$net getITerms] {

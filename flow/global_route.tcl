@@ -5,6 +5,11 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints
 
+# SRAM read data into far registers goes through a buffer at the pin
+source [file dirname [info script]]/sram_pins.tcl
+puts "SRAM outputs buffered: [buffer_sram_outputs $sram_cell 100]"
+detailed_placement
+
 global_route_layers
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/global_route_congestion.rpt -verbose

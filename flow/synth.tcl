@@ -12,7 +12,8 @@ read_liberty -lib $sram_lib
 
 # RTL
 plugin -i slang
-read_slang --top urx -G CANCEL_MULTS=$::env(CANCEL_MULTS) --keep-hierarchy --ignore-assertions \
+set defines [lmap name $::env(DEFINES) { string cat -D $name }]
+read_slang --top urx -G CANCEL_MULTS=$::env(CANCEL_MULTS) {*}$defines --keep-hierarchy --ignore-assertions \
   {*}$::env(RTL_FILES)
 hierarchy -check -top urx
 

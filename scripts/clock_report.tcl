@@ -7,17 +7,19 @@ set views [dict create \
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $views $corner] stdcell_view sram_view
-read_liberty $platform/lib/$stdcell_view.lib
-read_liberty $::env(SRAM_DIR)/lib/${sram_cell}_$sram_view.lib
+define_corners $corner
+read_liberty -corner $corner $platform/lib/$stdcell_view.lib
+read_liberty -corner $corner $::env(SRAM_DIR)/lib/${sram_cell}_$sram_view.lib
 read_db $::env(DB)
-source $platform/setRC.tcl
+source [file dirname [info script]]/../flow/rc.tcl
+set_corner_rc [list $corner]
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+  read_corner_spef $::env(SPEF) [list $corner]
 } else {
   estimate_parasitics -placement
 }
