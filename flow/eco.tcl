@@ -81,27 +81,88 @@ if {$needed} {
 
   # A net is routed again if any of its pins changed, or its cells' masters, places or orientations
   set after [net_pins $block]
-  set touched 0
+  set touched {}
   dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr touched
+    lappend touched $net
   }
-  puts $report "nets routed again: $touched"
+  puts $report "nets routed again: [llength $touched]"
   puts $report "repaired: [summary]"
   flush $report
   global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-  filler_placement $fill_cells
+
+  # The global router leaves guides on every net, and the detailed router then routes every
+  # net with guides again over the wires that stand (24,577 violations at 30% of its first
+  # pass on run B). So only the nets without wires keep guides. Where a new route then meets a
+  # standing wire (197 violations left on run B, most of them Metal2 shorts at new cells), the
+  # nets of each violation lose their wires and get their guides back for another round.
+  set guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set saved {}
+    foreach guide [$net getGuides] {
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    dict set guides [$net getName] $saved
+  }
+  set route {}
+  foreach net $touched {
+    lappend route [$net getName]
+  }
   global_connect
   set_routing_layers -signal Metal2-Metal5
-  detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  for {set round 1} {$round <= 4 && [llength $route] > 0} {incr round} {
+    set keep [dict create]
+    foreach name $route {
+      dict set keep $name 1
+    }
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      $net clearGuides
+      if {![dict exists $keep [$net getName]]} continue
+      if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      foreach item [dict get $guides [$net getName]] {
+        lassign $item layer via box congested
+        odb::dbGuide_create $net $layer $via $box $congested
+      }
+    }
+    puts $report "route round $round: [llength $route] nets"
+    flush $report
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1
+    remove_fillers
+
+    # The nets of every violation left
+    set route {}
+    set file [open $build/eco_drc.rpt]
+    foreach line [split [read $file] \n] {
+      if {![regexp {^\s*srcs:} $line]} continue
+      foreach item [regexp -all -inline {net:\S+} $line] {
+        set name [string range $item 4 end]
+        if {[dict exists $guides $name] && $name ni $route} {
+          lappend route $name
+        }
+      }
+    }
+    close $file
+    puts $report "route round $round: violations left on [llength $route] nets"
+  }
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
 }
 
 # Diodes for antenna violations that routing left or the new wires made, and their nets rerouted
 remove_fillers
+set_routing_layers -signal Metal2-Metal5
 set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
 filler_placement $fill_cells
 if {$repaired} {

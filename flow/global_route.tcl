@@ -19,15 +19,16 @@ puts $report "routed: worst slack [format %.3f [sta::worst_slack -max]] ns, tota
 
 # Electrical, setup and hold repair against the routed wires, each followed by legalization
 # and rerouting of the nets that moved
-repair_design -slew_margin 10 -cap_margin 10
+# The global router follows each change from its start, and buffer chains are left to
+# repair_timing's own removal, since removing buffers by name here crashed the global router.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -max_passes 5 -repair_tns 100
-remove_buffer_chains
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
+repair_timing -setup -max_passes 5 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_timing.rpt
 estimate_parasitics -global_routing
