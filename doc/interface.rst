@@ -222,8 +222,9 @@ Status codes
        its coefficient clear is running, or it did not answer in the slot
    * - 2
      - BUSY
-     - a coefficient word of a running canceller, or an FFE tap of a pair
-       whose FFE adapts, was addressed
+     - a coefficient word of a running canceller, an FFE tap of a pair
+       whose FFE adapts, or a DFE tap of a pair whose DFE adapts, was
+       addressed
    * - 3
      - ADDRESS
      - the address is not mapped, or a read-only register was written
@@ -303,7 +304,7 @@ Pair p (0 to 3) has its registers at base B = 0x0010 * (p + 1).
      - STEP
      - ring
      - RW
-     - 0x00000606
+     - 0x00000606 (base), 0x00060606 (final)
      - bits 3:0 ``cancel_step``, bits 11:8 ``ffe_step``, bits 19:16
        ``dfe_step`` (final only)
    * - B + 0x3
@@ -312,7 +313,7 @@ Pair p (0 to 3) has its registers at base B = 0x0010 * (p + 1).
      - RO
      - 48
      - bits 10:0 the delay the core holds, bits 20:16 the CONTROL bits the
-       core holds
+       core holds (bit 20 is 0 in the base)
    * - B + 0x4 to B + 0xB
      - FFE0 to FFE7
      - core
@@ -324,7 +325,8 @@ Pair p (0 to 3) has its registers at base B = 0x0010 * (p + 1).
      - core
      - RW
      - 0
-     - bits 15:0 DFE tap (final only), read sign-extended
+     - bits 15:0 DFE tap b1 to b4 (final only), two's complement with 15
+       fraction bits, read sign-extended
 
 A DELAY write stores the written value bits 15:0 clamped to the range 48 to
 1400. Read-back gives the stored value. Bits that no field names read 0, and
@@ -349,6 +351,36 @@ A coefficient access is taken only while the pair's ``cancel_enable`` is 0 in
 the core (see ACTIVE) and no coefficient clear is running, else it returns
 BUSY or NOT_READY.
 
+DFE taps
+~~~~~~~~
+
+In the final revision DFE1 to DFE4 hold the taps b1 to b4 of the plan's
+decision feedback, and ``dfe_adapt`` (CONTROL bit 4) and ``dfe_step`` (STEP
+bits 19:16) control its adaptation. A DFE tap read or write returns BUSY and
+changes nothing while ``dfe_adapt`` is set in the core's copy when the access
+is served. Otherwise it returns OK and a write stores bits 15:0.
+
+Each accepted sample k, whose ``adc_valid`` is sampled at edge E0, keeps the
+pair's DFE busy from edge E0 to edge E0 + 20. A DFE tap access is served only
+outside that time, and a write then keeps the DFE busy for four more cycles
+while it folds the new tap in. So a write or read never takes effect at edges
+E0 + 1 to E0 + 20 of any sample, and it waits for the next free edge instead.
+The feedback of sample k + 1 is formed from the taps as they stand just after
+edge E0 of sample k, and sample k's own update is written after that.
+
+- A write that takes effect at or before edge E0 of sample k is used in the
+  feedback of sample k + 1 and after, and the update of sample k adds to it.
+- A write that takes effect after edge E0 of sample k, which means at E0 + 21
+  or later, is not in the feedback of sample k + 1.
+- A read returns the tap as it stands when the read is served, so it shows
+  every update of the samples before.
+
+An access waits at most 20 core cycles (about 3.6 ring cycles) for a free
+edge. With the crossings the answer then reaches the ring node about seven
+core cycles before the slot needs it. While no samples arrive, a written tap
+takes part from the second sample after the write. The FFE differs here, since
+an FFE tap write is used by the next sample.
+
 Resets
 ------
 
@@ -364,8 +396,9 @@ inputs at the third.
      - core domain
      - ring domain
    * - ``rst_n`` low
-     - history, sample timing, canceller, receive, FFE taps and sticky status
-       are reset, ``dec_valid`` stays low, core registers answer NOT_READY
+     - history, sample timing, canceller, receive, FFE taps, DFE taps and
+       decision history (final) and sticky status are reset, ``dec_valid``
+       stays low, core registers answer NOT_READY
      - configuration registers keep their values, config reads and writes
        work
    * - ``rst_n`` released
@@ -409,6 +442,13 @@ Where requests meet
    * - FFE tap write or read while adaptation is off
      - taken between samples, the next sample after the write uses the new
        tap
+   * - DFE tap read or write while ``dfe_adapt`` is set in the core
+     - BUSY, nothing changes
+   * - DFE tap write while ``dfe_adapt`` is clear, near the arrival of a
+       sample
+     - takes effect by edge E0 of the sample or from edge E0 + 21, as in DFE
+       taps above. Which of the two depends on the crossing delay and is
+       free.
    * - core access while ``rst_n`` is low, or from a request pending when the
        core reset started
      - NOT_READY. The core takes a request only after it has seen the request

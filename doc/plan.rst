@@ -40,7 +40,7 @@ every 32.0625 cycles, so 16 samples take 15 intervals of 32 cycles and one of
      - subtracts the estimate, 8-tap FFE, PAM16 slicer, error, FFE adaptation
    * - DFE
      - ``urx_dfe``
-     - final revision
+     - ``g_dfe[0].u_dfe`` to ``g_dfe[3].u_dfe``, final revision only
      - 4-tap decision feedback with its own adaptation
    * - sample timing
      - ``urx_sample_timing``
@@ -65,6 +65,15 @@ every 32.0625 cycles, so 16 samples take 15 intervals of 32 cycles and one of
 parameter of ``urx`` equal to 3 or 4. A pass lasts 30 cycles, so a set has
 T = 30 M taps (120 taps spanning 430 ns, or 90 spanning 321 ns). The value is
 chosen from the first synthesis, as recorded in runs/.
+
+Both revisions come from the same RTL. The preprocessor define ``URX_FINAL``
+sets the local parameter ``REVISION`` of ``urx`` to 2 (final) instead of 1
+(base), which turns on the register fields of the final revision. The same
+define adds the DFE units, their nets and their connections to the receive
+units and the core access, so that without it the base elaborates exactly as
+before and synthesizes to the same netlist. The top module, its ports, the
+SRAM instances and their hierarchy are the same in both, so the floorplan
+scripts serve both.
 
 Arithmetic
 ----------
@@ -135,6 +144,93 @@ sample k every FFE tap is updated, and sample k + 1 uses the new taps:
     f_i = sat16(f_i - ((e(k) r(k - i) + 2^(s - 1)) >>> s)),  i = 0 to 7,
     s = ffe_step + 10
 
+Decision feedback (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision takes the postcursor of the last four decisions out of y.
+Each pair has four DFE taps b1 to b4, 16-bit two's complement with 15
+fraction bits in units of the main cursor, and a history of the codes of its
+last four decisions d(k-1) to d(k-4). The FFE output of the final revision is
+
+    y(k) = sat16((f0 r(k) + ... + f7 r(k-7) - 64 fb(k)) >>> 14)
+
+    fb(k) = b1 L(d(k-1)) + b2 L(d(k-2)) + b3 L(d(k-3)) + b4 L(d(k-4))
+
+where the taps are those held just after edge 0 of sample k - 1, the edge that
+samples its ``adc_valid``. The slicer and error follow from y(k) as above. The
+sum inside the brackets stays below 2^31 in magnitude for any taps and
+residuals, so it is exact and only sat16 clips. The base is the same formula
+with every b_j = 0. As an example, b1 = 0x0400 (1/32) takes 4 L(d(k-1)) off y,
+which is 1/32 of the 128 per level unit that y carries at the slicer.
+
+The history holds the decision of every accepted sample, whatever the
+settings, including samples without an estimate. After a core reset all four
+entries are code 0 (level +1), the value ``dec_symbol`` also resets to, and
+the taps are 0, so the feedback starts at zero.
+
+If ``dfe_adapt`` is set and ``train`` is clear at edge 5 of sample k (the
+same edge at which the FFE takes ``ffe_adapt``), and sample k had an echo
+estimate (see Schedule), the taps are updated after sample k:
+
+    b_j = sat16(b_j + ((e(k) L(d(k - j)) + 2^(t - 1)) >>> t)),  j = 1 to 4,
+    t = dfe_step + 4
+
+The d(k - j) here are the decisions that fed the feedback of sample k, before
+d(k) enters the history. The update is written after edge 0 of sample k, so
+fb(k + 1) still uses the taps from before it, and fb(k + 2) is the first
+feedback that contains it. This one-sample delay is what lets one multiplier
+do the whole DFE (see Receive pipeline). The FFE has no such delay. Note that
+the update adds e L, the same sign as the canceller's update, because the
+feedback is subtracted. With random PAM16 decisions (the mean of L^2 is 85) a
+tap moves by 85 / 2^(t + 8) of its distance to the optimum per sample on
+average. The reset ``dfe_step`` of 6 gives t = 10 and about 1/3000, and each
+step lower doubles it.
+
+The estimate condition is what sets the DFE apart from the FFE. A sample
+without an estimate (canceller halted, lock lost, the first samples after a
+lock, or a history not yet filled after a core reset) still carries the whole
+echo, so most of its decisions are wrong. Updates from them would pull the
+taps toward whatever the echo has in common with past decisions, and wrong
+taps then feed wrong decisions back. So the DFE adapts only on samples that
+the canceller has worked on. Note that the condition is the estimate's valid
+bit and not its value, because with little echo a converged canceller gives
+an estimate of zero for many samples. The feedback runs in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - DFE taps
+     - decision history
+     - adaptation
+   * - core reset
+     - 0
+     - code 0
+     - off until the configuration copy arrives
+   * - ring reset
+     - kept
+     - kept, and shifts on
+     - off, because the core copies the reset value of ``dfe_adapt``
+   * - ``dfe_adapt`` clear or ``train`` set
+     - kept
+     - shifts on
+     - frozen
+   * - canceller halted (``cancel_enable`` clear)
+     - kept
+     - shifts on
+     - frozen, because no sample has an estimate
+   * - lock loss
+     - kept
+     - shifts on
+     - frozen until samples have an estimate again
+   * - sample discarded (less than 24 cycles after the last)
+     - kept
+     - unchanged
+     - no update, since there is no decision
+
+The coefficient clear after a core reset does not touch the DFE. DFE taps
+change only by adaptation and by ring writes.
+
 Canceller adaptation
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -163,9 +259,9 @@ Training
 With the far end silent and zero taps, y is pure echo and the slicer error
 carries no information about it, so LMS on e(k) cannot start from zero taps.
 While ``train`` is set the canceller adapts on the residual r(k) instead, and
-FFE adaptation is frozen. Software sets ``train`` with the far end silent,
-waits for the residual to settle, and then clears it to switch to the slicer
-error.
+FFE and DFE adaptation are frozen. Software sets ``train`` with the far end
+silent, waits for the residual to settle, and then clears it to switch to the
+slicer error.
 
 Sample timing
 -------------
@@ -345,37 +441,126 @@ Receive pipeline
 
 The ADC sample to decision latency must be at most 15 cycles in both
 revisions. It is counted from the edge that samples ``adc_valid`` to the edge
-at which ``dec_valid`` for that sample is sampled.
+at which ``dec_valid`` for that sample is sampled. Edges below are counted
+from that edge (edge 0) of sample k.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - step
+     - both revisions
+     - final revision only
    * - 0
      - ``adc_valid`` and the samples are registered at the south pins
+     -
    * - 1
      - each sample reaches its pair's receive unit in the spine
+     - the DFE notes whether the sample has an estimate
    * - 2
      - the estimate, ready since the arrival, is subtracted, r(k)
+     -
    * - 3 and 4
      - f0 r(k), two stages
+     -
    * - 5
-     - the partial sum of the other seven products is added, y(k)
+     - the partial sum is added, y(k)
+     - the partial sum already holds -64 fb(k)
    * - 6
      - slicer, decision d(k) and error e(k)
+     - the DFE takes ``dfe_adapt``, ``train`` and ``dfe_step`` as the
+       core's copy holds them after edge 5
    * - 7
      - the output register drives ``dec_symbol`` and ``dec_valid``
+     - product b1 L(d(k))
    * - 8
      - the deframer samples ``dec_valid``
+     - the feedback register takes -fb(k + 1) and holds it until the
+       receive unit has taken it
 
-That is 8 cycles of the 15. Each pair's FFE has one 16 by 13 multiplier. In
-the gap after sample k it forms the eight update products e(k) r(k - i) and
-then the seven products f_i r(k + 1 - i) of the next partial sum, which takes
-15 multiplier cycles from edge 7 and ends by edge 24. This is why accepted
-samples must be at least 24 cycles apart. In the final revision the DFE's four
-products of past decisions join the partial sum in the same gap, so the DFE
-adds an adder and no stage.
+That is 8 cycles of the 15 in both revisions, because the DFE works in the gap
+after the decision and adds no stage. Each pair's FFE has one 16 by 13
+multiplier. In the gap after sample k it forms the eight update products
+e(k) r(k - i) (only while the FFE adapts) and then the seven products
+f_i r(k + 1 - i) of the next partial sum. The accumulator takes the first of
+them together with the DFE feedback register times 64, which is zero in the
+base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step after sample k
+     - FFE adapting
+     - FFE not adapting
+   * - operands of the update products registered
+     - edges 7 to 14
+     -
+   * - operands of the partial products f1 r(k) to f7 r(k - 6) registered
+     - edges 15 to 21
+     - edges 7 to 13
+   * - first product and DFE feedback added into the accumulator
+     - edge 18
+     - edge 10
+   * - partial sum complete
+     - edge 24
+     - edge 16
+
+The partial sum is complete by edge 24, which is why accepted samples must be
+at least 24 cycles apart, and sample k + 1 adds it at its own edge 5.
+
+The DFE has one 16 by 5 multiplier and one 22-bit adder of its own, because
+the FFE multiplier's 15 products already fill the gap. The multiplier takes a
+tap or the error and a level, and its product is registered. The feedback for
+sample k + 1 needs d(k), which leaves the slicer at edge 6, and the
+feedback register is read at edge 10 at the earliest. There is no time for
+eight products in between, so the DFE forms the three products that do not
+need d(k) in the gap before, and only b1 L(d(k)) after the decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - multiplier product
+     - adder result
+   * - 7
+     - b1 L(d(k))
+     -
+   * - 8
+     - e(k) L(d(k-1))
+     - the feedback register takes -(b1 L(d(k)) + P), which is -fb(k + 1)
+   * - 9 to 11
+     - e(k) L(d(k-2)) to e(k) L(d(k-4))
+     - b1 to b3 updated
+   * - 11
+     -
+     - d(k) enters the history
+   * - 12
+     -
+     - b4 updated
+   * - 17
+     - b2 L(d(k))
+     -
+   * - 18 and 19
+     - b3 L(d(k-1)), b4 L(d(k-2))
+     - the feedback register takes b2 L(d(k)), then adds b3 L(d(k-1))
+   * - 20
+     -
+     - b4 L(d(k-2)) added, P complete
+
+P is the part of fb(k + 2) that does not need d(k + 1), formed with the taps
+just updated. It is collected in the feedback register itself. The receive
+unit takes the feedback with its first partial product, at edge 10, or at
+edge 18 while the FFE adapts, so the collection of P waits until edge 18.
+Every product is formed with the negated level, so the sums come out
+negated. The negation is free, because -L(c) = L(~c) for a 4-bit code c. An
+update step rounds by adding 2 b + (p >>> (t - 1)) + 1 on the same adder and
+halving the result, which equals the formula above. With the update off, the
+same sequence runs and only the tap writes are skipped.
+
+When a DFE tap is written over the ring, P is formed again from the new taps
+in the next four cycles, as at edges 17 to 20. The write is taken only
+between the sequences of two samples, so P is complete before the multiplier
+is needed for the next decision (a sample that arrives in the cycle after the
+write reaches its decision six cycles later).
 
 Clocks, resets and crossings
 ----------------------------

@@ -18,6 +18,15 @@ has an estimate only once the history holds its whole window counted from the
 end of the core reset. ``CANCEL_MULTS`` is one constant of the model package
 and must equal the design's default.
 
+For the final revision the bench is compiled with the define ``URX_FINAL``.
+The model then adds the decision feedback of the plan: four taps, the codes
+of the last four decisions, the feedback that each sample leaves for the next
+one, and the tap update on samples that had an estimate. The ring master
+expects the final revision's REVISION, STEP reset value and CONTROL and STEP
+fields, and checks DFE tap reads against the model. Without the define the
+DFE state stays at zero, so the model and the seven base runs behave exactly
+as before, and the DFE runs are rejected as unknown tests.
+
 The ring crosses into the core asynchronously, so the bench cannot know the
 edge at which a configuration copy, an FFE tap write or the end of the
 coefficient clear takes effect. For each pair the model keeps one copy of the
@@ -31,6 +40,14 @@ byte of the ring write, within 160 cycles after a ring reset and within 400
 cycles after a core reset, and that the clear ends 240 to 320 cycles after the
 core leaves reset.
 
+A DFE tap write is served either by edge 6 of a sample, in which case that
+sample's update adds to it, or from edge 9 on. We count its window in sample
+edges, from 8 cycles before the core cycle of the frame's last byte to
+4 cycles before the response slot, and keep a copy for each sample in it. A
+tap read is compared with the last write posted before it, or with the
+model's tap if there is none. While ``dfe_adapt`` is set every tap access
+must return BUSY, so the runs read taps only after clearing it.
+
 The signal generator transmits random PAM16 symbols on all pairs. Each pair
 has its own echo, a hybrid pulse with a slow tail and one reflection that
 spans 80 symbols after a bulk delay of D + 2, sampled at the eight phases of
@@ -38,9 +55,12 @@ the 64.125-symbol spacing. The far end sends PAM16 at 17 ADC codes per level
 unit through a channel with 2% of postcursor, with noise of 0.5 codes rms, and
 the sum is quantized to 10 bits. Upstream samples come at the real cadence of
 fifteen 32-cycle intervals and one of 33, and the bench can drop, add, delay
-or advance one of them, or drop ``tx_valid`` for a cycle. The ring master sends
-frames on ``ring_in_*``, checks that nothing leaves the node before the
-response slot, and checks every response byte in its slot.
+or advance one of them, or drop ``tx_valid`` for a cycle. For the DFE runs
+the far end can add postcursors h1 to h4 on each pair (in units of the main
+cursor) or send a constant or alternating symbol, the ADC can be held quiet
+for a stretch, and single samples can be placed at chosen edges. The ring
+master sends frames on ``ring_in_*``, checks that nothing leaves the node
+before the response slot, and checks every response byte in its slot.
 
 The runs, with their wall time on the development machine (about 18 s
 together):
@@ -58,8 +78,10 @@ together):
        silent from zero taps for 2,600 samples, which must lower the residual
        echo power by a factor of 3 or more, then slicer-directed adaptation of
        the canceller and FFE with the far end on, with fewer than 10% symbol
-       errors. Prints ``FIGURE decision_interval_cycles`` and ``FIGURE
-       adc_to_decision_cycles`` and gives the activity for power.
+       errors. In the final revision the DFE adapts as well in the
+       slicer-directed part, at ``dfe_step`` 4. Prints ``FIGURE
+       decision_interval_cycles`` and ``FIGURE adc_to_decision_cycles`` and
+       gives the activity for power.
      - R5, R12, S1
      - 5.2 s
    * - ``core_reset``
@@ -107,7 +129,8 @@ together):
      - 4.5 s
    * - ``registers``
      - REVISION, SCRATCH, reset values, DELAY clamping, STEP and CONTROL
-       fields, ADDRESS for unmapped and read-only addresses, DFE registers,
+       fields, ADDRESS for unmapped and read-only addresses, DFE registers
+       (zero in the base, taps with sign extension in the final revision),
        coefficient words 0, 239 and 255 of every SRAM, FFE sign extension,
        BUSY while the canceller runs or the FFE adapts, canceller and FFE
        taps adapting at the negative limit with a different odd step size on
@@ -122,8 +145,127 @@ Every run has a watchdog of 3 ms of simulated time and ends with ``BENCH
 PASS`` only when every check passed. A run that prints ``ERROR`` lines ends
 with ``BENCH FAIL``.
 
+DFE runs
+~~~~~~~~
+
+The final revision's bench has the seven runs above and five more for the
+decision feedback, twelve in all, which take about 17 s together. The five
+share one channel, which ``dfe_limits`` replaces on pairs 0 and 1. The echo
+is zero, the canceller is enabled with zero taps so that every sample after
+the lock has an estimate, FFE0 is 0x7878 (one level unit is then 128 in y)
+and the FFE does not adapt, so only the DFE can remove the intersymbol
+interference. The far end has these postcursors, in units of the main
+cursor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - h1
+     - h2
+     - h3
+     - h4
+   * - 0
+     - 0.05
+     - -0.02
+     - 0.01
+     - -0.005
+   * - 1
+     - -0.04
+     - 0.02
+     - 0
+     - 0.01
+   * - 2
+     - 0.03
+     - 0.03
+     - -0.015
+     - 0
+   * - 3
+     - 0
+     - 0.01
+     - 0.02
+     - 0.04
+
+A converged tap b_j is then close to 32768 h_j, since the taps have 15
+fraction bits in units of the main cursor. Every run also checks every
+decision against the model, and every DFE tap read against the model's
+copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 26 22 10
+
+   * - run
+     - what it drives
+     - what it checks
+     - pass figure
+     - time
+   * - ``dfe_isi``
+     - 200 samples with ``dfe_adapt`` clear, then 1,000 samples of
+       adaptation with ``dfe_step`` 0, 1, 2 and 3 on pairs 0 to 3, and 256
+       more that are measured.
+     - The mean of e(k) squared over samples with an estimate, before and
+       after adaptation, taken from the model (which the design must match
+       in every decision and tap), and the taps read back afterwards.
+     - Error power falls by a factor of 10 or more on every pair, and every
+       tap read back lies within 200 of 32768 h_j. The model gives 19 to
+       23 dB (from 2,500 to 3,700 down to 20 to 32).
+     - 1.2 s
+   * - ``dfe_off``
+     - 200 samples each with ``dfe_adapt`` clear, with ``dfe_adapt`` and
+       ``train``, and with ``dfe_adapt`` on a halted canceller (``train``
+       stays set until the passes started before the halt have ended). Then
+       one tap of 0x1000 per pair for 100 samples, and zero again for 150.
+     - Each decision against the base formula (y without feedback), and the
+       taps read back as zero.
+     - All of about 3,000 decisions with zero taps equal the base's, and at
+       least one differs while a tap is written.
+     - 0.7 s
+   * - ``dfe_limits``
+     - Pair 0 gets a constant far-end code 7 and pair 1 codes 7 and -8 in
+       turn, with all eight FFE taps at full scale so that y stays far past
+       the outer level, at ``dfe_step`` 0. Pair 2 has taps written as
+       0x7fff, 0xffff8000, 0xab121234 and 0xfa99 and ``dfe_step`` 15. Pair 3
+       starts near both limits at ``dfe_step`` 0 on the shared channel.
+       120 samples, then 200 with random data on every pair.
+     - Tap read-back with sign extension and bits 31:16 ignored, and the
+       model's count of clipped updates.
+     - Pair 0 ends with every tap at 32767, pair 1 with b1 and b3 at -32768
+       and b2 and b4 at 32767, pair 2 unchanged (a step of
+       ``dfe_step`` 15 always rounds to zero), pair 3 off its limits, and
+       pairs 0 and 1 off their limits again after the random data.
+     - 0.5 s
+   * - ``dfe_resets``
+     - 300 samples of adaptation, a halt of pair 0 with ``train`` cleared in
+       the same write, a dropped sample, a sample 4 cycles after another,
+       large preset taps, three ring resets in mid-traffic with the DFE
+       adapting, and a core reset in mid-traffic with the ADC stopped at the
+       reset edge and taps written before it resumes. The last two ring
+       resets follow four and five configuration writes after a ring reset,
+       so the update flag stands at each of its two values when one of them
+       starts.
+     - Decisions, which depend on the decision history through the large
+       taps, BUSY for a tap read while ``dfe_adapt`` is set, STATUS, tap
+       read-back after each event and ACTIVE after the resets.
+     - Taps and history kept over the halt, the lock loss, the discarded
+       sample and the ring resets, adaptation on until each ring reset ends
+       and off after it, taps 0 and history code 0 after the core reset.
+     - 2.0 s
+   * - ``dfe_access``
+     - Tap reads and writes while ``dfe_adapt`` is set, 32 tap writes with
+       the last byte at each cycle offset within a sample interval, a tap
+       write at the first ring edge that accepts a frame after a ring reset
+       (``dfe_adapt`` was set before it), and after a core reset an ADC
+       sample one edge before and one at the first edge at which the core
+       acts, with a tap read in the first ring cycle after the reset ends.
+     - The status of every access, decisions, tap read-back and ACTIVE.
+     - BUSY while adapting, OK at the first ring edge after the ring reset,
+       NOT_READY in the first ring cycle after the core reset, a decision for
+       the sample at the first edge and none for the one before.
+     - 0.6 s
+
 Not covered by this testbench: the four-state run of R7 (unknown values after
-reset), the flow runs R4, R8, R9 and R11, scan, and the final revision's DFE.
+reset), the flow runs R4, R8, R9 and R11, and scan.
 That no SRAM port pair meets on one address is asserted in the RTL, not here.
 The model keeps its copies per pair, so the bench does not check that one
 configuration copy reaches all four pairs at the same edge. The case of an
@@ -131,6 +273,13 @@ early sample followed by a 33-cycle interval that ends at the edge an earlier
 pass predicted is not driven. The phases run aims each re-enable at one pass,
 but the crossing can move it by one sample, so it makes up to six attempts
 per place and fails if a place is never reached.
+
+The ring crossing moves the edge at which a DFE tap write is served by
+several cycles, so the bench cannot aim a write at edge 7 or 8 of a sample.
+It checks only that every write falls wholly before or after a sample's DFE
+step. The FFE and the DFE never adapt together on a channel with real
+postcursors (the workload's far end has 2% of postcursor), so how the two
+share the postcursor is not measured.
 
 Own checks
 ----------

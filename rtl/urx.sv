@@ -1,8 +1,7 @@
 // Jeanel-URX top: port registers, resets, the four pair slices, sample timing and the register ring
 
 module urx #(
-  parameter int CANCEL_MULTS = 3,
-  parameter int REVISION = 1
+  parameter int CANCEL_MULTS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,6 +22,15 @@ module urx #(
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out
 );
+
+  // Revision 2 is the final revision, with the DFE. Its extra nets and connections stand behind
+  // URX_FINAL as well, because Yosys maps the base differently as soon as one more net exists, and the
+  // base must synthesize to the same netlist as before.
+`ifdef URX_FINAL
+  localparam int REVISION = 2;
+`else
+  localparam int REVISION = 1;
+`endif
 
   // Scan chains are stitched after synthesis
   assign scan_out = 8'd0;
@@ -128,6 +136,9 @@ module urx #(
 
   // Pair slices
   logic [3:0][13:0] est_value;
+`ifdef URX_FINAL
+  logic [3:0]       est_valid;
+`endif
   logic [3:0]       clear_busy;
   logic [3:0][12:0] res_value;
   logic [3:0]       res_strobe;
@@ -207,7 +218,11 @@ module urx #(
     .current_symbols(current_symbols[0]),
     .previous_symbols(previous_symbols[0]),
     .est_value(est_value[0]),
+`ifdef URX_FINAL
+    .est_valid(est_valid[0]),
+`else
     .est_valid(),
+`endif
     .clear_busy(clear_busy[0]),
     .acc_req(acc_req[0]),
     .acc_write(acc_write),
@@ -266,7 +281,11 @@ module urx #(
     .current_symbols(current_symbols[1]),
     .previous_symbols(previous_symbols[1]),
     .est_value(est_value[1]),
+`ifdef URX_FINAL
+    .est_valid(est_valid[1]),
+`else
     .est_valid(),
+`endif
     .clear_busy(clear_busy[1]),
     .acc_req(acc_req[1]),
     .acc_write(acc_write),
@@ -325,7 +344,11 @@ module urx #(
     .current_symbols(current_symbols[2]),
     .previous_symbols(previous_symbols[2]),
     .est_value(est_value[2]),
+`ifdef URX_FINAL
+    .est_valid(est_valid[2]),
+`else
     .est_valid(),
+`endif
     .clear_busy(clear_busy[2]),
     .acc_req(acc_req[2]),
     .acc_write(acc_write),
@@ -384,7 +407,11 @@ module urx #(
     .current_symbols(current_symbols[3]),
     .previous_symbols(previous_symbols[3]),
     .est_value(est_value[3]),
+`ifdef URX_FINAL
+    .est_valid(est_valid[3]),
+`else
     .est_valid(),
+`endif
     .clear_busy(clear_busy[3]),
     .acc_req(acc_req[3]),
     .acc_write(acc_write),
@@ -395,6 +422,48 @@ module urx #(
     .acc_status(acc_status[3]),
     .acc_rdata(acc_rdata[3])
   );
+
+`ifdef URX_FINAL
+  // Decision feedback of each pair. Its tap accesses share the FFE tap port's index and data, and its
+  // answers join those of the receive units.
+  logic [3:0][31:0] dfe_feedback;
+  logic [3:0]       dfe_req;
+  logic [3:0]       answer_done;
+  logic [3:0][1:0]  answer_status;
+  logic [3:0][15:0] answer_rdata;
+
+  for (genvar p = 0; p < 4; p++) begin : g_dfe
+    logic        dfe_done;
+    logic [1:0]  dfe_status;
+    logic [15:0] dfe_rdata;
+
+    urx_dfe u_dfe (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .scan_en(scan_en),
+      .sample_accept(sample_accept),
+      .est_valid(est_valid[p]),
+      .dfe_adapt(active_control[p][4]),
+      .train(active_control[p][3]),
+      .dfe_step(active_step[p][11:8]),
+      .decision_valid(decision_valid[p]),
+      .decision(decision[p]),
+      .error(err_value[p]),
+      .access_req(dfe_req[p]),
+      .access_write(tap_write),
+      .access_index(tap_index[1:0]),
+      .access_wdata(tap_wdata),
+      .access_done(dfe_done),
+      .access_status(dfe_status),
+      .access_rdata(dfe_rdata),
+      .feedback(dfe_feedback[p])
+    );
+
+    assign answer_done[p] = tap_done[p] || dfe_done;
+    assign answer_status[p] = dfe_done ? dfe_status : tap_status[p];
+    assign answer_rdata[p] = dfe_done ? dfe_rdata : tap_rdata[p];
+  end
+`endif
 
   // Receive units
   urx_receive u_receive0 (
@@ -407,7 +476,11 @@ module urx #(
     .ffe_adapt(active_control[0][2]),
     .train(active_control[0][3]),
     .ffe_step(active_step[0][7:4]),
+`ifdef URX_FINAL
+    .dfe_sum(dfe_feedback[0]),
+`else
     .dfe_sum(32'd0),
+`endif
     .decision(decision[0]),
     .decision_valid(decision_valid[0]),
     .res_value(res_value[0]),
@@ -433,7 +506,11 @@ module urx #(
     .ffe_adapt(active_control[1][2]),
     .train(active_control[1][3]),
     .ffe_step(active_step[1][7:4]),
+`ifdef URX_FINAL
+    .dfe_sum(dfe_feedback[1]),
+`else
     .dfe_sum(32'd0),
+`endif
     .decision(decision[1]),
     .decision_valid(decision_valid[1]),
     .res_value(res_value[1]),
@@ -459,7 +536,11 @@ module urx #(
     .ffe_adapt(active_control[2][2]),
     .train(active_control[2][3]),
     .ffe_step(active_step[2][7:4]),
+`ifdef URX_FINAL
+    .dfe_sum(dfe_feedback[2]),
+`else
     .dfe_sum(32'd0),
+`endif
     .decision(decision[2]),
     .decision_valid(decision_valid[2]),
     .res_value(res_value[2]),
@@ -485,7 +566,11 @@ module urx #(
     .ffe_adapt(active_control[3][2]),
     .train(active_control[3][3]),
     .ffe_step(active_step[3][7:4]),
+`ifdef URX_FINAL
+    .dfe_sum(dfe_feedback[3]),
+`else
     .dfe_sum(32'd0),
+`endif
     .decision(decision[3]),
     .decision_valid(decision_valid[3]),
     .res_value(res_value[3]),
@@ -580,7 +665,9 @@ module urx #(
     .step(ring_step)
   );
 
-  urx_config_sync u_config_sync (
+  urx_config_sync #(
+    .REVISION(REVISION)
+  ) u_config_sync (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -618,12 +705,21 @@ module urx #(
     .active_control(active_control),
     .active_delay(active_delay),
     .tap_req(tap_req),
+`ifdef URX_FINAL
+    .dfe_req(dfe_req),
+`endif
     .tap_write(tap_write),
     .tap_index(tap_index),
     .tap_wdata(tap_wdata),
+`ifdef URX_FINAL
+    .tap_done(answer_done),
+    .tap_status(answer_status),
+    .tap_rdata(answer_rdata),
+`else
     .tap_done(tap_done),
     .tap_status(tap_status),
     .tap_rdata(tap_rdata),
+`endif
     .acc_req(acc_req),
     .acc_write(acc_write),
     .acc_bank(acc_bank),

@@ -1,7 +1,9 @@
 // Configuration crossing: the core copies the whole ring register set in one cycle when the synchronized
 // update flag changes. After its reset the core holds a copy request until the next copy arrives.
 
-module urx_config_sync (
+module urx_config_sync #(
+  parameter int REVISION = 1
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -16,6 +18,8 @@ module urx_config_sync (
   output logic [3:0][10:0] delay,
   output logic [3:0][11:0] step
 );
+
+  localparam logic [11:0] STEP_RESET = REVISION >= 2 ? 12'h666 : 12'h066;
 
   // Update flag into the core
   logic flag_sync;
@@ -82,7 +86,7 @@ module urx_config_sync (
       for (int p = 0; p < 4; p++) begin
         control[p] <= '0;
         delay[p] <= 11'd48;
-        step[p] <= 12'h066;
+        step[p] <= STEP_RESET;
       end
     end else begin
       control <= ring_control;

@@ -37,6 +37,7 @@ module urx_regs #(
   localparam logic [15:0] DELAY_MAX = 16'd1400;
   localparam logic [31:0] REVISION_VALUE = {16'h5552, 8'h00, 8'(REVISION)};
   localparam bit FINAL = REVISION >= 2;
+  localparam logic [11:0] STEP_RESET = FINAL ? 12'h666 : 12'h066;
 
   // Address decode
   logic       block_space;
@@ -82,7 +83,7 @@ module urx_regs #(
       for (int p = 0; p < 4; p++) begin
         control[p] <= '0;
         delay[p] <= 11'd48;
-        step[p] <= 12'h066;
+        step[p] <= STEP_RESET;
       end
     end else begin
       if (block_space && cmd_address[1:0] == 2'd1) begin

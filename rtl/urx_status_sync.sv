@@ -1,7 +1,8 @@
 // Core register and memory access from the ring by a four-phase request and acknowledge handshake.
 // The ring side holds address, data and direction while its request is high, and the core side holds
 // status and read data while its acknowledge is high. The core decodes the address and answers from its
-// status bits, the configuration copy, the FFE tap ports and the coefficient ports.
+// status bits, the configuration copy, the FFE tap ports and the coefficient ports. In the final revision
+// the DFE taps share the FFE tap port's index, data and answer, with a request line of their own.
 
 module urx_status_sync (
   input  logic             ring_clk,
@@ -26,6 +27,9 @@ module urx_status_sync (
   input  logic [3:0][4:0]  active_control,
   input  logic [3:0][10:0] active_delay,
   output logic [3:0]       tap_req,
+`ifdef URX_FINAL
+  output logic [3:0]       dfe_req,
+`endif
   output logic             tap_write,
   output logic [2:0]       tap_index,
   output logic [15:0]      tap_wdata,
@@ -225,9 +229,38 @@ module urx_status_sync (
   logic tap_access;
   logic memory_access;
 
+`ifdef URX_FINAL
+  logic dfe_access;
+
+  assign tap_access = pair_space && offset >= 4'd4;
+  assign dfe_access = offset >= 4'd12;
+`else
   assign tap_access = pair_space && offset >= 4'd4 && offset <= 4'd11;
+`endif
   assign memory_access = memory_space;
 
+`ifdef URX_FINAL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_req <= '0;
+      dfe_req <= '0;
+      acc_req <= '0;
+    end else begin
+      tap_req <= '0;
+      dfe_req <= '0;
+      acc_req <= '0;
+      if (core_state == CORE_EXECUTE && tap_access && !dfe_access) begin
+        tap_req[pair] <= 1'b1;
+      end
+      if (core_state == CORE_EXECUTE && tap_access && dfe_access) begin
+        dfe_req[pair] <= 1'b1;
+      end
+      if (core_state == CORE_EXECUTE && memory_access) begin
+        acc_req[memory_pair] <= 1'b1;
+      end
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_req <= '0;
@@ -243,6 +276,7 @@ module urx_status_sync (
       end
     end
   end
+`endif
 
   // Handshake and answer. The request synchronizer leaves reset at 0 whatever the ring drives, so a low
   // request counts only once the synchronizer has settled.

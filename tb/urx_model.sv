@@ -11,6 +11,18 @@ package urx_model_pkg;
   localparam int SYMBOL_DEPTH = 8192;
   localparam int ECHO_SPAN = 80;
 
+  // revision under test
+`ifdef URX_FINAL
+  localparam bit FINAL = 1;
+`else
+  localparam bit FINAL = 0;
+`endif
+  localparam logic [31:0] REVISION_VALUE = FINAL ? 32'h5552_0002 : 32'h5552_0001;
+  localparam logic [31:0] CONTROL_BITS = FINAL ? 32'h0000_001f : 32'h0000_000f;
+  localparam logic [31:0] STEP_BITS = FINAL ? 32'h000f_0f0f : 32'h0000_0f0f;
+  localparam logic [31:0] STEP_RESET = FINAL ? 32'h0006_0606 : 32'h0000_0606;
+  localparam int DFE_TAPS = 4;
+
   typedef struct packed {
     logic        cancel_enable;
     logic        cancel_adapt;
@@ -19,6 +31,8 @@ package urx_model_pkg;
     logic [10:0] delay;
     logic [3:0]  cancel_step;
     logic [3:0]  ffe_step;
+    logic        dfe_adapt;
+    logic [3:0]  dfe_step;
   } pair_config_t;
 
   function automatic pair_config_t default_config();
@@ -27,6 +41,7 @@ package urx_model_pkg;
     c.delay = 11'(DELAY_MIN);
     c.cancel_step = 4'd6;
     c.ffe_step = 4'd6;
+    c.dfe_step = FINAL ? 4'd6 : 4'd0;
     return c;
   endfunction
 
@@ -41,6 +56,8 @@ package urx_model_pkg;
     c.delay = delay[10:0];
     c.cancel_step = step[3:0];
     c.ffe_step = step[11:8];
+    c.dfe_adapt = FINAL ? control[4] : 1'b0;
+    c.dfe_step = FINAL ? step[19:16] : 4'd0;
     return c;
   endfunction
 
@@ -52,6 +69,7 @@ package urx_model_pkg;
     value[17] = c.cancel_adapt;
     value[18] = c.ffe_adapt;
     value[19] = c.train;
+    value[20] = c.dfe_adapt;
     return value;
   endfunction
 
@@ -80,6 +98,14 @@ package urx_model_pkg;
 
   function automatic longint rounded_shift(longint product, int shift);
     return (product + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic int slice(int y);
+    int d;
+    d = y >>> 8;
+    if (d < -8) d = -8;
+    if (d > 7) d = 7;
+    return d;
   endfunction
 
   // tap m of a set: SRAM bank, word within the set and half word
@@ -352,6 +378,11 @@ package urx_model_pkg;
     int              err_delay[8];
     int              ffe[8];
     int              residual[8];
+    int              dfe[DFE_TAPS];
+    int              dfe_history[DFE_TAPS];
+    longint          feedback;
+    int              dfe_clipped_high;
+    int              dfe_clipped_low;
     bit              in_reset;
     longint          origin;
     bit              clearing;
@@ -363,6 +394,7 @@ package urx_model_pkg;
     bit              decision_due;
     longint          decision_edge;
     int              decision;
+    int              base_decision;
     int              last_decision;
     string           label;
 
@@ -382,6 +414,8 @@ package urx_model_pkg;
       symbols = store;
       label = "";
       model_faults = 0;
+      dfe_clipped_high = 0;
+      dfe_clipped_low = 0;
       foreach (coef[b, w]) coef[b][w] = '0;
       in_reset = 1;
       origin = 0;
@@ -399,6 +433,11 @@ package urx_model_pkg;
       foreach (ffe[i]) ffe[i] = 0;
       ffe[0] = 16'h4000;
       foreach (residual[i]) residual[i] = 0;
+      foreach (dfe[j]) begin
+        dfe[j] = 0;
+        dfe_history[j] = 0;
+      end
+      feedback = 0;
       clearing = 0;
       clear_first = 0;
       clear_last = 0;
@@ -408,6 +447,7 @@ package urx_model_pkg;
       decision_due = 0;
       decision_edge = 0;
       decision = 0;
+      base_decision = 0;
       last_edge = 0;
       last_x = 0;
       last_estimate = 0;
@@ -428,6 +468,11 @@ package urx_model_pkg;
       c.err_delay = err_delay;
       c.ffe = ffe;
       c.residual = residual;
+      c.dfe = dfe;
+      c.dfe_history = dfe_history;
+      c.feedback = feedback;
+      c.dfe_clipped_high = dfe_clipped_high;
+      c.dfe_clipped_low = dfe_clipped_low;
       c.in_reset = in_reset;
       c.origin = origin;
       c.clearing = clearing;
@@ -439,6 +484,7 @@ package urx_model_pkg;
       c.decision_due = decision_due;
       c.decision_edge = decision_edge;
       c.decision = decision;
+      c.base_decision = base_decision;
       c.last_decision = last_decision;
       c.label = label;
       c.last_edge = last_edge;
@@ -497,6 +543,21 @@ package urx_model_pkg;
       write.first = first;
       write.last = last;
       pending_tap.push_back(write);
+    endfunction
+
+    // indices 0 to 7 are FFE taps, 8 to 11 the DFE taps b1 to b4
+    function void apply_tap(pending_tap_t write);
+      if (write.index >= 8) dfe[write.index - 8] = write.value;
+      else ffe[write.index] = write.value;
+    endfunction
+
+    // a DFE tap as a read sees it, with every write posted earlier already served
+    function int dfe_read(int j);
+      int value;
+      value = dfe[j];
+      foreach (pending_tap[i])
+        if (pending_tap[i].index == 8 + j) value = pending_tap[i].value;
+      return value;
     endfunction
 
     function bit settled();
@@ -595,10 +656,10 @@ package urx_model_pkg;
       r = int'(saturate(4 * x - estimate, 13));
       acc = longint'(ffe[0]) * r;
       for (int i = 1; i < 8; i++) acc += longint'(ffe[i]) * residual[i - 1];
+      base_decision = slice(int'(saturate(acc >>> 14, 16)));
+      acc -= 64 * feedback;
       y = int'(saturate(acc >>> 14, 16));
-      d = y >>> 8;
-      if (d < -8) d = -8;
-      if (d > 7) d = 7;
+      d = slice(y);
       e = int'(saturate(y - 128 * level(d), 13));
 
       decision_due = 1;
@@ -631,6 +692,25 @@ package urx_model_pkg;
       for (int i = 7; i > 0; i--) residual[i] = residual[i - 1];
       residual[0] = r;
 
+      // decision feedback, adapted only on samples that had an estimate
+      if (FINAL) begin
+        if (settings.dfe_adapt && !settings.train && has_estimate) begin
+          int t;
+          t = int'(settings.dfe_step) + 4;
+          for (int j = 0; j < DFE_TAPS; j++) begin
+            longint sum;
+            sum = dfe[j] + rounded_shift(longint'(e) * level(dfe_history[j]), t);
+            if (sum > 32767) dfe_clipped_high++;
+            if (sum < -32768) dfe_clipped_low++;
+            dfe[j] = int'(saturate(sum, 16));
+          end
+        end
+        for (int j = DFE_TAPS - 1; j > 0; j--) dfe_history[j] = dfe_history[j - 1];
+        dfe_history[0] = d;
+        feedback = 0;
+        for (int j = 0; j < DFE_TAPS; j++) feedback += longint'(dfe[j]) * level(dfe_history[j]);
+      end
+
       last_edge = cycle;
       last_x = x;
       last_estimate = estimate;
@@ -652,6 +732,8 @@ package urx_model_pkg;
         h = (h ^ longint'(err_delay[i])) * 64'h100000001b3;
         h = (h ^ longint'({ffe[i], residual[i]})) * 64'h100000001b3;
       end
+      for (int j = 0; j < DFE_TAPS; j++) h = (h ^ longint'({dfe[j], dfe_history[j]})) * 64'h100000001b3;
+      h = (h ^ feedback) * 64'h100000001b3;
       h = (h ^ longint'({clearing, decision_due, 16'(decision), 16'(last_decision)})) * 64'h100000001b3;
       h = (h ^ longint'(pending_config.size() * 256 + pending_tap.size() * 16 + passes.size())) * 64'h100000001b3;
       foreach (passes[i]) h = (h ^ longint'({passes[i].update, passes[i].error, passes[i].settings})) * 64'h100000001b3;
@@ -663,7 +745,9 @@ package urx_model_pkg;
       if (coef != o.coef) return 0;
       if (err_valid != o.err_valid || err_value != o.err_value || err_delay != o.err_delay) return 0;
       if (ffe != o.ffe || residual != o.residual) return 0;
+      if (dfe != o.dfe || dfe_history != o.dfe_history || feedback != o.feedback) return 0;
       if (decision_due != o.decision_due || decision != o.decision || decision_edge != o.decision_edge) return 0;
+      if (base_decision != o.base_decision) return 0;
       if (last_decision != o.last_decision) return 0;
       if (pending_config.size() != o.pending_config.size() || pending_tap.size() != o.pending_tap.size()) return 0;
       foreach (pending_config[i])
@@ -712,13 +796,13 @@ package urx_model_pkg;
         if (cycle >= m.pending_tap[0].last) begin
           pending_tap_t t;
           t = m.pending_tap.pop_front();
-          m.ffe[t.index] = t.value;
+          m.apply_tap(t);
         end else begin
           urx_pair_model other;
           pending_tap_t t;
           other = m.copy();
           t = other.pending_tap.pop_front();
-          other.ffe[t.index] = t.value;
+          other.apply_tap(t);
           work.push_back(other);
           m.pending_tap[0].first = cycle + 1;
         end
@@ -773,6 +857,9 @@ package urx_model_pkg;
     bit          far_enable;
     int          far_code[4];
     int          far_previous[4];
+    int          far_older[4][3];
+    real         far_post[4][4];
+    int          far_pattern[4];
     real         echo_scale[4];
     real         last_far[4];
 
@@ -784,6 +871,9 @@ package urx_model_pkg;
         bulk[p] = 100;
         far_code[p] = 0;
         far_previous[p] = 0;
+        far_pattern[p] = 0;
+        foreach (far_older[p][j]) far_older[p][j] = 0;
+        foreach (far_post[p][j]) far_post[p][j] = 0.0;
         echo_scale[p] = 1.0;
         last_far[p] = 0.0;
       end
@@ -849,11 +939,25 @@ package urx_model_pkg;
       return word;
     endfunction
 
+    // far-end codes: 0 random, 1 always code 7, 2 codes 7 and -8 in turn
     function void next_far_symbols();
       for (int p = 0; p < 4; p++) begin
+        far_older[p][2] = far_older[p][1];
+        far_older[p][1] = far_older[p][0];
+        far_older[p][0] = far_previous[p];
         far_previous[p] = far_code[p];
         far_code[p] = int'(random32() % 16) - 8;
+        if (far_pattern[p] == 1) far_code[p] = 7;
+        if (far_pattern[p] == 2) far_code[p] = (far_previous[p] == 7) ? -8 : 7;
       end
+    endfunction
+
+    // postcursors h1 to h4 of the far-end channel, in units of the main cursor
+    function real far_tail(int pair);
+      real total;
+      total = far_post[pair][0] * level(far_previous[pair]);
+      for (int j = 1; j < 4; j++) total += far_post[pair][j] * level(far_older[pair][j - 1]);
+      return total;
     endfunction
 
     function real echo_value(int pair, longint n, int phase);
@@ -873,7 +977,8 @@ package urx_model_pkg;
       int code;
       value = echo_value(pair, n, phase) + noise_rms * gaussian();
       last_far[pair] = 0.0;
-      if (far_enable) last_far[pair] = far_gain * (level(far_code[pair]) + far_isi * level(far_previous[pair]));
+      if (far_enable)
+        last_far[pair] = far_gain * (level(far_code[pair]) + far_isi * level(far_previous[pair]) + far_tail(pair));
       value += last_far[pair];
       code = int'($floor(value + 0.5));
       if (code > 511) code = 511;

@@ -31,6 +31,7 @@ module urx_tb;
   localparam logic [31:0] ADAPT = 32'h2;
   localparam logic [31:0] FFE_ADAPT = 32'h4;
   localparam logic [31:0] TRAIN = 32'h8;
+  localparam logic [31:0] DFE_ADAPT = 32'h10;
 
   typedef enum int {
     EV_RESET_ASSERT,
@@ -43,6 +44,7 @@ module urx_tb;
     EV_ACTIVE_CHECK,
     EV_COEF_CHECK,
     EV_FFE_CHECK,
+    EV_DFE_CHECK,
     EV_BUCKET
   } event_kind_t;
 
@@ -169,6 +171,10 @@ module urx_tb;
   int     estimate_samples[4][BUCKETS];
   int     symbol_errors[4][BUCKETS];
   int     symbol_samples[4][BUCKETS];
+  real    error_power[4][BUCKETS];
+  int     error_samples[4][BUCKETS];
+  int     base_mismatches[4][BUCKETS];
+  int     base_decisions[4][BUCKETS];
   longint decision_count = 0;
   longint first_decision = -1;
   longint last_decision = -1;
@@ -177,6 +183,7 @@ module urx_tb;
   int     active_checks = 0;
   int     coefficient_checks = 0;
   int     ffe_checks = 0;
+  int     dfe_checks = 0;
   int     alignment_seen[4][2][8];
   bit     had_pass[4];
   int     first_pass_place[4][$];
@@ -302,6 +309,15 @@ module urx_tb;
                                        32'(candidates[ev.pair][0].ffe[ev.word])));
       end
 
+      EV_DFE_CHECK: begin
+        urx_pair_model kept[$];
+        dfe_checks++;
+        foreach (candidates[ev.pair][i])
+          if (32'(candidates[ev.pair][i].dfe_read(ev.word)) == ev.value) kept.push_back(candidates[ev.pair][i]);
+        prune(ev.pair, kept, $sformatf("DFE%0d read 0x%08x (model 0x%08x)", ev.word + 1, ev.value,
+                                       32'(candidates[ev.pair][0].dfe_read(ev.word))));
+      end
+
       EV_BUCKET: bucket = int'($signed(ev.value));
 
       default: ;
@@ -320,6 +336,10 @@ module urx_tb;
                      p, e - 7, observed, c.decision, candidates[p].size(), c.last_x, c.last_estimate,
                      c.last_has_estimate, c.last_r, c.last_y));
       kept = candidates[p];
+    end
+    if (bucket >= 0) begin
+      base_decisions[p][bucket]++;
+      if (observed != kept[0].base_decision) base_mismatches[p][bucket]++;
     end
     foreach (kept[i]) begin
       kept[i].decision_due = 0;
@@ -409,6 +429,8 @@ module urx_tb;
         if (c.last_has_estimate) begin
           estimate_power[p][bucket] += residual * residual;
           estimate_samples[p][bucket]++;
+          error_power[p][bucket] += real'(c.last_e) * real'(c.last_e);
+          error_samples[p][bucket]++;
         end
       end
       if (c.last_base >= 0) begin
@@ -444,6 +466,9 @@ module urx_tb;
   int     extra_place = -1;
   int     extra_offset = 0;
   longint sample_count = 0;
+  longint quiet_from = -1;
+  longint quiet_to = -1;
+  longint spot_edges[$];
   int     pending_value[4];
   real    pending_far_level[4];
   int     pending_far_code[4];
@@ -502,7 +527,16 @@ module urx_tb;
       record_far[slot][p] = 0;
       record_far_level[slot][p] = 0.0;
     end
-    if (e == present_edge || e == extra_edge) begin
+    // samples held back in a quiet stretch, and single samples placed at chosen edges
+    if (spot_edges.size() > 0 && spot_edges[0] == e) begin
+      void'(spot_edges.pop_front());
+      sample = 1;
+      last_present_edge = e;
+      for (int p = 0; p < 4; p++) begin
+        samples[10 * p +: 10] = 10'(pending_value[p]);
+        record_adc[slot][p] = pending_value[p];
+      end
+    end else if ((e == present_edge || e == extra_edge) && !(e >= quiet_from && e < quiet_to)) begin
       sample = 1;
       if (e == present_edge) begin
         foreach (presented_value[p]) presented_value[p] = pending_value[p];
@@ -631,7 +665,7 @@ module urx_tb;
     for (int p = 0; p < 4; p++) begin
       control[p] = '0;
       delay_register[p] = 32'(DELAY_MIN);
-      step_register[p] = 32'h0000_0606;
+      step_register[p] = STEP_RESET;
     end
   endfunction
 
@@ -769,9 +803,9 @@ module urx_tb;
       int offset;
       p = int'(address[7:4]) - 1;
       offset = int'(address[3:0]);
-      if (offset == CONTROL) control[p] = data & 32'hf;
+      if (offset == CONTROL) control[p] = data & CONTROL_BITS;
       if (offset == DELAY) delay_register[p] = 32'(clamp_delay(data));
-      if (offset == STEP) step_register[p] = data & 32'h0f0f;
+      if (offset == STEP) step_register[p] = data & STEP_BITS;
       if (offset <= STEP) post_config(p, sent);
       if (offset >= FFE0 && offset < FFE0 + 8) begin
         ev = new_event(EV_TAP, sent - 2);
@@ -780,6 +814,17 @@ module urx_tb;
         ev.value = data;
         ev.first = sent - 2;
         ev.last = answered + 6;
+        post(ev);
+      end
+      // A DFE tap write served by edge 6 of a sample takes part in that sample's update, so its
+      // window is counted in sample edges, 6 cycles ahead of the cycles in which it can be served.
+      if (FINAL && offset >= DFE1) begin
+        ev = new_event(EV_TAP, sent - 8);
+        ev.pair = p;
+        ev.word = 8 + offset - DFE1;
+        ev.value = data;
+        ev.first = sent - 8;
+        ev.last = answered - 4;
         post(ev);
       end
     end
@@ -827,7 +872,16 @@ module urx_tb;
             ev.value = data;
             post(ev);
           end
-          if (offset >= DFE1 && data != 0) fail($sformatf("DFE%0d of pair %0d read 0x%08x in the base revision", offset - DFE1 + 1, p, data));
+          if (!FINAL && offset >= DFE1 && data != 0)
+            fail($sformatf("DFE%0d of pair %0d read 0x%08x in the base revision", offset - DFE1 + 1, p, data));
+          if (FINAL && offset >= DFE1) begin
+            if (data[31:16] != {16{data[15]}}) fail($sformatf("DFE%0d of pair %0d read 0x%08x, not sign-extended", offset - DFE1 + 1, p, data));
+            ev = new_event(EV_DFE_CHECK, answered);
+            ev.pair = p;
+            ev.word = offset - DFE1;
+            ev.value = data;
+            post(ev);
+          end
         end
       endcase
     end
@@ -839,7 +893,7 @@ module urx_tb;
       ev.value = data;
       post(ev);
     end
-    if (address == REVISION_ADDRESS && data != 32'h5552_0001) fail($sformatf("REVISION read 0x%08x", data));
+    if (address == REVISION_ADDRESS && data != REVISION_VALUE) fail($sformatf("REVISION read 0x%08x", data));
     if (address == SCRATCH_ADDRESS && data != scratch) fail($sformatf("SCRATCH read 0x%08x, written 0x%08x", data, scratch));
     if (address == RING_STATUS_ADDRESS && data[4] != frame_error_flag)
       fail($sformatf("RING_STATUS frame_error %0d, expected %0d", data[4], frame_error_flag));
@@ -1096,6 +1150,10 @@ module urx_tb;
         estimate_samples[p][b] = 0;
         symbol_errors[p][b] = 0;
         symbol_samples[p][b] = 0;
+        error_power[p][b] = 0.0;
+        error_samples[p][b] = 0;
+        base_mismatches[p][b] = 0;
+        base_decisions[p][b] = 0;
       end
   endfunction
 
@@ -1169,15 +1227,15 @@ module urx_tb;
     wait_samples(256);
     set_bucket(-1);
 
-    // freeze, let the far end in, then adapt on the slicer error
+    // freeze, let the far end in, then adapt on the slicer error (and the DFE in the final revision)
     for (int p = 0; p < 4; p++) begin
       write_register(pair_address(p, CONTROL), ENABLE);
-      write_register(pair_address(p, STEP), 32'h0606);
+      write_register(pair_address(p, STEP), FINAL ? 32'h0004_0606 : 32'h0606);
     end
     wait_config_settled();
     signal.far_enable = 1;
     wait_samples(8);
-    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | ADAPT | FFE_ADAPT);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | ADAPT | FFE_ADAPT | (FINAL ? DFE_ADAPT : 0));
     wait_samples(600);
     set_bucket(2);
     wait_samples(512);
@@ -1454,6 +1512,10 @@ module urx_tb;
       estimate_samples[p][b] = 0;
       symbol_errors[p][b] = 0;
       symbol_samples[p][b] = 0;
+      error_power[p][b] = 0.0;
+      error_samples[p][b] = 0;
+      base_mismatches[p][b] = 0;
+      base_decisions[p][b] = 0;
     end
   endfunction
 
@@ -1558,9 +1620,13 @@ module urx_tb;
     check_register(pair_address(2, ACTIVE));
     check_register(SCRATCH_ADDRESS);
 
-    // DFE registers of the final revision read zero and ignore writes
+    // DFE registers read zero and ignore writes in the base, and hold bits 15:0 in the final revision
     write_register(pair_address(3, DFE1 + 2), 32'h0000_1234);
     check_register(pair_address(3, DFE1 + 2));
+    if (FINAL) begin
+      write_register(pair_address(2, DFE1), 32'hab12_8001);
+      check_register(pair_address(2, DFE1));
+    end
 
     // coefficient memory, including the words the canceller does not use
     for (int p = 0; p < 4; p++)
@@ -1667,7 +1733,7 @@ module urx_tb;
       send_two_frames(first_bytes, second, gap, c0);
       while (ring_cycle < c0 + gap + 34) @(negedge ring_clk);
       check_response(c0, 0, REVISION_ADDRESS, status, data);
-      if (status != OK || data != 32'h5552_0001) fail($sformatf("read earlier a frame at gap %0d gave %0d 0x%08x", gap, status, data));
+      if (status != OK || data != REVISION_VALUE) fail($sformatf("read earlier a frame at gap %0d gave %0d 0x%08x", gap, status, data));
       if (gap < 24) begin
         frame_error_flag = 1;
         for (longint c = c0 + 24; c < c0 + gap + 34; c++)
@@ -1719,6 +1785,375 @@ module urx_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Decision feedback runs (final revision)
+  // ------------------------------------------------------------------
+  function automatic logic [15:0] dfe_address(int p, int j);
+    return pair_address(p, DFE1 + j);
+  endfunction
+
+  // far-end postcursors h1 to h4 of each pair, in units of the main cursor
+  real postcursor[4][4] = '{'{0.05, -0.02, 0.01, -0.005}, '{-0.04, 0.02, 0.0, 0.01}, '{0.03, 0.03, -0.015, 0.0},
+                            '{0.0, 0.01, 0.02, 0.04}};
+
+  task automatic postcursor_channel(input int delays[4]);
+    training_echo(delays, 0.0);
+    signal.far_isi = 0.0;
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) signal.far_post[p][j] = postcursor[p][j];
+    signal.far_enable = 1;
+  endtask
+
+  // FFE0 = 1.882 makes one level unit 128 in y at 17 ADC codes per unit
+  task automatic dfe_start(input int delays[4], input logic [31:0] control_value);
+    postcursor_channel(delays);
+    power_up();
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, FFE0), 32'h7878);
+    for (int p = 0; p < 4; p++) configure_pair(p, delays[p], 32'h0000_0606 | (32'(p) << 16), control_value);
+  endtask
+
+  task automatic read_dfe_taps(input int p, output int taps[4]);
+    logic [31:0] data;
+    for (int j = 0; j < 4; j++) begin
+      read_register(dfe_address(p, j), data);
+      taps[j] = int'($signed(data[15:0]));
+    end
+  endtask
+
+  function automatic real error_power_of(int p, int b);
+    return (error_samples[p][b] > 0) ? error_power[p][b] / error_samples[p][b] : -1.0;
+  endfunction
+
+  // postcursor ISI that only the DFE can remove, with the FFE fixed
+  task automatic test_dfe_isi();
+    int delays[4] = '{100, 300, 600, 900};
+    int taps[4];
+    dfe_start(delays, ENABLE);
+    wait_samples(40);
+    set_bucket(0);
+    wait_samples(200);
+    set_bucket(-1);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | DFE_ADAPT);
+    wait_samples(1000);
+    set_bucket(1);
+    wait_samples(256);
+    set_bucket(-1);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE);
+    wait_config_settled();
+    wait_model(cycle);
+
+    for (int p = 0; p < 4; p++) begin
+      real unadapted;
+      real adapted;
+      unadapted = error_power_of(p, 0);
+      adapted = error_power_of(p, 1);
+      read_dfe_taps(p, taps);
+      $display("pair %0d dfe_step %0d: error power %0.1f before adaptation, %0.1f after (%0.1f dB); symbol errors %0d of %0d before, %0d of %0d after",
+               p, p, unadapted, adapted, 10.0 * $log10(unadapted / adapted), symbol_errors[p][0], symbol_samples[p][0],
+               symbol_errors[p][1], symbol_samples[p][1]);
+      $display("pair %0d taps b1 to b4: %0d %0d %0d %0d, channel %0d %0d %0d %0d", p, taps[0], taps[1], taps[2], taps[3],
+               int'(postcursor[p][0] * 32768.0), int'(postcursor[p][1] * 32768.0), int'(postcursor[p][2] * 32768.0),
+               int'(postcursor[p][3] * 32768.0));
+      if (!(adapted * 10.0 < unadapted)) fail($sformatf("pair %0d: error power fell by less than a factor of 10", p));
+      for (int j = 0; j < 4; j++)
+        if (taps[j] - postcursor[p][j] * 32768.0 > 200.0 || postcursor[p][j] * 32768.0 - taps[j] > 200.0)
+          fail($sformatf("pair %0d: tap b%0d is %0d, more than 200 from the channel's postcursor", p, j + 1, taps[j]));
+    end
+  endtask
+
+  // taps at zero, adaptation off, frozen by train and by a halted canceller: the base's decisions
+  task automatic test_dfe_off();
+    int delays[4] = '{150, 350, 550, 750};
+    int compared;
+    int mismatched;
+    int differed;
+    int wrong;
+    dfe_start(delays, ENABLE);
+    wait_samples(40);
+    set_bucket(0);
+    wait_samples(200);
+    set_bucket(-1);
+
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | TRAIN | DFE_ADAPT);
+    wait_config_settled();
+    set_bucket(1);
+    wait_samples(200);
+    set_bucket(-1);
+
+    // Train stays set until the passes that started before the halt have ended, because their
+    // samples still have an estimate and would adapt under dfe_adapt alone.
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), TRAIN | DFE_ADAPT);
+    wait_config_settled();
+    wait_samples(4);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), DFE_ADAPT);
+    wait_config_settled();
+    set_bucket(2);
+    wait_samples(200);
+    set_bucket(-1);
+
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE);
+    wait_config_settled();
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
+
+    // nonzero taps must move the decisions away from the base's, and zero taps bring them back
+    for (int p = 0; p < 4; p++) write_register(dfe_address(p, p), 32'h0000_1000);
+    wait_samples(4);
+    set_bucket(3);
+    wait_samples(100);
+    set_bucket(-1);
+    for (int p = 0; p < 4; p++) write_register(dfe_address(p, p), 32'h0);
+    wait_samples(4);
+    set_bucket(4);
+    wait_samples(150);
+    set_bucket(-1);
+    wait_model(cycle);
+
+    compared = 0;
+    mismatched = 0;
+    for (int b = 0; b < 5; b++) begin
+      if (b == 3) continue;
+      for (int p = 0; p < 4; p++) begin
+        compared += base_decisions[p][b];
+        mismatched += base_mismatches[p][b];
+      end
+    end
+    differed = 0;
+    for (int p = 0; p < 4; p++) differed += base_mismatches[p][3];
+    wrong = 0;
+    for (int p = 0; p < 4; p++) wrong += symbol_errors[p][0];
+    $display("decisions equal to the base's: %0d of %0d with the DFE off, %0d of %0d with taps written",
+             compared - mismatched, compared, base_decisions[0][3] + base_decisions[1][3] + base_decisions[2][3] +
+             base_decisions[3][3] - differed, base_decisions[0][3] + base_decisions[1][3] + base_decisions[2][3] +
+             base_decisions[3][3]);
+    $display("symbol errors with the DFE off: %0d of %0d", wrong,
+             symbol_samples[0][0] + symbol_samples[1][0] + symbol_samples[2][0] + symbol_samples[3][0]);
+    if (compared < 2500) fail($sformatf("only %0d decisions compared with the base", compared));
+    if (mismatched != 0) fail($sformatf("%0d decisions differ from the base's with the DFE off", mismatched));
+    if (differed == 0) fail("written DFE taps did not change any decision");
+  endtask
+
+  // taps driven into both limits at the largest step, held by the smallest step, and written at the limits
+  task automatic test_dfe_limits();
+    int delays[4] = '{120, 480, 840, 1200};
+    logic [31:0] preset[4][4] = '{'{32'h0, 32'h0, 32'h0, 32'h0}, '{32'h0, 32'h0, 32'h0, 32'h0},
+                                  '{32'h0000_7fff, 32'hffff_8000, 32'hab12_1234, 32'h0000_fa99},
+                                  '{32'h0000_7ff0, 32'h0000_8010, 32'h0000_4000, 32'h0000_c000}};
+    int steps[4] = '{0, 0, 15, 0};
+    postcursor_channel(delays);
+    signal.far_pattern[0] = 1;
+    signal.far_pattern[1] = 2;
+    power_up();
+
+    // Pair 0 sees a constant and pair 1 an alternating far end, with every FFE tap at full scale
+    // and signs that add up, so y stays far beyond the outer level and each update is the largest.
+    for (int i = 0; i < 8; i++) begin
+      write_register(pair_address(0, FFE0 + i), 32'h0000_7fff);
+      write_register(pair_address(1, FFE0 + i), (i % 2 == 0) ? 32'h0000_7fff : 32'h0000_8001);
+    end
+    for (int p = 2; p < 4; p++) write_register(pair_address(p, FFE0), 32'h7878);
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        write_register(dfe_address(p, j), preset[p][j]);
+        check_register(dfe_address(p, j));
+      end
+      configure_pair(p, delays[p], 32'h0000_0606 | (32'(steps[p]) << 16), ENABLE | DFE_ADAPT);
+    end
+    wait_samples(120);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE);
+    wait_config_settled();
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
+    wait_model(cycle);
+    for (int p = 0; p < 4; p++)
+      $display("pair %0d dfe_step %0d: taps %0d %0d %0d %0d, updates clipped %0d at the top and %0d at the bottom", p,
+               steps[p], candidates[p][0].dfe[0], candidates[p][0].dfe[1], candidates[p][0].dfe[2],
+               candidates[p][0].dfe[3], candidates[p][0].dfe_clipped_high, candidates[p][0].dfe_clipped_low);
+    for (int j = 0; j < 4; j++) begin
+      if (candidates[0][0].dfe[j] != 32767) fail($sformatf("pair 0: tap b%0d did not reach the top limit", j + 1));
+      if (candidates[1][0].dfe[j] != ((j % 2 == 0) ? -32768 : 32767))
+        fail($sformatf("pair 1: tap b%0d did not reach its limit", j + 1));
+      if (candidates[2][0].dfe[j] != int'($signed(preset[2][j][15:0])))
+        fail($sformatf("pair 2: tap b%0d moved with dfe_step 15", j + 1));
+    end
+    if (candidates[3][0].dfe[0] > 31000 || candidates[3][0].dfe[1] < -31000)
+      fail("pair 3: taps preset near the limits did not move away with the largest step");
+
+    // taps at the limits adapt back with ordinary traffic
+    signal.far_pattern[0] = 0;
+    signal.far_pattern[1] = 0;
+    for (int p = 0; p < 2; p++) begin
+      write_register(pair_address(p, FFE0), 32'h7878);
+      for (int i = 1; i < 8; i++) write_register(pair_address(p, FFE0 + i), 32'h0);
+      write_register(pair_address(p, CONTROL), ENABLE | DFE_ADAPT);
+    end
+    wait_samples(200);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE);
+    wait_config_settled();
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
+    wait_model(cycle);
+    for (int p = 0; p < 2; p++)
+      for (int j = 0; j < 4; j++)
+        if (candidates[p][0].dfe[j] == 32767 || candidates[p][0].dfe[j] == -32768)
+          fail($sformatf("pair %0d: tap b%0d stayed at its limit with ordinary traffic", p, j + 1));
+  endtask
+
+  // halt, lock loss, discarded sample, ring reset and core reset in mid-traffic
+  task automatic test_dfe_resets();
+    int delays[4] = '{200, 400, 700, 1000};
+    logic [31:0] preset[4] = '{32'h0000_1800, 32'h0000_f000, 32'h0000_0c00, 32'h0000_f800};
+    longint accept_from;
+    dfe_start(delays, ENABLE | DFE_ADAPT);
+    wait_samples(300);
+
+    // Halt with train cleared in the same write. The samples whose passes started before the halt
+    // still have an estimate and adapt, then the taps are frozen while the history shifts on.
+    write_register(pair_address(0, CONTROL), ENABLE | TRAIN | DFE_ADAPT);
+    wait_samples(8);
+    write_register(pair_address(0, CONTROL), DFE_ADAPT);
+    wait_config_settled();
+    check_register(dfe_address(0, 0), BUSY);
+    wait_samples(48);
+    write_register(pair_address(0, CONTROL), 32'h0);
+    wait_config_settled();
+    for (int j = 0; j < 4; j++) check_register(dfe_address(0, j));
+    write_register(pair_address(0, CONTROL), ENABLE | DFE_ADAPT);
+
+    // lock loss, then a sample discarded 4 cycles after another
+    drop_place = (nominal_place + 3) % 16;
+    wait_samples(40);
+    check_register(STATUS_ADDRESS);
+    write_register(STATUS_ADDRESS, 32'h70);
+    extra_place = (nominal_place + 3) % 16;
+    extra_offset = 4;
+    wait_samples(40);
+    check_register(STATUS_ADDRESS);
+    write_register(STATUS_ADDRESS, 32'h70);
+
+    // large taps, so that the decision history shows in every decision
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE);
+    wait_config_settled();
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) write_register(dfe_address(p, j), preset[(p + j) % 4]);
+
+    // Ring resets keep the taps and the history and end with adaptation off. The last two follow
+    // four and five configuration writes after a reset, so the update flag stands at each of its
+    // two values when one of them starts.
+    for (int k = 0; k < 3; k++) begin
+      for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | DFE_ADAPT);
+      if (k == 2) write_register(pair_address(0, CONTROL), ENABLE | DFE_ADAPT);
+      wait_samples(24);
+      assert_ring_reset();
+      wait_samples(6);
+      release_ring_reset(accept_from);
+      wait_config_settled();
+      for (int p = 0; p < 4; p++)
+        for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
+      compare_active();
+    end
+
+    // Core reset with the ADC stopping at the reset edge. Taps written before the samples resume
+    // meet a history of code 0 in the second sample after it.
+    for (int p = 0; p < 4; p++) configure_pair(p, delays[p], 32'h0001_0606, ENABLE | DFE_ADAPT);
+    wait_samples(48);
+    quiet_from = cycle;
+    quiet_to = longint'(1) << 60;
+    assert_core_reset();
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE);
+    wait_cycles(200);
+    release_core_reset();
+    wait_core_ready();
+    wait_config_settled();
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) write_register(dfe_address(p, j), preset[(p + j + 1) % 4]);
+    quiet_to = cycle + 2;
+    wait_samples(64);
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | DFE_ADAPT);
+    wait_samples(100);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE);
+    wait_config_settled();
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
+    compare_active();
+  endtask
+
+  // BUSY while adapting, writes at every offset within a sample interval, and accesses in the
+  // first cycles after each reset ends
+  task automatic test_dfe_access();
+    int delays[4] = '{60, 500, 1000, 1400};
+    longint accept_from;
+    longint c;
+    dfe_start(delays, ENABLE | DFE_ADAPT);
+    wait_samples(100);
+    for (int p = 0; p < 4; p++) begin
+      check_register(dfe_address(p, p), BUSY);
+      write_register(dfe_address(p, 3 - p), 32'h0000_1111, BUSY);
+    end
+
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE);
+    wait_config_settled();
+    for (int offset = 0; offset < 32; offset++) begin
+      int p;
+      p = offset % 4;
+      write_at_offset(dfe_address(p, (offset / 4) % 4), (offset % 2 == 0) ? 32'h0000_1000 + 32'(offset) : 32'h0000_f000 - 32'(offset), offset);
+      if (offset % 8 == 7) wait_samples(2);
+    end
+    wait_samples(4);
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
+
+    // ring reset with the DFE adapting: a tap write at the first edge that accepts a frame is taken
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | DFE_ADAPT);
+    wait_samples(16);
+    assert_ring_reset();
+    wait_cycles(60);
+    release_ring_reset(accept_from);
+    write_register(dfe_address(1, 0), 32'h0000_2345, OK, accept_from);
+    check_register(dfe_address(1, 0));
+    compare_active();
+    wait_samples(16);
+
+    // Core reset: samples one edge before and at the first edge at which the core acts, and a
+    // tap read in the first ring cycle after the reset ends.
+    quiet_from = cycle;
+    quiet_to = longint'(1) << 60;
+    assert_core_reset();
+    wait_cycles(60);
+    @(negedge clk);
+    c = cycle;
+    spot_edges.push_back(c + 3);
+    spot_edges.push_back(c + 4);
+    @(negedge clk);
+    #0.5;
+    rst_n = 1;
+    for (int p = 0; p < 4; p++) release_config[p] = ring_config(p);
+    begin
+      model_event_t ev;
+      ev = new_event(EV_RESET_RELEASE, cycle + 1);
+      post(ev);
+    end
+    @(negedge clk);
+    @(negedge ring_clk);
+    check_register(dfe_address(2, 1), NOT_READY, ring_cycle + 1);
+    wait_core_ready();
+    wait_config_settled();
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) write_register(dfe_address(p, j), (j % 2 == 0) ? 32'h0000_1400 : 32'h0000_ec00);
+    quiet_to = cycle + 2;
+    wait_samples(48);
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
+    check_register(STATUS_ADDRESS);
+    compare_active();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
   function automatic void finish_run();
@@ -1731,6 +2166,7 @@ module urx_tb;
              max_candidates);
     foreach (repeats[message])
       if (repeats[message] > 2) $display("ERROR repeated %0d times: %s", repeats[message], message);
+    if (FINAL) $display("DFE tap reads checked: %0d", dfe_checks);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -1786,6 +2222,13 @@ module urx_tb;
       "phases": test_phases();
       "offsets": test_offsets();
       "registers": test_registers();
+`ifdef URX_FINAL
+      "dfe_isi": test_dfe_isi();
+      "dfe_off": test_dfe_off();
+      "dfe_limits": test_dfe_limits();
+      "dfe_resets": test_dfe_resets();
+      "dfe_access": test_dfe_access();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(LAG + 40);
