@@ -8,23 +8,23 @@
 # test enable, so the gated clock is the same function.
 
 # Sinks split in halves across their longer side until each part holds at most $limit
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+proc split_sinks {sinks limit {diameter 0}} {
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && ($diameter == 0 || $width + $height <= $diameter || [llength $sinks] == 1)} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set parts [expr {([llength $sinks] + $limit - 1) / $limit}]
   set half [expr {($parts / 2) * $limit}]
   if {$half == 0} { set half [expr {[llength $sinks] / 2}] }
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $diameter] \
+    [split_sinks [lrange $sorted $half end] $limit $diameter]]
 }
 
-proc clone_clock_gates {limit} {
+proc clone_clock_gates {limit {diameter 0}} {
   set block [ord::get_db_block]
   set gates {}
   foreach inst [$block getInsts] {
@@ -41,8 +41,8 @@ proc clone_clock_gates {limit} {
       if {!$found} { lassign [[$term getInst] getLocation] x y }
       lappend sinks [list $term $x $y]
     }
-    if {[llength $sinks] <= $limit} continue
-    set groups [split_sinks $sinks $limit]
+    set groups [split_sinks $sinks $limit [expr {$diameter * [$block getDbUnitsPerMicron]}]]
+    if {[llength $groups] == 1} continue
     foreach group [lrange $groups 1 end] {
       incr clones
       set name [$gate getName]_clone_$clones
