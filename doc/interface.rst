@@ -222,9 +222,9 @@ Status codes
        its coefficient clear is running, or it did not answer in the slot
    * - 2
      - BUSY
-     - a coefficient word of a running canceller, an FFE tap of a pair
-       whose FFE adapts, or a DFE tap of a pair whose DFE adapts, was
-       addressed
+     - a coefficient word of a running canceller or an FFE tap of a pair
+       whose FFE adapts was addressed, or a DFE tap of a pair whose DFE
+       adapts was written
    * - 3
      - ADDRESS
      - the address is not mapped, or a read-only register was written
@@ -238,7 +238,9 @@ Addresses are word addresses. Registers marked ring live in the ring domain
 and are answered there. Registers marked core are reached through the
 request and acknowledge handshake. The map is the same in both revisions. The
 final revision's DFE fields read zero in the base, and writes to them are
-ignored with status 0.
+ignored with status 0. DFE1 to DFE4 are core registers in the base as well, so
+there too they answer NOT_READY while the core is in reset or clearing its
+coefficients.
 
 .. list-table:: Block registers
    :header-rows: 1
@@ -326,7 +328,7 @@ Pair p (0 to 3) has its registers at base B = 0x0010 * (p + 1).
      - RW
      - 0
      - bits 15:0 DFE tap b1 to b4 (final only), two's complement with 15
-       fraction bits, read sign-extended
+       fraction bits, from -16384 to 16383, read sign-extended
 
 A DELAY write stores the written value bits 15:0 clamped to the range 48 to
 1400. Read-back gives the stored value. Bits that no field names read 0, and
@@ -351,14 +353,40 @@ A coefficient access is taken only while the pair's ``cancel_enable`` is 0 in
 the core (see ACTIVE) and no coefficient clear is running, else it returns
 BUSY or NOT_READY.
 
+FFE taps
+~~~~~~~~
+
+FFE0 to FFE7 hold the taps f0 to f7. An FFE tap read or write returns BUSY and
+changes nothing while ``ffe_adapt`` is set in the core's copy. Otherwise a
+read returns the tap at once, and a write takes effect at one clock edge.
+Sample k, whose ``adc_valid`` is sampled at edge E0, uses the new tap if the
+write takes effect at or before its edge E0 + 1, and the old one otherwise.
+
+A write of f0 can take effect at any edge. Taps f1 to f7 enter the partial sum
+that is formed in the gap before each sample, so a write of one of them takes
+effect either while that partial sum is still to be formed, at an edge from
+E0 + 2 to E0 + 6 of the sample in flight (to E0 + 14 if that sample updates
+the FFE), or through a correction of the finished partial sum. The correction
+starts once the gap's products are done and takes effect five cycles later, at
+E0 + 18 at the earliest (E0 + 26 after a sample that updates the FFE). A
+sample that arrives while the correction runs cancels it, and the write then
+takes effect at that sample's edge E0 + 2. So a write of f1 to f7 never takes
+effect at edges E0 + 7 to E0 + 17 of a sample, or E0 + 15 to E0 + 25 of one
+that updates the FFE.
+
 DFE taps
 ~~~~~~~~
 
 In the final revision DFE1 to DFE4 hold the taps b1 to b4 of the plan's
 decision feedback, and ``dfe_adapt`` (CONTROL bit 4) and ``dfe_step`` (STEP
-bits 19:16) control its adaptation. A DFE tap read or write returns BUSY and
-changes nothing while ``dfe_adapt`` is set in the core's copy when the access
-is served. Otherwise it returns OK and a write stores bits 15:0.
+bits 19:16) control its adaptation. Inside the core each tap has 12 more
+fraction bits, which the ring does not see. A read returns OK and the tap,
+sign-extended, also while the DFE adapts. A write returns BUSY and changes
+nothing while ``dfe_adapt`` is set in the core's copy when the access is
+served, whatever ``train`` says. Otherwise it returns OK, stores bits 15:0 of
+the data saturated to the range -16384 to 16383, and clears the fraction
+bits. As an example, a write of 0x7FFF reads back as 0x00003FFF, and one of
+0x8000 as 0xFFFFC000.
 
 Each accepted sample k, whose ``adc_valid`` is sampled at edge E0, keeps the
 pair's DFE busy from edge E0 to edge E0 + 20. A DFE tap access is served only
@@ -374,12 +402,15 @@ edge E0 of sample k, and sample k's own update is written after that.
   or later, is not in the feedback of sample k + 1.
 - A read returns the tap as it stands when the read is served, so it shows
   every update of the samples before.
+- The first sample after a core reset has no feedback, so a tap written
+  before it acts first on the second sample.
 
 An access waits at most 20 core cycles (about 3.6 ring cycles) for a free
 edge. With the crossings the answer then reaches the ring node about seven
 core cycles before the slot needs it. While no samples arrive, a written tap
 takes part from the second sample after the write. The FFE differs here, since
-an FFE tap write is used by the next sample.
+an FFE tap write is used by the next sample. The plan gives the order in which
+software enables DFE adaptation.
 
 Resets
 ------
@@ -408,9 +439,10 @@ inputs at the third.
        arrives
      - the ring answers the copy request with an update between frames
    * - ``ring_rst_n`` low
-     - keeps running on its last configuration copy
-     - configuration returns to reset values, ``ring_out_valid`` stays low,
-       frames are ignored
+     - runs on its last configuration copy, or on the reset values if the
+       update flag stood at 1 (see below)
+     - configuration returns to reset values, the update flag to 0,
+       ``ring_out_valid`` stays low, frames are ignored
    * - ``ring_rst_n`` released
      - takes the reset configuration in one copy
      - after leaving reset the node waits until it samples
@@ -419,6 +451,21 @@ inputs at the third.
 A core reset alone therefore ends with the core holding exactly what the ring
 reads back. A ring reset alone ends with the core holding the reset values.
 The number of writes before either reset does not matter.
+
+The update flag is reset asynchronously with the rest of the ring domain. If
+it stood at 1 when ``ring_rst_n`` fell, the core sees that change as an update
+and copies the registers, which are then already at their reset values. That
+copy lands at the third or fourth rising edge of ``clk`` after ``ring_rst_n``
+falls, while the ring is still in reset. If the flag stood at 0, the core keeps
+its last copy until the reset ends. In both cases the core copies the reset
+values again after the release, as given under Register map. Counting from
+the end of the last ring reset, the flag changes once at that end, once for
+every write of CONTROL, DELAY or STEP, and once for every answer to a core
+copy request. While ``rst_n`` is low the core's copy request stays high, and
+the ring node answers it again at least 16 ring cycles after each answer,
+between frames. After a core reset the flag's value therefore depends on how
+long that reset lasted, and the ring master cannot tell which of the two
+cases a later ring reset will be.
 
 Where requests meet
 -------------------
@@ -430,8 +477,11 @@ Where requests meet
      - outcome
    * - ring write of CONTROL, DELAY or STEP while the pair runs
      - the core copies the whole register set in one cycle. A pass takes D
-       and the enables at its start and holds them, so each pass and each
-       sample uses one consistent set. Which pass sees the new values first
+       and the enables at its start and holds them for the pass and for its
+       sample's stored error. The FFE and the DFE take their bits for a
+       sample in the cycle after its edge 5. So one sample can have a
+       canceller error from before the write and FFE and DFE updates from
+       after it. Which pass and which sample see the new values first
        depends on the crossing delay and is free.
    * - coefficient access while the pair's canceller runs
      - BUSY, nothing changes
@@ -439,11 +489,14 @@ Where requests meet
      - NOT_READY, nothing changes
    * - FFE tap write while ``ffe_adapt`` is set in the core
      - BUSY, nothing changes
-   * - FFE tap write or read while adaptation is off
-     - taken between samples, the next sample after the write uses the new
-       tap
-   * - DFE tap read or write while ``dfe_adapt`` is set in the core
+   * - FFE tap write while adaptation is off
+     - takes effect at one edge, as in FFE taps above. Sample k uses it if
+       that edge is at or before E0 + 1. Which sample is the first depends
+       on the crossing delay and is free.
+   * - DFE tap write while ``dfe_adapt`` is set in the core
      - BUSY, nothing changes
+   * - DFE tap read while ``dfe_adapt`` is set in the core
+     - OK, the tap as it stands when the read is served
    * - DFE tap write while ``dfe_adapt`` is clear, near the arrival of a
        sample
      - takes effect by edge E0 of the sample or from edge E0 + 21, as in DFE

@@ -132,59 +132,84 @@ With x the 10-bit ADC sample of the pair:
 
 r(k - i) are the residuals of the previous accepted samples, zero after a core
 reset. The FFE taps f0 to f7 are 16-bit two's complement with 14 fraction bits
-(reset value f0 = 1.0 = 0x4000). d(k) is the code driven on ``dec_symbol``. One
-PAM16 level step is thus 128 in y, which is 32 ADC codes with f0 = 1.0.
+(reset value f0 = 1.0 = 0x4000). d(k) is the code driven on ``dec_symbol``. The
+slicer expects y = 128 L for a symbol of level L, so neighbouring levels lie
+256 apart in y, which is 64 ADC codes with f0 = 1.0.
 
 FFE adaptation
 ~~~~~~~~~~~~~~
 
-If ``ffe_adapt`` is set and ``train`` is clear at edge 5 of sample k, after
-sample k every FFE tap is updated, and sample k + 1 uses the new taps:
+The FFE takes ``ffe_adapt``, ``train`` and ``ffe_step`` for sample k as the
+core's configuration copy holds them in the cycle after edge 5 of that sample,
+so a copy made at edge 5 counts. If ``ffe_adapt`` is set and ``train`` is
+clear, after sample k every FFE tap is updated, and sample k + 1 uses the new
+taps:
 
     f_i = sat16(f_i - ((e(k) r(k - i) + 2^(s - 1)) >>> s)),  i = 0 to 7,
     s = ffe_step + 10
+
+In the final revision f1 to f4 are held, and only f0 and f5 to f7 are updated,
+while ``dfe_adapt`` is set in the same copy. f1 to f4 act on r(k - 1) to
+r(k - 4), which carry the same four postcursors that the DFE taps remove. With
+both adapting there is a direction in which the error does not change, and
+rounding walks the FFE and DFE taps along it until one saturates. The FFE taps
+keep the values they had, so software can let the FFE converge first and the
+DFE then takes what remains.
 
 Decision feedback (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The final revision takes the postcursor of the last four decisions out of y.
-Each pair has four DFE taps b1 to b4, 16-bit two's complement with 15
-fraction bits in units of the main cursor, and a history of the codes of its
-last four decisions d(k-1) to d(k-4). The FFE output of the final revision is
+Each pair has four DFE taps b1 to b4 and a history of the codes of its last
+four decisions d(k-1) to d(k-4). Each tap is the upper part of a 27-bit
+accumulator a_j, b_j = a_j >>> 12, in units of 2^-15 of the main cursor. So a
+tap ranges from -16384 to 16383 (-0.5 to just under 0.5), and the 12 fraction
+bits below it let small update steps add up. The FFE output of the final
+revision is
 
     y(k) = sat16((f0 r(k) + ... + f7 r(k-7) - 64 fb(k)) >>> 14)
 
     fb(k) = b1 L(d(k-1)) + b2 L(d(k-2)) + b3 L(d(k-3)) + b4 L(d(k-4))
 
 where the taps are those held just after edge 0 of sample k - 1, the edge that
-samples its ``adc_valid``. The slicer and error follow from y(k) as above. The
-sum inside the brackets stays below 2^31 in magnitude for any taps and
-residuals, so it is exact and only sat16 clips. The base is the same formula
-with every b_j = 0. As an example, b1 = 0x0400 (1/32) takes 4 L(d(k-1)) off y,
-which is 1/32 of the 128 per level unit that y carries at the slicer.
+samples its ``adc_valid``. For the first sample after a core reset these are
+the reset taps, so its fb is 0 whatever was written before it. The slicer and
+error follow from y(k) as above. The sum inside the brackets stays below 2^31
+in magnitude for any taps and residuals, so it is exact and only sat16 clips.
+The base is the same formula with every b_j = 0. As an example, b1 = 0x0400
+(1/32) takes 4 L(d(k-1)) off y, which is 1/32 of the 128 per level unit that y
+carries at the slicer.
 
 The history holds the decision of every accepted sample, whatever the
 settings, including samples without an estimate. After a core reset all four
 entries are code 0 (level +1), the value ``dec_symbol`` also resets to, and
-the taps are 0, so the feedback starts at zero.
+the accumulators are 0.
 
-If ``dfe_adapt`` is set and ``train`` is clear at edge 5 of sample k (the
-same edge at which the FFE takes ``ffe_adapt``), and sample k had an echo
-estimate (see Schedule), the taps are updated after sample k:
+The DFE takes ``dfe_adapt``, ``train`` and ``dfe_step`` at the same point as
+the FFE, in the cycle after edge 5 of sample k. If ``dfe_adapt`` is set,
+``train`` is clear and sample k had an echo estimate (see Schedule), every
+accumulator is updated after sample k:
 
-    b_j = sat16(b_j + ((e(k) L(d(k - j)) + 2^(t - 1)) >>> t)),  j = 1 to 4,
+    a_j = sat27(a_j + ((e(k) L(d(k - j)) 2^12 + 2^(t - 1)) >>> t)),  j = 1 to 4,
     t = dfe_step + 4
 
-The d(k - j) here are the decisions that fed the feedback of sample k, before
-d(k) enters the history. The update is written after edge 0 of sample k, so
-fb(k + 1) still uses the taps from before it, and fb(k + 2) is the first
-feedback that contains it. This one-sample delay is what lets one multiplier
-do the whole DFE (see Receive pipeline). The FFE has no such delay. Note that
-the update adds e L, the same sign as the canceller's update, because the
-feedback is subtracted. With random PAM16 decisions (the mean of L^2 is 85) a
-tap moves by 85 / 2^(t + 8) of its distance to the optimum per sample on
-average. The reset ``dfe_step`` of 6 gives t = 10 and about 1/3000, and each
-step lower doubles it.
+Up to ``dfe_step`` 8 the step is exact, e L times 2^(8 - dfe_step) in units of
+the accumulator, and above that it is rounded to the accumulator's last bit.
+sat27 keeps every tap within its range. The d(k - j) here are the decisions
+that fed the feedback of sample k, before d(k) enters the history. The update
+is written after edge 0 of sample k, so fb(k + 1) still uses the taps from
+before it, and fb(k + 2) is the first feedback that contains it. This
+one-sample delay is what lets one multiplier do the whole DFE (see Receive
+pipeline). The FFE has no such delay. Note that the update adds e L, the same
+sign as the canceller's update, because the feedback is subtracted.
+
+With random PAM16 decisions (the mean of L^2 is 85) a tap moves by
+85 / 2^(t + 8) of its distance to the optimum per sample on average. The reset
+``dfe_step`` of 6 gives t = 10 and about 1/3000, and each step lower doubles
+it. One step changes b_j by e L / 2^t, which for most samples is well below
+one tap unit once the error is small. Without the fraction bits such steps
+would round to zero, and from ``dfe_step`` 6 up the taps would stop short of
+the optimum or not move at all.
 
 The estimate condition is what sets the DFE apart from the FFE. A sample
 without an estimate (canceller halted, lock lost, the first samples after a
@@ -194,7 +219,10 @@ taps toward whatever the echo has in common with past decisions, and wrong
 taps then feed wrong decisions back. So the DFE adapts only on samples that
 the canceller has worked on. Note that the condition is the estimate's valid
 bit and not its value, because with little echo a converged canceller gives
-an estimate of zero for many samples. The feedback runs in every case.
+an estimate of zero for many samples. The condition is taken when the sample
+arrives. A lock loss after that, for example from a stray ``adc_valid`` a few
+cycles later that is discarded, clears the canceller's stored error of the
+sample but leaves its DFE update in place. The feedback runs in every case.
 
 .. list-table::
    :header-rows: 1
@@ -204,13 +232,19 @@ an estimate of zero for many samples. The feedback runs in every case.
      - decision history
      - adaptation
    * - core reset
-     - 0
+     - 0, fraction bits too
      - code 0
      - off until the configuration copy arrives
    * - ring reset
      - kept
      - kept, and shifts on
-     - off, because the core copies the reset value of ``dfe_adapt``
+     - off once the core has copied the reset value of ``dfe_adapt`` (the
+       interface document gives when)
+   * - ring write of a tap
+     - b_j from the written value, saturated to its range, fraction bits
+       cleared
+     - kept
+     - refused while ``dfe_adapt`` is set
    * - ``dfe_adapt`` clear or ``train`` set
      - kept
      - shifts on
@@ -222,7 +256,8 @@ an estimate of zero for many samples. The feedback runs in every case.
    * - lock loss
      - kept
      - shifts on
-     - frozen until samples have an estimate again
+     - frozen from the first sample without an estimate until samples have
+       one again
    * - sample discarded (less than 24 cycles after the last)
      - kept
      - unchanged
@@ -230,6 +265,20 @@ an estimate of zero for many samples. The feedback runs in every case.
 
 The coefficient clear after a core reset does not touch the DFE. DFE taps
 change only by adaptation and by ring writes.
+
+Decision-directed adaptation needs decisions that are mostly right. With the
+far end silent, y is noise around zero, and every error is about half the
+distance between two levels and points away from its decision, so the taps
+run off in whatever direction the feedback favours. The bound of 0.5 limits how far they go, and how much
+the feedback can take from y (at most 30 level units), but it cannot tell a
+good tap from a runaway one. So software sets ``dfe_adapt`` only once the far
+end is up and the FFE has converged, and when the link is lost it clears
+``dfe_adapt`` and writes the taps to zero before the next start. In a model of
+this section, 100,000 silent samples with 8 ADC codes of noise at
+``dfe_step`` 0 took b3 to 16383. Live data with 1 code of noise then brought
+every tap back near zero within 2,000 samples, with 729 symbol errors. Without
+the bound b3 reached 32718, and the same data gave 1,380 symbol errors on the
+way back.
 
 Canceller adaptation
 ~~~~~~~~~~~~~~~~~~~~
@@ -262,6 +311,13 @@ While ``train`` is set the canceller adapts on the residual r(k) instead, and
 FFE and DFE adaptation are frozen. Software sets ``train`` with the far end
 silent, waits for the residual to settle, and then clears it to switch to the
 slicer error.
+
+The canceller takes ``train`` at the start of the pass, 36 cycles before the
+sample arrives, and the FFE and DFE take it in the cycle after edge 5. A
+CONTROL write whose copy lands between those two points therefore gives one
+sample a canceller error of r(k) and FFE and DFE updates from e(k), or the
+other way round. Each unit still sees one value for the sample, and which
+sample is split depends on the crossing delay.
 
 Sample timing
 -------------
@@ -507,7 +563,7 @@ base.
 The partial sum is complete by edge 24, which is why accepted samples must be
 at least 24 cycles apart, and sample k + 1 adds it at its own edge 5.
 
-The DFE has one 16 by 5 multiplier and one 22-bit adder of its own, because
+The DFE has one 15 by 5 multiplier and one 29-bit adder of its own, because
 the FFE multiplier's 15 products already fill the gap. The multiplier takes a
 tap or the error and a level, and its product is registered. The feedback for
 sample k + 1 needs d(k), which leaves the slicer at edge 6, and the
@@ -552,9 +608,10 @@ unit takes the feedback with its first partial product, at edge 10, or at
 edge 18 while the FFE adapts, so the collection of P waits until edge 18.
 Every product is formed with the negated level, so the sums come out
 negated. The negation is free, because -L(c) = L(~c) for a 4-bit code c. An
-update step rounds by adding 2 b + (p >>> (t - 1)) + 1 on the same adder and
-halving the result, which equals the formula above. With the update off, the
-same sequence runs and only the tap writes are skipped.
+update step with the product p = e L adds 2 a_j + ((p 2^9) >>> ``dfe_step``) + 1
+on the same adder, halves the result and saturates it to 27 bits, which equals
+the formula above. With the update off, the same sequence runs and only the
+tap writes are skipped.
 
 When a DFE tap is written over the ring, P is formed again from the new taps
 in the next four cycles, as at edges 17 to 20. The write is taken only
@@ -605,7 +662,10 @@ access.
 Clock gates are ``urx_clock_gate`` around ``sg13g2_slgcp_1``, with the test
 enable driven by ``scan_en``. The gated groups are each pair's canceller
 pipeline and history packer, each receive unit's adaptation, and the register
-banks.
+banks. In the final revision each DFE adds its own. The decision history, the
+product and the feedback register are clocked only in the cycles of the
+sequence after a decision or a tap write, and each tap accumulator only when
+it is updated or written, so with ``dfe_adapt`` clear the taps take no clock.
 
 The SRAM clock pins are clocked about 0.8 ns ahead of the registers at the
 slow corner. Read access is about 5.3 ns there and data and address hold

@@ -19,13 +19,17 @@ end of the core reset. ``CANCEL_MULTS`` is one constant of the model package
 and must equal the design's default.
 
 For the final revision the bench is compiled with the define ``URX_FINAL``.
-The model then adds the decision feedback of the plan: four taps, the codes
-of the last four decisions, the feedback that each sample leaves for the next
-one, and the tap update on samples that had an estimate. The ring master
-expects the final revision's REVISION, STEP reset value and CONTROL and STEP
-fields, and checks DFE tap reads against the model. Without the define the
-DFE state stays at zero, so the model and the seven base runs behave exactly
-as before, and the DFE runs are rejected as unknown tests.
+The model then adds the decision feedback of the plan. Each tap is kept as its
+27-bit accumulator, and the feedback and the ring see the upper 15 bits. The
+feedback of sample k + 1 is formed from the taps as they stood before the
+update of sample k, and the first sample after a core reset has none. The
+model updates the taps only on samples that had an estimate, saturates them
+to -16384 to 16383, and holds f1 to f4 of the FFE while ``dfe_adapt`` is set.
+A ring write of a tap is saturated to the same range and clears the fraction
+bits. The ring master expects the final revision's REVISION, STEP reset value
+and CONTROL and STEP fields. Without the define the DFE state stays at zero,
+so the model and the seven base runs behave as the plan's base, and the DFE
+runs are rejected as unknown tests.
 
 The ring crosses into the core asynchronously, so the bench cannot know the
 edge at which a configuration copy, an FFE tap write or the end of the
@@ -35,18 +39,42 @@ passes and samples. Copies that disagree with a decision or with a ring
 read-back are dropped, copies that become equal are merged, and the run fails
 when no copy agrees. The model runs 320 cycles behind the design, so every
 ring access is posted to it before it reaches the first edge at which the
-access could act. We assume a copy lands within 64 core cycles after the last
-byte of the ring write, within 160 cycles after a ring reset and within 400
-cycles after a core reset, and that the clear ends 240 to 320 cycles after the
-core leaves reset.
+access could act. The model handles each sample at its edge 0, while the FFE
+and the DFE take their configuration bits in the cycle after edge 5, so every
+window below starts early enough to cover that. The windows are:
 
-A DFE tap write is served either by edge 6 of a sample, in which case that
-sample's update adds to it, or from edge 9 on. We count its window in sample
-edges, from 8 cycles before the core cycle of the frame's last byte to
-4 cycles before the response slot, and keep a copy for each sample in it. A
-tap read is compared with the last write posted before it, or with the
-model's tap if there is none. While ``dfe_adapt`` is set every tap access
-must return BUSY, so the runs read taps only after clearing it.
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - window in core cycles
+   * - configuration copy after a CONTROL, DELAY or STEP write
+     - from 27 before to 64 after the frame's last byte
+   * - copy of the reset values at a ring reset
+     - 5 before to 5 after the fall of ``ring_rst_n``, or else from 27
+       before to 72 after the release
+   * - configuration copy after a core reset
+     - within 400 after the release
+   * - end of the coefficient clear
+     - 240 to 320 after the release
+   * - FFE tap write
+     - from 2 before the frame's last byte to 40 after the response slot
+   * - DFE tap write
+     - from 2 before the frame's last byte to 6 after the response slot
+
+At a ring reset the bench cannot know whether the update flag stood at 1, so
+the model keeps a copy that takes the reset values at the fall and one that
+takes them after the release. The FFE window reaches one sample interval past
+the response, because a write of f1 to f7 whose correction is cut short by a
+sample takes effect at that sample's edge 2. A DFE tap write is never served
+at edges 1 to 20 of a sample, so a write served by edge 0 of sample k enters
+the model at k and adds k's update, and one served later enters at k + 1.
+
+A DFE tap read is answered also while the taps adapt, with the tap as it
+stood when the read was served. The bench cannot know that edge either, so a
+model copy agrees with a read if its tap had the read value at one of the
+sample boundaries between the frame's last byte and the response slot. A
+write posted before the read counts as served before it.
 
 The signal generator transmits random PAM16 symbols on all pairs. Each pair
 has its own echo, a hybrid pulse with a slow tail and one reflection that
@@ -55,15 +83,15 @@ the 64.125-symbol spacing. The far end sends PAM16 at 17 ADC codes per level
 unit through a channel with 2% of postcursor, with noise of 0.5 codes rms, and
 the sum is quantized to 10 bits. Upstream samples come at the real cadence of
 fifteen 32-cycle intervals and one of 33, and the bench can drop, add, delay
-or advance one of them, or drop ``tx_valid`` for a cycle. For the DFE runs
-the far end can add postcursors h1 to h4 on each pair (in units of the main
-cursor) or send a constant or alternating symbol, the ADC can be held quiet
-for a stretch, and single samples can be placed at chosen edges. The ring
+or advance one of them, or drop ``tx_valid`` for a cycle. The far end can
+also add postcursors h1 to h4 on each pair (in units of the main cursor) or
+send a constant or alternating symbol. The ADC can be held quiet for a
+stretch, and single samples can be placed at chosen edges. The ring
 master sends frames on ``ring_in_*``, checks that nothing leaves the node
 before the response slot, and checks every response byte in its slot.
 
-The runs, with their wall time on the development machine (about 18 s
-together):
+The runs, with their wall time in the bench check of a sign-off run of the
+base on a heavily loaded shared machine (17.7 s together):
 
 .. list-table::
    :header-rows: 1
@@ -81,27 +109,30 @@ together):
        errors. In the final revision the DFE adapts as well in the
        slicer-directed part, at ``dfe_step`` 4. Prints ``FIGURE
        decision_interval_cycles`` and ``FIGURE adc_to_decision_cycles`` and
-       gives the activity for power.
-     - R5, R12, S1
-     - 5.2 s
+       gives the activity for power. The run ends with the FFE phase below.
+     - R5, R12, S1, C2, D4
+     - 5.3 s
    * - ``core_reset``
      - Core resets in mid-traffic after one and after two ring writes since a
        ring reset, with a write during the reset, and one with none. ``rst_n``
        is held low for several microseconds during STATUS reads, coefficient
        and FFE writes, and one request whose last byte meets the reset edge.
-       An access in the first ring cycle after the reset ends gets NOT_READY.
-       ACTIVE is compared with the ring's read-back. Pairs at D = 600 and
-       1400 run through a reset and are compared with the model, and taps
-       preloaded after a reset are used by the first passes.
-     - R1, R3, R7, S2
-     - 1.3 s
+       An access in the first ring cycle after the reset ends gets NOT_READY,
+       and so does a DFE tap read during the clear that follows, in both
+       revisions. ACTIVE is compared with the ring's read-back. Pairs at
+       D = 600 and 1400 run through a reset and are compared with the model,
+       and taps preloaded after a reset are used by the first passes.
+     - R1, R3, R7, S2, D12
+     - 1.1 s
    * - ``ring_reset``
      - Ring resets in mid-traffic after one, two and three writes, with a
        frame during the reset, an access at the first edge that accepts a
        frame, and a frame still running when the node leaves reset. ACTIVE
-       must return to the reset values and the core's behaviour must follow.
-     - R1
-     - 0.7 s
+       must return to the reset values and the core's behaviour must follow,
+       with the copy of the reset values at the fall of ``ring_rst_n`` or
+       after the release.
+     - R1, D14
+     - 0.5 s
    * - ``limits``
      - Pairs at D = 48 and 1400 (and 300, 900) with one ``adc_valid`` dropped,
        added 4 and 26 cycles after a sample, delayed by 2, delayed by 1 after
@@ -112,21 +143,23 @@ together):
        windows must occur at both limits. Coefficient words are read back at
        the end.
      - R2, R10, S3
-     - 1.6 s
+     - 1.3 s
    * - ``phases``
      - Halt and re-enable with the same D until the first pass after the
        enable has fallen on each of the 16 places, with halts shorter and
        longer than eight samples. The residual echo after the re-enable is
        compared with the one before the halt.
      - R2, S3
-     - 4.2 s
+     - 3.4 s
    * - ``offsets``
-     - D, ``cancel_enable``, ``cancel_adapt``, ``ffe_adapt`` and ``train``
-       written with the write's last byte at each of the 32 cycle offsets
-       within a sample interval, one field per pair, with coefficient and
-       FFE read-back to resolve the model's copies.
-     - R6
-     - 4.5 s
+     - D, ``cancel_enable``, ``cancel_adapt``, ``ffe_adapt``, ``train`` and
+       one FFE tap of pair 1 (f0 to f7 in turn, 0x0c00 and 0) written with
+       the write's last byte at each of the 32 cycle offsets within a sample
+       interval, with coefficient and FFE read-back to resolve the model's
+       copies. In the final revision the write that sets ``ffe_adapt`` sets
+       ``dfe_adapt`` too, and the DFE taps are read back as well.
+     - R6, D7, D9
+     - 4.1 s
    * - ``registers``
      - REVISION, SCRATCH, reset values, DELAY clamping, STEP and CONTROL
        fields, ADDRESS for unmapped and read-only addresses, DFE registers
@@ -137,25 +170,98 @@ together):
        each pair, sticky STATUS bits,
        forwarding of frames for other nodes and of responses, frames at 8,
        15, 23 and 24 cycles after a frame to this node, a frame cut short,
-       and NOT_READY in and just after a core reset.
-     - R3
-     - 0.8 s
+       and NOT_READY in and just after a core reset, for DFE tap reads and
+       writes too.
+     - R3, D12
+     - 2.0 s
 
 Every run has a watchdog of 3 ms of simulated time and ends with ``BENCH
 PASS`` only when every check passed. A run that prints ``ERROR`` lines ends
 with ``BENCH FAIL``.
 
+FFE convergence
+~~~~~~~~~~~~~~~
+
+A bit-exact model that shares a fault of the RTL cannot find it, and the FFE
+update once had the wrong sign (case C2). So the workload ends with a phase in
+which the taps must settle on a channel that needs them. The canceller is
+halted for a few samples while the coefficient and FFE reads settle the
+model's copies, then runs on. The far end gains these postcursors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - h1
+     - h2
+     - h3
+     - h4
+   * - 0
+     - 0.08
+     - 0.03
+     - 0
+     - 0
+   * - 1
+     - -0.06
+     - 0.04
+     - -0.02
+     - 0
+   * - 2
+     - 0.05
+     - -0.05
+     - 0
+     - 0.02
+   * - 3
+     - 0.03
+     - 0.02
+     - 0.02
+     - 0.02
+
+We measure the mean of e(k) squared over 256 samples with the FFE held, let
+the FFE adapt at ``ffe_step`` 2 for 1,500 samples and measure again over the
+last 256. The error power must fall by a factor of 4 or more, and every tap
+read back must lie within 320 of its ideal value. In the base that is the
+inverse of 1 + h1 z^-1 + ... + h4 z^-4 with f0 = 0x7878, truncated to eight
+taps (pair 0: 30840, -2467, -728, 132, 11, -5, 0, 0). In the final revision
+the DFE adapts in the same phase at ``dfe_step`` 2, so f1 to f4 must read
+back exactly as before the phase, f0 within 320 of 30840, f5 to f7 within 320
+of 0, and b_j within 320 of 32768 h_j.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - error power before and after, per pair
+     - largest tap deviation
+   * - base
+     - 6561 to 428, 5495 to 529, 4855 to 541, 3132 to 423 (8.7 to 11.9 dB)
+     - 64 (FFE3 of pair 1)
+   * - final
+     - 5974 to 439, 5932 to 623, 4553 to 620, 2774 to 455 (7.9 to 11.3 dB)
+     - 68 (FFE7 of pair 2), 58 (b2 of pair 2); f1 to f4 held at 0
+
+The symbol errors fall from 4 to 56 of 256 to none. With the update sign of
+case C2 put back into both the RTL and the model of a scratch copy, every
+decision still matched the model, but the base workload failed with 28
+errors: the error power rose on every pair (7085 to 11855 on pair 0, 2.2 to
+7.3 dB up), f0 ran into its limit at 32767 on three pairs and 24 taps ended
+more than 320 from the inverse. The other six base runs passed on that copy,
+as before. The first RTL of the final revision adapted f1 to f4 together with
+the DFE. Run on a scratch copy with this bench, it fails the same phase with
+f1 of pair 0 at -1112 instead of 0, among other checks of the later
+specification.
+
 DFE runs
 ~~~~~~~~
 
 The final revision's bench has the seven runs above and five more for the
-decision feedback, twelve in all, which take about 17 s together. The five
-share one channel, which ``dfe_limits`` replaces on pairs 0 and 1. The echo
+decision feedback, twelve in all, which took 30.6 s together in the same
+conditions (the workload alone 7.3 s, and offsets 4.9 s). The five share one
+channel, which ``dfe_limits`` replaces on pairs 0 and 1 for a while. The echo
 is zero, the canceller is enabled with zero taps so that every sample after
-the lock has an estimate, FFE0 is 0x7878 (one level unit is then 128 in y)
-and the FFE does not adapt, so only the DFE can remove the intersymbol
-interference. The far end has these postcursors, in units of the main
-cursor:
+the lock has an estimate, FFE0 is 0x7878 (a level L then gives y = 128 L) and
+the FFE does not adapt, so only the DFE can remove the intersymbol
+interference. The far end has these postcursors, in units of the main cursor:
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +295,9 @@ cursor:
 A converged tap b_j is then close to 32768 h_j, since the taps have 15
 fraction bits in units of the main cursor. Every run also checks every
 decision against the model, and every DFE tap read against the model's
-copies.
+copies. With random decisions a tap closes the fraction
+1 - exp(-85 N / 2^(t + 8)) of its distance to the optimum in N samples, which
+is what ``dfe_isi`` compares with.
 
 .. list-table::
    :header-rows: 1
@@ -203,14 +311,19 @@ copies.
    * - ``dfe_isi``
      - 200 samples with ``dfe_adapt`` clear, then 1,000 samples of
        adaptation with ``dfe_step`` 0, 1, 2 and 3 on pairs 0 to 3, and 256
-       more that are measured.
+       more that are measured. Then every tap is written to zero, and the
+       pairs adapt for 2,000 samples at ``dfe_step`` 6, 7, 8 and 10, where a
+       single step is mostly far below one tap unit.
      - The mean of e(k) squared over samples with an estimate, before and
-       after adaptation, taken from the model (which the design must match
-       in every decision and tap), and the taps read back afterwards.
-     - Error power falls by a factor of 10 or more on every pair, and every
-       tap read back lies within 200 of 32768 h_j. The model gives 19 to
-       23 dB (from 2,500 to 3,700 down to 20 to 32).
-     - 1.2 s
+       after adaptation, taken from the model, the taps read back while they
+       adapt, and the fraction of the way to 32768 h_j that each tap with
+       |32768 h_j| of 480 or more has come at the small steps.
+     - Error power falls by a factor of 10 or more on every pair (19 to
+       23 dB), every tap lies within 100 of 32768 h_j (largest deviation 40),
+       and every fraction lies within 0.7 to 1.3 times the expected one
+       (0.43 to 0.48 for 0.477 at step 6, 0.282 to 0.302 for 0.277, 0.141
+       to 0.151 for 0.150, 0.040 to 0.046 for 0.040 at step 10).
+     - 3.0 s
    * - ``dfe_off``
      - 200 samples each with ``dfe_adapt`` clear, with ``dfe_adapt`` and
        ``train``, and with ``dfe_adapt`` on a halted canceller (``train``
@@ -218,51 +331,75 @@ copies.
        one tap of 0x1000 per pair for 100 samples, and zero again for 150.
      - Each decision against the base formula (y without feedback), and the
        taps read back as zero.
-     - All of about 3,000 decisions with zero taps equal the base's, and at
-       least one differs while a tap is written.
-     - 0.7 s
+     - All 2,992 decisions with zero taps equal the base's, and 128 of 400
+       differ while a tap is written.
+     - 0.8 s
    * - ``dfe_limits``
      - Pair 0 gets a constant far-end code 7 and pair 1 codes 7 and -8 in
        turn, with all eight FFE taps at full scale so that y stays far past
        the outer level, at ``dfe_step`` 0. Pair 2 has taps written as
        0x7fff, 0xffff8000, 0xab121234 and 0xfa99 and ``dfe_step`` 15. Pair 3
        starts near both limits at ``dfe_step`` 0 on the shared channel.
-       120 samples, then 200 with random data on every pair.
-     - Tap read-back with sign extension and bits 31:16 ignored, and the
-       model's count of clipped updates.
-     - Pair 0 ends with every tap at 32767, pair 1 with b1 and b3 at -32768
-       and b2 and b4 at 32767, pair 2 unchanged (a step of
-       ``dfe_step`` 15 always rounds to zero), pair 3 off its limits, and
-       pairs 0 and 1 off their limits again after the random data.
-     - 0.5 s
+       120 samples, then 200 with random data on every pair. Then 1,500
+       samples with the far end silent, 8 ADC codes of noise and every pair
+       adapting at ``dfe_step`` 0, and 1,500 with live data again. Pairs 0
+       and 1 follow the plan's order when the data returns (adaptation off,
+       taps written to zero, adaptation on), and pairs 2 and 3 adapt on.
+     - Tap read-back of the written values, saturated, sign-extended and
+       with bits 31:16 ignored, the model's count of clipped updates, the
+       taps after the silence, and symbol errors over the last 256 samples.
+     - Pair 2 reads back 0x00003fff, 0xffffc000, 0x00001234 and 0xfffffa99.
+       Pair 0 ends with every tap at 16383, pair 1 with b1 and b3 at -16384
+       and b2 and b4 at 16383, pair 2 with at least one tap moved and none by
+       more than 15 (all four moved, by 1 or 2), pair 3 off its limits, and
+       pairs 0 and 1 off their limits again after the random data. The
+       silence must take b1 or b2 of every pair past 4096 in magnitude (up to
+       14518 seen). Pairs 0 and 1
+       then end with under 1% symbol errors and every tap within 100 of
+       32768 h_j (no errors seen).
+     - 3.5 s
    * - ``dfe_resets``
      - 300 samples of adaptation, a halt of pair 0 with ``train`` cleared in
        the same write, a dropped sample, a sample 4 cycles after another,
        large preset taps, three ring resets in mid-traffic with the DFE
        adapting, and a core reset in mid-traffic with the ADC stopped at the
-       reset edge and taps written before it resumes. The last two ring
-       resets follow four and five configuration writes after a ring reset,
-       so the update flag stands at each of its two values when one of them
-       starts.
+       reset edge and taps written before it resumes, on pairs 0 and 1 taps
+       that add up to a whole level. The last two ring resets follow four and
+       five configuration writes after a ring reset, so the update flag
+       stands at each of its two values when one of them starts.
      - Decisions, which depend on the decision history through the large
-       taps, BUSY for a tap read while ``dfe_adapt`` is set, STATUS, tap
-       read-back after each event and ACTIVE after the resets.
+       taps, a tap read and a refused write while ``dfe_adapt`` is set, the
+       taps read back just after the stray sample, STATUS, tap read-back
+       after each event and ACTIVE after the resets.
      - Taps and history kept over the halt, the lock loss, the discarded
-       sample and the ring resets, adaptation on until each ring reset ends
-       and off after it, taps 0 and history code 0 after the core reset.
-     - 2.0 s
+       sample and the ring resets, the update of the sample before the stray
+       one kept, adaptation off from the copy of the reset values, taps 0
+       and history code 0 after the core reset, and no feedback in the first
+       sample after it.
+     - 1.8 s
    * - ``dfe_access``
-     - Tap reads and writes while ``dfe_adapt`` is set, 32 tap writes with
-       the last byte at each cycle offset within a sample interval, a tap
-       write at the first ring edge that accepts a frame after a ring reset
-       (``dfe_adapt`` was set before it), and after a core reset an ADC
-       sample one edge before and one at the first edge at which the core
-       acts, with a tap read in the first ring cycle after the reset ends.
+     - Tap reads of every tap while ``dfe_adapt`` is set, writes then and
+       with ``train`` set as well, 32 tap writes with the last byte at each
+       cycle offset within a sample interval, a tap write at the first ring
+       edge that accepts a frame after a ring reset (``dfe_adapt`` was set
+       before it), and after a core reset an ADC sample one edge before and
+       one at the first edge at which the core acts, with a tap read in the
+       first ring cycle after the reset ends.
      - The status of every access, decisions, tap read-back and ACTIVE.
-     - BUSY while adapting, OK at the first ring edge after the ring reset,
-       NOT_READY in the first ring cycle after the core reset, a decision for
-       the sample at the first edge and none for the one before.
-     - 0.6 s
+     - Reads OK and writes BUSY while adapting, OK at the first ring edge
+       after the ring reset, NOT_READY in the first ring cycle after the core
+       reset, a decision for the sample at the first edge and none for the
+       one before.
+     - 0.9 s
+
+The copy of the reset values at the fall of ``ring_rst_n`` is seen by
+``dfe_resets``. In a scratch copy of the bench whose model takes the reset
+values only after the release, that run failed with 132 errors, the first a
+decision of pair 0 just after a ring reset, while ``ring_reset``,
+``core_reset`` and ``dfe_access`` passed.
+
+Not covered
+~~~~~~~~~~~
 
 Not covered by this testbench: the four-state run of R7 (unknown values after
 reset), the flow runs R4, R8, R9 and R11, and scan.
@@ -274,12 +411,24 @@ pass predicted is not driven. The phases run aims each re-enable at one pass,
 but the crossing can move it by one sample, so it makes up to six attempts
 per place and fails if a place is never reached.
 
-The ring crossing moves the edge at which a DFE tap write is served by
-several cycles, so the bench cannot aim a write at edge 7 or 8 of a sample.
-It checks only that every write falls wholly before or after a sample's DFE
-step. The FFE and the DFE never adapt together on a channel with real
-postcursors (the workload's far end has 2% of postcursor), so how the two
-share the postcursor is not measured.
+The ring crossing moves the edge at which a tap write or read is served by
+several cycles, so the bench cannot aim one at a given edge of a sample. The
+offset sweeps put writes on every side of the DFE's busy time and of the
+FFE's partial sum, and the model accepts either outcome where the window
+allows both, but the bench does not record which edge each write met. Which
+of the two copies of the reset values a ring reset takes is likewise left to
+the model's copies.
+
+The FFE and the DFE adapt together for 1,500 samples in the workload. The
+drift of case D4 takes hundreds of thousands of samples, so the bench only
+checks that f1 to f4 are held and that all taps settle near their ideal. The
+DFE at ``dfe_step`` 6 is not run to within 1% of its ideal, which would take
+about 14,000 samples from zero. The bench instead checks the rate at which
+the taps move at steps 6 to 10, where a step rounded to whole tap units
+would mostly be zero. The return of live data with the DFE left adapting (pairs 2
+and 3 of ``dfe_limits``) is printed but not judged, because the plan promises
+only the bound there. In that run pair 2 still had 29 symbol errors in its
+last 256 samples.
 
 Own checks
 ----------

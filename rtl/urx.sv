@@ -477,6 +477,7 @@ module urx #(
     .train(active_control[0][3]),
     .ffe_step(active_step[0][7:4]),
 `ifdef URX_FINAL
+    .dfe_adapt(active_control[0][4]),
     .dfe_sum(dfe_feedback[0]),
 `else
     .dfe_sum(32'd0),
@@ -507,6 +508,7 @@ module urx #(
     .train(active_control[1][3]),
     .ffe_step(active_step[1][7:4]),
 `ifdef URX_FINAL
+    .dfe_adapt(active_control[1][4]),
     .dfe_sum(dfe_feedback[1]),
 `else
     .dfe_sum(32'd0),
@@ -537,6 +539,7 @@ module urx #(
     .train(active_control[2][3]),
     .ffe_step(active_step[2][7:4]),
 `ifdef URX_FINAL
+    .dfe_adapt(active_control[2][4]),
     .dfe_sum(dfe_feedback[2]),
 `else
     .dfe_sum(32'd0),
@@ -567,6 +570,7 @@ module urx #(
     .train(active_control[3][3]),
     .ffe_step(active_step[3][7:4]),
 `ifdef URX_FINAL
+    .dfe_adapt(active_control[3][4]),
     .dfe_sum(dfe_feedback[3]),
 `else
     .dfe_sum(32'd0),

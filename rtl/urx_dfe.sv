@@ -1,8 +1,9 @@
-// Decision feedback of one pair, final revision. One 16 by 5 multiplier and one adder serve the whole
+// Decision feedback of one pair, final revision. One 15 by 5 multiplier and one adder serve the whole
 // unit in the gap after each decision: first the product of tap 1 and the new decision, which completes
 // the feedback for the next sample, then the four LMS update steps, then the three products of taps 2 to
 // 4 that the sample after next needs in advance. An update is therefore first used one sample later than
-// an FFE update. Ring accesses to the taps wait while a sample is in flight, and a written tap folds its
+// an FFE update. Each tap keeps 12 fraction bits below the 15 that the feedback uses, so that small
+// steps add up. Ring accesses to the taps wait while a sample is in flight, and a written tap folds its
 // products in again before the next decision.
 
 module urx_dfe (
@@ -30,6 +31,14 @@ module urx_dfe (
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_BUSY = 2'd2;
 
+  // Tap b_j is the upper TAP_BITS of its accumulator, limited to -0.5 to 0.5 of the main cursor
+  localparam int TAP_BITS = 15;
+  localparam int FRACTION_BITS = 12;
+  localparam int ACCUMULATOR_BITS = TAP_BITS + FRACTION_BITS;
+  localparam int PRODUCT_BITS = 19;
+  localparam int FEEDBACK_BITS = 21;
+  localparam int SUM_BITS = ACCUMULATOR_BITS + 2;
+
   // Phases of the gap, one a cycle from the cycle after the decision (edge 7). The feedback register
   // also collects the products of taps 2 to 4 between samples, so they start only at PHASE_FOLD: the
   // receive unit takes the feedback with its first partial product, at edge 10 or, while the FFE adapts,
@@ -42,14 +51,24 @@ module urx_dfe (
   localparam logic [3:0] PHASE_FIRST = 4'd11;
   localparam logic [3:0] PHASE_LAST = 4'd13;
 
-  function automatic logic signed [15:0] saturate_tap(input logic signed [16:0] value);
-    if (value > 17'sd32767) begin
-      return 16'sd32767;
+  function automatic logic signed [ACCUMULATOR_BITS-1:0] saturate_accumulator(input logic signed [SUM_BITS-2:0] value);
+    if (value > (SUM_BITS - 1)'(2 ** (ACCUMULATOR_BITS - 1) - 1)) begin
+      return ACCUMULATOR_BITS'(2 ** (ACCUMULATOR_BITS - 1) - 1);
     end
-    if (value < -17'sd32768) begin
-      return -16'sd32768;
+    if (value < -(SUM_BITS - 1)'(2 ** (ACCUMULATOR_BITS - 1))) begin
+      return ACCUMULATOR_BITS'(-(2 ** (ACCUMULATOR_BITS - 1)));
     end
-    return value[15:0];
+    return value[ACCUMULATOR_BITS-1:0];
+  endfunction
+
+  function automatic logic signed [TAP_BITS-1:0] saturate_write(input logic signed [15:0] value);
+    if (value > 16'sd16383) begin
+      return 15'sd16383;
+    end
+    if (value < -16'sd16384) begin
+      return -15'sd16384;
+    end
+    return value[TAP_BITS-1:0];
   endfunction
 
   // Level 2c + 1 of a code is the code with a 1 appended, and ~c gives the negated level
@@ -83,20 +102,21 @@ module urx_dfe (
   assign in_flight = age != 3'd0;
   assign settings_due = age == 3'd5;
 
-  logic signed [15:0] tap [4];
-  logic [3:0]         history [4];
+  logic signed [ACCUMULATOR_BITS-1:0] accumulator [4];
+  logic signed [TAP_BITS-1:0]         tap [4];
+  logic [3:0]                         history [4];
 
   // Phase counter and the sample's settings, taken at edge 6 beside the FFE's. The multiplier's operand
   // selects are registered with the phase, so that the multiplier starts from flip-flops.
   logic [3:0] phase;
   logic [3:0] phase_next;
   logic       adapt;
-  logic [4:0] shift;
+  logic [3:0] shift;
   logic       commit;
   logic       select_first;
   logic       select_error;
   logic       select_fold;
-  logic [1:0] select_index;
+  logic [1:0] select_tap;
   logic [1:0] index_next;
   logic [3:0] code_ahead;
   logic       update;
@@ -126,7 +146,7 @@ module urx_dfe (
       select_first <= 1'b0;
       select_error <= 1'b0;
       select_fold <= 1'b0;
-      select_index <= '0;
+      select_tap <= '0;
       code_ahead <= '0;
       update <= 1'b0;
       update_index <= '0;
@@ -134,13 +154,13 @@ module urx_dfe (
     end else begin
       if (settings_due) begin
         adapt <= dfe_adapt && !train && estimated;
-        shift <= 5'(dfe_step) + 5'd3;
+        shift <= dfe_step;
       end
       phase <= phase_next;
       select_first <= settings_due;
       select_error <= phase_next >= PHASE_FEEDBACK && phase_next < PHASE_UPDATED;
       select_fold <= phase_next >= PHASE_FOLD && phase_next < PHASE_LAST;
-      select_index <= index_next;
+      select_tap <= (phase_next >= PHASE_FOLD) ? index_next + 2'd1 : 2'd0;
       code_ahead <= (phase_next < PHASE_UPDATED) ? history[index_next] : ~history[index_next];
       update <= adapt && phase_next >= 4'd2 && phase_next <= PHASE_UPDATED;
       update_index <= 2'(phase_next - 4'd2);
@@ -178,23 +198,27 @@ module urx_dfe (
   end
 
   // Multiplier operands: b1 with the new decision, the error with each past decision, then b2 to b4 with
-  // the decisions that the sample after next sees behind it
-  logic signed [15:0] factor;
-  logic [3:0]         code;
-  logic signed [19:0] product;
-  logic               product_clock;
+  // the decisions that the sample after next sees behind it. The tap read port also answers ring reads,
+  // which are served only while the multiplier is idle.
+  logic signed [TAP_BITS-1:0]     tap_read;
+  logic signed [TAP_BITS-1:0]     factor;
+  logic [3:0]                     code;
+  logic signed [PRODUCT_BITS-1:0] product;
+  logic                           product_clock;
+
+  assign tap_read = tap[(select_first || select_fold) ? select_tap : access_index];
 
   always_comb begin
     factor = '0;
     code = '0;
     if (select_first) begin
-      factor = tap[0];
+      factor = tap_read;
       code = ~decision;
     end else if (select_error) begin
-      factor = 16'($signed(error));
+      factor = TAP_BITS'($signed(error));
       code = code_ahead;
     end else if (select_fold) begin
-      factor = tap[select_index + 2'd1];
+      factor = tap_read;
       code = code_ahead;
     end
   end
@@ -210,36 +234,37 @@ module urx_dfe (
     if (!rst_n) begin
       product <= '0;
     end else begin
-      product <= 20'(factor) * 20'(level(code));
+      product <= PRODUCT_BITS'(factor) * PRODUCT_BITS'(level(code));
     end
   end
 
-  // One adder for the sums and the tap updates. An update adds 2 b + (p >>> (t - 1)) + 1 and halves the
-  // result, which is b plus p rounded as in the plan.
-  logic signed [19:0] scaled;
-  logic signed [21:0] addend;
-  logic signed [21:0] operand;
-  logic signed [21:0] sum;
-  logic signed [21:0] feedback_sum;
-  logic signed [15:0] updated;
+  // One adder for the sums and the tap updates. An update step of e L (at most 17 bits) adds
+  // 2 a + ((e L 2^9) >>> dfe_step) + 1 and halves the result, which is a plus e L 2^12 / 2^t rounded as in
+  // the plan, with t = dfe_step + 4.
+  logic signed [25:0]                 scaled;
+  logic signed [SUM_BITS-1:0]         addend;
+  logic signed [SUM_BITS-1:0]         operand;
+  logic signed [SUM_BITS-1:0]         sum;
+  logic signed [FEEDBACK_BITS-1:0]    feedback_sum;
+  logic signed [ACCUMULATOR_BITS-1:0] updated;
 
-  assign scaled = product >>> shift;
+  assign scaled = $signed({product[16:0], 9'd0}) >>> shift;
 
   always_comb begin
     if (update) begin
-      addend = 22'(tap[update_index]) <<< 1;
-      operand = 22'(scaled);
+      addend = SUM_BITS'(accumulator[update_index]) <<< 1;
+      operand = SUM_BITS'(scaled);
     end else if (sum_first) begin
       addend = '0;
-      operand = 22'(product);
+      operand = SUM_BITS'(product);
     end else begin
-      addend = feedback_sum;
-      operand = 22'(product);
+      addend = SUM_BITS'(feedback_sum);
+      operand = SUM_BITS'(product);
     end
   end
 
-  assign sum = addend + operand + 22'(update);
-  assign updated = saturate_tap(17'(sum >>> 1));
+  assign sum = addend + operand + SUM_BITS'(update);
+  assign updated = saturate_accumulator((SUM_BITS - 1)'(sum >>> 1));
 
   logic feedback_clock;
 
@@ -254,14 +279,15 @@ module urx_dfe (
     if (!rst_n) begin
       feedback_sum <= '0;
     end else begin
-      feedback_sum <= sum;
+      feedback_sum <= FEEDBACK_BITS'(sum);
     end
   end
 
-  assign feedback = {{4{feedback_sum[21]}}, feedback_sum, 6'd0};
+  assign feedback = {{(26 - FEEDBACK_BITS){feedback_sum[FEEDBACK_BITS-1]}}, feedback_sum, 6'd0};
 
   // Ring access, served only while no sample is in flight and no products are being formed. The core
-  // holds the access fields until it has the answer, so they need no copy here.
+  // holds the access fields until it has the answer, so they need no copy here. Reads are answered while
+  // the taps adapt too, and only a write is refused.
   logic pending;
   logic serve;
 
@@ -281,19 +307,20 @@ module urx_dfe (
   end
 
   assign access_done = serve;
-  assign access_status = dfe_adapt ? STATUS_BUSY : STATUS_OK;
-  assign access_rdata = (dfe_adapt || access_write) ? 16'd0 : tap[access_index];
+  assign access_status = (access_write && dfe_adapt) ? STATUS_BUSY : STATUS_OK;
+  assign access_rdata = access_write ? 16'd0 : 16'(tap_read);
 
-  // Taps, each clocked only when it changes
+  // Taps, each clocked only when it changes. A ring write clears the fraction bits.
   for (genvar j = 0; j < 4; j++) begin : g_tap
-    logic               tap_clock;
-    logic               tap_write;
-    logic               tap_update;
-    logic signed [15:0] value;
+    logic                               tap_clock;
+    logic                               tap_write;
+    logic                               tap_update;
+    logic signed [ACCUMULATOR_BITS-1:0] value;
 
     assign tap_write = commit && access_index == 2'(j);
     assign tap_update = update && update_index == 2'(j);
-    assign tap[j] = value;
+    assign accumulator[j] = value;
+    assign tap[j] = value[ACCUMULATOR_BITS-1:FRACTION_BITS];
 
     urx_clock_gate u_tap_gate (
       .clk(clk),
@@ -306,7 +333,7 @@ module urx_dfe (
       if (!rst_n) begin
         value <= '0;
       end else if (tap_write) begin
-        value <= access_wdata;
+        value <= {saturate_write(access_wdata), FRACTION_BITS'(0)};
       end else begin
         value <= updated;
       end

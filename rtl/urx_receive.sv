@@ -14,6 +14,9 @@ module urx_receive (
   input  logic        ffe_adapt,
   input  logic        train,
   input  logic [3:0]  ffe_step,
+`ifdef URX_FINAL
+  input  logic        dfe_adapt,
+`endif
   input  logic [31:0] dfe_sum,
   output logic [3:0]  decision,
   output logic        decision_valid,
@@ -399,6 +402,25 @@ module urx_receive (
   assign err_value = error;
   assign err_strobe = decision_valid;
 
+`ifdef URX_FINAL
+  // While the DFE adapts, FFE taps f1 to f4 are held. They act on the same four postcursors as the DFE
+  // taps, and with both adapting the pair drifts along their difference until a tap saturates.
+  logic gap_hold;
+  logic update_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_hold <= 1'b0;
+    end else begin
+      if (valid5) begin
+        gap_hold <= dfe_adapt;
+      end
+    end
+  end
+
+  assign update_held = gap_hold && stage2_index >= 3'd1 && stage2_index <= 3'd4;
+`endif
+
   // Gap sequencer: 8 update products when adapting, then 7 partial-sum products
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -436,7 +458,11 @@ module urx_receive (
       delta_select <= '0;
       delta <= '0;
     end else begin
+`ifdef URX_FINAL
+      delta_select <= (stage2_kind == KIND_UPDATE && gap_adapt && !update_held) ? 8'(1) << stage2_index : 8'd0;
+`else
       delta_select <= (stage2_kind == KIND_UPDATE && gap_adapt) ? 8'(1) << stage2_index : 8'd0;
+`endif
       if (stage2_kind == KIND_UPDATE) begin
         delta <= 16'(rounded >>> 1);
       end

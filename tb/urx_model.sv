@@ -22,6 +22,9 @@ package urx_model_pkg;
   localparam logic [31:0] STEP_BITS = FINAL ? 32'h000f_0f0f : 32'h0000_0f0f;
   localparam logic [31:0] STEP_RESET = FINAL ? 32'h0006_0606 : 32'h0000_0606;
   localparam int DFE_TAPS = 4;
+  localparam int DFE_FRACTION = 12;
+  localparam int DFE_TAP_MAX = 16383;
+  localparam int DFE_TAP_MIN = -16384;
 
   typedef struct packed {
     logic        cancel_enable;
@@ -353,11 +356,16 @@ package urx_model_pkg;
     int           estimate;
   } pass_t;
 
+  // A change that has not landed by last moves to the second window if there is one.
   typedef struct {
     pair_config_t settings;
     longint       first;
     longint       last;
+    longint       second_first;
+    longint       second_last;
   } pending_config_t;
+
+  localparam longint OPEN_WINDOW = longint'(1) << 60;
 
   typedef struct {
     int     index;
@@ -365,6 +373,14 @@ package urx_model_pkg;
     longint first;
     longint last;
   } pending_tap_t;
+
+  // a DFE tap read, served at an unknown edge up to last
+  typedef struct {
+    int     index;
+    int     value;
+    longint last;
+    bit     matched;
+  } tap_watch_t;
 
   // One pair's core state. The bench keeps several copies of it where the crossings leave the
   // cycle of a change open, and drops the copies that disagree with the design.
@@ -380,6 +396,7 @@ package urx_model_pkg;
     int              residual[8];
     int              dfe[DFE_TAPS];
     int              dfe_history[DFE_TAPS];
+    tap_watch_t      watches[$];
     longint          feedback;
     int              dfe_clipped_high;
     int              dfe_clipped_low;
@@ -438,6 +455,7 @@ package urx_model_pkg;
         dfe_history[j] = 0;
       end
       feedback = 0;
+      watches.delete();
       clearing = 0;
       clear_first = 0;
       clear_last = 0;
@@ -470,6 +488,7 @@ package urx_model_pkg;
       c.residual = residual;
       c.dfe = dfe;
       c.dfe_history = dfe_history;
+      c.watches = watches;
       c.feedback = feedback;
       c.dfe_clipped_high = dfe_clipped_high;
       c.dfe_clipped_low = dfe_clipped_low;
@@ -521,11 +540,13 @@ package urx_model_pkg;
         change.settings = ring_config;
         change.first = copy_from;
         change.last = copy_to;
+        change.second_first = 0;
+        change.second_last = 0;
         pending_config.push_back(change);
       end
     endfunction
 
-    function void post_config(pair_config_t next, longint first, longint last);
+    function void post_config(pair_config_t next, longint first, longint last, bit second = 0);
       pending_config_t change;
       pair_config_t latest;
       latest = (pending_config.size() > 0) ? pending_config[$].settings : settings;
@@ -533,7 +554,23 @@ package urx_model_pkg;
       change.settings = next;
       change.first = first;
       change.last = last;
+      change.second_first = second ? OPEN_WINDOW : 0;
+      change.second_last = second ? OPEN_WINDOW : 0;
       pending_config.push_back(change);
+    endfunction
+
+    // closes the windows left open at a ring reset
+    function void close_windows(longint first, longint last);
+      foreach (pending_config[i]) begin
+        if (pending_config[i].first == OPEN_WINDOW) begin
+          pending_config[i].first = first;
+          pending_config[i].last = last;
+        end
+        if (pending_config[i].second_first == OPEN_WINDOW) begin
+          pending_config[i].second_first = first;
+          pending_config[i].second_last = last;
+        end
+      end
     endfunction
 
     function void post_tap(int index, int value, longint first, longint last);
@@ -545,19 +582,53 @@ package urx_model_pkg;
       pending_tap.push_back(write);
     endfunction
 
-    // indices 0 to 7 are FFE taps, 8 to 11 the DFE taps b1 to b4
+    // Indices 0 to 7 are FFE taps, 8 to 11 the DFE taps b1 to b4. A DFE tap write is saturated to
+    // the tap's range and clears the accumulator's fraction bits.
     function void apply_tap(pending_tap_t write);
-      if (write.index >= 8) dfe[write.index - 8] = write.value;
+      if (write.index >= 8) dfe[write.index - 8] = int'(saturate(write.value, 15)) <<< DFE_FRACTION;
       else ffe[write.index] = write.value;
+    endfunction
+
+    function int dfe_tap(int j);
+      return dfe[j] >>> DFE_FRACTION;
     endfunction
 
     // a DFE tap as a read sees it, with every write posted earlier already served
     function int dfe_read(int j);
       int value;
-      value = dfe[j];
+      value = dfe_tap(j);
       foreach (pending_tap[i])
-        if (pending_tap[i].index == 8 + j) value = pending_tap[i].value;
+        if (pending_tap[i].index == 8 + j) value = int'(saturate(pending_tap[i].value, 15));
       return value;
+    endfunction
+
+    // A read that may be served at any edge from now to last matches if the tap had the read
+    // value at one of them. The tap changes only at sample events and by writes.
+    function void watch_tap(int j, int value, longint last);
+      tap_watch_t w;
+      w.index = j;
+      w.value = value;
+      w.last = last;
+      w.matched = dfe_read(j) == value;
+      watches.push_back(w);
+    endfunction
+
+    function void observe_taps();
+      foreach (watches[i])
+        if (dfe_read(watches[i].index) == watches[i].value) watches[i].matched = 1;
+    endfunction
+
+    // 0 when a read that is due found no matching value
+    function bit watches_hold(longint cycle);
+      tap_watch_t open[$];
+      bit ok;
+      ok = 1;
+      foreach (watches[i]) begin
+        if (watches[i].last > cycle) open.push_back(watches[i]);
+        else if (!watches[i].matched) ok = 0;
+      end
+      watches = open;
+      return ok;
     endfunction
 
     function bit settled();
@@ -686,29 +757,34 @@ package urx_model_pkg;
         for (int i = 0; i < 8; i++) begin
           int past;
           past = (i == 0) ? r : residual[i - 1];
-          ffe[i] = int'(saturate(ffe[i] - rounded_shift(longint'(e) * past, s), 16));
+          // the final revision holds f1 to f4 while the DFE adapts
+          if (!(FINAL && settings.dfe_adapt && i >= 1 && i <= 4))
+            ffe[i] = int'(saturate(ffe[i] - rounded_shift(longint'(e) * past, s), 16));
         end
       end
       for (int i = 7; i > 0; i--) residual[i] = residual[i - 1];
       residual[0] = r;
 
-      // decision feedback, adapted only on samples that had an estimate
+      // Decision feedback, adapted only on samples that had an estimate. The update of sample k
+      // is written after its edge 0, so the feedback of sample k + 1 uses the taps from before it.
       if (FINAL) begin
+        int held_taps[DFE_TAPS];
+        for (int j = 0; j < DFE_TAPS; j++) held_taps[j] = dfe_tap(j);
         if (settings.dfe_adapt && !settings.train && has_estimate) begin
           int t;
           t = int'(settings.dfe_step) + 4;
           for (int j = 0; j < DFE_TAPS; j++) begin
             longint sum;
-            sum = dfe[j] + rounded_shift(longint'(e) * level(dfe_history[j]), t);
-            if (sum > 32767) dfe_clipped_high++;
-            if (sum < -32768) dfe_clipped_low++;
-            dfe[j] = int'(saturate(sum, 16));
+            sum = dfe[j] + rounded_shift((longint'(e) * level(dfe_history[j])) <<< DFE_FRACTION, t);
+            if (sum > (longint'(DFE_TAP_MAX + 1) <<< DFE_FRACTION) - 1) dfe_clipped_high++;
+            if (sum < longint'(DFE_TAP_MIN) <<< DFE_FRACTION) dfe_clipped_low++;
+            dfe[j] = int'(saturate(sum, 15 + DFE_FRACTION));
           end
         end
         for (int j = DFE_TAPS - 1; j > 0; j--) dfe_history[j] = dfe_history[j - 1];
         dfe_history[0] = d;
         feedback = 0;
-        for (int j = 0; j < DFE_TAPS; j++) feedback += longint'(dfe[j]) * level(dfe_history[j]);
+        for (int j = 0; j < DFE_TAPS; j++) feedback += longint'(held_taps[j]) * level(dfe_history[j]);
       end
 
       last_edge = cycle;
@@ -746,6 +822,9 @@ package urx_model_pkg;
       if (err_valid != o.err_valid || err_value != o.err_value || err_delay != o.err_delay) return 0;
       if (ffe != o.ffe || residual != o.residual) return 0;
       if (dfe != o.dfe || dfe_history != o.dfe_history || feedback != o.feedback) return 0;
+      if (watches.size() != o.watches.size()) return 0;
+      foreach (watches[i])
+        if (watches[i] != o.watches[i]) return 0;
       if (decision_due != o.decision_due || decision != o.decision || decision_edge != o.decision_edge) return 0;
       if (base_decision != o.base_decision) return 0;
       if (last_decision != o.last_decision) return 0;
@@ -783,6 +862,15 @@ package urx_model_pkg;
       split = 0;
       if (!m.in_reset && m.pending_config.size() > 0 && cycle >= m.pending_config[0].first) begin
         if (cycle >= m.pending_config[0].last) begin
+          if (m.pending_config[0].second_last != 0) begin
+            urx_pair_model other;
+            other = m.copy();
+            other.pending_config[0].first = other.pending_config[0].second_first;
+            other.pending_config[0].last = other.pending_config[0].second_last;
+            other.pending_config[0].second_first = 0;
+            other.pending_config[0].second_last = 0;
+            work.push_back(other);
+          end
           m.settings = m.pending_config.pop_front().settings;
         end else begin
           urx_pair_model other;

@@ -10,6 +10,9 @@ module urx_tb;
   localparam int DEPTH = 1024;
   localparam int BUCKETS = 64;
   localparam real RING_PERIOD = 40.0;
+  // The copy after a ring reset lands within 8 ring cycles after the node leaves reset, two ring
+  // edges after the release.
+  localparam int RING_RESET_COPY = 72;
 
   localparam logic [15:0] REVISION_ADDRESS = 16'h0000;
   localparam logic [15:0] SCRATCH_ADDRESS = 16'h0001;
@@ -45,6 +48,7 @@ module urx_tb;
     EV_COEF_CHECK,
     EV_FFE_CHECK,
     EV_DFE_CHECK,
+    EV_CONFIG_DUE,
     EV_BUCKET
   } event_kind_t;
 
@@ -254,7 +258,8 @@ module urx_tb;
 
       EV_CONFIG: begin
         foreach (candidates[ev.pair][i])
-          if (!candidates[ev.pair][i].in_reset) candidates[ev.pair][i].post_config(ev.settings, ev.first, ev.last);
+          if (!candidates[ev.pair][i].in_reset)
+            candidates[ev.pair][i].post_config(ev.settings, ev.first, ev.last, ev.word == 1);
       end
 
       EV_TAP: begin
@@ -310,13 +315,11 @@ module urx_tb;
       end
 
       EV_DFE_CHECK: begin
-        urx_pair_model kept[$];
         dfe_checks++;
-        foreach (candidates[ev.pair][i])
-          if (32'(candidates[ev.pair][i].dfe_read(ev.word)) == ev.value) kept.push_back(candidates[ev.pair][i]);
-        prune(ev.pair, kept, $sformatf("DFE%0d read 0x%08x (model 0x%08x)", ev.word + 1, ev.value,
-                                       32'(candidates[ev.pair][0].dfe_read(ev.word))));
+        foreach (candidates[ev.pair][i]) candidates[ev.pair][i].watch_tap(ev.word, int'($signed(ev.value)), ev.last);
       end
+
+      EV_CONFIG_DUE: foreach (candidates[ev.pair][i]) candidates[ev.pair][i].close_windows(ev.first, ev.last);
 
       EV_BUCKET: bucket = int'($signed(ev.value));
 
@@ -348,6 +351,25 @@ module urx_tb;
     candidates[p] = kept;
   endfunction
 
+  // DFE tap reads whose last possible service edge has passed
+  function automatic void check_tap_reads(int p, longint e);
+    urx_pair_model kept[$];
+    bit due;
+    tap_watch_t open;
+    due = 0;
+    foreach (candidates[p][i])
+      foreach (candidates[p][i].watches[j])
+        if (candidates[p][i].watches[j].last <= e) begin
+          due = 1;
+          open = candidates[p][i].watches[j];
+        end
+    if (!due) return;
+    foreach (candidates[p][i])
+      if (candidates[p][i].watches_hold(e)) kept.push_back(candidates[p][i]);
+    prune(p, kept, $sformatf("DFE%0d read 0x%08x (model 0x%08x)", open.index + 1, open.value,
+                             32'(candidates[p][0].dfe_read(open.index))));
+  endfunction
+
   function automatic void model_step(longint e);
     int slot;
     timing_event_t ev;
@@ -375,8 +397,11 @@ module urx_tb;
       list = candidates[p];
       expand(list, e, ev);
       foreach (list[i]) list[i].step(e, ev, record_adc[slot][p]);
+      if (ev.accepted) foreach (list[i]) list[i].observe_taps();
       if (ev.accepted || ev.pass_start) merge(list);
       candidates[p] = list;
+      check_tap_reads(p, e);
+      list = candidates[p];
       if (list.size() > max_candidates) max_candidates = list.size();
       if (list.size() > 400) begin
         fail($sformatf("pair %0d: more than 400 model copies", p));
@@ -807,24 +832,27 @@ module urx_tb;
       if (offset == DELAY) delay_register[p] = 32'(clamp_delay(data));
       if (offset == STEP) step_register[p] = data & STEP_BITS;
       if (offset <= STEP) post_config(p, sent);
+      // Sample k uses an FFE tap write that takes effect by its edge 1. A write of f1 to f7 whose
+      // correction is cut short by a sample takes effect at that sample's edge 2, which can come
+      // after the answer, so the window reaches one sample interval past it.
       if (offset >= FFE0 && offset < FFE0 + 8) begin
         ev = new_event(EV_TAP, sent - 2);
         ev.pair = p;
         ev.word = offset - FFE0;
         ev.value = data;
         ev.first = sent - 2;
-        ev.last = answered + 6;
+        ev.last = answered + 40;
         post(ev);
       end
-      // A DFE tap write served by edge 6 of a sample takes part in that sample's update, so its
-      // window is counted in sample edges, 6 cycles ahead of the cycles in which it can be served.
+      // A DFE tap write is never served at edges 1 to 20 of a sample, so one served by edge 0 of
+      // sample k is in the model at k's event and one served later at the next.
       if (FINAL && offset >= DFE1) begin
-        ev = new_event(EV_TAP, sent - 8);
+        ev = new_event(EV_TAP, sent - 2);
         ev.pair = p;
         ev.word = 8 + offset - DFE1;
         ev.value = data;
-        ev.first = sent - 8;
-        ev.last = answered - 4;
+        ev.first = sent - 2;
+        ev.last = answered + 6;
         post(ev);
       end
     end
@@ -875,11 +903,15 @@ module urx_tb;
           if (!FINAL && offset >= DFE1 && data != 0)
             fail($sformatf("DFE%0d of pair %0d read 0x%08x in the base revision", offset - DFE1 + 1, p, data));
           if (FINAL && offset >= DFE1) begin
-            if (data[31:16] != {16{data[15]}}) fail($sformatf("DFE%0d of pair %0d read 0x%08x, not sign-extended", offset - DFE1 + 1, p, data));
-            ev = new_event(EV_DFE_CHECK, answered);
+            if (data[31:14] != {18{data[14]}})
+              fail($sformatf("DFE%0d of pair %0d read 0x%08x, outside the tap range or not sign-extended", offset - DFE1 + 1,
+                             p, data));
+            ev = new_event(EV_DFE_CHECK, sent - 2);
             ev.pair = p;
             ev.word = offset - DFE1;
             ev.value = data;
+            ev.first = sent - 2;
+            ev.last = answered;
             post(ev);
           end
         end
@@ -1034,11 +1066,25 @@ module urx_tb;
     end
   end
 
+  // If the update flag stood at 1, the core copies the reset values at the third or fourth clock
+  // edge after the fall, else only after the release. The bench cannot know the flag, so the model
+  // keeps both. The first window opens 7 cycles early, because the FFE and the DFE take their bits
+  // in the cycle after edge 5 of a sample that the model handles at its edge 0.
   task automatic assert_ring_reset();
+    model_event_t ev;
     @(negedge ring_clk);
     #1.0;
     ring_rst_n = 0;
     ring_defaults();
+    for (int p = 0; p < 4; p++) begin
+      ev = new_event(EV_CONFIG, cycle - 5);
+      ev.pair = p;
+      ev.settings = ring_config(p);
+      ev.first = cycle - 5;
+      ev.last = cycle + 5;
+      ev.word = 1;
+      post(ev);
+    end
   endtask
 
   // returns the first edge that accepts a frame
@@ -1056,10 +1102,15 @@ module urx_tb;
       ev.pair = p;
       ev.settings = ring_config(p);
       ev.first = released - 27;
-      ev.last = released + 160;
+      ev.last = released + RING_RESET_COPY;
+      post(ev);
+      ev = new_event(EV_CONFIG_DUE, released - 27);
+      ev.pair = p;
+      ev.first = released - 27;
+      ev.last = released + RING_RESET_COPY;
       post(ev);
     end
-    last_config_cycle = released + 160;
+    last_config_cycle = released + RING_RESET_COPY;
   endtask
 
   // ------------------------------------------------------------------
@@ -1129,6 +1180,23 @@ module urx_tb;
           end
       if (!found) return;
       check_register(pair_address(p, FFE0 + index));
+    end
+  endtask
+
+  task automatic resolve_dfe(input int p, input int limit);
+    for (int n = 0; n < limit && FINAL; n++) begin
+      int index;
+      bit found;
+      wait_model(cycle + 2);
+      found = 0;
+      for (int j = 0; j < 4 && !found; j++)
+        foreach (candidates[p][i])
+          if (!found && candidates[p][i].dfe_tap(j) != candidates[p][0].dfe_tap(j)) begin
+            found = 1;
+            index = j;
+          end
+      if (!found) return;
+      check_register(pair_address(p, DFE1 + index));
     end
   endtask
 
@@ -1257,8 +1325,121 @@ module urx_tb;
       if (!(tracking < trained * 2.0)) fail($sformatf("pair %0d: residual echo grew with slicer-directed adaptation", p));
       if (symbol_errors[p][2] * 10 > symbol_samples[p][2]) fail($sformatf("pair %0d: more than 10%% symbol errors", p));
     end
+
+    ffe_convergence();
     $display("FIGURE decision_interval_cycles %0.4f", real'(last_decision - first_decision) / real'(decision_count - 1));
     $display("FIGURE adc_to_decision_cycles %0d", max_latency);
+  endtask
+
+  // far-end postcursors of the workload's last phase, in units of the main cursor
+  real ffe_channel[4][4] = '{'{0.08, 0.03, 0.0, 0.0}, '{-0.06, 0.04, -0.02, 0.0}, '{0.05, -0.05, 0.0, 0.02},
+                              '{0.03, 0.02, 0.02, 0.02}};
+  localparam int FFE_SAMPLES = 1500;
+
+  // Taps that take the postcursors out, at FFE0 = 0x7878. In the base the FFE inverts
+  // 1 + h1 z^-1 + ... + h4 z^-4. In the final revision the DFE takes h1 to h4, f1 to f4 are held and
+  // f5 to f7 have nothing left to do.
+  function automatic void ideal_taps(input int p, output int ffe_taps[8], output int dfe_taps[4]);
+    real g[8];
+    for (int i = 0; i < 8; i++) begin
+      g[i] = (i == 0) ? 1.0 : 0.0;
+      if (!FINAL)
+        for (int j = 1; j <= 4 && j <= i; j++) g[i] -= ffe_channel[p][j - 1] * g[i - j];
+      ffe_taps[i] = int'(g[i] * 30840.0);
+    end
+    for (int j = 0; j < 4; j++) dfe_taps[j] = FINAL ? int'(ffe_channel[p][j] * 32768.0) : 0;
+  endfunction
+
+  task automatic read_ffe_taps(input int p, output int taps[8]);
+    logic [31:0] data;
+    for (int i = 0; i < 8; i++) begin
+      read_register(pair_address(p, FFE0 + i), data);
+      taps[i] = int'($signed(data[15:0]));
+    end
+  endtask
+
+  task automatic read_dfe_taps(input int p, output int taps[4]);
+    logic [31:0] data;
+    for (int j = 0; j < 4; j++) begin
+      read_register(pair_address(p, DFE1 + j), data);
+      taps[j] = int'($signed(data[15:0]));
+    end
+  endtask
+
+  function automatic real error_power_of(int p, int b);
+    return (error_samples[p][b] > 0) ? error_power[p][b] / error_samples[p][b] : -1.0;
+  endfunction
+
+  // The far end gains postcursors, and the FFE (with the DFE in the final revision) adapts at step 2
+  // long enough to settle. A wrong update sign passes the bit-exact comparison with a model that
+  // shares it, so the error power and the taps are judged against the channel as well.
+  task automatic ffe_convergence();
+    int held[4][8];
+    int ffe_taps[8];
+    int dfe_taps[4];
+    int ffe_ideal[8];
+    int dfe_ideal[4];
+
+    // a short halt, so that coefficient and FFE reads can settle the model's copies
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ADAPT);
+    wait_config_settled();
+    wait_samples(4);
+    for (int p = 0; p < 4; p++) begin
+      resolve_coefficients(p, 8);
+      resolve_ffe(p, 8);
+      read_ffe_taps(p, held[p]);
+    end
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | ADAPT);
+    wait_config_settled();
+    signal.far_isi = 0.0;
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) signal.far_post[p][j] = ffe_channel[p][j];
+    wait_samples(8);
+    set_bucket(3);
+    wait_samples(256);
+    set_bucket(-1);
+    for (int p = 0; p < 4; p++) begin
+      write_register(pair_address(p, STEP), FINAL ? 32'h0002_0206 : 32'h0000_0206);
+      write_register(pair_address(p, CONTROL), ENABLE | ADAPT | FFE_ADAPT | (FINAL ? DFE_ADAPT : 0));
+    end
+    wait_samples(FFE_SAMPLES);
+    set_bucket(4);
+    wait_samples(256);
+    set_bucket(-1);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | ADAPT);
+    wait_config_settled();
+    wait_model(cycle);
+
+    for (int p = 0; p < 4; p++) begin
+      real unadapted;
+      real adapted;
+      unadapted = error_power_of(p, 3);
+      adapted = error_power_of(p, 4);
+      read_ffe_taps(p, ffe_taps);
+      read_dfe_taps(p, dfe_taps);
+      ideal_taps(p, ffe_ideal, dfe_ideal);
+      $display("pair %0d on postcursors: error power %0.1f before adaptation, %0.1f after %0d samples (%0.1f dB); symbol errors %0d of %0d before, %0d of %0d after",
+               p, unadapted, adapted, FFE_SAMPLES, 10.0 * $log10(unadapted / adapted), symbol_errors[p][3], symbol_samples[p][3],
+               symbol_errors[p][4], symbol_samples[p][4]);
+      $display("pair %0d FFE taps %0d %0d %0d %0d %0d %0d %0d %0d, expected %0d %0d %0d %0d %0d %0d %0d %0d", p,
+               ffe_taps[0], ffe_taps[1], ffe_taps[2], ffe_taps[3], ffe_taps[4], ffe_taps[5], ffe_taps[6], ffe_taps[7],
+               ffe_ideal[0], ffe_ideal[1], ffe_ideal[2], ffe_ideal[3], ffe_ideal[4], ffe_ideal[5], ffe_ideal[6], ffe_ideal[7]);
+      if (FINAL)
+        $display("pair %0d DFE taps %0d %0d %0d %0d, expected %0d %0d %0d %0d", p, dfe_taps[0], dfe_taps[1], dfe_taps[2],
+                 dfe_taps[3], dfe_ideal[0], dfe_ideal[1], dfe_ideal[2], dfe_ideal[3]);
+      if (!(adapted * 4.0 < unadapted)) fail($sformatf("pair %0d: error power fell by less than a factor of 4", p));
+      for (int i = 0; i < 8; i++) begin
+        if (FINAL && i >= 1 && i <= 4) begin
+          if (ffe_taps[i] != held[p][i]) fail($sformatf("pair %0d: FFE%0d moved from %0d to %0d while the DFE adapted", p, i,
+                                                         held[p][i], ffe_taps[i]));
+        end else if (ffe_taps[i] - ffe_ideal[i] > 320 || ffe_ideal[i] - ffe_taps[i] > 320) begin
+          fail($sformatf("pair %0d: FFE%0d is %0d, more than 320 from %0d", p, i, ffe_taps[i], ffe_ideal[i]));
+        end
+      end
+      for (int j = 0; j < 4; j++)
+        if (dfe_taps[j] - dfe_ideal[j] > 320 || dfe_ideal[j] - dfe_taps[j] > 320)
+          fail($sformatf("pair %0d: DFE%0d is %0d, more than 320 from %0d", p, j + 1, dfe_taps[j], dfe_ideal[j]));
+    end
   endtask
 
   // core reset alone, after one and after two ring writes, with a write during the reset
@@ -1290,7 +1471,9 @@ module urx_tb;
     @(negedge clk);
     @(negedge ring_clk);
     check_register(STATUS_ADDRESS, NOT_READY, ring_cycle + 1);
+    check_register(pair_address(2, DFE1 + 1), NOT_READY);
     wait_core_ready();
+    check_register(pair_address(2, DFE1 + 1));
     check_register(STATUS_ADDRESS);
     check_register(pair_address(0, FFE0 + 1));
     check_register(pair_address(0, FFE0));
@@ -1538,7 +1721,8 @@ module urx_tb;
     for (int offset = 0; offset < 32; offset++) begin
       write_at_offset(pair_address(0, CONTROL), (offset % 2 == 0) ? ADAPT | TRAIN : ENABLE | ADAPT | TRAIN, offset);
       write_at_offset(pair_address(1, DELAY), (offset % 2 == 0) ? 32'd440 : 32'd400, offset);
-      write_at_offset(pair_address(2, CONTROL), (offset % 2 == 0) ? ENABLE | FFE_ADAPT : ENABLE, offset);
+      write_at_offset(pair_address(1, FFE0 + offset % 8), (offset % 2 == 0) ? 32'h0000_0c00 : 32'h0000_0000, offset);
+      write_at_offset(pair_address(2, CONTROL), (offset % 2 == 0) ? ENABLE | FFE_ADAPT | (FINAL ? DFE_ADAPT : 0) : ENABLE, offset);
       pair3 = pair3_states[(2 * offset) % 4];
       write_at_offset(pair_address(3, CONTROL), pair3, offset);
       pair3 = pair3_states[(2 * offset + 1) % 4];
@@ -1549,7 +1733,10 @@ module urx_tb;
       wait_config_settled();
       wait_model(cycle);
       resolve_coefficients(3, 4);
-      if (offset % 2 == 1) resolve_ffe(2, 4);
+      if (offset % 2 == 1) begin
+        resolve_ffe(2, 4);
+        resolve_dfe(2, 4);
+      end
       write_register(pair_address(3, CONTROL), pair3);
       $display("offset %2d: model copies per pair %0d %0d %0d %0d", offset, candidates[0].size(), candidates[1].size(),
                candidates[2].size(), candidates[3].size());
@@ -1561,6 +1748,11 @@ module urx_tb;
       sample_coefficients(p, 1);
       resolve_coefficients(p, 6);
       resolve_ffe(p, 4);
+    end
+    if (FINAL) begin
+      int taps[4];
+      read_dfe_taps(2, taps);
+      $display("pair 2 DFE taps after the offsets: %0d %0d %0d %0d", taps[0], taps[1], taps[2], taps[3]);
     end
   endtask
 
@@ -1767,6 +1959,8 @@ module urx_tb;
     check_register(STATUS_ADDRESS, NOT_READY);
     check_register(pair_address(1, ACTIVE), NOT_READY);
     check_register(pair_address(1, FFE0), NOT_READY);
+    check_register(pair_address(1, DFE1), NOT_READY);
+    write_register(pair_address(2, DFE1 + 3), 32'h0000_0400, NOT_READY);
     write_register(coef_address(1, 0, 5), 32'h1, NOT_READY);
     write_register(SCRATCH_ADDRESS, 32'h0000_abcd);
     check_core_ready(0);
@@ -1777,6 +1971,7 @@ module urx_tb;
     check_register(coef_address(1, 0, 5), NOT_READY, ring_cycle + 1);
     check_register(pair_address(1, FFE0), NOT_READY);
     wait_core_ready();
+    check_register(pair_address(2, DFE1 + 3));
     check_register(coef_address(1, 0, 5));
     check_register(coef_address(1, 0, 0));
     check_register(pair_address(1, FFE0));
@@ -1811,21 +2006,15 @@ module urx_tb;
     for (int p = 0; p < 4; p++) configure_pair(p, delays[p], 32'h0000_0606 | (32'(p) << 16), control_value);
   endtask
 
-  task automatic read_dfe_taps(input int p, output int taps[4]);
-    logic [31:0] data;
-    for (int j = 0; j < 4; j++) begin
-      read_register(dfe_address(p, j), data);
-      taps[j] = int'($signed(data[15:0]));
-    end
-  endtask
 
-  function automatic real error_power_of(int p, int b);
-    return (error_samples[p][b] > 0) ? error_power[p][b] / error_samples[p][b] : -1.0;
-  endfunction
+  localparam int SLOW_SAMPLES = 2000;
 
-  // postcursor ISI that only the DFE can remove, with the FFE fixed
+  // Postcursor ISI that only the DFE can remove, with the FFE fixed: convergence at dfe_step 0 to 3,
+  // then from zero taps at dfe_step 6, 7, 8 and 10, where steps of e L / 2^t are mostly far below
+  // one tap unit and move the taps only through the fraction bits.
   task automatic test_dfe_isi();
     int delays[4] = '{100, 300, 600, 900};
+    int slow_steps[4] = '{6, 7, 8, 10};
     int taps[4];
     dfe_start(delays, ENABLE);
     wait_samples(40);
@@ -1837,10 +2026,9 @@ module urx_tb;
     set_bucket(1);
     wait_samples(256);
     set_bucket(-1);
-    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE);
-    wait_config_settled();
     wait_model(cycle);
 
+    // read while the taps still adapt
     for (int p = 0; p < 4; p++) begin
       real unadapted;
       real adapted;
@@ -1855,8 +2043,39 @@ module urx_tb;
                int'(postcursor[p][3] * 32768.0));
       if (!(adapted * 10.0 < unadapted)) fail($sformatf("pair %0d: error power fell by less than a factor of 10", p));
       for (int j = 0; j < 4; j++)
-        if (taps[j] - postcursor[p][j] * 32768.0 > 200.0 || postcursor[p][j] * 32768.0 - taps[j] > 200.0)
-          fail($sformatf("pair %0d: tap b%0d is %0d, more than 200 from the channel's postcursor", p, j + 1, taps[j]));
+        if (taps[j] - postcursor[p][j] * 32768.0 > 100.0 || postcursor[p][j] * 32768.0 - taps[j] > 100.0)
+          fail($sformatf("pair %0d: tap b%0d is %0d, more than 100 from the channel's postcursor", p, j + 1, taps[j]));
+    end
+
+    // small steps from zero taps
+    for (int p = 0; p < 4; p++) begin
+      write_register(pair_address(p, CONTROL), ENABLE);
+      write_register(pair_address(p, STEP), 32'h0000_0606 | (32'(slow_steps[p]) << 16));
+    end
+    wait_config_settled();
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) write_register(dfe_address(p, j), 32'h0);
+    wait_samples(2);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | DFE_ADAPT);
+    wait_samples(SLOW_SAMPLES);
+    for (int p = 0; p < 4; p++) begin
+      real expected;
+      expected = 1.0 - $exp(-SLOW_SAMPLES * 85.0 / real'(longint'(1) << (slow_steps[p] + 12)));
+      read_dfe_taps(p, taps);
+      $display("pair %0d dfe_step %0d after %0d samples: taps %0d %0d %0d %0d, fraction of the postcursor %0.3f %0.3f %0.3f %0.3f, expected %0.3f",
+               p, slow_steps[p], SLOW_SAMPLES, taps[0], taps[1], taps[2], taps[3], taps[0] / (postcursor[p][0] * 32768.0),
+               taps[1] / (postcursor[p][1] * 32768.0), taps[2] / (postcursor[p][2] * 32768.0),
+               taps[3] / (postcursor[p][3] * 32768.0), expected);
+      for (int j = 0; j < 4; j++) begin
+        real target;
+        real moved;
+        target = postcursor[p][j] * 32768.0;
+        if (target < 480.0 && target > -480.0) continue;
+        moved = taps[j] / target;
+        if (moved < 0.7 * expected || moved > 1.3 * expected)
+          fail($sformatf("pair %0d: tap b%0d moved %0.3f of the way at dfe_step %0d, expected %0.3f", p, j + 1, moved,
+                         slow_steps[p], expected));
+      end
     end
   endtask
 
@@ -1932,13 +2151,22 @@ module urx_tb;
     if (differed == 0) fail("written DFE taps did not change any decision");
   endtask
 
-  // taps driven into both limits at the largest step, held by the smallest step, and written at the limits
+  localparam int SILENT_SAMPLES = 1500;
+  localparam int LIVE_SAMPLES = 1500;
+
+  // taps driven into both limits at the largest step, moved by the smallest step, and written at
+  // and beyond the limits
   task automatic test_dfe_limits();
     int delays[4] = '{120, 480, 840, 1200};
     logic [31:0] preset[4][4] = '{'{32'h0, 32'h0, 32'h0, 32'h0}, '{32'h0, 32'h0, 32'h0, 32'h0},
                                   '{32'h0000_7fff, 32'hffff_8000, 32'hab12_1234, 32'h0000_fa99},
-                                  '{32'h0000_7ff0, 32'h0000_8010, 32'h0000_4000, 32'h0000_c000}};
+                                  '{32'h0000_3ff0, 32'h0000_c010, 32'h0000_2000, 32'h0000_e000}};
+    // reads of pair 2's presets: saturated to the tap range, bits 31:16 ignored
+    logic [31:0] stored[4] = '{32'h0000_3fff, 32'hffff_c000, 32'h0000_1234, 32'hffff_fa99};
     int steps[4] = '{0, 0, 15, 0};
+    int taps[4];
+    int moved;
+    logic [31:0] data;
     postcursor_channel(delays);
     signal.far_pattern[0] = 1;
     signal.far_pattern[1] = 2;
@@ -1954,7 +2182,9 @@ module urx_tb;
     for (int p = 0; p < 4; p++) begin
       for (int j = 0; j < 4; j++) begin
         write_register(dfe_address(p, j), preset[p][j]);
-        check_register(dfe_address(p, j));
+        read_register(dfe_address(p, j), data);
+        if (p == 2 && data != stored[j])
+          fail($sformatf("DFE%0d written 0x%08x reads 0x%08x, expected 0x%08x", j + 1, preset[p][j], data, stored[j]));
       end
       configure_pair(p, delays[p], 32'h0000_0606 | (32'(steps[p]) << 16), ENABLE | DFE_ADAPT);
     end
@@ -1966,16 +2196,24 @@ module urx_tb;
     wait_model(cycle);
     for (int p = 0; p < 4; p++)
       $display("pair %0d dfe_step %0d: taps %0d %0d %0d %0d, updates clipped %0d at the top and %0d at the bottom", p,
-               steps[p], candidates[p][0].dfe[0], candidates[p][0].dfe[1], candidates[p][0].dfe[2],
-               candidates[p][0].dfe[3], candidates[p][0].dfe_clipped_high, candidates[p][0].dfe_clipped_low);
+               steps[p], candidates[p][0].dfe_tap(0), candidates[p][0].dfe_tap(1), candidates[p][0].dfe_tap(2),
+               candidates[p][0].dfe_tap(3), candidates[p][0].dfe_clipped_high, candidates[p][0].dfe_clipped_low);
+    // dfe_step 15 moves a tap by e L / 2^19, at most 0.12 of a unit per sample
+    moved = 0;
     for (int j = 0; j < 4; j++) begin
-      if (candidates[0][0].dfe[j] != 32767) fail($sformatf("pair 0: tap b%0d did not reach the top limit", j + 1));
-      if (candidates[1][0].dfe[j] != ((j % 2 == 0) ? -32768 : 32767))
+      int written;
+      if (candidates[0][0].dfe_tap(j) != DFE_TAP_MAX) fail($sformatf("pair 0: tap b%0d did not reach the top limit", j + 1));
+      if (candidates[1][0].dfe_tap(j) != ((j % 2 == 0) ? DFE_TAP_MIN : DFE_TAP_MAX))
         fail($sformatf("pair 1: tap b%0d did not reach its limit", j + 1));
-      if (candidates[2][0].dfe[j] != int'($signed(preset[2][j][15:0])))
-        fail($sformatf("pair 2: tap b%0d moved with dfe_step 15", j + 1));
+      written = int'($signed(stored[j]));
+      if (candidates[2][0].dfe_tap(j) != written) moved++;
+      if (candidates[2][0].dfe_tap(j) > written + 15 || candidates[2][0].dfe_tap(j) < written - 15)
+        fail($sformatf("pair 2: tap b%0d moved from %0d to %0d with dfe_step 15", j + 1, written, candidates[2][0].dfe_tap(j)));
     end
-    if (candidates[3][0].dfe[0] > 31000 || candidates[3][0].dfe[1] < -31000)
+    if (moved == 0) fail("pair 2: no tap moved with dfe_step 15");
+    if (candidates[0][0].dfe_clipped_high == 0 || candidates[1][0].dfe_clipped_low == 0)
+      fail("pairs 0 and 1: no update was clipped at the limits");
+    if (candidates[3][0].dfe_tap(0) > 15500 || candidates[3][0].dfe_tap(1) < -15500)
       fail("pair 3: taps preset near the limits did not move away with the largest step");
 
     // taps at the limits adapt back with ordinary traffic
@@ -1994,8 +2232,56 @@ module urx_tb;
     wait_model(cycle);
     for (int p = 0; p < 2; p++)
       for (int j = 0; j < 4; j++)
-        if (candidates[p][0].dfe[j] == 32767 || candidates[p][0].dfe[j] == -32768)
+        if (candidates[p][0].dfe_tap(j) == DFE_TAP_MAX || candidates[p][0].dfe_tap(j) == DFE_TAP_MIN)
           fail($sformatf("pair %0d: tap b%0d stayed at its limit with ordinary traffic", p, j + 1));
+
+    // Silence with the DFE adapting at dfe_step 0 and 8 ADC codes of noise, then live data again.
+    // The taps run off while the far end is silent. Pairs 0 and 1 then take the software order
+    // for a lost link (adaptation off, taps zeroed, adaptation on once the far end is up) and must
+    // converge as from a start. Pairs 2 and 3 adapt on through the return of the data, where only
+    // the tap bound is promised.
+    for (int p = 0; p < 4; p++) begin
+      write_register(pair_address(p, STEP), 32'h0000_0606);
+      write_register(pair_address(p, CONTROL), ENABLE | DFE_ADAPT);
+    end
+    wait_config_settled();
+    signal.far_enable = 0;
+    signal.noise_rms = 8.0;
+    wait_samples(SILENT_SAMPLES);
+    for (int p = 0; p < 4; p++) begin
+      read_dfe_taps(p, taps);
+      $display("pair %0d after %0d silent samples: taps %0d %0d %0d %0d", p, SILENT_SAMPLES, taps[0], taps[1], taps[2], taps[3]);
+      if (taps[0] < 4096 && taps[0] > -4096 && taps[1] < 4096 && taps[1] > -4096)
+        fail($sformatf("pair %0d: b1 and b2 stayed below 4096 with the far end silent", p));
+    end
+    for (int p = 0; p < 2; p++) write_register(pair_address(p, CONTROL), ENABLE);
+    wait_config_settled();
+    for (int p = 0; p < 2; p++)
+      for (int j = 0; j < 4; j++) write_register(dfe_address(p, j), 32'h0);
+    clear_measurements();
+    signal.far_enable = 1;
+    signal.noise_rms = 0.5;
+    wait_samples(8);
+    for (int p = 0; p < 2; p++) write_register(pair_address(p, CONTROL), ENABLE | DFE_ADAPT);
+    set_bucket(0);
+    wait_samples(LIVE_SAMPLES - 256);
+    set_bucket(1);
+    wait_samples(256);
+    set_bucket(-1);
+    wait_model(cycle);
+    for (int p = 0; p < 4; p++) begin
+      read_dfe_taps(p, taps);
+      $display("pair %0d with live data: taps %0d %0d %0d %0d; symbol errors %0d of %0d while recovering, %0d of the last %0d",
+               p, taps[0], taps[1], taps[2], taps[3], symbol_errors[p][0], symbol_samples[p][0], symbol_errors[p][1],
+               symbol_samples[p][1]);
+      if (p >= 2) continue;
+      if (symbol_errors[p][1] * 100 > symbol_samples[p][1])
+        fail($sformatf("pair %0d: more than 1%% symbol errors after %0d samples of live data", p, LIVE_SAMPLES));
+      for (int j = 0; j < 4; j++)
+        if (taps[j] - postcursor[p][j] * 32768.0 > 100.0 || postcursor[p][j] * 32768.0 - taps[j] > 100.0)
+          fail($sformatf("pair %0d: tap b%0d is %0d after live data, more than 100 from the channel's postcursor", p, j + 1,
+                         taps[j]));
+    end
   endtask
 
   // halt, lock loss, discarded sample, ring reset and core reset in mid-traffic
@@ -2003,6 +2289,7 @@ module urx_tb;
     int delays[4] = '{200, 400, 700, 1000};
     logic [31:0] preset[4] = '{32'h0000_1800, 32'h0000_f000, 32'h0000_0c00, 32'h0000_f800};
     longint accept_from;
+    int taps[4];
     dfe_start(delays, ENABLE | DFE_ADAPT);
     wait_samples(300);
 
@@ -2012,21 +2299,25 @@ module urx_tb;
     wait_samples(8);
     write_register(pair_address(0, CONTROL), DFE_ADAPT);
     wait_config_settled();
-    check_register(dfe_address(0, 0), BUSY);
+    check_register(dfe_address(0, 0));
+    write_register(dfe_address(0, 0), 32'h0000_0100, BUSY);
     wait_samples(48);
     write_register(pair_address(0, CONTROL), 32'h0);
     wait_config_settled();
     for (int j = 0; j < 4; j++) check_register(dfe_address(0, j));
     write_register(pair_address(0, CONTROL), ENABLE | DFE_ADAPT);
 
-    // lock loss, then a sample discarded 4 cycles after another
+    // Lock loss, then a sample discarded 4 cycles after another. The sample before the stray one
+    // keeps its DFE update, which the tap reads that follow see.
     drop_place = (nominal_place + 3) % 16;
     wait_samples(40);
     check_register(STATUS_ADDRESS);
     write_register(STATUS_ADDRESS, 32'h70);
     extra_place = (nominal_place + 3) % 16;
     extra_offset = 4;
-    wait_samples(40);
+    wait_samples(4);
+    for (int p = 0; p < 4; p++) read_dfe_taps(p, taps);
+    wait_samples(36);
     check_register(STATUS_ADDRESS);
     write_register(STATUS_ADDRESS, 32'h70);
 
@@ -2055,7 +2346,9 @@ module urx_tb;
     end
 
     // Core reset with the ADC stopping at the reset edge. Taps written before the samples resume
-    // meet a history of code 0 in the second sample after it.
+    // take no part in the first sample, whose feedback is zero, and meet a history of code 0 in the
+    // second. On pairs 0 and 1 they add up to a whole level, so feedback in the first sample would
+    // move its decision.
     for (int p = 0; p < 4; p++) configure_pair(p, delays[p], 32'h0001_0606, ENABLE | DFE_ADAPT);
     wait_samples(48);
     quiet_from = cycle;
@@ -2068,7 +2361,11 @@ module urx_tb;
     wait_config_settled();
     for (int p = 0; p < 4; p++)
       for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
-    for (int p = 0; p < 4; p++)
+    for (int j = 0; j < 4; j++) begin
+      write_register(dfe_address(0, j), 32'h0000_3fff);
+      write_register(dfe_address(1, j), 32'h0000_c000);
+    end
+    for (int p = 2; p < 4; p++)
       for (int j = 0; j < 4; j++) write_register(dfe_address(p, j), preset[(p + j + 1) % 4]);
     quiet_to = cycle + 2;
     wait_samples(64);
@@ -2091,10 +2388,23 @@ module urx_tb;
     longint c;
     dfe_start(delays, ENABLE | DFE_ADAPT);
     wait_samples(100);
+
+    // Reads are answered while the taps adapt, each against the model at every edge at which it
+    // may have been served. Writes are refused, with train set as well.
     for (int p = 0; p < 4; p++) begin
-      check_register(dfe_address(p, p), BUSY);
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
       write_register(dfe_address(p, 3 - p), 32'h0000_1111, BUSY);
     end
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | TRAIN | DFE_ADAPT);
+    wait_config_settled();
+    for (int p = 0; p < 4; p++) begin
+      write_register(dfe_address(p, p), 32'h0000_2222, BUSY);
+      check_register(dfe_address(p, p));
+    end
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | DFE_ADAPT);
+    wait_samples(40);
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
 
     for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE);
     wait_config_settled();
