@@ -41,3 +41,17 @@ ci-function:
 
 ci-early: $(BUILD)/global_place.odb
 	signoff run signoff/urx_base.toml --early $(BUILD)/global_place.odb --out $(CI_OUT)/early
+
+# Pin order of the placed base, and the final revision's placement against the base's. The
+# comparison covers the SRAMs, outline and pins; it runs once on bad copies that it must reject.
+BASE_BUILD ?= build/urx_base
+
+.PHONY: pin-order check-compare test-compare-check
+pin-order: $(BASE_BUILD)/detail_place.odb
+	DB=$< OUT=doc/pin_order.rst $(OPENROAD) scripts/pin_order.tcl
+
+check-compare: $(BASE_BUILD)/detail_place.odb $(BUILD)/detail_place.odb
+	BASE_DB=$(BASE_BUILD)/detail_place.odb FINAL_DB=$(BUILD)/detail_place.odb $(OPENROAD) scripts/compare_floorplans.tcl
+
+test-compare-check: $(BASE_BUILD)/detail_place.odb
+	tests/cases/compare_bad.sh $(BASE_BUILD)/detail_place.odb $(CHECKS)/compare_bad
