@@ -158,3 +158,6 @@ clean:
 
 # Own checks and CI
 include checks.mk
+
+# Hand-off views of the final database
+include handoff.mk
