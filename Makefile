@@ -1,13 +1,15 @@
 # Jeanel-URX implementation flow
 
-BUILD ?= build/urx_base
+# Revision: base, or final with the DFE (preprocessor name URX_FINAL)
+REVISION ?= base
+BUILD ?= build/urx_$(REVISION)
 THREADS ?= 4
 ROUTE_THREADS ?= 8
 
 # Design
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 CANCEL_MULTS ?= 3
-DEFINES ?=
+DEFINES ?= $(if $(filter final,$(REVISION)),URX_FINAL)
 SDC_FILES ?= constraints/urx_func.sdc
 
 # Floorplan: the plan's utilization sets the core unless the outline is given. The outline is
@@ -40,7 +42,7 @@ export BUILD THREADS RTL_FILES CANCEL_MULTS DEFINES SDC_FILES UTILIZATION HISTOR
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts route eco gds signoff flow-ci check-floorplan test-floorplan-check images clean FORCE
+.PHONY: all synth floorplan place cts route eco gds signoff signoff-revision flow-ci check-floorplan test-floorplan-check images clean FORCE
 all: gds
 
 synth: $(BUILD)/synth.v
@@ -52,9 +54,15 @@ eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 # Everything from the RTL, then the sign-off run on the result and the project's own checks
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
-	signoff run signoff/urx_base.toml -D build=$(BUILD)
+# Both revisions, the base first, since the final revision is compared with its placement
+signoff:
+	$(MAKE) signoff-revision REVISION=base
+	$(MAKE) signoff-revision REVISION=final
+
+signoff-revision: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
+	signoff run signoff/urx_$(REVISION).toml -D build=$(BUILD)
 	$(MAKE) check-xprop check-xprop-netlist check-scan test-xprop-check test-xprop-check-final test-scan-check
+	$(if $(filter final,$(REVISION)),$(MAKE) check-compare)
 
 # CI: the flow through global placement, held to the floorplan targets
 flow-ci: check-floorplan test-floorplan-check

@@ -11,6 +11,13 @@ synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# The final revision closes in the base revision's outline with its pin positions and order;
+# the SRAMs' names and places are compared by scripts/compare_floorplans.tcl
+[frozen]
+start = "build/urx_base/detail_place.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "the final drop must close in the base outline with the same pin positions and ring map, so die, core and pin shapes and order are held to the base revision's placed database"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/urx_func.sdc"]
