@@ -17,6 +17,13 @@ read_slang --top urx -G CANCEL_MULTS=$::env(CANCEL_MULTS) {*}$defines --keep-hie
   {*}$::env(RTL_FILES)
 hierarchy -check -top urx
 
+# Each canceller registers the pass schedule at its own channel's mouth. The four copies are
+# alike, and flattening would merge them into one register that drives all four channels
+# (sign-off found u_cancel0's pass_set driving u_cancel2), so they are kept apart.
+yosys proc
+yosys setattr -set keep 1 {urx_canceller*/w:pass_start} {urx_canceller*/w:pass_set} %u {urx_canceller*/w:pass_base} %u \
+  {urx_canceller*/w:pass_full} %u %ci1 {urx_canceller*/t:$*ff} %i
+
 # Generic synthesis, flat, with Booth multipliers and parallel-prefix adders
 synth -top urx -flatten -booth -extra-map +/choices/kogge-stone.v -run :fine
 synth -top urx -flatten -booth -extra-map +/choices/kogge-stone.v -run fine:check
