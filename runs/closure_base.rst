@@ -1,0 +1,315 @@
+Closure of the base revision
+============================
+
+This record follows the base revision from the first whole sign-off run
+(run B of runs/routed_base.rst, SIGNOFF OPEN) towards sign-off, one class of
+miss at a time.
+
+The flow's parasitics against sign-off's
+-----------------------------------------
+
+On run B's routed database the flow's own timing read -1.028 ns at the slow
+corner and sign-off read -1.672 ns, so every repair aimed at the wrong
+figure. The cause was found by timing the same database in the flow's own
+session (both corners loaded, the functional constraints, scan held off)
+with three sets of parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - setup, slow (ns)
+     - TNS (ns)
+     - hold, fast (ns)
+   * - the flow's extraction
+     - -1.028
+     - -16.55
+     - -0.058
+   * - the flow's extraction without the platform's via resistances
+     - -1.028
+     - -16.55
+     - -0.058
+   * - sign-off's SPEF of each corner
+     - -1.672
+     - -76.95
+     - -0.047
+   * - sign-off's own run
+     - -1.672
+     - -76.95
+     - -0.047
+
+The timer and the constraints therefore agree exactly, and the whole
+difference lies in the parasitics. Sign-off extracts once with the same
+rules and writes each corner's SPEF with its own capacitance unit::
+
+   slow_1p08V_125C.spef:*C_UNIT 1.12 PF
+   typ_1p20V_25C.spef:*C_UNIT 1 PF
+   fast_1p32V_m40C.spef:*C_UNIT 0.88 PF
+
+so every capacitance is 12% higher at the slow corner and 12% lower at the
+fast one. The flow now does the same (``flow/rc.tcl``): its wire estimates
+take the platform's layer values with the capacitance scaled by 1.12 and
+0.88 per corner and the technology LEF's via resistances (20 ohm a cut, where
+the platform's estimate takes 2), and the extracted SPEF is read at each
+corner with its capacitance unit set to the corner's scale. On run B's
+routed database the flow's ECO session then reads -1.672 ns, TNS -97.89 ns
+over both corners' endpoints, hold -0.047 ns, 279 slew and 4 capacitance
+violations, the figures of sign-off's run.
+
+Setup: the pass schedule
+------------------------
+
+Sign-off's failing endpoints at the slow corner on run B, grouped by start
+and end (worst slack of each group, 309 endpoints in all)::
+
+   -1.672  pass_set -> u_cancelN.read_word          (4 groups, one per canceller)
+   -0.771  active_delay -> u_historyN.u_current.next_word
+   -0.579  u_receive1.tap_base -> u_receive1.tap
+   -0.497  u_status_sync.command_address -> u_status_sync.answer_rdata
+   -0.424  pass_set -> u_cancel0.next_delay
+   -0.402  u_cancel3.u_spine.acc_sum -> u_cancel3.est_hold
+   -0.385  u_cancel1.cancel_enable -> u_history1.u_previous.next_word
+   -0.382  u_receive3.delta -> u_receive3.tap
+   -0.308  u_cancel2.u_spine.update_error -> u_cancel2.u_spine.scaled
+
+The first two groups are broadcasts from the spine into the channels and
+were fixed in the RTL (review case C1): the sample timing now issues each pass
+a cycle before its start, each canceller starts it from its own register
+stage, and the history streams form the window start in the issue cycle. The
+other groups start and end inside one unit. Read on run B's routed database
+in the flow with sign-off's parasitics, they lose 0.25 to 0.32 ns to clock
+skew (the status path launches at 2.729 ns and captures at 2.408 ns, the
+estimate path 2.740 and 2.492 ns) and the rest to long carry chains and to
+hold buffers on setup paths (a 0.635 ns delay cell after
+``command_address``).
+
+Run C (``build/urx_base``, RTL of commit 91c9a43, flow of commit 6e662ce)
+is the first run with the register stage and with the corner-scaled
+parasitics. At global route, before and after its repairs (functional mode)::
+
+   routed: worst slack -1.080 ns, total -38.78 ns, hold -0.172 ns
+   repaired: worst slack -0.337 ns, total -3.80 ns, hold -0.114 ns
+
+The pass schedule no longer appears among the failing paths. What is left is
+the canceller spine's update scaling (``update_error``, ``update_negated``
+and ``update_minus4`` to ``scaled``), a ripple of about fifteen AOI and OAI
+stages after the product's two rows are added.
+
+The ECO stage
+-------------
+
+The ECO stage repairs on the extracted parasitics of the routed database,
+legalizes only new and resized cells, and routes again only what changed. Its
+earlier forms failed in two ways (runs/routed_base.rst), and both causes were
+found on run B's routed database (``build/eco_test``):
+
+- The incremental form made the detailed router start at 87,370 violations.
+  After ``global_route -end_incremental`` every net carries guides, not only
+  the touched ones, and the detailed router routes every net that has guides
+  again, over the wires that still stand. With the same repairs (301 cells
+  added, 48,222 locked, 806 nets touched) the first pass of that form was at
+  24,577 violations after 30% of the die. With the guides of the untouched
+  nets cleared, the router took only the 806 nets: 4,714 violations after
+  its first pass (2 minutes 20 seconds), then 643, 495, 235, 206 and 203.
+- What it left (194 after ten iterations, 182 of them Metal2 shorts) are new
+  routes against standing wires, most of them at the pins of new cells. The
+  router cannot move a wire of a net without guides, so the stage now routes
+  in rounds: the nets of every violation left lose their wires and get their
+  saved guides back (177 nets after the first round).
+- The second form, which destroyed every wire and routed the whole design
+  again, reached no violation, but ``repair_antennas`` then aborted. That
+  form is gone; the stage's antenna pass now runs on a database whose nets
+  have no guides left, after the routing rounds.
+
+The repairs themselves now see sign-off's figures. On run B they took the
+slow-corner setup from -1.672 to -0.018 ns and hold from -0.047 to +0.050 ns,
+and left 57 slew and 4 capacitance violations, since the repairs that follow
+``repair_design`` undo part of it and the SRAM outputs are not buffered
+there.
+
+Cells and area by kind
+----------------------
+
+Cell count and area by kind (``scripts/cell_kinds.tcl``, which sorts cells
+by the names that each step gives them; resized cells keep their kind). Run B
+is the routed database of runs/routed_base.rst; run C after synthesis, after
+placement repair (``resize``), after the tree and repair (``cts``), after
+global-route repair and after detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - run B routed
+     - C synthesis
+     - C placement
+     - C tree
+     - C routed
+   * - logic
+     - 28,895 / 307,913
+     - 28,813 / 296,750
+     - 28,805 / 307,820
+     - 28,805 / 307,913
+     - 28,926 / 309,141
+   * - registers
+     - 7,475 / 482,768
+     - 7,651 / 486,000
+     - 7,651 / 494,694
+     - 7,651 / 494,694
+     - 7,651 / 494,703
+   * - clock gates
+     - 134 / 4,133
+     - 134 / 4,130
+     - 134 / 4,133
+     - 648 / 19,987
+     - 648 / 19,987
+   * - clock-tree buffers
+     - 2,707 / 68,584
+     - 0
+     - 0
+     - 1,205 / 20,898
+     - 1,205 / 20,898
+   * - buffers of repair_design
+     - 6,623 / 105,152
+     - 0
+     - 6,869 / 109,973
+     - 7,020 / 111,281
+     - 7,011 / 111,386
+   * - buffers of setup repair
+     - 26 / 191
+     - 0
+     - 0
+     - 8 / 76
+     - 118 / 960
+   * - hold buffers
+     - 895 / 14,615
+     - 0
+     - 0
+     - 544 / 8,883
+     - 851 / 13,955
+   * - channel-mouth buffers
+     - 327 / 6,938
+     - 0
+     - 332 / 7,122
+     - 332 / 7,122
+     - 332 / 7,122
+   * - port buffers
+     - 129 / 1,546
+     - 0
+     - 129 / 1,531
+     - 129 / 1,531
+     - 129 / 1,531
+   * - ties
+     - 748 / 5,429
+     - 2 / 15
+     - 748 / 5,429
+     - 748 / 5,429
+     - 748 / 5,429
+   * - antenna diodes
+     - 344 / 1,872
+     - 0
+     - 0
+     - 0
+     - 337 / 1,834
+   * - standard cells in all
+     - 48,303 / 999,141
+     - 36,600 / 786,895
+     - 44,668 / 930,702
+     - 47,090 / 977,815
+     - 47,956 / 986,947
+
+Each entry is cells / um2. Synthesis counts its buffers and inverters with
+the logic. Cloning the clock gates took the clock (gates and tree) from
+72,717 um2 in run B to 40,885 um2 in run C, and the hold buffers fell from
+895 to 851. The largest item that serves no limit of its own is the gain
+buffering of ``repair_design`` at placement (6,869 buffers, 109,973 um2),
+which keeps the fanout trees of the broadcasts short. It was not cut in this
+pass: without it the worst placement path was about 4 ns longer
+(runs/placement_repair_order.rst).
+
+Clock structure
+---------------
+
+Run B's tree (the builder's own, with the clock gates as sinks of a separate
+tree and a subtree under each gate) put 91 delay buffers at the root of the
+register tree to match the deepest gated branch: registers at 2.08 to 2.76 ns
+at the slow corner (mean 2.36, placement parasitics), 1,792 clock buffers,
+and root buffers with fanout 16 under the receive units' ``residual_clock``
+gates. Three attempts on run B's and run C's placements, each read with the
+project's clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - clock buffers
+     - gates
+     - register arrival, slow corner (ns)
+     - note
+   * - run B: builder's tree, gates with subtrees
+     - 1,792
+     - 134
+     - 2.08 to 2.76, mean 2.36
+     - 91 delay buffers at the root; fanout 16 at four gated roots
+   * - gates cloned to clusters of at most 8 registers, tree on the two
+       clock ports' nets only (run C)
+     - 1,205
+     - 648
+     - 1.91 to 3.06, mean 2.28
+     - registers up to 150 um from their gate; clock area 40,885 against
+       72,717 um2
+   * - the same, clusters also within 60 um (run D)
+     - 1,139
+     - 1,700
+     - 1.96 to 2.68, mean 2.22 (on run C's placement)
+     - no delay buffers at the root; no fanout violation
+
+None reaches the aim of under 2 ns of insertion and 0.2 ns of spread. The
+cloned gates also fail sign-off's clock slew limit: on run D's routed
+database 958 of 7,651 register clock pins see up to 192 ps at the typical
+corner against 150 ps, because sg13g2_slgcp_1, the only scan clock gate of
+the kit, drives eight registers and their wire itself. The next structure
+keeps a leaf buffer after each gate, or clusters of at most four registers,
+and is still to be tried; the trunk along the spine that the plan calls for
+has not been built.
+
+Run D and sign-off's timing on its routed database
+--------------------------------------------------
+
+Run D (``build/urx_base_d``, RTL of commit 1b49985, flow of commit 1fddd4b,
+clusters within 60 um) routed with no violation. At global route it read
+-0.768 ns before and -0.412 ns after its repairs (functional mode). Sign-off
+1.6d timed its routed database before the ECO
+(``signoff run ... --only timing``)::
+
+   fail setup/func/slow_1p08V_125C: -0.96577 ns, u_cancel0.pass_set[1]$_DFF_PN0_/Q
+        to u_cancel2.next_delay[4]$_DFF_PN0_/D; 54 of 17620 endpoints miss, by 13.02 ns in all
+   fail hold/func/slow_1p08V_125C: -0.20074 ns, u_history1.staging[21] to
+        u_history1.u_history_ram.a_wdata[21]; 17 endpoints
+   fail hold/func/fast_1p32V_m40C: -0.066771 ns, u_receive1.sample_q[1] to u_receive1.sample_q[7]/SCD
+   fail slew/func/slow_1p08V_125C: 149 pins over; worst 1.583 ns
+   fail clocks slew/func/typ_1p20V_25C: 192.15 ps, 958 of 7651 pins over
+   pass capacitance (the SRAM outputs are buffered), fanout, parasitics, corners, sdc, constrained
+
+The worst setup path shows that synthesis had merged the four cancellers'
+register stages into one (``u_cancel0.pass_set`` drives ``u_cancel2``), so
+the broadcast was back. Synthesis now keeps the four copies (commit
+a8e0ffb); no layout has been made with that netlist yet. The flow's own
+timing of the same database read -1.498 ns, at the enable pins of cloned
+clock gates, where sign-off read -0.966 ns elsewhere; that difference is not
+explained yet.
+
+The ECO stage on run D's database repaired to +0.039 ns setup and +0.050 ns
+hold in its own view (233 cells added, 716 nets touched, 33 slew violations
+left), and its routing rounds went::
+
+   round 1: 4,695 nets (touched nets and those of the cells within 2 um), 64 violations left
+   round 2: 527 nets around them, 67 left
+   round 3: 565 nets, 71 left
+   round 4: 600 nets, 75 left
+
+The violations left are Metal2 shorts, each between two nets at a pin column,
+which rerouting the nets of every cell within 3 um, and in a second form also
+every net whose guides cover the spot, did not clear. A full detailed route
+of the same placement reaches none, so the ECO stage does not give a clean
+database yet and no whole sign-off run has judged one in this pass.

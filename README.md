@@ -6,110 +6,121 @@ transmitter's own downstream PAM16 symbols from the upstream ADC samples with
 an LMS-adapted polyphase canceller (eight coefficient sets), equalizes the
 residual with an 8-tap adaptive FFE and slices it into PAM16 decisions. It
 runs on one 140 MHz core clock in IHP SG13G2 with twelve two-port 256x32 SRAMs,
-and is configured over a byte-wide register ring on a 25 MHz clock. This
-repository holds the base revision; the final revision adds a 4-tap DFE per
-pair in the same outline.
+and is configured over a byte-wide register ring on a 25 MHz clock. The
+repository holds both revisions: the base, and the final revision, which
+adds a 4-tap decision-feedback equalizer per pair in the same outline
+(preprocessor name `URX_FINAL`).
 
 ![routed design](runs/layout.png)
 
-The base revision after detailed routing (run B of runs/routed_base.rst):
-two columns of six SRAMs, the canceller channels between the coefficient
-SRAMs of each pair, the history channels in the middle of each column, and
-the spine between the columns, with Metal2 to Metal5 and the TopMetal1
-supply straps shown.
-
-## Targets and results
-
-Figures from the whole `signoff run signoff/urx_base.toml` (sign-off 1.6d)
-of run B's routed database before the ECO stage (runs/routed_base.rst): RTL
-of commit 95c49b6, flow of commit 251aefb (the flow of later commits places
-and routes the same way; they change the ECO stage and fix the outline),
-configuration of commit add8e70.
-Timing is sign-off's: extracted parasitics, 5% OCV, slow corner 1.08 V and
-125 C with 1.12 times the extracted capacitance, fast corner 1.32 V and
--40 C, in `func` and `shift`.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | setup WNS -1.672 ns at the slow corner, 309 of 15,702 endpoints, TNS -76.95 ns; +1.80 ns at typ, +2.40 ns at fast | sign-off, routed before the ECO |
-| ring clock and scan shift | 25 MHz (40 ns) | shift setup +23.38 ns at the slow corner | sign-off |
-| hold | every corner, both modes | -0.047 ns at the fast corner on 3 scan inputs, -0.023 ns at typ, -0.010 ns at slow | sign-off |
-| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles mean, every pair | bench `workload` in sign-off |
-| ADC sample to decision | 15 cycles at most | 8 cycles | bench `workload` in sign-off |
-| size | about 31,000 cells (estimate) | 36,514 after synthesis, 48,303 placed with 749 ties, the tree and repairs | sign-off (runs/sizing.rst) |
-| utilization | 52% of the core less the SRAMs, by the plan's formula | 52.0% at the floorplan, 52.6% after global placement, 66.9% after global-route repair | scripts/utilization.tcl, run B |
-| sign-off's utilisation_pct | (counts the SRAMs) | 81.3% routed | sign-off |
-| outline | 3:2 rectangle | core 1,990.56 x 1,330.56 um, die 2,005.92 x 1,345.68 um | floorplan, sign-off |
-| channel density (R4) | no channel or spine far from the rest | canceller channels 0.67, history channels 0.26 (sized for their wires), spine 0.53 after global placement; 0.83, 0.37, 0.68 after repair | scripts/utilization.tcl, run B |
-| SRAM clock advance (R8) | about 0.8 ns early at the slow corner | 0.73 to 0.84 ns (mean 0.80) after the tree | scripts/clock_report.tcl, run B |
-| clock tree | Liberty's limits, ports near the mean arrival | insertion 2.64 ns, skew 0.97 ns at the slow corner; port registers within 0.30 ns of the mean; slew 167.75 ps at typ on 2 pins against 150 ps | sign-off |
-| electrical | Liberty's and the SDC's limits | 279 pins over the 1 ns slew limit at the slow corner; 4 SRAM outputs over 64 fF; 4 clock buffers with fanout 16 against 8 | sign-off |
-| routing | Metal1 to Metal5, power on Metal5 and TopMetal1 | no overflow, no router violation, 4.50 m of wire; 1 net over the antenna ratio (221.5 against 200) | sign-off |
-| DRC and LVS | the kit's decks, no waiver | DRC clean (density not checked by sign-off), LVS clean with the SRAMs as black boxes | sign-off |
-| power | at the workload | 141.8 mW (SRAMs 67.7, clock 22.9) | sign-off, workload activity |
-| static IR drop | 3% per rail | 0.14% on VDD, 0.12% on VSS, fed over the 27 TopMetal1 pin shapes of each rail | sign-off |
-| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass: lines 99.5%, branches 98.9%, mutants 90% | sign-off |
-| SIGNOFF PASS | both revisions | SIGNOFF OPEN: antenna, slack, clocks and electrical fail, each in signoff/pending | sign-off, with `--record` (runs/signoff.csv) |
-
-The design is one flat level, so there is no separate flat timing to run.
+The base revision after detailed routing (run D of runs/closure_base.rst,
+before its ECO stage): two columns of six SRAMs, the canceller channels
+between the coefficient SRAMs of each pair, the history channels in the
+middle of each column, and the spine between the columns, with Metal2 to
+Metal5 and the TopMetal1 supply straps shown.
 
 ## Status
 
-RTL freeze: the base revision's RTL is frozen at commit 95c49b6. Later RTL
-changes need a reason from a report, the review or a failing test. Its
-outline, set by the plan's 52% utilization of the synthesized netlist:
+Neither revision is signed off. The base revision routes without violation
+and most of sign-off's checks pass on it, but setup and hold at the slow
+corner, slew, clock slew and one antenna net are open, and the ECO stage that
+should close them leaves Metal2 shorts in its routing. The final revision
+(the DFE) is specified, reviewed, implemented and passes its bench, and is
+placed in the base outline, but its DFE misses setup by about 4 ns after the
+clock tree and it has not been routed. Release 1.0 has not been declared.
 
-| item | value |
-|---|---|
-| standard-cell area of the synthesized netlist | 776,423 um2 (36,514 cells) |
-| SRAM area | 1,155,200 um2 (12 x 702.83 x 136.97 um) |
-| core | 1,990.56 x 1,330.56 um (352 rows) |
-| die | 2,005.92 x 1,345.68 um |
-| utilization by the plan's formula (cells over the core less the SRAMs) | 0.520 at the floorplan, 0.526 after global placement |
-| sign-off's utilisation_pct (counts the SRAMs) | 81.3 on the routed database |
+## Targets and results
 
-Closed: the specification and review table, the reference model and the
-bench (seven runs, with mutants and coverage under `signoff` in CI), the full
-RTL of the base revision with `CANCEL_MULTS` = 3, the constraints of both
-modes, and the flow from synthesis to GDS with scan stitching, a clock tree,
-global and detailed routing and an ECO stage. The base revision routes with
-no violation, and its GDS passes sign-off's DRC and LVS. The project's scan
-shift simulation (every chain of 1,015 or 1,016 flip-flops on clk and 369 on
-ring_clk) and four-state check pass on its routed netlist, and reject their
-bad cases.
+The base revision's timing figures are sign-off's (extracted parasitics, 5%
+OCV, slow corner 1.08 V and 125 C with 1.12 times the extracted capacitance,
+fast corner 1.32 V and -40 C with 0.88 times). Two sign-off runs are quoted:
+the whole run of run B's routed database (RTL of commit 95c49b6, flow of
+commit 251aefb; runs/routed_base.rst, runs/signoff.csv) and the timing group
+of run D's routed database before its ECO (RTL of commit 1b49985, flow of
+commit 1fddd4b; runs/closure_base.rst). No whole sign-off run has judged a
+database of the current flow.
 
-Open, and so the design is not signed off (each miss is a row of
-signoff/pending with its figure):
+| target | specification | run B, whole sign-off run | run D, sign-off's timing group |
+|---|---|---|---|
+| core clock | 140 MHz (7.142 ns) | setup -1.672 ns at the slow corner, 309 endpoints | setup -0.966 ns at the slow corner, 54 endpoints (the cancellers' register stages merged by synthesis, kept apart since commit a8e0ffb) |
+| hold | every corner, both modes | -0.047 ns at the fast corner | -0.201 ns at the slow corner, -0.067 ns at fast |
+| electrical | Liberty's and the SDC's limits | 279 slew pins, 4 SRAM outputs over 64 fF, fanout 16 at 4 clock roots | 149 slew pins; capacitance and fanout pass |
+| clock slew | 150 ps at typ | 167.75 ps on 2 pins | 192.15 ps on 958 pins (cloned clock gates) |
+| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles, bench `workload` | the same RTL figure |
+| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (also in the final revision) |
+| size | about 31,000 cells (estimate) | 36,514 after synthesis, 48,303 placed | 36,469 after synthesis (36,545 with the register stages kept) |
+| utilization | 52% at RTL freeze, near 56% for the final | 52.0% at the floorplan | base 62.3% after placement repair; final revision 70.2% (runs/closure_base.rst) |
+| outline | both revisions identical | core 1,990.56 x 1,330.56 um, die 2,005.92 x 1,345.68 um | the final revision's placement compared with the base's: same die, core, 12 SRAMs and 133 pins |
+| routing, DRC, LVS | no violation, no waiver | no router violation, DRC and LVS clean, 1 antenna net | no router violation before the ECO; the ECO leaves 64 to 75 Metal2 shorts |
+| power, IR drop | 3% per rail | 141.8 mW, 0.14% | not run |
+| function | bench, coverage, mutants, equivalence | all pass | bench passes in both revisions (base 11 of 11, final 16 of 16 items) |
+| SIGNOFF PASS | both revisions | SIGNOFF OPEN | timing only, not a whole run |
 
-- Setup at the slow corner misses by 1.67 ns, on broadcasts from the spine
-  into the canceller channels (`pass_set` to `u_cancelN.read_word`) that run
-  on weak repair buffers; 279 pins also break the 1 ns slew limit there.
-- Four SRAM outputs exceed their 64 fF pin limit, the root buffers of the
-  receive units' gated `residual_clock` trees drive 16 leaves against a
-  fanout limit of 8, two register clock pins see 168 ps of slew at typ
-  against 150, and one net breaks the antenna ratio.
-- Hold misses by up to 47 ps on three scan inputs at the fast corner.
-- The ECO stage has not given a database yet. Its repairs cleared setup,
-  hold and slew in its own view (with margins for sign-off's RC) and its full
-  reroute reached no violation, but the antenna pass after it aborted in
-  repair_antennas (runs/routed_base.rst). So the whole sign-off run read the
-  routed database before the ECO, not make's `final.odb`.
-- The IR drop is judged with every TopMetal1 pin shape as an ideal supply;
-  the chip's TopMetal2 feed is not modelled.
-- The cell count is well above the 31,000-cell estimate (runs/sizing.rst).
-- The final revision with the DFE has not been started. Its registers are
-  reserved in the map and its slot is in the receive pipeline.
+The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
+`die_area_um2` (at most 2,699,330 um2) in both revisions.
+
+## What was done in this pass
+
+- The flow's parasitics now equal sign-off's: on run B's routed database its
+  own timing reads sign-off's -1.672 ns and -0.047 ns exactly (it read -1.028
+  and -0.058 before), since sign-off scales the extracted capacitance by 1.12
+  at the slow corner and 0.88 at the fast one (runs/closure_base.rst).
+- The pass schedule reaches each canceller through the canceller's own
+  register stage (review case C1), and the FFE adapts with the correct sign
+  (C2, found by the DFE plan's review, with a bench phase that fails on the
+  old sign).
+- The clock gates are cloned per cluster of registers and the tree is built
+  on the clock ports' nets: no root delay chain, no fanout violation, and
+  40,885 um2 of clock cells against 72,717, but a wider spread and clock slew
+  misses at typ.
+- SRAM read-data pins with far loads get a buffer at the pin; the four
+  capacitance misses are gone.
+- The ECO stage repairs on sign-off's parasitics and routes only what
+  changed; its first-form failure (87,370 violations) is explained, but its
+  rounds stop at 64 to 75 Metal2 shorts.
+- The final revision: DFE specification with its review (D1 to D14), RTL,
+  model and five DFE runs, make targets for both revisions, the placement
+  comparison, the pin-order table (doc/pin_order.rst), hand-off views with a
+  read-back check (`make handoff`, `make check-handoff`), and
+  doc/integration.rst.
+
+## Open
+
+Each of the base revision's misses is a row of signoff/pending with its
+figure:
+
+- Setup at the slow corner (run D: the merged register stage, fixed in
+  synthesis but not laid out again), hold at the slow corner on the history
+  write registers, 149 slew pins, clock slew at typ on the cloned gates, and
+  one antenna net.
+- The ECO stage's routing rounds leave Metal2 shorts at pin columns; until it
+  gives a clean database, `make signoff` judges a database with shorts.
+- The clock structure misses the aim of under 2 ns of insertion and 0.2 ns of
+  spread; the trunk along the spine has not been built.
+- The flow's own timing of run D's routed database read -1.498 ns at the
+  cloned gates' enable pins where sign-off read -0.966 ns; not explained yet.
+- The final revision's DFE misses setup by 4.0 ns after the tree (its
+  accumulator path), and its cells take 12.5% more area than the base's
+  against the 8% that the requirements estimate. It has not been routed or
+  signed off.
+- A ring reset can copy the reset configuration into the core at its
+  assertion, depending on the update flag (review case D14); the interface
+  now says so.
+- The four-state check runs on the base's RTL and netlists only.
+- IR drop is judged with every TopMetal1 pin shape as an ideal supply.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make ci` | the CI run: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
-| `make place` | synthesis, floorplan, power grid, ties, global placement, scan, repair and detailed placement in `build/urx_base/` |
-| `make cts`, `make route` | on to the clock tree, then global and detailed routing with antenna repair and fill |
-| `make gds` | extraction, the ECO stage and the GDS of the final database (`final.odb`, `final.gds`) |
-| `make signoff` | every stage to GDS, then `signoff run signoff/urx_base.toml` and the project's own checks on the final netlist (hours, outside CI) |
+| `make place`, `make cts`, `make route`, `make gds` | the flow by stages into `build/urx_base/`, up to the ECO stage and the GDS of the final database |
+| `make ... REVISION=final` | the same for the final revision into `build/urx_final/` |
+| `make signoff` | every stage of both revisions to GDS, base first, then `signoff run signoff/urx_REVISION.toml` and the project's own checks on each final netlist, and the placement comparison for the final revision (hours, outside CI) |
 | `make check-xprop`, `make check-scan` | the four-state run and the scan shift simulation |
+| `make check-compare REVISION=final`, `make test-compare-check` | the final revision's SRAMs, outline and pins against the base's placement, and the check's bad cases |
+| `make pin-order` | doc/pin_order.rst from the base's placed database |
+| `make handoff`, `make check-handoff`, `make test-handoff-check` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist and SDC of each mode into `$(BUILD)/handoff/`, their read-back, and its bad cases |
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 
@@ -129,4 +140,6 @@ link to a folder elsewhere; every result rebuilds from the committed files.
 - `doc/design_review.rst`: the review cases and the test or run that covers
   each.
 - `doc/verification.rst`: the testbench runs and the project's own checks.
+- `doc/integration.rst`: what chip integration needs, and what is not signed off.
+- `doc/pin_order.rst`: every pin's edge, layer and position (generated).
 - `runs/`: the runs table and a record of each run that decided something.
