@@ -7,6 +7,21 @@ set ::clock_tree_built 1
 read_constraints
 read_corner_spef $build/detail_route.spef {slow fast}
 set block [ord::get_db_block]
+
+# The guides that the routed wires were made from
+proc saved_guides {block} {
+  set guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set saved {}
+    foreach guide [$net getGuides] {
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    dict set guides [$net getName] $saved
+  }
+  return $guides
+}
+set routed_guides [saved_guides $block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc summary {} {
@@ -14,6 +29,84 @@ proc summary {} {
   set capacitance [sta::max_capacitance_violation_count]
   return [format "worst slack %.3f ns, total %.2f ns, hold %.3f ns, slew violations %d, capacitance violations %d" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $slew $capacitance]
+}
+
+# Cells in buckets of 20 um, to find the neighbours of a box
+proc bucket_cells {block} {
+  global buckets bucket_size
+  set bucket_size [expr {20 * [$block getDbUnitsPerMicron]}]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    for {set i [expr {[$box xMin] / $bucket_size}]} {$i <= [$box xMax] / $bucket_size} {incr i} {
+      for {set j [expr {[$box yMin] / $bucket_size}]} {$j <= [$box yMax] / $bucket_size} {incr j} {
+        dict lappend buckets $i,$j $inst
+      }
+    }
+  }
+}
+
+# Signal nets of every cell within $margin of a box
+proc nets_near {xl yl xh yh margin} {
+  global buckets bucket_size
+  set xl [expr {$xl - $margin}]
+  set yl [expr {$yl - $margin}]
+  set xh [expr {$xh + $margin}]
+  set yh [expr {$yh + $margin}]
+  set nets {}
+  for {set i [expr {$xl / $bucket_size}]} {$i <= $xh / $bucket_size} {incr i} {
+    for {set j [expr {$yl / $bucket_size}]} {$j <= $yh / $bucket_size} {incr j} {
+      if {![dict exists $buckets $i,$j]} continue
+      foreach inst [dict get $buckets $i,$j] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $xl || [$box xMin] > $xh || [$box yMax] < $yl || [$box yMin] > $yh} continue
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Guides on Metal2 and Metal3 in buckets of 20 um, to find the nets whose wires may pass a point
+proc bucket_guides {guide_sets} {
+  global guide_buckets bucket_size
+  set guide_buckets [dict create]
+  foreach guides $guide_sets {
+    dict for {name items} $guides {
+      foreach item $items {
+        lassign $item layer via box
+        if {[$layer getName] ni {Metal2 Metal3}} continue
+        set xl [$box xMin]
+        set yl [$box yMin]
+        set xh [$box xMax]
+        set yh [$box yMax]
+        for {set i [expr {$xl / $bucket_size}]} {$i <= $xh / $bucket_size} {incr i} {
+          for {set j [expr {$yl / $bucket_size}]} {$j <= $yh / $bucket_size} {incr j} {
+            dict lappend guide_buckets $i,$j [list $name $xl $yl $xh $yh]
+          }
+        }
+      }
+    }
+  }
+}
+
+proc nets_through {x y} {
+  global guide_buckets bucket_size
+  set key [expr {$x / $bucket_size}],[expr {$y / $bucket_size}]
+  set nets {}
+  if {[dict exists $guide_buckets $key]} {
+    foreach entry [dict get $guide_buckets $key] {
+      lassign $entry name xl yl xh yh
+      if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} { lappend nets $name }
+    }
+  }
+  return $nets
 }
 
 # Pins of every net, with the master, place and orientation of each pin's cell
@@ -59,6 +152,9 @@ if {$needed} {
   repair_timing -setup -setup_margin 0.03 -max_passes 5
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
+  # Setup and hold repair left 35 slew violations on run C, so a last electrical pass follows
+  repair_design -slew_margin 5 -cap_margin 5
+
   # Only new and resized cells move in legalization
   set locked {}
   foreach inst [$block getInsts] {
@@ -91,85 +187,116 @@ if {$needed} {
     }
     lappend touched $net
   }
+  set touched_names [dict create]
+  foreach net $touched {
+    dict set touched_names [$net getName] 1
+  }
   puts $report "nets routed again: [llength $touched]"
   puts $report "repaired: [summary]"
   flush $report
   global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
-  # The global router leaves guides on every net, and the detailed router then routes every
-  # net with guides again over the wires that stand (24,577 violations at 30% of its first
-  # pass on run B). So only the nets without wires keep guides. Where a new route then meets a
-  # standing wire (197 violations left on run B, most of them Metal2 shorts at new cells), the
-  # nets of each violation lose their wires and get their guides back for another round.
-  set guides [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set saved {}
-    foreach guide [$net getGuides] {
-      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    dict set guides [$net getName] $saved
-  }
-  set route {}
+  # The global router replaces the guides of every net, and the detailed router then routes
+  # again every net whose wires no longer follow its guides (87,370 violations after its first
+  # pass on run B). Given back the guides that their wires were made from, untouched nets are
+  # still all routed again in the router's first pass (16,603 violations after 60% of it).
+  # So only the nets to be routed keep guides: the touched nets with the new guides, and the
+  # nets of the cells within 2 um of a new or changed cell with their old ones, since pin access
+  # there needs room on Metal2 (without them 194 violations at new cells stayed). Where
+  # violations are left, the nets of the cells around each are routed again in another round.
+  bucket_cells $block
+  set dbu [$block getDbUnitsPerMicron]
+  set new_guides [saved_guides $block]
+  bucket_guides [list $routed_guides $new_guides]
+  set route [dict create]
   foreach net $touched {
-    lappend route [$net getName]
+    dict set route [$net getName] new
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    foreach name [nets_near [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {2 * $dbu}]] {
+      if {![dict exists $route $name]} { dict set route $name old }
+    }
   }
   global_connect
   set_routing_layers -signal Metal2-Metal5
-  for {set round 1} {$round <= 4 && [llength $route] > 0} {incr round} {
-    set keep [dict create]
-    foreach name $route {
-      dict set keep $name 1
-    }
+  for {set round 1} {$round <= 4 && [dict size $route] > 0} {incr round} {
     foreach net [$block getNets] {
       if {[$net isSpecial]} continue
       $net clearGuides
-      if {![dict exists $keep [$net getName]]} continue
+      set name [$net getName]
+      if {![dict exists $route $name]} continue
       if {[set wire [$net getWire]] ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      foreach item [dict get $guides [$net getName]] {
+      set items {}
+      if {[dict get $route $name] eq "old" && [dict exists $routed_guides $name]} {
+        set items [dict get $routed_guides $name]
+      }
+      if {[llength $items] == 0 && [dict exists $new_guides $name]} {
+        set items [dict get $new_guides $name]
+      }
+      foreach item $items {
         lassign $item layer via box congested
         odb::dbGuide_create $net $layer $via $box $congested
       }
     }
-    puts $report "route round $round: [llength $route] nets"
+    puts $report "route round $round: [dict size $route] nets"
     flush $report
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 6 -verbose 1
     remove_fillers
 
-    # The nets of every violation left
-    set route {}
+    # The nets of every violation left, and those of the cells around it
+    bucket_cells $block
+    set left [dict create]
+    set violations 0
     set file [open $build/eco_drc.rpt]
     foreach line [split [read $file] \n] {
-      if {![regexp {^\s*srcs:} $line]} continue
-      foreach item [regexp -all -inline {net:\S+} $line] {
-        set name [string range $item 4 end]
-        if {[dict exists $guides $name] && $name ni $route} {
-          lappend route $name
+      if {[regexp {^\s*srcs:} $line]} {
+        incr violations
+        foreach item [regexp -all -inline {net:\S+} $line] {
+          set name [string range $item 4 end]
+          if {![dict exists $left $name]} { dict set left $name [expr {[dict exists $touched_names $name] ? "new" : "old"}] }
+        }
+      } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> xl yl xh yh]} {
+        set names [nets_near [expr {round($xl * $dbu)}] [expr {round($yl * $dbu)}] \
+                     [expr {round($xh * $dbu)}] [expr {round($yh * $dbu)}] [expr {3 * $dbu}]]
+        # Rerouting only the nets of the cells around a violation left it in place, held by
+        # wires passing over it, so the nets whose guides cover it are routed again too
+        lappend names {*}[nets_through [expr {round(($xl + $xh) / 2 * $dbu)}] [expr {round(($yl + $yh) / 2 * $dbu)}]]
+        foreach name $names {
+          if {![dict exists $left $name]} { dict set left $name [expr {[dict exists $touched_names $name] ? "new" : "old"}] }
         }
       }
     }
     close $file
-    puts $report "route round $round: violations left on [llength $route] nets"
+    set route [dict filter $left script {name kind} {
+      expr {[dict exists $routed_guides $name] || [dict exists $new_guides $name]}
+    }]
+    puts $report "route round $round: $violations violations left, [dict size $route] nets around them"
   }
   foreach net [$block getNets] {
     $net clearGuides
   }
 }
 
-# Diodes for antenna violations that routing left or the new wires made, and their nets rerouted
-remove_fillers
+# Diodes for antenna violations that routing left or the new wires made, and their nets
+# rerouted, up to three times
 set_routing_layers -signal Metal2-Metal5
-set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
-filler_placement $fill_cells
-if {$repaired} {
-  set_routing_layers -signal Metal2-Metal5
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+for {set pass 1} {$pass <= 3} {incr pass} {
+  remove_fillers
+  set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
+  filler_placement $fill_cells
+  puts $report "antenna pass $pass: [expr {$repaired ? "diodes added" : "nothing to repair"}]"
+  flush $report
+  if {!$repaired} break
+  global_connect
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 6 -verbose 1
 }
-puts $report "antenna repair: [expr {$repaired ? "diodes added" : "nothing to repair"}]"
 check_antennas -report_file $build/eco_antennas.rpt
 global_connect
 close $report

@@ -200,3 +200,33 @@ Area is the standard-cell area over the core less the SRAMs.
      - 0 after 9 iterations, then 106 antenna violations
      - not measured
      - routed_base
+   * - run C: pass register stage, sign-off's parasitics, cloned clock gates, commit 6e662ce
+     - 36,612 cells
+     - detailed routing; ECO stopped in its routing rounds
+     - -0.337 (global route, repaired)
+     - -4.34
+     - -0.114
+     - 0
+     - 0 after the detailed-route stage
+     - 0.623 after placement repair
+     - closure_base
+   * - run D: clock gate clusters within 60 um, commit 1fddd4b
+     - 36,469 cells
+     - detailed routing; ECO routing rounds leave 64 to 75 shorts
+     - -0.966 (sign-off's timing, before the ECO)
+     - -13.02
+     - -0.201
+     - 0
+     - 0 after the detailed-route stage
+     - 0.623 after placement repair
+     - closure_base
+   * - final revision, first placement, commit 26a7702
+     - 41,817 cells
+     - clock tree; global route running at the time of this record
+     - -4.00 (after the tree, placement parasitics)
+     - -630.18
+     - +0.043
+     - not routed
+     - not routed
+     - 0.702 after placement repair
+     - closure_base
