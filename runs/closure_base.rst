@@ -313,3 +313,42 @@ which rerouting the nets of every cell within 3 um, and in a second form also
 every net whose guides cover the spot, did not clear. A full detailed route
 of the same placement reaches none, so the ECO stage does not give a clean
 database yet and no whole sign-off run has judged one in this pass.
+
+Whole sign-off run of run D before the ECO
+------------------------------------------
+
+``signoff run signoff/urx_base.toml`` (sign-off 1.6d, 4 jobs, about 48
+minutes) on run D's routed database, streamed to GDS by ``flow/stream.py``,
+with the pending rows of commit aa53017. The tool's verdicts::
+
+   PASS  lock, design, size, structure, grid, placement, macros, crossings, equiv, bench,
+         parasitics, corners, power, lvs, routing, exceptions, constrained, sdc, coverage,
+         ir, rtl, gatesim, drc (2,647 s), mutants, goals
+   OPEN  antenna      net3824 on Metal3 at _34480_/A2 (ratio 255.53, at most 200.00)
+   OPEN  electrical   149 slew pins at the slow corner, worst 1.583 ns
+   OPEN  slack        setup -0.96577 ns at the slow corner; hold -0.20074 ns at slow, -0.066771 ns at fast
+   OPEN  clocks       slew 192.15 ps at typ on 958 of 7,651 pins
+   FAIL  record       figures moved from run B's recorded ones (setup, hold, cell area, bench
+                      cycles with the longer workload, wire length, timed endpoints)
+   SIGNOFF FAIL urx_base (not signed off): 25 passed
+
+Its figures: 49,286 placed cells, 1,021,803 um2 of standard cells,
+utilisation_pct 82.2, 4.67 m of wire and 469,840 vias, 140.1 mW at the
+workload (SRAMs 61.9 mW, clock 27.7 mW), static IR drop 0.19% (2.26 mV),
+clock insertion 2.43 ns and skew 1.36 ns at the slow corner, port skew
+0.69 ns. The capacitance and fanout rows of signoff/pending were removed
+before this run, since both pass on run D. The record check fails because
+runs/signoff.csv still holds run B's figures; it is to be recorded again
+from a database after the ECO.
+
+The ECO stage once more
+-----------------------
+
+A last form legalized the new and resized cells with a free site on each
+side (``set_placement_padding``), on the view that the shorts sat where a new
+cell abutted a standing one. On run D's database its first routing round
+(4,627 nets) went 14,170, 1,910, 1,677, 151, 95, 87 and 87 violations, no
+better than without the padding, so that view is not confirmed and the cause
+of the shorts that the rounds leave is still open. The final revision's
+first placement, which repairs toward the DFE's -4 ns, grew to 56,738 nets
+and its global route stopped with 308 overflows.

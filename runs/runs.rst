@@ -220,13 +220,23 @@ Area is the standard-cell area over the core less the SRAMs.
      - 0 after the detailed-route stage
      - 0.623 after placement repair
      - closure_base
+   * - run D, whole sign-off run before the ECO
+     - 49,286 placed
+     - GDS of the routed database
+     - -0.966 (sign-off)
+     - -13.02
+     - -0.201
+     - 0
+     - sign-off DRC and LVS clean, 1 antenna net
+     - 0.623 after placement repair (82.2% by sign-off)
+     - closure_base
    * - final revision, first placement, commit 26a7702
      - 41,817 cells
-     - clock tree; global route running at the time of this record
+     - global route, stopped with congestion
      - -4.00 (after the tree, placement parasitics)
      - -630.18
      - +0.043
-     - not routed
+     - 308 (56,738 nets)
      - not routed
      - 0.702 after placement repair
      - closure_base

@@ -21,40 +21,41 @@ Metal5 and the TopMetal1 supply straps shown.
 
 ## Status
 
-Neither revision is signed off. The base revision routes without violation
-and most of sign-off's checks pass on it, but setup and hold at the slow
-corner, slew, clock slew and one antenna net are open, and the ECO stage that
-should close them leaves Metal2 shorts in its routing. The final revision
+Neither revision is signed off. The base revision routes without violation,
+and 25 of sign-off's checks pass on run D's routed database (DRC, LVS, IR
+drop, power, function, equivalence, crossings, routing), but setup and hold
+at the slow corner, slew, clock slew and one antenna net are open, and the
+ECO stage that should close them leaves Metal2 shorts in its routing. The final revision
 (the DFE) is specified, reviewed, implemented and passes its bench, and is
 placed in the base outline, but its DFE misses setup by about 4 ns after the
 clock tree and it has not been routed. Release 1.0 has not been declared.
 
 ## Targets and results
 
-The base revision's timing figures are sign-off's (extracted parasitics, 5%
-OCV, slow corner 1.08 V and 125 C with 1.12 times the extracted capacitance,
-fast corner 1.32 V and -40 C with 0.88 times). Two sign-off runs are quoted:
-the whole run of run B's routed database (RTL of commit 95c49b6, flow of
-commit 251aefb; runs/routed_base.rst, runs/signoff.csv) and the timing group
-of run D's routed database before its ECO (RTL of commit 1b49985, flow of
-commit 1fddd4b; runs/closure_base.rst). No whole sign-off run has judged a
-database of the current flow.
+The base revision's figures are sign-off's (sign-off 1.6d; extracted
+parasitics, 5% OCV, slow corner 1.08 V and 125 C with 1.12 times the
+extracted capacitance, fast corner 1.32 V and -40 C with 0.88 times). Two
+whole sign-off runs are quoted, each on a routed database before its ECO
+stage: run B (RTL of commit 95c49b6, flow of commit 251aefb;
+runs/routed_base.rst, recorded in runs/signoff.csv) and run D (RTL of commit
+1b49985, flow of commit 1fddd4b, configuration of commit aa53017;
+runs/closure_base.rst). Both end without SIGNOFF PASS.
 
-| target | specification | run B, whole sign-off run | run D, sign-off's timing group |
+| target | specification | run B | run D |
 |---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | setup -1.672 ns at the slow corner, 309 endpoints | setup -0.966 ns at the slow corner, 54 endpoints (the cancellers' register stages merged by synthesis, kept apart since commit a8e0ffb) |
-| hold | every corner, both modes | -0.047 ns at the fast corner | -0.201 ns at the slow corner, -0.067 ns at fast |
+| core clock | 140 MHz (7.142 ns) | setup -1.672 ns at the slow corner, 309 endpoints | setup -0.966 ns at the slow corner, 54 endpoints (the cancellers' register stages merged by synthesis, kept apart since commit a8e0ffb); +2.05 ns at typ, +2.40 ns at fast |
+| ring clock and scan shift | 25 MHz (40 ns) | shift setup +23.38 ns | shift setup +23.57 ns |
+| hold | every corner, both modes | -0.047 ns at the fast corner | -0.201 ns at the slow corner (history write registers), -0.067 ns at fast |
 | electrical | Liberty's and the SDC's limits | 279 slew pins, 4 SRAM outputs over 64 fF, fanout 16 at 4 clock roots | 149 slew pins; capacitance and fanout pass |
-| clock slew | 150 ps at typ | 167.75 ps on 2 pins | 192.15 ps on 958 pins (cloned clock gates) |
-| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles, bench `workload` | the same RTL figure |
-| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (also in the final revision) |
-| size | about 31,000 cells (estimate) | 36,514 after synthesis, 48,303 placed | 36,469 after synthesis (36,545 with the register stages kept) |
-| utilization | 52% at RTL freeze, near 56% for the final | 52.0% at the floorplan | base 62.3% after placement repair; final revision 70.2% (runs/closure_base.rst) |
-| outline | both revisions identical | core 1,990.56 x 1,330.56 um, die 2,005.92 x 1,345.68 um | the final revision's placement compared with the base's: same die, core, 12 SRAMs and 133 pins |
-| routing, DRC, LVS | no violation, no waiver | no router violation, DRC and LVS clean, 1 antenna net | no router violation before the ECO; the ECO leaves 64 to 75 Metal2 shorts |
-| power, IR drop | 3% per rail | 141.8 mW, 0.14% | not run |
-| function | bench, coverage, mutants, equivalence | all pass | bench passes in both revisions (base 11 of 11, final 16 of 16 items) |
-| SIGNOFF PASS | both revisions | SIGNOFF OPEN | timing only, not a whole run |
+| clock tree | clock slew 150 ps at typ | insertion 2.64 ns, skew 0.97 ns; slew 167.75 ps on 2 pins | insertion 2.43 ns, skew 1.36 ns; slew 192.15 ps on 958 pins (cloned clock gates) |
+| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles |
+| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (8 in the final revision's bench too) |
+| size | about 31,000 cells (estimate) | 36,514 synthesized, 48,303 placed | 36,457 synthesized, 49,286 placed, 1,021,803 um2 of cells |
+| utilization | 52% at RTL freeze, near 56% for the final | 52.0% at the floorplan | 62.3% after placement repair (final revision: 70.2%) |
+| routing, DRC, LVS | no violation, no waiver | clean; 1 antenna net | clean, 4.67 m of wire; 1 antenna net (255.5 against 200) |
+| power, IR drop | 3% per rail | 141.8 mW, 0.14% | 140.1 mW (clock 27.7 mW), 0.19% (2.26 mV) |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass | all pass (lines 99.5%, branches 98.9%, mutants 90%) |
+| verdict | SIGNOFF PASS in both revisions | SIGNOFF OPEN | SIGNOFF FAIL: antenna, slack, clocks and electrical open (pending), and `record` failed because runs/signoff.csv holds run B's figures (a pending row was added for it after the run) |
 
 The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 `die_area_um2` (at most 2,699,330 um2) in both revisions.
