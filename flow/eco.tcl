@@ -155,24 +155,17 @@ if {$needed} {
   # Setup and hold repair left 35 slew violations on run C, so a last electrical pass follows
   repair_design -slew_margin 5 -cap_margin 5
 
-  # Only new and resized cells move in legalization, each with a free site on both sides. Placed
-  # against a standing cell, a new cell's pin column met its neighbour's on Metal2, and the router
-  # left 64 to 75 shorts there however many nets around them it routed again (run D).
+  # Only new and resized cells move in legalization
   set locked {}
-  set moving {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend moving $name
     }
   }
-  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
   detailed_placement
-  set_placement_padding -instances [get_cells $moving] -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
