@@ -221,7 +221,8 @@ the DFE was being verified.
      - Adding the feedback with the first partial product forced eight
        parallel multipliers and four shifters per pair, about 4,650 cells a
        pair, some seven times the DFE's share of the logic.
-     - One 15 by 5 multiplier and one 29-bit adder per pair do the whole DFE
+     - One 15 by 5 multiplier, kept as two carry-save rows, and a pipelined
+       update adder per pair do the whole DFE
        in the gap after each decision. An update is first used in fb(k + 2),
        so only b1 L(d(k)) waits for the decision.
      - trial synthesis of both revisions: 41,817 cells against 36,469 in the

@@ -563,61 +563,93 @@ base.
 The partial sum is complete by edge 24, which is why accepted samples must be
 at least 24 cycles apart, and sample k + 1 adds it at its own edge 5.
 
-The DFE has one 15 by 5 multiplier and one 29-bit adder of its own, because
-the FFE multiplier's 15 products already fill the gap. The multiplier takes a
-tap or the error and a level, and its product is registered. The feedback for
-sample k + 1 needs d(k), which leaves the slicer at edge 6, and the
-feedback register is read at edge 10 at the earliest. There is no time for
-eight products in between, so the DFE forms the three products that do not
-need d(k) in the gap before, and only b1 L(d(k)) after the decision.
+The DFE has one 15 by 5 multiplier of its own, because the FFE multiplier's
+15 products already fill the gap. The multiplier takes a tap or the error and
+a level, and registers its product as two carry-save rows (radix-4 Booth rows
+reduced by two carry-save levels). The feedback for sample k + 1 needs d(k),
+which leaves the slicer at edge 6, and the feedback register is read at edge
+10 at the earliest. There is no time for eight products in between, so the
+DFE forms the three products that do not need d(k) in the gap before, and
+only b1 L(d(k)) after the decision.
+
+Two adders take the rows. The feedback adder adds them into the 21-bit
+feedback register, split at bit 11 with the carry between the halves
+registered. A carry left over is resolved in the next cycle by adding
+nothing. The update pipeline resolves and scales an error product, adds the
+step to the tap in three parts at once (bits 0 to 9, 10 to 18 and 19 up), and
+finally carries between the parts and saturates. A tap is written three
+cycles after its product. Synthesis maps adders as ripple chains, so no carry chain in the
+DFE is longer than 17 bits.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - multiplier product
-     - adder result
+     - multiplier rows
+     - feedback register
+     - update pipeline
    * - 7
      - b1 L(d(k))
      -
+     -
    * - 8
      - e(k) L(d(k-1))
-     - the feedback register takes -(b1 L(d(k)) + P), which is -fb(k + 1)
-   * - 9 to 11
-     - e(k) L(d(k-2)) to e(k) L(d(k-4))
-     - b1 to b3 updated
+     - takes -(b1 L(d(k)) + P), possibly with a carry pending
+     -
+   * - 9
+     - e(k) L(d(k-2))
+     - carry resolved, holds -fb(k + 1)
+     - e(k) L(d(k-1)) resolved
+   * - 10
+     - e(k) L(d(k-3))
+     -
+     - the three parts of the b1 step added
    * - 11
+     - e(k) L(d(k-4))
      -
-     - d(k) enters the history
-   * - 12
+     - b1 updated, d(k) enters the history
+   * - 12 to 14
      -
-     - b4 updated
+     -
+     - b2 to b4 updated
    * - 17
      - b2 L(d(k))
      -
+     -
    * - 18 and 19
      - b3 L(d(k-1)), b4 L(d(k-2))
-     - the feedback register takes b2 L(d(k)), then adds b3 L(d(k-1))
+     - takes b2 L(d(k)), then adds b3 L(d(k-1))
+     -
    * - 20
      -
-     - b4 L(d(k-2)) added, P complete
+     - b4 L(d(k-2)) added
+     -
+   * - 21
+     -
+     - carry resolved, P complete
+     -
 
 P is the part of fb(k + 2) that does not need d(k + 1), formed with the taps
 just updated. It is collected in the feedback register itself. The receive
 unit takes the feedback with its first partial product, at edge 10, or at
 edge 18 while the FFE adapts, so the collection of P waits until edge 18.
 Every product is formed with the negated level, so the sums come out
-negated. The negation is free, because -L(c) = L(~c) for a 4-bit code c. An
-update step with the product p = e L adds 2 a_j + ((p 2^9) >>> ``dfe_step``) + 1
-on the same adder, halves the result and saturates it to 27 bits, which equals
-the formula above. With the update off, the same sequence runs and only the
-tap writes are skipped.
+negated. The negation is free, because -L(c) = L(~c) for a 4-bit code c.
+
+An update step forms s = (p 2^9) >>> ``dfe_step`` from the product p = e L and
+adds a_j + (s >>> 1) + s[0], which is (2 a_j + s + 1) >>> 1 and equals the
+formula above. The last stage saturates the sum to 27 bits. With the update
+off, the products are still formed, and the update stages and tap writes are
+skipped.
 
 When a DFE tap is written over the ring, P is formed again from the new taps
-in the next four cycles, as at edges 17 to 20. The write is taken only
+in the next five cycles, as at edges 17 to 21. The write is taken only
 between the sequences of two samples, so P is complete before the multiplier
 is needed for the next decision (a sample that arrives in the cycle after the
-write reaches its decision six cycles later).
+write reaches its decision six cycles later). Accesses wait only for the
+first four of those cycles. The fifth resolves the last carry, and a write
+taken then changes the register no earlier than two cycles later, when its
+own first product replaces the contents.
 
 Clocks, resets and crossings
 ----------------------------
@@ -664,8 +696,9 @@ enable driven by ``scan_en``. The gated groups are each pair's canceller
 pipeline and history packer, each receive unit's adaptation, and the register
 banks. In the final revision each DFE adds its own. The decision history, the
 product and the feedback register are clocked only in the cycles of the
-sequence after a decision or a tap write, and each tap accumulator only when
-it is updated or written, so with ``dfe_adapt`` clear the taps take no clock.
+sequence after a decision or a tap write, the update stages only while the
+taps adapt, and each tap accumulator only when it is updated or written, so
+with ``dfe_adapt`` clear the taps take no clock.
 
 The SRAM clock pins are clocked about 0.8 ns ahead of the registers at the
 slow corner. Read access is about 5.3 ns there and data and address hold

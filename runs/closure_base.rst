@@ -352,3 +352,20 @@ better than without the padding, so that view is not confirmed and the cause
 of the shorts that the rounds leave is still open. The final revision's
 first placement, which repairs toward the DFE's -4 ns, grew to 56,738 nets
 and its global route stopped with 308 overflows.
+
+The final revision's DFE timing
+-------------------------------
+
+After the first placement of the final revision the DFE's tap accumulator
+missed setup by 4.0 ns (``g_dfe[0].u_dfe.shift[0]`` to its accumulator). The
+DFE now keeps its 15 by 5 product as two carry-save rows, adds them into the
+feedback on an adder split at bit 11 with a registered carry, and pipelines
+the update in three stages (taps written at edges 11 to 14 instead of 9 to
+12); nothing that the receive unit or the ring sees moves, and the bench
+passes unchanged (16 of 16 items, base 11 of 11; the base netlist is
+byte-identical). Synthesis: 42,916 cells and 918,034 um2 of standard cells
+against 42,128 and 892,022 before. Placed through the tree in a separate
+build, the flow read -1.460 ns and -83.80 ns in all, with the DFE's worst
+path at -0.011 ns (update stage 2, a tap read mux and a 10-bit adder) and
+the rest outside the DFE (receive, history and canceller paths), which the
+first placement had at -0.61 ns. Why those paths got worse is not known.

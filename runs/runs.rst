@@ -240,3 +240,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - 0.702 after placement repair
      - closure_base
+   * - final revision, DFE pipelined (carry-save product, three update stages)
+     - 42,916 cells
+     - clock tree
+     - -1.460 (after the tree, placement parasitics; DFE worst -0.011)
+     - -83.80
+     - +0.037
+     - not routed
+     - not routed
+     - 0.61 after placement repair
+     - closure_base

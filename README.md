@@ -27,7 +27,7 @@ drop, power, function, equivalence, crossings, routing), but setup and hold
 at the slow corner, slew, clock slew and one antenna net are open, and the
 ECO stage that should close them leaves Metal2 shorts in its routing. The final revision
 (the DFE) is specified, reviewed, implemented and passes its bench, and is
-placed in the base outline, but its DFE misses setup by about 4 ns after the
+placed in the base outline, but its first placement missed setup by about 4 ns in the DFE after the
 clock tree and it has not been routed. Release 1.0 has not been declared.
 
 ## Targets and results
@@ -100,10 +100,13 @@ figure:
   spread; the trunk along the spine has not been built.
 - The flow's own timing of run D's routed database read -1.498 ns at the
   cloned gates' enable pins where sign-off read -0.966 ns; not explained yet.
-- The final revision's DFE misses setup by 4.0 ns after the tree (its
-  accumulator path), and its cells take 12.5% more area than the base's
-  against the 8% that the requirements estimate. It has not been routed or
-  signed off.
+- The final revision's first placement missed setup by 4.0 ns in the DFE
+  after the tree. The DFE now stores its product as carry-save rows and
+  pipelines its update (commit after 8ad5875): on a placement of that RTL
+  through the tree the DFE's worst path is -0.011 ns and the design's -1.46 ns,
+  on paths outside the DFE that were -0.61 ns in the first placement; not
+  explained, and not routed or signed off. Its cells take 15.2% more area than
+  the base's (918,034 against 787,412 um2 by synthesis) against about 8%.
 - A ring reset can copy the reset configuration into the core at its
   assertion, depending on the update flag (review case D14); the interface
   now says so.
