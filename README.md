@@ -105,8 +105,8 @@ figure:
   pipelines its update (commit after 8ad5875): on a placement of that RTL
   through the tree the DFE's worst path is -0.011 ns and the design's -1.46 ns,
   on paths outside the DFE that were -0.61 ns in the first placement; not
-  explained, and not routed or signed off. Its cells take 15.2% more area than
-  the base's (918,034 against 787,412 um2 by synthesis) against about 8%.
+  explained, and not routed or signed off. Its cells take 16.1% more area than
+  the base's (918,034 against 790,401 um2 by synthesis at commit a8e0ffb's flow) against about 8%.
 - A ring reset can copy the reset configuration into the core at its
   assertion, depending on the update flag (review case D14); the interface
   now says so.
