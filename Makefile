@@ -26,6 +26,7 @@ SIGNAL_LAYERS ?= Metal2-Metal5
 
 # Clock tree: leaf clusters within the kit's fanout limit, SRAM clock pins early by this much at the slow corner
 CTS_CLUSTER_SIZE ?= 8
+CLOCK_GATE_LOADS ?= 4
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUF_DISTANCE ?= 200
 SRAM_CLOCK_ADVANCE ?= 0.8
@@ -37,7 +38,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN
+  CTS_CLUSTER_SIZE CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
@@ -83,7 +84,7 @@ scan_inputs = $(BUILD)/global_place.odb flow/scan.tcl $(flow_common)
 resize_inputs = $(BUILD)/scan.odb flow/resize.tcl $(flow_common) $(SDC_FILES)
 detail_place_inputs = $(BUILD)/resize.odb flow/detail_place.tcl $(flow_common) $(SDC_FILES)
 cts_inputs = $(BUILD)/detail_place.odb flow/cts.tcl flow/clock_gates.tcl $(flow_common) flow/channels.tcl $(SDC_FILES)
-cts_settings = $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_ADVANCE) $(HOLD_MARGIN)
+cts_settings = $(CTS_CLUSTER_SIZE) $(CLOCK_GATE_LOADS) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_ADVANCE) $(HOLD_MARGIN)
 global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.tcl flow/sram_pins.tcl $(flow_common) $(SDC_FILES)
 global_route_settings = $(HOLD_MARGIN)
 detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)

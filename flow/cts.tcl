@@ -16,13 +16,15 @@ foreach sram $srams {
   }
 }
 
-# Clock gates are cloned so that each drives at most a leaf cluster, within the leaf diameter,
-# and the tree is built on the two clock ports' nets alone, with each gate as a leaf. Clusters
-# by count alone left registers 150 um from their gate and the slowest 0.8 ns behind the mean
-# on run C; within the diameter the spread at the slow corner fell from 1.15 to 0.72 ns.
+# Clock gates are cloned so that each drives at most CLOCK_GATE_LOADS registers within the leaf
+# diameter, and the tree is built on the two clock ports' nets alone, with each gate as a leaf.
+# Clusters by count alone left registers 150 um from their gate and the slowest 0.8 ns behind
+# the mean on run C; within the diameter the spread at the slow corner fell from 1.15 to 0.72 ns.
+# The kit's only gate with a test enable, sg13g2_slgcp_1, drove eight registers at up to 192 ps
+# of clock slew at typ on run D, against 150 ps, so a gate drives at most four.
 # The enables' new loads are buffered first.
 source [file dirname [info script]]/clock_gates.tcl
-lassign [clone_clock_gates $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER)] gates clones
+lassign [clone_clock_gates $::env(CLOCK_GATE_LOADS) $::env(CTS_CLUSTER_DIAMETER)] gates clones
 puts "clock gates $gates, clones $clones"
 estimate_parasitics -placement
 repair_design
