@@ -4,7 +4,8 @@
 REVISION ?= base
 BUILD ?= build/urx_$(REVISION)
 THREADS ?= 4
-ROUTE_THREADS ?= 8
+GLOBAL_ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 14
 
 # Design
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -32,13 +33,16 @@ CTS_BUF_DISTANCE ?= 200
 SRAM_CLOCK_ADVANCE ?= 0.8
 HOLD_MARGIN ?= 0.05
 
+# ECO routing: full (every net again from the guides) or incremental (changed nets and neighbours)
+ECO_ROUTE ?= full
+
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
-  CTS_CLUSTER_SIZE CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN
+  CTS_CLUSTER_SIZE CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN ECO_ROUTE
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
@@ -89,7 +93,7 @@ global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.t
 global_route_settings = $(HOLD_MARGIN)
 detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)
 eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
-eco_settings = $(HOLD_MARGIN)
+eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE)
 
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%.stamp $(BUILD)/%.odb
@@ -103,8 +107,9 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(YOSYS) -l $(BUILD)/synth.log -c flow/synth.tcl
 	@grep -E "cells$$|Chip area" $(BUILD)/synth.stat.txt
 
-# Detailed routing, in its own stage and in the ECO, takes its own thread count
-stage_threads = $(if $(filter detail_route eco,$(1)),$(ROUTE_THREADS),$(THREADS))
+# Global and detailed routing, the latter in its own stage and in the ECO, take their own thread
+# counts; each count is pinned, so that a run repeats exactly
+stage_threads = $(if $(filter detail_route eco,$(1)),$(ROUTE_THREADS),$(if $(filter global_route,$(1)),$(GLOBAL_ROUTE_THREADS),$(THREADS)))
 
 $(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
 	THREADS=$(call stage_threads,$*) openroad -no_splash -exit -threads $(call stage_threads,$*) flow/$*.tcl \

@@ -193,7 +193,9 @@ if {$needed} {
   }
   puts $report "nets routed again: [llength $touched]"
   puts $report "repaired: [summary]"
-  flush $report
+  close $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/eco.rpt
+  set report [open $build/eco.rpt a]
   global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
   # The global router replaces the guides of every net, and the detailed router then routes
@@ -222,7 +224,15 @@ if {$needed} {
   }
   global_connect
   set_routing_layers -signal Metal2-Metal5
-  for {set round 1} {$round <= 4 && [dict size $route] > 0} {incr round} {
+  # Run D's rounds stopped at 64 to 86 violations, each round at its sixth iteration, and more
+  # rounds with more nets around the violations did not clear them (64, 67, 71, 75). With the
+  # router's own schedule the first round still stood at 61 after its tenth iteration, the
+  # eleventh taking over five minutes. So one round of ten iterations is tried, and where it
+  # leaves violations every net is routed again below. That round costs about 20 minutes and
+  # has not yet given a clean database, so it runs only with ECO_ROUTE=incremental.
+  set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
+  set violations [expr {$incremental ? 0 : -1}]
+  for {set round 1} {$incremental && $round <= 1 && [dict size $route] > 0} {incr round} {
     foreach net [$block getNets] {
       if {[$net isSpecial]} continue
       $net clearGuides
@@ -247,7 +257,7 @@ if {$needed} {
     flush $report
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 6 -verbose 1
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1
     remove_fillers
 
     # The nets of every violation left, and those of the cells around it
@@ -278,6 +288,40 @@ if {$needed} {
       expr {[dict exists $routed_guides $name] || [dict exists $new_guides $name]}
     }]
     puts $report "route round $round: $violations violations left, [dict size $route] nets around them"
+    flush $report
+    if {$violations == 0} break
+  }
+
+  # Otherwise every net is routed again from the guides of the incremental global route, as the
+  # detailed-route stage does (about 80 minutes on run D at eight threads)
+  if {$violations != 0} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      $net clearGuides
+      if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      set name [$net getName]
+      if {![dict exists $new_guides $name]} continue
+      foreach item [dict get $new_guides $name] {
+        lassign $item layer via box congested
+        odb::dbGuide_create $net $layer $via $box $congested
+      }
+    }
+    puts $report "full reroute[expr {$violations > 0 ? ": $violations violations left by the incremental round" : ""}]"
+    flush $report
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    remove_fillers
+    set violations 0
+    set file [open $build/eco_drc.rpt]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*srcs:} $line]} { incr violations }
+    }
+    close $file
+    puts $report "full reroute: $violations violations left"
+    flush $report
   }
   foreach net [$block getNets] {
     $net clearGuides
@@ -295,7 +339,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   flush $report
   if {!$repaired} break
   global_connect
-  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 6 -verbose 1
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/eco_antennas.rpt
 global_connect

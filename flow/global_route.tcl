@@ -34,8 +34,11 @@ global_route -end_incremental -congestion_report_file $build/global_route_conges
 estimate_parasitics -global_routing
 puts $report "repaired: worst slack [format %.3f [sta::worst_slack -max]] ns, total [format %.2f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
-# Antenna diodes where the routed wires need them
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Antenna diodes are left to the detailed-route stage, where the wires are known. Here, on run E,
+# the global router's reroute after 200 diodes stopped on congestion (GRT-0232) where the routes
+# before had none, and with the congestion allowed the detours it left put 0.47 pF on a leaf
+# clock net, a clock gate 0.87 ns late, and took the slow corner from -0.765 to -1.601 ns
+# and hold from -0.153 to -0.613 ns. The estimate of what the global routes break is kept.
 check_antennas -report_file $build/global_route_antennas.rpt
 
 # Fill cells go in before detailed routing. Decap cells stay out, because they break Metal1 spacing.
