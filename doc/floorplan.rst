@@ -161,6 +161,16 @@ removed after global placement, so that repair and hold buffers can still go
 next to the SRAM pins. ``global_place_regions.rpt`` lists the cell area given
 to each region.
 
+Before electrical repair, every net with 30 loads or more in at least three
+zones gets one buffer per zone at the centre of that zone's loads. The zones
+are the channels and the spine cut into five bands (south end, south SRAM
+pair, history channels, north SRAM pair, north end). Gain buffering groups
+loads by required time, not by place, so without this the branches of
+``scan_en``, the core reset and the accumulator word crossed the rows of an
+SRAM pair, where only the spine carries vertical wires. In the final
+revision the DFE fills the spine beside the south pairs, and global routing
+there overflowed (6,969) until the broadcasts were split.
+
 Halos and keep-outs
 -------------------
 

@@ -328,6 +328,10 @@ if {$needed} {
   }
 }
 
+# The routed database before the antenna passes, since an antenna pass after a full reroute
+# once aborted inside the router (run B)
+write_db $build/eco_routed.odb
+
 # Diodes for antenna violations that routing left or the new wires made, and their nets
 # rerouted, up to three times
 set_routing_layers -signal Metal2-Metal5

@@ -11,7 +11,7 @@ set kinds {
   setup     {name {rebuffer* split* sizeup* clone* gate_clone*}}
   design    {name {gain* wire* max_cap* max_slew* load_slew* fanout*}}
   ports     {name {input* output*}}
-  mouth     {name mouth_buffer_*}
+  mouth     {name {mouth_buffer_* zone_buffer_*}}
   registers {sequential}
   logic     {other}
 }
