@@ -35,9 +35,12 @@ detailed_placement
 # CTS_CLUSTER_DIAMETER, which sg13g2_buf_4 does; with sg13g2_buf_16 allowed the builder used it
 # for all 1,792 buffers (81,000 um2, 8% of the cell area). Non-default rules are left off, since repair_timing
 # after the tree stops on them (ODB-0445).
+# The builder puts the clock gates on a tree of their own, as it does macros. Their clusters
+# take the registers' size and diameter instead of its macro defaults (four within 1,406 um).
 clock_tree_synthesis -clk_nets {clk ring_clk} -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

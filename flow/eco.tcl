@@ -165,7 +165,16 @@ if {$needed} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # Where a resized cell finds no room among locked neighbours (a register in the spine on run E),
+  # every cell may move; the full reroute below takes the moved cells' nets along
+  if {[catch {detailed_placement} message]} {
+    puts $report "legalization with unchanged cells locked failed: $message"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
