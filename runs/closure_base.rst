@@ -349,9 +349,98 @@ side (``set_placement_padding``), on the view that the shorts sat where a new
 cell abutted a standing one. On run D's database its first routing round
 (4,627 nets) went 14,170, 1,910, 1,677, 151, 95, 87 and 87 violations, no
 better than without the padding, so that view is not confirmed and the cause
-of the shorts that the rounds leave is still open. The final revision's
+of the shorts that the rounds leave is still open. With the router's own
+schedule in place of six iterations, the first round on run D's database
+went 14,370, 2,048, 1,574, 153, 80, 66, 64, 64, 61 and 61 (the eleventh
+iteration took over five minutes and was stopped). The stage therefore
+routes every net again from the guides of its incremental global route
+(``ECO_ROUTE=full``, the default), and keeps one incremental round of ten
+iterations as an option. The final revision's
 first placement, which repairs toward the DFE's -4 ns, grew to 56,738 nets
 and its global route stopped with 308 overflows.
+
+Run E
+-----
+
+Run E (``build/urx_base``, from an empty build folder) is the first layout
+with the cancellers' register stages kept apart by synthesis (RTL of commit
+9b6bcac, synthesis of commit a8e0ffb) and with each clock gate driving at
+most four registers (commit 8014e60). Its stages up to detailed routing ran
+with the flow of commit 7e9c206, its ECO stage with that of commit 3eae526.
+Synthesis gave 36,545 cells. Placement repair reached +0.220 ns with ideal
+clocks.
+
+Clock tree. The 134 gates became 1,870 clones, so the gates take 57,680 um2
+and the tree buffers 33,151 um2 (run D: 40,885 um2 for both). The project's
+clock report after the tree, placement parasitics::
+
+   corner slow   clk registers 7,330   1.923 to 2.549 ns, mean 2.204, spread 0.626
+   corner typ    clk registers 7,330   1.206 to 1.690 ns, mean 1.415, spread 0.484
+   corner fast   clk registers 7,330   0.816 to 1.194 ns, mean 0.974, spread 0.378
+   SRAM pins 0.829 ns before the register mean at the slow corner
+
+Setup repair after the tree reached -0.000 ns, and hold repair (438 buffers)
+with its legalization took the stage to -0.701 ns. Sign-off's setup paths
+show where the spread comes from. The builder puts the clock gates on a tree
+of their own, as it does macros (1,836 sinks, depth 9 to 10, 2,171 um of
+wire from root to sink on average), and delays the tree of the free
+registers (2,398 sinks, depth 7 to 8) by four ``delaybuf`` cells of
+sg13g2_buf_16 at its root to match. The free registers then arrive after
+the gated ones: ``u_core_reset.stage2`` at 2.46 ns against 1.97 ns behind a
+gate at the slow corner, and the canceller update path from a free register
+into a gated one loses that 0.5 ns. Clustering the gates like registers
+(commit 3eae526) changed neither depth nor delay buffers on the final
+revision's tree, so this is not fixed, and the aim of under 2 ns of
+insertion and 0.2 ns of spread is not met.
+
+Global route. The first form of the stage failed: after 200 antenna diodes
+and their legalization the global router's reroute stopped with congestion
+(GRT-0232) where the routes before had none. With the congestion allowed,
+the detours put 0.47 pF on a leaf clock net (a gate clone's clock at 3.39
+ns) and took the stage from -0.765 to -1.601 ns and hold from -0.153 to
+-0.613 ns. The diodes are now left to the detailed-route stage. The stage
+then read, in functional mode::
+
+   routed    -1.360 ns, total -117.56 ns, hold -0.223 ns
+   repaired  -0.765 ns, total -18.21 ns, hold -0.153 ns (one scan input)
+
+Detailed routing (14 threads, about 110 minutes beside other runs) went
+from 36,729 to 1 violation in 64 iterations, and after the diodes for 165
+antenna violations (198 diodes) from 11,407 to 1 again. The violation left
+is a Metal5 short between ``VSS`` and ``mouth_net_23`` at (1519.84, 1201.04),
+and 16 antenna nets were left.
+
+Sign-off on the routed database before the ECO (``--only
+timing,electrical,clocks``) read exactly what the flow read: setup -1.5157
+ns at the slow corner (``u_cancel0.u_spine.multiplicands[17]`` to
+``u_cancel0.coef0_wdata[21]``, 112 of 17,886 endpoints, -61.54 ns in all),
+hold -0.056 ns at the fast corner on 8 scan inputs, and 125 slew pins (worst
+3.763 ns at ``gain1804/A``). Its clock figures: insertion 2.40 ns and skew
+0.909 ns at the slow corner (run D: 2.43 and 1.36 ns), clock slew 150.1 ps
+at typ on one pin, ``u_history1.staging[7]`` (run D: 192.15 ps on 958). The
+flow and sign-off now agree on the same database. Global route predicted -0.765 ns, so the step from global route to
+routed is 0.75 ns on this run, against the aim of 0.15 ns. The worst slew
+nets are single wires of 300 um or more from small gates in the south-west
+canceller channel (``u_cancel1.error_value[5]`` from an sg13g2_o21ai_1 at
+x = 708 um to a buffer at x = 400 um, 0.252 pF of extracted wire for 308 um
+between its pins, so routed about four times longer than the pins' distance).
+A separate session on the same database showed what the ECO's repair does
+with it: ``repair_design`` inserts a buffer (``wire8756``), but the driver's
+net keeps the extracted parasitics of the old wire, so the slew still reads
+3.72 ns, and 39 of 125 slew pins stay in the repair's own view. Their real
+figure is known only after the nets are routed and extracted again.
+
+The ECO stage on run E. Its first run stopped in legalization (DPL-0036):
+a spine register sized up for setup found no room with every unchanged cell
+locked. The stage now frees every cell where that happens, since it routes
+every net again anyway. Its repairs then went::
+
+   routed    -1.516 ns, total -321.06 ns, hold -0.056 ns, 125 slew pins
+   repaired  -0.627 ns, total -5.86 ns, hold +0.050 ns, 39 slew pins (own view,
+             old parasitics on changed nets), 134 cells added, 982 nets changed
+
+and it routed every net again from new guides (57,153 violations after the
+router's first pass, 34,160 after its second).
 
 The final revision's DFE timing
 -------------------------------
@@ -369,3 +458,36 @@ build, the flow read -1.460 ns and -83.80 ns in all, with the DFE's worst
 path at -0.011 ns (update stage 2, a tap read mux and a 10-bit adder) and
 the rest outside the DFE (receive, history and canceller paths), which the
 first placement had at -0.61 ns. Why those paths got worse is not known.
+
+The final revision's global route
+---------------------------------
+
+The final revision's first global route with the pipelined DFE (commit
+9b6bcac) overflowed 6,969 times (Metal4 5,514) with 8.35 m of wire, against
+none and 5.71 m for the base. Of the overflow, 4,400 lay over the south SRAM
+pairs, where only the spine carries vertical wires, and the rest in the
+spine beside them, where the DFEs of pairs 1 and 3 took the spine's density
+after the tree to 0.91 (base 0.70). The DFE's own wiring is ordinary (0.161
+pins per um2, against 0.179 for the receive units). The crossings came from
+the trees that gain buffering builds on the large broadcasts: it groups a
+net's loads by required time, not by place, so each branch spans the die.
+Branch nets crossing the south band (final against base): ``scan_en`` 68
+and 66, ``core_rst_n`` 45 and 35, ``acc_word[0..2]`` 58 and 10
+(``acc_word[0]`` has 273 loads and a tree of 43 buffers).
+
+Each net of 30 loads or more over three zones or more now gets a buffer per
+zone ahead of electrical repair (commit 5b7e6b9; 19 nets, 71 buffers). On
+the final revision's placement global routing then converged with no
+overflow and 6.46 m of wire (-0.913 ns from its parasitics, before repair,
+in a separate build), and on the base's with 5.35 m (-0.904 ns against
+-1.360 ns). A second form, which also kept one spine row in ten free beside
+each SRAM pair, failed: legalization pushed the cells into the rows next to
+them, and the overflow rose to 29,068.
+
+In the final revision's own run through the flow (tree of commit 3eae526)
+the tree stage reached -0.419 ns, and global route read -1.156 ns before its
+repairs and -3.722 ns and hold -0.707 ns after them, on a history stream path
+(``u_history1.u_current.offset[1]`` to ``remaining[4]``) whose last gates
+drive 0.20 and 0.22 pF. The repairs' legalization or the incremental
+reroute made those wires long; which one was not read. Detailed routing was
+stopped to leave the machine to the base's ECO.

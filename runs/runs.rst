@@ -230,6 +230,16 @@ Area is the standard-cell area over the core less the SRAMs.
      - sign-off DRC and LVS clean, 1 antenna net
      - 0.623 after placement repair (82.2% by sign-off)
      - closure_base
+   * - run E: four pass stages kept, gates of four registers, flow of commit 7e9c206
+     - 36,545 cells
+     - detailed routing (1 Metal5 short, 16 antenna nets)
+     - -1.516 (sign-off's timing, before the ECO; global route -0.765)
+     - -61.54
+     - -0.056
+     - 0
+     - 1 short after the detailed-route stage
+     - 0.62 after placement repair
+     - closure_base
    * - final revision, first placement, commit 26a7702
      - 41,817 cells
      - global route, stopped with congestion
@@ -249,4 +259,14 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - not routed
      - 0.61 after placement repair
+     - closure_base
+   * - final revision, broadcasts split by zone, commit 5b7e6b9 (tree of commit 3eae526)
+     - 42,916 cells
+     - global route; repairs there took it to -3.722
+     - -1.156 (global route before its repairs; -0.419 after the tree)
+     - -147.24
+     - -0.355
+     - 0 (6.46 m of wire)
+     - not routed
+     - not measured
      - closure_base

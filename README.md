@@ -13,7 +13,7 @@ adds a 4-tap decision-feedback equalizer per pair in the same outline
 
 ![routed design](runs/layout.png)
 
-The base revision after detailed routing (run D of runs/closure_base.rst,
+The base revision after detailed routing (run E of runs/closure_base.rst,
 before its ECO stage): two columns of six SRAMs, the canceller channels
 between the coefficient SRAMs of each pair, the history channels in the
 middle of each column, and the spine between the columns, with Metal2 to
@@ -21,68 +21,73 @@ Metal5 and the TopMetal1 supply straps shown.
 
 ## Status
 
-Neither revision is signed off. The base revision routes without violation,
-and 25 of sign-off's checks pass on run D's routed database (DRC, LVS, IR
-drop, power, function, equivalence, crossings, routing), but setup and hold
-at the slow corner, slew, clock slew and one antenna net are open, and the
-ECO stage that should close them leaves Metal2 shorts in its routing. The final revision
-(the DFE) is specified, reviewed, implemented and passes its bench, and is
-placed in the base outline, but its first placement missed setup by about 4 ns in the DFE after the
-clock tree and it has not been routed. Release 1.0 has not been declared.
+Neither revision is signed off, and release 1.0 has not been declared. The
+base revision is routed (run E), and on its routed database sign-off's
+timing equals the flow's own. Setup misses by 1.516 ns at the slow corner
+before the ECO, mostly on the canceller update paths that lose about 0.5 ns
+to the offset between gated and free registers of the clock tree, and
+slew, hold and one clock-slew pin are open. Its ECO stage now repairs and
+routes every net again from new guides; its result had not been judged by
+sign-off when this was written. The last whole sign-off run is run D's
+(25 checks pass, among them DRC, LVS, IR drop, power, function and
+equivalence). The final revision (the DFE) is specified, reviewed,
+implemented and passes its bench. With the broadcasts split by zone it now
+routes globally in the base outline without overflow, but its repairs at
+global route take it to -3.7 ns, and it has not been routed in detail.
 
 ## Targets and results
 
 The base revision's figures are sign-off's (sign-off 1.6d; extracted
 parasitics, 5% OCV, slow corner 1.08 V and 125 C with 1.12 times the
-extracted capacitance, fast corner 1.32 V and -40 C with 0.88 times). Two
-whole sign-off runs are quoted, each on a routed database before its ECO
-stage: run B (RTL of commit 95c49b6, flow of commit 251aefb;
-runs/routed_base.rst, recorded in runs/signoff.csv) and run D (RTL of commit
-1b49985, flow of commit 1fddd4b, configuration of commit aa53017;
-runs/closure_base.rst). Both end without SIGNOFF PASS.
+extracted capacitance, fast corner 1.32 V and -40 C with 0.88 times). Run D
+(RTL of commit 1b49985, flow of commit 1fddd4b) had a whole sign-off run on
+its routed database before the ECO. Run E (RTL of commit 9b6bcac, flow of
+commit 7e9c206 up to detailed routing) was timed by sign-off on its routed
+database before the ECO (`--only timing,electrical,clocks`). Run B's figures
+are those recorded in runs/signoff.csv. All three end without SIGNOFF PASS.
 
-| target | specification | run B | run D |
-|---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | setup -1.672 ns at the slow corner, 309 endpoints | setup -0.966 ns at the slow corner, 54 endpoints (the cancellers' register stages merged by synthesis, kept apart since commit a8e0ffb); +2.05 ns at typ, +2.40 ns at fast |
-| ring clock and scan shift | 25 MHz (40 ns) | shift setup +23.38 ns | shift setup +23.57 ns |
-| hold | every corner, both modes | -0.047 ns at the fast corner | -0.201 ns at the slow corner (history write registers), -0.067 ns at fast |
-| electrical | Liberty's and the SDC's limits | 279 slew pins, 4 SRAM outputs over 64 fF, fanout 16 at 4 clock roots | 149 slew pins; capacitance and fanout pass |
-| clock tree | clock slew 150 ps at typ | insertion 2.64 ns, skew 0.97 ns; slew 167.75 ps on 2 pins | insertion 2.43 ns, skew 1.36 ns; slew 192.15 ps on 958 pins (cloned clock gates) |
-| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles |
-| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (8 in the final revision's bench too) |
-| size | about 31,000 cells (estimate) | 36,514 synthesized, 48,303 placed | 36,457 synthesized, 49,286 placed, 1,021,803 um2 of cells |
-| utilization | 52% at RTL freeze, near 56% for the final | 52.0% at the floorplan | 62.3% after placement repair (final revision: 70.2%) |
-| routing, DRC, LVS | no violation, no waiver | clean; 1 antenna net | clean, 4.67 m of wire; 1 antenna net (255.5 against 200) |
-| power, IR drop | 3% per rail | 141.8 mW, 0.14% | 140.1 mW (clock 27.7 mW), 0.19% (2.26 mV) |
-| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass | all pass (lines 99.5%, branches 98.9%, mutants 90%) |
-| verdict | SIGNOFF PASS in both revisions | SIGNOFF OPEN | SIGNOFF FAIL: antenna, slack, clocks and electrical open (pending), and `record` failed because runs/signoff.csv holds run B's figures (a pending row was added for it after the run) |
+| target | specification | run B | run D | run E |
+|---|---|---|---|---|
+| core clock | 140 MHz (7.142 ns) | setup -1.672 ns at the slow corner, 309 endpoints | setup -0.966 ns, 54 endpoints (the cancellers' register stages merged by synthesis) | setup -1.516 ns, 112 endpoints; +1.89 ns at typ, +2.44 ns at fast |
+| ring clock and scan shift | 25 MHz (40 ns) | shift setup +23.38 ns | shift setup +23.57 ns | shift setup +24.31 ns |
+| hold | every corner, both modes | -0.047 ns at fast | -0.201 ns at slow, -0.067 ns at fast | +0.044 ns at slow, -0.056 ns at fast (8 scan inputs) |
+| electrical | Liberty's and the SDC's limits | 279 slew pins, 4 SRAM outputs over 64 fF, fanout 16 at 4 clock roots | 149 slew pins | 125 slew pins; capacitance and fanout pass |
+| clock tree | clock slew 150 ps at typ | insertion 2.64 ns, skew 0.97 ns; slew 167.75 ps on 2 pins | insertion 2.43 ns, skew 1.36 ns; slew 192.15 ps on 958 pins | insertion 2.40 ns, skew 0.91 ns; slew 150.1 ps on 1 pin |
+| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles | not run (RTL unchanged since run D) |
+| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (8 in the final revision's bench too) | as run D |
+| size | about 31,000 cells (estimate) | 36,514 synthesized, 48,303 placed | 36,457 synthesized, 49,286 placed, 1,021,803 um2 of cells | 36,545 synthesized, 49,541 after global route |
+| utilization | 52% at RTL freeze, near 56% for the final | 52.0% at the floorplan | 62.3% after placement repair (final revision: 70.2%) | 62.2% after placement repair |
+| routing, DRC, LVS | no violation, no waiver | clean; 1 antenna net | clean, 4.67 m of wire; 1 antenna net (255.5 against 200) | 1 Metal5 short and 16 antenna nets after the detailed-route stage |
+| power, IR drop | 3% per rail | 141.8 mW, 0.14% | 140.1 mW (clock 27.7 mW), 0.19% (2.26 mV) | not run |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass | all pass (lines 99.5%, branches 98.9%, mutants 90%) | not run |
+| verdict | SIGNOFF PASS in both revisions | SIGNOFF OPEN | SIGNOFF FAIL: antenna, slack, clocks and electrical open, `record` failed on run B's recorded figures | SIGNOFF PARTIAL (timing only) |
 
 The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 `die_area_um2` (at most 2,699,330 um2) in both revisions.
 
 ## What was done in this pass
 
-- The flow's parasitics now equal sign-off's: on run B's routed database its
-  own timing reads sign-off's -1.672 ns and -0.047 ns exactly (it read -1.028
-  and -0.058 before), since sign-off scales the extracted capacitance by 1.12
-  at the slow corner and 0.88 at the fast one (runs/closure_base.rst).
-- The pass schedule reaches each canceller through the canceller's own
-  register stage (review case C1), and the FFE adapts with the correct sign
-  (C2, found by the DFE plan's review, with a bench phase that fails on the
-  old sign).
-- The clock gates are cloned per cluster of registers and the tree is built
-  on the clock ports' nets: no root delay chain, no fanout violation, and
-  40,885 um2 of clock cells against 72,717, but a wider spread and clock slew
-  misses at typ.
-- SRAM read-data pins with far loads get a buffer at the pin; the four
-  capacitance misses are gone.
-- The ECO stage repairs on sign-off's parasitics and routes only what
-  changed; its first-form failure (87,370 violations) is explained, but its
-  rounds stop at 64 to 75 Metal2 shorts.
-- The final revision: DFE specification with its review (D1 to D14), RTL,
-  model and five DFE runs, make targets for both revisions, the placement
-  comparison, the pin-order table (doc/pin_order.rst), hand-off views with a
-  read-back check (`make handoff`, `make check-handoff`), and
+- Synthesis keeps the four cancellers' pass register stages apart, and each
+  clock gate drives at most four registers: clock slew at typ went from
+  192.15 ps on 958 pins (run D) to 150.1 ps on one pin (run E), and clock
+  skew from 1.36 to 0.91 ns, for 57,680 um2 of gate clones.
+- The flow and sign-off now read the same setup and hold on the same routed
+  database (-1.516 ns and -0.056 ns on run E).
+- The broadcasts of more than 30 loads get a buffer per zone (channel or
+  spine band) ahead of electrical repair. The final revision's global route
+  went from 6,969 overflows to none and from 8.35 to 6.46 m of wire, the
+  base's from 5.71 to 5.35 m (a separate build).
+- Antenna diodes are no longer placed at global route, where their
+  legalization and reroute detoured a leaf clock net.
+- The ECO stage's incremental routing round held at 61 violations after ten
+  iterations of the router's own schedule on run D, so the stage routes every
+  net again from new guides (`ECO_ROUTE=full`), and frees every cell in its
+  legalization where a resized one finds no room among the locked ones.
+- Earlier in this pass: the corner-scaled parasitics, the register stage of
+  the pass schedule (review case C1), the FFE sign (C2), SRAM output
+  buffers, the DFE with its review (D1 to D14), make targets for both
+  revisions, the placement comparison, the pin-order table
+  (doc/pin_order.rst), the hand-off views with their read-back check and
   doc/integration.rst.
 
 ## Open
@@ -90,23 +95,27 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 Each of the base revision's misses is a row of signoff/pending with its
 figure:
 
-- Setup at the slow corner (run D: the merged register stage, fixed in
-  synthesis but not laid out again), hold at the slow corner on the history
-  write registers, 149 slew pins, clock slew at typ on the cloned gates, and
-  one antenna net.
-- The ECO stage's routing rounds leave Metal2 shorts at pin columns; until it
-  gives a clean database, `make signoff` judges a database with shorts.
+- Setup at the slow corner: -1.516 ns on run E before the ECO. The worst
+  paths run from free registers into gated ones of the canceller update,
+  and the clock tree puts free registers about 0.5 ns after gated ones
+  (the builder's delay buffers ahead of the register tree). The ECO's own
+  view after its repairs was -0.627 ns.
+- Slew: 125 pins on run E, the worst on single wires of 300 um or more in
+  the south-west canceller channel with about four times their length in
+  routed capacitance. Repair buffers them against stale parasitics of the
+  old wire, so their figure after the ECO is not known until it is routed
+  and extracted again.
+- Hold at the fast corner on 8 scan inputs (-0.056 ns), one clock pin at
+  150.1 ps against 150 ps, one Metal5 short and 16 antenna nets after the
+  detailed-route stage, which the ECO stage is to close.
+- Global route predicted -0.765 ns where the routed database read -1.516 ns
+  on run E, against the aim of 0.15 ns.
 - The clock structure misses the aim of under 2 ns of insertion and 0.2 ns of
   spread; the trunk along the spine has not been built.
-- The flow's own timing of run D's routed database read -1.498 ns at the
-  cloned gates' enable pins where sign-off read -0.966 ns; not explained yet.
-- The final revision's first placement missed setup by 4.0 ns in the DFE
-  after the tree. The DFE now stores its product as carry-save rows and
-  pipelines its update (commit after 8ad5875): on a placement of that RTL
-  through the tree the DFE's worst path is -0.011 ns and the design's -1.46 ns,
-  on paths outside the DFE that were -0.61 ns in the first placement; not
-  explained, and not routed or signed off. Its cells take 16.1% more area than
-  the base's (918,034 against 790,401 um2 by synthesis at commit a8e0ffb's flow) against about 8%.
+- The final revision: after the tree -0.419 ns, at global route -1.156 ns
+  before and -3.722 ns after its repairs (a history stream path whose cells
+  drive 0.2 pF each); not routed in detail and not signed off. Its cells
+  take 16.1% more area than the base's by synthesis against about 8%.
 - A ring reset can copy the reset configuration into the core at its
   assertion, depending on the update flag (review case D14); the interface
   now says so.
