@@ -439,8 +439,52 @@ every net again anyway. Its repairs then went::
    repaired  -0.627 ns, total -5.86 ns, hold +0.050 ns, 39 slew pins (own view,
              old parasitics on changed nets), 134 cells added, 982 nets changed
 
-and it routed every net again from new guides (57,153 violations after the
-router's first pass, 34,160 after its second).
+and it routed every net again from new guides. That route went 57,153,
+34,160 and 31,710 violations over its first three iterations, and 15,978 at
+90% of the fourth, at 15 to 28 minutes an iteration on 14 threads, where the
+detailed-route stage's own route of the same placement went 36,729, 18,434,
+17,410 and 1,828 at 5 to 10 minutes an iteration. At that rate it could not
+end within the time left, so it was stopped, and no ECO database of run E
+exists. The likely cause, not yet tried: the guides of the untouched nets
+come from a global route started incrementally on a database that held only
+detailed wires, not from a global route of the repaired placement, as in
+the detailed-route stage. A fresh global route after the repairs is the next
+form to try.
+
+Whole sign-off run of run E before the ECO
+------------------------------------------
+
+``signoff run signoff/urx_base.toml --record`` (sign-off 1.6d, 4 jobs,
+about 55 minutes beside other runs) on run E's routed database, streamed to
+GDS by ``flow/stream.py``. The tool's verdicts::
+
+   PASS  lock, design, size, structure, grid, bench, placement, macros, crossings, equiv,
+         lvs, power, routing, parasitics, corners, coverage, constrained, exceptions, sdc,
+         drc, ir, rtl, gatesim, mutants, goals
+   OPEN  antenna      16 nets, worst u_cancel2.capture[6] on Metal4 (ratio 431.21, at most 200)
+   OPEN  electrical   slew: 125 pins at slow, 13 at typ, 2 at fast, worst gain1804/A 3.763 ns
+   OPEN  slack        setup -1.5157 ns at slow (112 endpoints); hold -0.055944 ns at fast (8 endpoints)
+   OPEN  clocks       slew 150.1 ps at typ on 1 of 7,699 pins
+   FAIL  record       the pending row for the record failed nothing once --record wrote the figures
+   SIGNOFF FAIL urx_base (not signed off): 25 passed
+
+Its figures (now in runs/signoff.csv): 36,533 synthesized and 49,739 placed
+cells, 1,035,206 um2 of standard cells, utilisation_pct 82.7, 4.62 m of wire
+and 476,083 vias, 146.3 mW at the workload (SRAMs 61.9 mW, clock 33.3 mW),
+static IR drop 0.14% on VDD (1.66 mV) and 0.11% on VSS, clock insertion
+2.40 ns and skew 0.91 ns at the slow corner, port skew 0.42 ns. The Metal5
+short that the detailed router reported is not a DRC or LVS finding of
+sign-off. The worst path of each mode and corner is in
+runs/signoff_timing_base.rst.
+
+The hand-off views built from the same database (``make handoff
+check-handoff`` with the build folder of that run) read back in OpenROAD and
+OpenSTA: abstract 2,005.92 x 1,345.68 um with 131 signal pins and 27 supply
+pins of each rail on TopMetal1, 49,751 instances in the netlist, and at each
+corner and mode the timing that sign-off reads (slow func -1.516 ns, fast
+hold -0.056 ns, shift +24.312 ns at slow). The scan shift (eight chains,
+7,699 flip-flops, no mismatch) and four-state checks pass on its final
+netlist, and each rejects its bad cases.
 
 The final revision's DFE timing
 -------------------------------

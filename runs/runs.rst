@@ -240,6 +240,16 @@ Area is the standard-cell area over the core less the SRAMs.
      - 1 short after the detailed-route stage
      - 0.62 after placement repair
      - closure_base
+   * - run E, whole sign-off run before the ECO
+     - 49,739 placed
+     - GDS of the routed database
+     - -1.516 (sign-off)
+     - -61.54
+     - -0.056
+     - 0
+     - sign-off DRC and LVS clean, 16 antenna nets
+     - 0.622 after placement repair (82.7% by sign-off)
+     - closure_base
    * - final revision, first placement, commit 26a7702
      - 41,817 cells
      - global route, stopped with congestion

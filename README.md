@@ -14,7 +14,7 @@ adds a 4-tap decision-feedback equalizer per pair in the same outline
 ![routed design](runs/layout.png)
 
 The base revision after detailed routing (run E of runs/closure_base.rst,
-before its ECO stage): two columns of six SRAMs, the canceller channels
+before its ECO stage, as judged by the whole sign-off run): two columns of six SRAMs, the canceller channels
 between the coefficient SRAMs of each pair, the history channels in the
 middle of each column, and the spine between the columns, with Metal2 to
 Metal5 and the TopMetal1 supply straps shown.
@@ -22,18 +22,20 @@ Metal5 and the TopMetal1 supply straps shown.
 ## Status
 
 Neither revision is signed off, and release 1.0 has not been declared. The
-base revision is routed (run E), and on its routed database sign-off's
-timing equals the flow's own. Setup misses by 1.516 ns at the slow corner
-before the ECO, mostly on the canceller update paths that lose about 0.5 ns
-to the offset between gated and free registers of the clock tree, and
-slew, hold and one clock-slew pin are open. Its ECO stage now repairs and
-routes every net again from new guides; its result had not been judged by
-sign-off when this was written. The last whole sign-off run is run D's
-(25 checks pass, among them DRC, LVS, IR drop, power, function and
-equivalence). The final revision (the DFE) is specified, reviewed,
-implemented and passes its bench. With the broadcasts split by zone it now
-routes globally in the base outline without overflow, but its repairs at
-global route take it to -3.7 ns, and it has not been routed in detail.
+base revision is routed (run E), and a whole sign-off run of its routed
+database before the ECO gives 25 passing checks (DRC, LVS, IR drop, power,
+function, equivalence, coverage, mutants, crossings, routing) and SIGNOFF
+FAIL: setup misses by 1.516 ns at the slow corner, mostly on canceller
+update paths that lose about 0.5 ns to the offset between gated and free
+registers of the clock tree, and slew, hold at the fast corner, 16 antenna
+nets and one clock-slew pin are open (signoff/pending), and `record` failed
+only on a pending row that the recording made void. Its ECO stage repairs to
+-0.627 ns in its own view, but its full reroute converged too slowly to end
+in this pass, so no ECO database exists. The final revision (the DFE) is
+specified, reviewed, implemented and passes its bench. With the broadcasts
+split by zone it now routes globally in the base outline without overflow,
+but its repairs at global route take it to -3.7 ns, and it has not been
+routed in detail.
 
 ## Targets and results
 
@@ -41,10 +43,10 @@ The base revision's figures are sign-off's (sign-off 1.6d; extracted
 parasitics, 5% OCV, slow corner 1.08 V and 125 C with 1.12 times the
 extracted capacitance, fast corner 1.32 V and -40 C with 0.88 times). Run D
 (RTL of commit 1b49985, flow of commit 1fddd4b) had a whole sign-off run on
-its routed database before the ECO. Run E (RTL of commit 9b6bcac, flow of
-commit 7e9c206 up to detailed routing) was timed by sign-off on its routed
-database before the ECO (`--only timing,electrical,clocks`). Run B's figures
-are those recorded in runs/signoff.csv. All three end without SIGNOFF PASS.
+its routed database before the ECO, and so did run E (RTL of commit 9b6bcac,
+flow of commit 7e9c206), whose figures runs/signoff.csv now records. All
+three end without SIGNOFF PASS. The worst path of each mode and corner and
+the IR drop of run E are in runs/signoff_timing_base.rst.
 
 | target | specification | run B | run D | run E |
 |---|---|---|---|---|
@@ -53,14 +55,14 @@ are those recorded in runs/signoff.csv. All three end without SIGNOFF PASS.
 | hold | every corner, both modes | -0.047 ns at fast | -0.201 ns at slow, -0.067 ns at fast | +0.044 ns at slow, -0.056 ns at fast (8 scan inputs) |
 | electrical | Liberty's and the SDC's limits | 279 slew pins, 4 SRAM outputs over 64 fF, fanout 16 at 4 clock roots | 149 slew pins | 125 slew pins; capacitance and fanout pass |
 | clock tree | clock slew 150 ps at typ | insertion 2.64 ns, skew 0.97 ns; slew 167.75 ps on 2 pins | insertion 2.43 ns, skew 1.36 ns; slew 192.15 ps on 958 pins | insertion 2.40 ns, skew 0.91 ns; slew 150.1 ps on 1 pin |
-| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles | not run (RTL unchanged since run D) |
-| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (8 in the final revision's bench too) | as run D |
-| size | about 31,000 cells (estimate) | 36,514 synthesized, 48,303 placed | 36,457 synthesized, 49,286 placed, 1,021,803 um2 of cells | 36,545 synthesized, 49,541 after global route |
-| utilization | 52% at RTL freeze, near 56% for the final | 52.0% at the floorplan | 62.3% after placement repair (final revision: 70.2%) | 62.2% after placement repair |
-| routing, DRC, LVS | no violation, no waiver | clean; 1 antenna net | clean, 4.67 m of wire; 1 antenna net (255.5 against 200) | 1 Metal5 short and 16 antenna nets after the detailed-route stage |
-| power, IR drop | 3% per rail | 141.8 mW, 0.14% | 140.1 mW (clock 27.7 mW), 0.19% (2.26 mV) | not run |
-| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass | all pass (lines 99.5%, branches 98.9%, mutants 90%) | not run |
-| verdict | SIGNOFF PASS in both revisions | SIGNOFF OPEN | SIGNOFF FAIL: antenna, slack, clocks and electrical open, `record` failed on run B's recorded figures | SIGNOFF PARTIAL (timing only) |
+| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles | 32.062 cycles |
+| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (8 in the final revision's bench too) | 8 cycles |
+| size | about 31,000 cells (estimate) | 36,514 synthesized, 48,303 placed | 36,457 synthesized, 49,286 placed, 1,021,803 um2 of cells | 36,533 synthesized (sign-off's count), 49,739 placed, 1,035,206 um2 of cells |
+| utilization | 52% at RTL freeze, near 56% for the final | 52.0% at the floorplan | 62.3% after placement repair (final revision: 70.2%) | 62.2% after placement repair (82.7% by sign-off) |
+| routing, DRC, LVS | no violation, no waiver | clean; 1 antenna net | clean, 4.67 m of wire; 1 antenna net (255.5 against 200) | DRC and LVS clean, 4.62 m of wire; 16 antenna nets (worst 431.2) |
+| power, IR drop | 3% per rail | 141.8 mW, 0.14% | 140.1 mW (clock 27.7 mW), 0.19% (2.26 mV) | 146.3 mW (clock 33.3 mW), 0.14% (1.66 mV) |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass | all pass (lines 99.5%, branches 98.9%, mutants 90%) | all pass |
+| verdict | SIGNOFF PASS in both revisions | SIGNOFF OPEN | SIGNOFF FAIL: antenna, slack, clocks and electrical open, `record` failed on run B's recorded figures | SIGNOFF FAIL: antenna, slack, clocks and electrical open, `record` failed on the void pending row |
 
 The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 `die_area_um2` (at most 2,699,330 um2) in both revisions.
@@ -83,6 +85,10 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
   iterations of the router's own schedule on run D, so the stage routes every
   net again from new guides (`ECO_ROUTE=full`), and frees every cell in its
   legalization where a resized one finds no room among the locked ones.
+- The hand-off views were built from run E's routed database before the ECO
+  and read back (`make handoff check-handoff`): the Liberty models time
+  -1.516 ns at slow and hold -0.056 ns at fast, as sign-off does, and the
+  scan shift and four-state checks pass on its final netlist.
 - Earlier in this pass: the corner-scaled parasitics, the register stage of
   the pass schedule (review case C1), the FFE sign (C2), SRAM output
   buffers, the DFE with its review (D1 to D14), make targets for both
@@ -106,8 +112,14 @@ figure:
   old wire, so their figure after the ECO is not known until it is routed
   and extracted again.
 - Hold at the fast corner on 8 scan inputs (-0.056 ns), one clock pin at
-  150.1 ps against 150 ps, one Metal5 short and 16 antenna nets after the
-  detailed-route stage, which the ECO stage is to close.
+  150.1 ps against 150 ps and 16 antenna nets on run E, which the ECO stage
+  is to close. The detailed router reports one Metal5 short between `VSS`
+  and `mouth_net_23` that sign-off's DRC and LVS do not find.
+- The ECO stage has not yet written a database of run E: its full reroute
+  went 57,153, 34,160 and 31,710 violations over its first three iterations
+  at up to 28 minutes each and was stopped. Its guides come from a global
+  route started incrementally on the routed database; a fresh global route
+  after the repairs is the next form.
 - Global route predicted -0.765 ns where the routed database read -1.516 ns
   on run E, against the aim of 0.15 ns.
 - The clock structure misses the aim of under 2 ns of insertion and 0.2 ns of
