@@ -41,9 +41,10 @@ routed in detail.
 
 The base revision's figures are sign-off's (sign-off 1.6d; extracted
 parasitics, 5% OCV, slow corner 1.08 V and 125 C with 1.12 times the
-extracted capacitance, fast corner 1.32 V and -40 C with 0.88 times). Run D
-(RTL of commit 1b49985, flow of commit 1fddd4b) had a whole sign-off run on
-its routed database before the ECO, and so did run E (RTL of commit 9b6bcac,
+extracted capacitance, fast corner 1.32 V and -40 C with 0.88 times). Run B
+(RTL of commit 95c49b6, flow of commit 251aefb; runs/routed_base.rst) and run D
+(RTL of commit 1b49985, flow of commit 1fddd4b) each had a whole sign-off
+run on their routed databases before the ECO, and so did run E (RTL of commit 9b6bcac,
 flow of commit 7e9c206), whose figures runs/signoff.csv now records. All
 three end without SIGNOFF PASS. The worst path of each mode and corner and
 the IR drop of run E are in runs/signoff_timing_base.rst.
