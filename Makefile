@@ -25,11 +25,15 @@ CORE_HEIGHT ?= 1330.56
 PLACE_DENSITY ?= 0.62
 SIGNAL_LAYERS ?= Metal2-Metal5
 
-# Clock tree: leaf clusters within the kit's fanout limit, SRAM clock pins early by this much at the slow corner
-CTS_CLUSTER_SIZE ?= 8
+# Global route: GCells that each global route may leave over capacity for the detailed router
+GLOBAL_ROUTE_OVERFLOW ?= 100
+
+# Clock trees (flow/clock_tree.tcl): registers a clock gate or leaf buffer drives and their
+# diameter in um, repeaters on the trunk and the top levels every so many um, SRAM clock pins
+# early by this much at the slow corner
 CLOCK_GATE_LOADS ?= 4
 CTS_CLUSTER_DIAMETER ?= 60
-CTS_BUF_DISTANCE ?= 200
+CLOCK_REPEATER_DISTANCE ?= 300
 SRAM_CLOCK_ADVANCE ?= 0.8
 HOLD_MARGIN ?= 0.05
 
@@ -42,7 +46,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
-  CTS_CLUSTER_SIZE CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN ECO_ROUTE
+  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN ECO_ROUTE GLOBAL_ROUTE_OVERFLOW
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
@@ -76,7 +80,7 @@ flow-ci: check-floorplan test-floorplan-check
 # The OpenROAD stages run in this order, each from the database of the one before.
 flow_common = flow/common.tcl flow/rc.tcl
 STAGES = floorplan pdn ties global_place scan resize detail_place cts global_route detail_route eco
-synth_inputs = $(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/abc.script
+synth_inputs = $(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/lcu_cells.v flow/abc.script
 synth_settings = $(CANCEL_MULTS) $(DEFINES)
 floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl $(flow_common)
 floorplan_settings = $(UTILIZATION) $(HISTORY_CHANNEL_HEIGHT) $(CORE_WIDTH) $(CORE_HEIGHT)
@@ -87,10 +91,10 @@ global_place_settings = $(PLACE_DENSITY) $(SIGNAL_LAYERS)
 scan_inputs = $(BUILD)/global_place.odb flow/scan.tcl $(flow_common)
 resize_inputs = $(BUILD)/scan.odb flow/resize.tcl flow/channels.tcl $(flow_common) $(SDC_FILES)
 detail_place_inputs = $(BUILD)/resize.odb flow/detail_place.tcl $(flow_common) $(SDC_FILES)
-cts_inputs = $(BUILD)/detail_place.odb flow/cts.tcl flow/clock_gates.tcl $(flow_common) flow/channels.tcl $(SDC_FILES)
-cts_settings = $(CTS_CLUSTER_SIZE) $(CLOCK_GATE_LOADS) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_ADVANCE) $(HOLD_MARGIN)
+cts_inputs = $(BUILD)/detail_place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_tree.tcl $(flow_common) flow/channels.tcl $(SDC_FILES)
+cts_settings = $(CLOCK_GATE_LOADS) $(CTS_CLUSTER_DIAMETER) $(CLOCK_REPEATER_DISTANCE) $(SRAM_CLOCK_ADVANCE) $(HOLD_MARGIN)
 global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.tcl flow/sram_pins.tcl $(flow_common) $(SDC_FILES)
-global_route_settings = $(HOLD_MARGIN)
+global_route_settings = $(HOLD_MARGIN) $(GLOBAL_ROUTE_OVERFLOW)
 detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)
 eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE)

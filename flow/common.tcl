@@ -55,3 +55,50 @@ proc remove_buffer_chains {} {
   }
   return [llength $chained]
 }
+
+# repair_timing -hold stops with RSZ-0064 where it finds no buffer that it may insert on the
+# driver's net (run E's global route: 285 endpoints found, 5 buffers inserted, -0.156 ns left at
+# scan inputs). Each endpoint still under the margin at either corner gets a delay cell at its
+# pin, sized to the shortfall and kept only where its setup slack allows. Returns the count.
+proc mend_hold {margin {rounds 3}} {
+  global mend_hold_count
+  if {![info exists mend_hold_count]} { set mend_hold_count 0 }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} break
+    set changed 0
+    foreach end $ends {
+      set pin [$end pin]
+      set shortfall [expr {$margin - [$end slack] * 1e9}]
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup eq "INF"} { set setup 1e9 }
+      # Delay at the slow corner of each cell, about: the cell goes in only with that much setup slack left
+      if {$shortfall > 0.12 && $setup > 1.5} {
+        set cell sg13g2_dlygate4sd3_1
+      } elseif {$shortfall > 0.04 && $setup > 0.8} {
+        set cell sg13g2_dlygate4sd1_1
+      } elseif {$setup > 0.4} {
+        set cell sg13g2_buf_1
+      } else {
+        puts "mend_hold: [get_full_name $pin] short by [format %.3f $shortfall] ns, setup slack [format %.3f $setup] ns, left"
+        continue
+      }
+      set name [get_full_name $pin]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      puts "mend_hold: $name short by [format %.3f $shortfall] ns, setup slack [format %.3f $setup] ns, $cell"
+      incr mend_hold_count
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name mend_hold_$mend_hold_count -net_name mend_hold_net_$mend_hold_count
+      incr inserted
+      incr changed
+    }
+    if {$changed == 0} break
+  }
+  return $inserted
+}

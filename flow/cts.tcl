@@ -1,4 +1,4 @@
-# Clock tree: the register tree, the SRAM clock taps ahead of it, then setup and hold repair
+# Clock tree: the register tree, the SRAM clock branches ahead of it, then setup and hold repair
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/channels.tcl
 read_db $build/detail_place.odb
@@ -6,8 +6,8 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The SRAM clock pins come off the net first, because the tree builder would balance them
-# with the registers. They go back on a tap ahead of the registers once the tree stands.
+# The SRAM clock pins come off the net first, so that the register tree is built without them.
+# They go back on chains of their own, ahead of the registers, once the tree stands.
 set srams [sram_instances $block $sram_cell]
 set clock_pins {A_CLK B_CLK}
 foreach sram $srams {
@@ -17,7 +17,7 @@ foreach sram $srams {
 }
 
 # Clock gates are cloned so that each drives at most CLOCK_GATE_LOADS registers within the leaf
-# diameter, and the tree is built on the two clock ports' nets alone, with each gate as a leaf.
+# diameter, and each gate is a leaf driver of the tree.
 # Clusters by count alone left registers 150 um from their gate and the slowest 0.8 ns behind
 # the mean on run C; within the diameter the spread at the slow corner fell from 1.15 to 0.72 ns.
 # The kit's only gate with a test enable, sg13g2_slgcp_1, drove eight registers at up to 192 ps
@@ -30,18 +30,20 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Register tree. Leaf clusters stay within the kit's fanout limit of 8, and the trunk gets a
-# buffer at least every CTS_BUF_DISTANCE. A leaf buffer drives at most eight flip-flops within
-# CTS_CLUSTER_DIAMETER, which sg13g2_buf_4 does; with sg13g2_buf_16 allowed the builder used it
-# for all 1,792 buffers (81,000 um2, 8% of the cell area). Non-default rules are left off, since repair_timing
-# after the tree stops on them (ODB-0445).
-# The builder puts the clock gates on a tree of their own, as it does macros. Their clusters
-# take the registers' size and diameter instead of its macro defaults (four within 1,406 um).
-clock_tree_synthesis -clk_nets {clk ring_clk} -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -macro_clustering_size $::env(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
+# Register trees of clk and ring_clk, built from the floorplan (clock_tree.tcl): leaf drivers
+# within CTS_CLUSTER_DIAMETER of their registers, at most eight loads a buffer above them, every
+# leaf driver at the same depth. The tree builder's ring_clk tree left 0.45 ns of slew at typ on
+# its two roots, driven from the west edge.
+source [file dirname [info script]]/clock_tree.tcl
+foreach port {ring_clk clk} {
+  lassign [build_clock_tree $port $::env(CLOCK_GATE_LOADS) $::env(CTS_CLUSTER_DIAMETER)] leaves tree_buffers depth levels
+  puts "clock tree $port: $leaves leaf buffers, $tree_buffers tree buffers, buffers at halvings $levels"
+}
+
+# The tree's buffers are legalized before the arrivals are read: legalizing them after the trim
+# below moved them by up to 145 um in the canceller channels and spread the registers from 0.24
+# to 0.47 ns.
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -53,56 +55,60 @@ proc clock_arrival {pin} {
   return [expr {[$path arrival] * 1e9}]
 }
 
-# The clock gate, or the port, that a register's clock comes through
-proc clock_group {inst} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
-    set net [$input getNet]
-    if {[llength [$net getBTerms]] > 0} { return "" }
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set inst [$term getInst] }
-    }
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { return $inst }
+# The leaf driver of a register: the clock gate or leaf buffer on its clock pin's net
+proc leaf_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
   }
   return ""
 }
 
-# The tree builder leaves each gated branch up to 0.45 ns ahead of the free registers, which
-# costs that much setup on paths into the gated registers. Each early gate gets a short chain
-# of buffers at its clock input, measured and trimmed in two rounds.
+# Leaf drivers differ in load and wire, and the tree above them in the wires that the halving
+# leaves. Each leaf driver whose registers arrive early against the mean of all registers gets
+# a short chain of buffers at its clock input, measured and trimmed in two rounds.
 set buffer_delay 0.11
 set delay_buffers 0
 for {set round 0} {$round < 2} {incr round} {
   set groups [dict create]
+  set all {}
   foreach pin [all_registers -clock clk -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
-    set gate [clock_group $inst]
-    dict lappend groups [expr {$gate eq "" ? "free" : [$gate getName]}] [clock_arrival $pin]
+    set driver [leaf_driver $inst]
+    if {$driver eq ""} continue
+    set time [clock_arrival $pin]
+    if {$time eq ""} continue
+    dict lappend groups [$driver getName] $time
+    lappend all $time
   }
-  set free [dict get $groups free]
-  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set target [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set trimmed 0
+  set added 0
   dict for {name times} $groups {
-    if {$name eq "free"} continue
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set steps [expr {round(($free_mean - $mean) / $buffer_delay)}]
-    set gate [$block findInst $name]
-    lassign [$gate getLocation] x y
+    set steps [expr {round(($target - $mean) / $buffer_delay)}]
+    if {$steps <= 0} continue
+    set driver [$block findInst $name]
+    set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    lassign [$driver getLocation] x y
     for {set step 0} {$step < $steps} {incr step} {
       incr delay_buffers
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$gate getName]/CLK] \
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/$input] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers
     }
-    if {$round == 1 || $steps != 0} {
-      puts [format "clock gate round %d %-45s %4d registers, mean %.3f ns, free %.3f ns, %d buffers" \
-        $round $name [llength $times] $mean $free_mean $steps]
-    }
+    incr trimmed
+    incr added $steps
   }
+  puts [format "clock trim round %d: %d leaf drivers, register mean %.3f ns, min %.3f, max %.3f; %d drivers trimmed by %d buffers" \
+    $round [dict size $groups] $target [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $trimmed $added]
+  detailed_placement
   estimate_parasitics -placement
 }
 
-# The register mean, the SRAM target ahead of it, and the tree's nets with their driver's arrival
+# The register mean and the SRAM target ahead of it
 set total 0.0
 set registers 0
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -112,38 +118,6 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set register_mean [expr {$total / $registers}]
 set target [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
-
-# The port at the root of a buffer's net, through buffers only, so no tap is behind a clock gate
-proc tree_port {inst} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set inst ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set inst [$term getInst] }
-    }
-    if {$inst eq "" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return "" }
-  }
-  return ""
-}
-
-set taps {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach term [$net getITerms] {
-    if {![$term isOutputSignal]} continue
-    set driver [$term getInst]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    if {[tree_port $driver] ne "clk"} continue
-    set time [clock_arrival [get_pins [$driver getName]/X]]
-    if {$time eq "" || [clock_arrival [get_pins [$driver getName]/A]] eq ""} continue
-    lassign [$driver getLocation] x y
-    lappend taps [list $net $time $x $y]
-  }
-}
 
 # One buffer for the four clock pins around each channel, in the channel between their pins
 set channel_list [channel_boxes $block $sram_cell]
@@ -176,51 +150,31 @@ foreach channel $channel_list {
   lappend sram_buffers [list $buffer $x $y [lindex $pins 0] 0.3]
 }
 
-# Each buffer takes the tap that brings its pins nearest the target. The delay from the tap to
-# the pins is first a guess, then measured on each tap tried, and the best tap tried stays.
-set tried [dict create]
-for {set round 0} {$round < 8} {incr round} {
-  set updated {}
-  foreach item $sram_buffers {
-    lassign $item buffer x y term delay
-    set best ""
-    foreach tap $taps {
-      lassign $tap net time tap_x tap_y
-      if {[dict exists $tried [$buffer getName] [$net getName]]} continue
-      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-      set cost [expr {abs($time + $delay + 0.0002 * $distance - $target)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $time $distance]
-      }
-    }
-    lassign $best cost net time distance
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect $net
-    lappend updated [list $buffer $x $y $term $time $distance]
-  }
-  estimate_parasitics -placement
-  set sram_buffers {}
-  foreach item $updated {
-    lassign $item buffer x y term time distance
-    set arrival [clock_arrival [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
-    dict set tried [$buffer getName] [[[$buffer findITerm A] getNet] getName] [expr {abs($arrival - $target)}]
-    lappend sram_buffers [list $buffer $x $y $term [expr {$arrival - $time - 0.0002 * $distance}]]
-    puts [format "tap round %d %-24s tap %.3f ns, SRAM clock %.3f ns, target %.3f ns" \
-      $round [$buffer getName] $time $arrival $target]
-  }
+# An SRAM clock late against its target costs the read path and can't be mended, one early can:
+# late errors count twice
+proc sram_clock_error {arrival target} {
+  set error [expr {$arrival - $target}]
+  return [expr {$error > 0 ? 2 * $error : -$error}]
 }
+
+# Each SRAM buffer has a chain of its own from the hub beside the tree's root, since the tree's
+# early nets are far from the channels (taps on them came 0.3 to 0.46 ns late at two of six
+# channels). The chain arrives early; the SRAM buffer's size and delay buffers bring it to the target.
+set hub $::clock_hub_net(clk)
+set hub_driver ""
+foreach term [$hub getITerms] {
+  if {[$term isOutputSignal]} { set hub_driver [$term getInst] }
+}
+lassign [$hub_driver getLocation] hub_x hub_y
 foreach item $sram_buffers {
-  set buffer [lindex $item 0]
-  set errors [dict get $tried [$buffer getName]]
-  set best [lindex [lsort -real -stride 2 -index 1 $errors] 0]
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [$block findNet $best]
+  lassign $item buffer x y
+  set branch [clock_chain $hub $hub_x $hub_y $x $y [$buffer getName]_chain]
+  [$buffer findITerm A] connect $branch
 }
+detailed_placement
 estimate_parasitics -placement
 
-# The buffer's size trims what the choice of tap leaves
+# The SRAM buffer's size trims the chain's delay
 foreach item $sram_buffers {
   lassign $item buffer x y term
   set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
@@ -228,7 +182,7 @@ foreach item $sram_buffers {
   foreach size {4 8 16} {
     $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
     estimate_parasitics -placement
-    set error [expr {abs([clock_arrival $pin] - $target)}]
+    set error [sram_clock_error [clock_arrival $pin] $target]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $size]
     }
@@ -236,9 +190,23 @@ foreach item $sram_buffers {
   $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $best 1]]
 }
 estimate_parasitics -placement
+
+# What is still early gets delay buffers at the buffer's input, like the leaf drivers above
 foreach item $sram_buffers {
   lassign $item buffer x y term
-  puts [format "tap chosen %-24s %-14s SRAM clock %.3f ns, target %.3f ns" [$buffer getName] [[$buffer getMaster] getName] \
+  set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  set steps [expr {round(($target - [clock_arrival $pin]) / $buffer_delay)}]
+  for {set step 0} {$step < $steps} {incr step} {
+    incr delay_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$buffer getName]/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers
+  }
+  if {$steps > 0} { estimate_parasitics -placement }
+}
+foreach item $sram_buffers {
+  lassign $item buffer x y term
+  puts [format "SRAM clock buffer %-24s %-14s SRAM clock %.3f ns, target %.3f ns" [$buffer getName] [[$buffer getMaster] getName] \
     [clock_arrival [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]] $target]
 }
 detailed_placement

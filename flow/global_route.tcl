@@ -12,26 +12,58 @@ detailed_placement
 
 global_route_layers
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/global_route_congestion.rpt -verbose
-estimate_parasitics -global_routing
+# A few GCells left over capacity are the detailed router's to settle, many are a placement to
+# mend: each global route may end with up to GLOBAL_ROUTE_OVERFLOW of them, counted from its
+# congestion report, and the stage stops beyond that. On the netlist of the delay-mapped
+# synthesis 32 were left after 50 iterations, at the north mouths of canceller channel 2.
+proc overflow_count {file} {
+  if {![file exists $file]} { error "no congestion report $file" }
+  set handle [open $file]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+proc check_overflow {file report stage} {
+  set count [overflow_count $file]
+  puts $report "$stage: $count GCells over capacity"
+  flush $report
+  if {$count > $::env(GLOBAL_ROUTE_OVERFLOW)} {
+    error "$stage left $count GCells over capacity, more than $::env(GLOBAL_ROUTE_OVERFLOW)"
+  }
+}
 set report [open $build/global_route.rpt w]
+file delete {*}[glob -nocomplain $build/global_route_congestion*.rpt]
+global_route -congestion_iterations 50 -congestion_report_file $build/global_route_congestion.rpt -verbose -allow_congestion
+check_overflow $build/global_route_congestion.rpt $report "global route"
+estimate_parasitics -global_routing
 puts $report "routed: worst slack [format %.3f [sta::worst_slack -max]] ns, total [format %.2f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
-# Electrical, setup and hold repair against the routed wires, each followed by legalization
-# and rerouting of the nets that moved
-# The global router follows each change from its start, and buffer chains are left to
-# repair_timing's own removal, since removing buffers by name here crashed the global router.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/global_route_congestion_design.rpt
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -max_passes 5 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/global_route_congestion_timing.rpt
-estimate_parasitics -global_routing
+# Electrical, setup and hold repair against the routed wires, then legalization and a new global
+# route, in rounds until the routes leave nothing to repair or three rounds have run. The
+# global router does not follow the repairs incrementally: with GCells left over capacity,
+# each incremental update ran the maze router on the congested regions, and the first
+# electrical repair on the delay-mapped netlist had not ended after 35 minutes. A full route
+# takes about seven. The reroute of the repaired nets detours around what is then full: on run
+# E it left 33 slew violations (a 316 um net routed over 1,300 um of Metal5 and Metal4 at
+# 2.07 ns) that nothing repaired before detailed routing, so each round is judged on the new routes.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -max_passes 5 -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  puts $report "round $round: hold cells where repair_timing left endpoints: [mend_hold $::env(HOLD_MARGIN)]"
+  detailed_placement
+  file delete $build/global_route_congestion_$round.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $build/global_route_congestion_$round.rpt -allow_congestion
+  check_overflow $build/global_route_congestion_$round.rpt $report "global route $round"
+  estimate_parasitics -global_routing
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set hold [sta::worst_slack -min]
+  puts $report [format "round %d: worst slack %.3f ns, total %.2f ns, hold %.3f ns, slew violations %d, capacitance violations %d" \
+    $round [sta::worst_slack -max] [sta::total_negative_slack -max] $hold $slew $capacitance]
+  flush $report
+  if {$slew == 0 && $capacitance == 0 && $hold >= 0 && [sta::worst_slack -max] >= 0} break
+}
 puts $report "repaired: worst slack [format %.3f [sta::worst_slack -max]] ns, total [format %.2f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
 # Antenna diodes are left to the detailed-route stage, where the wires are known. Here, on run E,

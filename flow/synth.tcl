@@ -26,6 +26,26 @@ yosys setattr -set keep 1 {urx_canceller*/w:pass_start} {urx_canceller*/w:pass_s
 
 # Generic synthesis, flat, with Booth multipliers and parallel-prefix adders
 synth -top urx -flatten -booth -extra-map +/choices/kogge-stone.v -run :fine
+
+# The cancellers' update adders keep their prefix trees as kit cells (lcu_cells.v), which the
+# logic mapper leaves as they are: the update product's three rows (into the registers
+# `scaled`) and the tap update, tap + scaled update + rounding bit (into `tap_sums`). Mapped as
+# generic gates, the mapper rebuilt them as carry chains of fifteen to twenty gates wherever its
+# own delay figure fitted under the design's longest path, and they missed the clock by 0.4 and
+# 0.74 ns after the tree; the same cells on every adder of the design cost 15% of the cell area.
+# The product's rows are first reduced to two by full adders (maccmap), so that one adder is left.
+set stop {:-$dff:-$adff:-$sdff:-$dffe:-$adffe:-$sdffe:-$sdffce:-$aldff}
+proc update_cones {stop} {
+  return [list w:*u_spine.scaled %ci1 %ci1:+\$dff\[D\] %ci*$stop w:*tap_sums* %ci1 %u]
+}
+maccmap {*}[update_cones $stop] {t:$macc_v2} {t:$macc} %u %i
+set update_adders [tee -q -s result.string select -list {*}[update_cones $stop] {t:$alu} %i]
+set update_adders [split [string trim $update_adders] "\n"]
+puts "update adders kept as prefix trees: [llength $update_adders]"
+if {[llength $update_adders] < 24} {
+  error "[llength $update_adders] update adders found, at least 24 expected"
+}
+techmap -map +/techmap.v -map [file dirname [info script]]/lcu_cells.v {*}[update_cones $stop] {t:$alu} %i
 synth -top urx -flatten -booth -extra-map +/choices/kogge-stone.v -run fine:check
 opt -purge
 
@@ -58,7 +78,10 @@ puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
 
-# Mapped for delay, without buffering: repair_design buffers after placement
+# Mapped for delay, without buffering: repair_design buffers after placement. The script maps
+# with ABC's standard-cell mapper ('map -B 0.9'). With the gate-level mapper ('&nf') the placed
+# design had 0.13 ns of slack at ideal clocks, with this one 0.49 ns, for 6% more logic area and
+# 17% more cells; a tighter delay target did not change what '&nf' gave (runs/synthesis_mapping.rst).
 set handle [open [file dirname [info script]]/abc.script]
 set script [string map [list "{D}" "-D $period_ps"] [read $handle]]
 close $handle
