@@ -12,6 +12,8 @@ detailed_placement
 
 global_route_layers
 pin_access
+# The router's rip-up rounds stop after GLOBAL_ROUTE_ITERATIONS: on the delay-mapped netlist each
+# took about a minute and 50 of them left 13 GCells over capacity.
 # A few GCells left over capacity are the detailed router's to settle, many are a placement to
 # mend: each global route may end with up to GLOBAL_ROUTE_OVERFLOW of them, counted from its
 # congestion report, and the stage stops beyond that. On the netlist of the delay-mapped
@@ -33,7 +35,7 @@ proc check_overflow {file report stage} {
 }
 set report [open $build/global_route.rpt w]
 file delete {*}[glob -nocomplain $build/global_route_congestion*.rpt]
-global_route -congestion_iterations 50 -congestion_report_file $build/global_route_congestion.rpt -verbose -allow_congestion
+global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -congestion_report_file $build/global_route_congestion.rpt -verbose -allow_congestion
 check_overflow $build/global_route_congestion.rpt $report "global route"
 estimate_parasitics -global_routing
 puts $report "routed: worst slack [format %.3f [sta::worst_slack -max]] ns, total [format %.2f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
@@ -53,7 +55,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts $report "round $round: hold cells where repair_timing left endpoints: [mend_hold $::env(HOLD_MARGIN)]"
   detailed_placement
   file delete $build/global_route_congestion_$round.rpt
-  global_route -congestion_iterations 50 -congestion_report_file $build/global_route_congestion_$round.rpt -allow_congestion
+  global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -congestion_report_file $build/global_route_congestion_$round.rpt -allow_congestion
   check_overflow $build/global_route_congestion_$round.rpt $report "global route $round"
   estimate_parasitics -global_routing
   set slew [sta::max_slew_violation_count]

@@ -46,6 +46,8 @@ if {[llength $update_adders] < 24} {
   error "[llength $update_adders] update adders found, at least 24 expected"
 }
 techmap -map +/techmap.v -map [file dirname [info script]]/lcu_cells.v {*}[update_cones $stop] {t:$alu} %i
+# Their cells are the only kit cells so far; named, they go to the spine in global placement
+yosys rename -enumerate -pattern update_prefix_% t:sg13g2_a21o_1 t:sg13g2_and2_1
 synth -top urx -flatten -booth -extra-map +/choices/kogge-stone.v -run fine:check
 opt -purge
 
@@ -78,10 +80,10 @@ puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
 
-# Mapped for delay, without buffering: repair_design buffers after placement. The script maps
-# with ABC's standard-cell mapper ('map -B 0.9'). With the gate-level mapper ('&nf') the placed
-# design had 0.13 ns of slack at ideal clocks, with this one 0.49 ns, for 6% more logic area and
-# 17% more cells; a tighter delay target did not change what '&nf' gave (runs/synthesis_mapping.rst).
+# Mapped for delay, without buffering: repair_design buffers after placement. ABC's standard-cell
+# mapper ('map') gave 0.35 ns more slack after placement than '&nf', for 6% more logic area, and
+# with it the canceller channels came out 0.18 denser than the design, beyond the floorplan's
+# bound (runs/synthesis_mapping.rst).
 set handle [open [file dirname [info script]]/abc.script]
 set script [string map [list "{D}" "-D $period_ps"] [read $handle]]
 close $handle

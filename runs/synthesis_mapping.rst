@@ -89,13 +89,67 @@ A tighter target for ``&nf`` gave the same 28,690 gates. ``map`` gave 0.35
 ns more slack after placement for 6% more logic area and 17% more cells.
 The carry networks of all adders as kit cells (``flow/lcu_cells.v``) cost
 124,000 um2, 15% of the standard-cell area, so only the tap update adders
-get them: the twelve adders whose output is ``tap_sums`` (four cancellers,
-three multiplier taps each), about 10,500 um2. Synthesis stops if it finds
-none.
+got them in sv5 and sv6: the twelve adders whose output is ``tap_sums``
+(four cancellers, three multiplier taps each), about 10,500 um2.
 
 After the clock tree (``flow/cts.tcl`` with the register tree of
 ``flow/clock_tree.tcl``, placement parasitics, after setup and hold
 repair), sv1's netlist read -0.414 ns, total -2.73 ns, on the tap update
 (``u_cancel0.u_spine.multiplicands[16]`` to ``u_cancel0.coef0_wdata[20]``,
-data path 6.95 ns with the carry chain of fourteen gates). sv5 is the
-flow's synthesis now.
+data path 6.95 ns with the carry chain of fourteen gates), and sv5's
+-0.739 ns, total -18.24 ns, on the update product
+(``u_cancel3.u_spine.update_plus1[2]`` to ``u_cancel3.u_spine.scaled[32]``:
+row selection, the three rows added with a carry chain of twenty gates, and
+the shift by the step). The update product's adders (the rows reduced to
+two by full adders, then one adder into ``scaled``) therefore joined the
+tap update's: 28 adders in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mapping
+     - cells
+     - chip area (um2)
+     - slack after placement (ns)
+     - after the tree (ns)
+     - floorplan check
+   * - sv7
+     - ``map -B 0.9``, update product and tap update adders as kit cells
+     - 44,349
+     - 1,983,903
+     - 0.415
+     - -0.550, total -11.96, 116 endpoints
+     - fails: utilization 0.560 against 0.52 +- 0.03; channels 0.735
+   * - sv8
+     - ``&nf``, the same adders as kit cells
+     - 38,260
+     - 1,967,262
+     - 0.080
+     - -1.864, total -33.38
+     - fails: channels 0.717 against 0.549 (bound 0.15)
+   * - sv9
+     - as sv8, the adders' prefix cells placed in the spine
+     - 38,278
+     - 1,967,208
+     - 
+     - 
+     - passes: utilization 0.549, channels 0.670, spine 0.575
+
+sv7's failing endpoints after the tree, by start and end: the update
+product (31 of the first 70 endpoints), the clock gate enables of the
+write-back (``token_run`` to 24 gate clones), the estimate's carry add
+(``acc_sum`` to ``est_hold``), the error's negation (``context_error`` to
+``update_negated``) and the tap update (2). sv8's worst path is the
+estimate's carry-save tree (``u_cancel1.u_spine.invert0[1]`` to
+``acc_carry[17]``), fourteen gates of 0.3 to 0.76 ns each, every net 20 to
+60 fF for a fanout of one to three, so spread out rather than deep.
+
+The delay-oriented mapping costs the utilization that the specification
+sets: 52% with the base netlist, the final revision near 56%, as the high
+end. With sv7's netlist the base alone stands at 0.560, which is where the
+final revision was to be, so the flow keeps the area-oriented mapping and
+keeps only the update adders' prefix trees as kit cells, placed in the
+spine (sv9). On sv1's netlist the first global route left 13 GCells over
+capacity after 50 rip-up iterations; on sv7's each iteration took about a
+minute, and the route was stopped after 45.

@@ -7,7 +7,7 @@ set kinds {
   ties      {master sg13g2_tie*}
   clock_gates {master sg13g2_slgcp_*}
   clock_tree {name {clkbuf_* clkload* delaybuf_* sram_clock_buffer_* clock_delay_*}}
-  hold      {name hold*}
+  hold      {name {hold* mend_hold*}}
   setup     {name {rebuffer* split* sizeup* clone* gate_clone*}}
   design    {name {gain* wire* max_cap* max_slew* load_slew* fanout*}}
   ports     {name {input* output*}}
