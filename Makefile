@@ -10,6 +10,8 @@ ROUTE_THREADS ?= 14
 # Design
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 CANCEL_MULTS ?= 3
+# Logic mapping's delay target in ps (flow/synth.tcl)
+SYNTH_DELAY_PS ?= 4500
 DEFINES ?= $(if $(filter final,$(REVISION)),URX_FINAL)
 SDC_FILES ?= constraints/urx_func.sdc
 
@@ -45,7 +47,7 @@ ECO_ROUTE ?= full
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-export BUILD THREADS RTL_FILES CANCEL_MULTS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
+export BUILD THREADS RTL_FILES CANCEL_MULTS SYNTH_DELAY_PS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
   CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN ECO_ROUTE GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS
 
@@ -81,8 +83,8 @@ flow-ci: check-floorplan test-floorplan-check
 # The OpenROAD stages run in this order, each from the database of the one before.
 flow_common = flow/common.tcl flow/rc.tcl
 STAGES = floorplan pdn ties global_place scan resize detail_place cts global_route detail_route eco
-synth_inputs = $(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/lcu_cells.v flow/abc.script
-synth_settings = $(CANCEL_MULTS) $(DEFINES)
+synth_inputs = $(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/abc.script
+synth_settings = $(CANCEL_MULTS) $(DEFINES) $(SYNTH_DELAY_PS)
 floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl $(flow_common)
 floorplan_settings = $(UTILIZATION) $(HISTORY_CHANNEL_HEIGHT) $(CORE_WIDTH) $(CORE_HEIGHT)
 pdn_inputs = $(BUILD)/floorplan.odb flow/pdn.tcl flow/channels.tcl $(flow_common)

@@ -133,17 +133,6 @@ foreach inst [$block getInsts] {
   dict set label [$inst getName] $region
 }
 
-# The prefix trees of the cancellers' update adders (cells update_prefix_*, synth.tcl) sit in the
-# spine at the channel's mouth, between the spine's registers that feed them and the channel's
-# saturation: as channel cells they took the channels to 0.72 against 0.55 for the design
-set prefix_moved 0
-foreach inst [$block getInsts] {
-  if {[string match update_prefix_* [$inst getName]] && [dict get $label [$inst getName]] != $spine} {
-    dict set label [$inst getName] $spine
-    incr prefix_moved
-  }
-}
-
 # A cell in a channel takes no input from another channel of its column either
 set column_of_region [concat $column_of [list 0]]
 set moved_in 0
@@ -192,7 +181,6 @@ foreach inst [$block getInsts] {
 set report [open $build/global_place_regions.rpt w]
 puts $report "channel registers moved to the spine: $moved"
 puts $report "channel cells moved to the spine for their inputs: $moved_in"
-puts $report "update adder prefix cells moved to the spine: $prefix_moved"
 for {set index 0} {$index <= $spine} {incr index} {
   puts $report [format "%-10s %10.0f um2" [lindex $regions $index] [expr {[info exists area($index)] ? $area($index) : 0}]]
 }

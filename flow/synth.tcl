@@ -5,6 +5,9 @@ set build $::env(BUILD)
 set stdcell_lib $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib $::env(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 set period_ps 7142
+# Delay target of the logic mapping: the period less what the mapper's own delay figure leaves
+# out (clock-to-output, setup, clock uncertainty, skew and wire), about 2.6 ns at the slow corner
+set delay_ps $::env(SYNTH_DELAY_PS)
 
 # Kit views
 read_liberty -lib $stdcell_lib
@@ -27,27 +30,6 @@ yosys setattr -set keep 1 {urx_canceller*/w:pass_start} {urx_canceller*/w:pass_s
 # Generic synthesis, flat, with Booth multipliers and parallel-prefix adders
 synth -top urx -flatten -booth -extra-map +/choices/kogge-stone.v -run :fine
 
-# The cancellers' update adders keep their prefix trees as kit cells (lcu_cells.v), which the
-# logic mapper leaves as they are: the update product's three rows (into the registers
-# `scaled`) and the tap update, tap + scaled update + rounding bit (into `tap_sums`). Mapped as
-# generic gates, the mapper rebuilt them as carry chains of fifteen to twenty gates wherever its
-# own delay figure fitted under the design's longest path, and they missed the clock by 0.4 and
-# 0.74 ns after the tree; the same cells on every adder of the design cost 15% of the cell area.
-# The product's rows are first reduced to two by full adders (maccmap), so that one adder is left.
-set stop {:-$dff:-$adff:-$sdff:-$dffe:-$adffe:-$sdffe:-$sdffce:-$aldff}
-proc update_cones {stop} {
-  return [list w:*u_spine.scaled %ci1 %ci1:+\$dff\[D\] %ci*$stop w:*tap_sums* %ci1 %u]
-}
-maccmap {*}[update_cones $stop] {t:$macc_v2} {t:$macc} %u %i
-set update_adders [tee -q -s result.string select -list {*}[update_cones $stop] {t:$alu} %i]
-set update_adders [split [string trim $update_adders] "\n"]
-puts "update adders kept as prefix trees: [llength $update_adders]"
-if {[llength $update_adders] < 24} {
-  error "[llength $update_adders] update adders found, at least 24 expected"
-}
-techmap -map +/techmap.v -map [file dirname [info script]]/lcu_cells.v {*}[update_cones $stop] {t:$alu} %i
-# Their cells are the only kit cells so far; named, they go to the spine in global placement
-yosys rename -enumerate -pattern update_prefix_% t:sg13g2_a21o_1 t:sg13g2_and2_1
 synth -top urx -flatten -booth -extra-map +/choices/kogge-stone.v -run fine:check
 opt -purge
 
@@ -85,12 +67,12 @@ close $constraints
 # with it the canceller channels came out 0.18 denser than the design, beyond the floorplan's
 # bound (runs/synthesis_mapping.rst).
 set handle [open [file dirname [info script]]/abc.script]
-set script [string map [list "{D}" "-D $period_ps"] [read $handle]]
+set script [string map [list "{D}" "-D $delay_ps"] [read $handle]]
 close $handle
 set handle [open $build/synth.abc.script w]
 puts $handle $script
 close $handle
-abc -D $period_ps -script $build/synth.abc.script -liberty $stdcell_lib \
+abc -D $delay_ps -script $build/synth.abc.script -liberty $stdcell_lib \
   -constr $build/synth.abc.constr {*}$dont_use_args
 opt_clean -purge
 

@@ -132,8 +132,8 @@ tap update's: 28 adders in all.
      - as sv8, the adders' prefix cells placed in the spine
      - 38,278
      - 1,967,208
-     - 
-     - 
+     - 0.078
+     - -0.107, total -0.47, hold 0.041
      - passes: utilization 0.549, channels 0.670, spine 0.575
 
 sv7's failing endpoints after the tree, by start and end: the update
@@ -148,8 +148,52 @@ estimate's carry-save tree (``u_cancel1.u_spine.invert0[1]`` to
 The delay-oriented mapping costs the utilization that the specification
 sets: 52% with the base netlist, the final revision near 56%, as the high
 end. With sv7's netlist the base alone stands at 0.560, which is where the
-final revision was to be, so the flow keeps the area-oriented mapping and
-keeps only the update adders' prefix trees as kit cells, placed in the
-spine (sv9). On sv1's netlist the first global route left 13 GCells over
-capacity after 50 rip-up iterations; on sv7's each iteration took about a
-minute, and the route was stopped after 45.
+final revision was to be. On sv1's netlist the first global route left 13
+GCells over capacity after 50 rip-up iterations; on sv7's each iteration
+took about a minute, and with 20 iterations 9,627 GCells stayed over.
+
+sv9, with the area-oriented mapping and the update adders' prefix cells in
+the spine, passed the floorplan check, and its clock tree stage reached
+-0.107 ns, total -0.47 ns, hold +0.041 ns. Its global route, however, left
+5,069 GCells over capacity (6,337 overflows, 5,016 of them on Metal4) with
+6.49 m of wire and 694,706 units of demand, against none, 5.35 m and
+612,138 on run E. The overflow lay in the east column, over the SRAMs and
+in the channels, on ``current_symbols``, the SRAM read captures
+(``u_cancelN.capture``) and ``est_hold``. Three global routes alone
+(``global_route`` with 20 iterations on the tree stage's database, no
+repair) sorted out the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - overflow
+     - wire (m)
+     - slack before repair (ns)
+   * - sv8: update adders as kit cells, in the channels; own clock tree
+     - 10,185 GCells
+     - 
+     - -27.9
+   * - sv9 placement with the tree builder's clock tree (commit 5c704df)
+     - 5,118 (Metal4 3,962)
+     - 6.29
+     - -3.47
+   * - the area-oriented netlist without the kit-cell adders (the netlist
+       of syn4500, which is the flow's at ``SYNTH_DELAY_PS`` = 4500); own
+       clock tree
+     - none
+     - 5.21
+     - -1.03
+
+So the prefix trees of kit cells, not the clock tree, made the routes
+long: with them the update adders' cells, whichever region they were
+given, pulled the read captures, the symbols and the estimate apart. How
+they did so was not read. The flow therefore keeps the area-oriented
+mapping without them (``flow/lcu_cells.v`` is gone), with the mapper's
+delay target at 4.5 ns, the period less about 2.6 ns that its own figure
+leaves out (clock-to-output, setup, uncertainty, skew and wire); on this
+netlist that changes only sizing. The tap update and the update product
+stay carry chains, and they are the worst paths again (the tree stage on
+this netlist: -0.474 ns, total -5.09 ns, ``u_cancel0.u_spine.multiplicands[16]``
+to ``u_cancel0.coef0_wdata[30]``). Run F (runs/closure_base.rst) is this
+flow.
