@@ -12,14 +12,16 @@ detailed_placement
 
 global_route_layers
 pin_access
-# The router's rip-up rounds stop after GLOBAL_ROUTE_ITERATIONS: on the delay-mapped netlist each
-# took about a minute and 50 of them left 13 GCells over capacity.
+# The router's rip-up iterations stop after GLOBAL_ROUTE_ITERATIONS: on a delay-mapped netlist
+# 50 of them left 13 GCells over capacity, and on another each took about a minute.
 # A few GCells left over capacity are the detailed router's to settle, many are a placement to
 # mend: each global route may end with up to GLOBAL_ROUTE_OVERFLOW of them, counted from its
 # congestion report, and the stage stops beyond that. On the netlist of the delay-mapped
 # synthesis 32 were left after 50 iterations, at the north mouths of canceller channel 2.
+# The router writes its congestion report only where GCells stay over capacity, so a route that
+# leaves none writes no file (the report was deleted ahead of it); a failed route stops the stage.
 proc overflow_count {file} {
-  if {![file exists $file]} { error "no congestion report $file" }
+  if {![file exists $file]} { return 0 }
   set handle [open $file]
   set count [regexp -all -line {^violation type:} [read $handle]]
   close $handle
@@ -27,7 +29,7 @@ proc overflow_count {file} {
 }
 proc check_overflow {file report stage} {
   set count [overflow_count $file]
-  puts $report "$stage: $count GCells over capacity"
+  puts $report "$stage: $count GCells over capacity[expr {[file exists $file] ? "" : " (no congestion report written)"}]"
   flush $report
   if {$count > $::env(GLOBAL_ROUTE_OVERFLOW)} {
     error "$stage left $count GCells over capacity, more than $::env(GLOBAL_ROUTE_OVERFLOW)"
