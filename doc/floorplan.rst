@@ -269,25 +269,38 @@ arrival at the slow corner. That helps both the read path and input hold,
 and write setup keeps several nanoseconds. With only 0.5 ns, slow-corner hold
 on DIN and ADDR is about 0.2 ns short on some 600 pins.
 
-At the clock tree step the SRAM clock pins are taken off the net before the
-register tree is built, because the tree builder would balance them with the
-registers. The tree has leaf clusters of at most 8 sinks within 60 um, the
-kit's fanout limit, and a trunk buffer at least every 200 um. Once it is
-built, the four clock pins around each channel are driven by one buffer in
-that channel, fed from the tap of the clk register tree (reached from the
-clk port through buffers only) whose arrival brings the pins nearest 0.8 ns
-before the register mean at the slow corner. The buffer's size trims the
-rest. ``scripts/clock_report.tcl`` reports, at each corner, the register
+At the clock tree step the SRAM clock pins are taken off the net, and the
+trees of ``clk`` and ``ring_clk`` are built from the floorplan
+(``flow/clock_tree.tcl``), not by the tree builder, whose binary trees with
+a buffer every 200 um had 12 to 13 levels and spread the registers over
+0.63 ns with placement parasitics (runs/clock_tree_own.rst):
+
+- Every register is driven by a leaf driver near it: a clock gate clone
+  that drives at most four registers within 60 um, or, for the free
+  registers, an sg13g2_buf_2 over at most as many within the same diameter.
+  So gated and free registers stand at the same depth behind like loads.
+- Above the leaf drivers the sinks are halved by count across their longer
+  side. A buffer stands at every third halving from the bottom, so no buffer
+  drives more than eight (the kit's fanout limit), and at each of the first
+  three halvings, whose halves lie far apart and are reached through
+  repeaters every 300 um, the same number on both halves. Every buffer
+  stands at the centre of what it drives, and every leaf driver at the same
+  depth.
+- The port drives a buffer beside it, and a trunk of repeaters carries the
+  clock to a hub beside the root. The hub also drives one chain of
+  repeaters to each channel's SRAM clock buffer, which drives the four
+  clock pins around that channel from the channel between their pins.
+- After legalization, each leaf driver whose registers arrive early against
+  the register mean gets buffers at its clock input, in two measured
+  rounds, and each SRAM clock buffer is sized, and given delay buffers
+  ahead of it, until its pins arrive 0.8 ns before the register mean at the
+  slow corner.
+
+``scripts/clock_report.tcl`` reports, at each corner, the register
 latencies, the SRAM clock pins and the registers on port paths against the
 register mean. Each SRAM output is captured by a flip-flop placed at its pin,
 and the channel area allows one delay cell per driven SRAM input for hold
 repair.
-
-The tree builder balances a gated branch by its own estimate of the gate's
-delay, which left gated groups up to 0.45 ns ahead of the free registers.
-After the tree, each gated group whose mean arrival is more than half a
-buffer ahead of the free registers' mean gets buffers at its gate's clock
-input, in two measured rounds.
 
 Scan
 ----

@@ -535,3 +535,58 @@ repairs and -3.722 ns and hold -0.707 ns after them, on a history stream path
 drive 0.20 and 0.22 pF. The repairs' legalization or the incremental
 reroute made those wires long; which one was not read. Detailed routing was
 stopped to leave the machine to the base's ECO.
+
+Run F
+-----
+
+Run F (``build/urx_base_f``, RTL of commit 9b6bcac, flow of commit 2220c99)
+is the first run of the trees built from the floorplan
+(runs/clock_tree_own.rst) and of the global route stage in rounds. Its
+synthesis through detailed placement ran in ``build/syn4500`` and its tree
+stage in a separate build with the same scripts; the netlist is
+byte-identical to what the flow's synthesis now writes (checked by
+synthesizing again). Global and detailed routing ran from there by make.
+The synthesis experiments that led to it, and why the flow keeps the
+area-oriented mapping without the kit-cell adders, are in
+runs/synthesis_mapping.rst.
+
+Synthesis gave 36,545 cells (1,945,613 um2 with the SRAMs), detailed
+placement +0.130 ns with ideal clocks. The tree stage::
+
+   clk        registers      7330    2.195    2.283    2.474    0.279   (slow)
+   clk        SRAM pins, from mean   -0.887   -0.859   -0.817
+   clk        registers      7330    1.394    1.462    1.616    0.222   (typ)
+   ring_clk   registers       369    1.614    1.726    1.813    0.199   (slow)
+   worst slack -0.474 ns, total -5.09 ns, hold 0.041 ns
+
+against run E's 1.923 to 2.549 ns (spread 0.626) and -0.701 ns. The clock
+cells are 2,512 (34,597 um2) and the clock gates 1,868 (57,618 um2); all
+cells 49,635, 1,029,218 um2 of standard cells. Three clock input pins at
+typ are over 150 ps (0.229, 0.177 and 0.161 ns, at inputs of the sixth
+halving's buffers, on long wires from the third), so the tree's sizing by
+a guessed wire length is not yet enough there. The worst path is the tap
+update adder, a carry chain of fourteen gates
+(``u_cancel0.u_spine.multiplicands[16]`` to ``u_cancel0.coef0_wdata[30]``).
+
+Global route, now in rounds (``flow/global_route.tcl``): each round repairs
+electrical limits, setup and hold on the global routes' parasitics, mends
+the hold endpoints that ``repair_timing`` leaves (none here), legalizes,
+and routes everything again. The incremental form had each repair update
+the routes through the maze router; with GCells left over capacity (on a
+netlist of the synthesis experiments) the first electrical repair had not
+ended after 35 minutes. A full route with 20 rip-up iterations takes about
+seven. Run F's stage report::
+
+   global route: 0 GCells over capacity (no congestion report written)
+   routed: worst slack -0.961 ns, total -45.92 ns, hold -0.034 ns
+   round 1: worst slack -0.533 ns, total -14.25 ns, hold -0.047 ns, slew violations 0, capacitance violations 0
+   round 2: worst slack -0.899 ns, total -8.93 ns, hold -0.024 ns, slew violations 0, capacitance violations 0
+   round 3: worst slack -0.794 ns, total -7.11 ns, hold 0.056 ns, slew violations 0, capacitance violations 0
+
+Against run E's global route (-0.765 ns, total -18.21 ns, hold -0.153 ns,
+33 slew violations left by its last reroute), run F leaves no slew,
+capacitance or overflow and positive hold, and a smaller total; its worst
+path is again the tap update adder (``u_cancel0.u_spine.multiplicands[16]``
+to ``u_cancel0.coef0_wdata[30]``, -0.79 ns). Each full reroute moves every
+wire, so the worst slack moves between rounds (-0.533 ns after the first,
+-0.899 ns after the second); the stage keeps the last round, not the best.

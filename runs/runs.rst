@@ -280,3 +280,53 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - not measured
      - closure_base
+   * - sv1: delay-oriented mapping, tree builder (commit 5c704df's tree stage)
+     - 42,805 cells
+     - clock tree
+     - -0.149 (after the tree, placement parasitics)
+     - -0.29
+     - +0.040
+     - not routed
+     - not routed
+     - not measured
+     - clock_tree_own
+   * - sv1: the same placement, own clock tree (trunk, hub, SRAM chains)
+     - 42,805 cells
+     - global route, stopped in its first electrical repair after 35 minutes
+     - -0.414 (after the tree)
+     - -2.73
+     - +0.033
+     - 13 GCells after 50 iterations
+     - not routed
+     - not measured
+     - clock_tree_own, synthesis_mapping
+   * - sv7: delay-oriented mapping, update adders as kit cells
+     - 44,349 cells
+     - global route, stopped on overflow
+     - -0.550 (after the tree)
+     - -11.96
+     - +0.034
+     - 9,627 GCells after 20 iterations
+     - not routed
+     - 0.560 synthesized
+     - synthesis_mapping
+   * - sv9: area-oriented mapping, update adders as kit cells in the spine
+     - 38,278 cells
+     - global route, stopped on overflow
+     - -0.107 (after the tree)
+     - -0.47
+     - +0.041
+     - 5,069 GCells (6,337 overflows, 6.49 m)
+     - not routed
+     - 0.549 at global placement, 0.709 after the tree
+     - synthesis_mapping
+   * - run F: area-oriented mapping, own clock trees, global route in rounds (commit 2220c99)
+     - 36,545 cells, 49,635 after the tree
+     - global route (detailed routing running when this was written)
+     - -0.794 (global route; -0.474 after the tree)
+     - -7.11
+     - +0.056
+     - 0 (every route of the stage)
+     - not yet routed
+     - 0.689 after the tree
+     - closure_base

@@ -22,20 +22,30 @@ Metal5 and the TopMetal1 supply straps shown.
 ## Status
 
 Neither revision is signed off, and release 1.0 has not been declared. The
-base revision is routed (run E), and a whole sign-off run of its routed
-database before the ECO gives 25 passing checks (DRC, LVS, IR drop, power,
+base revision's routed database of record is run E's: a whole sign-off run
+of it before the ECO gives 25 passing checks (DRC, LVS, IR drop, power,
 function, equivalence, coverage, mutants, crossings, routing) and SIGNOFF
-FAIL: setup misses by 1.516 ns at the slow corner, mostly on canceller
-update paths that lose about 0.5 ns to the offset between gated and free
-registers of the clock tree, and slew, hold at the fast corner, 16 antenna
-nets and one clock-slew pin are open (signoff/pending), and `record` failed
-only on a pending row that the recording made void. Its ECO stage repairs to
--0.627 ns in its own view, but its full reroute converged too slowly to end
-in this pass, so no ECO database exists. The final revision (the DFE) is
-specified, reviewed, implemented and passes its bench. With the broadcasts
-split by zone it now routes globally in the base outline without overflow,
-but its repairs at global route take it to -3.7 ns, and it has not been
-routed in detail.
+FAIL: setup misses by 1.516 ns at the slow corner, and slew, hold at the
+fast corner, 16 antenna nets and one clock-slew pin are open
+(signoff/pending). Its ECO stage never produced a database.
+
+Since run E the flow builds its clock trees from the floorplan instead of
+with the tree builder (registers spread over 0.28 ns at the slow corner with
+placement parasitics, against 0.63 ns on run E; runs/clock_tree_own.rst),
+repairs at global route in rounds of full reroutes, and mends the hold
+endpoints that repair leaves. Run F (runs/closure_base.rst) is the first
+run of this flow: its global route stage ends at -0.794 ns (run E's:
+-0.765 ns) with no overflow, no slew or capacitance violation and hold at
++0.056 ns. Its worst paths are still the cancellers' tap update adders,
+which synthesis maps as carry chains; the experiments with other mappings
+and with prefix trees of kit cells (runs/synthesis_mapping.rst) either
+broke the floorplan's utilization bound or made the global route overflow.
+Run F's detailed routing was still running when this was written, so no
+routed or signed-off figure of the current flow exists yet. The final
+revision (the DFE) is specified, reviewed, implemented and passes its
+bench; it routes globally in the base outline without overflow, but its
+repairs at global route took it to -3.7 ns, and it has not been routed in
+detail.
 
 ## Targets and results
 
@@ -70,43 +80,44 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 
 ## What was done in this pass
 
-- Synthesis keeps the four cancellers' pass register stages apart, and each
-  clock gate drives at most four registers: clock slew at typ went from
-  192.15 ps on 958 pins (run D) to 150.1 ps on one pin (run E), and clock
-  skew from 1.36 to 0.91 ns, for 57,680 um2 of gate clones.
-- The flow and sign-off now read the same setup and hold on the same routed
-  database (-1.516 ns and -0.056 ns on run E).
-- The broadcasts of more than 30 loads get a buffer per zone (channel or
-  spine band) ahead of electrical repair. The final revision's global route
-  went from 6,969 overflows to none and from 8.35 to 6.46 m of wire, the
-  base's from 5.71 to 5.35 m (a separate build).
-- Antenna diodes are no longer placed at global route, where their
-  legalization and reroute detoured a leaf clock net.
-- The ECO stage's incremental routing round held at 61 violations after ten
-  iterations of the router's own schedule on run D, so the stage routes every
-  net again from new guides (`ECO_ROUTE=full`), and frees every cell in its
-  legalization where a resized one finds no room among the locked ones.
-- The hand-off views were built from run E's routed database before the ECO
-  and read back (`make handoff check-handoff`): the Liberty models time
-  -1.516 ns at slow and hold -0.056 ns at fast, as sign-off does, and the
-  scan shift and four-state checks pass on its final netlist.
-- Earlier in this pass: the corner-scaled parasitics, the register stage of
-  the pass schedule (review case C1), the FFE sign (C2), SRAM output
-  buffers, the DFE with its review (D1 to D14), make targets for both
-  revisions, the placement comparison, the pin-order table
-  (doc/pin_order.rst), the hand-off views with their read-back check and
-  doc/integration.rst.
+- The clock trees of `clk` and `ring_clk` are built from the floorplan
+  (`flow/clock_tree.tcl`): leaf drivers beside their registers, balanced
+  halvings with at most eight loads a buffer, repeaters on the trunk and the
+  top levels, one chain of repeaters to each SRAM pair's clock buffer, and
+  leaf drivers trimmed to the register mean. On one placement the register
+  spread at the slow corner went from 0.762 ns with the tree builder to
+  0.255 ns, and clock pins over 150 ps at typ from 98 to 6
+  (runs/clock_tree_own.rst). Insertion stays about 2.3 ns.
+- Global route repairs in rounds, each followed by a full reroute, until the
+  routes leave nothing to repair (three at most), and mends with delay cells
+  the hold endpoints that `repair_timing` leaves. Each route may leave up to
+  `GLOBAL_ROUTE_OVERFLOW` GCells over capacity for the detailed router.
+- Synthesis: the worst paths are adders that ABC maps as carry chains. A
+  delay-oriented mapping and prefix trees of kit cells each gained slack
+  but broke the floorplan's utilization bound or made global routing
+  overflow, so the flow keeps the area-oriented mapping, with a delay target
+  of 4.5 ns (runs/synthesis_mapping.rst).
+- Earlier in this pass: the cancellers' pass register stages kept apart by
+  synthesis, clock gates of at most four registers, the flow's parasitics
+  matched to sign-off's, broadcasts buffered by zone, the ECO stage's full
+  reroute, the corner-scaled parasitics, the register stage of the pass
+  schedule (review case C1), the FFE sign (C2), SRAM output buffers, the
+  DFE with its review (D1 to D14), make targets for both revisions, the
+  placement comparison, the pin-order table (doc/pin_order.rst), the
+  hand-off views with their read-back check and doc/integration.rst.
 
 ## Open
 
 Each of the base revision's misses is a row of signoff/pending with its
 figure:
 
-- Setup at the slow corner: -1.516 ns on run E before the ECO. The worst
-  paths run from free registers into gated ones of the canceller update,
-  and the clock tree puts free registers about 0.5 ns after gated ones
-  (the builder's delay buffers ahead of the register tree). The ECO's own
-  view after its repairs was -0.627 ns.
+- Setup at the slow corner: -1.516 ns on run E before the ECO. Its worst
+  path is the tap update adder, a carry chain of fifteen gates, between
+  two gated registers whose clocks differ by 0.39 ns; run E's gated
+  registers spread from 2.15 to 3.11 ns routed. Run F's own clock tree
+  spreads them over 0.28 ns after the tree, and its global route stage ends
+  at -0.794 ns on the same adder. The ECO's own view on run E after its
+  repairs was -0.627 ns.
 - Slew: 125 pins on run E, the worst on single wires of 300 um or more in
   the south-west canceller channel with about four times their length in
   routed capacitance. Repair buffers them against stale parasitics of the
@@ -123,12 +134,20 @@ figure:
   after the repairs is the next form.
 - Global route predicted -0.765 ns where the routed database read -1.516 ns
   on run E, against the aim of 0.15 ns.
-- The clock structure misses the aim of under 2 ns of insertion and 0.2 ns of
-  spread; the trunk along the spine has not been built.
+- The clock trees miss the aim of under 2 ns of insertion (about 2.3 ns at
+  the slow corner) and, at the slow corner, of 0.2 ns of spread (0.28 ns on
+  run F after the tree; 0.22 ns at typ). Three tree-internal clock pins are
+  over 150 ps at typ on run F, and none of this has been measured routed.
 - The final revision: after the tree -0.419 ns, at global route -1.156 ns
   before and -3.722 ns after its repairs (a history stream path whose cells
   drive 0.2 pF each); not routed in detail and not signed off. Its cells
-  take 16.1% more area than the base's by synthesis against about 8%.
+  take 16.1% more area than the base's by synthesis against about 8%: the
+  four DFEs take about 31,800 um2 each, over half of it in their 272 scan
+  flip-flops each, which the specified tap and fraction widths need. In
+  separate syntheses of the DFE alone, adding the product's two rows
+  before its register, dropping one update stage and sharing the taps'
+  next-value select saved about 3,900 um2 a pair, with the same results in
+  400,000 random cycles against the present RTL; none of it is applied.
 - A ring reset can copy the reset configuration into the core at its
   assertion, depending on the update flag (review case D14); the interface
   now says so.
