@@ -590,3 +590,48 @@ path is again the tap update adder (``u_cancel0.u_spine.multiplicands[16]``
 to ``u_cancel0.coef0_wdata[30]``, -0.79 ns). Each full reroute moves every
 wire, so the worst slack moves between rounds (-0.533 ns after the first,
 -0.899 ns after the second); the stage keeps the last round, not the best.
+
+Detailed routing of run F (14 threads, alone on the machine) took 54
+minutes: 33,115 violations after the first iteration (run E: 36,729),
+15,214 after the second, none at the end; 4.17 m of wire (run E: 4.62 m)
+and 458,536 vias. The antenna pass left 8 nets over the ratio by the
+router's own check. Sign-off on the routed database before the ECO
+(``--only timing,electrical,clocks``, ``build/so_fpre_t``)::
+
+   FAIL  parasitics   0 of 3 items passed
+   OPEN  electrical   17 of 19 items passed
+   FAIL  slack        41 of 43 items passed
+   FAIL  clocks       16 of 17 items passed
+   setup/func/slow_1p08V_125C: -1.7767 ns, u_cancel2.u_spine.update_plus2[0]/Q to
+      u_cancel2.u_spine.scaled[8]/D; 71 of 17884 endpoints miss, by 45.97 ns in all
+   slew/func/slow_1p08V_125C: 33 pins over; worst gain1859/A 1.353 ns
+   pending/hold/*: nothing fails under the pending row
+   pending/slew/* (clocks): nothing fails under the pending row
+   parasitics: 1 of 50566 loaded nets have no or partial parasitics: tie_249_net
+
+Against run E: hold and clock slew now pass at every corner, slew is 33
+pins (worst 1.353 ns) instead of 125 (3.763 ns), and setup misses on 71
+endpoints by 45.97 ns in all instead of 112 by 61.54 ns, but the worst path
+is 0.26 ns worse. It is the update product (row selection, the three rows
+added, the shift by the step) with a balanced clock (launch 2.475 ns,
+capture 2.305 ns, 0.168 ns of it given back as reconvergence pessimism);
+its 8.35 ns of data path are weak gates on routed wires of 30 to 66 fF
+(sg13g2_a21oi_1 on 52.8 fF, 0.65 ns; sg13g2_xor2_1 on 63.5 fF, 0.99 ns).
+Global route had put the design at -0.794 ns, so the step from global
+route to routed is about 1 ns on this run, against the aim of 0.15 ns; how
+much of it is the wires' length and how much the estimate's layer
+resistance and capacitance has not been read net by net yet.
+
+The routed clock, read with the project's clock report on the SPEF::
+
+   clk        registers      7330    2.268    2.450    2.867    0.599   (slow)
+   clk        SRAM pins, from mean   -1.054   -0.995   -0.944
+   clk        registers      7330    1.419    1.530    1.838    0.419   (typ)
+   ring_clk   registers       369    1.642    1.773    1.870    0.228   (slow)
+
+The spread doubled from the tree stage's 0.279 ns and the mean rose by
+0.17 ns, so the routed clock wires are slower and less even than the
+placement estimate that the tree and its trim were built on; the SRAM pins
+came 0.995 ns ahead of the mean instead of 0.8. ``tie_249_net`` ties eight
+inputs of ``u_cancel3.u_coef_ram0`` from a tie cell at x = 1,915 um; its
+extraction is partial, which the whole sign-off run's LVS is to judge.

@@ -322,11 +322,21 @@ Area is the standard-cell area over the core less the SRAMs.
      - synthesis_mapping
    * - run F: area-oriented mapping, own clock trees, global route in rounds (commit 2220c99)
      - 36,545 cells, 49,635 after the tree
-     - global route (detailed routing running when this was written)
+     - global route
      - -0.794 (global route; -0.474 after the tree)
      - -7.11
      - +0.056
      - 0 (every route of the stage)
-     - not yet routed
+     - not routed
+     - 0.689 after the tree
+     - closure_base
+   * - run F, routed, sign-off timing before the ECO
+     - 36,545 cells
+     - detailed route
+     - -1.777 (sign-off)
+     - -45.97
+     - +0.039
+     - 0
+     - router: none, 8 antenna nets
      - 0.689 after the tree
      - closure_base

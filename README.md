@@ -40,8 +40,12 @@ run of this flow: its global route stage ends at -0.794 ns (run E's:
 which synthesis maps as carry chains; the experiments with other mappings
 and with prefix trees of kit cells (runs/synthesis_mapping.rst) either
 broke the floorplan's utilization bound or made the global route overflow.
-Run F's detailed routing was still running when this was written, so no
-routed or signed-off figure of the current flow exists yet. The final
+Run F routes clean in the detailed router (54 minutes, 4.17 m of wire), and
+sign-off's timing, electrical and clock checks on it before the ECO read
+hold and clock slew passing, 33 slew pins (run E: 125) and setup -1.777 ns
+on 71 endpoints (run E: -1.516 ns on 112) on the update product, whose
+weak gates drive routed wires of 30 to 66 fF: global route had read
+-0.794 ns, so its estimate is still about 1 ns optimistic. The final
 revision (the DFE) is specified, reviewed, implemented and passes its
 bench; it routes globally in the base outline without overflow, but its
 repairs at global route took it to -3.7 ns, and it has not been routed in
