@@ -12,12 +12,16 @@ means is given in the interface document.
 Figures below come from run B of the base revision (RTL of commit 95c49b6,
 flow of commit 251aefb) and from the whole sign-off run on its routed
 database before the ECO stage (sign-off 1.6d), as recorded in the run record
-"Routing, the ECO stage and the first whole sign-off run". The latest whole
-sign-off run, on run E's routed database before its ECO (RTL of commit
-9b6bcac, flow of commit 7e9c206), read 146.3 mW at the workload, a static
-drop of 0.14% on VDD (1.66 mV) and 0.11% on VSS, and a clock insertion of
-2.40 ns with 0.91 ns of skew at the slow corner; its record is "Closure of
-the base revision".
+"Routing, the ECO stage and the first whole sign-off run". Run E's whole
+sign-off run, on its routed database before its ECO (RTL of commit 9b6bcac,
+flow of commit 7e9c206), read 146.3 mW at the workload, a static drop of
+0.14% on VDD (1.66 mV) and 0.11% on VSS, and a clock insertion of 2.40 ns
+with 0.91 ns of skew at the slow corner. The latest, on run F's routed
+database before its ECO (RTL of commit 9b6bcac, flow of commit 2220c99,
+with the clock trees built from the floorplan), read 143 mW, a static drop
+of 0.16% on VDD (1.89 mV) and 1.85 mV on VSS, and registers clocked at
+2.27 to 2.87 ns at the slow corner (the project's clock report on its
+extracted parasitics); both records are in "Closure of the base revision".
 
 Supplies
 --------

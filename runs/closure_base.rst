@@ -635,3 +635,52 @@ placement estimate that the tree and its trim were built on; the SRAM pins
 came 0.995 ns ahead of the mean instead of 0.8. ``tie_249_net`` ties eight
 inputs of ``u_cancel3.u_coef_ram0`` from a tie cell at x = 1,915 um; its
 extraction is partial, which the whole sign-off run's LVS is to judge.
+
+Whole sign-off run of run F before the ECO
+------------------------------------------
+
+``signoff run signoff/urx_base.toml`` on run F's routed database (copied
+to ``final.odb`` of ``build/urx_base_fpre``, its DEF written from it and
+streamed to GDS by ``flow/stream.py``), eight jobs, 23 minutes::
+
+   SIGNOFF FAIL urx_base (not signed off): 24 passed; failed: parasitics, slack,
+   clocks, record; open: antenna, electrical; not applicable: frozen, rebuilt,
+   levels, faults
+
+DRC, LVS, routing, IR drop (static, 1.89 mV or 0.16% on VDD, 1.85 mV on
+VSS), power (143 mW), gate-level simulation, equivalence, coverage and
+mutants pass. ``clocks`` failed only on the pending row for run E's clock
+slew, which nothing fails any more, and ``record`` on run E's recorded
+figures (setup, power and wire length moved beyond their tolerances).
+``antenna``: 8 nets, worst ``net109`` on Metal3 at ``_53412_/A0``, 369.10
+against 200 (run E: 16 nets, 431.21). ``parasitics``: ``tie_249_net``, the
+tie of eight BIST and data inputs of ``u_cancel3.u_coef_ram0``, has a
+partial extracted network (4.7 fF) at every corner while LVS passes. The
+pending rows (signoff/pending) now describe run F. A second whole run with
+``--record`` (``build/so_fpre_rec``) then read::
+
+   SIGNOFF OPEN urx_base (not signed off): 25 passed; open: antenna, parasitics,
+   slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+and wrote runs/signoff.csv from run F. The worst path of each mode and
+corner and the IR drop are in runs/signoff_timing_base.rst.
+
+The global route's estimate against extraction, on the nets of run F's
+worst routed path (``report_net`` at the slow corner; the global route
+stage's database with ``estimate_parasitics -global_routing``, and the
+routed database with its SPEF), total capacitance in pF::
+
+   net of          global route   routed
+   _35690_/Y          0.03         0.05
+   _35696_/X          0.04         0.06
+   _35713_/Y          0.02         0.03
+   _35863_/Y          0.03         0.05
+   _35864_/Y          0.02         0.04
+   _35871_/X          0.05         0.07
+   gain2985/X         0.045        0.05
+   gain2984/X         0.05         0.06
+
+The routed nets carry 1.2 to 2 times the estimate, which is what turns
+-0.794 ns at global route into -1.777 ns. Whether the wires are longer than
+their guides or the estimate's capacitance per length is low has not been
+separated; the comparison over all nets, by layer, is the next step.

@@ -340,3 +340,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - router: none, 8 antenna nets
      - 0.689 after the tree
      - closure_base
+   * - run F, whole sign-off run before the ECO (recorded)
+     - 36,533 (sign-off's count)
+     - GDS of the routed database
+     - -1.777 (sign-off)
+     - -45.97
+     - +0.039
+     - 0
+     - sign-off DRC and LVS clean, 8 antenna nets
+     - 0.689 after the tree (1,034,000 um2 of cells by sign-off)
+     - closure_base

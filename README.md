@@ -13,21 +13,26 @@ adds a 4-tap decision-feedback equalizer per pair in the same outline
 
 ![routed design](runs/layout.png)
 
-The base revision after detailed routing (run E of runs/closure_base.rst,
-before its ECO stage, as judged by the whole sign-off run): two columns of six SRAMs, the canceller channels
-between the coefficient SRAMs of each pair, the history channels in the
-middle of each column, and the spine between the columns, with Metal2 to
-Metal5 and the TopMetal1 supply straps shown.
+The base revision after detailed routing (run F of runs/closure_base.rst,
+before its ECO stage, as judged by the whole sign-off run): two columns of
+six SRAMs, the canceller channels between the coefficient SRAMs of each
+pair, the history channels in the middle of each column, and the spine
+between the columns, with Metal2 to Metal5 and the TopMetal1 supply straps
+shown.
 
 ## Status
 
 Neither revision is signed off, and release 1.0 has not been declared. The
-base revision's routed database of record is run E's: a whole sign-off run
-of it before the ECO gives 25 passing checks (DRC, LVS, IR drop, power,
-function, equivalence, coverage, mutants, crossings, routing) and SIGNOFF
-FAIL: setup misses by 1.516 ns at the slow corner, and slew, hold at the
-fast corner, 16 antenna nets and one clock-slew pin are open
-(signoff/pending). Its ECO stage never produced a database.
+base revision's routed database of record is now run F's (the current
+flow): a whole sign-off run of it before the ECO, with its figures recorded,
+gives 25 passing checks (DRC, LVS, routing, IR drop, power, clocks,
+function, equivalence, coverage, mutants, crossings) and SIGNOFF OPEN:
+setup misses by 1.777 ns at the slow corner on 71 endpoints, 33 slew pins
+and 8 antenna nets are open, and one tie net has partial extracted
+parasitics, each a row of signoff/pending. Hold and clock
+slew, open on run E, pass. The ECO stage has not been run on it. Run E
+(setup -1.516 ns on 112 endpoints, 125 slew pins, hold -0.056 ns, 16
+antenna nets) stays in the records.
 
 Since run E the flow builds its clock trees from the floorplan instead of
 with the tree builder (registers spread over 0.28 ns at the slow corner with
@@ -36,16 +41,18 @@ repairs at global route in rounds of full reroutes, and mends the hold
 endpoints that repair leaves. Run F (runs/closure_base.rst) is the first
 run of this flow: its global route stage ends at -0.794 ns (run E's:
 -0.765 ns) with no overflow, no slew or capacitance violation and hold at
-+0.056 ns. Its worst paths are still the cancellers' tap update adders,
-which synthesis maps as carry chains; the experiments with other mappings
++0.056 ns. Its worst paths there are still the cancellers' tap update
+adders, which synthesis maps as carry chains; the experiments with other mappings
 and with prefix trees of kit cells (runs/synthesis_mapping.rst) either
 broke the floorplan's utilization bound or made the global route overflow.
-Run F routes clean in the detailed router (54 minutes, 4.17 m of wire), and
-sign-off's timing, electrical and clock checks on it before the ECO read
-hold and clock slew passing, 33 slew pins (run E: 125) and setup -1.777 ns
-on 71 endpoints (run E: -1.516 ns on 112) on the update product, whose
-weak gates drive routed wires of 30 to 66 fF: global route had read
--0.794 ns, so its estimate is still about 1 ns optimistic. The final
+Run F routes clean in the detailed router (54 minutes, 4.17 m of wire);
+routed, its worst path is the update product, whose weak gates drive
+routed wires of 30 to 66 fF that global route estimated about a third
+lighter, so the global route's -0.794 ns became -1.777 ns. Run F's
+synthesis through the tree stage ran in separate build folders with the
+same scripts (its netlist is byte-identical to the flow's), and global and
+detailed routing by make; a whole `make signoff` from an empty build folder
+has not been run with this flow. The final
 revision (the DFE) is specified, reviewed, implemented and passes its
 bench; it routes globally in the base outline without overflow, but its
 repairs at global route took it to -3.7 ns, and it has not been routed in
@@ -59,25 +66,26 @@ extracted capacitance, fast corner 1.32 V and -40 C with 0.88 times). Run B
 (RTL of commit 95c49b6, flow of commit 251aefb; runs/routed_base.rst) and run D
 (RTL of commit 1b49985, flow of commit 1fddd4b) each had a whole sign-off
 run on their routed databases before the ECO, and so did run E (RTL of commit 9b6bcac,
-flow of commit 7e9c206), whose figures runs/signoff.csv now records. All
-three end without SIGNOFF PASS. The worst path of each mode and corner and
-the IR drop of run E are in runs/signoff_timing_base.rst.
+flow of commit 7e9c206) and run F (RTL of commit 9b6bcac, flow of commit
+2220c99; runs/closure_base.rst), whose figures runs/signoff.csv now records.
+All four end without SIGNOFF PASS. The worst path of each mode and corner
+and the IR drop of run F are in runs/signoff_timing_base.rst.
 
-| target | specification | run B | run D | run E |
-|---|---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | setup -1.672 ns at the slow corner, 309 endpoints | setup -0.966 ns, 54 endpoints (the cancellers' register stages merged by synthesis) | setup -1.516 ns, 112 endpoints; +1.89 ns at typ, +2.44 ns at fast |
-| ring clock and scan shift | 25 MHz (40 ns) | shift setup +23.38 ns | shift setup +23.57 ns | shift setup +24.31 ns |
-| hold | every corner, both modes | -0.047 ns at fast | -0.201 ns at slow, -0.067 ns at fast | +0.044 ns at slow, -0.056 ns at fast (8 scan inputs) |
-| electrical | Liberty's and the SDC's limits | 279 slew pins, 4 SRAM outputs over 64 fF, fanout 16 at 4 clock roots | 149 slew pins | 125 slew pins; capacitance and fanout pass |
-| clock tree | clock slew 150 ps at typ | insertion 2.64 ns, skew 0.97 ns; slew 167.75 ps on 2 pins | insertion 2.43 ns, skew 1.36 ns; slew 192.15 ps on 958 pins | insertion 2.40 ns, skew 0.91 ns; slew 150.1 ps on 1 pin |
-| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles | 32.062 cycles |
-| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (8 in the final revision's bench too) | 8 cycles |
-| size | about 31,000 cells (estimate) | 36,514 synthesized, 48,303 placed | 36,457 synthesized, 49,286 placed, 1,021,803 um2 of cells | 36,533 synthesized (sign-off's count), 49,739 placed, 1,035,206 um2 of cells |
-| utilization | 52% at RTL freeze, near 56% for the final | 52.0% at the floorplan | 62.3% after placement repair (final revision: 70.2%) | 62.2% after placement repair (82.7% by sign-off) |
-| routing, DRC, LVS | no violation, no waiver | clean; 1 antenna net | clean, 4.67 m of wire; 1 antenna net (255.5 against 200) | DRC and LVS clean, 4.62 m of wire; 16 antenna nets (worst 431.2) |
-| power, IR drop | 3% per rail | 141.8 mW, 0.14% | 140.1 mW (clock 27.7 mW), 0.19% (2.26 mV) | 146.3 mW (clock 33.3 mW), 0.14% (1.66 mV) |
-| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass | all pass (lines 99.5%, branches 98.9%, mutants 90%) | all pass |
-| verdict | SIGNOFF PASS in both revisions | SIGNOFF OPEN | SIGNOFF FAIL: antenna, slack, clocks and electrical open, `record` failed on run B's recorded figures | SIGNOFF FAIL: antenna, slack, clocks and electrical open, `record` failed on the void pending row |
+| target | specification | run B | run D | run E | run F |
+|---|---|---|---|---|---|
+| core clock | 140 MHz (7.142 ns) | setup -1.672 ns at the slow corner, 309 endpoints | setup -0.966 ns, 54 endpoints (the cancellers' register stages merged by synthesis) | setup -1.516 ns, 112 endpoints; +1.89 ns at typ, +2.44 ns at fast | setup -1.777 ns, 71 endpoints (-45.97 ns in all); +1.83 ns at typ, +2.43 ns at fast |
+| ring clock and scan shift | 25 MHz (40 ns) | shift setup +23.38 ns | shift setup +23.57 ns | shift setup +24.31 ns | shift setup +24.55 ns |
+| hold | every corner, both modes | -0.047 ns at fast | -0.201 ns at slow, -0.067 ns at fast | +0.044 ns at slow, -0.056 ns at fast (8 scan inputs) | +0.039 ns, passes at every corner |
+| electrical | Liberty's and the SDC's limits | 279 slew pins, 4 SRAM outputs over 64 fF, fanout 16 at 4 clock roots | 149 slew pins | 125 slew pins; capacitance and fanout pass | 33 slew pins (worst 1.353 ns); capacitance and fanout pass |
+| clock tree | clock slew 150 ps at typ | insertion 2.64 ns, skew 0.97 ns; slew 167.75 ps on 2 pins | insertion 2.43 ns, skew 1.36 ns; slew 192.15 ps on 958 pins | insertion 2.40 ns, skew 0.91 ns; slew 150.1 ps on 1 pin | registers 2.27 to 2.87 ns routed at slow (spread 0.60 ns); clock slew passes |
+| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles | 32.062 cycles | 32.062 cycles |
+| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (8 in the final revision's bench too) | 8 cycles | 8 cycles |
+| size | about 31,000 cells (estimate) | 36,514 synthesized, 48,303 placed | 36,457 synthesized, 49,286 placed, 1,021,803 um2 of cells | 36,533 synthesized (sign-off's count), 49,739 placed, 1,035,206 um2 of cells | 36,533 synthesized (sign-off's count), 49,635 after the tree, 1,034,000 um2 of cells (sign-off) |
+| utilization | 52% at RTL freeze, near 56% for the final | 52.0% at the floorplan | 62.3% after placement repair (final revision: 70.2%) | 62.2% after placement repair (82.7% by sign-off) | 52.9% synthesized, 68.9% after the tree |
+| routing, DRC, LVS | no violation, no waiver | clean; 1 antenna net | clean, 4.67 m of wire; 1 antenna net (255.5 against 200) | DRC and LVS clean, 4.62 m of wire; 16 antenna nets (worst 431.2) | DRC and LVS clean, 4.17 m of wire; 8 antenna nets (worst 369.1); one tie net with partial parasitics |
+| power, IR drop | 3% per rail | 141.8 mW, 0.14% | 140.1 mW (clock 27.7 mW), 0.19% (2.26 mV) | 146.3 mW (clock 33.3 mW), 0.14% (1.66 mV) | 143 mW, 0.16% (1.89 mV) |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass | all pass (lines 99.5%, branches 98.9%, mutants 90%) | all pass | all pass |
+| verdict | SIGNOFF PASS in both revisions | SIGNOFF OPEN | SIGNOFF FAIL: antenna, slack, clocks and electrical open, `record` failed on run B's recorded figures | SIGNOFF FAIL: antenna, slack, clocks and electrical open, `record` failed on the void pending row | SIGNOFF OPEN with the pending rows of run F (recorded): antenna, parasitics, slack and electrical open |
 
 The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 `die_area_um2` (at most 2,699,330 um2) in both revisions.
@@ -115,29 +123,30 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 Each of the base revision's misses is a row of signoff/pending with its
 figure:
 
-- Setup at the slow corner: -1.516 ns on run E before the ECO. Its worst
-  path is the tap update adder, a carry chain of fifteen gates, between
-  two gated registers whose clocks differ by 0.39 ns; run E's gated
-  registers spread from 2.15 to 3.11 ns routed. Run F's own clock tree
-  spreads them over 0.28 ns after the tree, and its global route stage ends
-  at -0.794 ns on the same adder. The ECO's own view on run E after its
-  repairs was -0.627 ns.
-- Slew: 125 pins on run E, the worst on single wires of 300 um or more in
-  the south-west canceller channel with about four times their length in
-  routed capacitance. Repair buffers them against stale parasitics of the
-  old wire, so their figure after the ECO is not known until it is routed
-  and extracted again.
-- Hold at the fast corner on 8 scan inputs (-0.056 ns), one clock pin at
-  150.1 ps against 150 ps and 16 antenna nets on run E, which the ECO stage
-  is to close. The detailed router reports one Metal5 short between `VSS`
-  and `mouth_net_23` that sign-off's DRC and LVS do not find.
+- Setup at the slow corner: -1.777 ns on 71 endpoints on run F before the
+  ECO (run E: -1.516 ns on 112). The worst paths are the cancellers'
+  update product and tap update, whose adders synthesis maps as carry
+  chains, on weak gates driving routed wires that global route estimates
+  too light (about 1 ns between global route and routed). Run F's routed
+  clock spreads the registers over 0.60 ns at the slow corner (0.28 ns
+  after the tree). The ECO stage has not been run on run F.
+- Slew: 33 pins on run F (worst 1.353 ns), against 125 on run E; global
+  route's own estimate left none.
+- Antenna: 8 nets on run F (worst 369.1 against 200 on Metal3), left by the
+  detailed-route stage's own antenna pass; the ECO stage repeats it.
+- Parasitics: `tie_249_net` (eight SRAM BIST and data inputs tied low) has
+  a partial extracted network on run F while LVS passes; not yet read.
+- Hold and clock slew, open on run E, pass on run F.
 - The ECO stage has not yet written a database of run E: its full reroute
   went 57,153, 34,160 and 31,710 violations over its first three iterations
   at up to 28 minutes each and was stopped. Its guides come from a global
   route started incrementally on the routed database; a fresh global route
   after the repairs is the next form.
 - Global route predicted -0.765 ns where the routed database read -1.516 ns
-  on run E, against the aim of 0.15 ns.
+  on run E, and -0.794 ns against -1.777 ns on run F, against the aim of
+  0.15 ns. On run F's worst path the extracted nets are 1.2 to 2 times the
+  global route's estimate (runs/closure_base.rst); the estimate's layer
+  values are not yet corrected.
 - The clock trees miss the aim of under 2 ns of insertion (about 2.3 ns at
   the slow corner) and, at the slow corner, of 0.2 ns of spread (0.28 ns on
   run F after the tree; 0.22 ns at typ). Three tree-internal clock pins are
