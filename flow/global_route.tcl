@@ -4,6 +4,7 @@ source [file dirname [info script]]/route_layers.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints
+set_global_route_rc {slow fast}
 
 # SRAM read data into far registers goes through a buffer at the pin
 source [file dirname [info script]]/sram_pins.tcl
