@@ -40,7 +40,8 @@ CLOCK_REPEATER_DISTANCE ?= 300
 SRAM_CLOCK_ADVANCE ?= 0.8
 HOLD_MARGIN ?= 0.05
 
-# ECO routing: full (every net again from the guides) or incremental (changed nets and neighbours)
+# ECO routing: full (every net again from a fresh global route) or incremental (changed nets and
+# neighbours from an incremental global route)
 ECO_ROUTE ?= full
 
 # Kit
@@ -100,7 +101,7 @@ global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.t
 global_route_settings = $(HOLD_MARGIN) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
 detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)
 eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
-eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE)
+eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
 
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%.stamp $(BUILD)/%.odb

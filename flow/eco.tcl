@@ -142,14 +142,19 @@ if {$needed} {
   }
   remove_fillers
 
-  # The global router takes the routed wires as its starting state, with the layers and
-  # adjustments of the global route stage, so that the guides of untouched nets stand
+  # In the incremental form the global router takes the routed wires as its starting state, with
+  # the layers and adjustments of the global route stage, so that the guides of untouched nets
+  # stand. The full form routes the repaired placement again from a fresh global route below.
+  set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
   global_route_layers
-  global_route -start_incremental
+  if {$incremental} {
+    global_route -start_incremental
+  }
 
   # The flow's corners now carry sign-off's parasitics, so the margins are small
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 0.03 -max_passes 5
+  # Every net is routed again in the full form, which moves routed slack by about 0.1 ns either way
+  repair_timing -setup -setup_margin 0.1 -max_passes 5
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
   # Setup and hold repair left 35 slew violations on run C, so a last electrical pass follows
@@ -205,7 +210,9 @@ if {$needed} {
   close $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/eco.rpt
   set report [open $build/eco.rpt a]
-  global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+  if {$incremental} {
+    global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+  }
 
   # The global router replaces the guides of every net, and the detailed router then routes
   # again every net whose wires no longer follow its guides (87,370 violations after its first
@@ -239,7 +246,6 @@ if {$needed} {
   # eleventh taking over five minutes. So one round of ten iterations is tried, and where it
   # leaves violations every net is routed again below. That round costs about 20 minutes and
   # has not yet given a clean database, so it runs only with ECO_ROUTE=incremental.
-  set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
   set violations [expr {$incremental ? 0 : -1}]
   for {set round 1} {$incremental && $round <= 1 && [dict size $route] > 0} {incr round} {
     foreach net [$block getNets] {
@@ -301,8 +307,12 @@ if {$needed} {
     if {$violations == 0} break
   }
 
-  # Otherwise every net is routed again from the guides of the incremental global route, as the
-  # detailed-route stage does (about 80 minutes on run D at eight threads)
+  # Otherwise every net is routed again. Routed from the guides of the incremental global route,
+  # run E's repaired placement went 57,153, 34,160 and 31,710 violations over the router's first
+  # three iterations at 15 to 28 minutes each, where the detailed-route stage's own route of the
+  # same placement went 36,729, 18,434 and 17,410 at 5 to 10 minutes: the incremental route had
+  # started from a database holding only detailed wires. So every wire and guide goes, and the
+  # repaired placement is routed as the global and detailed route stages route it.
   if {$violations != 0} {
     foreach net [$block getNets] {
       if {[$net isSpecial]} continue
@@ -310,15 +320,26 @@ if {$needed} {
       if {[set wire [$net getWire]] ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      set name [$net getName]
-      if {![dict exists $new_guides $name]} continue
-      foreach item [dict get $new_guides $name] {
-        lassign $item layer via box congested
-        odb::dbGuide_create $net $layer $via $box $congested
-      }
     }
     puts $report "full reroute[expr {$violations > 0 ? ": $violations violations left by the incremental round" : ""}]"
     flush $report
+    global_route_layers
+    pin_access
+    file delete $build/eco_congestion.rpt
+    global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
+      -congestion_report_file $build/eco_congestion.rpt -allow_congestion
+    set overflow 0
+    if {[file exists $build/eco_congestion.rpt]} {
+      set file [open $build/eco_congestion.rpt]
+      set overflow [regexp -all -line {^violation type:} [read $file]]
+      close $file
+    }
+    puts $report "global route: $overflow GCells over capacity"
+    flush $report
+    if {$overflow > $::env(GLOBAL_ROUTE_OVERFLOW)} {
+      error "the ECO's global route left $overflow GCells over capacity, more than $::env(GLOBAL_ROUTE_OVERFLOW)"
+    }
+    set_routing_layers -signal Metal2-Metal5
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $build/eco_drc.rpt -verbose 1
