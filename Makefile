@@ -72,8 +72,10 @@ signoff:
 	$(MAKE) signoff-revision REVISION=base
 	$(MAKE) signoff-revision REVISION=final
 
+# SIGNOFF_ARGS: further arguments of the sign-off run, such as --record or -j 8
+SIGNOFF_ARGS ?=
 signoff-revision: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
-	signoff run signoff/urx_$(REVISION).toml -D build=$(BUILD)
+	signoff run signoff/urx_$(REVISION).toml -D build=$(BUILD) $(SIGNOFF_ARGS)
 	$(MAKE) check-xprop check-xprop-netlist check-scan test-xprop-check test-xprop-check-final test-scan-check
 	$(if $(filter final,$(REVISION)),$(MAKE) check-compare)
 
