@@ -149,12 +149,27 @@ if {$needed} {
   global_route_layers
   if {$incremental} {
     global_route -start_incremental
+  } else {
+    # The antenna diodes belong to the old wires, and the antenna passes below place them again
+    # for the new ones. Left in, each counts as a load: on run F's routed database 17 nets read
+    # over the fanout limit of 8 only by their diodes, and repair_design split them with
+    # sg13g2_buf_1 cells that drove 0.34 and 0.41 pF once routed (-1.72 ns).
+    set diodes 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        odb::dbInst_destroy $inst
+        incr diodes
+      }
+    }
+    puts $report "antenna diodes of the old wires removed: $diodes"
+    flush $report
   }
 
   # The flow's corners now carry sign-off's parasitics, so the margins are small
   repair_design -slew_margin 5 -cap_margin 5
   # Every net is routed again in the full form, which moves routed slack by about 0.1 ns either way
   repair_timing -setup -setup_margin 0.1 -max_passes 5
+  puts $report "chained buffers removed: [remove_buffer_chains]"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
   # Setup and hold repair left 35 slew violations on run C, so a last electrical pass follows
@@ -338,6 +353,40 @@ if {$needed} {
     flush $report
     if {$overflow > $::env(GLOBAL_ROUTE_OVERFLOW)} {
       error "the ECO's global route left $overflow GCells over capacity, more than $::env(GLOBAL_ROUTE_OVERFLOW)"
+    }
+
+    # The repairs above saw new nets without parasitics (EST-0027). One round as in the global
+    # route stage, on the new routes with the stage's layer figures, before the detailed route.
+    set_global_route_rc {slow fast}
+    estimate_parasitics -global_routing
+    puts $report "global route, estimate: [summary]"
+    flush $report
+    if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
+        || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+      repair_design -slew_margin 10 -cap_margin 10
+      repair_timing -setup -max_passes 5 -repair_tns 100
+      puts $report "chained buffers removed: [remove_buffer_chains]"
+      repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+      puts $report "hold cells where repair_timing left endpoints: [mend_hold $::env(HOLD_MARGIN)]"
+      detailed_placement
+      foreach net [$block getNets] {
+        if {![$net isSpecial]} { $net clearGuides }
+      }
+      file delete $build/eco_congestion.rpt
+      global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
+        -congestion_report_file $build/eco_congestion.rpt -allow_congestion
+      set overflow 0
+      if {[file exists $build/eco_congestion.rpt]} {
+        set file [open $build/eco_congestion.rpt]
+        set overflow [regexp -all -line {^violation type:} [read $file]]
+        close $file
+      }
+      estimate_parasitics -global_routing
+      puts $report "global route after its repair round: $overflow GCells over capacity, [summary]"
+      flush $report
+      if {$overflow > $::env(GLOBAL_ROUTE_OVERFLOW)} {
+        error "the ECO's global route left $overflow GCells over capacity, more than $::env(GLOBAL_ROUTE_OVERFLOW)"
+      }
     }
     set_routing_layers -signal Metal2-Metal5
     filler_placement $fill_cells

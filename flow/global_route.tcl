@@ -54,6 +54,9 @@ puts $report "routed: worst slack [format %.3f [sta::worst_slack -max]] ns, tota
 for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -max_passes 5 -repair_tns 100
+  # Setup repair strung 21 sg13g2_buf_1 in one chain on the tap update path of the first run with
+  # the fitted layer figures (round 3: -1.459 ns, where round 1 had reached -0.988)
+  puts $report "round $round: chained buffers removed: [remove_buffer_chains]"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   puts $report "round $round: hold cells where repair_timing left endpoints: [mend_hold $::env(HOLD_MARGIN)]"
   detailed_placement
