@@ -30,6 +30,8 @@ SIGNAL_LAYERS ?= Metal2-Metal5
 # Global route: GCells that each global route may leave over capacity for the detailed router
 GLOBAL_ROUTE_OVERFLOW ?= 100
 GLOBAL_ROUTE_ITERATIONS ?= 20
+# Rounds of repair and full reroute at global route (flow/global_route.tcl)
+GLOBAL_ROUTE_ROUNDS ?= 1
 
 # Clock trees (flow/clock_tree.tcl): registers a clock gate or leaf buffer drives and their
 # diameter in um, repeaters on the trunk and the top levels every so many um, SRAM clock pins
@@ -50,7 +52,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS SYNTH_DELAY_PS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
-  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN ECO_ROUTE GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS
+  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN ECO_ROUTE GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
@@ -100,7 +102,7 @@ detail_place_inputs = $(BUILD)/resize.odb flow/detail_place.tcl $(flow_common) $
 cts_inputs = $(BUILD)/detail_place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_tree.tcl $(flow_common) flow/channels.tcl $(SDC_FILES)
 cts_settings = $(CLOCK_GATE_LOADS) $(CTS_CLUSTER_DIAMETER) $(CLOCK_REPEATER_DISTANCE) $(SRAM_CLOCK_ADVANCE) $(HOLD_MARGIN)
 global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.tcl flow/sram_pins.tcl $(flow_common) $(SDC_FILES)
-global_route_settings = $(HOLD_MARGIN) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
+global_route_settings = $(HOLD_MARGIN) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_ROUNDS)
 detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)
 eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)

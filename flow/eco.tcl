@@ -169,6 +169,7 @@ if {$needed} {
   repair_design -slew_margin 5 -cap_margin 5
   # Every net is routed again in the full form, which moves routed slack by about 0.1 ns either way
   repair_timing -setup -setup_margin 0.1 -max_passes 5
+  # Before any global route of this session, where remove_buffers is safe
   puts $report "chained buffers removed: [remove_buffer_chains]"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
@@ -364,8 +365,8 @@ if {$needed} {
     if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
         || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
       repair_design -slew_margin 10 -cap_margin 10
+      # No chain removal here: remove_buffers crashes once global routes exist (global route stage)
       repair_timing -setup -max_passes 5 -repair_tns 100
-      puts $report "chained buffers removed: [remove_buffer_chains]"
       repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
       puts $report "hold cells where repair_timing left endpoints: [mend_hold $::env(HOLD_MARGIN)]"
       detailed_placement

@@ -44,19 +44,25 @@ estimate_parasitics -global_routing
 puts $report "routed: worst slack [format %.3f [sta::worst_slack -max]] ns, total [format %.2f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
 # Electrical, setup and hold repair against the routed wires, then legalization and a new global
-# route, in rounds until the routes leave nothing to repair or three rounds have run. The
+# route, in rounds until the routes leave nothing to repair or GLOBAL_ROUTE_ROUNDS have run. The
 # global router does not follow the repairs incrementally: with GCells left over capacity,
 # each incremental update ran the maze router on the congested regions, and the first
 # electrical repair on the delay-mapped netlist had not ended after 35 minutes. A full route
 # takes about seven. The reroute of the repaired nets detours around what is then full: on run
 # E it left 33 slew violations (a 316 um net routed over 1,300 um of Metal5 and Metal4 at
 # 2.07 ns) that nothing repaired before detailed routing, so each round is judged on the new routes.
-for {set round 1} {$round <= 3} {incr round} {
+#
+# Later rounds made things worse on both runs that had them: run F went -0.533, -0.899 and
+# -0.794 ns, and the first run with the fitted layer figures -0.988, -1.062 and -1.459 ns, its
+# third round with 21 sg13g2_buf_1 of setup repair in one chain on the tap update path. Those
+# chains cannot be taken out here: remove_buffers, once global routes exist, ended in a
+# segmentation fault in the global router's removeNet (a net that repair had made after the
+# route), and bypassing the buffers by hand left the estimator in a state that the next
+# repair_timing refused (EST-0104). So the stage runs GLOBAL_ROUTE_ROUNDS rounds (one by
+# default), and the ECO stage takes the chains out before its own global route.
+for {set round 1} {$round <= $::env(GLOBAL_ROUTE_ROUNDS)} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -max_passes 5 -repair_tns 100
-  # Setup repair strung 21 sg13g2_buf_1 in one chain on the tap update path of the first run with
-  # the fitted layer figures (round 3: -1.459 ns, where round 1 had reached -0.988)
-  puts $report "round $round: chained buffers removed: [remove_buffer_chains]"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   puts $report "round $round: hold cells where repair_timing left endpoints: [mend_hold $::env(HOLD_MARGIN)]"
   detailed_placement
