@@ -356,39 +356,16 @@ if {$needed} {
       error "the ECO's global route left $overflow GCells over capacity, more than $::env(GLOBAL_ROUTE_OVERFLOW)"
     }
 
-    # The repairs above saw new nets without parasitics (EST-0027). One round as in the global
-    # route stage, on the new routes with the stage's layer figures, before the detailed route.
+    # The fresh global route's estimate with the stage's layer figures, for the record. A round of
+    # repair on it, legalization and another global route, tried on run F's routed database, took
+    # the estimate from -1.423 to -1.695 ns and hold from +0.003 to -0.218 ns (a clock net of the
+    # tree's last level, 0.095 pF as run F routed it, went to 0.30 pF and put a clock gate 0.38 ns
+    # late at the fast corner), as later rounds did at global route, so there is none.
     set_global_route_rc {slow fast}
     estimate_parasitics -global_routing
     puts $report "global route, estimate: [summary]"
     flush $report
-    if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
-        || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-      repair_design -slew_margin 10 -cap_margin 10
-      # No chain removal here: remove_buffers crashes once global routes exist (global route stage)
-      repair_timing -setup -max_passes 5 -repair_tns 100
-      repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-      puts $report "hold cells where repair_timing left endpoints: [mend_hold $::env(HOLD_MARGIN)]"
-      detailed_placement
-      foreach net [$block getNets] {
-        if {![$net isSpecial]} { $net clearGuides }
-      }
-      file delete $build/eco_congestion.rpt
-      global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
-        -congestion_report_file $build/eco_congestion.rpt -allow_congestion
-      set overflow 0
-      if {[file exists $build/eco_congestion.rpt]} {
-        set file [open $build/eco_congestion.rpt]
-        set overflow [regexp -all -line {^violation type:} [read $file]]
-        close $file
-      }
-      estimate_parasitics -global_routing
-      puts $report "global route after its repair round: $overflow GCells over capacity, [summary]"
-      flush $report
-      if {$overflow > $::env(GLOBAL_ROUTE_OVERFLOW)} {
-        error "the ECO's global route left $overflow GCells over capacity, more than $::env(GLOBAL_ROUTE_OVERFLOW)"
-      }
-    }
+
     set_routing_layers -signal Metal2-Metal5
     filler_placement $fill_cells
     global_connect
