@@ -255,6 +255,9 @@ if {$needed} {
     }
   }
   global_connect
+  # The detailed router takes its layers from its own arguments here: in this session the global
+  # router's layers reach TopMetal1 (global_route_layers), and without them the full reroute of
+  # run G put six short signal jumpers on TopMetal1, which sign-off's routing check rejects
   set_routing_layers -signal Metal2-Metal5
   # Run D's rounds stopped at 64 to 86 violations, each round at its sixth iteration, and more
   # rounds with more nets around the violations did not clear them (64, 67, 71, 75). With the
@@ -288,7 +291,7 @@ if {$needed} {
     flush $report
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1
     remove_fillers
 
     # The nets of every violation left, and those of the cells around it
@@ -369,7 +372,7 @@ if {$needed} {
     set_routing_layers -signal Metal2-Metal5
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/eco_drc.rpt -verbose 1
     remove_fillers
     set violations 0
     set file [open $build/eco_drc.rpt]
@@ -400,7 +403,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   flush $report
   if {!$repaired} break
   global_connect
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/eco_antennas.rpt
 global_connect
