@@ -104,7 +104,7 @@ cts_settings = $(CLOCK_GATE_LOADS) $(CTS_CLUSTER_DIAMETER) $(CLOCK_REPEATER_DIST
 global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.tcl flow/sram_pins.tcl $(flow_common) $(SDC_FILES)
 global_route_settings = $(HOLD_MARGIN) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_ROUNDS)
 detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)
-eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
+eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
 
 .SECONDEXPANSION:

@@ -2,6 +2,7 @@
 # resized cells legalized with every other cell locked, and only the nets that changed routed again
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/route_layers.tcl
+set flow_dir [file dirname [info script]]
 read_db $build/detail_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -255,9 +256,6 @@ if {$needed} {
     }
   }
   global_connect
-  # The detailed router takes its layers from its own arguments here: in this session the global
-  # router's layers reach TopMetal1 (global_route_layers), and without them the full reroute of
-  # run G put six short signal jumpers on TopMetal1, which sign-off's routing check rejects
   set_routing_layers -signal Metal2-Metal5
   # Run D's rounds stopped at 64 to 86 violations, each round at its sixth iteration, and more
   # rounds with more nets around the violations did not clear them (64, 67, 71, 75). With the
@@ -291,7 +289,7 @@ if {$needed} {
     flush $report
     filler_placement $fill_cells
     global_connect
-    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1
     remove_fillers
 
     # The nets of every violation left, and those of the cells around it
@@ -369,19 +367,16 @@ if {$needed} {
     puts $report "global route, estimate: [summary]"
     flush $report
 
-    set_routing_layers -signal Metal2-Metal5
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/eco_drc.rpt -verbose 1
-    remove_fillers
-    set violations 0
-    set file [open $build/eco_drc.rpt]
-    foreach line [split [read $file] \n] {
-      if {[regexp {^\s*srcs:} $line]} { incr violations }
-    }
-    close $file
-    puts $report "full reroute: $violations violations left"
-    flush $report
+    # The detailed route, its antenna passes and the final database come from a session of their
+    # own (flow/eco_route.tcl), as the detailed-route stage's do: routed in this session, where
+    # the global router's layers reach TopMetal1, run G's reroute put six short signal jumpers on
+    # TopMetal1 although set_routing_layers had been given Metal2 to Metal5 again (and the
+    # detailed router's own layer arguments are no longer accepted, DRT-0509), and the detailed
+    # route of its first antenna pass stayed at 32 to 58 violations for over twenty iterations.
+    write_db $build/eco_global.odb
+    close $report
+    exec openroad -no_splash -exit -threads $::env(THREADS) $flow_dir/eco_route.tcl >@ stdout 2>@ stderr
+    exit
   }
   foreach net [$block getNets] {
     $net clearGuides
@@ -403,7 +398,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   flush $report
   if {!$repaired} break
   global_connect
-  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/eco_antennas.rpt
 global_connect

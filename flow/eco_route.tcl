@@ -1,0 +1,51 @@
+# ECO stage, full form, second session: detailed routing of the repaired placement from the global
+# routes that flow/eco.tcl wrote, the antenna passes, and the ECO's final database. It runs as the
+# detailed-route stage does, in a session that has not run the global router.
+source [file dirname [info script]]/common.tcl
+read_db $build/eco_global.odb
+if {![grt::have_routes]} {
+  error "eco_global.odb holds no global routes"
+}
+set report [open $build/eco.rpt a]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+proc drc_count {file} {
+  set count 0
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:} $line]} { incr count }
+  }
+  close $handle
+  return $count
+}
+
+set_routing_layers -signal Metal2-Metal5
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+puts $report "full reroute: [drc_count $build/eco_drc.rpt] violations left"
+flush $report
+
+# The routed database before the antenna passes, with its filler cells
+write_db $build/eco_routed.odb
+
+# Diodes for antenna violations that the new wires make, and their nets routed again, up to
+# three times
+for {set pass 1} {$pass <= 3} {incr pass} {
+  remove_fillers
+  set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
+  filler_placement $fill_cells
+  puts $report "antenna pass $pass: [expr {$repaired ? "diodes added" : "nothing to repair"}]"
+  flush $report
+  if {!$repaired} break
+  global_connect
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  puts $report "antenna pass $pass: [drc_count $build/eco_drc.rpt] violations left"
+  flush $report
+}
+check_antennas -report_file $build/eco_antennas.rpt
+global_connect
+close $report
+
+write_db $build/eco.odb
+write_def $build/eco.def
