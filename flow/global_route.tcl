@@ -54,7 +54,7 @@ puts $report "routed: worst slack [format %.3f [sta::worst_slack -max]] ns, tota
 #
 # Later rounds made things worse on both runs that had them: run F went -0.533, -0.899 and
 # -0.794 ns, and the first run with the fitted layer figures -0.988, -1.062 and -1.459 ns, its
-# third round with 21 sg13g2_buf_1 of setup repair in one chain on the tap update path. Those
+# third round with 20 sg13g2_buf_1 of setup repair in one chain on the tap update path. Those
 # chains cannot be taken out here: remove_buffers, once global routes exist, ended in a
 # segmentation fault in the global router's removeNet (a net that repair had made after the
 # route), and bypassing the buffers by hand left the estimator in a state that the next

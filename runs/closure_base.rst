@@ -684,3 +684,259 @@ The routed nets carry 1.2 to 2 times the estimate, which is what turns
 -0.794 ns at global route into -1.777 ns. Whether the wires are longer than
 their guides or the estimate's capacitance per length is low has not been
 separated; the comparison over all nets, by layer, is the next step.
+
+The global-route estimate fitted to extraction
+----------------------------------------------
+
+The comparison over all nets and layers is in runs/estimate_calibration.rst:
+the platform's Metal5 figure was 2.5 times under the extraction's, long
+nets were estimated 1.28 times too light, and with the fitted layer
+figures (commit 720d52d) run F's global-route database reads -1.615 ns
+against the routed -1.777 ns (0.16 ns, against 0.98 ns before). The flow's
+routed figures equal sign-off's on the same database (setup -1.777 ns in
+both, hold +0.038 and +0.039 ns).
+
+The global route stage with the fitted figures, on run F's tree (the
+netlist and tree of a clean rebuild are byte-identical to run F's, since
+the same stage scripts made them)::
+
+   routed: worst slack -1.584 ns, total -260.53 ns, hold -0.092 ns
+   round 1: worst slack -0.988 ns, total -31.38 ns, hold -0.011 ns, slew violations 0
+   round 2: worst slack -1.062 ns, total -24.45 ns, hold -0.093 ns, slew violations 0
+   round 3: worst slack -1.459 ns, total -31.09 ns, hold -0.239 ns, slew violations 7
+
+The third round's worst path is the tap update adder
+(``u_cancel0.u_spine.multiplicands[17]`` to ``u_cancel0.coef0_wdata[25]``)
+with 20 sg13g2_buf_1 of setup repair in one chain (3.27 ns of the path).
+Taking such chains out with ``remove_buffers`` after each round's setup
+repair, as the placement and tree stages do, ended the stage in a
+segmentation fault inside the global router (``grt::GlobalRouter::removeNet``
+called from ``rsz::UnbufferMove::removeBuffer``, on a net that repair had
+made after the route). Bypassing the chained buffers by hand (their loads
+moved to the input net, the buffer destroyed, the empty net left) worked
+on run F's global-route database (41 buffers), but the next
+``repair_timing`` stopped with EST-0104 (inconsistent parasitics state).
+On both runs with rounds the first round was the best (run F: -0.533,
+-0.899, -0.794 ns), so the stage now runs ``GLOBAL_ROUTE_ROUNDS`` rounds,
+one by default (commit 780abbe), and the ECO stage takes the chains out
+before its own global route, where ``remove_buffers`` is safe.
+
+The ECO stage's full form, tried on run F's routed database
+------------------------------------------------------------
+
+The ECO stage's full form now routes the repaired placement from a fresh
+global route (commit 0f38ec7), as the route stages do, instead of from the
+guides of an incremental route (run E's reroute ran three times slower an
+iteration than the detailed-route stage). Tried on run F's routed database
+with the extracted parasitics, up to its global route, in a separate
+session (``build/eco_test_f``):
+
+- The first try's ``repair_design`` found 17 fanout violations that exist
+  only through the antenna diodes of the detailed-route stage (each diode
+  is an input pin), and split those nets with sg13g2_buf_1 cells; on the
+  new global routes two of them drove 0.34 and 0.41 pF and the worst path
+  (``acc_word[7]`` to ``u_status_sync.answer_rdata[31]``) read -1.72 ns.
+  The full form now removes the old wires' diodes first (169 on run F);
+  the antenna passes place them again for the new wires.
+- Its repairs on the extracted parasitics took run F from -1.777 ns to
+  -0.984 ns (total -1.57 ns, hold +0.050 ns, 12 slew pins in their own
+  view) and stopped there: the worst path is then the tap update adder
+  (``u_cancel0.u_spine.multiplicands[16]`` to ``u_cancel0.coef0_wdata[30]``),
+  whose last gates drive routed wires of 40 to 60 fF into the canceller
+  channel (an sg13g2_xor2_1, the kit's only size, 0.80 ns on 60 fF). A
+  second ``repair_timing`` with 20 passes resized 29 cells and inserted
+  no buffer: a buffer's new net has no extracted parasitics, and the
+  driver's net keeps the old wire's, so a buffer shows no gain in that
+  view.
+- On the fresh global route of the repaired placement the fitted estimate
+  read -1.423 ns (hold +0.003 ns, 8 slew pins). The same estimate on a
+  fresh global route of run F's unrepaired placement read -1.302 ns,
+  where run F's own global-route database read -1.615 ns: one global
+  route against another of nearly the same placement moves the worst
+  slack by about 0.3 ns.
+- A repair round on those routes (as at global route), legalization and
+  another global route then took the estimate to -1.695 ns and hold from
+  +0.003 to -0.218 ns. The hold path is a scan shift from
+  ``u_cancel3.coef0_wdata[28]`` into ``u_cancel3.capture[29]``, whose
+  capture clock gate came 0.38 ns late at the fast corner: the net from
+  ``clkbuf_clk_tree_9_439`` to its five clock gates, 0.095 pF as run F
+  routed it, was routed to 0.30 pF. The ECO stage therefore keeps no such
+  round (commit d1fd492): it repairs on the extracted parasitics, routes
+  the repaired placement from a fresh global route, reports that route's
+  estimate, and routes in detail.
+
+Clock nets in the global routes. Each full global route places the clock
+nets anew, so their lengths move with the signal nets around them; this
+is one cause of the rounds' swings and of the routed spread (0.60 ns on
+run F against 0.28 ns after the tree). Of the 4,382 nets of the clock
+trees, the widest are the nets of the sixth and ninth halvings (6 to 9
+pins over about 420 to 510 um) and the last link of each SRAM clock
+chain (2 pins, 380 to 400 um apart): on run F's routed database the
+widest carried 180 to 360 fF of wire, two to three and a half times
+0.2 fF/um of their half-perimeter (17 nets over twice and over 20 fF), and
+on the clean rebuild's global route 36 such nets. A 2-pin net of 380 um
+routed over about 1.2 mm is a detour, around the SRAMs below Metal5. Not
+yet tried: routing the clock nets first and on Metal4 and Metal5 (the
+global router's clock layer range or a non-default rule), and repeaters
+at 150 to 200 um on the SRAM chains and the upper halvings.
+
+The final revision with the current flow
+----------------------------------------
+
+The final revision (RTL of commit 9b6bcac, flow of commit 720d52d, in
+``build/urx_final_g`` by make, four threads) went through synthesis
+(42,916 cells), placement (repaired to +0.005 ns with ideal clocks, hold
+-0.686 ns before the tree) and the tree built from the floorplan: 8,446
+registers of ``clk`` between 2.198 and 2.484 ns at the slow corner (spread
+0.286 ns), the SRAM pins 0.836 ns ahead of the mean, and -2.020 ns after
+the tree (total -53.62 ns, hold +0.045 ns; 57,855 cells). Its worst path
+runs from the canceller's estimate register to the receive unit's
+(``u_cancel1.est_hold[0]`` to ``u_receive1.estimate_q[0]``, the estimate's
+carry and saturation, with 0.09 pF on the register's output). The global
+route stage with the fitted figures then stopped: its first route left
+3,664 GCells over capacity, 2,444 of them in the south-west quarter (the
+channel of canceller 1 and the spine beside it, x under 1,000 um and y
+under 500 um), against none for the base on the same outline. The
+cells and SRAMs after the tree take 2,349,590 um2, 89% of the core
+(``report_design_area``), so the final revision does not fit its outline
+with this netlist;
+a smaller DFE (its four instances take about 31,800 um2 each, 272 scan
+flip-flops each) or canceller is the next step, and it was not taken in
+this pass.
+
+Run G: a clean rebuild with the fitted estimate and the new ECO stage
+---------------------------------------------------------------------
+
+Run G is ``make gds`` in a fresh clone with an empty build folder (RTL of
+commit 9b6bcac, flow of commit d1fd492; four threads, eight at global
+route, twelve in detailed routing and the ECO). Its synthesis, placement
+and tree are byte-identical to run F's (``synth.v``, ``scan.v`` and
+``cts.odb`` compared), so run F's figures up to the tree stand for it:
+36,545 cells, -0.474 ns after the tree.
+
+Global route, one round, with the fitted layer figures::
+
+   routed: worst slack -1.584 ns, total -260.53 ns, hold -0.092 ns
+   round 1: worst slack -0.988 ns, total -31.38 ns, hold -0.011 ns, slew violations 0, capacitance violations 0
+
+Detailed routing (12 threads) went to no violation; its antenna pass
+left 12 nets over the ratio. The ECO stage's report::
+
+   routed: worst slack -1.479 ns, total -26.79 ns, hold -0.013 ns, slew violations 14, capacitance violations 0
+   antenna diodes of the old wires removed: 182
+   chained buffers removed: 42
+   cells locked in legalization: 49877, cells added: 39
+   nets routed again: 397
+   repaired: worst slack -0.256 ns, total -1.03 ns, hold 0.053 ns, slew violations 8, capacitance violations 0
+   global route: 0 GCells over capacity
+   global route, estimate: worst slack -0.934 ns, total -29.87 ns, hold 0.030 ns, slew violations 0, capacitance violations 0
+
+The step from global route to routed was 0.49 ns on this run (-0.988 to
+-1.479 ns), where the fitted figures had read run F's own databases within
+0.16 ns: the layer figures now match on average, and what is left is the
+difference between one route and another, the clock nets' among it (see
+above). The repairs on the extracted parasitics reached -0.256 ns in their
+own view (run F's, in the trial above: -0.984 ns), and the fresh global
+route of the repaired placement read -0.934 ns.
+
+The ECO's detailed route ended clean (0 violations after its fifteenth
+iteration, 39 minutes for the repairs, the global route and the detailed
+route together at 12 threads). Its first antenna pass then added diodes,
+and the detailed route of their nets stayed at 32 violations from the
+eighth to the twentieth iteration and rose to 58 by the twenty-first,
+at two minutes an iteration; it was stopped.
+
+Sign-off of the ECO's routed database before its antenna passes
+(``eco_routed.odb`` copied to ``final.odb`` of ``build/urx_base_gpre``,
+streamed to GDS by ``flow/stream.py``; ``signoff run`` with six jobs, not
+recorded)::
+
+   FAIL  routing      6 nets above Metal5 (short jumpers on TopMetal1)
+   OPEN  antenna      134 nets (the ECO's antenna passes had not run)
+   OPEN  electrical   3 slew pins, worst 1.022 ns at _35714_/B1
+   OPEN  slack        setup/func/slow_1p08V_125C: -1.5957 ns,
+                      u_cancel2.u_spine.update_plus1[0] to u_cancel2.u_spine.scaled[6];
+                      34 of 17884 endpoints miss, by 24.91 ns in all
+   FAIL  parasitics   nothing fails under the pending row for tie_249_net
+   FAIL  drc          NW.b 3,628 and pSD.b 861: the database was written
+                      with its filler cells taken out, as the ECO keeps it
+                      between its routes; the antenna passes put them back
+
+Hold passes at every corner (+0.028 ns), and so do clocks, LVS, IR drop, power and
+gate-level simulation. Against run F before its ECO (-1.777 ns on 71
+endpoints, -45.97 ns in all, 33 slew pins), the ECO halved the failing
+endpoints and the total and cut the slew pins to 3, but the worst path
+moved by only 0.18 ns, and it is the same update product: an
+sg13g2_xor2_1 and an sg13g2_xnor2_1 (the kit's only sizes) driving 72.7
+and 73.5 fF at 0.96 and 1.18 ns, and a second sg13g2_xor2_1 on 65.7 fF at
+0.91 ns, between cells of one adder in the north-east canceller channel.
+Its global route had read -0.934 ns, so on this path the step from global
+route to routed was again 0.66 ns.
+
+The six TopMetal1 jumpers came from the ECO session's detailed route: in
+that session the global router's layers reach TopMetal1
+(``global_route_layers``), and the detailed router used TopMetal1 although
+``set_routing_layers`` had been given Metal2 to Metal5 again before it,
+where the detailed-route stage, in a session of its own, never did. Naming
+the layers in the detailed router's own arguments (commit 4e5ac57) was
+refused (DRT-0509: deprecated, use ``set_routing_layers``), and that ECO
+run stopped. The ECO's full form now writes the repaired, globally routed
+database and routes it in detail, with its antenna passes, in a session of
+its own (``flow/eco_route.tcl``, commit 4ad3d9c), as the route stages do.
+
+Run G after the ECO
+-------------------
+
+With the ECO's detailed route in a session of its own (commit 4ad3d9c),
+``make gds`` in the same clone ran the ECO again from run G's routed
+database. Its repairs and global route repeated the figures above
+(-0.256 ns in the repairs' own view, -0.934 ns estimated on the fresh
+global route); the detailed route ended at no violation, and each of the
+three antenna passes added diodes and routed them to no violation. The
+flow's own antenna check left one net (``u_history3.u_previous.capture[3]``,
+253.56 against 200 on Metal2). No signal wire lies above Metal5.
+
+Whole sign-off run on the final database (``make signoff-revision
+REVISION=base SIGNOFF_ARGS="--record -j 12"`` in the clone; sign-off 1.6d)::
+
+   SIGNOFF FAIL urx_base (not signed off): 24 passed; failed: parasitics; open:
+   antenna, slack, electrical; not applicable: lock, frozen, rebuilt, levels,
+   faults, record
+   antenna: 1 net, u_history3.u_previous.capture[3] on Metal2 at _47744_/A0 (253.56, at most 200)
+   parasitics: nothing fails under the pending row urx_base:parasitics:*: remove the row
+   slew/func/slow_1p08V_125C: 6 pins over; worst _35716_/C 1.043 ns
+   setup/func/slow_1p08V_125C: -1.6692 ns, u_cancel2.u_spine.update_plus1[0]/Q to
+      u_cancel2.u_spine.scaled[6]/D; 39 of 17884 endpoints miss, by 26.27 ns in all
+   figures: cell_area_um2=1.0347e+06 wire_length_um=4.1667e+06 power_mw=142.99
+      setup_slack_ns=-1.6692 hold_slack_ns=0.036204
+
+DRC, LVS, routing, IR drop (0.15% on VSS, 1.83 mV; 0.14% on VDD), power
+(143 mW), clocks (clock slew 140.35 ps at typ; port register skew 0.116
+ns at the slow corner), hold (+0.036 ns), gate-level simulation,
+equivalence, coverage and mutants pass. ``lock`` is not applicable in the
+clone, which has no lock folder beside it; the project's copy of the lock
+is unchanged. The pending row for ``tie_249_net`` is removed, since that
+net's extraction is whole on this database; the other rows now describe
+run G. runs/signoff.csv and runs/signoff_timing_base.rst are from this
+run.
+
+Against run F before its ECO, setup moved from -1.777 to -1.669 ns, the
+failing endpoints from 71 to 39 and the total from -45.97 to -26.27 ns,
+slew from 33 pins to 6, antenna from 8 nets to 1. The worst path is the
+update product of canceller 2, as on run F. This is the third recorded
+attempt at setup (register stages and zone buffers on run E; trees from
+the floorplan and repair at global route on run F; the estimate fitted to
+extraction and the ECO on extracted parasitics on run G), and the miss
+stays in signoff/pending with this figure. What limits it: carry chains
+whose sg13g2_xor2_1 and sg13g2_xnor2_1 (the kit's only sizes) drive routed
+wires of 60 to 75 fF between cells of one adder, about 0.6 ns more than
+the global route estimates on those nets in each route, in canceller
+channels of 0.83 density.
+
+The project's own checks on run G's netlists (``make check-xprop
+check-xprop-netlist check-scan test-xprop-check test-xprop-check-final
+test-scan-check`` in the clone) pass: the four-state runs on the RTL and
+the synthesized, scan and final netlists, and the scan shift through all
+eight chains (7,699 flip-flops, none off a chain) on the scan and final
+netlists; each rejected its bad cases (a cut chain, a flip-flop without
+scan enable, missing resets and clears).

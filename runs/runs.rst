@@ -350,3 +350,53 @@ Area is the standard-cell area over the core less the SRAMs.
      - sign-off DRC and LVS clean, 8 antenna nets
      - 0.689 after the tree (1,034,000 um2 of cells by sign-off)
      - closure_base
+   * - final revision with the current flow (flow of commit 720d52d)
+     - 42,916 cells, 57,855 after the tree
+     - global route, stopped on overflow
+     - -2.020 (after the tree, placement parasitics)
+     - -53.62
+     - +0.045
+     - 3,664 GCells (2,444 in the south-west quarter)
+     - not routed
+     - cells and SRAMs 89% of the core after the tree
+     - closure_base
+   * - run G: clean rebuild, fitted global-route estimate, one round (flow of commit d1fd492)
+     - 36,545 cells (run F's netlist and tree, byte-identical)
+     - global route
+     - -0.988 (global route)
+     - -31.38
+     - -0.011
+     - 0
+     - not routed
+     - 0.689 after the tree
+     - closure_base, estimate_calibration
+   * - run G, routed (flow's extraction)
+     - 36,545 cells
+     - detailed route
+     - -1.479
+     - -26.79
+     - -0.013
+     - 0
+     - router: none, 12 antenna nets
+     - 0.689 after the tree
+     - closure_base
+   * - run G, ECO's full reroute before its antenna passes (sign-off, not recorded)
+     - 36,545 cells, 39 cells added by the ECO
+     - ECO, detailed route of the repaired placement
+     - -1.596 (sign-off; the ECO's own repairs read -0.256, its global route -0.934)
+     - -24.91
+     - passes
+     - 0
+     - 6 nets on TopMetal1, 134 antenna nets (before the antenna passes)
+     - 0.689 after the tree
+     - closure_base
+   * - run G after the ECO, whole sign-off run (recorded; flow of commit 4ad3d9c)
+     - 36,533 (sign-off's count)
+     - GDS of the ECO's final database
+     - -1.669 (sign-off)
+     - -26.27
+     - +0.036
+     - 0
+     - sign-off DRC, LVS and routing clean, 1 antenna net
+     - 0.689 after the tree (1,034,700 um2 of cells by sign-off)
+     - closure_base

@@ -13,8 +13,8 @@ adds a 4-tap decision-feedback equalizer per pair in the same outline
 
 ![routed design](runs/layout.png)
 
-The base revision after detailed routing (run F of runs/closure_base.rst,
-before its ECO stage, as judged by the whole sign-off run): two columns of
+The base revision after its ECO stage (run G of runs/closure_base.rst,
+flow of commit 4ad3d9c, as judged by the whole sign-off run): two columns of
 six SRAMs, the canceller channels between the coefficient SRAMs of each
 pair, the history channels in the middle of each column, and the spine
 between the columns, with Metal2 to Metal5 and the TopMetal1 supply straps
@@ -22,70 +22,90 @@ shown.
 
 ## Status
 
-Neither revision is signed off, and release 1.0 has not been declared. The
-base revision's routed database of record is now run F's (the current
-flow): a whole sign-off run of it before the ECO, with its figures recorded,
-gives 25 passing checks (DRC, LVS, routing, IR drop, power, clocks,
-function, equivalence, coverage, mutants, crossings) and SIGNOFF OPEN:
-setup misses by 1.777 ns at the slow corner on 71 endpoints, 33 slew pins
-and 8 antenna nets are open, and one tie net has partial extracted
-parasitics, each a row of signoff/pending. Hold and clock
-slew, open on run E, pass. The ECO stage has not been run on it. Run E
-(setup -1.516 ns on 112 endpoints, 125 slew pins, hold -0.056 ns, 16
-antenna nets) stays in the records.
+Neither revision is signed off, and release 1.0 has not been declared.
 
-Since run E the flow builds its clock trees from the floorplan instead of
-with the tree builder (registers spread over 0.28 ns at the slow corner with
-placement parasitics, against 0.63 ns on run E; runs/clock_tree_own.rst),
-repairs at global route in rounds of full reroutes, and mends the hold
-endpoints that repair leaves. Run F (runs/closure_base.rst) is the first
-run of this flow: its global route stage ends at -0.794 ns (run E's:
--0.765 ns) with no overflow, no slew or capacitance violation and hold at
-+0.056 ns. Its worst paths there are still the cancellers' tap update
-adders, which synthesis maps as carry chains; the experiments with other mappings
-and with prefix trees of kit cells (runs/synthesis_mapping.rst) either
-broke the floorplan's utilization bound or made the global route overflow.
-Run F routes clean in the detailed router (54 minutes, 4.17 m of wire);
-routed, its worst path is the update product, whose weak gates drive
-routed wires of 30 to 66 fF that global route estimated about a third
-lighter, so the global route's -0.794 ns became -1.777 ns. Run F's
-synthesis through the tree stage ran in separate build folders with the
-same scripts (its netlist is byte-identical to the flow's), and global and
-detailed routing by make; a whole `make signoff` from an empty build folder
-has not been run with this flow. The final
-revision (the DFE) is specified, reviewed, implemented and passes its
-bench; it routes globally in the base outline without overflow, but its
-repairs at global route took it to -3.7 ns, and it has not been routed in
-detail.
+Run G is the first whole rebuild of the base revision by `make gds` from an
+empty build folder with the current flow (RTL of commit 9b6bcac; its stages
+through the ECO ran at commits d1fd492 to 4ad3d9c, which differ only in the
+ECO stage). Its synthesis, placement and clock tree are byte-identical to
+run F's. What changed in this pass (runs/estimate_calibration.rst,
+runs/closure_base.rst):
+
+- The global-route estimate's layer capacitances are fitted to the
+  extraction: the platform's Metal5 figure was 2.5 times under it, and
+  long nets were estimated 1.28 times too light. On run F's own databases
+  the step from global route to routed fell from 0.98 ns to 0.16 ns, and
+  the flow's routed figures equal sign-off's (setup -1.777 ns in both).
+- Global route repairs in one round: on both runs with three, the later
+  rounds made the worst slack worse, each full reroute moving the clock
+  nets as well.
+- The ECO stage repairs on the extracted parasitics, removes the old
+  antenna diodes and setup repair's buffer chains first, routes the
+  repaired placement from a fresh global route, and routes in detail in a
+  session of its own.
+
+Run G's whole sign-off run after its ECO (sign-off 1.6d, twelve jobs,
+`make signoff-revision` with `--record`; runs/signoff.csv now holds its
+figures) read SIGNOFF FAIL with 24 checks passing (DRC, LVS, routing, IR
+drop, power, clocks, hold at every corner, function, equivalence,
+coverage, mutants, crossings). `parasitics` failed only because its
+pending row (a tie net of run F) had nothing left to fail, and that row
+is removed; what stays open, each a row of signoff/pending: setup at the
+slow corner -1.669 ns on 39 endpoints (-26.27 ns in all; run F before its
+ECO: -1.777 ns on 71, -45.97 ns), 6 slew pins (worst 1.043 ns; run F: 33)
+and one antenna net (253.56 against 200; run F: 8). The setup miss has
+now had three recorded attempts (runs E, F and G) and stays open. The
+project's own checks pass on run G's netlists (`make check-xprop
+check-xprop-netlist check-scan` and their bad cases: every one of the
+7,699 scan flip-flops shifts through its chain on the final netlist, and
+the four-state runs pass on the RTL, synthesized, scan and final
+netlists). The setup miss's worst paths are the cancellers' update
+product and tap update adders, carry chains whose sg13g2_xor2_1 and sg13g2_xnor2_1 cells (the kit's only
+sizes) drive routed wires of 60 to 75 fF in the canceller channels.
+
+The step from global route to routed is still 0.5 to 0.66 ns on run G's
+worst paths, where the fitted estimate matched run F's own databases
+within 0.16 ns: one route against another of the same placement moves the
+worst slack by about 0.3 ns, the clock nets' lengths among it.
+
+The final revision (the DFE) is specified, reviewed, implemented and
+passes its bench. With the current flow it reaches -2.02 ns after the tree
+and its global route leaves 3,664 GCells over capacity (2,444 in the
+south-west quarter), where the base leaves none on the same outline: the
+cells and SRAMs take 89% of the core after the tree. It has not been
+routed in detail, and it does not fit its outline with this netlist.
 
 ## Targets and results
 
 The base revision's figures are sign-off's (sign-off 1.6d; extracted
 parasitics, 5% OCV, slow corner 1.08 V and 125 C with 1.12 times the
-extracted capacitance, fast corner 1.32 V and -40 C with 0.88 times). Run B
-(RTL of commit 95c49b6, flow of commit 251aefb; runs/routed_base.rst) and run D
-(RTL of commit 1b49985, flow of commit 1fddd4b) each had a whole sign-off
-run on their routed databases before the ECO, and so did run E (RTL of commit 9b6bcac,
-flow of commit 7e9c206) and run F (RTL of commit 9b6bcac, flow of commit
-2220c99; runs/closure_base.rst), whose figures runs/signoff.csv now records.
-All four end without SIGNOFF PASS. The worst path of each mode and corner
-and the IR drop of run F are in runs/signoff_timing_base.rst.
+extracted capacitance, fast corner 1.32 V and -40 C with 0.88 times).
+Runs B, D, E and F each had a whole sign-off run on their routed
+databases before their ECO, and run G (a clean rebuild) one after its ECO,
+with `--record`; runs/signoff.csv and the worst path of each mode and
+corner with the IR drop (runs/signoff_timing_base.rst) are now run G's.
+None ends with SIGNOFF PASS.
 
-| target | specification | run B | run D | run E | run F |
-|---|---|---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | setup -1.672 ns at the slow corner, 309 endpoints | setup -0.966 ns, 54 endpoints (the cancellers' register stages merged by synthesis) | setup -1.516 ns, 112 endpoints; +1.89 ns at typ, +2.44 ns at fast | setup -1.777 ns, 71 endpoints (-45.97 ns in all); +1.83 ns at typ, +2.43 ns at fast |
-| ring clock and scan shift | 25 MHz (40 ns) | shift setup +23.38 ns | shift setup +23.57 ns | shift setup +24.31 ns | shift setup +24.55 ns |
-| hold | every corner, both modes | -0.047 ns at fast | -0.201 ns at slow, -0.067 ns at fast | +0.044 ns at slow, -0.056 ns at fast (8 scan inputs) | +0.039 ns, passes at every corner |
-| electrical | Liberty's and the SDC's limits | 279 slew pins, 4 SRAM outputs over 64 fF, fanout 16 at 4 clock roots | 149 slew pins | 125 slew pins; capacitance and fanout pass | 33 slew pins (worst 1.353 ns); capacitance and fanout pass |
-| clock tree | clock slew 150 ps at typ | insertion 2.64 ns, skew 0.97 ns; slew 167.75 ps on 2 pins | insertion 2.43 ns, skew 1.36 ns; slew 192.15 ps on 958 pins | insertion 2.40 ns, skew 0.91 ns; slew 150.1 ps on 1 pin | registers 2.27 to 2.87 ns routed at slow (spread 0.60 ns); clock slew passes |
-| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles | 32.062 cycles | 32.062 cycles |
-| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (8 in the final revision's bench too) | 8 cycles | 8 cycles |
-| size | about 31,000 cells (estimate) | 36,514 synthesized, 48,303 placed | 36,457 synthesized, 49,286 placed, 1,021,803 um2 of cells | 36,533 synthesized (sign-off's count), 49,739 placed, 1,035,206 um2 of cells | 36,533 synthesized (sign-off's count), 49,635 after the tree, 1,034,000 um2 of cells (sign-off) |
-| utilization | 52% at RTL freeze, near 56% for the final | 52.0% at the floorplan | 62.3% after placement repair (final revision: 70.2%) | 62.2% after placement repair (82.7% by sign-off) | 52.9% synthesized, 68.9% after the tree |
-| routing, DRC, LVS | no violation, no waiver | clean; 1 antenna net | clean, 4.67 m of wire; 1 antenna net (255.5 against 200) | DRC and LVS clean, 4.62 m of wire; 16 antenna nets (worst 431.2) | DRC and LVS clean, 4.17 m of wire; 8 antenna nets (worst 369.1); one tie net with partial parasitics |
-| power, IR drop | 3% per rail | 141.8 mW, 0.14% | 140.1 mW (clock 27.7 mW), 0.19% (2.26 mV) | 146.3 mW (clock 33.3 mW), 0.14% (1.66 mV) | 143 mW, 0.16% (1.89 mV) |
-| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass | all pass (lines 99.5%, branches 98.9%, mutants 90%) | all pass | all pass |
-| verdict | SIGNOFF PASS in both revisions | SIGNOFF OPEN | SIGNOFF FAIL: antenna, slack, clocks and electrical open, `record` failed on run B's recorded figures | SIGNOFF FAIL: antenna, slack, clocks and electrical open, `record` failed on the void pending row | SIGNOFF OPEN with the pending rows of run F (recorded): antenna, parasitics, slack and electrical open |
+| target | specification | run E (before its ECO) | run F (before its ECO) | run G (after its ECO, recorded) |
+|---|---|---|---|---|
+| core clock | 140 MHz (7.142 ns) | setup -1.516 ns, 112 endpoints; +1.89 ns at typ, +2.44 ns at fast | setup -1.777 ns, 71 endpoints (-45.97 ns in all); +1.83 ns at typ, +2.43 ns at fast | setup -1.669 ns, 39 endpoints (-26.27 ns in all); see runs/signoff_timing_base.rst for typ and fast |
+| ring clock and scan shift | 25 MHz (40 ns) | shift setup +24.31 ns | shift setup +24.55 ns | passes (runs/signoff_timing_base.rst) |
+| hold | every corner, both modes | -0.056 ns at fast (8 scan inputs) | +0.039 ns | +0.036 ns, passes at every corner |
+| electrical | Liberty's and the SDC's limits | 125 slew pins | 33 slew pins (worst 1.353 ns) | 6 slew pins (worst 1.043 ns); capacitance and fanout pass |
+| clock tree | clock slew 150 ps at typ | insertion 2.40 ns, skew 0.91 ns; slew 150.1 ps on 1 pin | registers 2.27 to 2.87 ns routed at slow; clock slew passes | clock slew 140.35 ps at typ, passes; port register skew 0.116 ns at slow |
+| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles | 32.062 cycles |
+| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles | 8 cycles |
+| size | about 31,000 cells (estimate) | 36,533 synthesized (sign-off's count), 49,739 placed | 36,533 synthesized, 1,034,000 um2 of cells (sign-off) | 36,533 synthesized, 1,034,700 um2 of cells (sign-off) |
+| utilization | 52% at RTL freeze, near 56% for the final | 62.2% after placement repair | 52.9% synthesized, 68.9% after the tree | as run F up to the tree (byte-identical) |
+| routing, DRC, LVS | no violation, no waiver | DRC and LVS clean, 4.62 m of wire; 16 antenna nets | DRC and LVS clean, 4.17 m of wire; 8 antenna nets; one tie net with partial parasitics | DRC, LVS and routing clean, 4.17 m of wire; 1 antenna net (253.56 against 200) |
+| power, IR drop | 3% per rail | 146.3 mW, 0.14% | 143 mW, 0.16% (1.89 mV) | 143 mW, 0.15% (1.83 mV on VSS, 1.72 mV on VDD) |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass | all pass | all pass |
+| verdict | SIGNOFF PASS in both revisions | SIGNOFF FAIL | SIGNOFF OPEN (recorded) | SIGNOFF FAIL only on the stale parasitics row, since removed; open: setup, slew, antenna |
+
+Run E: RTL of commit 9b6bcac, flow of commit 7e9c206. Run F: RTL of commit
+9b6bcac, flow of commit 2220c99. Run G: RTL of commit 9b6bcac, flow of
+commit 4ad3d9c, from an empty build folder. Runs B and D are in
+runs/runs.rst and runs/closure_base.rst.
 
 The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 `die_area_um2` (at most 2,699,330 um2) in both revisions.
@@ -121,46 +141,36 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 ## Open
 
 Each of the base revision's misses is a row of signoff/pending with its
-figure:
+figure, from run G after its ECO:
 
-- Setup at the slow corner: -1.777 ns on 71 endpoints on run F before the
-  ECO (run E: -1.516 ns on 112). The worst paths are the cancellers'
-  update product and tap update, whose adders synthesis maps as carry
-  chains, on weak gates driving routed wires that global route estimates
-  too light (about 1 ns between global route and routed). Run F's routed
-  clock spreads the registers over 0.60 ns at the slow corner (0.28 ns
-  after the tree). The ECO stage has not been run on run F.
-- Slew: 33 pins on run F (worst 1.353 ns), against 125 on run E; global
-  route's own estimate left none.
-- Antenna: 8 nets on run F (worst 369.1 against 200 on Metal3), left by the
-  detailed-route stage's own antenna pass; the ECO stage repeats it.
-- Parasitics: `tie_249_net` (eight SRAM BIST and data inputs tied low) has
-  a partial extracted network on run F while LVS passes; not yet read.
-- Hold and clock slew, open on run E, pass on run F.
-- The ECO stage has not yet written a database of run E: its full reroute
-  went 57,153, 34,160 and 31,710 violations over its first three iterations
-  at up to 28 minutes each and was stopped. Its guides come from a global
-  route started incrementally on the routed database; a fresh global route
-  after the repairs is the next form.
-- Global route predicted -0.765 ns where the routed database read -1.516 ns
-  on run E, and -0.794 ns against -1.777 ns on run F, against the aim of
-  0.15 ns. On run F's worst path the extracted nets are 1.2 to 2 times the
-  global route's estimate (runs/closure_base.rst); the estimate's layer
-  values are not yet corrected.
-- The clock trees miss the aim of under 2 ns of insertion (about 2.3 ns at
-  the slow corner) and, at the slow corner, of 0.2 ns of spread (0.28 ns on
-  run F after the tree; 0.22 ns at typ). Three tree-internal clock pins are
-  over 150 ps at typ on run F, and none of this has been measured routed.
-- The final revision: after the tree -0.419 ns, at global route -1.156 ns
-  before and -3.722 ns after its repairs (a history stream path whose cells
-  drive 0.2 pF each); not routed in detail and not signed off. Its cells
-  take 16.1% more area than the base's by synthesis against about 8%: the
-  four DFEs take about 31,800 um2 each, over half of it in their 272 scan
-  flip-flops each, which the specified tap and fraction widths need. In
-  separate syntheses of the DFE alone, adding the product's two rows
-  before its register, dropping one update stage and sharing the taps'
-  next-value select saved about 3,900 um2 a pair, with the same results in
-  400,000 random cycles against the present RTL; none of it is applied.
+- Setup at the slow corner: -1.669 ns on 39 endpoints, after three
+  recorded attempts (runs/closure_base.rst). The worst paths are the
+  cancellers' update product and tap update adders, carry chains whose
+  xor2 and xnor2 cells of size 1 drive routed wires of 60 to 75 fF. The
+  ECO's repairs on the extracted parasitics read -0.256 ns in their own
+  view, its fresh global route -0.934 ns, and the route -1.669 ns: the
+  step from global route to routed on these paths is still 0.5 to 0.7 ns.
+  Not yet tried: keeping each update product's cells together, buffering
+  the xor outputs ahead of the reroute, routing the clock nets first on
+  Metal4 and Metal5, and a register in the update product.
+- Slew: 6 pins (worst 1.043 ns), on the same update products.
+- Antenna: 1 net (253.56 against 200 on Metal2), left after the ECO's
+  three antenna passes.
+- Clock: the aim of under 2 ns of insertion and under 0.2 ns of spread at
+  the slow corner is not met (about 2.3 ns and 0.28 ns after the tree;
+  routed, the spread doubles, as the global router lays the clock nets
+  among the signal nets: runs/closure_base.rst).
+- Hand-off views of run G: see runs/closure_base.rst.
+- The final revision: -2.02 ns after the tree and 3,664 GCells over
+  capacity at global route with the current flow; not routed in detail and
+  not signed off. Its cells take 16.1% more area than the base's by
+  synthesis against about 8%: the four DFEs take about 31,800 um2 each,
+  over half of it in their 272 scan flip-flops each, which the specified
+  tap and fraction widths need. In separate syntheses of the DFE alone,
+  adding the product's two rows before its register, dropping one update
+  stage and sharing the taps' next-value select saved about 3,900 um2 a
+  pair, with the same results in 400,000 random cycles against the
+  present RTL; none of it is applied.
 - A ring reset can copy the reset configuration into the core at its
   assertion, depending on the update flag (review case D14); the interface
   now says so.
