@@ -160,7 +160,10 @@ figure, from run G after its ECO:
   the slow corner is not met (about 2.3 ns and 0.28 ns after the tree;
   routed, the spread doubles, as the global router lays the clock nets
   among the signal nets: runs/closure_base.rst).
-- Hand-off views of run G: see runs/closure_base.rst.
+- Hand-off views: `make handoff check-handoff` built run G's views (GDS,
+  LEF abstract, Liberty and SPEF at three corners, netlist, SDC of both
+  modes) and read each back; they carry its setup miss (-1.669 ns at the
+  slow corner in the read-back) and are not sign-off views.
 - The final revision: -2.02 ns after the tree and 3,664 GCells over
   capacity at global route with the current flow; not routed in detail and
   not signed off. Its cells take 16.1% more area than the base's by
