@@ -138,6 +138,10 @@ channel's rows, found from the netlist as follows.
    * - registers whose D or Q pin is on an SRAM pin (read capture, write-back,
        address and enable)
      - the channel that the SRAM faces
+   * - registers of the estimate in ``u_cancelN`` (the Booth digits of the
+       estimate multipliers, the fix-up word, both accumulator rows and the
+       estimate registers ``est_*``)
+     - the spine
    * - other registers of ``u_cancelN``
      - canceller channel N, unless their fanout reaches another channel
    * - other registers of ``u_historyN`` outside the streams ``u_current``
@@ -151,10 +155,16 @@ channel's rows, found from the netlist as follows.
        otherwise
 
 The pin logic alone is about 14,500 um2 a canceller channel, which would
-leave those channels near 0.10 and the spine near 0.89. Each canceller's own
-multipliers, adder tree and accumulator therefore stay in its channel as far
-as their fanout allows, and the history streams, the errors that fan out to
-more than one channel and everything shared sit in the spine. A net from the
+leave those channels near 0.10 and the spine near 0.89. Each canceller's
+updaters, pass schedule and per-set errors therefore stay in its channel as
+far as their fanout allows, and its estimate multipliers, adder tree and
+accumulator go to the spine at the channel's mouth, as the plan places them,
+with the history streams, the errors that fan out to more than one channel
+and everything shared. With the whole canceller in its channel, the canceller
+channels were at 0.68 after global placement against 0.54 in the spine, and
+at 0.83 after routing, where the updaters' carry chains ran on wires three
+times their pins' distance (runs/closure_base.rst, run H); with the estimate
+in the spine they are at 0.50 and the spine at 0.66. A net from the
 spine into two channels of one column gets a buffer at each channel's mouth,
 so that its trunk runs down the spine. The groups are
 removed after global placement, so that repair and hold buffers can still go

@@ -25,8 +25,12 @@ foreach sram [sram_instances $block $sram_cell] {
 }
 
 # Registers go by their RTL names, and a register on an SRAM pin stays at that pin. Each
-# canceller's own logic fills its channel, and the history streams and everything shared go to
-# the spine. The pin logic alone would leave the canceller channels near 0.10 and the spine near 0.89.
+# canceller's own logic fills its channel, except its estimate multipliers, adder tree and
+# accumulator, which go to the spine at the channel's mouth, with the history streams and
+# everything shared. The pin logic alone would leave the canceller channels near 0.10 and the spine
+# near 0.89; the whole canceller in its channel left the channels at 0.83 after routing against 0.53
+# in the spine, and the updaters' carry chains there on detoured wires.
+set estimate_pattern {^u_cancel\d\.(u_spine\.(invert|single|double|fixup|acc_)|est_)}
 proc is_register {inst} {
   return [regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]
 }
@@ -51,7 +55,7 @@ foreach inst [$block getInsts] {
   } elseif {[is_register $inst]} {
     if {[set channel [sram_neighbour $inst]] ne ""} {
       dict set label $name $channel
-    } elseif {[regexp {^u_cancel(\d)\.} $name -> pair]} {
+    } elseif {[regexp {^u_cancel(\d)\.} $name -> pair] && ![regexp $estimate_pattern $name]} {
       dict set label $name [lsearch $regions cancel$pair]
     } elseif {[regexp {^u_history\d\.u_(current|previous)\.} $name]} {
       dict set label $name $spine
