@@ -367,6 +367,45 @@ if {$needed} {
     puts $report "global route, estimate: [summary]"
     flush $report
 
+    # Electrical repair on the fresh global routes, where they break a limit. The repairs above
+    # see a new net without parasitics, since the extracted ones stay with the old net: on run H
+    # a buffer that repair_design put at the capture register of u_cancel0.capture[49] drove
+    # the rest of that net, 873 um to the spine, and sign-off read 1.20 ns of slew there, which
+    # this estimate had shown (slew violations 2). Only slew, capacitance and fanout are repaired,
+    # the new cells are legalized with every other cell locked, and only the changed nets are
+    # routed again from an incremental global route, so that the other guides and the clock
+    # nets stay as they are.
+    if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
+        || [sta::max_fanout_violation_count] > 0} {
+      set existing [dict create]
+      foreach inst [$block getInsts] {
+        dict set existing [$inst getName] [[$inst getMaster] getName]
+      }
+      global_route -start_incremental
+      repair_design -slew_margin 5 -cap_margin 5
+      set locked {}
+      set changed 0
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        } else {
+          incr changed
+        }
+      }
+      puts $report "global route, electrical repair: $changed cells added or resized"
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      global_route -end_incremental -congestion_report_file $build/eco_congestion_repair.rpt
+      estimate_parasitics -global_routing
+      puts $report "global route, electrical repair: [summary]"
+      flush $report
+    }
+
     # The detailed route, its antenna passes and the final database come from a session of their
     # own (flow/eco_route.tcl), as the detailed-route stage's do: routed in this session, where
     # the global router's layers reach TopMetal1, run G's reroute put six short signal jumpers on

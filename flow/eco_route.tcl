@@ -30,8 +30,9 @@ flush $report
 write_db $build/eco_routed.odb
 
 # Diodes for antenna violations that the new wires make, and their nets routed again, up to
-# three times
-for {set pass 1} {$pass <= 3} {incr pass} {
+# five times: each pass's reroute can make a violation of its own (run G's third pass added
+# diodes and its reroute left one net over the ratio)
+for {set pass 1} {$pass <= 5} {incr pass} {
   remove_fillers
   set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
   filler_placement $fill_cells
