@@ -400,3 +400,33 @@ Area is the standard-cell area over the core less the SRAMs.
      - sign-off DRC, LVS and routing clean, 1 antenna net
      - 0.689 after the tree (1,034,700 um2 of cells by sign-off)
      - closure_base
+   * - run H: canceller estimate in the spine, global route, one round (commit b31cd49 on run G's netlist)
+     - 36,545 cells (run G's netlist)
+     - global route
+     - -0.260 (global route; -1.197 as routed before its round)
+     - -15.75
+     - -0.007
+     - 0
+     - not routed
+     - channels 0.503, spine 0.658 after global placement
+     - closure_base
+   * - run H, routed (flow's extraction, equal to sign-off's)
+     - 36,545 cells
+     - detailed route
+     - -0.008
+     - not read
+     - +0.012
+     - 0
+     - router: none, 8 antenna nets, 11 slew pins
+     - as above
+     - closure_base
+   * - run H after the ECO, whole sign-off run (recorded then; superseded)
+     - 36,533 (sign-off's count)
+     - GDS of the ECO's final database
+     - +0.010 (sign-off)
+     - 0
+     - +0.034
+     - 0
+     - sign-off DRC, LVS, routing and antenna clean; 2 slew pins (1.202 ns)
+     - 1,037,900 um2 of cells by sign-off
+     - closure_base
