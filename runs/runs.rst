@@ -430,3 +430,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - sign-off DRC, LVS, routing and antenna clean; 2 slew pins (1.202 ns)
      - 1,037,900 um2 of cells by sign-off
      - closure_base
+   * - run I: clean rebuild at commit f89d9a0, whole sign-off run (recorded)
+     - 36,533 (sign-off's count)
+     - GDS of the ECO's final database
+     - +0.101 (sign-off)
+     - 0
+     - +0.030
+     - 0
+     - sign-off DRC, LVS, routing and antenna clean; SIGNOFF PASS
+     - 1,037,900 um2 of cells by sign-off
+     - closure_base
