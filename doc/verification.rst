@@ -51,8 +51,8 @@ window below starts early enough to cover that. The windows are:
    * - configuration copy after a CONTROL, DELAY or STEP write
      - from 27 before to 64 after the frame's last byte
    * - copy of the reset values at a ring reset
-     - 5 before to 5 after the fall of ``ring_rst_n``, or else from 27
-       before to 72 after the release
+     - 5 before to 5 after the fall of ``ring_rst_n`` if the update flag
+       stood at 1, else from 27 before to 72 after the release
    * - configuration copy after a core reset
      - within 400 after the release
    * - end of the coefficient clear
@@ -62,9 +62,11 @@ window below starts early enough to cover that. The windows are:
    * - DFE tap write
      - from 2 before the frame's last byte to 6 after the response slot
 
-At a ring reset the bench cannot know whether the update flag stood at 1, so
-the model keeps a copy that takes the reset values at the fall and one that
-takes them after the release. The FFE window reaches one sample interval past
+At a ring reset the bench counts the update flag as the interface gives it,
+from the CONTROL, DELAY and STEP writes since the last ring reset. After a
+core reset the flag is open until the next ring reset, and the model then
+keeps a copy that takes the reset values at the fall and one that takes them
+after the release. The FFE window reaches one sample interval past
 the response, because a write of f1 to f7 whose correction is cut short by a
 sample takes effect at that sample's edge 2. A DFE tap write is never served
 at edges 1 to 20 of a sample, so a write served by edge 0 of sample k enters
@@ -90,8 +92,8 @@ stretch, and single samples can be placed at chosen edges. The ring
 master sends frames on ``ring_in_*``, checks that nothing leaves the node
 before the response slot, and checks every response byte in its slot.
 
-The runs, with their wall time in the bench check of a sign-off run of the
-base on a heavily loaded shared machine (17.7 s together):
+The runs, with their wall time in the base, run one after another on a
+shared machine with a load average of 3 to 5 (18.0 s together):
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +113,7 @@ base on a heavily loaded shared machine (17.7 s together):
        decision_interval_cycles`` and ``FIGURE adc_to_decision_cycles`` and
        gives the activity for power. The run ends with the FFE phase below.
      - R5, R12, S1, C2, D4
-     - 5.3 s
+     - 5.0 s
    * - ``core_reset``
      - Core resets in mid-traffic after one and after two ring writes since a
        ring reset, with a write during the reset, and one with none. ``rst_n``
@@ -121,18 +123,27 @@ base on a heavily loaded shared machine (17.7 s together):
        and so does a DFE tap read during the clear that follows, in both
        revisions. ACTIVE is compared with the ring's read-back. Pairs at
        D = 600 and 1400 run through a reset and are compared with the model,
-       and taps preloaded after a reset are used by the first passes.
+       and taps preloaded after a reset are used by the first passes. Two
+       more resets end 10 and 18 cycles before a place 15, and each pair's D
+       starts the window of one pass 8 symbols before the history's first
+       symbol or 8 after it, which the taps of that set show after its next
+       pass. Frames for other nodes then run back to back while the core
+       leaves reset, and ACTIVE read just after ``core_ready`` must equal the
+       ring's configuration.
      - R1, R3, R7, S2, D12
-     - 1.1 s
+     - 1.2 s
    * - ``ring_reset``
      - Ring resets in mid-traffic after one, two and three writes, with a
        frame during the reset, an access at the first edge that accepts a
        frame, and a frame still running when the node leaves reset. ACTIVE
        must return to the reset values and the core's behaviour must follow,
-       with the copy of the reset values at the fall of ``ring_rst_n`` or
-       after the release.
+       with the copy of the reset values at the fall of ``ring_rst_n`` when
+       the update flag stood at 1 and after the release when it stood at 0.
+       Four more resets, with large taps preloaded and the cancellers
+       enabled, meet each value of the flag at an even and at an odd number
+       of ring cycles after the release.
      - R1, D14
-     - 0.5 s
+     - 0.9 s
    * - ``limits``
      - Pairs at D = 48 and 1400 (and 300, 900) with one ``adc_valid`` dropped,
        added 4 and 26 cycles after a sample, delayed by 2, delayed by 1 after
@@ -143,23 +154,26 @@ base on a heavily loaded shared machine (17.7 s together):
        windows must occur at both limits. Coefficient words are read back at
        the end.
      - R2, R10, S3
-     - 1.3 s
+     - 1.1 s
    * - ``phases``
      - Halt and re-enable with the same D until the first pass after the
        enable has fallen on each of the 16 places, with halts shorter and
        longer than eight samples. The residual echo after the re-enable is
        compared with the one before the halt.
      - R2, S3
-     - 3.4 s
+     - 3.2 s
    * - ``offsets``
      - D, ``cancel_enable``, ``cancel_adapt``, ``ffe_adapt``, ``train`` and
        one FFE tap of pair 1 (f0 to f7 in turn, 0x0c00 and 0) written with
        the write's last byte at each of the 32 cycle offsets within a sample
        interval, with coefficient and FFE read-back to resolve the model's
        copies. In the final revision the write that sets ``ffe_adapt`` sets
-       ``dfe_adapt`` too, and the DFE taps are read back as well.
+       ``dfe_adapt`` too, and the DFE taps are read back as well. Last, f1
+       to f7 of every pair are rewritten over nonzero values at 16 offsets
+       per pair, so that writes taken after the partial sum is complete go
+       through its correction.
      - R6, D7, D9
-     - 4.1 s
+     - 4.4 s
    * - ``registers``
      - REVISION, SCRATCH, reset values, DELAY clamping, STEP and CONTROL
        fields, ADDRESS for unmapped and read-only addresses, DFE registers
@@ -167,13 +181,15 @@ base on a heavily loaded shared machine (17.7 s together):
        coefficient words 0, 239 and 255 of every SRAM, FFE sign extension,
        BUSY while the canceller runs or the FFE adapts, canceller and FFE
        taps adapting at the negative limit with a different odd step size on
-       each pair, sticky STATUS bits,
+       each pair, canceller taps preset within 16 of the negative limit and
+       moved by at most four per update, whose sums must fall on both sides
+       of the limit on every pair and which are read back, sticky STATUS bits,
        forwarding of frames for other nodes and of responses, frames at 8,
        15, 23 and 24 cycles after a frame to this node, a frame cut short,
        and NOT_READY in and just after a core reset, for DFE tap reads and
        writes too.
      - R3, D12
-     - 2.0 s
+     - 2.2 s
 
 Every run has a watchdog of 3 ms of simulated time and ends with ``BENCH
 PASS`` only when every check passed. A run that prints ``ERROR`` lines ends
@@ -255,8 +271,8 @@ DFE runs
 ~~~~~~~~
 
 The final revision's bench has the seven runs above and five more for the
-decision feedback, twelve in all, which took 30.6 s together in the same
-conditions (the workload alone 7.3 s, and offsets 4.9 s). The five share one
+decision feedback, twelve in all, which took 33.2 s together in the same
+conditions (the workload alone 7.3 s, and offsets 5.0 s). The five share one
 channel, which ``dfe_limits`` replaces on pairs 0 and 1 for a while. The echo
 is zero, the canceller is enabled with zero taps so that every sample after
 the lock has an estimate, FFE0 is 0x7878 (a level L then gives y = 128 L) and
@@ -323,7 +339,7 @@ is what ``dfe_isi`` compares with.
        and every fraction lies within 0.7 to 1.3 times the expected one
        (0.43 to 0.48 for 0.477 at step 6, 0.282 to 0.302 for 0.277, 0.141
        to 0.151 for 0.150, 0.040 to 0.046 for 0.040 at step 10).
-     - 3.0 s
+     - 3.2 s
    * - ``dfe_off``
      - 200 samples each with ``dfe_adapt`` clear, with ``dfe_adapt`` and
        ``train``, and with ``dfe_adapt`` on a halted canceller (``train``
@@ -333,7 +349,7 @@ is what ``dfe_isi`` compares with.
        taps read back as zero.
      - All 2,992 decisions with zero taps equal the base's, and 128 of 400
        differ while a tap is written.
-     - 0.8 s
+     - 0.9 s
    * - ``dfe_limits``
      - Pair 0 gets a constant far-end code 7 and pair 1 codes 7 and -8 in
        turn, with all eight FFE taps at full scale so that y stays far past
@@ -357,7 +373,7 @@ is what ``dfe_isi`` compares with.
        14518 seen). Pairs 0 and 1
        then end with under 1% symbol errors and every tap within 100 of
        32768 h_j (no errors seen).
-     - 3.5 s
+     - 3.6 s
    * - ``dfe_resets``
      - 300 samples of adaptation, a halt of pair 0 with ``train`` cleared in
        the same write, a dropped sample, a sample 4 cycles after another,
@@ -390,7 +406,7 @@ is what ``dfe_isi`` compares with.
        after the ring reset, NOT_READY in the first ring cycle after the core
        reset, a decision for the sample at the first edge and none for the
        one before.
-     - 0.9 s
+     - 1.1 s
 
 The copy of the reset values at the fall of ``ring_rst_n`` is seen by
 ``dfe_resets``. In a scratch copy of the bench whose model takes the reset
@@ -415,9 +431,22 @@ The ring crossing moves the edge at which a tap write or read is served by
 several cycles, so the bench cannot aim one at a given edge of a sample. The
 offset sweeps put writes on every side of the DFE's busy time and of the
 FFE's partial sum, and the model accepts either outcome where the window
-allows both, but the bench does not record which edge each write met. Which
-of the two copies of the reset values a ring reset takes is likewise left to
-the model's copies.
+allows both, but the bench does not record which edge each write met. After
+a core reset, which of the two copies of the reset values a ring reset takes
+is likewise left to the model's copies. The edge at which the node answers a
+copy request is checked only against the interface's bound, a copy by 8 ring
+cycles after ``core_ready`` rises, which every answer between frames meets.
+
+The interface does not say whether the history holds the two symbols of the
+edge at which the core leaves reset. The RTL counts them, as code 0, and
+gives an estimate to a window that starts there, while the model starts the
+history one edge later. The bench therefore keeps the windows it aims at
+that start at least 8 symbols away from it.
+
+With three multipliers, bits 31:16 of the words of coefficient SRAM 1 hold
+no tap, and the plan does not say what a pass writes back into them. The
+bench masks them in every coefficient read, so a change that only alters
+that half, such as a saturation of its value, goes unseen.
 
 The FFE and the DFE adapt together for 1,500 samples in the workload. The
 drift of case D4 takes hundreds of thousands of samples, so the bench only

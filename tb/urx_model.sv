@@ -400,6 +400,9 @@ package urx_model_pkg;
     longint          feedback;
     int              dfe_clipped_high;
     int              dfe_clipped_low;
+    int              coef_clipped_low;
+    int              coef_near_low;
+    int              window_margins[$];
     bit              in_reset;
     longint          origin;
     bit              clearing;
@@ -433,6 +436,8 @@ package urx_model_pkg;
       model_faults = 0;
       dfe_clipped_high = 0;
       dfe_clipped_low = 0;
+      coef_clipped_low = 0;
+      coef_near_low = 0;
       foreach (coef[b, w]) coef[b][w] = '0;
       in_reset = 1;
       origin = 0;
@@ -492,6 +497,9 @@ package urx_model_pkg;
       c.feedback = feedback;
       c.dfe_clipped_high = dfe_clipped_high;
       c.dfe_clipped_low = dfe_clipped_low;
+      c.coef_clipped_low = coef_clipped_low;
+      c.coef_near_low = coef_near_low;
+      c.window_margins = window_margins;
       c.in_reset = in_reset;
       c.origin = origin;
       c.clearing = clearing;
@@ -668,13 +676,18 @@ package urx_model_pkg;
       for (int m = 0; m < TAPS; m++) acc += longint'(tap(p.set, m)) * level(symbols.get(pair, base + m));
       p.estimate = int'(saturate(acc >>> 7, 14));
       p.has_estimate = history_holds(base);
+      if (base - 2 * origin >= -16 && base - 2 * origin < 16) window_margins.push_back(int'(base - 2 * origin));
       if (p.update) begin
         if (!history_holds(base - 513)) model_faults++;
         u = int'(p.settings.cancel_step) + 4;
         for (int m = 0; m < TAPS; m++) begin
           longint product;
+          longint sum;
           product = longint'(p.error) * level(symbols.get(pair, base - 513 + m));
-          set_tap(p.set, m, int'(saturate(tap(p.set, m) + rounded_shift(product, u), 16)));
+          sum = tap(p.set, m) + rounded_shift(product, u);
+          if (sum < -32768) coef_clipped_low++;
+          else if (sum < -32752) coef_near_low++;
+          set_tap(p.set, m, int'(saturate(sum, 16)));
         end
       end
     endfunction

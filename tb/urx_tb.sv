@@ -669,6 +669,13 @@ module urx_tb;
   longint      last_answered = 0;
   logic [1:0]  last_status = OK;
 
+  // The update flag as the interface's count gives it, -1 while a core reset leaves it open. The
+  // copy after a core reset has landed by core_copy_cycle.
+  int          update_flag = -1;
+  longint      core_copy_cycle = 0;
+  longint      ring_release_edge = 0;
+  int          flag_resets[2] = '{0, 0};
+
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
     ring_edge_time = $realtime;
@@ -831,7 +838,10 @@ module urx_tb;
       if (offset == CONTROL) control[p] = data & CONTROL_BITS;
       if (offset == DELAY) delay_register[p] = 32'(clamp_delay(data));
       if (offset == STEP) step_register[p] = data & STEP_BITS;
-      if (offset <= STEP) post_config(p, sent);
+      if (offset <= STEP) begin
+        post_config(p, sent);
+        if (update_flag >= 0) update_flag = 1 - update_flag;
+      end
       // Sample k uses an FFE tap write that takes effect by its edge 1. A write of f1 to f7 whose
       // correction is cut short by a sample takes effect at that sample's edge 2, which can come
       // after the answer, so the window reaches one sample interval past it.
@@ -1032,6 +1042,7 @@ module urx_tb;
     @(negedge clk);
     #0.5;
     rst_n = 0;
+    update_flag = -1;
     ev = new_event(EV_RESET_ASSERT, cycle + 1);
     post(ev);
   endtask
@@ -1041,7 +1052,21 @@ module urx_tb;
     model_event_t ev;
     if ($realtime - core_edge_time < 0.5 || $realtime - core_edge_time > period_ns - 0.5) #1.0;
     rst_n = 0;
+    update_flag = -1;
     ev = new_event(EV_RESET_ASSERT, cycle + 1);
+    post(ev);
+  endtask
+
+  // releases the core reset so that the core first acts at the given edge
+  task automatic release_core_reset_at(input longint origin);
+    model_event_t ev;
+    while (cycle < origin - 3) @(negedge clk);
+    if (cycle != origin - 3 || !release_safe(origin)) fail($sformatf("core reset release for cycle %0d missed", origin));
+    #0.5;
+    rst_n = 1;
+    core_copy_cycle = cycle + 400;
+    for (int p = 0; p < 4; p++) release_config[p] = ring_config(p);
+    ev = new_event(EV_RESET_RELEASE, cycle + 1);
     post(ev);
   endtask
 
@@ -1051,6 +1076,7 @@ module urx_tb;
     while (!release_safe(cycle + 3)) @(negedge clk);
     #0.5;
     rst_n = 1;
+    core_copy_cycle = cycle + 400;
     for (int p = 0; p < 4; p++) release_config[p] = ring_config(p);
     ev = new_event(EV_RESET_RELEASE, cycle + 1);
     post(ev);
@@ -1067,24 +1093,28 @@ module urx_tb;
   end
 
   // If the update flag stood at 1, the core copies the reset values at the third or fourth clock
-  // edge after the fall, else only after the release. The bench cannot know the flag, so the model
-  // keeps both. The first window opens 7 cycles early, because the FFE and the DFE take their bits
-  // in the cycle after edge 5 of a sample that the model handles at its edge 0.
-  task automatic assert_ring_reset();
+  // edge after the fall, else only after the release. The flag follows from the writes since the
+  // last ring reset, unless a core reset came since, and then the model keeps both outcomes. The
+  // first window opens 7 cycles early, because the FFE and the DFE take their bits in the cycle
+  // after edge 5 of a sample that the model handles at its edge 0.
+  task automatic assert_ring_reset(input int parity = -1);
     model_event_t ev;
     @(negedge ring_clk);
+    while (parity >= 0 && (ring_cycle - ring_release_edge) % 2 != parity) @(negedge ring_clk);
     #1.0;
     ring_rst_n = 0;
     ring_defaults();
-    for (int p = 0; p < 4; p++) begin
+    if (update_flag >= 0) flag_resets[update_flag]++;
+    for (int p = 0; p < 4 && update_flag != 0; p++) begin
       ev = new_event(EV_CONFIG, cycle - 5);
       ev.pair = p;
       ev.settings = ring_config(p);
       ev.first = cycle - 5;
       ev.last = cycle + 5;
-      ev.word = 1;
+      ev.word = update_flag < 0;
       post(ev);
     end
+    update_flag = -1;
   endtask
 
   // returns the first edge that accepts a frame
@@ -1095,7 +1125,9 @@ module urx_tb;
     ring_rst_n = 1;
     accept_from = ring_cycle + 4;
     ring_accept_from = accept_from;
+    ring_release_edge = ring_cycle;
     released = cycle;
+    update_flag = (rst_n && cycle > core_copy_cycle) ? 1 : -1;
     for (int p = 0; p < 4; p++) begin
       model_event_t ev;
       ev = new_event(EV_CONFIG, released - 27);
@@ -1520,6 +1552,119 @@ module urx_tb;
     check_register(coef_address(3, 0, 0));
     check_register(coef_address(3, 1, 255));
     compare_active();
+    estimate_boundary();
+    foreign_frames_at_reset();
+  endtask
+
+  // Frames for other nodes, back to back, drive the ring while the core leaves reset. The node must
+  // forward them, execute none of their writes, and the core must hold the ring's configuration
+  // within 8 ring cycles after core_ready rises, which the first ACTIVE read after core_ready shows.
+  task automatic foreign_frames_at_reset();
+    logic [7:0] bytes[16][8];
+    logic [31:0] data;
+    longint starts[16];
+    write_register(pair_address(0, CONTROL), ENABLE | TRAIN);
+    write_register(pair_address(1, STEP), 32'h0000_0305);
+    wait_samples(4);
+    assert_core_reset();
+    write_register(pair_address(0, DELAY), 32'd777);
+    write_register(pair_address(2, CONTROL), ADAPT);
+    for (int f = 0; f < 16; f++) begin
+      frame_bytes(f % 2, pair_address(f % 4, f % 3), 32'h0000_0100 + 32'(f), bytes[f]);
+      bytes[f][0] = 8'(1 + (17 * f) % 253);
+    end
+    @(negedge ring_clk);
+    while (ring_cycle + 1 < last_frame_start + 24) @(negedge ring_clk);
+    fork
+      for (int f = 0; f < 16; f++) begin
+        starts[f] = ring_cycle + 1;
+        for (int i = 0; i < 8; i++) begin
+          ring_in_valid = 1;
+          ring_in_data = bytes[f][i];
+          @(negedge ring_clk);
+        end
+      end
+      begin
+        wait_cycles(100);
+        release_core_reset();
+      end
+    join
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    repeat (2) @(negedge ring_clk);
+    for (int f = 0; f < 16; f++) begin
+      ring_bytes_expected += 8;
+      for (int i = 0; i < 8; i++)
+        if (ring_log[int'((starts[f] + 1 + i) % 256)] != {1'b1, (i == 0) ? bytes[f][0] - 8'd1 : bytes[f][i]})
+          fail($sformatf("frame %0d for another node, byte %0d: sent 0x%02x, left as 0x%03x", f, i, bytes[f][i],
+                         ring_log[int'((starts[f] + 1 + i) % 256)]));
+    end
+    wait_core_ready();
+    for (int p = 0; p < 4; p++) begin
+      read_register(pair_address(p, ACTIVE), data);
+      if ((data & 32'h001f_07ff) != active_image(ring_config(p)))
+        fail($sformatf("pair %0d: ACTIVE 0x%08x after core_ready, ring holds 0x%08x", p, data, active_image(ring_config(p))));
+    end
+    for (int p = 0; p < 4; p++) begin
+      check_register(pair_address(p, CONTROL));
+      check_register(pair_address(p, DELAY));
+      check_register(pair_address(p, STEP));
+    end
+  endtask
+
+  // A sample has an estimate once n - D - (T - 1) >= 0, counting symbols from the end of the core
+  // reset. The core leaves reset 10 or 18 cycles before a place 15, so the next place 0 locks the
+  // timing, and each pair's delay starts the window of one pass in the round after 8 symbols before
+  // the history's first symbol or 8 after it. The error stored for that sample, or its absence,
+  // shows in the taps of the set after its next pass. The two symbols of the edge at which the core leaves reset are avoided,
+  // because the interface does not say whether the history holds them.
+  task automatic estimate_boundary();
+    for (int round = 0; round < 2; round++) begin
+      longint place15;
+      longint origin;
+      longint last_arrival;
+      int margin[4];
+      int target[4];
+      for (int p = 0; p < 4; p++) begin
+        write_register(pair_address(p, STEP), 32'h0602);
+        write_register(pair_address(p, CONTROL), ENABLE | ADAPT | TRAIN);
+      end
+      wait_samples(8);
+      assert_core_reset();
+      place15 = next_arrival_of(15, cycle + 900);
+      origin = place15 - ((round == 0) ? 10 : 18);
+      for (int p = 0; p < 4; p++) begin
+        longint n;
+        target[p] = p + 1;
+        margin[p] = ((p + round) % 2 == 0) ? -8 : 8;
+        last_arrival = place15 + 33 + 513 + 32 * target[p];
+        n = 2 * (last_arrival - origin);
+        write_register(pair_address(p, DELAY), 32'(n - (TAPS - 1) - margin[p]));
+      end
+      release_core_reset_at(origin);
+      wait_core_ready();
+      wait_model(cycle);
+      for (int p = 0; p < 4; p++)
+        foreach (candidates[p][i]) candidates[p][i].window_margins.delete();
+      while (cycle < last_arrival + 8 * 32 + 8) @(negedge clk);
+      for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ADAPT | TRAIN);
+      wait_config_settled();
+      for (int p = 0; p < 4; p++) begin
+        check_register(coef_address(p, 0, 30 * target[p]));
+        check_register(coef_address(p, 0, 30 * target[p] + 29));
+        check_register(coef_address(p, 1, 30 * target[p] + 14));
+      end
+      wait_model(cycle);
+      for (int p = 0; p < 4; p++) begin
+        bit seen;
+        seen = 0;
+        foreach (candidates[p][0].window_margins[i]) if (candidates[p][0].window_margins[i] == margin[p]) seen = 1;
+        $display("pair %0d D %0d: a window starting %0d symbols from the history's first symbol after the core reset (%s)",
+                 p, candidates[p][0].settings.delay, margin[p], seen ? "seen" : "missing");
+        if (!seen) fail($sformatf("pair %0d: no window started %0d symbols from the history's first symbol", p, margin[p]));
+      end
+    end
+    compare_active();
   endtask
 
   // ring reset alone, after one and after two ring writes, with a write during the reset
@@ -1572,6 +1717,27 @@ module urx_tb;
     check_register(pair_address(2, CONTROL), OK, accept_from);
     compare_active();
     wait_samples(48);
+
+    // The update flag follows from the number of writes since the last ring reset. When it stands at
+    // 1, the core takes the reset values at the fall and its cancellers stop while the ring is still
+    // in reset, which the decisions show. Each value meets a reset at an even and at an odd number of
+    // ring cycles after the release. Large taps are preloaded, and they do not adapt here, so that the
+    // model's copies for the crossing delay merge again.
+    for (int p = 0; p < 4; p++) begin
+      resolve_coefficients(p, 8);
+      for (int s = 0; s < 8; s++) write_register(coef_address(p, 0, 30 * s + 29), 32'h2000_e000);
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE);
+      if (k % 2 == 1) write_register(pair_address(0, STEP), STEP_RESET);
+      wait_samples(24);
+      assert_ring_reset(k / 2);
+      wait_samples(12);
+      release_ring_reset(accept_from);
+      compare_active();
+    end
+    $display("ring resets with the update flag known: %0d at 0, %0d at 1", flag_resets[0], flag_resets[1]);
+    if (flag_resets[0] < 2 || flag_resets[1] < 2) fail("ring resets did not meet each value of the update flag twice");
   endtask
 
   // departures of the sample cadence at both delay limits, and all word alignments of both windows
@@ -1754,6 +1920,23 @@ module urx_tb;
       read_dfe_taps(2, taps);
       $display("pair 2 DFE taps after the offsets: %0d %0d %0d %0d", taps[0], taps[1], taps[2], taps[3]);
     end
+
+    // Taps f1 to f7 rewritten over nonzero values on every pair. A write that lands after the partial
+    // sum is complete takes effect through a correction, so the next decision shows whether the old
+    // tap's product was taken out of the sum.
+    for (int p = 0; p < 4; p++)
+      for (int i = 1; i < 8; i++) write_register(pair_address(p, FFE0 + i), (i % 2 == 0) ? 32'h0000_1a00 : 32'h0000_e800);
+    for (int offset = 0; offset < 32; offset++)
+      for (int h = 0; h < 2; h++) begin
+        int p;
+        int index;
+        p = (offset % 4) ^ (2 * h);
+        index = 1 + (offset / 2 + p) % 7;
+        write_at_offset(pair_address(p, FFE0 + index), ((offset / 2 + index + h) % 2 == 0) ? 32'h0000_2000 : 32'h0000_e000,
+                        offset);
+      end
+    wait_samples(2);
+    for (int p = 0; p < 4; p++) resolve_ffe(p, 8);
   endtask
 
   // register map details that do not depend on CANCEL_MULTS
@@ -1871,6 +2054,37 @@ module urx_tb;
       sample_coefficients(p, 3);
       check_register(pair_address(p, FFE0 + 2));
       check_register(pair_address(p, FFE0 + 6));
+      write_register(pair_address(p, STEP), 32'h0606);
+    end
+
+    // Taps just above the negative limit, which updates of at most four units move across it. A sum
+    // below -32768 must store exactly -32768, and one within 16 above the limit its own value.
+    wait_model(cycle);
+    for (int p = 0; p < 4; p++) begin
+      foreach (candidates[p][i]) begin
+        candidates[p][i].coef_clipped_low = 0;
+        candidates[p][i].coef_near_low = 0;
+      end
+      for (int s = 0; s < 8; s++) begin
+        write_register(coef_address(p, 0, 30 * s + 4 + 3 * p), {16'(16'h8000 + 2 * s + p), 16'(16'h800f - s)});
+        write_register(coef_address(p, 1, 30 * s + 17 - p), {16'h8000, 16'(16'h8001 + s + 2 * p)});
+      end
+      configure_pair(p, 300 + 40 * p, 32'h0000_060a, ENABLE | ADAPT | TRAIN);
+    end
+    wait_samples(120);
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), 32'h0);
+    wait_config_settled();
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 8; s++) begin
+        check_register(coef_address(p, 0, 30 * s + 4 + 3 * p));
+        check_register(coef_address(p, 1, 30 * s + 17 - p));
+      end
+    wait_model(cycle);
+    for (int p = 0; p < 4; p++) begin
+      $display("pair %0d near the negative tap limit: %0d updates clipped, %0d ended within 16 above it", p,
+               candidates[p][0].coef_clipped_low, candidates[p][0].coef_near_low);
+      if (candidates[p][0].coef_clipped_low == 0 || candidates[p][0].coef_near_low == 0)
+        fail($sformatf("pair %0d: the updates did not reach both sides of the negative tap limit", p));
       write_register(pair_address(p, STEP), 32'h0606);
     end
 
@@ -2442,6 +2656,7 @@ module urx_tb;
     @(negedge clk);
     #0.5;
     rst_n = 1;
+    core_copy_cycle = cycle + 400;
     for (int p = 0; p < 4; p++) release_config[p] = ring_config(p);
     begin
       model_event_t ev;
