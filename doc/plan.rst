@@ -565,65 +565,72 @@ at least 24 cycles apart, and sample k + 1 adds it at its own edge 5.
 
 The DFE has one 15 by 5 multiplier of its own, because the FFE multiplier's
 15 products already fill the gap. The multiplier takes a tap or the error and
-a level, and registers its product as two carry-save rows (radix-4 Booth rows
-reduced by two carry-save levels). The feedback for sample k + 1 needs d(k),
-which leaves the slicer at edge 6, and the feedback register is read at edge
-10 at the earliest. There is no time for eight products in between, so the
-DFE forms the three products that do not need d(k) in the gap before, and
-only b1 L(d(k)) after the decision.
+a level, forms the radix-4 Booth rows of the product (the factor itself and
+two Booth rows, since L(c) = 1 + 2c), reduces them by two carry-save levels
+together with the register it adds into, and resolves the sum in one adder
+split at bit 11. It adds straight into its destination: the 21-bit feedback
+register or the 17-bit product register of the update. Each keeps the carry
+between the halves in a flip-flop. The feedback register resolves a carry in
+the next cycle by adding nothing, and the product register by an incrementer
+on its upper part. The feedback for sample k + 1 needs d(k), which leaves the
+slicer at edge 6, and the feedback register is read at edge 10 at the
+earliest. There is no time for eight products in between, so the DFE forms
+the three products that do not need d(k) in the gap before, and only
+b1 L(d(k)) after the decision.
 
-Two adders take the rows. The feedback adder adds them into the 21-bit
-feedback register, split at bit 11 with the carry between the halves
-registered. A carry left over is resolved in the next cycle by adding
-nothing. The update pipeline resolves and scales an error product, adds the
-step to the tap in three parts at once (bits 0 to 9, 10 to 18 and 19 up), and
-finally carries between the parts and saturates. A tap is written three
-cycles after its product. Synthesis maps adders as ripple chains, so no carry chain in the
-DFE is longer than 17 bits.
+An update step is added to its tap in place, the low 14 bits in one cycle and
+the high 13 bits in the next, with the carry between them in a flip-flop. An
+overflow of the high half is noted, and in the third cycle the tap takes the
+limit opposite to the sign of the wrapped sum. The taps are updated in the
+order b2, b3, b4 and b1, one every three cycles, because b1 is the one tap
+that the products of the next feedback do not need. Synthesis maps adders as
+ripple chains, so no carry chain in the DFE is longer than 14 bits, and the
+operand selects and the level code are registered a cycle ahead so that every
+stage starts from flip-flops.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - multiplier rows
+     - multiplier
      - feedback register
-     - update pipeline
+     - update
    * - 7
-     - b1 L(d(k))
-     -
-     -
-   * - 8
-     - e(k) L(d(k-1))
-     - takes -(b1 L(d(k)) + P), possibly with a carry pending
-     -
-   * - 9
      - e(k) L(d(k-2))
+     -
+     - product for b2
+   * - 8
+     - b1 L(d(k))
+     - takes -(b1 L(d(k)) + P), possibly with a carry pending
+     - carry of the product resolved
+   * - 9
+     -
      - carry resolved, holds -fb(k + 1)
-     - e(k) L(d(k-1)) resolved
+     - low half of b2
    * - 10
      - e(k) L(d(k-3))
      -
-     - the three parts of the b1 step added
+     - high half of b2, product for b3
    * - 11
-     - e(k) L(d(k-4))
      -
-     - b1 updated, d(k) enters the history
+     -
+     - b2 limited if it overflowed
    * - 12 to 14
+     - e(k) L(d(k-4)) at 13
      -
+     - b3 as b2 at edges 9 to 11, product for b4 at 13
+   * - 15 to 17
+     - e(k) L(d(k-1)) at 16
      -
-     - b2 to b4 updated
-   * - 17
+     - b4 likewise, product for b1 at 16, d(k) enters the history at 16
+   * - 18
      - b2 L(d(k))
-     -
-     -
-   * - 18 and 19
+     - takes b2 L(d(k))
+     - low half of b1
+   * - 19 and 20
      - b3 L(d(k-1)), b4 L(d(k-2))
-     - takes b2 L(d(k)), then adds b3 L(d(k-1))
-     -
-   * - 20
-     -
-     - b4 L(d(k-2)) added
-     -
+     - adds them
+     - high half of b1, then b1 limited if it overflowed
    * - 21
      -
      - carry resolved, P complete
@@ -638,9 +645,8 @@ negated. The negation is free, because -L(c) = L(~c) for a 4-bit code c.
 
 An update step forms s = (p 2^9) >>> ``dfe_step`` from the product p = e L and
 adds a_j + (s >>> 1) + s[0], which is (2 a_j + s + 1) >>> 1 and equals the
-formula above. The last stage saturates the sum to 27 bits. With the update
-off, the products are still formed, and the update stages and tap writes are
-skipped.
+formula above. The sum saturates to 27 bits. With the update off, the product
+register takes no clock and the taps are not written.
 
 When a DFE tap is written over the ring, P is formed again from the new taps
 in the next five cycles, as at edges 17 to 21. The write is taken only
@@ -649,7 +655,9 @@ is needed for the next decision (a sample that arrives in the cycle after the
 write reaches its decision six cycles later). Accesses wait only for the
 first four of those cycles. The fifth resolves the last carry, and a write
 taken then changes the register no earlier than two cycles later, when its
-own first product replaces the contents.
+own first product replaces the contents. The update steps use the same
+phases as this collection, so the DFE clears its update enable at the end of
+each sequence.
 
 Clocks, resets and crossings
 ----------------------------
@@ -694,11 +702,11 @@ access.
 Clock gates are ``urx_clock_gate`` around ``sg13g2_slgcp_1``, with the test
 enable driven by ``scan_en``. The gated groups are each pair's canceller
 pipeline and history packer, each receive unit's adaptation, and the register
-banks. In the final revision each DFE adds its own. The decision history, the
-product and the feedback register are clocked only in the cycles of the
-sequence after a decision or a tap write, the update stages only while the
-taps adapt, and each tap accumulator only when it is updated or written, so
-with ``dfe_adapt`` clear the taps take no clock.
+banks. In the final revision each DFE adds its own. The decision history and
+the feedback register are clocked only in the cycles of the sequence after a
+decision or a tap write, the product register only while the taps adapt, and
+each tap accumulator only when it is updated or written, so with
+``dfe_adapt`` clear the taps take no clock.
 
 The SRAM clock pins are clocked about 0.8 ns ahead of the registers at the
 slow corner. Read access is about 5.3 ns there and data and address hold
