@@ -25,6 +25,8 @@ CORE_HEIGHT ?= 1330.56
 
 # Placement and routing
 PLACE_DENSITY ?= 0.62
+# The cancellers' estimate datapath goes to the spine at its channel's mouth, or stays in the channel
+ESTIMATE_PLACE ?= $(if $(filter final,$(REVISION)),channel,spine)
 SIGNAL_LAYERS ?= Metal2-Metal5
 
 # Global route: GCells that each global route may leave over capacity for the detailed router
@@ -51,7 +53,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS SYNTH_DELAY_PS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
-  CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
+  CORE_WIDTH CORE_HEIGHT PLACE_DENSITY ESTIMATE_PLACE SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
   CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN ECO_ROUTE GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS
 
 YOSYS = yosys -q
@@ -95,7 +97,7 @@ floorplan_settings = $(UTILIZATION) $(HISTORY_CHANNEL_HEIGHT) $(CORE_WIDTH) $(CO
 pdn_inputs = $(BUILD)/floorplan.odb flow/pdn.tcl flow/channels.tcl $(flow_common)
 ties_inputs = $(BUILD)/pdn.odb flow/ties.tcl $(flow_common)
 global_place_inputs = $(BUILD)/ties.odb flow/global_place.tcl $(flow_common) $(SDC_FILES)
-global_place_settings = $(PLACE_DENSITY) $(SIGNAL_LAYERS)
+global_place_settings = $(PLACE_DENSITY) $(ESTIMATE_PLACE) $(SIGNAL_LAYERS)
 scan_inputs = $(BUILD)/global_place.odb flow/scan.tcl $(flow_common)
 resize_inputs = $(BUILD)/scan.odb flow/resize.tcl flow/channels.tcl $(flow_common) $(SDC_FILES)
 detail_place_inputs = $(BUILD)/resize.odb flow/detail_place.tcl $(flow_common) $(SDC_FILES)

@@ -31,6 +31,12 @@ foreach sram [sram_instances $block $sram_cell] {
 # near 0.89; the whole canceller in its channel left the channels at 0.83 after routing against 0.53
 # in the spine, and the updaters' carry chains there on detoured wires.
 set estimate_pattern {^u_cancel\d\.(u_spine\.(invert|single|double|fixup|acc_)|est_)}
+
+# In the final revision the DFEs take the spine's room, so there the estimate datapath stays in its
+# canceller's channel (ESTIMATE_PLACE = channel)
+if {$::env(ESTIMATE_PLACE) eq "channel"} {
+  set estimate_pattern {^$}
+}
 proc is_register {inst} {
   return [regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]
 }

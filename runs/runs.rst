@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the base revision. WNS, TNS and hold are at
-the slow corner (hold at both corners) in functional mode, from the stage's
+Each row is one run of the flow on the base revision, or on the final
+revision where the row says so. WNS, TNS and hold are at the slow corner (hold at both corners) in functional mode, from the stage's
 own report: ideal clocks before the tree, propagated clocks after it, and
 placement or global-route parasitics until the routed database is extracted.
 Area is the standard-cell area over the core less the SRAMs.
@@ -440,3 +440,23 @@ Area is the standard-cell area over the core less the SRAMs.
      - sign-off DRC, LVS, routing and antenna clean; SIGNOFF PASS
      - 1,037,900 um2 of cells by sign-off
      - closure_base
+   * - run J: final revision with run I's flow (RTL 9b6bcac, flow f89d9a0)
+     - 42,916 cells
+     - clock tree, stopped in legalization (142 cells not placed)
+     - -2.272 (placement, ideal clocks)
+     - -116.87
+     - -0.685 (ideal)
+     - not routed
+     - not routed
+     - 0.724 after placement repair, spine 0.955
+     - closure_final
+   * - run K: smaller DFE (commit 793d99c), estimate datapath in its channel
+     - 41,748 cells
+     - global route, one round
+     - -0.621 (global route)
+     - -37.83
+     - -0.254
+     - 3 GCells
+     - not routed
+     - spine 0.67 and channels 0.67 after global placement
+     - closure_final

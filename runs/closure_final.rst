@@ -1,0 +1,159 @@
+Closure of the final revision
+=============================
+
+This record follows the final revision (the base with one DFE per pair) in
+the base's outline, pins and SRAM places, with the flow that signed off the
+base (run I of runs/closure_base.rst).
+
+Run J: the final revision with run I's flow
+-------------------------------------------
+
+Run J is ``make cts REVISION=final`` from an empty build folder, RTL of
+commit 9b6bcac and flow of commit f89d9a0, four threads. Synthesis gave
+42,916 cells and 918,166 um2 of standard cells (8,835 scan flip-flops),
+against 36,545 cells and 790,413 um2 for the base, so the DFEs cost 6,371
+cells and 16.2% of area where the plan allows about 8% (about 39,500
+cells). The four DFEs take about 31,800 um2 each, 284 flip-flops each.
+
+The placement groups of global placement put the DFEs and the receive units
+in the spine with the cancellers' estimate datapath and everything shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows (um2)
+     - base, global placement (um2)
+     - final, global placement (um2)
+     - base, detailed placement
+     - final, detailed placement
+   * - canceller channels (each)
+     - 127,521
+     - 64,001 to 64,271
+     - 63,812 to 64,368
+     - 0.58
+     - 0.59 to 0.61
+   * - history channels (each)
+     - 79,701
+     - 20,573
+     - 20,572
+     - 0.30
+     - 0.31 to 0.33
+   * - spine
+     - 760,390
+     - 498,116
+     - 626,226
+     - 0.77
+     - 0.96
+
+The spine at 0.82 before repair was beyond the placer's density target
+(0.62), and the placed netlist read -8.244 ns when legalized, against
++0.098 ns for the base. Placement repair added 100,000 um2, most of it in the
+spine::
+
+   legalized: worst slack -8.244 ns, total -415.15 ns
+   repaired: worst slack -1.384 ns
+   legalized again, func: worst slack -2.272 ns, total -116.87 ns, hold -0.685 ns
+
+The detailed placement held 1,081,422 um2 of standard cells (0.724 by the
+plan's formula, 0.844 with the SRAMs; the base 0.623 and 0.787). The clock
+tree stage then stopped in its legalization, since the spine had no room
+left for the tree's buffers::
+
+   [INFO DPL-0034] Detailed placement failed on the following 142 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The history channels have spare rows (about 59,000 um2 each), but their
+mouths already carry 327 to 379 nets to the spine on about as many tracks
+(doc/floorplan.rst), and a DFE would add about 85 nets there. The cause is
+the DFE's size: it must come close to the plan's budget before the final
+revision can be placed in this outline.
+
+Run K: the smaller DFE, and the estimate datapath in its channel
+----------------------------------------------------------------
+
+Two changes went into run K, ``make gds REVISION=final`` from an empty
+build folder (RTL of commit 793d99c, four threads, eight at global route
+and fourteen in detailed routing and the ECO).
+
+The DFE (commit 793d99c) now adds the multiplier's rows straight into the
+feedback register or a 17-bit product register, and adds each update step to
+its tap in place, in two halves on two cycles, where it had registered the
+carry-save product and run a three-stage update pipeline. In a synthesis of
+the unit alone with the flow's settings it went from 272 to 191 flip-flops
+and from 31,244 to 23,981 um2, with its worst logic between registers from
+3.14 to 3.91 ns at the slow corner (no wires). A lockstep simulation of the
+old and the new unit (5.5 million cycles, random traffic with ring accesses,
+every step size, resets in mid-traffic and taps driven into saturation;
+scratch testbench, not kept) found no difference at the outputs in the
+cycles where the receive unit and the register bank read them, and caught
+both bugs put into the new unit on purpose. The whole revision synthesizes
+to 41,748 cells against 42,916.
+
+That alone left the spine at 0.92 after detailed placement, and the tree
+stage failed in legalization as before (14 cells not placed). The final
+revision therefore keeps the cancellers' estimate datapath in its channel
+(``ESTIMATE_PLACE`` = channel, the base keeps it in the spine; the base's
+global placement database stays byte-identical, since its later stages did
+not rerun):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - estimate in the spine, global placement (um2)
+     - in the channel, global placement (um2)
+   * - canceller channels (each)
+     - 63,822 to 64,121
+     - 85,712 to 86,037
+   * - history channels (each)
+     - 20,550 to 20,572
+     - 20,550 to 20,572
+   * - spine
+     - 597,235
+     - 509,560
+
+The placed netlist then met timing with ideal clocks, and the tree was
+built::
+
+   legalized: worst slack 0.079 ns, total 0.00 ns
+   legalized again, func: worst slack 0.150 ns, total 0.00 ns, hold -0.683 ns
+   register mean at the slow corner 2.357 ns, SRAM target 1.557 ns
+   worst slack -0.389 ns, total -1.53 ns, hold 0.024 ns
+
+The 8,122 registers of ``clk`` arrive between 2.212 and 2.574 ns at the slow
+corner (spread 0.363 ns, placement parasitics). Global routing left no GCell
+over capacity, and its one round of repair::
+
+   routed: worst slack -1.237 ns, total -279.40 ns, hold -0.148 ns
+   global route 1: 3 GCells over capacity
+   round 1: worst slack -0.621 ns, total -37.83 ns, hold -0.254 ns, slew violations 20, capacitance violations 0
+
+The base's global route stood at -0.260 ns at the same point (run H). The
+failing paths at global route, grouped by start and end register (a fresh
+global route of the stage's database, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - worst (ns)
+     - what the path does
+   * - ``u_cancel3.u_spine.multiplicands`` to ``u_cancel3.coef1_wdata``
+     - 15
+     - -0.604
+     - the canceller update's carry chain, 16 stages, now in a fuller channel
+   * - ``g_dfe.u_dfe.shift`` and ``product_high`` to ``g_dfe.u_dfe.accumulator``
+     - 24
+     - -0.580
+     - the DFE step's shifter and a 14-bit ripple adder, 6.5 ns of logic and
+       wire, and 0.3 ns of clock skew against the tap's gated clock
+   * - ``u_cancel1.token_run`` to the write-back clock gates
+     - 14
+     - -0.432
+     - one register driving the cloned gates across the channel
+   * - ``u_receiveN.delta`` to ``u_receiveN.tap``
+     - 155
+     - -0.325
+     - the FFE update, as in the base
