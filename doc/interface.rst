@@ -347,7 +347,10 @@ Coefficient memory
 Word w (0 to 255) of coefficient SRAM b (0 or 1) of pair p is at address
 0x1000 + 0x200 * p + 0x100 * b + w. Set s uses words 30s to 30s + 29. The
 layout of taps in words is given in the plan. Words 240 to 255 are not used by
-the canceller but can be read and written.
+the canceller but can be read and written. Bits that hold no tap (bits 31:16
+of coefficient SRAM 1 with three multipliers) read back as last written over
+the ring, or as zero after the clear that follows a core reset, and a pass
+leaves them unchanged.
 
 A coefficient access is taken only while the pair's ``cancel_enable`` is 0 in
 the core (see ACTIVE) and no coefficient clear is running, else it returns

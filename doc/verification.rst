@@ -93,7 +93,7 @@ master sends frames on ``ring_in_*``, checks that nothing leaves the node
 before the response slot, and checks every response byte in its slot.
 
 The runs, with their wall time in the base, run one after another on a
-shared machine with a load average of 3 to 5 (18.0 s together):
+shared machine with a load average of 3 to 5 (18.1 s together):
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +171,15 @@ shared machine with a load average of 3 to 5 (18.0 s together):
        ``dfe_adapt`` too, and the DFE taps are read back as well. Last, f1
        to f7 of every pair are rewritten over nonzero values at 16 offsets
        per pair, so that writes taken after the partial sum is complete go
-       through its correction.
+       through its correction. Then pair 1, halted, gets a constant far end
+       and no echo, so that r(k) stays near 1040, and its taps are set so
+       that y lies 9 to 23 below the boundary between codes 1 and 2. Its
+       f1 to f7 are written between -256 and -320 fourteen times, each write
+       ending 2 to 15 cycles after an arrival, so that every correction takes
+       out a negative product whose upper bits are all set. A correction
+       that got bit 19 of it wrong would move the next decision up a code.
      - R6, D7, D9
-     - 4.4 s
+     - 4.5 s
    * - ``registers``
      - REVISION, SCRATCH, reset values, DELAY clamping, STEP and CONTROL
        fields, ADDRESS for unmapped and read-only addresses, DFE registers
@@ -183,7 +189,9 @@ shared machine with a load average of 3 to 5 (18.0 s together):
        taps adapting at the negative limit with a different odd step size on
        each pair, canceller taps preset within 16 of the negative limit and
        moved by at most four per update, whose sums must fall on both sides
-       of the limit on every pair and which are read back, sticky STATUS bits,
+       of the limit on every pair and which are read back, together with
+       bits 31:16 of SRAM 1, preset to 0x8001 to 0x800F, which hold no tap
+       and must read back as written after the passes, sticky STATUS bits,
        forwarding of frames for other nodes and of responses, frames at 8,
        15, 23 and 24 cycles after a frame to this node, a frame cut short,
        and NOT_READY in and just after a core reset, for DFE tap reads and
@@ -194,6 +202,10 @@ shared machine with a load average of 3 to 5 (18.0 s together):
 Every run has a watchdog of 3 ms of simulated time and ends with ``BENCH
 PASS`` only when every check passed. A run that prints ``ERROR`` lines ends
 with ``BENCH FAIL``.
+
+The times of ``offsets`` here and of ``offsets`` and ``dfe_access`` below are
+estimates, scaled by the cycles that their last checks added (3% and 19%),
+because the machine was too busy to time them again in the same conditions.
 
 FFE convergence
 ~~~~~~~~~~~~~~~
@@ -271,8 +283,8 @@ DFE runs
 ~~~~~~~~
 
 The final revision's bench has the seven runs above and five more for the
-decision feedback, twelve in all, which took 33.2 s together in the same
-conditions (the workload alone 7.3 s, and offsets 5.0 s). The five share one
+decision feedback, twelve in all, which took 33.6 s together in the same
+conditions (the workload alone 7.3 s, and offsets 5.1 s). The five share one
 channel, which ``dfe_limits`` replaces on pairs 0 and 1 for a while. The echo
 is zero, the canceller is enabled with zero taps so that every sample after
 the lock has an estimate, FFE0 is 0x7878 (a level L then gives y = 128 L) and
@@ -400,13 +412,19 @@ is what ``dfe_isi`` compares with.
        edge that accepts a frame after a ring reset (``dfe_adapt`` was set
        before it), and after a core reset an ADC sample one edge before and
        one at the first edge at which the core acts, with a tap read in the
-       first ring cycle after the reset ends.
-     - The status of every access, decisions, tap read-back and ACTIVE.
+       first ring cycle after the reset ends. Before the ring reset, pair 3
+       adapts its FFE at ``ffe_step`` 0, and ``dfe_adapt`` is set and
+       cleared six times, each write ending from 6 cycles before to 5 after
+       an arrival, so that the copies land while f1 to f4 are updated.
+     - The status of every access, decisions, tap read-back and ACTIVE, and
+       after the toggles b1 to b4 and then f1 to f4 of pair 3, which show
+       whether the DFE and the hold of f1 to f4 took ``dfe_adapt`` at the
+       same edge.
      - Reads OK and writes BUSY while adapting, OK at the first ring edge
        after the ring reset, NOT_READY in the first ring cycle after the core
        reset, a decision for the sample at the first edge and none for the
        one before.
-     - 1.1 s
+     - 1.3 s
 
 The copy of the reset values at the fall of ``ring_rst_n`` is seen by
 ``dfe_resets``. In a scratch copy of the bench whose model takes the reset
@@ -442,11 +460,6 @@ edge at which the core leaves reset. The RTL counts them, as code 0, and
 gives an estimate to a window that starts there, while the model starts the
 history one edge later. The bench therefore keeps the windows it aims at
 that start at least 8 symbols away from it.
-
-With three multipliers, bits 31:16 of the words of coefficient SRAM 1 hold
-no tap, and the plan does not say what a pass writes back into them. The
-bench masks them in every coefficient read, so a change that only alters
-that half, such as a saturation of its value, goes unseen.
 
 The FFE and the DFE adapt together for 1,500 samples in the workload. The
 drift of case D4 takes hundreds of thousands of samples, so the bench only

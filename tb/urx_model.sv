@@ -124,11 +124,6 @@ package urx_model_pkg;
     end
   endfunction
 
-  function automatic logic [31:0] used_bits(int bank);
-    if (CANCEL_MULTS == 3 && bank == 1) return 32'h0000_ffff;
-    return 32'hffff_ffff;
-  endfunction
-
   // symbols as the history stores them, by absolute index 2E and 2E + 1
   class urx_symbols;
     byte code[4][SYMBOL_DEPTH];

@@ -296,11 +296,9 @@ module urx_tb;
 
       EV_COEF_CHECK: begin
         urx_pair_model kept[$];
-        logic [31:0] mask;
-        mask = used_bits(ev.bank);
         coefficient_checks++;
         foreach (candidates[ev.pair][i])
-          if (((candidates[ev.pair][i].coef[ev.bank][ev.word] ^ ev.value) & mask) == 0) kept.push_back(candidates[ev.pair][i]);
+          if (candidates[ev.pair][i].coef[ev.bank][ev.word] == ev.value) kept.push_back(candidates[ev.pair][i]);
         prune(ev.pair, kept, $sformatf("coefficient bank %0d word %0d read 0x%08x (model 0x%08x)", ev.bank, ev.word,
                                        ev.value, candidates[ev.pair][0].coef[ev.bank][ev.word]));
       end
@@ -1188,7 +1186,7 @@ module urx_tb;
       for (int w = 0; w < 256 && !found; w++)
         for (int b = 0; b < 2 && !found; b++)
           foreach (candidates[p][i])
-            if (!found && ((candidates[p][i].coef[b][w] ^ candidates[p][0].coef[b][w]) & used_bits(b)) != 0) begin
+            if (!found && candidates[p][i].coef[b][w] != candidates[p][0].coef[b][w]) begin
               found = 1;
               bank = b;
               word = w;
@@ -1937,6 +1935,20 @@ module urx_tb;
       end
     wait_samples(2);
     for (int p = 0; p < 4; p++) resolve_ffe(p, 8);
+
+    // Pair 1, halted, on a constant far end without echo, so r(k) stays near 1040 and y lies 9 to 23
+    // below the boundary between codes 1 and 2. Each write ends 2 to 15 cycles after an arrival and
+    // goes through a correction. Its old product is negative and below 2^19 in magnitude, so a
+    // correction that lost bit 19 of it would lift y by 32, across the boundary.
+    signal.echo_scale[1] = 0.0;
+    signal.far_pattern[1] = 1;
+    write_register(pair_address(1, FFE0), 32'd9645);
+    for (int i = 1; i < 8; i++) write_register(pair_address(1, FFE0 + i), 32'h0000_ff00);
+    wait_samples(10);
+    for (int n = 0; n < 14; n++)
+      write_at_offset(pair_address(1, FFE0 + 1 + n / 2), (n % 2 == 0) ? 32'h0000_fec0 : 32'h0000_ff00, 2 + n);
+    wait_samples(2);
+    resolve_ffe(1, 8);
   endtask
 
   // register map details that do not depend on CANCEL_MULTS
@@ -2058,7 +2070,8 @@ module urx_tb;
     end
 
     // Taps just above the negative limit, which updates of at most four units move across it. A sum
-    // below -32768 must store exactly -32768, and one within 16 above the limit its own value.
+    // below -32768 must store exactly -32768, and one within 16 above the limit its own value. With
+    // three multipliers the upper half of SRAM 1 holds no tap, and a pass must write it back as it was.
     wait_model(cycle);
     for (int p = 0; p < 4; p++) begin
       foreach (candidates[p][i]) begin
@@ -2067,7 +2080,7 @@ module urx_tb;
       end
       for (int s = 0; s < 8; s++) begin
         write_register(coef_address(p, 0, 30 * s + 4 + 3 * p), {16'(16'h8000 + 2 * s + p), 16'(16'h800f - s)});
-        write_register(coef_address(p, 1, 30 * s + 17 - p), {16'h8000, 16'(16'h8001 + s + 2 * p)});
+        write_register(coef_address(p, 1, 30 * s + 17 - p), {16'(16'h8001 + (s + 3 * p) % 15), 16'(16'h8001 + s + 2 * p)});
       end
       configure_pair(p, 300 + 40 * p, 32'h0000_060a, ENABLE | ADAPT | TRAIN);
     end
@@ -2631,6 +2644,22 @@ module urx_tb;
     wait_samples(4);
     for (int p = 0; p < 4; p++)
       for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
+
+    // dfe_adapt set and cleared on pair 3 while its FFE adapts at ffe_step 0. The FFE takes dfe_adapt
+    // with its other bits in the cycle after edge 5, so a copy that lands while f1 to f4 are being
+    // updated must not change whether they are held. The writes end from 6 cycles before to 5 after an
+    // arrival, which puts their copies among those updates, and the taps are read back.
+    write_register(pair_address(3, STEP), 32'h0003_0006);
+    write_register(pair_address(3, CONTROL), ENABLE | FFE_ADAPT);
+    for (int k = 0; k < 6; k++) begin
+      write_at_offset(pair_address(3, CONTROL), ENABLE | FFE_ADAPT | DFE_ADAPT, (26 + 2 * k) % 32);
+      write_at_offset(pair_address(3, CONTROL), ENABLE | FFE_ADAPT, (27 + 2 * k) % 32);
+      for (int j = 0; j < 4; j++) check_register(dfe_address(3, j));
+    end
+    write_register(pair_address(3, CONTROL), ENABLE);
+    wait_config_settled();
+    for (int i = 1; i <= 4; i++) check_register(pair_address(3, FFE0 + i));
+    resolve_ffe(3, 8);
 
     // ring reset with the DFE adapting: a tap write at the first edge that accepts a frame is taken
     for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ENABLE | DFE_ADAPT);
