@@ -567,26 +567,35 @@ The DFE has one 15 by 5 multiplier of its own, because the FFE multiplier's
 15 products already fill the gap. The multiplier takes a tap or the error and
 a level, forms the radix-4 Booth rows of the product (the factor itself and
 two Booth rows, since L(c) = 1 + 2c), reduces them by two carry-save levels
-together with the register it adds into, and resolves the sum in one adder
-split at bit 11. It adds straight into its destination: the 21-bit feedback
-register or the 17-bit product register of the update. Each keeps the carry
-between the halves in a flip-flop. The feedback register resolves a carry in
-the next cycle by adding nothing, and the product register by an incrementer
-on its upper part. The feedback for sample k + 1 needs d(k), which leaves the
-slicer at edge 6, and the feedback register is read at edge 10 at the
-earliest. There is no time for eight products in between, so the DFE forms
+together with the register it adds into, and resolves the sum in an adder cut
+into three parts of 7 bits. It adds straight into its destination: the 21-bit
+feedback register or the 26-bit step register of the update. The carries at
+bits 7 and 14 stay in flip-flops beside the feedback register and in spare
+bits of the step register. The feedback register resolves them in the next
+cycle by adding nothing, with the carry out of its middle part found from that
+part's all-ones bits. Carries left by the last product of a sequence stay
+until the next decision's product adds them. The feedback for sample k + 1
+needs d(k), which leaves the slicer at edge 6, and the feedback register is
+read at edge 10 at the earliest. There is no time for eight products in between, so the DFE forms
 the three products that do not need d(k) in the gap before, and only
 b1 L(d(k)) after the decision.
 
-An update step is added to its tap in place, the low 14 bits in one cycle and
-the high 13 bits in the next, with the carry between them in a flip-flop. An
-overflow of the high half is noted, and in the third cycle the tap takes the
-limit opposite to the sign of the wrapped sum. The taps are updated in the
-order b2, b3, b4 and b1, one every three cycles, because b1 is the one tap
-that the products of the next feedback do not need. Synthesis maps adders as
-ripple chains, so no carry chain in the DFE is longer than 14 bits, and the
-operand selects and the level code are registered a cycle ahead so that every
-stage starts from flip-flops.
+In the cycle after a product, the step register resolves its carries and
+shifts it by ``dfe_step``, so the tap's adders start from the finished step.
+The step is then added to its tap in place in thirds of 9 bits, the low two
+thirds in one cycle and the high third in the next. The carries out of the two
+lower thirds, and whether the middle third came out all ones, are kept in the
+low bits of the step register, which are no longer needed. In the second cycle
+the middle third takes the low carry, and the high third takes the middle
+carry, or the low carry if the middle third was all ones. Those never occur
+together. An overflow of the high third is kept in the top bit of the step
+register, and in the third cycle the tap takes the limit opposite to the sign
+of the wrapped sum. The taps are updated in the order b2, b3, b4 and b1, one
+every three cycles, because b1 is the one tap that the products of the next
+feedback do not need. Synthesis maps adders as ripple chains, so no carry
+chain in the DFE is longer than 10 bits, and the operand selects, the level
+code and the shift are registered so that every stage starts from
+flip-flops. The one-hot tap select also serves ring reads.
 
 .. list-table::
    :header-rows: 1
@@ -601,20 +610,20 @@ stage starts from flip-flops.
      - product for b2
    * - 8
      - b1 L(d(k))
-     - takes -(b1 L(d(k)) + P), possibly with a carry pending
-     - carry of the product resolved
+     - takes -(b1 L(d(k)) + P), possibly with carries pending
+     - product resolved and shifted
    * - 9
      -
-     - carry resolved, holds -fb(k + 1)
-     - low half of b2
+     - carries resolved, holds -fb(k + 1)
+     - low two thirds of b2
    * - 10
      - e(k) L(d(k-3))
      -
-     - high half of b2, product for b3
+     - high third of b2, product for b3
    * - 11
      -
      -
-     - b2 limited if it overflowed
+     - b2 limited if it overflowed, product for b3 resolved and shifted
    * - 12 to 14
      - e(k) L(d(k-4)) at 13
      -
@@ -626,15 +635,11 @@ stage starts from flip-flops.
    * - 18
      - b2 L(d(k))
      - takes b2 L(d(k))
-     - low half of b1
+     - low two thirds of b1
    * - 19 and 20
      - b3 L(d(k-1)), b4 L(d(k-2))
-     - adds them
-     - high half of b1, then b1 limited if it overflowed
-   * - 21
-     -
-     - carry resolved, P complete
-     -
+     - adds them, P complete with carries pending
+     - high third of b1, then b1 limited if it overflowed
 
 P is the part of fb(k + 2) that does not need d(k + 1), formed with the taps
 just updated. It is collected in the feedback register itself. The receive
@@ -645,17 +650,16 @@ negated. The negation is free, because -L(c) = L(~c) for a 4-bit code c.
 
 An update step forms s = (p 2^9) >>> ``dfe_step`` from the product p = e L and
 adds a_j + (s >>> 1) + s[0], which is (2 a_j + s + 1) >>> 1 and equals the
-formula above. The sum saturates to 27 bits. With the update off, the product
+formula above. The sum saturates to 27 bits. With the update off, the step
 register takes no clock and the taps are not written.
 
 When a DFE tap is written over the ring, P is formed again from the new taps
-in the next five cycles, as at edges 17 to 21. The write is taken only
+in the next four cycles, as at edges 17 to 20. The write is taken only
 between the sequences of two samples, so P is complete before the multiplier
 is needed for the next decision (a sample that arrives in the cycle after the
-write reaches its decision six cycles later). Accesses wait only for the
-first four of those cycles. The fifth resolves the last carry, and a write
-taken then changes the register no earlier than two cycles later, when its
-own first product replaces the contents. The update steps use the same
+write reaches its decision six cycles later). Accesses wait for those four
+cycles, and the next decision's product adds the carries that P leaves. The
+update steps use the same
 phases as this collection, so the DFE clears its update enable at the end of
 each sequence.
 
@@ -704,7 +708,7 @@ enable driven by ``scan_en``. The gated groups are each pair's canceller
 pipeline and history packer, each receive unit's adaptation, and the register
 banks. In the final revision each DFE adds its own. The decision history and
 the feedback register are clocked only in the cycles of the sequence after a
-decision or a tap write, the product register only while the taps adapt, and
+decision or a tap write, the step register only while the taps adapt, and
 each tap accumulator only when it is updated or written, so with
 ``dfe_adapt`` clear the taps take no clock.
 

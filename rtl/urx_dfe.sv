@@ -1,9 +1,9 @@
 // Decision feedback of one pair, final revision. One 15 by 5 multiplier serves the whole unit in the gap
 // after each decision and adds straight into its destination: b1 times the new decision into the feedback
-// register, then the four LMS update products into a product register, then the products of taps 2 to 4
-// that the sample after next needs in advance, again into the feedback register. Each update step is
-// added to its tap in two halves on two cycles, and ring accesses to the taps wait while a sample is in
-// flight.
+// register, then the four LMS update products into a step register, then the products of taps 2 to 4 that
+// the sample after next needs in advance, again into the feedback register. We scale each update product
+// by dfe_step in the cycle after it is formed, add it to its tap in thirds on the next two cycles, and let
+// ring accesses to the taps wait while a sample is in flight.
 
 module urx_dfe (
   input  logic        clk,
@@ -38,21 +38,22 @@ module urx_dfe (
   localparam logic signed [ACCUMULATOR_BITS-1:0] ACCUMULATOR_MAX = ACCUMULATOR_BITS'(2 ** (ACCUMULATOR_BITS - 1) - 1);
   localparam logic signed [ACCUMULATOR_BITS-1:0] ACCUMULATOR_MIN = ACCUMULATOR_BITS'(-(2 ** (ACCUMULATOR_BITS - 1)));
   localparam int SUM_BITS = 21;
-  localparam int SUM_LOW_BITS = 11;
+  localparam int PART_BITS = 7;
   localparam int PRODUCT_BITS = 17;
-  localparam int SCALED_BITS = PRODUCT_BITS + 9;
-  localparam int LOW_BITS = 14;
-  localparam int HIGH_BITS = ACCUMULATOR_BITS - LOW_BITS;
+  localparam int STEP_BITS = PRODUCT_BITS + 9;
+  localparam int THIRD_BITS = ACCUMULATOR_BITS / 3;
 
   // Phases of the gap, one a cycle from the cycle after the decision (edge 7). The update products of
   // b2, b3, b4 and b1 are formed in the decision cycle and in phases 3, 6 and 9. In the three phases after
-  // each, the product's carry is resolved, the step is added to the low and then the high half of the tap,
-  // and the tap saturates if it overflowed. b1 comes last, because the products for the next feedback do
-  // not need it. Those start at PHASE_FIRST, since the receive unit takes the feedback with its first
-  // partial product, at edge 10 or, while the FFE adapts, at edge 18, and the register must hold until
-  // then. A written tap restarts the phase at PHASE_FOLD.
+  // each, the product is scaled, the step is added to the low two thirds and then the high third of the
+  // tap, and the tap saturates if it overflowed. b1 comes last, because the products for the next
+  // feedback do not need it. Those start at PHASE_FIRST, since the receive unit takes the feedback with
+  // its first partial product, at edge 10 or, while the FFE adapts, at edge 18, and the register must hold
+  // until then. The feedback carries are resolved at PHASE_RESOLVE. A written tap restarts the phase at
+  // PHASE_FOLD.
   localparam logic [3:0] PHASE_IDLE = 4'd0;
   localparam logic [3:0] PHASE_FEEDBACK = 4'd1;
+  localparam logic [3:0] PHASE_RESOLVE = 4'd2;
   localparam logic [3:0] PHASE_SHIFT = 4'd9;
   localparam logic [3:0] PHASE_FOLD = 4'd10;
   localparam logic [3:0] PHASE_FIRST = 4'd11;
@@ -164,18 +165,20 @@ module urx_dfe (
 
   // Work of each phase
   logic product_step;
-  logic resolve_step;
+  logic scale_step;
   logic low_step;
   logic high_step;
   logic saturate_step;
   logic feedback_step;
+  logic resolve_step;
 
   assign product_step = decided || phase == 4'd3 || phase == 4'd6 || phase == 4'd9;
-  assign resolve_step = phase == 4'd1 || phase == 4'd4 || phase == 4'd7 || phase == 4'd10;
+  assign scale_step = phase == 4'd1 || phase == 4'd4 || phase == 4'd7 || phase == 4'd10;
   assign low_step = phase == 4'd2 || phase == 4'd5 || phase == 4'd8 || phase == 4'd11;
   assign high_step = phase == 4'd3 || phase == 4'd6 || phase == 4'd9 || phase == 4'd12;
   assign saturate_step = phase == 4'd4 || phase == 4'd7 || phase == 4'd10 || phase == PHASE_LAST;
   assign feedback_step = phase == PHASE_FEEDBACK || phase >= PHASE_FIRST;
+  assign resolve_step = phase == PHASE_RESOLVE;
 
   // Decision history. Entry j - 1 holds d(k - j) until the last update product has taken its code, and
   // then takes d(k) in front.
@@ -203,18 +206,21 @@ module urx_dfe (
   end
 
   // Operand selects and level code, registered a cycle ahead so that the multiplier and the step adders
-  // start from flip-flops. The tap read port serves the multiplier and ring reads, the accumulator read
-  // port the update steps. The code is d(k - j) for the update product of b_j, the negated d(k) for b1 and
-  // the negated d(k + 1 - j) for the later product of b_j. Otherwise it is zero, so that the multiplier
-  // adds nothing while the feedback register resolves its carry. Note that ~c gives the negated level.
+  // start from flip-flops. The one-hot tap select serves the multiplier and ring reads, and the step
+  // select the update steps. The tap select is zero while the multiplier takes the error and in the
+  // resolve cycle, and it follows the ring's index in the cycles that need no tap. The code is d(k - j)
+  // for the update product of b_j, the negated d(k) for b1 and the negated d(k + 1 - j) for the later
+  // product of b_j. Otherwise it is zero. Note that ~c gives the negated level.
   logic       select_error;
-  logic       select_tap;
-  logic [1:0] tap_index;
+  logic       select_error_next;
+  logic [3:0] tap_select;
   logic [1:0] tap_index_next;
   logic [3:0] step_select;
   logic [1:0] step_index_next;
   logic [3:0] code;
   logic [3:0] code_next;
+
+  assign select_error_next = age_next == 3'd6 || phase_next == 4'd3 || phase_next == 4'd6 || phase_next == 4'd9;
 
   always_comb begin
     tap_index_next = access_index;
@@ -251,14 +257,12 @@ module urx_dfe (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_error <= 1'b0;
-      select_tap <= 1'b0;
-      tap_index <= '0;
+      tap_select <= '0;
       step_select <= '0;
       code <= '0;
     end else begin
-      select_error <= age_next == 3'd6 || phase_next == 4'd3 || phase_next == 4'd6 || phase_next == 4'd9;
-      select_tap <= phase_next == PHASE_FEEDBACK || phase_next >= PHASE_FIRST;
-      tap_index <= tap_index_next;
+      select_error <= select_error_next;
+      tap_select <= (select_error_next || phase_next == PHASE_RESOLVE) ? 4'd0 : 4'(1) << tap_index_next;
       step_select <= 4'(1) << step_index_next;
       code <= code_next;
     end
@@ -266,59 +270,52 @@ module urx_dfe (
 
   // Read ports
   logic signed [ACCUMULATOR_BITS-1:0] accumulator [4];
-  logic [TAP_BITS-1:0]                tap [4];
-  logic signed [TAP_BITS-1:0]         tap_read;
+  logic [TAP_BITS-1:0]                tap_read;
   logic signed [ACCUMULATOR_BITS-1:0] accumulator_read;
 
   always_comb begin
+    tap_read = '0;
     accumulator_read = '0;
     for (int j = 0; j < 4; j++) begin
-      tap[j] = accumulator[j][ACCUMULATOR_BITS-1:FRACTION_BITS];
+      tap_read |= accumulator[j][ACCUMULATOR_BITS-1:FRACTION_BITS] & {TAP_BITS{tap_select[j]}};
       accumulator_read |= accumulator[j] & {ACCUMULATOR_BITS{step_select[j]}};
     end
   end
 
-  assign tap_read = tap[tap_index];
-
   // Multiplier. The level 2c + 1, with c = -8 c3 + 4 c2 + 2 c1 + c0, is 1 + 2 (c1c0 digit) + 8 (c3c2c1
   // digit) in radix-4 Booth digits, so the rows are the factor itself and two Booth rows. A negative row
   // is the one's complement with its empty low bits set, which leaves a one to add at bit 0 for each, and
-  // the carry rows of the two compressors have bit 0 free for them. The final adder is split at bit 11
-  // with the carry between the halves registered, so that no carry runs through more than 11 bits.
-  logic [TAP_BITS-1:0]   factor;
-  logic [SUM_BITS-1:0]   held;
-  logic                  held_carry;
-  logic [SUM_LOW_BITS:0] total_low;
-  logic [SUM_BITS-1:0]   total;
+  // the carry rows of the two compressors have bit 0 free for them. The final adder is cut into three
+  // parts of seven bits with the carries between them registered, so that no carry runs through more than
+  // seven bits.
+  logic [TAP_BITS-1:0]  factor;
+  logic [1:0]           single;
+  logic [1:0]           double;
+  logic [1:0]           negative;
+  logic [SUM_BITS-1:0]  held;
+  logic [1:0]           held_carry;
+  logic                 lookahead;
+  logic [SUM_BITS-1:0]  total;
+  logic [1:0]           total_carry;
 
-  always_comb begin
-    factor = '0;
-    if (select_error) begin
-      factor = TAP_BITS'($signed(error));
-    end else if (select_tap) begin
-      factor = tap_read;
-    end
-  end
+  assign factor = (TAP_BITS'($signed(error)) & {TAP_BITS{select_error}}) | tap_read;
+  assign single = {code[2] ^ code[1], code[0]};
+  assign double = {code[3:1] == 3'b011 || code[3:1] == 3'b100, code[1] && !code[0]};
+  assign negative = {code[3] && !(code[2] && code[1]), code[1]};
 
   always_comb begin
     logic [SUM_BITS-1:0]   multiplicand;
     logic [SUM_BITS-1:0]   rows [3];
-    logic [2:0]            groups [2];
-    logic                  negative [2];
     logic [2*SUM_BITS-1:0] pair;
     logic [SUM_BITS-1:0]   carry;
+    logic [PART_BITS:0]    part_low;
+    logic [PART_BITS:0]    part_middle;
+    logic [PART_BITS-1:0]  part_high;
     multiplicand = SUM_BITS'($signed(factor));
-    groups[0] = {code[1], code[0], 1'b0};
-    groups[1] = {code[3], code[2], code[1]};
     rows[0] = multiplicand;
     for (int i = 0; i < 2; i++) begin
-      logic                single;
-      logic                double;
       logic [SUM_BITS-1:0] multiple;
-      single = groups[i][1] ^ groups[i][0];
-      double = groups[i] == 3'b011 || groups[i] == 3'b100;
-      negative[i] = groups[i][2] & ~(groups[i][1] & groups[i][0]);
-      multiple = ({SUM_BITS{single}} & multiplicand) | ({SUM_BITS{double}} & (multiplicand << 1));
+      multiple = ({SUM_BITS{single[i]}} & multiplicand) | ({SUM_BITS{double[i]}} & (multiplicand << 1));
       rows[i + 1] = multiple ^ {SUM_BITS{negative[i]}};
     end
     rows[1] = {rows[1][SUM_BITS-2:0], negative[0]};
@@ -328,28 +325,36 @@ module urx_dfe (
     carry = pair[2*SUM_BITS-1:SUM_BITS] | SUM_BITS'(negative[0]);
     pair = compress(pair[SUM_BITS-1:0], carry, held);
     carry = pair[2*SUM_BITS-1:SUM_BITS] | SUM_BITS'(negative[1]);
+    carry[2*PART_BITS] |= lookahead;
 
-    total_low = {1'b0, pair[SUM_LOW_BITS-1:0]} + {1'b0, carry[SUM_LOW_BITS-1:0]};
-    total = {pair[SUM_BITS-1:SUM_LOW_BITS] + carry[SUM_BITS-1:SUM_LOW_BITS] + (SUM_BITS - SUM_LOW_BITS)'(held_carry),
-             total_low[SUM_LOW_BITS-1:0]};
+    part_low = {1'b0, pair[PART_BITS-1:0]} + {1'b0, carry[PART_BITS-1:0]};
+    part_middle = {1'b0, pair[2*PART_BITS-1:PART_BITS]} + {1'b0, carry[2*PART_BITS-1:PART_BITS]}
+                + (PART_BITS + 1)'(held_carry[0]);
+    part_high = pair[SUM_BITS-1:2*PART_BITS] + carry[SUM_BITS-1:2*PART_BITS] + PART_BITS'(held_carry[1]);
+    total = {part_high, part_middle[PART_BITS-1:0], part_low[PART_BITS-1:0]};
+    total_carry = {part_middle[PART_BITS], part_low[PART_BITS]};
   end
 
-  // Feedback register, which stands for its value plus the carry at bit 11. It takes b1 L(~d(k)) on top
-  // of the products collected before, resolves the carry in the next cycle by adding nothing, holds
-  // -fb(k + 1) from edge 9 until the receive unit has taken it, and then collects the next three products,
-  // the first of them in place of its contents.
+  // Feedback register, which stands for its value plus the carries at bits 7 and 14. It takes b1 L(~d(k))
+  // on top of the products collected before, resolves the carries in the next cycle by adding nothing,
+  // holds -fb(k + 1) from edge 9 until the receive unit has taken it, and then collects the next three
+  // products, the first of them in place of its contents. The carries of the last product stay until the
+  // next decision adds them.
   logic                feedback_clock;
   logic [SUM_BITS-1:0] feedback_sum;
-  logic                feedback_carry;
+  logic [1:0]          feedback_carry;
   logic                feedback_held;
 
-  assign feedback_held = (feedback_step && phase != PHASE_FIRST) || (feedback_carry && !feedback_step);
+  // In the resolve cycle the carry row is zero, so the middle part's carry out, known ahead from its
+  // all-ones bits, can take bit 14 of that row and is not kept.
+  assign lookahead = resolve_step && feedback_carry[0] && &feedback_sum[2*PART_BITS-1:PART_BITS];
+  assign feedback_held = (feedback_step && phase != PHASE_FIRST) || resolve_step;
   assign held = feedback_held ? feedback_sum : '0;
-  assign held_carry = feedback_held && feedback_carry;
+  assign held_carry = feedback_held ? feedback_carry : '0;
 
   urx_clock_gate u_feedback_gate (
     .clk(clk),
-    .enable(feedback_step || feedback_carry || !rst_n),
+    .enable(feedback_step || resolve_step || !rst_n),
     .test_enable(scan_en),
     .clk_gated(feedback_clock)
   );
@@ -357,106 +362,105 @@ module urx_dfe (
   always_ff @(posedge feedback_clock or negedge rst_n) begin
     if (!rst_n) begin
       feedback_sum <= '0;
-      feedback_carry <= 1'b0;
+      feedback_carry <= '0;
     end else begin
       feedback_sum <= total;
-      feedback_carry <= total_low[SUM_LOW_BITS];
+      feedback_carry <= total_carry & {2{feedback_step}};
     end
   end
 
   assign feedback = {{(26 - SUM_BITS){feedback_sum[SUM_BITS-1]}}, feedback_sum, 6'd0};
 
-  // Resolved in the cycles before edges 10 and 18, where the receive unit may take it, and before any
-  // update product
+  // Resolved from edge 9 until the collection, and nothing from the multiplier in the resolve cycle
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!((phase == 4'd3 || phase == PHASE_FIRST || product_step) && feedback_carry));
+      assert (!(phase >= 4'd3 && phase <= 4'd9 && feedback_carry != 2'd0));
+      assert (!resolve_step || (factor == '0 && code == '0));
     end
   end
 
-  // Update product e L, whose carry at bit 11 is added to the upper part in the next cycle. The same
-  // carry flip-flop then holds the carry from the low half of the tap to the high half. The product is
-  // clocked only while the taps adapt.
-  logic                                 product_low_clock;
-  logic                                 product_high_clock;
-  logic [SUM_LOW_BITS-1:0]              product_low;
-  logic [PRODUCT_BITS-SUM_LOW_BITS-1:0] product_high;
-  logic                                 step_carry;
-  logic [LOW_BITS:0]                    low_total;
+  // Step register. It takes the update product e L with its two part carries, and in the next cycle the
+  // resolved product shifted, s = (e L 2^9) >>> dfe_step. The low two thirds of the tap take their part of
+  // it in the cycle after that, which leaves the bits below the high part free, so they keep the two
+  // carries and whether the middle third came out all ones. The top bit, free while a product waits,
+  // keeps the overflow. It is clocked only while the taps adapt.
+  logic                           step_clock;
+  logic [STEP_BITS-1:0]           step;
+  logic signed [PRODUCT_BITS-1:0] product;
+  logic signed [STEP_BITS-1:0]    scaled;
+  logic [THIRD_BITS:0]            low_total;
+  logic [THIRD_BITS:0]            middle_total;
+  logic [THIRD_BITS-1:0]          middle_carried;
+  logic                           high_carry;
+  logic [THIRD_BITS:0]            high_total;
+  logic                           overflow;
 
-  urx_clock_gate u_product_low_gate (
+  assign product = step[PRODUCT_BITS-1:0] + (PRODUCT_BITS'(step[PRODUCT_BITS]) << PART_BITS)
+                 + (PRODUCT_BITS'(step[PRODUCT_BITS+1]) << (2 * PART_BITS));
+  assign scaled = $signed({product, 9'd0}) >>> shift;
+
+  urx_clock_gate u_step_gate (
     .clk(clk),
-    .enable((adapt && product_step) || !rst_n),
+    .enable((adapt && (product_step || scale_step)) || !rst_n),
     .test_enable(scan_en),
-    .clk_gated(product_low_clock)
+    .clk_gated(step_clock)
   );
 
-  urx_clock_gate u_product_high_gate (
-    .clk(clk),
-    .enable((adapt && (product_step || resolve_step)) || !rst_n),
-    .test_enable(scan_en),
-    .clk_gated(product_high_clock)
-  );
-
-  always_ff @(posedge product_low_clock or negedge rst_n) begin
+  always_ff @(posedge step_clock or negedge rst_n) begin
     if (!rst_n) begin
-      product_low <= '0;
-    end else begin
-      product_low <= total[SUM_LOW_BITS-1:0];
-    end
-  end
-
-  always_ff @(posedge product_high_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      product_high <= '0;
+      step[STEP_BITS-2:3] <= '0;
     end else if (product_step) begin
-      product_high <= total[PRODUCT_BITS-1:SUM_LOW_BITS];
+      step[STEP_BITS-2:3] <= (STEP_BITS - 4)'({total_carry, total[PRODUCT_BITS-1:3]});
     end else begin
-      product_high <= product_high + (PRODUCT_BITS - SUM_LOW_BITS)'(step_carry);
+      step[STEP_BITS-2:3] <= scaled[STEP_BITS-2:3];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_carry <= 1'b0;
-    end else if (product_step) begin
-      step_carry <= total_low[SUM_LOW_BITS];
-    end else if (low_step) begin
-      step_carry <= low_total[LOW_BITS];
+      step[2:0] <= '0;
+      step[STEP_BITS-1] <= 1'b0;
+    end else if (adapt) begin
+      if (product_step) begin
+        step[2:0] <= total[2:0];
+      end else if (scale_step) begin
+        step[2:0] <= scaled[2:0];
+      end else if (low_step) begin
+        step[2:0] <= {&middle_total[THIRD_BITS-1:0], middle_total[THIRD_BITS], low_total[THIRD_BITS]};
+      end
+      if (high_step) begin
+        step[STEP_BITS-1] <= high_total[THIRD_BITS] != high_total[THIRD_BITS-1];
+      end else if (scale_step) begin
+        step[STEP_BITS-1] <= scaled[STEP_BITS-1];
+      end
     end
   end
 
-  // Update step. With s = (e L 2^9) >>> dfe_step the tap takes a + (s >>> 1) + s[0], which is
-  // (2 a + s + 1) >>> 1 and so the plan's rounded step with t = dfe_step + 4. An overflow of the high
-  // half is noted, and in the next cycle the tap takes the limit opposite to the sign of the wrapped sum.
-  logic signed [SCALED_BITS-1:0] scaled;
-  logic [HIGH_BITS:0]            high_total;
-  logic                          overflow;
-  logic [ACCUMULATOR_BITS-1:0]   tap_data;
+  // Update step. The tap takes a + (s >>> 1) + s[0], which is (2 a + s + 1) >>> 1 and so the plan's
+  // rounded step with t = dfe_step + 4. The middle third carries out from its own sum or from the low
+  // carry passing through all ones, never both. An overflow of the high third is noted, and in the next
+  // cycle the tap takes the limit opposite to the sign of the wrapped sum.
+  logic [ACCUMULATOR_BITS-1:0] tap_data;
 
-  assign scaled = $signed({product_high, product_low, 9'd0}) >>> shift;
-  assign low_total = {1'b0, accumulator_read[LOW_BITS-1:0]} + {1'b0, scaled[LOW_BITS:1]}
-                   + (LOW_BITS + 1)'(scaled[0]);
-  assign high_total = (HIGH_BITS + 1)'($signed(accumulator_read[ACCUMULATOR_BITS-1:LOW_BITS]))
-                    + (HIGH_BITS + 1)'($signed(scaled[SCALED_BITS-1:LOW_BITS+1])) + (HIGH_BITS + 1)'(step_carry);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      overflow <= 1'b0;
-    end else if (high_step) begin
-      overflow <= high_total[HIGH_BITS] != high_total[HIGH_BITS-1];
-    end
-  end
+  assign low_total = {1'b0, accumulator_read[THIRD_BITS-1:0]} + {1'b0, step[THIRD_BITS:1]}
+                   + (THIRD_BITS + 1)'(step[0]);
+  assign middle_total = {1'b0, accumulator_read[2*THIRD_BITS-1:THIRD_BITS]} + {1'b0, step[2*THIRD_BITS:THIRD_BITS+1]};
+  assign middle_carried = accumulator_read[2*THIRD_BITS-1:THIRD_BITS] + THIRD_BITS'(step[0]);
+  assign high_carry = step[1] || (step[0] && step[2]);
+  assign high_total = (THIRD_BITS + 1)'($signed(accumulator_read[ACCUMULATOR_BITS-1:2*THIRD_BITS]))
+                    + (THIRD_BITS + 1)'($signed(step[STEP_BITS-1:2*THIRD_BITS+1])) + (THIRD_BITS + 1)'(high_carry);
+  assign overflow = step[STEP_BITS-1];
 
   // An update and a write never fall in one cycle, so the phase alone selects the tap data, and the
   // write's serve stays off the multiplexer.
   always_comb begin
     if (low_step) begin
-      tap_data = {accumulator_read[ACCUMULATOR_BITS-1:LOW_BITS], low_total[LOW_BITS-1:0]};
+      tap_data = {accumulator_read[ACCUMULATOR_BITS-1:2*THIRD_BITS], middle_total[THIRD_BITS-1:0],
+                  low_total[THIRD_BITS-1:0]};
     end else if (saturate_step) begin
       tap_data = accumulator_read[ACCUMULATOR_BITS-1] ? ACCUMULATOR_MAX : ACCUMULATOR_MIN;
     end else if (high_step) begin
-      tap_data = {high_total[HIGH_BITS-1:0], accumulator_read[LOW_BITS-1:0]};
+      tap_data = {high_total[THIRD_BITS-1:0], middle_carried, accumulator_read[THIRD_BITS-1:0]};
     end else begin
       tap_data = {saturate_write(access_wdata), FRACTION_BITS'(0)};
     end
@@ -481,13 +485,13 @@ module urx_dfe (
 
   always @(posedge clk) begin
     if (rst_n && quiet) begin
-      assert (tap_index == access_index);
+      assert (tap_select == 4'(1) << access_index);
     end
   end
 
   assign access_done = serve;
   assign access_status = (access_write && dfe_adapt) ? STATUS_BUSY : STATUS_OK;
-  assign access_rdata = access_write ? 16'd0 : 16'(tap_read);
+  assign access_rdata = access_write ? 16'd0 : 16'($signed(tap_read));
 
   // Taps, each clocked only when it changes. A ring write clears the fraction bits.
   for (genvar j = 0; j < 4; j++) begin : g_tap
