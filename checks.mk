@@ -3,7 +3,7 @@ CHECKS ?= build/checks/$(notdir $(BUILD))
 CI_OUT ?= build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early check-xprop check-xprop-netlist check-scan test-xprop-check test-xprop-check-final test-scan-check
+.PHONY: ci ci-function ci-function-final ci-early check-xprop check-xprop-netlist check-scan test-xprop-check test-xprop-check-final test-scan-check
 
 check-xprop: $(BUILD)/synth.v
 	tests/xprop/run.sh rtl $(CHECKS)/xprop_rtl
@@ -34,10 +34,13 @@ $(BUILD)/scan.v: $(BUILD)/scan.odb ;
 # CI: sign-off's function checks on the RTL, the flow through global placement with
 # the floorplan check, the early constraint check on the placed database, and the
 # four-state run with its bad case
-ci: ci-function flow-ci ci-early check-xprop test-xprop-check
+ci: ci-function ci-function-final flow-ci ci-early check-xprop test-xprop-check
 
 ci-function:
 	signoff run signoff/urx_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+
+ci-function-final:
+	signoff run signoff/urx_final.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_final
 
 ci-early: $(BUILD)/global_place.odb
 	signoff run signoff/urx_base.toml --early $(BUILD)/global_place.odb --out $(CI_OUT)/early

@@ -145,7 +145,7 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI run: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the CI run: sign-off's lock, design, bench, coverage and mutants checks of both revisions, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make place`, `make cts`, `make route`, `make gds` | the flow by stages into `build/urx_base/`, up to the ECO stage and the GDS of the final database |
 | `make ... REVISION=final` | the same for the final revision into `build/urx_final/` |
 | `make signoff` | every stage of both revisions to GDS, base first, then `signoff run signoff/urx_REVISION.toml` and the project's own checks on each final netlist, and the placement comparison for the final revision (hours, outside CI) |
