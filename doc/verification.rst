@@ -345,7 +345,7 @@ is what ``dfe_isi`` compares with.
      - The mean of e(k) squared over samples with an estimate, before and
        after adaptation, taken from the model, the taps read back while they
        adapt, and the fraction of the way to 32768 h_j that each tap with
-       |32768 h_j| of 480 or more has come at the small steps.
+       a magnitude of 32768 h_j of 480 or more has come at the small steps.
      - Error power falls by a factor of 10 or more on every pair (19 to
        23 dB), every tap lies within 100 of 32768 h_j (largest deviation 40),
        and every fraction lies within 0.7 to 1.3 times the expected one

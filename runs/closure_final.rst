@@ -157,3 +157,83 @@ global route of the stage's database, slow corner):
      - 155
      - -0.325
      - the FFE update, as in the base
+
+Detailed routing of run K ran on 14 threads from the global-route
+database. Its first pass left 40,407 violations, most of them Metal2 shorts
+and spacing at pin access in the dense rows (9,987 shorts and 6,370 spacing
+faults on Metal2 after the first repair iteration), and 4.84 m of wire
+against 4.04 m for the base (run I). The count then fell to 799 after the
+fourth iteration and 113 after the eighth, where the later iterations took
+13 to 19 minutes each with little parallel work left. The run was stopped
+there, since the changes below had already moved the worst paths, and its
+ECO stage was not reached.
+
+Run L: the DFE's update path shortened
+--------------------------------------
+
+The DFE of run K held the worst endpoints at global route: the step's shift
+and a 14-bit ripple adder into the tap, with the shift register's fanout
+buffered through three levels. Commit bb820b5 registers the scaled step
+before the add, adds it in thirds as the former unit did, splits the
+multiplier's final adder in three and makes the tap select one-hot. In the
+unit's own synthesis its worst logic went from 3.74 to 2.81 ns on the update
+and from 3.91 to 3.58 ns on the multiplier, for 200 flip-flops and
+24,714 um2 (191 and 23,981 before). The same lockstep comparison against the
+original unit ran 5 million cycles without a mismatch.
+
+Run L is ``make build/urx_final_l/global_route.odb REVISION=final
+BUILD=build/urx_final_l`` from an empty folder at commit bb820b5, four
+threads and eight at global route. Its synthesis has 42,396 cells (8,547
+flip-flops). After placement repair it read +0.112 ns with ideal clocks, and
+-0.297 ns after the tree (hold +0.044 ns, registers of ``clk`` from 2.231 to
+2.502 ns at the slow corner after trimming). Global route left no GCell
+over capacity::
+
+   routed: worst slack -2.270 ns, total -590.42 ns, hold -0.255 ns
+   round 1: worst slack -0.873 ns, total -37.13 ns, hold -0.050 ns, slew violations 19, capacitance violations 0
+
+No DFE path is among the failing groups now. What fails is the canceller
+with its estimate datapath in the channel (a fresh global route of the
+stage's database, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - worst (ns)
+   * - ``u_cancel1.est_hold`` to ``u_receive1.estimate_q``
+     - 13
+     - -0.854
+   * - ``u_cancelN.u_spine.multiplicands`` to ``u_cancelN.coef0_wdata`` and ``coef1_wdata``
+     - 48
+     - -0.853
+   * - ``u_cancel1.u_spine.acc_carry`` to ``u_cancel1.est_hold``
+     - 4
+     - -0.743
+   * - ``u_receive2.y_wide`` to ``err_value``
+     - 12
+     - -0.497
+   * - ``u_cancelN.u_spine.update_*`` to ``u_cancelN.u_spine.scaled``
+     - 59
+     - -0.384
+
+The estimate leaves the channel at its register and crosses the mouth to
+the receive unit in the spine, which is the path that moving the datapath
+to the spine had cured in the base (run H), and the coefficient updates
+share the channel with it at about 0.78 after detailed placement. Between
+run K and run L the worst group moved from one canceller to another, so one
+run's path list is not a firm ranking. The comparison of the placed
+database with the base's (``make check-compare REVISION=final``) passes on
+run L: same die and core, 12 SRAMs in their places, 133 pins. Its early
+sign-off run (``--early`` on the global placement) passes lock,
+constrained, exceptions and sdc.
+
+What is open
+------------
+
+The final revision has not been routed to the end, nor judged by sign-off.
+The next steps follow from the groups above: the estimate register at the
+channel's mouth in the spine with the rest of the datapath in the channel,
+or fewer cells in the canceller channels, and detailed routing only once
+global route reads within about 0.3 ns.

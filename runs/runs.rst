@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the base revision, or on the final
-revision where the row says so. WNS, TNS and hold are at the slow corner (hold at both corners) in functional mode, from the stage's
-own report: ideal clocks before the tree, propagated clocks after it, and
+revision where the row says so. WNS, TNS and hold are at the slow corner
+(hold at both corners) in functional mode, from the stage's own report: ideal clocks before the tree, propagated clocks after it, and
 placement or global-route parasitics until the routed database is extracted.
 Area is the standard-cell area over the core less the SRAMs.
 
@@ -457,6 +457,26 @@ Area is the standard-cell area over the core less the SRAMs.
      - -37.83
      - -0.254
      - 3 GCells
+     - not routed
+     - spine 0.67 and channels 0.67 after global placement
+     - closure_final
+   * - run K, detailed routing (stopped after its eighth iteration)
+     - 41,748 cells
+     - detailed route, not finished
+     - as at global route
+     - 
+     - 
+     - 0
+     - router: 40,407 after the first pass, 113 after the eighth
+     - 4.84 m of wire (base 4.04 m)
+     - closure_final
+   * - run L: DFE update path shortened (commit bb820b5)
+     - 42,396 cells
+     - global route, one round
+     - -0.873 (global route; -0.297 after the tree)
+     - -37.13
+     - -0.050
+     - 0
      - not routed
      - spine 0.67 and channels 0.67 after global placement
      - closure_final

@@ -113,12 +113,21 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 
 ## Open
 
-- Mutants: sign-off's mutation check passes, but five mutants survive the
-  bench (runs/closure_base.rst, run I): `u_regs.copy_answer` inverted, bit 4
-  of the canceller update's negative saturation bound, bit 4 of the pass
-  window's offset, `u_ring.frame_addressed` inverted in the register write,
-  and the receive stage's adjust-subtract kind stuck at 0. Each needs a
-  better test, not yet written.
+- Mutants: sign-off's mutation check passes in both revisions. Of run I's
+  five survivors, three are now caught by sharper bench checks (the update
+  flag counted exactly across ring resets, pass windows either side of the
+  estimate boundary after a core reset, idle f1 to f7 rewrites), and the
+  negative saturation bound by comparing all 32 bits of coefficient words,
+  since the interface now says what a pass leaves in bits that hold no tap.
+  `u_ring.frame_addressed` inverted in the register write still survives:
+  it delays the answer to a copy request by at most 7 ring cycles, which
+  the interface's bound (a copy within 8 ring cycles of `core_ready`)
+  cannot show (doc/verification.rst). In the final revision
+  `pending_data[14]` of a receive unit's refused write also survives.
+- The interface does not say whether the history holds the two symbols of
+  the edge at which the core leaves reset; the RTL counts them and the
+  model does not, so the bench keeps its pass windows 8 symbols clear of
+  that boundary (doc/verification.rst).
 - Clock: the aim of under 2 ns of insertion and under 0.2 ns of spread at
   the slow corner is not met (register arrivals average about 2.3 ns at
   the slow corner after the tree, 2.21 to 2.60 ns on run I).
