@@ -46,10 +46,14 @@ What closed it (runs/closure_base.rst, runs H and I):
   f89d9a0).
 
 The final revision is not signed off, and release 1.0 has not been
-declared. Its DFE is specified, reviewed, implemented and passes its bench;
-with the flow of run G it reached -2.02 ns after the tree and its global
-route left 3,664 GCells over capacity, since its cells and SRAMs take 89% of
-the core after the tree. It has not been laid out with the flow of run I.
+declared. Its DFE is specified, reviewed, implemented and passes its bench.
+The DFE was rebuilt at the same arithmetic with fewer registers (commits
+793d99c and bb820b5: 200 flip-flops and 24,700 um2 a unit in its own
+synthesis, against 272 and 31,200), and the final revision keeps the
+cancellers' estimate datapath in their channels, so that it places in the
+base outline: after the tree -0.297 ns, and global route with no GCell over
+capacity at -0.873 ns after its repairs (run L of runs/closure_final.rst).
+It has not been routed to the end nor judged by sign-off.
 
 ## Targets and results
 
@@ -84,6 +88,17 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 `die_area_um2` (at most 2,699,330 um2) in both revisions.
 
 ## What was done in this pass
+
+- The bench catches four of run I's five surviving mutants in both
+  revisions and two that the final revision's draw added, and CI runs
+  the bench, coverage and mutation checks of the final revision too.
+- The DFE has fewer registers and shorter paths at the same arithmetic,
+  compared cycle by cycle with the former unit in lockstep simulations of
+  5 million cycles, and the final revision places in the base outline with
+  the estimate datapath in the canceller channels (runs J to L of
+  runs/closure_final.rst).
+
+Earlier:
 
 - The clock trees of `clk` and `ring_clk` are built from the floorplan
   (`flow/clock_tree.tcl`): leaf drivers beside their registers, balanced
@@ -135,15 +150,13 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
   and read back: setup +0.101 ns at slow, hold +0.030 ns at fast in the
   read-back's own timing of the Liberty and SPEF views. Not yet done for
   the final revision.
-- The final revision: not laid out with the current flow and not signed
-  off. Its cells take 16.1% more area than the base's by synthesis against
-  about 8%: the four DFEs take about 31,800 um2 each, over half of it in
-  their 272 scan flip-flops each. To reach the base's density it needs
-  about 160,000 um2 less. In separate syntheses of the DFE alone, adding
-  the product's two rows before its register, dropping one update stage
-  and sharing the taps' next-value select saved about 3,900 um2 a pair,
-  with the same results in 400,000 random cycles against the present RTL;
-  none of it is applied.
+- The final revision: placed, with its tree and global route, but not
+  routed to the end and not signed off (runs/closure_final.rst). Its
+  worst paths at global route are the cancellers' estimate and
+  coefficient updates in the fuller canceller channels. Its cells take
+  13% more area than the base's by synthesis (42,396 cells, 892,700 um2)
+  where the plan allows about 8%. The hand-off views, timing and IR
+  reports of the final revision are not built.
 - A ring reset can copy the reset configuration into the core at its
   assertion, depending on the update flag (review case D14); the interface
   now says so.
