@@ -25,7 +25,8 @@ CORE_HEIGHT ?= 1330.56
 
 # Placement and routing
 PLACE_DENSITY ?= 0.62
-# The cancellers' estimate datapath goes to the spine at its channel's mouth, or stays in the channel
+# The cancellers' estimate datapath goes to the spine at its channel's mouth (spine), stays in the
+# channel but for its estimate register (mouth), or stays there whole (channel)
 ESTIMATE_PLACE ?= $(if $(filter final,$(REVISION)),channel,spine)
 SIGNAL_LAYERS ?= Metal2-Metal5
 

@@ -33,9 +33,11 @@ foreach sram [sram_instances $block $sram_cell] {
 set estimate_pattern {^u_cancel\d\.(u_spine\.(invert|single|double|fixup|acc_)|est_)}
 
 # In the final revision the DFEs take the spine's room, so there the estimate datapath stays in its
-# canceller's channel (ESTIMATE_PLACE = channel)
-if {$::env(ESTIMATE_PLACE) eq "channel"} {
-  set estimate_pattern {^$}
+# canceller's channel (ESTIMATE_PLACE = channel), or all of it but the estimate register, which
+# goes to the spine at the channel's mouth (ESTIMATE_PLACE = mouth)
+switch $::env(ESTIMATE_PLACE) {
+  channel { set estimate_pattern {^$} }
+  mouth { set estimate_pattern {^u_cancel\d\.est_} }
 }
 proc is_register {inst} {
   return [regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]

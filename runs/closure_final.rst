@@ -229,11 +229,37 @@ run L: same die and core, 12 SRAMs in their places, 133 pins. Its early
 sign-off run (``--early`` on the global placement) passes lock,
 constrained, exceptions and sdc.
 
+Run M: the estimate register at the channel's mouth
+---------------------------------------------------
+
+Run M repeats run L with ``ESTIMATE_PLACE`` = mouth, which puts only the
+cancellers' estimate registers (``est_*``) in the spine and leaves the rest
+of the datapath in the channel (RTL of commit bb820b5, eight threads, twelve
+at global route, in ``build/urx_final_m``). The channels held 82,054 to
+82,708 um2 after global placement against 85,571 to 86,257 for run L, and
+the spine 527,446. Placement read +0.029 ns with ideal clocks, and the tree
+-0.197 ns (total -1.07 ns, hold +0.043 ns), against -0.297 ns for run L.
+
+Global route left 4 GCells over capacity, and its repairs on that route
+reached -0.246 ns (run L: -0.315 ns at the same point), still worst at
+``u_cancel1.est_hold[19]``. The stage then stopped in the hold mending that
+follows, with an assertion in OpenSTA's graph while a delay buffer was
+inserted, so run M has no figure after its reroute::
+
+   mend_hold: u_cancel1.coef0_wdata[30]$_DFF_PN0_/D short by 0.115 ns, setup slack 0.534 ns, sg13g2_buf_1
+   stl_vector.h:1149: ... operator[] ... [with _Tp = sta::TableBlock<sta::Edge>*; ...]: Assertion '__n < this->size()' failed.
+   Signal 6 received
+
+The cause of the assertion was not looked into. The flow keeps
+``ESTIMATE_PLACE`` = channel for the final revision, which runs through
+global route, and the mouth setting stays available for the next run.
+
 What is open
 ------------
 
 The final revision has not been routed to the end, nor judged by sign-off.
-The next steps follow from the groups above: the estimate register at the
-channel's mouth in the spine with the rest of the datapath in the channel,
-or fewer cells in the canceller channels, and detailed routing only once
-global route reads within about 0.3 ns.
+The next steps follow from the groups above and run M: the path from the
+canceller's accumulator to its estimate register (``est_hold``), worst in
+runs L and M wherever the register stands, the coefficient updates in the
+canceller channels, the assertion in the hold mending of run M, and
+detailed routing only once global route reads within about 0.3 ns.

@@ -480,3 +480,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - spine 0.67 and channels 0.67 after global placement
      - closure_final
+   * - run M: estimate registers at the channel's mouth (``ESTIMATE_PLACE`` = mouth)
+     - 42,396 cells
+     - global route, stopped by an OpenSTA assertion in hold mending
+     - -0.246 (global route repairs before the reroute; -0.197 after the tree)
+     - -8.8
+     - +0.043 (after the tree)
+     - 4 GCells
+     - not routed
+     - channels 0.65, spine 0.69 after global placement
+     - closure_final
