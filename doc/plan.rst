@@ -439,6 +439,19 @@ updates. On port A the window 513 back reads in cycles P, P + 1 and possibly
 P + 2, so a word completed in cycle P - 1 is written in cycle P + 3 at the
 latest, and at other times a write waits at most one cycle.
 
+The accumulator stays in carry-save form, so the estimate register at E0 takes
+a sum that is resolved around it. In the base revision the upper 20 bits are
+added before the register and the carry out of the seven bits below is added,
+with the saturation, after it. In the final revision the sum is split at bit
+14 instead: the lower 14 bits are added before the register, which keeps their
+bits 13 to 7 and the carry out of bit 13, and both rows of bits 26 to 14 are
+registered as they are. After the register the upper rows and that carry are
+added, giving acc[26:14], and the estimate saturates when acc[26:20] are not
+all equal. The value is the same; no carry chain on either side of the
+register is longer than 14 bits, where the base has 20 on each. The change
+follows the final revision's layout, in which the estimate paths on both sides
+of the register were the worst at global route.
+
 Delay bounds
 ~~~~~~~~~~~~
 

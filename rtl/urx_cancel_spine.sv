@@ -18,7 +18,13 @@ module urx_cancel_spine #(
     input  logic [13:0]       update_negated,
     input  logic [3:0]        update_step,
     output logic [67:0]       tap_sums,
+`ifdef URX_FINAL
+    output logic [6:0]        estimate_low,
+    output logic [12:0]       estimate_upper_sum,
+    output logic [12:0]       estimate_upper_carry,
+`else
     output logic [19:0]       estimate_upper,
+`endif
     output logic              estimate_carry
 );
 
@@ -47,7 +53,11 @@ module urx_cancel_spine #(
     logic [26:0]        acc_carry;
     logic [26:0]        next_sum;
     logic [26:0]        next_carry;
+`ifdef URX_FINAL
+    logic [14:0]        total_low;
+`else
     logic [7:0]         total_low;
+`endif
 
     urx_clock_gate u_pipe_gate (
         .clk         (clk),
@@ -146,12 +156,24 @@ module urx_cancel_spine #(
         acc_carry <= next_carry;
     end
 
+`ifdef URX_FINAL
+    // Estimate, acc >>> 7, split at bit 14: the lower 14 bits are added here, and the canceller takes
+    // their bits 13 to 7 and the carry out of bit 13, with both rows of bits 26 to 14 still in carry-save
+    // form. It adds those and saturates after its estimate register, so neither side of the register
+    // carries more than 14 bits of carry chain (in the base, 20 before and 20 after).
+    assign total_low = {1'b0, acc_sum[13:0]} + {1'b0, acc_carry[13:0]};
+    assign estimate_low = total_low[13:7];
+    assign estimate_carry = total_low[14];
+    assign estimate_upper_sum = acc_sum[26:14];
+    assign estimate_upper_carry = acc_carry[26:14];
+`else
     // Estimate, acc >>> 7, as the sum of the upper bits and the carry out of the seven bits below. The
     // canceller adds the carry and saturates after its estimate register, because the whole carry chain
     // and the saturation do not fit one cycle.
     assign total_low = {1'b0, acc_sum[6:0]} + {1'b0, acc_carry[6:0]};
     assign estimate_upper = acc_sum[26:7] + acc_carry[26:7];
     assign estimate_carry = total_low[7];
+`endif
 
     // Update products of the error and the symbols 513 back, registered as decoded digits. The error
     // and its negation are held for the whole pass, so each row is a plain selection.

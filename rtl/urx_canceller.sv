@@ -111,11 +111,23 @@ module urx_canceller #(
     logic [10:0] tail_base;
 
     // Estimate and error of the sample
+`ifdef URX_FINAL
+    logic [6:0]  estimate_low;
+    logic [12:0] estimate_upper_sum;
+    logic [12:0] estimate_upper_carry;
+    logic        estimate_carry;
+    logic [6:0]  est_low;
+    logic [12:0] est_upper_sum;
+    logic [12:0] est_upper_carry;
+    logic        est_carry;
+    logic [12:0] est_high;
+`else
     logic [19:0] estimate_upper;
     logic        estimate_carry;
     logic [19:0] est_hold;
     logic        est_carry;
     logic signed [19:0] est_total;
+`endif
     logic [13:0] est_saturated;
     logic        est_ready;
     logic [2:0]  est_set;
@@ -411,7 +423,13 @@ module urx_canceller #(
         .update_negated   (update_negated),
         .update_step      (update_step),
         .tap_sums         (tap_sums),
+`ifdef URX_FINAL
+        .estimate_low         (estimate_low),
+        .estimate_upper_sum   (estimate_upper_sum),
+        .estimate_upper_carry (estimate_upper_carry),
+`else
         .estimate_upper   (estimate_upper),
+`endif
         .estimate_carry   (estimate_carry)
     );
 
@@ -445,6 +463,29 @@ module urx_canceller #(
     );
 
     // Estimate of the sample, taken at the predicted arrival edge
+`ifdef URX_FINAL
+    always_ff @(posedge result_clk) begin
+        est_low <= estimate_low;
+        est_carry <= estimate_carry;
+        est_upper_sum <= estimate_upper_sum;
+        est_upper_carry <= estimate_upper_carry;
+    end
+
+    // sat14(acc >>> 7), completed in the cycle after the estimate register. est_high is acc[26:14], so
+    // acc >>> 7 is {est_high, est_low} and lies within 14 bits when acc[26:20], est_high[12:6], are all
+    // equal.
+    assign est_high = est_upper_sum + est_upper_carry + 13'(est_carry);
+
+    always_comb begin
+        if (!est_high[12] && est_high[11:6] != 6'h00) begin
+            est_saturated = 14'h1fff;
+        end else if (est_high[12] && est_high[11:6] != 6'h3f) begin
+            est_saturated = 14'h2000;
+        end else begin
+            est_saturated = {est_high[6:0], est_low};
+        end
+    end
+`else
     always_ff @(posedge result_clk) begin
         est_hold <= estimate_upper;
         est_carry <= estimate_carry;
@@ -462,6 +503,7 @@ module urx_canceller #(
             est_saturated = est_total[13:0];
         end
     end
+`endif
 
     always_ff @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
