@@ -44,6 +44,9 @@ CTS_CLUSTER_DIAMETER ?= 60
 CLOCK_REPEATER_DISTANCE ?= 300
 SRAM_CLOCK_ADVANCE ?= 0.8
 HOLD_MARGIN ?= 0.05
+# Hold mending (flow/common.tcl): endpoints read by name before the first insertion (names), or
+# from the timing paths as the base's sign-off run had it (paths)
+HOLD_MEND ?= $(if $(filter final,$(REVISION)),names,paths)
 
 # ECO routing: full (every net again from a fresh global route) or incremental (changed nets and
 # neighbours from an incremental global route)
@@ -55,7 +58,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS SYNTH_DELAY_PS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY ESTIMATE_PLACE SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
-  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN ECO_ROUTE GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS
+  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN HOLD_MEND ECO_ROUTE GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
@@ -105,7 +108,7 @@ detail_place_inputs = $(BUILD)/resize.odb flow/detail_place.tcl $(flow_common) $
 cts_inputs = $(BUILD)/detail_place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_tree.tcl $(flow_common) flow/channels.tcl $(SDC_FILES)
 cts_settings = $(CLOCK_GATE_LOADS) $(CTS_CLUSTER_DIAMETER) $(CLOCK_REPEATER_DISTANCE) $(SRAM_CLOCK_ADVANCE) $(HOLD_MARGIN)
 global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.tcl flow/sram_pins.tcl $(flow_common) $(SDC_FILES)
-global_route_settings = $(HOLD_MARGIN) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_ROUNDS)
+global_route_settings = $(HOLD_MARGIN) $(HOLD_MEND) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_ROUNDS)
 detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)
 eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)

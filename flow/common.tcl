@@ -69,10 +69,23 @@ proc mend_hold {margin {rounds 3}} {
   for {set round 0} {$round < $rounds} {incr round} {
     set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
     if {[llength $ends] == 0} break
+    # HOLD_MEND = names reads every endpoint's pin name and slack before the first insertion. The
+    # path ends of find_timing_paths point into the timing graph, which insert_buffer changes: on
+    # run M an endpoint read after the first insertion stopped OpenSTA with an assertion in its
+    # edge table. The base keeps the former order (paths), with which it was signed off.
+    if {[info exists ::env(HOLD_MEND)] && $::env(HOLD_MEND) eq "names"} {
+      set ends [lmap end $ends {list [get_full_name [$end pin]] [$end slack]}]
+    }
     set changed 0
     foreach end $ends {
-      set pin [$end pin]
-      set shortfall [expr {$margin - [$end slack] * 1e9}]
+      if {[llength $end] == 2} {
+        lassign $end pin_name slack
+        set pin [get_pins $pin_name]
+      } else {
+        set pin [$end pin]
+        set slack [$end slack]
+      }
+      set shortfall [expr {$margin - $slack * 1e9}]
       set setup [get_property $pin slack_max]
       if {$setup eq "" || $setup eq "INF"} { set setup 1e9 }
       # Delay at the slow corner of each cell, about: the cell goes in only with that much setup slack left
