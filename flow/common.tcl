@@ -70,9 +70,10 @@ proc mend_hold {margin {rounds 3}} {
     set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
     if {[llength $ends] == 0} break
     # HOLD_MEND = names reads every endpoint's pin name and slack before the first insertion. The
-    # path ends of find_timing_paths point into the timing graph, which insert_buffer changes: on
-    # run M an endpoint read after the first insertion stopped OpenSTA with an assertion in its
-    # edge table. The base keeps the former order (paths), with which it was signed off.
+    # path ends of find_timing_paths point into the timing graph, which insert_buffer changes. Run M
+    # stopped with an assertion in OpenSTA's edge table just after its first insertion; that a stale
+    # path end caused it is inferred, not shown. The base keeps the former order (paths), with which
+    # it was signed off.
     if {[info exists ::env(HOLD_MEND)] && $::env(HOLD_MEND) eq "names"} {
       set ends [lmap end $ends {list [get_full_name [$end pin]] [$end slack]}]
     }

@@ -254,6 +254,64 @@ The cause of the assertion was not looked into. The flow keeps
 ``ESTIMATE_PLACE`` = channel for the final revision, which runs through
 global route, and the mouth setting stays available for the next run.
 
+Run L, detailed routing (stopped)
+---------------------------------
+
+Run L's global-route database went on to detailed routing on eight threads
+(``make`` with the global-route database held as it was, commit d121b82).
+Its first pass took 32 minutes and left 43,297 violations (15,473 of them
+Metal3 shorts), with 4.90 m of wire. It was stopped in its second iteration,
+once run N below had reached global route with a better netlist, to give
+run N the cores.
+
+Run N: the estimate sum split at bit 14
+---------------------------------------
+
+The paths through the estimate register were the worst in runs L and M on
+both sides of it: 20-bit carry chains mapped as ripple adders (22 cells on
+``acc_carry`` to ``est_hold``, 17 on ``est_hold`` to ``estimate_q``, each
+about 6.7 ns of logic and wire at the slow corner), since the logic mapping
+restructures the parallel-prefix adders of synthesis for area. A synthesis of
+the final revision at logic-mapping delay targets of 4.0, 3.2 and 2.6 ns gave
+the same area to 0.01%, so the target is not a lever; the carry chains are
+shortened in the RTL instead, as the DFE's are. Commit 5749ca6 (final
+revision only, behind ``URX_FINAL``) adds the lower 14 bits of the
+accumulator before the estimate register and keeps the upper 13 bits of both
+carry-save rows, and adds those and saturates after it (doc/plan.rst,
+the canceller's schedule). The bench and coverage pass with the same figures
+(decision interval 32.062 cycles, ADC to decision 8 cycles), the mutants
+leave the same two survivors as before (#23 and #92), and the base's
+synthesized netlist is the same byte for byte.
+
+Run N is ``make REVISION=final BUILD=build/urx_final_n`` from an empty
+folder at commit 5749ca6, four threads, eight at global route and fourteen
+in detailed routing and the ECO. Synthesis gave 42,401 cells, 895,444 um2 of
+standard cells and 8,599 scan flip-flops::
+
+   legalized: worst slack -0.355 ns, total -0.95 ns
+   repaired: worst slack 0.042 ns
+   legalized again, func: worst slack 0.084 ns, total 0.00 ns, hold -0.690 ns
+   register mean at the slow corner 2.364 ns, SRAM target 1.564 ns
+   worst slack 0.002 ns, total 0.00 ns, hold 0.042 ns
+
+After the tree the slow corner reads +0.002 ns, against -0.297 ns in run L
+and -0.197 ns in run M. The 8,210 registers of ``clk`` arrive between 2.220
+and 2.502 ns at the slow corner (placement parasitics). Global route left no
+GCell over capacity::
+
+   routed: worst slack -1.884 ns, total -354.41 ns, hold -0.107 ns
+   (repairs on that route: worst slack -0.664 ns at err_value[36], hold +0.050 ns)
+   round 1: worst slack -2.737 ns, total -63.16 ns, hold -0.186 ns, slew violations 64, capacitance violations 0
+
+The repairs on the first route reached -0.664 ns, worst on the receive
+unit's slicer (``y_wide`` to the error register). The reroute after them,
+with the repair's cells legalized, then gave some nets long detours: the
+worst path, from ``u_cancel0.pass_delay`` to the history stream's
+``outputs_left``, has one gate driving 0.19 pF through 2.49 ns of slew
+between cells about 200 um apart. That is the kind of net that the ECO
+stage's electrical repair on the extracted wires takes up, so run N went on
+to detailed routing from this database.
+
 What is open
 ------------
 
