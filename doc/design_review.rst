@@ -188,6 +188,23 @@ test or run.
        of the channel's inverse. With the old sign in the RTL and the model
        the run fails with 28 errors (error power rises on every pair)
 
+   * - C3
+     - medium
+     - Final revision only, from its layout at global route: the estimate was
+       completed around the estimate register with a 20-bit carry chain on
+       each side, mapped as ripple adders. With the canceller channels fuller
+       than in the base, both sides missed setup (runs L and M of
+       runs/closure_final.rst: -0.743 ns from ``acc_carry`` to ``est_hold``
+       and -0.854 ns from ``est_hold`` to ``estimate_q``).
+     - The final revision splits the sum at bit 14: the lower 14 bits are
+       added before the register, the upper 13 bits of both carry-save rows
+       and the carry after it, then saturated (the plan, the canceller's
+       schedule). The value is the same; the base is unchanged.
+     - every bench run (decisions bit for bit against the model, whose
+       estimate is sat14(acc >>> 7)), coverage and mutants of the final
+       revision; run N of runs/closure_final.rst (after the tree +0.002 ns,
+       run L -0.297 ns)
+
 Changes after review
 --------------------
 

@@ -312,12 +312,79 @@ between cells about 200 um apart. That is the kind of net that the ECO
 stage's electrical repair on the extracted wires takes up, so run N went on
 to detailed routing from this database.
 
+Run N's detailed routing (fourteen threads, started at 04:12 from the
+global-route database) has not finished at the time of this record. Its
+first iteration took 16 minutes and left 44,293 violations, and the count
+went 22,807, 22,531, 3,327, 1,130, 725, 585, 491, 443, 280, 192, 115 and
+110 over the next twelve iterations, at 6 to 14 minutes each, with 4.95 m
+of wire. The violations of the fifth iteration (725) were Metal2 shorts
+(398) and spacing (185), then Metal3 to Metal5 shorts, in clusters at the
+spine's edges next to the left column (x 700 to 900 um, y 300 and 1000 um):
+pin access in the densest rows, 0.80 in the spine and 0.78 in the canceller
+channels after detailed placement. Run K's routing went the same way (113
+after eight iterations).
+
+By the plan's formula run N stands at 0.605 after global placement (the
+base 0.534, the plan's expectation for the final revision near 0.56) and
+0.707 after detailed placement with the repairs, and at 0.777 and 0.835 with
+the SRAMs counted. Standard-cell area grew from 895,444 um2 at synthesis to
+1,055,090 um2 after detailed placement (18%).
+
+Run N2: the split sum with the estimate registers at the mouth
+--------------------------------------------------------------
+
+Run N2 repeats run N with ``ESTIMATE_PLACE`` = mouth (commit 3a4d089, whose
+only other change is the hold mending's, below; four threads, eight at
+global route, in ``build/urx_final_n2``). The canceller channels held 82,434
+to 82,838 um2 after global placement and the spine 529,248 (run N: 86,175 to
+86,561 and 514,303). Placement read +0.159 ns with ideal clocks, but the
+tree -0.511 ns (total -6.71 ns, hold +0.034 ns), worst from
+``u_receive0.estimate_q`` to ``operand_b`` and from
+``u_cancel0.est_upper_carry`` to ``u_receive0.estimate_q``: with the
+registers at the mouth, the estimate's second half and the receive unit's
+residual stage stand apart in the spine. Global route::
+
+   global route: 4 GCells over capacity
+   routed: worst slack -5.963 ns, total -526.07 ns, hold -0.515 ns
+   round 1: hold cells where repair_timing left endpoints: 4
+   global route 1: 94 GCells over capacity
+   round 1: worst slack -1.829 ns, total -234.52 ns, hold -0.454 ns, slew violations 240, capacitance violations 8
+
+With the sum split, the mouth setting is the worse of the two by 0.5 ns
+after the tree, and at global route in overflow (94 GCells against none),
+total slack (-234.52 against -63.16 ns) and slew violations (240 against
+64); only its worst slack after the reroute is less bad (-1.829 against
+-2.737 ns). The final revision keeps the channel setting. The hold mending now reads every endpoint by name before
+it inserts a cell (``HOLD_MEND`` = names, commit 6b5b8b2, the final
+revision's default; the base keeps its order, with which it was signed
+off). Run M stopped with an OpenSTA assertion in the graph's edge table
+right after its first insertion, where the loop went on reading path ends
+that the insertion had changed; that this was the cause is inferred, not
+shown. With the change, run N2's mending inserted four cells over three
+rounds and the stage ran to its end.
+
 What is open
 ------------
 
 The final revision has not been routed to the end, nor judged by sign-off.
-The next steps follow from the groups above and run M: the path from the
-canceller's accumulator to its estimate register (``est_hold``), worst in
-runs L and M wherever the register stands, the coefficient updates in the
-canceller channels, the assertion in the hold mending of run M, and
-detailed routing only once global route reads within about 0.3 ns.
+What the runs above leave:
+
+- Detailed routing of the final revision does not converge within the
+  session's time: runs K and N each spent over an hour in it, with 100 or
+  so violations left at pin access in the densest rows. The spine (0.80)
+  and the canceller channels (0.78) after detailed placement are beyond
+  what this router clears quickly; the base's stood at 0.77 and 0.58 (run
+  J's table above).
+- Global route's reroute after its repairs gives some nets long detours
+  (run N: -0.664 ns after the repairs, -2.737 ns after the reroute), which
+  only the ECO stage's repair on the extracted wires takes up.
+- The receive units' paths are among the worst once the estimate is split: the
+  slicer (``y_wide`` to the error register), the FFE tap update
+  (``tap_base`` to ``tap``, 102 endpoints in one fresh global route of run
+  N) and the residual (``sample_q`` to ``operand_b``). Their RTL is the
+  base's, which meets timing there; the final revision places them in a
+  spine that the DFEs have filled.
+- The clock tree's register arrivals spread by 0.28 ns at the slow corner
+  on placement parasitics (run N), and by about 0.45 ns on run L's global
+  routes between the worst paths' ends (launch registers behind the
+  cancellers' gated clocks at 2.7 ns, capture registers at 2.3 ns).

@@ -490,3 +490,43 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - channels 0.65, spine 0.69 after global placement
      - closure_final
+   * - run L, detailed routing (stopped in its second iteration for run N)
+     - 42,396 cells
+     - detailed route, not finished
+     - as at global route
+     - 
+     - 
+     - 0
+     - router: 43,297 after the first pass
+     - 4.90 m of wire
+     - closure_final
+   * - run N: estimate sum split at bit 14 (commit 5749ca6)
+     - 42,401 cells
+     - global route, one round
+     - -2.737 (global route after its reroute; -0.664 after its repairs; +0.002 after the tree)
+     - -63.16
+     - -0.186 (after the tree +0.042)
+     - 0
+     - not routed
+     - 0.605 after global placement, 0.707 after detailed placement
+     - closure_final
+   * - run N, detailed routing (14 threads; not finished at the time of record)
+     - 42,401 cells
+     - detailed route, thirteenth iteration
+     - as at global route
+     - 
+     - 
+     - 0
+     - router: 44,293 after the first pass, 110 after the thirteenth
+     - 4.95 m of wire
+     - closure_final
+   * - run N2: as run N with ``ESTIMATE_PLACE`` = mouth (commit 3a4d089)
+     - 42,401 cells
+     - global route, one round
+     - -1.829 (global route after its reroute; -0.511 after the tree)
+     - -234.52
+     - -0.454
+     - 94 GCells
+     - not routed
+     - channels 0.65, spine 0.70 after global placement
+     - closure_final

@@ -49,11 +49,16 @@ The final revision is not signed off, and release 1.0 has not been
 declared. Its DFE is specified, reviewed, implemented and passes its bench.
 The DFE was rebuilt at the same arithmetic with fewer registers (commits
 793d99c and bb820b5: 200 flip-flops and 24,700 um2 a unit in its own
-synthesis, against 272 and 31,200), and the final revision keeps the
-cancellers' estimate datapath in their channels, so that it places in the
-base outline: after the tree -0.297 ns, and global route with no GCell over
-capacity at -0.873 ns after its repairs (run L of runs/closure_final.rst).
-It has not been routed to the end nor judged by sign-off.
+synthesis, against 272 and 31,200), the final revision keeps the
+cancellers' estimate datapath in their channels, and its estimate sum is
+split at bit 14 around the estimate register (commit 5749ca6, review case
+C3), so that it places in the base outline and meets timing after the
+clock tree (+0.002 ns, run N of runs/closure_final.rst). Its global route
+leaves no GCell over capacity but reads -2.737 ns after the reroute that
+follows its repairs, and its detailed routing did not converge within the
+session (110 violations after thirteen iterations, over two and a half
+hours). It has not been routed to the end nor judged by sign-off, and its
+hand-off views are not built.
 
 ## Targets and results
 
@@ -64,30 +69,48 @@ whole sign-off runs with `--record`. runs/signoff.csv and the worst path of
 each mode and corner with the IR drop (runs/signoff_timing_base.rst) are
 run I's.
 
-| target | specification | run G (after its ECO) | run I (clean rebuild, after its ECO, recorded) |
+| target | specification | base: run I (clean rebuild, after its ECO, sign-off, recorded) | final: run N (the flow's own figures; not routed to the end, no sign-off) |
 |---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | setup -1.669 ns, 39 endpoints (-26.27 ns in all) | setup +0.101 ns at the slow corner, passes at every corner |
-| ring clock and scan shift | 25 MHz (40 ns) | passes | passes (shift setup +24.80 ns at slow) |
-| hold | every corner, both modes | +0.036 ns | +0.030 ns (fast corner), passes at every corner |
-| electrical | Liberty's and the SDC's limits | 6 slew pins (worst 1.043 ns) | passes |
-| clock tree | clock slew 150 ps at typ | passes | passes |
-| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles |
-| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles |
-| size | about 31,000 cells (estimate) | 36,533 synthesized, 1,034,700 um2 of cells | 36,533 synthesized, 1,037,900 um2 of cells |
-| utilization | 52% at RTL freeze, near 56% for the final | 68.9% after the tree | 0.534 after global placement (runs/closure_base.rst, run H) |
-| routing, DRC, LVS | no violation, no waiver | DRC, LVS clean; 1 antenna net | DRC, LVS, routing and antenna clean; 4.04 m of wire |
-| power, IR drop | 3% per rail | 143 mW, 0.15% | 143.4 mW; IR drop in runs/signoff_timing_base.rst |
-| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass | all pass (mutants with five survivors, listed under Open) |
-| verdict | SIGNOFF PASS in both revisions | SIGNOFF FAIL | base: SIGNOFF PASS; final: not run |
+| core clock | 140 MHz (7.142 ns) | setup +0.101 ns at the slow corner, passes at every corner | +0.002 ns after the tree (placement parasitics); -0.664 ns after the repairs at global route, -2.737 ns after its reroute |
+| ring clock and scan shift | 25 MHz (40 ns) | passes (shift setup +24.80 ns at slow) | not judged |
+| hold | every corner, both modes | +0.030 ns (fast corner), passes at every corner | +0.042 ns after the tree, -0.186 ns after the global route's reroute |
+| electrical | Liberty's and the SDC's limits | passes | 64 slew violations after the global route's reroute |
+| clock tree | clock slew 150 ps at typ | passes | register spread 0.282 ns at slow (placement parasitics) |
+| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles (bench) |
+| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (bench) |
+| size | about 31,000 cells (estimate) | 36,533 synthesized, 1,037,900 um2 of cells | 42,401 synthesized, 895,444 um2 of cells at synthesis (base 790,413), 1,055,090 after detailed placement |
+| utilization | 52% at RTL freeze, near 56% for the final | 0.534 after global placement (runs/closure_base.rst, run H) | 0.605 after global placement, 0.707 after detailed placement |
+| routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | global route without overflow; detailed route at 110 violations after thirteen iterations, 4.95 m of wire |
+| power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | not judged |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, coverage and mutants pass on the RTL; netlists not judged |
+| verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | not run |
 
-Run G: RTL of commit 9b6bcac, flow of commit 4ad3d9c. Run I: RTL of commit
-9b6bcac, flow of commit f89d9a0, from an empty build folder. Runs B to F
-are in runs/runs.rst and runs/closure_base.rst.
+Run I: RTL of commit 9b6bcac, flow of commit f89d9a0, from an empty build
+folder. Run N: commit 5749ca6, from an empty build folder, records in
+runs/closure_final.rst. Runs B to H and J to N2 are in runs/runs.rst,
+runs/closure_base.rst and runs/closure_final.rst.
 
 The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 `die_area_um2` (at most 2,699,330 um2) in both revisions.
 
 ## What was done in this pass
+
+- The final revision's estimate is completed around its register in two
+  halves of 14 and 13 bits (review case C3), where 20-bit carry chains on
+  both sides had been the worst paths: after the tree the final revision
+  went from -0.297 ns (run L) to +0.002 ns (run N), with the bench,
+  coverage and mutants unchanged and the base's netlist byte for byte the
+  same.
+- Hold mending reads every endpoint before it inserts a cell, in the final
+  revision, where run M had stopped on an OpenSTA assertion; run N2 ran
+  through it.
+- Runs N and N2 compare the channel and mouth placements of the estimate
+  registers with the split sum: the channel is the better by 0.5 ns after
+  the tree, and at global route in overflow (none against 94 GCells),
+  total slack and slew, though the mouth's worst slack after the reroute
+  is less bad (-1.829 against -2.737 ns; runs/closure_final.rst).
+
+Before this pass:
 
 - The bench catches four of run I's five surviving mutants in both
   revisions and two that the final revision's draw added, and CI runs
@@ -151,10 +174,14 @@ Earlier:
   read-back's own timing of the Liberty and SPEF views. Not yet done for
   the final revision.
 - The final revision: placed, with its tree and global route, but not
-  routed to the end and not signed off (runs/closure_final.rst). Its
-  worst paths at global route are the cancellers' estimate and
-  coefficient updates in the fuller canceller channels. Its cells take
-  13% more area than the base's by synthesis (42,396 cells, 892,700 um2)
+  routed to the end and not signed off (runs/closure_final.rst, what is
+  open there). Its detailed routing does not converge in the time of a
+  session at 0.80 density in the spine and 0.78 in the canceller channels
+  after detailed placement; global route's reroute after its repairs
+  leaves detoured nets (-2.737 ns); the receive units' slicer, FFE tap
+  update and residual paths are among the worst in the DFE-filled spine;
+  and register arrivals spread by about 0.3 to 0.45 ns. Its cells take
+  13% more area than the base's by synthesis (42,401 cells, 895,400 um2)
   where the plan allows about 8%. The hand-off views, timing and IR
   reports of the final revision are not built.
 - A ring reset can copy the reset configuration into the core at its
