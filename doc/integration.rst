@@ -9,6 +9,13 @@ chip. The die is 2,005.92 by 1,345.68 um with a core of 1,990.56 by
 1,330.56 um, and both revisions keep exactly this outline. What each port
 means is given in the interface document.
 
+The base revision is signed off by run I (a clean rebuild at commit
+f89d9a0, SIGNOFF PASS in sign-off 1.6d; the run record "Closure of the base
+revision"): 143.4 mW at the workload, a static drop of 0.14% on VDD
+(1.72 mV) and 0.16% on VSS (1.91 mV), setup +0.101 ns at the slow corner and
+hold +0.030 ns at the fast one (runs/signoff_timing_base.rst). Where a
+figure below names an earlier run, it has not been taken again from run I.
+
 Figures below come from run B of the base revision (RTL of commit 95c49b6,
 flow of commit 251aefb) and from the whole sign-off run on its routed
 database before the ECO stage (sign-off 1.6d), as recorded in the run record
@@ -408,22 +415,24 @@ has the same limits apart from the cell ceiling.
      - ``dfe_adapt`` and taps b1 to b4
    * - ADC sample to decision
      - 8 cycles (measured in sign-off's workload run)
-     - 8 cycles by the plan
+     - 8 cycles (measured in sign-off's bench run of the final revision)
    * - outline, pins, SRAMs, register map
      - as in this note
      - the same
    * - cells
      - 36,514 after synthesis, 48,303 placed (run B)
-     - 41,817 after synthesis
+     - 42,401 after synthesis (run N)
    * - utilization by the plan's formula
      - 52.0% at the floorplan (run B), 62.3% after placement repair (run D)
-     - 70.2% after placement repair, against near 56% planned
+     - 60.5% after global placement, 70.7% after placement repair (run N),
+       against near 56% planned
 
 The comparison of the two placed revisions (``make check-compare
 REVISION=final``) passed on the final revision's first placement against run
 D's: the same die, core, 12 SRAMs in the same places and orientations, and
-133 pins. The final revision's DFE misses setup by about 4 ns after the clock
-tree, so its figures will change.
+133 pins. The final revision meets setup after the clock tree (run N,
++0.002 ns on placement parasitics) but has not been routed to the end, so its
+figures will change.
 
 Hand-off views
 --------------
@@ -517,38 +526,17 @@ edge at y 705.60 um.
 What is not signed off
 ----------------------
 
-Neither revision has reached SIGNOFF PASS. Sign-off's run on run B's routed
-database ended SIGNOFF OPEN with these misses, each of which stands on the
-pending list:
+The base revision is signed off (run I, SIGNOFF PASS; the pending list
+holds no row of it). Its clock aim of under 2 ns of insertion and under
+0.2 ns of register spread at the slow corner is not met (2.21 to 2.60 ns
+on run I), which costs setup margin but no sign-off check. Sign-off's DRC
+does not check density, and its LVS takes the SRAMs as black boxes. The IR
+figures assume ideal TopMetal1 feeds, as above.
 
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - miss (run B, sign-off)
-   * - setup, functional, slow corner
-     - -1.672 ns on 309 of 15,702 endpoints (TNS -76.95 ns), broadcasts from
-       the spine into the canceller channels
-   * - hold, fast corner
-     - -0.047 ns on 3 scan inputs, in both modes (-0.023 ns at typical and
-       -0.010 ns at slow on one each)
-   * - slew
-     - 279 pins over 1.0 ns at the slow corner (worst 1.773 ns)
-   * - capacitance
-     - 4 history SRAM outputs over their 64 fF limit (worst 77.67 fF)
-   * - fanout
-     - 4 clock buffers in the receive units' gated trees drive 16 against 8
-   * - clock slew
-     - 2 register clock pins at 167.75 ps at typical against 150 ps
-   * - antenna
-     - 1 net at a ratio of 221.5 against 200 on Metal4
-
-DRC and LVS were clean on that database. Sign-off's DRC does not check
-density, and its LVS takes the SRAMs as black boxes. Run D, with the fixes of
-the run record "Closure of the base revision", has fewer misses in sign-off's
-timing (setup -0.966 ns, capacitance and fanout pass) but clock slew misses
-at typical on 958 pins, and the ECO stage that should clear the rest still
-leaves Metal2 shorts in its routing. The IR figures assume ideal TopMetal1
-feeds, as above. The final revision has its RTL and testbench runs but has
-not been taken through layout in a recorded run, so it has no timing, area,
-IR or sign-off figure yet.
+The final revision is not signed off. Its RTL, bench, coverage and mutants
+pass, and its layout has been taken through placement, the clock tree and
+global route (run N: +0.002 ns after the tree, -2.737 ns after global
+route's reroute), but its detailed routing did not converge in the time
+given to it, so it has no routed database, no sign-off run and no hand-off
+views. The run record "Closure of the final revision" lists what stands in
+the way.
