@@ -315,13 +315,15 @@ to detailed routing from this database.
 Run N's detailed routing (fourteen threads, started at 04:12 from the
 global-route database) has not finished at the time of this record. Its
 first iteration took 16 minutes and left 44,293 violations, and the count
-went 22,807, 22,531, 3,327, 1,130, 725, 585, 491, 443, 280, 192, 115 and
-110 over the next twelve iterations, at 6 to 14 minutes each, with 4.95 m
-of wire. The violations of the fifth iteration (725) were Metal2 shorts
-(398) and spacing (185), then Metal3 to Metal5 shorts, in clusters at the
-spine's edges next to the left column (x 700 to 900 um, y 300 and 1000 um):
-pin access in the densest rows, 0.80 in the spine and 0.78 in the canceller
-channels after detailed placement. Run K's routing went the same way (113
+went 22,807, 22,531, 3,327, 1,130, 725, 585, 491, 443, 280, 192, 115,
+110, 110, 79, 68, 61 and 262 over the next seventeen iterations, at 6 to 14
+minutes each, with 4.95 m of wire. The violations of the fifth iteration (725) were Metal2 shorts
+(398) and spacing (185), then Metal3 to Metal5 shorts, most of them in
+clusters where the channels of cancellers 1 and 0 open into the spine beside
+the pin edges of their coefficient SRAMs (x 700 to 900 um, y 300 and
+1000 um; the left column ends at x 710.5 um): pin access in the densest
+rows, 0.80 in the spine and 0.78 in the canceller channels after detailed
+placement. Run K's routing went the same way (113
 after eight iterations).
 
 By the plan's formula run N stands at 0.605 after global placement (the
@@ -329,6 +331,58 @@ base 0.534, the plan's expectation for the final revision near 0.56) and
 0.707 after detailed placement with the repairs, and at 0.777 and 0.835 with
 the SRAMs counted. Standard-cell area grew from 895,444 um2 at synthesis to
 1,055,090 um2 after detailed placement (18%).
+
+Run N's cells by kind (``scripts/cell_kinds.tcl`` on the stage databases;
+area in um2, SRAMs left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - global placement
+     - detailed placement
+     - clock tree
+   * - registers
+     - 8,599 / 546,071
+     - 8,599 / 555,702
+     - 8,599 / 555,702
+   * - logic
+     - 33,626 / 344,473
+     - 33,618 / 357,428
+     - 33,618 / 357,489
+   * - buffers of repair_design (gain, wire, fanout)
+     - 0
+     - 7,732 / 122,461
+     - 8,397 / 127,523
+   * - clock gates
+     - 162 / 4,997
+     - 162 / 4,997
+     - 2,139 / 65,977
+   * - clock-tree buffers
+     - 0
+     - 0
+     - 2,782 / 38,449
+   * - channel-mouth and zone buffers
+     - 242 / 2,195
+     - 335 / 7,557
+     - 335 / 7,557
+   * - hold cells
+     - 0
+     - 0
+     - 382 / 6,238
+   * - ties, ports, setup repair
+     - 755 / 5,479
+     - 882 / 6,945
+     - 889 / 6,998
+   * - all
+     - 43,384 / 903,216
+     - 51,328 / 1,055,090
+     - 57,141 / 1,165,933
+
+The registers are 48% of the area after the tree, and the clock gates,
+cloned so that each drives at most four registers (the kit's one gate with
+a test enable broke the clock slew limit at eight, run D), 5.7%. After the
+tree the cells stand at 1,165,933 um2, 0.78 by the plan's formula.
 
 Run N2: the split sum with the estimate registers at the mouth
 --------------------------------------------------------------
@@ -362,6 +416,27 @@ right after its first insertion, where the loop went on reading path ends
 that the insertion had changed; that this was the cause is inferred, not
 shown. With the change, run N2's mending inserted four cells over three
 rounds and the stage ran to its end.
+
+Run N3: more of Metal2 and Metal3 kept for pin access
+-----------------------------------------------------
+
+Since Metal2 shorts and spacing faults held run N's detailed routing, run N3
+repeats run N's global-route stage on its clock-tree database with layer
+adjustments of 0.65 on Metal2 and 0.5 on Metal3 (0.3 and 0.3 before; Metal4
+and Metal5 at 0.1 as before), through a trial setting of the route-layer
+procedure that was not kept. The global router then left 1,302 GCells over
+capacity, 973 of them on Metal4 and 345 on Metal5, where the traffic moved
+up meets the channels' mouths, and the stage stopped on its bound of 100::
+
+   Metal2   135740  93781  69.09%   0 /  2 /   53
+   Metal3   237322 185445  78.14%   4 /  0 /  155
+   Metal4   351295 182354  51.91%   0 /  7 /  973
+   Metal5   570472 250681  43.94%   4 /  1 /  345
+   Error: global_route.tcl, 42 global route left 1302 GCells over capacity, more than 100
+
+So the final revision's routing has no slack of layers to trade at this
+density: what eases its detailed routing is less cell area in the spine and
+the canceller channels, not other layer figures.
 
 What is open
 ------------

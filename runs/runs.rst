@@ -512,12 +512,12 @@ Area is the standard-cell area over the core less the SRAMs.
      - closure_final
    * - run N, detailed routing (14 threads; not finished at the time of record)
      - 42,401 cells
-     - detailed route, thirteenth iteration
+     - detailed route, eighteenth iteration
      - as at global route
      - 
      - 
      - 0
-     - router: 44,293 after the first pass, 110 after the thirteenth
+     - router: 44,293 after the first pass, 61 after the seventeenth, 262 after the eighteenth
      - 4.95 m of wire
      - closure_final
    * - run N2: as run N with ``ESTIMATE_PLACE`` = mouth (commit 3a4d089)
@@ -529,4 +529,14 @@ Area is the standard-cell area over the core less the SRAMs.
      - 94 GCells
      - not routed
      - channels 0.65, spine 0.70 after global placement
+     - closure_final
+   * - run N3: run N's clock-tree database, global route with 0.65 and 0.5 kept on Metal2 and Metal3
+     - 42,401 cells
+     - global route, stopped on its overflow bound
+     - not timed
+     - 
+     - 
+     - 1,302 GCells (973 on Metal4, 345 on Metal5)
+     - not routed
+     - as run N
      - closure_final
