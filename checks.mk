@@ -3,10 +3,10 @@ CHECKS ?= build/checks/$(notdir $(BUILD))
 CI_OUT ?= build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-function-final ci-early check-xprop check-xprop-netlist check-scan test-xprop-check test-xprop-check-final test-scan-check
+.PHONY: ci ci-function ci-function-final ci-early check-xprop check-xprop-rtl-final check-xprop-netlist check-scan test-xprop-check test-xprop-check-final test-scan-check
 
 check-xprop: $(BUILD)/synth.v
-	tests/xprop/run.sh rtl $(CHECKS)/xprop_rtl
+	DESIGN_FILE=designs/urx_$(REVISION).json tests/xprop/run.sh rtl $(CHECKS)/xprop_rtl
 	tests/xprop/run.sh $(BUILD)/synth.v $(CHECKS)/xprop_synth
 
 # The stitched netlist of the scan stage, and the final netlist after routing and the ECO
@@ -17,6 +17,10 @@ check-xprop-netlist: $(BUILD)/scan.v $(BUILD)/final.v
 check-scan: $(BUILD)/scan.v $(BUILD)/scan.odb $(BUILD)/final.v
 	tests/scan/run.sh $(BUILD)/scan.v $(CHECKS)/scan $(BUILD)/scan.rpt
 	tests/scan/run.sh $(BUILD)/final.v $(CHECKS)/scan_final $(BUILD)/scan.rpt
+
+# The final revision's RTL, with its defines, in CI without its synthesis
+check-xprop-rtl-final:
+	DESIGN_FILE=designs/urx_final.json tests/xprop/run.sh rtl $(CHECKS)/xprop_rtl_final
 
 test-xprop-check: $(BUILD)/synth.v
 	tests/cases/xprop_bad.sh $(BUILD)/synth.v $(CHECKS)/xprop_bad
@@ -34,7 +38,7 @@ $(BUILD)/scan.v: $(BUILD)/scan.odb ;
 # CI: sign-off's function checks on the RTL, the flow through global placement with
 # the floorplan check, the early constraint check on the placed database, and the
 # four-state run with its bad case
-ci: ci-function ci-function-final flow-ci ci-early check-xprop test-xprop-check
+ci: ci-function ci-function-final flow-ci ci-early check-xprop test-xprop-check check-xprop-rtl-final
 
 ci-function:
 	signoff run signoff/urx_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function

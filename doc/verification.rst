@@ -532,10 +532,20 @@ where the macro could write, so only this check sees it. The run must also
 give at least 50 decisions and 8 responses and forward one frame, so that a
 design that stalls cannot pass.
 
+The RTL is read with the defines of the revision's design file, so the final
+revision's run (``make check-xprop-rtl-final``, in CI, and ``make check-xprop
+REVISION=final``) includes the DFEs. This pass ran it on the final
+revision's RTL and on run N's synthesized netlist (58 decisions, no unknown
+output, no unknown SRAM control in either); the final revision's scan and
+routed netlists have not been run, since it has no routed database.
+
 The bad cases remove the reset value of ``dec_symbol`` from the RTL and from
-the netlist flip-flop that drives ``dec_symbol[0]``, and remove the
-coefficient clear after a core reset from the RTL (review case R7). Each must
-give an unknown ``dec_symbol``.
+the netlist flip-flop that drives ``dec_symbol[0]``, remove the
+coefficient clear after a core reset from the RTL (review case R7), and
+remove the reset value of the DFE taps from the final revision's RTL. Each
+must give an unknown ``dec_symbol``. The last passes the check when the
+design file's defines are dropped, since the DFEs are then not built, so it
+also shows that the defines are read.
 
 The run does not check values, which is the testbench's job, and it covers
 one power-up with both resets, not a reset of one domain in mid-traffic. RTL

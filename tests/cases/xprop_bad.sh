@@ -1,6 +1,7 @@
 #!/bin/bash
 # The four-state check must reject urx with the reset taken off the dec_symbol register, in the
-# RTL and in the gate netlist given as argument, and the RTL without the coefficient clear.
+# RTL and in the gate netlist given as argument, the RTL without the coefficient clear, and the final
+# revision's RTL (read with its defines) with the reset taken off the DFE taps.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -8,7 +9,7 @@ netlist=${1:?usage: tests/cases/xprop_bad.sh NETLIST [OUTPUT_DIR]}
 out=${2:-build/checks/xprop_bad}
 rtl_root=${RTL_ROOT:-.}
 rm -rf "$out"
-mkdir -p "$out/no_reset/rtl" "$out/no_clear/rtl"
+mkdir -p "$out/no_reset/rtl" "$out/no_clear/rtl" "$out/no_tap_reset/rtl"
 
 # RTL copy without the reset value of dec_symbol
 cp "$rtl_root"/rtl/*.sv "$out/no_reset/rtl/"
@@ -23,6 +24,15 @@ cp "$rtl_root"/rtl/*.sv "$out/no_clear/rtl/"
 sed -i "s/^\( *\)clear_busy <= 1'b1;$/\1clear_busy <= 1'b0;/" "$out/no_clear/rtl/urx_canceller.sv"
 if [ "$(diff "$rtl_root/rtl/urx_canceller.sv" "$out/no_clear/rtl/urx_canceller.sv" | grep -c '^<')" != 1 ]; then
   echo "could not remove the coefficient clear from urx_canceller.sv"
+  exit 1
+fi
+
+# Final revision's RTL copy in which the DFE taps have no reset value. Only the final revision's
+# define builds the DFE, so this case passes if the check drops the design file's defines.
+cp "$rtl_root"/rtl/*.sv "$out/no_tap_reset/rtl/"
+sed -i "/^ *value <= '0;$/d" "$out/no_tap_reset/rtl/urx_dfe.sv"
+if [ "$(diff "$rtl_root/rtl/urx_dfe.sv" "$out/no_tap_reset/rtl/urx_dfe.sv" | grep -c '^<')" != 1 ]; then
+  echo "could not remove the tap reset from urx_dfe.sv"
   exit 1
 fi
 
@@ -46,10 +56,12 @@ awk '
 RTL_ROOT=$out/no_reset tests/xprop/run.sh rtl "$out/no_reset/check_rtl" > "$out/no_reset_rtl.log" 2>&1
 tests/xprop/run.sh "$out/no_reset/netlist.v" "$out/no_reset/check_netlist" > "$out/no_reset_netlist.log" 2>&1
 RTL_ROOT=$out/no_clear tests/xprop/run.sh rtl "$out/no_clear/check_rtl" > "$out/no_clear_rtl.log" 2>&1
+RTL_ROOT=$out/no_tap_reset DESIGN_FILE=designs/urx_final.json tests/xprop/run.sh rtl "$out/no_tap_reset/check_rtl" \
+  > "$out/no_tap_reset_final_rtl.log" 2>&1
 
 # Each must fail on an unknown dec_symbol
 result=0
-for case in no_reset_rtl no_reset_netlist no_clear_rtl; do
+for case in no_reset_rtl no_reset_netlist no_clear_rtl no_tap_reset_final_rtl; do
   if grep -q "^XPROP PASS" "$out/$case.log" || ! grep -q "ERROR.*dec_symbol is" "$out/$case.log"; then
     echo "four-state check did not reject $case"
     result=1

@@ -21,7 +21,8 @@ if [ "$input" = rtl ]; then
   files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_file") \
     || fail "cannot read $design_file"
   sources=$(for f in $files; do echo "$rtl_root/$f"; done)
-  defines=""
+  defines=$(python3 -c 'import json, sys; print(" ".join("-D" + d for d in json.load(open(sys.argv[1])).get("defines", [])))' "$design_file") \
+    || fail "cannot read the defines of $design_file"
 else
   sources=$input
   defines="-DNETLIST"

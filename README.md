@@ -187,18 +187,20 @@ Earlier:
 - A ring reset can copy the reset configuration into the core at its
   assertion, depending on the update flag (review case D14); the interface
   now says so.
-- The four-state check runs on the base's RTL and netlists only.
+- The four-state check runs on the final revision's RTL in CI and passed
+  on its synthesized netlist (run N); its scan and routed netlists have not
+  been run.
 - IR drop is judged with every TopMetal1 pin shape as an ideal supply.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI run: sign-off's lock, design, bench, coverage and mutants checks of both revisions, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the CI run: sign-off's lock, design, bench, coverage and mutants checks of both revisions, the flow through global placement with the floorplan check, `signoff run --early` on the placed database, and the four-state run on the base's RTL and synthesized netlist and on the final revision's RTL |
 | `make place`, `make cts`, `make route`, `make gds` | the flow by stages into `build/urx_base/`, up to the ECO stage and the GDS of the final database |
 | `make ... REVISION=final` | the same for the final revision into `build/urx_final/` |
 | `make signoff` | every stage of both revisions to GDS, base first, then `signoff run signoff/urx_REVISION.toml` and the project's own checks on each final netlist, and the placement comparison for the final revision (hours, outside CI) |
-| `make check-xprop`, `make check-scan` | the four-state run and the scan shift simulation |
+| `make check-xprop`, `make check-scan` | the four-state run and the scan shift simulation (`REVISION=final` for the final revision; `make check-xprop-rtl-final` runs its RTL alone) |
 | `make check-compare REVISION=final`, `make test-compare-check` | the final revision's SRAMs, outline and pins against the base's placement, and the check's bad cases |
 | `make pin-order` | doc/pin_order.rst from the base's placed database |
 | `make handoff`, `make check-handoff`, `make test-handoff-check` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist and SDC of each mode into `$(BUILD)/handoff/`, their read-back, and its bad cases |
