@@ -579,6 +579,12 @@ the scan enable of one flip-flop low, which only the simulation can find. On
 the synthesized netlist, before stitching, the trace fails on all eight
 chains.
 
+On the final revision's stitched netlist of run N (``make check-scan
+REVISION=final`` needs the routed netlist too, so the script ran on the scan
+netlist alone) all eight chains traced complete, 1,172 and six times 1,173
+flip-flops on ``clk`` and 389 on ``ring_clk`` (8,599), and shifted without a
+mismatch; both bad cases were rejected there too.
+
 The check covers the shift only. Capture with ``scan_en`` low, the reset
 bypass in capture, fault coverage, the SRAMs (their BIST ports are tied off)
 and the timing of the shift paths are not covered here.

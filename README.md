@@ -82,7 +82,7 @@ run I's.
 | utilization | 52% at RTL freeze, near 56% for the final | 0.534 after global placement (runs/closure_base.rst, run H) | 0.605 after global placement, 0.707 after detailed placement |
 | routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | global route without overflow; detailed route not converged (61 violations after seventeen iterations, 262 after the eighteenth), 4.95 m of wire |
 | power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | not judged |
-| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, coverage and mutants pass on the RTL; netlists not judged |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, coverage and mutants pass on the RTL; four-state run on the RTL and synthesized netlist and scan shift through all eight chains (8,599 flip-flops) on the stitched netlist pass; routed netlist not judged |
 | verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | not run |
 
 Run I: RTL of commit 9b6bcac, flow of commit f89d9a0, from an empty build
