@@ -326,6 +326,12 @@ rows, 0.80 in the spine and 0.78 in the canceller channels after detailed
 placement. Run K's routing went the same way (113
 after eight iterations).
 
+The comparison of run N's placed database with the base's (the project's
+script, as ``make check-compare`` runs it) passes: same die and core, 12
+SRAMs in their places, 133 pins. Sign-off's early run on its global
+placement (``--early``) passes lock, exceptions, constrained and sdc (47,484
+timed endpoints, 16 exceptions over 812 endpoints).
+
 By the plan's formula run N stands at 0.605 after global placement (the
 base 0.534, the plan's expectation for the final revision near 0.56) and
 0.707 after detailed placement with the repairs, and at 0.777 and 0.835 with
