@@ -316,8 +316,9 @@ Run N's detailed routing (fourteen threads, started at 04:12 from the
 global-route database) has not finished at the time of this record. Its
 first iteration took 16 minutes and left 44,293 violations, and the count
 went 22,807, 22,531, 3,327, 1,130, 725, 585, 491, 443, 280, 192, 115,
-110, 110, 79, 68, 61 and 262 over the next seventeen iterations, at 6 to 14
-minutes each, with 4.95 m of wire. The violations of the fifth iteration (725) were Metal2 shorts
+110, 110, 79, 68, 61, 262, 57, 45, 42 and 42 over the next twenty-one
+iterations, at 6 to 14 minutes each, with 4.95 m of wire (at 08:04, nearly
+four hours in). The violations of the fifth iteration (725) were Metal2 shorts
 (398) and spacing (185), then Metal3 to Metal5 shorts, most of them in
 clusters where the channels of cancellers 1 and 0 open into the spine beside
 the pin edges of their coefficient SRAMs (x 700 to 900 um, y 300 and

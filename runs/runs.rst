@@ -512,12 +512,12 @@ Area is the standard-cell area over the core less the SRAMs.
      - closure_final
    * - run N, detailed routing (14 threads; not finished at the time of record)
      - 42,401 cells
-     - detailed route, eighteenth iteration
+     - detailed route, twenty-second iteration
      - as at global route
      - 
      - 
      - 0
-     - router: 44,293 after the first pass, 61 after the seventeenth, 262 after the eighteenth
+     - router: 44,293 after the first pass, 262 after the eighteenth, 42 after the twenty-second
      - 4.95 m of wire
      - closure_final
    * - run N2: as run N with ``ESTIMATE_PLACE`` = mouth (commit 3a4d089)

@@ -56,8 +56,7 @@ C3), so that it places in the base outline and meets timing after the
 clock tree (+0.002 ns, run N of runs/closure_final.rst). Its global route
 leaves no GCell over capacity but reads -2.737 ns after the reroute that
 follows its repairs, and its detailed routing did not converge within the
-session (61 violations after seventeen iterations, 262 after the
-eighteenth, over three hours). It has not been routed to the end nor judged by sign-off, and its
+session (42 violations after twenty-two iterations, nearly four hours). It has not been routed to the end nor judged by sign-off, and its
 hand-off views are not built.
 
 ## Targets and results
@@ -80,7 +79,7 @@ run I's.
 | ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (bench) |
 | size | about 31,000 cells (estimate) | 36,533 synthesized, 1,037,900 um2 of cells | 42,401 synthesized, 895,444 um2 of cells at synthesis (base 790,413), 1,055,090 after detailed placement |
 | utilization | 52% at RTL freeze, near 56% for the final | 0.534 after global placement (runs/closure_base.rst, run H) | 0.605 after global placement, 0.707 after detailed placement |
-| routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | global route without overflow; detailed route not converged (61 violations after seventeen iterations, 262 after the eighteenth), 4.95 m of wire |
+| routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | global route without overflow; detailed route not converged (42 violations after twenty-two iterations), 4.95 m of wire |
 | power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | not judged |
 | function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, coverage and mutants pass on the RTL; four-state run on the RTL and synthesized netlist and scan shift through all eight chains (8,599 flip-flops) on the stitched netlist pass; routed netlist not judged |
 | verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | not run |
