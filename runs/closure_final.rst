@@ -316,9 +316,12 @@ Run N's detailed routing (fourteen threads, started at 04:12 from the
 global-route database) has not finished at the time of this record. Its
 first iteration took 16 minutes and left 44,293 violations, and the count
 went 22,807, 22,531, 3,327, 1,130, 725, 585, 491, 443, 280, 192, 115,
-110, 110, 79, 68, 61, 262, 57, 45, 42 and 42 over the next twenty-one
-iterations, at 6 to 14 minutes each, with 4.95 m of wire (at 08:04, nearly
-four hours in). The violations of the fifth iteration (725) were Metal2 shorts
+110, 110, 79, 68, 61, 262, 57, 45, 42, 42, 8, 8, 7, 7, 7, 3, 3 and 0 over
+the next twenty-nine iterations, at 6 to 14 minutes each for most of them,
+with 4.96 m of wire: clean after about four and a half hours. The router's
+antenna repair then found 145 violations and inserted 164 diodes, and the
+second detailed route of the stage, over those nets, started at 14,193 and
+3,582 violations (08:45). The violations of the fifth iteration (725) were Metal2 shorts
 (398) and spacing (185), then Metal3 to Metal5 shorts, most of them in
 clusters where the channels of cancellers 1 and 0 open into the spine beside
 the pin edges of their coefficient SRAMs (x 700 to 900 um, y 300 and
@@ -451,12 +454,12 @@ What is open
 The final revision has not been routed to the end, nor judged by sign-off.
 What the runs above leave:
 
-- Detailed routing of the final revision does not converge within the
-  session's time: runs K and N each spent over an hour in it, with 100 or
-  so violations left at pin access in the densest rows. The spine (0.80)
-  and the canceller channels (0.78) after detailed placement are beyond
-  what this router clears quickly; the base's stood at 0.77 and 0.58 (run
-  J's table above).
+- Detailed routing of the final revision is slow: run N's came clean only
+  after thirty iterations and about four and a half hours, most of it at
+  pin access in the densest rows, and the ECO stage routes every net
+  again. The spine (0.80) and the canceller channels (0.78) after detailed
+  placement are beyond what this router clears quickly; the base's stood
+  at 0.77 and 0.58 (run J's table above).
 - Global route's reroute after its repairs gives some nets long detours
   (run N: -0.664 ns after the repairs, -2.737 ns after the reroute), which
   only the ECO stage's repair on the extracted wires takes up.

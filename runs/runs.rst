@@ -512,13 +512,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - closure_final
    * - run N, detailed routing (14 threads; not finished at the time of record)
      - 42,401 cells
-     - detailed route, twenty-second iteration
+     - detailed route: clean after its thirtieth iteration, then the route after 164 antenna diodes
      - as at global route
      - 
      - 
      - 0
-     - router: 44,293 after the first pass, 262 after the eighteenth, 42 after the twenty-second
-     - 4.95 m of wire
+     - router: 44,293 after the first pass, 42 after the twenty-second, 0 after the thirtieth; 145 antenna violations
+     - 4.96 m of wire
      - closure_final
    * - run N2: as run N with ``ESTIMATE_PLACE`` = mouth (commit 3a4d089)
      - 42,401 cells
