@@ -313,15 +313,17 @@ stage's electrical repair on the extracted wires takes up, so run N went on
 to detailed routing from this database.
 
 Run N's detailed routing (fourteen threads, started at 04:12 from the
-global-route database) has not finished at the time of this record. Its
+global-route database) was stopped before its end, at the session's end. Its
 first iteration took 16 minutes and left 44,293 violations, and the count
 went 22,807, 22,531, 3,327, 1,130, 725, 585, 491, 443, 280, 192, 115,
 110, 110, 79, 68, 61, 262, 57, 45, 42, 42, 8, 8, 7, 7, 7, 3, 3 and 0 over
 the next twenty-nine iterations, at 6 to 14 minutes each for most of them,
 with 4.96 m of wire: clean after about four and a half hours. The router's
 antenna repair then found 145 violations and inserted 164 diodes, and the
-second detailed route of the stage, over those nets, started at 14,193 and
-3,582 violations (08:45). The violations of the fifth iteration (725) were Metal2 shorts
+second detailed route of the stage, over those nets, went 14,193, 3,582,
+3,044, 1,076 and 791 over its first five iterations. It was stopped there
+(09:08), so the stage wrote no database, and run N has no routed database,
+ECO or sign-off run. The violations of the fifth iteration (725) were Metal2 shorts
 (398) and spacing (185), then Metal3 to Metal5 shorts, most of them in
 clusters where the channels of cancellers 1 and 0 open into the spine beside
 the pin edges of their coefficient SRAMs (x 700 to 900 um, y 300 and

@@ -510,14 +510,14 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - 0.605 after global placement, 0.707 after detailed placement
      - closure_final
-   * - run N, detailed routing (14 threads; not finished at the time of record)
+   * - run N, detailed routing (14 threads; stopped in the route after the antenna diodes)
      - 42,401 cells
      - detailed route: clean after its thirtieth iteration, then the route after 164 antenna diodes
      - as at global route
      - 
      - 
      - 0
-     - router: 44,293 after the first pass, 42 after the twenty-second, 0 after the thirtieth; 145 antenna violations
+     - router: 44,293 after the first pass, 42 after the twenty-second, 0 after the thirtieth; 145 antenna violations, 164 diodes, 791 after five iterations of the route over them (stopped)
      - 4.96 m of wire
      - closure_final
    * - run N2: as run N with ``ESTIMATE_PLACE`` = mouth (commit 3a4d089)

@@ -56,8 +56,9 @@ C3), so that it places in the base outline and meets timing after the
 clock tree (+0.002 ns, run N of runs/closure_final.rst). Its global route
 leaves no GCell over capacity but reads -2.737 ns after the reroute that
 follows its repairs. Its detailed routing came clean after thirty
-iterations (about four and a half hours), and its route after the antenna
-diodes had not ended at the time of this record. It has not been routed to the end nor judged by sign-off, and its
+iterations (about four and a half hours); the route over its 164 antenna
+diodes was stopped at 791 violations after five iterations, at the end of
+the session, so no routed database was written. It has not been routed to the end nor judged by sign-off, and its
 hand-off views are not built.
 
 ## Targets and results
@@ -80,7 +81,7 @@ run I's.
 | ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (bench) |
 | size | about 31,000 cells (estimate) | 36,533 synthesized, 1,037,900 um2 of cells | 42,401 synthesized, 895,444 um2 of cells at synthesis (base 790,413), 1,055,090 after detailed placement |
 | utilization | 52% at RTL freeze, near 56% for the final | 0.534 after global placement (runs/closure_base.rst, run H) | 0.605 after global placement, 0.707 after detailed placement |
-| routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | global route without overflow; detailed route clean after thirty iterations (4.96 m of wire), then 145 antenna violations, its route after the diodes not finished |
+| routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | global route without overflow; detailed route clean after thirty iterations (4.96 m of wire), then 145 antenna violations; the route over the diodes stopped at 791 violations |
 | power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | not judged |
 | function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, coverage and mutants pass on the RTL; four-state run on the RTL and synthesized netlist and scan shift through all eight chains (8,599 flip-flops) on the stitched netlist pass; routed netlist not judged |
 | verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | not run |
