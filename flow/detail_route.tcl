@@ -9,6 +9,8 @@ if {![grt::have_routes]} {
 set_routing_layers -signal Metal2-Metal5
 detailed_route -output_drc $build/detail_route_drc.rpt -output_maze $build/detail_route_maze.log \
   -drc_report_iter_step 5 -verbose 1
+# A checkpoint before the antenna repair, whose second route can take as long again
+write_db $build/detail_route_first.odb
 
 # Diodes for what the detailed wires still break, and a second pass over those nets
 remove_fillers

@@ -450,6 +450,124 @@ So the final revision's routing has no slack of layers to trade at this
 density: what eases its detailed routing is less cell area in the spine and
 the canceller channels, not other layer figures.
 
+Run N5: a last incremental repair round at global route (not kept)
+------------------------------------------------------------------
+
+Run N5 repeats run N's global-route stage on its clock-tree database
+(``build/urx_final_n5``, four threads) with one more round after the full
+reroute: ``global_route -start_incremental``, repair_design, setup and hold
+repair, legalization, ``global_route -end_incremental``, so that only what
+repair touched is routed again. Up to the reroute it repeats run N to the
+figure; repair on the rerouted wires read -0.595 ns while it ran, but the
+incremental reroute of its changes detoured again::
+
+   round 1: worst slack -2.737 ns, total -63.16 ns, hold -0.186 ns, slew violations 64, capacitance violations 0
+   finish: hold cells where repair_timing left endpoints: 6
+   global route finish: 0 GCells over capacity (no congestion report written)
+   finish: worst slack -3.091 ns, total -123.35 ns, hold -0.325 ns, slew violations 132, capacitance violations 1
+
+The round was taken out of the flow again. The worst nets after it are
+detours into the mouths of canceller channels 0 and 1, not long nets: on
+run N5's routes, ``_65190_/Y`` (HPWL 184 um) carries 0.304 pF,
+``_59142_/Y`` (205 um) 0.270 pF, ``_33297_/Y`` (146 um) 0.207 pF and
+``_63082_/Y`` (200 um) 0.186 pF, five to eight times what their length
+needs; each has a pin inside channel 0 or 1 near its mouth (x 648 to 709
+um), and each drives one or two loads.
+
+The channels' mouths, counted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A net from a canceller channel to the spine crosses the channel's mouth on
+the horizontal layers (Metal3 and Metal5): the SRAMs above and below leave
+it no other way. A mouth of 189 um has 450 tracks a layer. Nets with pins
+on both sides of each channel's edge (a scratch script over the cell pins'
+places):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - base, detailed placement (commit f89d9a0)
+     - final, run N global route
+   * - cancel0 (left)
+     - 721
+     - 765
+   * - cancel1 (left)
+     - 684
+     - 794
+   * - cancel2 (right)
+     - 700
+     - 689
+   * - cancel3 (right)
+     - 714
+     - 711
+
+With Metal3 adjusted by 0.3 and Metal5 by 0.1, less its straps, the two
+layers give somewhat over 700 tracks across a mouth, so the final
+revision's left mouths are over what they hold, and the global router
+detours what comes last. In both revisions 66 of the crossing nets in each
+channel come from tie cells: ``flow/ties.tcl`` shares each tie out to
+eight pins in the order of the loads' names, before placement, so a tie
+holds pins on both sides of a mouth. Grouping the tied pins by region and
+place after global placement would take those nets out of every mouth;
+that has not been run yet.
+
+The detailed router's time
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run N's detailed routing the first four iterations took about an hour
+with the threads busy (CPU time eleven to fourteen times the elapsed
+time); from the fifth on, CPU time stood near the elapsed time (iteration
+9: 18 minutes of CPU in 14 elapsed), so that one worker held each
+iteration on the last violations, at the left mouths (x 750 to 850 um, y
+250 to 350 and 950 to 1,050 um), where small logic cells of the receive
+units' tap update and residual stage abut in full rows with no filler
+between them (Metal2 shorts between their pins and the rails). Its second
+attempt (below) runs at ten threads and repeats the first's counts
+(44,293 after the first iteration).
+
+Logic mapping of the receive unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap update path (``tap_base`` to ``tap``) of run N is a ripple chain of
+sixteen cells, and ABC's own figure (``stime``) for the whole design is
+4,483 ps, set by a control net of fanout 39 that ABC leaves unbuffered.
+To see whether the mapping costs the receive unit its slack, the unit was
+synthesized alone in the final revision's form with three ABC scripts and
+timed at the slow corner with no wires, after repair_design had buffered
+its fanout (a scratch run; slack in ns, cell area in um2 with the
+flip-flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - tap_base to tap
+     - sample_q to operand_b
+     - y_wide to err_value
+     - area
+   * - the flow's (``&nf``)
+     - +2.480
+     - +3.182
+     - +3.091
+     - 68,325
+   * - ``map`` with structural choices
+     - +2.331
+     - +3.111
+     - +3.158
+     - 69,695
+   * - ``&nf -R 10``, then ``buffer -p`` and sizing
+     - +2.571
+     - +3.128
+     - +3.028
+     - 69,302
+
+The scripts differ by 0.25 ns at most on these paths, so the mapping is not
+what takes the receive unit's slack: the same tap path reads -0.690 ns on
+run N's global routes, where its sixteen cells lie over 140 by 70 um and
+each of its nets carries 10 to 35 fF, and its launch register's clock
+arrives 0.35 ns after the capture register's.
+
 What is open
 ------------
 
