@@ -479,9 +479,10 @@ The channels' mouths, counted
 
 A net from a canceller channel to the spine crosses the channel's mouth on
 the horizontal layers (Metal3 and Metal5): the SRAMs above and below leave
-it no other way. A mouth of 189 um has 450 tracks a layer. Nets with pins
-on both sides of each channel's edge (a scratch script over the cell pins'
-places):
+it no other way. A mouth of 189 um has 450 tracks a layer. Nets with
+standard-cell pins on both sides of each channel's edge (a scratch script
+over the cell pins' places; SRAM pins left out, since they lie on the
+channel's edge):
 
 .. list-table::
    :header-rows: 1
@@ -490,27 +491,29 @@ places):
      - base, detailed placement (commit f89d9a0)
      - final, run N global route
    * - cancel0 (left)
-     - 721
-     - 765
+     - 506
+     - 551
    * - cancel1 (left)
-     - 684
-     - 794
+     - 468
+     - 582
    * - cancel2 (right)
-     - 700
-     - 689
+     - 484
+     - 474
    * - cancel3 (right)
-     - 714
-     - 711
+     - 499
+     - 495
 
-With Metal3 adjusted by 0.3 and Metal5 by 0.1, less its straps, the two
-layers give somewhat over 700 tracks across a mouth, so the final
-revision's left mouths are over what they hold, and the global router
-detours what comes last. In both revisions 66 of the crossing nets in each
-channel come from tie cells: ``flow/ties.tcl`` shares each tie out to
-eight pins in the order of the loads' names, before placement, so a tie
-holds pins on both sides of a mouth. Grouping the tied pins by region and
-place after global placement would take those nets out of every mouth;
-that has not been run yet.
+The final revision's left mouths carry 15 to 20% more nets than its right
+ones and than the base's. The difference is mostly logic that straddles
+the edge: at channel 0, 86 nets driven by logic outside it go in and 53
+driven by logic inside go out (channel 2: 59 and 30), and run N placed
+cells of ``u_receive0`` inside channel 0's mouth (x 681 to 686 um). Why
+the receive units 0 and 1 spill into their channels and 2 and 3 do not has
+not been found. A first count that took the SRAM pins as outside the
+channels (about 66 tie-cell nets a channel to the SRAMs' BIST and delay
+pins) overstated the crossings and is not used; grouping the standard
+cells' tie pins by place after global placement would have changed 21
+ties in all, so it was not pursued.
 
 The detailed router's time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
