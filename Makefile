@@ -40,6 +40,8 @@ GLOBAL_ROUTE_ROUNDS ?= 1
 # diameter in um, repeaters on the trunk and the top levels every so many um, SRAM clock pins
 # early by this much at the slow corner
 CLOCK_GATE_LOADS ?= 4
+# Where the clock gates are cloned: at global placement (place), or ahead of the tree (cts)
+CLONE_GATES_AT ?= $(if $(filter final,$(REVISION)),place,cts)
 CTS_CLUSTER_DIAMETER ?= 60
 CLOCK_REPEATER_DISTANCE ?= 300
 SRAM_CLOCK_ADVANCE ?= 0.8
@@ -58,7 +60,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS SYNTH_DELAY_PS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY ESTIMATE_PLACE SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
-  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN HOLD_MEND ECO_ROUTE GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS
+  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN HOLD_MEND ECO_ROUTE GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS CLONE_GATES_AT
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
@@ -100,8 +102,8 @@ floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl $(flow_common)
 floorplan_settings = $(UTILIZATION) $(HISTORY_CHANNEL_HEIGHT) $(CORE_WIDTH) $(CORE_HEIGHT)
 pdn_inputs = $(BUILD)/floorplan.odb flow/pdn.tcl flow/channels.tcl $(flow_common)
 ties_inputs = $(BUILD)/pdn.odb flow/ties.tcl $(flow_common)
-global_place_inputs = $(BUILD)/ties.odb flow/global_place.tcl $(flow_common) $(SDC_FILES)
-global_place_settings = $(PLACE_DENSITY) $(ESTIMATE_PLACE) $(SIGNAL_LAYERS)
+global_place_inputs = $(BUILD)/ties.odb flow/global_place.tcl flow/clock_gates.tcl $(flow_common) $(SDC_FILES)
+global_place_settings = $(PLACE_DENSITY) $(ESTIMATE_PLACE) $(SIGNAL_LAYERS) $(CLONE_GATES_AT) $(CLOCK_GATE_LOADS) $(CTS_CLUSTER_DIAMETER)
 scan_inputs = $(BUILD)/global_place.odb flow/scan.tcl $(flow_common)
 resize_inputs = $(BUILD)/scan.odb flow/resize.tcl flow/channels.tcl $(flow_common) $(SDC_FILES)
 detail_place_inputs = $(BUILD)/resize.odb flow/detail_place.tcl $(flow_common) $(SDC_FILES)

@@ -202,6 +202,38 @@ close $report
 # buffering (RSZ-2008, wire step options empty), and the netlist keeps its synthesized size anyway.
 global_placement -density $::env(PLACE_DENSITY)
 
+# Clock gates cloned here (CLONE_GATES_AT = place) so that placement makes room for them. Cloned
+# only at the tree, the final revision's 1,977 clones (61,000 um2) and the tree's buffers came
+# into a spine at 0.80 after its repairs, and legalization pushed logic up to 130 um away, into the
+# mouths of canceller channels 0 and 1 (run N), where its nets then detoured. The gates' registers
+# are clustered on a first placement, each clone joins its registers' region, and the design is
+# placed again with the clones (the incremental placement diverged at its first iteration, GPL-0304).
+if {$::env(CLONE_GATES_AT) eq "place"} {
+  source [file dirname [info script]]/clock_gates.tcl
+  lassign [clone_clock_gates $::env(CLOCK_GATE_LOADS) $::env(CTS_CLUSTER_DIAMETER)] gates clones
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $label $name]} continue
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      error "cell $name has no region after the clock gates were cloned"
+    }
+    set index $spine
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$term getInst] ne $inst} {
+        set index [dict get $label [[$term getInst] getName]]
+        break
+      }
+    }
+    dict set label $name $index
+    [lindex $groups $index] addInst $inst
+    $inst setPlacementStatus NONE
+  }
+  set report [open $build/global_place_regions.rpt a]
+  puts $report "clock gates $gates, clones $clones, cloned at global placement"
+  close $report
+  global_placement -density $::env(PLACE_DENSITY)
+}
+
 # The groups go again, so that repair and hold buffers can still sit at the SRAM pins
 foreach group $groups {
   foreach inst [$group getInsts] {

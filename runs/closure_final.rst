@@ -571,6 +571,76 @@ run N's global routes, where its sixteen cells lie over 140 by 70 um and
 each of its nets carries 10 to 35 fF, and its launch register's clock
 arrives 0.35 ns after the capture register's.
 
+Run O: the clock gates cloned at global placement
+-------------------------------------------------
+
+Between detailed placement and the tree, run N's cells moved far: the
+tree stage's clock-gate clones (1,977 cells, about 61,000 um2) and tree
+buffers came into a spine at 0.80 after its repairs, and its legalization
+moved 4,221 cells more than 20 um, 1,487 more than 50 um (the farthest 674
+um), 78 of them from the spine into a canceller channel (a scratch
+comparison of the cells' places in ``detail_place.odb`` and ``cts.odb``;
+mean 6.14 um). The cells at the ends of the worst detours above are among
+them: ``_33297_`` went from (721, 427) to (646, 318) um and ``_63083_``
+from (799, 964) to (685, 1064) um at global route, into the mouths of
+channels 1 and 0.
+
+So the final revision clones its clock gates at global placement
+(``CLONE_GATES_AT`` = place; the base keeps cloning them ahead of the tree,
+as it was signed off): the registers are clustered on a first placement as
+the tree stage clusters them (four to a gate, within 60 um), each clone
+joins its registers' region, and the design is placed again with them. The
+incremental placement (``global_placement -incremental``) diverged at its
+first iteration (GPL-0304), so the second placement is a full one. Run O is
+run N from its tie-cell database with this change (``build/urx_final_c``,
+six threads, eight at global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run N
+     - run O
+   * - clock gates after the tree (clones made at the tree)
+     - 2,139 (1,977)
+     - 2,175 (46)
+   * - cells moved by the tree stage: mean, more than 20 um, more than 50 um, into a channel
+     - 6.14 um, 4,221, 1,487, 78
+     - 2.25 um, 1,678, 506, 29
+   * - setup after detailed placement (ideal clocks)
+     - +0.084 ns
+     - +0.091 ns
+   * - setup and hold after the tree (placement parasitics)
+     - +0.002 ns, +0.042 ns
+     - +0.005 ns, +0.034 ns
+   * - register arrivals at the slow corner (clock report)
+     - 2.220 to 2.502 ns
+     - 2.211 to 2.461 ns
+   * - global route: slack before repair
+     - -1.884 ns (total -354.41)
+     - -1.024 ns (total -148.27)
+   * - after repair and reroute: setup, hold, slew violations
+     - -2.737 ns (total -63.16), -0.186 ns, 64
+     - -0.415 ns (total -13.72), -0.011 ns, 10
+   * - GCells over capacity (first route, reroute)
+     - 0, 0
+     - 0, 0
+   * - standard-cell area after the tree
+     - 1,165,933 um2
+     - 1,164,444 um2
+
+The area is the same; what changed is where the tree's cells found room.
+Run O's global-route report::
+
+   global route: 0 GCells over capacity (no congestion report written)
+   routed: worst slack -1.024 ns, total -148.27 ns, hold -0.134 ns
+   round 1: hold cells where repair_timing left endpoints: 1
+   global route 1: 0 GCells over capacity (no congestion report written)
+   round 1: worst slack -0.415 ns, total -13.72 ns, hold -0.011 ns, slew violations 10, capacitance violations 0
+
+Its detailed routing started at 13:49 with fourteen threads; see below for
+how far it came.
+
 What is open
 ------------
 
