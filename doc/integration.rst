@@ -431,8 +431,9 @@ The comparison of the two placed revisions (``make check-compare
 REVISION=final``) passed on the final revision's first placement against run
 D's: the same die, core, 12 SRAMs in the same places and orientations, and
 133 pins. The final revision meets setup after the clock tree (run N,
-+0.002 ns on placement parasitics) but has not been routed to the end, so its
-figures will change.
++0.002 ns on placement parasitics); routed without its antenna repair and
+ECO stage it reads -3.342 ns at sign-off (see "What is not signed off"), so
+its figures will change.
 
 Hand-off views
 --------------
@@ -534,9 +535,14 @@ does not check density, and its LVS takes the SRAMs as black boxes. The IR
 figures assume ideal TopMetal1 feeds, as above.
 
 The final revision is not signed off. Its RTL, bench, coverage and mutants
-pass, and its layout has been taken through placement, the clock tree and
-global route (run N: +0.002 ns after the tree, -2.737 ns after global
-route's reroute), but its detailed routing did not converge in the time
-given to it, so it has no routed database, no sign-off run and no hand-off
-views. The run record "Closure of the final revision" lists what stands in
-the way.
+pass. Its first routed database (run N, detailed routing without the
+antenna repair and the ECO stage) was judged by a whole sign-off run:
+SIGNOFF FAIL, with setup -3.342 ns at the slow corner on 167 endpoints,
+hold -0.086 ns at the fast corner and -0.005 ns at typ, removal -0.033 ns
+on ``rst_n`` in shift mode at the fast corner, 125 slew violations and 145
+antenna violations, and two clock pins at 154 ps of slew at typ against
+150; DRC, LVS and routing pass. The hand-off views of the final revision
+can be built from that database with ``make handoff check-handoff
+REVISION=final BUILD=...`` and read back, but they carry those misses and
+are for trial integration only. The run record "Closure of the final
+revision" lists what stands in the way and what run O changed.

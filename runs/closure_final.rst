@@ -571,6 +571,59 @@ run N's global routes, where its sixteen cells lie over 140 by 70 um and
 each of its nets carries 10 to 35 fF, and its launch register's clock
 arrives 0.35 ns after the capture register's.
 
+Run N, routed: the first sign-off of the final revision
+-------------------------------------------------------
+
+Run N's global-route database was routed again at commit 40a3728, which
+writes ``detail_route_first.odb`` before the antenna repair (ten threads,
+in ``build/urx_final_n``). The router repeated its first run's counts
+(44,293 after the first iteration) and came clean after thirty iterations
+in 3 h 53 min. Its antenna repair and the route over the diodes went as
+before (14,193, 3,582, 3,044 violations after three iterations) and were
+stopped for run O's routing. The whole sign-off run (sign-off 1.6d, eight
+jobs) judged the checkpoint, written as ``final.odb`` with its DEF and a
+GDS streamed from it, without the antenna repair and without the ECO
+stage, in ``build/urx_final_nd``. It is SIGNOFF FAIL; what passed and what
+did not:
+
+- Passed: lock, design, size, structure, placement, crossings, grid,
+  bench, equiv, frozen, parasitics, corners, sdc, power, routing, lvs, ir,
+  rtl, gatesim and mutants (the same two survivors as the base's, 23 and
+  92).
+- slack: setup -3.342 ns at the slow corner on 167 of 19,955 endpoints
+  (total -39.72 ns), worst ``u_cancel0.pass_delay[2]`` to
+  ``u_history0.u_previous.outputs_left[2]``, the detour of global route's
+  reroute above; hold -0.086 ns at the fast corner on 20 endpoints (worst
+  ``acc_wdata[19]`` to ``u_cancel0.coef1_wdata[19]``), -0.005 ns at typ on
+  ``adc_sample[3]``, and removal -0.033 ns in shift mode at the fast corner
+  on ``rst_n`` to the core reset synchronizer.
+- electrical: 125 pins over the 1 ns slew limit at the slow corner and 12
+  at typ, worst ``_65190_/B`` at 2.905 ns, on the detoured nets.
+- antenna: 145 nets over the ratio (worst 211.31 against 200), the ones
+  the stopped antenna repair had found.
+- clocks: two clock pins at 154.04 ps of slew at typ against 150
+  (``u_cancel0.token_last[0]``).
+- DRC passes (density not checked, SRAMs as black boxes), as do goals
+  (die area within the frozen outline); record fails, since the final
+  revision has no recorded sign-off run in runs/signoff.csv yet.
+
+Verdict: SIGNOFF FAIL, 26 checks passed; failed antenna, slack, clocks,
+electrical and record. Power 149.43 mW (base: 143.4), 4.95 m of wire,
+1,172,900 um2 of standard cells.
+
+The sign-off's figures agree with the flow's: the slow corner's worst path
+is the one global route's estimate had at -2.737 ns, 0.6 ns better. The
+project's own checks on the routed netlist pass: the four-state run
+(``tests/xprop/run.sh``, 64 s) and scan shift through all eight chains,
+8,599 flip-flops (``tests/scan/run.sh``, 141 s). The hand-off views were
+built from this database and read back (``make handoff check-handoff``
+with ``BUILD=build/urx_final_nd``): GDS, abstract (131 signal pins, 27
+TopMetal1 pins of each supply, obstructions on Metal1 to Metal5), netlist
+(57,667 instances), Liberty and SPEF at three corners and both modes'
+SDCs; the slow functional setup read from them is -3.342 ns, as
+sign-off's. The worst paths by mode and corner and the IR drop are in
+runs/signoff_timing_final.rst.
+
 Run O: the clock gates cloned at global placement
 -------------------------------------------------
 
@@ -644,8 +697,9 @@ how far it came.
 What is open
 ------------
 
-The final revision has not been routed to the end, nor judged by sign-off.
-What the runs above leave:
+The final revision's only routed database (run N, before its antenna
+repair, no ECO stage) fails sign-off on slack, electrical, antenna, clocks
+and record. What the runs above leave:
 
 - Detailed routing of the final revision is slow: run N's came clean only
   after thirty iterations and about four and a half hours, most of it at

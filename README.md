@@ -11,9 +11,14 @@ repository holds both revisions: the base, and the final revision, which
 adds a 4-tap decision-feedback equalizer per pair in the same outline
 (preprocessor name `URX_FINAL`).
 
-![routed design](runs/layout.png)
+![final revision, routed](runs/layout_final.png)
 
-The base revision after its ECO stage (run I of runs/closure_base.rst, a
+The final revision as routed by run N (its detailed-route database before
+the antenna repair, the one that sign-off judged; not signed off; written
+by scripts/layout_image.tcl): the same outline, SRAM places and pins as the
+base. The base revision's picture after its ECO stage is runs/layout.png.
+
+The base revision's picture (runs/layout.png) is run I's (runs/closure_base.rst, a
 clean rebuild at commit f89d9a0, as judged by its whole sign-off run): two
 columns of six SRAMs, the canceller channels between the coefficient SRAMs
 of each pair, the history channels in the middle of each column, and the
@@ -48,18 +53,22 @@ What closed it (runs/closure_base.rst, runs H and I):
 The final revision is not signed off, and release 1.0 has not been
 declared. Its DFE is specified, reviewed, implemented and passes its bench.
 The DFE was rebuilt at the same arithmetic with fewer registers (commits
-793d99c and bb820b5: 200 flip-flops and 24,700 um2 a unit in its own
-synthesis, against 272 and 31,200), the final revision keeps the
-cancellers' estimate datapath in their channels, and its estimate sum is
-split at bit 14 around the estimate register (commit 5749ca6, review case
-C3), so that it places in the base outline and meets timing after the
-clock tree (+0.002 ns, run N of runs/closure_final.rst). Its global route
-leaves no GCell over capacity but reads -2.737 ns after the reroute that
-follows its repairs. Its detailed routing came clean after thirty
-iterations (about four and a half hours); the route over its 164 antenna
-diodes was stopped at 791 violations after five iterations, at the end of
-the session, so no routed database was written. It has not been routed to the end nor judged by sign-off, and its
-hand-off views are not built.
+793d99c and bb820b5), the final revision keeps the cancellers' estimate
+datapath in their channels, and its estimate sum is split at bit 14 around
+the estimate register (commit 5749ca6, review case C3). Run N of
+runs/closure_final.rst was routed clean in 3 h 53 min and judged by a
+whole sign-off run on that detailed-route database, before its antenna
+repair and without the ECO stage: SIGNOFF FAIL, with setup -3.342 ns at
+the slow corner (a detour that global route's reroute made into the mouth
+of canceller channel 0), hold -0.086 ns at the fast corner, 125 slew
+violations, 145 antenna violations and two clock pins at 154 ps of slew at typ (limit 150);
+DRC, LVS, routing, IR drop and the bench, equivalence and gate-level checks pass. Its hand-off views
+were built from that database and read back, and the project's four-state
+run and scan shift pass on its routed netlist. Run O clones the clock gates
+at global placement instead of ahead of the tree, so that the tree stage no
+longer pushes logic into the channels' mouths: at global route it reads
+-0.415 ns (run N: -2.737 ns) with 10 slew violations (64). Run O has not
+been routed to the end.
 
 ## Targets and results
 
@@ -70,31 +79,51 @@ whole sign-off runs with `--record`. runs/signoff.csv and the worst path of
 each mode and corner with the IR drop (runs/signoff_timing_base.rst) are
 run I's.
 
-| target | specification | base: run I (clean rebuild, after its ECO, sign-off, recorded) | final: run N (the flow's own figures; not routed to the end, no sign-off) |
+| target | specification | base: run I (clean rebuild, after its ECO, sign-off, recorded) | final: run N, detailed-route database before antenna repair, no ECO (sign-off, not recorded); run O at global route |
 |---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | setup +0.101 ns at the slow corner, passes at every corner | +0.002 ns after the tree (placement parasitics); -0.664 ns after the repairs at global route, -2.737 ns after its reroute |
-| ring clock and scan shift | 25 MHz (40 ns) | passes (shift setup +24.80 ns at slow) | not judged |
-| hold | every corner, both modes | +0.030 ns (fast corner), passes at every corner | +0.042 ns after the tree, -0.186 ns after the global route's reroute |
-| electrical | Liberty's and the SDC's limits | passes | 64 slew violations after the global route's reroute |
-| clock tree | clock slew 150 ps at typ | passes | register spread 0.282 ns at slow (placement parasitics) |
+| core clock | 140 MHz (7.142 ns) | setup +0.101 ns at the slow corner, passes at every corner | setup -3.342 ns at the slow corner on 167 endpoints (a detour of global route's reroute); run O, with the clock gates cloned at placement, -0.415 ns at global route against run N's -2.737 ns |
+| ring clock and scan shift | 25 MHz (40 ns) | passes (shift setup +24.80 ns at slow) | shift setup +24.60 ns at slow; removal -0.033 ns in shift at the fast corner (`rst_n` to the reset synchronizer) |
+| hold | every corner, both modes | +0.030 ns (fast corner), passes at every corner | -0.086 ns at the fast corner on 20 endpoints, -0.005 ns at typ on one |
+| electrical | Liberty's and the SDC's limits | passes | 125 pins over the slew limit at slow, 12 at typ, on the detoured nets |
+| clock tree | clock slew 150 ps at typ | passes | two clock pins at 154 ps of slew at typ (`u_cancel0.token_last`); register spread 0.282 ns at slow (run N) and 0.250 ns (run O), placement parasitics |
 | throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles (bench) |
 | ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (bench) |
 | size | about 31,000 cells (estimate) | 36,533 synthesized, 1,037,900 um2 of cells | 42,401 synthesized, 895,444 um2 of cells at synthesis (base 790,413), 1,055,090 after detailed placement |
 | utilization | 52% at RTL freeze, near 56% for the final | 0.534 after global placement (runs/closure_base.rst, run H) | 0.605 after global placement, 0.707 after detailed placement |
-| routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | global route without overflow; detailed route clean after thirty iterations (4.96 m of wire), then 145 antenna violations; the route over the diodes stopped at 791 violations |
-| power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | not judged |
-| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, coverage and mutants pass on the RTL; four-state run on the RTL and synthesized netlist and scan shift through all eight chains (8,599 flip-flops) on the stitched netlist pass; routed netlist not judged |
-| verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | not run |
+| routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | DRC, LVS and routing pass; 145 antenna violations (repair not run); 4.95 m of wire |
+| power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | power passes; IR drop 0.25% (VDD) and 0.13% (VSS), static with ideal TopMetal1 feeds |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, equivalence, gate simulation and mutants pass in sign-off; four-state run and scan shift through all eight chains (8,599 flip-flops) pass on the routed netlist |
+| verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, antenna, clocks (two pins at 154 ps at typ) and record (no recorded run of the final revision); 26 checks pass |
 
 Run I: RTL of commit 9b6bcac, flow of commit f89d9a0, from an empty build
-folder. Run N: commit 5749ca6, from an empty build folder, records in
-runs/closure_final.rst. Runs B to H and J to N2 are in runs/runs.rst,
+folder. Run N: commit 5749ca6, from an empty build folder, detailed routing
+again at commit 40a3728 and judged by a whole sign-off run (sign-off 1.6d)
+on its detailed-route checkpoint, without the antenna repair and the ECO
+stage; run O: commit 1ce5934, from run N's tie-cell database. Records in
+runs/closure_final.rst, the final revision's worst paths and IR drop in
+runs/signoff_timing_final.rst. Runs B to H and J to N2 are in runs/runs.rst,
 runs/closure_base.rst and runs/closure_final.rst.
 
 The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 `die_area_um2` (at most 2,699,330 um2) in both revisions.
 
 ## What was done in this pass
+
+- The final revision clones its clock gates at global placement
+  (`CLONE_GATES_AT`), where run N's tree stage had added 61,000 um2 of
+  clones into a full spine and moved 1,487 cells more than 50 um, some into
+  the canceller channels' mouths: run O reads -0.415 ns at global route
+  against -2.737 ns, and hold -0.011 against -0.186 ns (runs/closure_final.rst).
+- The final revision has its first routed database and whole sign-off run
+  (run N, SIGNOFF FAIL, above), its first hand-off views, and the project's
+  checks on its routed netlist. The detailed-route stage writes a checkpoint
+  before its antenna repair.
+- Looked at and not kept: an incremental last repair round at global route
+  (run N5, -3.091 ns), grouping tie cells by place (21 ties would change),
+  and other logic-mapping scripts for the receive unit (within 0.25 ns of
+  the flow's on its worst paths with no wires).
+
+Before this pass:
 
 - The final revision's estimate is completed around its register in two
   halves of 14 and 13 bits (review case C3), where 20-bit carry chains on
@@ -111,7 +140,7 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
   total slack and slew, though the mouth's worst slack after the reroute
   is less bad (-1.829 against -2.737 ns; runs/closure_final.rst).
 
-Before this pass:
+Earlier:
 
 - The bench catches four of run I's five surviving mutants in both
   revisions and two that the final revision's draw added, and CI runs
@@ -121,9 +150,6 @@ Before this pass:
   5 million cycles, and the final revision places in the base outline with
   the estimate datapath in the canceller channels (runs J to L of
   runs/closure_final.rst).
-
-Earlier:
-
 - The clock trees of `clk` and `ring_clk` are built from the floorplan
   (`flow/clock_tree.tcl`): leaf drivers beside their registers, balanced
   halvings with at most eight loads a buffer, repeaters on the trunk and the
