@@ -540,3 +540,33 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - as run N
      - closure_final
+   * - run N, detailed routing again (commit 40a3728, 10 threads), sign-off on its checkpoint before the antenna repair, no ECO stage
+     - 42,389 cells (sign-off's count)
+     - detailed route (clean after its thirtieth iteration, 3 h 53 min); sign-off 1.6d, SIGNOFF FAIL
+     - -3.342 (sign-off, slow corner, 167 endpoints)
+     - -39.72
+     - -0.086 (fast), -0.005 (typ)
+     - 0
+     - sign-off: DRC, LVS and routing pass; 145 antenna violations, 125 slew violations at slow, 2 clock pins at 154 ps at typ
+     - 1,172,900 um2 (sign-off), 4.95 m of wire, 149.43 mW
+     - closure_final, signoff_timing_final
+   * - run N5: run N's clock-tree database with an incremental last repair round at global route (not kept)
+     - 42,401 cells
+     - global route, one round and the incremental round
+     - -3.091 (after the incremental round; -2.737 before it)
+     - -123.35
+     - -0.325
+     - 0
+     - not routed
+     - as run N
+     - closure_final
+   * - run O: run N's tie-cell database, clock gates cloned at global placement (commit 1ce5934)
+     - 42,401 cells
+     - global route, one round; detailed routing started
+     - -0.415 (global route after its reroute; -1.024 before its repairs; +0.005 after the tree)
+     - -13.72
+     - -0.011 (after the tree +0.034)
+     - 0
+     - router: 38,892 after the first pass, 19,912 after the second (run N: 44,293 and 22,807)
+     - 1,164,444 um2 after the tree (run N 1,165,933)
+     - closure_final
