@@ -691,8 +691,15 @@ Run O's global-route report::
    global route 1: 0 GCells over capacity (no congestion report written)
    round 1: worst slack -0.415 ns, total -13.72 ns, hold -0.011 ns, slew violations 10, capacitance violations 0
 
-Its detailed routing started at 13:49 with fourteen threads; see below for
-how far it came.
+Its detailed routing (fourteen threads, shared with other runs) came
+clean after ten iterations in 1 h 10 min, with 4.66 m of wire (run N:
+thirty iterations, 3 h 53 min at ten threads, 4.95 m): 38,892, 19,912,
+19,707 and 1,789 violations after the first four iterations (run N:
+44,293, 22,807, 22,531 and 3,327), 21 after the ninth, none after the
+tenth. With the logic no longer pushed into the left mouths, the router's
+last violations went with it. Its checkpoint before the antenna repair is
+being judged by sign-off as run N's was; the antenna repair and the route
+over the diodes were not run, to leave the cores to sign-off.
 
 What is open
 ------------

@@ -562,11 +562,11 @@ Area is the standard-cell area over the core less the SRAMs.
      - closure_final
    * - run O: run N's tie-cell database, clock gates cloned at global placement (commit 1ce5934)
      - 42,401 cells
-     - global route, one round; detailed routing started
+     - detailed route (clean after ten iterations), before antenna repair
      - -0.415 (global route after its reroute; -1.024 before its repairs; +0.005 after the tree)
      - -13.72
      - -0.011 (after the tree +0.034)
      - 0
-     - router: 38,892 after the first pass, 19,912 after the second (run N: 44,293 and 22,807)
+     - router: clean after its tenth iteration, 1 h 10 min (run N: thirtieth, 3 h 53 min), 4.66 m of wire; antenna repair not run
      - 1,164,444 um2 after the tree (run N 1,165,933)
      - closure_final
