@@ -67,8 +67,9 @@ were built from that database and read back, and the project's four-state
 run and scan shift pass on its routed netlist. Run O clones the clock gates
 at global placement instead of ahead of the tree, so that the tree stage no
 longer pushes logic into the channels' mouths: at global route it reads
--0.415 ns (run N: -2.737 ns) with 10 slew violations (64). Run O has not
-been routed to the end.
+-0.415 ns (run N: -2.737 ns) with 10 slew violations (64), and its
+detailed routing came clean after ten iterations in 1 h 10 min (run N:
+thirty, 3 h 53 min); its antenna repair and ECO stage have not been run.
 
 ## Targets and results
 
