@@ -621,8 +621,8 @@ with ``BUILD=build/urx_final_nd``): GDS, abstract (131 signal pins, 27
 TopMetal1 pins of each supply, obstructions on Metal1 to Metal5), netlist
 (57,667 instances), Liberty and SPEF at three corners and both modes'
 SDCs; the slow functional setup read from them is -3.342 ns, as
-sign-off's. The worst paths by mode and corner and the IR drop are in
-runs/signoff_timing_final.rst.
+sign-off's. Its worst paths by mode and corner are no longer kept: runs/signoff_timing_final.rst
+holds run O's.
 
 Run O: the clock gates cloned at global placement
 -------------------------------------------------
@@ -697,9 +697,29 @@ thirty iterations, 3 h 53 min at ten threads, 4.95 m): 38,892, 19,912,
 19,707 and 1,789 violations after the first four iterations (run N:
 44,293, 22,807, 22,531 and 3,327), 21 after the ninth, none after the
 tenth. With the logic no longer pushed into the left mouths, the router's
-last violations went with it. Its checkpoint before the antenna repair is
-being judged by sign-off as run N's was; the antenna repair and the route
-over the diodes were not run, to leave the cores to sign-off.
+last violations went with it. The antenna repair and the route over the diodes
+were not run, to leave the cores to sign-off, which judged the checkpoint
+before them as it judged run N's (``build/urx_final_od``, twelve jobs):
+
+- SIGNOFF FAIL, 27 checks passed; failed antenna, slack, electrical and
+  record.
+- slack: setup -0.157 ns at the slow corner on 10 of 19,991 endpoints
+  (total -0.505 ns), worst ``u_receive3.y_wide[15]`` to ``err_value[50]``
+  (the slicer to the error register); hold +0.037 ns at the fast corner,
+  and every other mode and corner passes (run N: -3.342 ns on 167
+  endpoints, hold -0.086 ns).
+- electrical: 30 pins over the 1 ns slew limit at the slow corner (worst
+  ``gain254/A`` at 1.421 ns), none at typ (run N: 125 and 12).
+- antenna: 151 nets over the ratio (worst 277.04 against 200): the antenna
+  repair was not run.
+- clocks pass (run N: two pins at 154 ps at typ); DRC, LVS, routing, IR
+  drop (0.12% on VDD, 0.13% on VSS), power (146.93 mW), bench,
+  equivalence, gate simulation and mutants pass; record fails, as no run of
+  the final revision is recorded.
+
+runs/signoff_timing_final.rst now holds this run's worst paths and IR drop.
+What is left for SIGNOFF PASS: the antenna repair and its route, and the ECO
+stage for the ten setup endpoints and 30 slew pins.
 
 What is open
 ------------

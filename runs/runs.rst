@@ -570,3 +570,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - router: clean after its tenth iteration, 1 h 10 min (run N: thirtieth, 3 h 53 min), 4.66 m of wire; antenna repair not run
      - 1,164,444 um2 after the tree (run N 1,165,933)
      - closure_final
+   * - run O, sign-off on its detailed-route checkpoint before the antenna repair, no ECO stage
+     - 42,389 cells (sign-off's count)
+     - sign-off 1.6d, SIGNOFF FAIL (antenna, slack, electrical, record)
+     - -0.157 (sign-off, slow corner, 10 endpoints)
+     - -0.505
+     - +0.037 (fast)
+     - 0
+     - sign-off: DRC, LVS and routing pass; 151 antenna violations, 30 slew violations at slow
+     - 1,169,300 um2 (sign-off), 4.66 m of wire, 146.93 mW
+     - closure_final, signoff_timing_final

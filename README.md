@@ -69,7 +69,13 @@ at global placement instead of ahead of the tree, so that the tree stage no
 longer pushes logic into the channels' mouths: at global route it reads
 -0.415 ns (run N: -2.737 ns) with 10 slew violations (64), and its
 detailed routing came clean after ten iterations in 1 h 10 min (run N:
-thirty, 3 h 53 min); its antenna repair and ECO stage have not been run.
+thirty, 3 h 53 min). Sign-off on run O's detailed-route database (before
+its antenna repair, no ECO stage) is SIGNOFF FAIL with 27 checks passed:
+setup -0.157 ns at the slow corner on 10 endpoints (the slicer, `y_wide`
+to `err_value`), hold +0.037 ns, 30 slew violations at the slow corner,
+151 antenna violations, and no recorded run; clocks, DRC, LVS and routing
+pass. Its antenna repair and ECO stage have not been run; they are what is
+left for the final revision.
 
 ## Targets and results
 
@@ -96,13 +102,13 @@ run I's.
 | function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, equivalence, gate simulation and mutants pass in sign-off; four-state run and scan shift through all eight chains (8,599 flip-flops) pass on the routed netlist |
 | verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, antenna, clocks (two pins at 154 ps at typ) and record (no recorded run of the final revision); 26 checks pass |
 
+Run O's sign-off figures are given in the status above and in runs/signoff_timing_final.rst; the table's final column is run N's.
 Run I: RTL of commit 9b6bcac, flow of commit f89d9a0, from an empty build
 folder. Run N: commit 5749ca6, from an empty build folder, detailed routing
 again at commit 40a3728 and judged by a whole sign-off run (sign-off 1.6d)
 on its detailed-route checkpoint, without the antenna repair and the ECO
 stage; run O: commit 1ce5934, from run N's tie-cell database. Records in
-runs/closure_final.rst, the final revision's worst paths and IR drop in
-runs/signoff_timing_final.rst. Runs B to H and J to N2 are in runs/runs.rst,
+runs/closure_final.rst. Runs B to H and J to N2 are in runs/runs.rst,
 runs/closure_base.rst and runs/closure_final.rst.
 
 The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
