@@ -453,7 +453,7 @@ allows both, but the bench does not record which edge each write met. After
 a core reset, which of the two copies of the reset values a ring reset takes
 is likewise left to the model's copies. The edge at which the node answers a
 copy request is checked only against the interface's bound, a copy by 8 ring
-cycles after ``core_ready`` rises, which every answer between frames meets.
+cycles after ``core_ready`` rises (see Surviving mutants below).
 
 The interface does not say whether the history holds the two symbols of the
 edge at which the core leaves reset. The RTL counts them, as code 0, and
@@ -471,6 +471,56 @@ would mostly be zero. The return of live data with the DFE left adapting (pairs 
 and 3 of ``dfe_limits``) is printed but not judged, because the plan promises
 only the bound there. In that run pair 2 still had 29 symbol errors in its
 last 256 samples.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Sign-off's mutation check passes in both revisions, but two of its draws
+survive this bench. Neither changes anything that the interface specifies,
+so no check written from it can catch them.
+
+In the final revision, bit 14 of a receive unit's ``pending_data`` is stuck
+at 0 in the branch that refuses an FFE tap access with BUSY. A refused access
+then clears that bit of the held write data. The held data is only read while
+``pending`` is set, and an accepted write loads all 16 bits as it sets
+``pending``. A refused access cannot meet a pending write, because the core
+serves one ring access at a time and waits for the receive unit's answer,
+which a write gives only when it commits. So no sequence at the pins shows
+this mutant, and it is equivalent in the design itself. Sign-off's own proof
+ends undecided on the whole design. A k-induction proof of the core's side of
+that handshake, with one receive unit, the DFE cut to its handshake and the
+ring side free, held in a scratch run and failed at once when the handshake
+answered a write before its commit. That proof is not kept in the
+repository, so the argument above is what stands here.
+
+In both revisions, ``frame_addressed`` inverted in ``write_near`` adds bytes
+1 to 7 of every frame for another node (forwarded, or discarded in a response
+slot) to the node's quiet time for configuration updates. A frame for this
+node keeps its own quiet time through the age count. That quiet time only
+holds back the answer to a core copy request, so the mutant answers later,
+never earlier. An answer due inside such a frame waits for the next byte 0 or
+idle cycle, which is at most 7 ring cycles. If a frame for this node follows
+directly, the answer also waits through that frame's own quiet time. With
+frames discarded in its response slot after it, we measured 39 ring cycles
+between two answers where the RTL gives 16.
+
+At the pins this moves the copy that follows a core reset. A sample near the
+copy can then be handled with the reset configuration instead of the ring's.
+As an example, with ``ffe_adapt`` set before the reset, FFE0 read back after
+``core_ready`` as 0x407e on the mutant and 0x4082 on the RTL, because one
+sample fewer adapted it. During a core reset the mutant can also change the number of answers,
+and with it the update flag's value at a later ring reset. The interface
+allows all of this. It asks only that answers during a core reset come at
+least 16 ring cycles apart, and it leaves the flag's value after a core reset
+open. It bounds the copy by 8 ring cycles after ``core_ready`` rises in the
+ring domain, which is about 48 ring cycles after the core leaves reset
+because of the 256-cycle coefficient clear. The first answer that the core
+takes comes at most about 40 ring cycles after the release with the mutant,
+and about 26 with the RTL. In the worst case we drove, an answer just before
+the release followed by the frame sequence above, the mutant's copy landed
+1.56 us after the release and ``core_ready`` rose in the ring domain 1.94 us
+after it. Only a tighter bound in the interface, for example on the copy
+counted from the end of the core reset, would make this mutant a fault.
 
 Own checks
 ----------

@@ -191,11 +191,13 @@ Earlier:
   estimate boundary after a core reset, idle f1 to f7 rewrites), and the
   negative saturation bound by comparing all 32 bits of coefficient words,
   since the interface now says what a pass leaves in bits that hold no tap.
-  `u_ring.frame_addressed` inverted in the register write still survives:
-  it delays the answer to a copy request by at most 7 ring cycles, which
-  the interface's bound (a copy within 8 ring cycles of `core_ready`)
-  cannot show (doc/verification.rst). In the final revision
-  `pending_data[14]` of a receive unit's refused write also survives.
+  The two that still survive change nothing that the interface specifies
+  (doc/verification.rst, Surviving mutants). `u_ring.frame_addressed`
+  inverted in the register write delays the answer to a copy request by up
+  to 23 ring cycles, which the interface's bound (a copy within 8 ring
+  cycles of `core_ready` rising in the ring domain) still allows. In the
+  final revision, `pending_data[14]` cleared on a refused access is never
+  read, since a refused access cannot meet a pending write.
 - The interface does not say whether the history holds the two symbols of
   the edge at which the core leaves reset; the RTL counts them and the
   model does not, so the bench keeps its pass windows 8 symbols clear of
