@@ -385,6 +385,22 @@ module urx_receive (
   assign level = 5'(slice) * 5'sd2 + 5'sd1;
   assign error_wide = 18'(y_value) - 18'(level) * 18'sd128;
 
+`ifdef URX_FINAL
+  // The final revision forms the error in three parts side by side, selected by the range of y.
+  // Mapped through the slicer's level as above, its 22 gates were the deepest path, ending on a
+  // sg13g2_nand3_1 that no larger cell can replace. Inside the slicer's range the error is the
+  // low byte less 128, and beyond it y less or plus 1920, saturated.
+  logic signed [12:0] error_inner;
+  logic signed [12:0] error_upper;
+  logic signed [12:0] error_lower;
+  logic signed [12:0] error_next;
+
+  assign error_inner = 13'(signed'({~y_wide[7], y_wide[6:0]}));
+  assign error_upper = (y_wide > 19'sd6015) ? 13'sd4095 : 13'(y_wide - 19'sd1920);
+  assign error_lower = (y_wide < -19'sd6016) ? -13'sd4096 : 13'(y_wide + 19'sd1920);
+  assign error_next = (y_wide > 19'sd2047) ? error_upper : (y_wide < -19'sd2048) ? error_lower : error_inner;
+`endif
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision <= '0;
@@ -394,7 +410,11 @@ module urx_receive (
       decision_valid <= valid5;
       if (valid5) begin
         decision <= slice;
+`ifdef URX_FINAL
+        error <= error_next;
+`else
         error <= saturate13(error_wide);
+`endif
       end
     end
   end
