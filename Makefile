@@ -53,6 +53,10 @@ HOLD_MEND ?= $(if $(filter final,$(REVISION)),names,paths)
 # ECO routing: full (every net again from a fresh global route) or incremental (changed nets and
 # neighbours from an incremental global route)
 ECO_ROUTE ?= full
+# Slew margin of the ECO's electrical repairs in percent. The full reroute changes every wire,
+# and on run P (final) five pins that the fresh global route put at 0.67 to 0.91 ns came out at
+# 1.01 to 1.03 ns, so the final revision repairs to a quarter below the limit.
+ECO_SLEW_MARGIN ?= $(if $(filter final,$(REVISION)),25,5)
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -60,7 +64,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS SYNTH_DELAY_PS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY ESTIMATE_PLACE SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
-  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN HOLD_MEND ECO_ROUTE GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS CLONE_GATES_AT
+  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN HOLD_MEND ECO_ROUTE ECO_SLEW_MARGIN GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS CLONE_GATES_AT
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
@@ -113,7 +117,7 @@ global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.t
 global_route_settings = $(HOLD_MARGIN) $(HOLD_MEND) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_ROUNDS)
 detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)
 eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
-eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
+eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(ECO_SLEW_MARGIN) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
 
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%.stamp $(BUILD)/%.odb

@@ -167,7 +167,7 @@ if {$needed} {
   }
 
   # The flow's corners now carry sign-off's parasitics, so the margins are small
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
   # Every net is routed again in the full form, which moves routed slack by about 0.1 ns either way
   repair_timing -setup -setup_margin 0.1 -max_passes 5
   # Before any global route of this session, where remove_buffers is safe
@@ -175,7 +175,7 @@ if {$needed} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
   # Setup and hold repair left 35 slew violations on run C, so a last electrical pass follows
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
 
   # Only new and resized cells move in legalization
   set locked {}
@@ -374,15 +374,18 @@ if {$needed} {
     # this estimate had shown (slew violations 2). Only slew, capacitance and fanout are repaired,
     # the new cells are legalized with every other cell locked, and only the changed nets are
     # routed again from an incremental global route, so that the other guides and the clock
-    # nets stay as they are.
-    if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
+    # nets stay as they are. With a slew margin above the base's 5%, with which the base was
+    # signed off, it also runs where a pin only comes within the margin of its limit.
+    set near_limit [expr {$::env(ECO_SLEW_MARGIN) > 5
+      && [sta::max_slew_check_slack_limit] < $::env(ECO_SLEW_MARGIN) / 100.0}]
+    if {$near_limit || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
         || [sta::max_fanout_violation_count] > 0} {
       set existing [dict create]
       foreach inst [$block getInsts] {
         dict set existing [$inst getName] [[$inst getMaster] getName]
       }
       global_route -start_incremental
-      repair_design -slew_margin 5 -cap_margin 5
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
       set locked {}
       set changed 0
       foreach inst [$block getInsts] {
