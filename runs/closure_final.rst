@@ -721,6 +721,90 @@ runs/signoff_timing_final.rst now holds this run's worst paths and IR drop.
 What is left for SIGNOFF PASS: the antenna repair and its route, and the ECO
 stage for the ten setup endpoints and 30 slew pins.
 
+Run P: the whole flow with its ECO stage
+----------------------------------------
+
+Run P is the final revision built from an empty build folder at commit
+5fd3d9a (``make eco REVISION=final``, eight threads, fourteen in detailed
+routing) on a fresh machine. Up to the routed checkpoint it repeats run O
+exactly: +0.005 and +0.034 ns after the tree, -1.024 ns before the repairs
+at global route and -0.415 ns after them. Its stages took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis to global route
+     - 18 min
+     - as run O
+   * - global route with its round of repair
+     - 13 min
+     - -0.415 ns, no overflow
+   * - detailed route
+     - 47 min
+     - clean after its tenth iteration, 4.67 m of wire
+   * - antenna repair and its route
+     - 24 min
+     - 151 nets given diodes, clean, 9 nets still over the ratio
+   * - ECO: repairs on the extracted wires, fresh global route
+     - 6 min
+     - -0.134 to +0.010 ns (flow's slow corner), 14 cells added
+   * - ECO: detailed route of every net
+     - 35 min
+     - clean after twelve iterations
+   * - ECO: antenna passes
+     - 50 min
+     - five passes, each adding diodes and routing clean; none left
+
+The ECO stage's report::
+
+   routed: worst slack -0.134 ns, total -3.53 ns, hold 0.037 ns, slew violations 25, capacitance violations 0
+   antenna diodes of the old wires removed: 203
+   repaired: worst slack 0.010 ns, total 0.00 ns, hold 0.053 ns, slew violations 8, capacitance violations 0
+   global route, estimate: worst slack -0.691 ns, total -19.71 ns, hold 0.002 ns, slew violations 21, capacitance violations 0
+   global route, electrical repair: worst slack -0.401 ns, total -11.04 ns, hold 0.002 ns, slew violations 0, capacitance violations 0
+   full reroute: 0 violations left
+
+Sign-off of the final database, without the function checks and the decks
+(``--only`` on the layout and timing groups, so SIGNOFF FAIL as a partial
+run, ``/var/cache/so_final_p``): placement, grid, antenna, frozen, macros,
+parasitics, corners, routing, constrained, clocks, exceptions, sdc, power
+(146.96 mW) and IR drop (0.128%) pass. Two checks fail:
+
+- slack: setup -0.261 ns at the slow corner on 3 of 19,991 endpoints, all
+  ``u_receive3.y_wide[15]`` to ``err_value[50]``, ``[46]`` and ``[44]``;
+  hold +0.030 ns at the fast corner.
+- electrical: 5 pins over the 1 ns slew limit at the slow corner, worst
+  ``_63629_/C`` at 1.034 ns.
+
+The setup path is the slicer's error in receive unit 3: 22 gates from
+``y_wide`` through saturation, the slice, the level and the 18-bit
+difference to the 13-bit saturation, ending on an ``sg13g2_nand3_1`` that
+drives 48 fF at 0.72 ns of slew. The kit has no stronger three-input NAND,
+and ``repair_timing`` could not buffer its net (RSZ-0075, makeBufferedNet
+failed), so the ECO's repair stopped at +0.010 ns and the reroute took the
+path back to -0.30 ns by the flow's own extraction of the rerouted
+database (sign-off -0.261). The function does not need that depth. Inside
+the slicer's range the error is the low byte of y less 128, and beyond it
+y less or plus 1920, saturated. The final revision now forms the three
+parts side by side and selects by the range of y (rtl/urx_receive.sv,
+under ``URX_FINAL``, so the base's netlist stays byte-identical). The new
+expression was compared with the former one on all 2^19 values of
+``y_wide`` in a scratch simulation, which found one mismatch when a bound
+was moved by one. At synthesis, with ideal clocks and no wires, the path's
+arrival fell from 4.31 to 1.88 ns. Bench (16 runs), coverage, gate
+simulation of the synthesized netlist and mutants pass with it (same
+survivors), with 87 fewer cells.
+
+The slew misses come from the reroute. The fresh global route's estimate
+put the five pins at 0.67 to 0.91 ns, and the new wires brought them to
+1.01 to 1.03 ns, so the ECO's electrical repairs in the final revision now
+work to 25% below the limit (``ECO_SLEW_MARGIN``), and the repair on the
+fresh global route also runs where a pin is within that margin. The base
+keeps 5%, with which it was signed off.
+
 What is open
 ------------
 

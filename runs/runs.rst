@@ -580,3 +580,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - sign-off: DRC, LVS and routing pass; 151 antenna violations, 30 slew violations at slow
      - 1,169,300 um2 (sign-off), 4.66 m of wire, 146.93 mW
      - closure_final, signoff_timing_final
+   * - run P: final revision from an empty build folder at commit 5fd3d9a, with the ECO stage
+     - 42,401 cells
+     - ECO stage's final database (detailed route 47 min, antenna route 24 min, ECO 1 h 28 min)
+     - -0.261 (sign-off, slow corner, 3 endpoints; flow's extraction -0.30)
+     - -0.317
+     - +0.030 (fast)
+     - 0
+     - sign-off without function checks and decks: antenna, routing, clocks, IR and power pass; 5 slew violations at slow (1.034 ns)
+     - 1,170,752 um2 (sign-off), 4.67 m of wire, 146.96 mW
+     - closure_final
