@@ -717,7 +717,7 @@ before them as it judged run N's (``build/urx_final_od``, twelve jobs):
   equivalence, gate simulation and mutants pass; record fails, as no run of
   the final revision is recorded.
 
-runs/signoff_timing_final.rst now holds this run's worst paths and IR drop.
+runs/signoff_timing_final.rst held this run's worst paths and IR drop until run P.
 What is left for SIGNOFF PASS: the antenna repair and its route, and the ECO
 stage for the ten setup endpoints and 30 slew pins.
 
@@ -778,6 +778,11 @@ parasitics, corners, routing, constrained, clocks, exceptions, sdc, power
   hold +0.030 ns at the fast corner.
 - electrical: 5 pins over the 1 ns slew limit at the slow corner, worst
   ``_63629_/C`` at 1.034 ns.
+
+A run of the decks alone (``--only drc,lvs``) passes DRC (40 min) and LVS
+(20 min). The function checks were not run on this database; at commit
+4abf712 they pass on the restructured RTL and its synthesized netlist.
+runs/signoff_timing_final.rst now holds this run's worst paths and IR drop.
 
 The setup path is the slicer's error in receive unit 3: 22 gates from
 ``y_wide`` through saturation, the slice, the level and the 18-bit

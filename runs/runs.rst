@@ -587,6 +587,6 @@ Area is the standard-cell area over the core less the SRAMs.
      - -0.317
      - +0.030 (fast)
      - 0
-     - sign-off without function checks and decks: antenna, routing, clocks, IR and power pass; 5 slew violations at slow (1.034 ns)
+     - sign-off without function checks: DRC, LVS, antenna, routing, clocks, IR and power pass; 5 slew violations at slow (1.034 ns)
      - 1,170,752 um2 (sign-off), 4.67 m of wire, 146.96 mW
      - closure_final

@@ -13,9 +13,9 @@ adds a 4-tap decision-feedback equalizer per pair in the same outline
 
 ![final revision, routed](runs/layout_final.png)
 
-The final revision as routed by run N (its detailed-route database before
-the antenna repair, the one that sign-off judged; not signed off; written
-by scripts/layout_image.tcl): the same outline, SRAM places and pins as the
+The final revision as run P left it (the ECO stage's final database at
+commit 5fd3d9a, the one that sign-off judged; not signed off; written by
+scripts/layout_image.tcl): the same outline, SRAM places and pins as the
 base. The base revision's picture after its ECO stage is runs/layout.png.
 
 The base revision's picture (runs/layout.png) is run I's (runs/closure_base.rst, a
@@ -52,30 +52,29 @@ What closed it (runs/closure_base.rst, runs H and I):
 
 The final revision is not signed off, and release 1.0 has not been
 declared. Its DFE is specified, reviewed, implemented and passes its bench.
-The DFE was rebuilt at the same arithmetic with fewer registers (commits
-793d99c and bb820b5), the final revision keeps the cancellers' estimate
-datapath in their channels, and its estimate sum is split at bit 14 around
-the estimate register (commit 5749ca6, review case C3). Run N of
-runs/closure_final.rst was routed clean in 3 h 53 min and judged by a
-whole sign-off run on that detailed-route database, before its antenna
-repair and without the ECO stage: SIGNOFF FAIL, with setup -3.342 ns at
-the slow corner (a detour that global route's reroute made into the mouth
-of canceller channel 0), hold -0.086 ns at the fast corner, 125 slew
-violations, 145 antenna violations and two clock pins at 154 ps of slew at typ (limit 150);
-DRC, LVS, routing, IR drop and the bench, equivalence and gate-level checks pass. Its hand-off views
-were built from that database and read back, and the project's four-state
-run and scan shift pass on its routed netlist. Run O clones the clock gates
-at global placement instead of ahead of the tree, so that the tree stage no
-longer pushes logic into the channels' mouths: at global route it reads
--0.415 ns (run N: -2.737 ns) with 10 slew violations (64), and its
-detailed routing came clean after ten iterations in 1 h 10 min (run N:
-thirty, 3 h 53 min). Sign-off on run O's detailed-route database (before
-its antenna repair, no ECO stage) is SIGNOFF FAIL with 27 checks passed:
-setup -0.157 ns at the slow corner on 10 endpoints (the slicer, `y_wide`
-to `err_value`), hold +0.037 ns, 30 slew violations at the slow corner,
-151 antenna violations, and no recorded run; clocks, DRC, LVS and routing
-pass. Its antenna repair and ECO stage have not been run; they are what is
-left for the final revision.
+Run P (runs/closure_final.rst) built it from an empty build folder through
+the ECO stage in about three and a half hours: detailed routing clean in
+47 min, antenna repair, and the ECO's repair, full reroute and five
+antenna passes, with no antenna violation left. Sign-off of its final
+database on the layout and timing groups (no function checks and no
+decks in that run) fails on two checks only: setup -0.261 ns at the slow
+corner on three endpoints of receive unit 3's slicer error (`y_wide` to
+`err_value`), and five pins at up to 1.034 ns of slew against 1 ns at the
+slow corner. Hold (+0.030 ns at fast), clocks, antenna, routing, frozen
+placement, IR drop (0.128%) and power pass, and a run of the decks alone
+passes DRC and LVS. The slicer error is now formed
+in three parts side by side (commit 4abf712, final revision only; 4.31 to
+1.88 ns at synthesis), and the ECO's electrical repairs in the final
+revision work to 25% below the slew limit (commit 7a2c418). Run Q, the
+whole flow again with both, had not reached its routed database when
+this was written.
+
+Earlier runs of the final revision: run N was routed clean only in 3 h 53
+min, with setup -3.342 ns at its detailed-route checkpoint; run O cloned
+the clock gates at global placement, which took global route from -2.737
+to -0.415 ns and detailed routing to ten iterations, and read -0.157 ns
+at its checkpoint. Run N's hand-off views were built and read back, and
+the project's four-state run and scan shift pass on its routed netlist.
 
 ## Targets and results
 
@@ -86,35 +85,47 @@ whole sign-off runs with `--record`. runs/signoff.csv and the worst path of
 each mode and corner with the IR drop (runs/signoff_timing_base.rst) are
 run I's.
 
-| target | specification | base: run I (clean rebuild, after its ECO, sign-off, recorded) | final: run N, detailed-route database before antenna repair, no ECO (sign-off, not recorded); run O at global route |
+| target | specification | base: run I (clean rebuild, after its ECO, sign-off, recorded) | final: run P, the ECO stage's final database (sign-off of the layout and timing groups, not recorded) |
 |---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | setup +0.101 ns at the slow corner, passes at every corner | setup -3.342 ns at the slow corner on 167 endpoints (a detour of global route's reroute); run O, with the clock gates cloned at placement, -0.415 ns at global route against run N's -2.737 ns |
-| ring clock and scan shift | 25 MHz (40 ns) | passes (shift setup +24.80 ns at slow) | shift setup +24.60 ns at slow; removal -0.033 ns in shift at the fast corner (`rst_n` to the reset synchronizer) |
-| hold | every corner, both modes | +0.030 ns (fast corner), passes at every corner | -0.086 ns at the fast corner on 20 endpoints, -0.005 ns at typ on one |
-| electrical | Liberty's and the SDC's limits | passes | 125 pins over the slew limit at slow, 12 at typ, on the detoured nets |
-| clock tree | clock slew 150 ps at typ | passes | two clock pins at 154 ps of slew at typ (`u_cancel0.token_last`); register spread 0.282 ns at slow (run N) and 0.250 ns (run O), placement parasitics |
+| core clock | 140 MHz (7.142 ns) | setup +0.101 ns at the slow corner, passes at every corner | setup -0.261 ns at the slow corner on 3 endpoints (receive unit 3's slicer error, since restructured); +1.940 ns at typ |
+| ring clock and scan shift | 25 MHz (40 ns) | passes (shift setup +24.80 ns at slow) | passes (shift setup +24.95 ns at slow) |
+| hold | every corner, both modes | +0.030 ns (fast corner), passes at every corner | +0.030 ns (fast corner), passes at every corner |
+| electrical | Liberty's and the SDC's limits | passes | 5 pins over the slew limit at slow (worst 1.034 ns), none at typ |
+| clock tree | clock slew 150 ps at typ | passes | passes (worst clock slew 130 ps); register arrivals up to 2.477 ns at slow, skew 0.461 ns by sign-off's measure |
 | throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles (bench) |
 | ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (bench) |
-| size | about 31,000 cells (estimate) | 36,533 synthesized, 1,037,900 um2 of cells | 42,401 synthesized, 895,444 um2 of cells at synthesis (base 790,413), 1,055,090 after detailed placement |
-| utilization | 52% at RTL freeze, near 56% for the final | 0.534 after global placement (runs/closure_base.rst, run H) | 0.605 after global placement, 0.707 after detailed placement |
-| routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | DRC, LVS and routing pass; 145 antenna violations (repair not run); 4.95 m of wire |
-| power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | power passes; IR drop 0.25% (VDD) and 0.13% (VSS), static with ideal TopMetal1 feeds |
-| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, equivalence, gate simulation and mutants pass in sign-off; four-state run and scan shift through all eight chains (8,599 flip-flops) pass on the routed netlist |
-| verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, antenna, clocks (two pins at 154 ps at typ) and record (no recorded run of the final revision); 26 checks pass |
+| size | about 31,000 cells (estimate) | 36,533 synthesized, 1,037,900 um2 of cells | 42,401 synthesized (42,314 with the restructured error), 1,170,752 um2 of cells |
+| utilization | 52% at RTL freeze, near 56% for the final | 0.534 after global placement (runs/closure_base.rst, run H) | 0.605 after global placement, 0.707 after detailed placement (run N) |
+| routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | DRC, LVS, routing and antenna pass; 4.67 m of wire |
+| power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | 146.96 mW; IR drop 0.128%, static with ideal TopMetal1 feeds |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, coverage, gate simulation and mutants pass at commit 4abf712 (two survivors, equivalent, under Open); run N's routed netlist passed the four-state run and scan shift |
+| verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | not judged whole; the partial run fails slack and electrical, 14 checks pass |
 
-Run O's sign-off figures are given in the status above and in runs/signoff_timing_final.rst; the table's final column is run N's.
 Run I: RTL of commit 9b6bcac, flow of commit f89d9a0, from an empty build
-folder. Run N: commit 5749ca6, from an empty build folder, detailed routing
-again at commit 40a3728 and judged by a whole sign-off run (sign-off 1.6d)
-on its detailed-route checkpoint, without the antenna repair and the ECO
-stage; run O: commit 1ce5934, from run N's tie-cell database. Records in
-runs/closure_final.rst. Runs B to H and J to N2 are in runs/runs.rst,
-runs/closure_base.rst and runs/closure_final.rst.
+folder. Run P: commit 5fd3d9a, from an empty build folder through the ECO
+stage, judged by sign-off 1.6d with `--only` on the layout and timing
+groups and, separately, the decks. Records in runs/closure_base.rst and
+runs/closure_final.rst; every run is in runs/runs.rst.
 
 The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 `die_area_um2` (at most 2,699,330 um2) in both revisions.
 
 ## What was done in this pass
+
+- The final revision went through the whole flow with its ECO stage for
+  the first time (run P, from an empty build folder): antenna clean, and
+  sign-off of its layout and timing groups fails only on three setup
+  endpoints and five slew pins (runs/closure_final.rst).
+- The slicer's error in the final revision is formed in three parts
+  selected by the range of y, since the former chain of 22 gates ended on
+  a three-input NAND that no larger kit cell replaces (commit 4abf712).
+- The ECO stage's slew margin is set per revision, 25% in the final
+  revision, where the full reroute had raised five pins by 14 to 50% over
+  the fresh global route's estimate (commit 7a2c418).
+- Both surviving mutants were traced to their effect at the pins and found
+  to change nothing that the interface specifies (doc/verification.rst).
+
+Earlier in this pass:
 
 - The final revision clones its clock gates at global placement
   (`CLONE_GATES_AT`), where run N's tree stage had added 61,000 um2 of
@@ -207,19 +218,19 @@ Earlier:
   the slow corner after the tree, 2.21 to 2.60 ns on run I).
 - Hand-off views of run I (`make handoff check-handoff` in its clone) built
   and read back: setup +0.101 ns at slow, hold +0.030 ns at fast in the
-  read-back's own timing of the Liberty and SPEF views. Not yet done for
-  the final revision.
-- The final revision: placed, with its tree and global route, but not
-  routed to the end and not signed off (runs/closure_final.rst, what is
-  open there). Its detailed routing takes about four and a half hours to
-  come clean at 0.80 density in the spine and 0.78 in the canceller channels
-  after detailed placement; global route's reroute after its repairs
-  leaves detoured nets (-2.737 ns); the receive units' slicer, FFE tap
-  update and residual paths are among the worst in the DFE-filled spine;
-  and register arrivals spread by about 0.3 to 0.45 ns. Its cells take
-  13% more area than the base's by synthesis (42,401 cells, 895,400 um2)
-  where the plan allows about 8%. The hand-off views, timing and IR
-  reports of the final revision are not built.
+  read-back's own timing of the Liberty and SPEF views. The final
+  revision's were built and read back only from run N's detailed-route
+  database, not from a final database.
+- The final revision is not signed off. Run P's final database misses
+  setup by 0.261 ns on three slicer-error endpoints and the slew limit on
+  five pins; both fixes are committed but not yet through a routed run.
+  Its function checks and the decks were not part of that sign-off run.
+  The ECO stage's full reroute moves slack and slew on nets it did not
+  repair (runs/closure_final.rst), and its antenna passes took five rounds
+  and 50 minutes. Register arrivals at the slow corner spread by about
+  0.46 ns by sign-off's measure. Its cells take 13% more area than the
+  base's by synthesis (42,401 cells, 895,400 um2) where the plan allows
+  about 8%.
 - A ring reset can copy the reset configuration into the core at its
   assertion, depending on the update flag (review case D14); the interface
   now says so.
