@@ -783,6 +783,11 @@ A run of the decks alone (``--only drc,lvs``) passes DRC (40 min) and LVS
 (20 min). The function checks were not run on this database; at commit
 4abf712 they pass on the restructured RTL and its synthesized netlist.
 runs/signoff_timing_final.rst now holds this run's worst paths and IR drop.
+The hand-off views were built from the final database and read back
+(``make handoff check-handoff``; the read-back's timing gives setup -0.261
+ns at slow and hold +0.030 ns at fast, as sign-off does), and the
+four-state runs on the scan and routed netlists and the scan shift through
+all eight chains pass.
 
 The setup path is the slicer's error in receive unit 3: 22 gates from
 ``y_wide`` through saturation, the slice, the level and the 18-bit

@@ -69,6 +69,10 @@ revision work to 25% below the slew limit (commit 7a2c418). Run Q, the
 whole flow again with both, had not reached its routed database when
 this was written.
 
+On run P's final database the hand-off views were built and read back, and
+the project's four-state runs (scan and routed netlists) and scan shift
+through all eight chains (8,599 flip-flops) pass.
+
 Earlier runs of the final revision: run N was routed clean only in 3 h 53
 min, with setup -3.342 ns at its detailed-route checkpoint; run O cloned
 the clock gates at global placement, which took global route from -2.737
@@ -98,7 +102,7 @@ run I's.
 | utilization | 52% at RTL freeze, near 56% for the final | 0.534 after global placement (runs/closure_base.rst, run H) | 0.605 after global placement, 0.707 after detailed placement (run N) |
 | routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | DRC, LVS, routing and antenna pass; 4.67 m of wire |
 | power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | 146.96 mW; IR drop 0.128%, static with ideal TopMetal1 feeds |
-| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, coverage, gate simulation and mutants pass at commit 4abf712 (two survivors, equivalent, under Open); run N's routed netlist passed the four-state run and scan shift |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, coverage, gate simulation and mutants pass at commit 4abf712 (two survivors, equivalent, under Open); four-state run and scan shift pass on run P's routed netlist |
 | verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | not judged whole; the partial run fails slack and electrical, 14 checks pass |
 
 Run I: RTL of commit 9b6bcac, flow of commit f89d9a0, from an empty build
@@ -219,8 +223,9 @@ Earlier:
 - Hand-off views of run I (`make handoff check-handoff` in its clone) built
   and read back: setup +0.101 ns at slow, hold +0.030 ns at fast in the
   read-back's own timing of the Liberty and SPEF views. The final
-  revision's were built and read back only from run N's detailed-route
-  database, not from a final database.
+  revision's were built and read back from run P's final database, which
+  is not signed off (setup -0.261 ns at slow, hold +0.030 ns at fast in the
+  read-back, as in sign-off).
 - The final revision is not signed off. Run P's final database misses
   setup by 0.261 ns on three slicer-error endpoints and the slew limit on
   five pins; both fixes are committed but not yet through a routed run.
