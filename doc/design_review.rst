@@ -204,6 +204,23 @@ test or run.
        estimate is sat14(acc >>> 7)), coverage and mutants of the final
        revision; run N of runs/closure_final.rst (after the tree +0.002 ns,
        run L -0.297 ns)
+   * - C4
+     - medium
+     - Final revision only, from its sign-off after the ECO stage: the
+       slicer's error, mapped through the slice, the level and an 18-bit
+       difference, was a chain of 22 gates ending on a three-input NAND of
+       the smallest drive, which the kit has in no larger size. It missed
+       setup by 0.261 ns (run P of runs/closure_final.rst, ``y_wide`` to
+       ``err_value``).
+     - The final revision forms the error in three parts side by side and
+       selects by the range of y: inside the slicer's range the low byte
+       less 128, beyond it y less or plus 1920, saturated to 13 bits. The
+       value is the same; the base is unchanged.
+     - every bench run of the final revision (decisions and the taps that
+       the error adapts, against the model's own error), coverage and
+       mutants; a scratch simulation compared both
+       forms on all 2^19 values of ``y_wide`` (not kept); run Q of
+       runs/closure_final.rst
 
 Changes after review
 --------------------
