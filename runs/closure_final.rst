@@ -815,29 +815,71 @@ work to 25% below the limit (``ECO_SLEW_MARGIN``), and the repair on the
 fresh global route also runs where a pin is within that margin. The base
 keeps 5%, with which it was signed off.
 
+Run Q: the restructured slicer error and the ECO's slew margin
+--------------------------------------------------------------
+
+Run Q is the whole flow again at commit 7a2c418 (``build/urx_final_q``,
+eight threads, fourteen in detailed routing), with the slicer error of
+case C4 and the ECO's 25% slew margin. The new RTL has 87 fewer cells, and
+the placement that follows differs from run P's throughout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run P
+     - run Q
+   * - setup and hold after the tree
+     - +0.005, +0.034 ns
+     - +0.000, +0.042 ns
+   * - global route before its repair
+     - -1.024 ns (total -148.27)
+     - -1.329 ns (total -447.56)
+   * - after the repair and reroute: setup, hold, slew violations
+     - -0.415 ns, -0.011 ns, 10
+     - -1.108 ns, +0.015 ns, 19
+   * - detailed route, first pass
+     - clean after 10 iterations, 47 min
+     - clean after 17 iterations, about 45 min
+   * - flow's extraction of that database, slow corner
+     - -0.134 ns (after the antenna route)
+     - -1.330 ns, 120 endpoints under 0, total -12.36 ns
+
+The slicer error no longer appears among the worst paths. Run Q's worst
+is a placement that the global route stage's repair left behind: from
+``u_cancel1.pass_delay[6]`` to ``u_history1.u_previous.remaining[4]``,
+through ``_62903_`` (an ``sg13g2_o21ai_1`` at (772, 488) um driving 0.16
+pF at 1.56 ns of slew), ``_62904_`` at (712, 310) and ``_62907_`` at
+(779, 450), a detour of about 360 um for two gates. Behind it come the FFE
+tap updates of receive unit 3 (``tap`` at -0.20 to -0.27 ns), which the
+base meets with the same RTL. The ECO stage, whose repair on the extracted
+wires buffers such nets, had not run on run Q when this was written.
+
 What is open
 ------------
 
-The final revision's only routed database (run N, before its antenna
-repair, no ECO stage) fails sign-off on slack, electrical, antenna, clocks
-and record. What the runs above leave:
+The final revision's best database (run P, after the ECO stage) fails
+sign-off only on setup (-0.261 ns on three slicer-error endpoints) and
+slew (five pins at up to 1.034 ns); its function checks were not part of
+that run. What the runs above leave:
 
-- Detailed routing of the final revision is slow: run N's came clean only
-  after thirty iterations and about four and a half hours, most of it at
-  pin access in the densest rows, and the ECO stage routes every net
-  again. The spine (0.80) and the canceller channels (0.78) after detailed
-  placement are beyond what this router clears quickly; the base's stood
-  at 0.77 and 0.58 (run J's table above).
-- Global route's reroute after its repairs gives some nets long detours
-  (run N: -0.664 ns after the repairs, -2.737 ns after the reroute), which
-  only the ECO stage's repair on the extracted wires takes up.
-- The receive units' paths are among the worst once the estimate is split: the
-  slicer (``y_wide`` to the error register), the FFE tap update
-  (``tap_base`` to ``tap``, 102 endpoints in one fresh global route of run
-  N) and the residual (``sample_q`` to ``operand_b``). Their RTL is the
-  base's, which meets timing there; the final revision places them in a
-  spine that the DFEs have filled.
+- The ECO stage routes every net again from a fresh global route, so it
+  repairs on wires that it then replaces. On run P its repair took the
+  flow's slack from -0.134 to +0.010 ns, and the new wires left -0.30 ns
+  on the path that the repair could not buffer and raised five pins from
+  0.67 to 0.91 ns at the estimate to over 1 ns. An ECO that keeps the
+  untouched wires would keep what the repair bought; the detailed router
+  here routes every net again in its first iteration whatever it is
+  given (the stage's comments), so each ECO round costs a full route.
+- The ECO's antenna passes took five rounds and 50 minutes on run P, each
+  adding diodes for nets that the previous round's route had changed.
+- Global route's reroute after its repairs leaves nets with long detours
+  and zig-zag placements, which only the ECO's repair on the extracted
+  wires takes up: the same flow on the restructured RTL (run Q) read
+  -1.108 ns after that reroute (run P -0.415 ns), worst
+  ``u_cancel1.pass_delay`` to ``u_history1.u_previous.remaining`` through
+  an ``sg13g2_o21ai_1`` driving 0.16 pF, with one cell of the path placed
+  180 um away from its neighbours.
 - The clock tree's register arrivals spread by 0.28 ns at the slow corner
-  on placement parasitics (run N), and by about 0.45 ns on run L's global
-  routes between the worst paths' ends (launch registers behind the
-  cancellers' gated clocks at 2.7 ns, capture registers at 2.3 ns).
+  on placement parasitics (run N), and sign-off reads a skew of 0.46 ns on
+  run P.

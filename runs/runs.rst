@@ -590,3 +590,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - sign-off without function checks: DRC, LVS, antenna, routing, clocks, IR and power pass; 5 slew violations at slow (1.034 ns)
      - 1,170,752 um2 (sign-off), 4.67 m of wire, 146.96 mW
      - closure_final
+   * - run Q: final revision at commit 7a2c418 (slicer error in three parts, ECO slew margin 25%), from an empty build folder
+     - 42,314 cells
+     - detailed route, first pass (clean after 17 iterations); antenna route and ECO not yet run
+     - -1.330 (flow's extraction of the first routed database; global route -1.108)
+     - -12.36
+     - +0.003 (fast)
+     - 0
+     - not judged
+     - not measured
+     - closure_final

@@ -66,8 +66,12 @@ passes DRC and LVS. The slicer error is now formed
 in three parts side by side (commit 4abf712, final revision only; 4.31 to
 1.88 ns at synthesis), and the ECO's electrical repairs in the final
 revision work to 25% below the slew limit (commit 7a2c418). Run Q, the
-whole flow again with both, had not reached its routed database when
-this was written.
+whole flow again with both, placed differently from run P: its first
+routed database reads -1.330 ns by the flow's extraction, on a
+two-gate detour that global route's repair left between a canceller's
+pass schedule and a history unit, with receive unit 3's FFE tap updates
+next at about -0.25 ns. The slicer error is no longer among its worst
+paths. Its ECO stage had not run when this was written.
 
 On run P's final database the hand-off views were built and read back, and
 the project's four-state runs (scan and routed netlists) and scan shift
