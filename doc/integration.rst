@@ -430,10 +430,9 @@ has the same limits apart from the cell ceiling.
 The comparison of the two placed revisions (``make check-compare
 REVISION=final``) passed on the final revision's first placement against run
 D's: the same die, core, 12 SRAMs in the same places and orientations, and
-133 pins. The final revision meets setup after the clock tree (run N,
-+0.002 ns on placement parasitics); routed without its antenna repair and
-ECO stage it reads -3.342 ns at sign-off (see "What is not signed off"), so
-its figures will change.
+133 pins. The final revision meets setup after the clock tree (run P,
++0.005 ns on placement parasitics); after its ECO stage it reads -0.261 ns
+at sign-off (see "What is not signed off"), so its figures will change.
 
 Hand-off views
 --------------
@@ -535,14 +534,16 @@ does not check density, and its LVS takes the SRAMs as black boxes. The IR
 figures assume ideal TopMetal1 feeds, as above.
 
 The final revision is not signed off. Its RTL, bench, coverage and mutants
-pass. Its first routed database (run N, detailed routing without the
-antenna repair and the ECO stage) was judged by a whole sign-off run:
-SIGNOFF FAIL, with setup -3.342 ns at the slow corner on 167 endpoints,
-hold -0.086 ns at the fast corner and -0.005 ns at typ, removal -0.033 ns
-on ``rst_n`` in shift mode at the fast corner, 125 slew violations and 145
-antenna violations, and two clock pins at 154 ps of slew at typ against
-150; DRC, LVS and routing pass. The hand-off views of the final revision
-can be built from that database with ``make handoff check-handoff
-REVISION=final BUILD=...`` and read back, but they carry those misses and
-are for trial integration only. The run record "Closure of the final
-revision" lists what stands in the way and what run O changed.
+pass. Its best routed database (run P, the whole flow with the ECO stage)
+was judged by sign-off on its layout and timing groups and, in a run of
+their own, the decks: setup -0.261 ns at the slow corner on three
+endpoints of receive unit 3's slicer error, and five pins at up to 1.034
+ns of slew against 1 ns at the slow corner. Hold (+0.030 ns at the fast
+corner), clocks, antenna, routing, DRC, LVS, IR drop (0.13%) and power
+(146.96 mW) pass. The slicer error has since been restructured (review
+case C4), and that RTL has not yet been through a routed run that
+sign-off passes. The hand-off views of the final revision are built from
+run P's database with ``make handoff check-handoff REVISION=final`` and
+read back, but they carry those misses and are for trial integration
+only. The run record "Closure of the final revision" lists what stands in
+the way.
