@@ -852,8 +852,13 @@ through ``_62903_`` (an ``sg13g2_o21ai_1`` at (772, 488) um driving 0.16
 pF at 1.56 ns of slew), ``_62904_`` at (712, 310) and ``_62907_`` at
 (779, 450), a detour of about 360 um for two gates. Behind it come the FFE
 tap updates of receive unit 3 (``tap`` at -0.20 to -0.27 ns), which the
-base meets with the same RTL. The ECO stage, whose repair on the extracted
-wires buffers such nets, had not run on run Q when this was written.
+base meets with the same RTL. The ECO stage's repair on the extracted wires of
+the database after the antenna route took the flow's figure from -1.248 to
+-0.059 ns (143 cells added, 731 nets to route again), and its fresh global
+route read -0.419 ns, hold -0.030 ns at the estimate, with 126 cells added
+or resized for slew at the 25% margin. Its full reroute had not finished
+when this was written.
+
 
 What is open
 ------------

@@ -71,7 +71,8 @@ routed database reads -1.330 ns by the flow's extraction, on a
 two-gate detour that global route's repair left between a canceller's
 pass schedule and a history unit, with receive unit 3's FFE tap updates
 next at about -0.25 ns. The slicer error is no longer among its worst
-paths. Its ECO stage had not run when this was written.
+paths. Its ECO stage took the flow's figure from -1.248 to -0.059 ns on the
+extracted wires and had not finished its reroute when this was written.
 
 On run P's final database the hand-off views were built and read back, and
 the project's four-state runs (scan and routed netlists) and scan shift
