@@ -592,8 +592,8 @@ Area is the standard-cell area over the core less the SRAMs.
      - closure_final
    * - run Q: final revision at commit 7a2c418 (slicer error in three parts, ECO slew margin 25%), from an empty build folder
      - 42,314 cells
-     - detailed route, first pass (clean after 17 iterations); antenna route and ECO not yet run
-     - -1.330 (flow's extraction of the first routed database; global route -1.108)
+     - detailed route with its antenna route (first pass clean after 17 iterations); ECO stage's reroute unfinished at this record
+     - -1.330 (flow's extraction of the first routed database; -1.248 after the antenna route; ECO repair -0.059; global route -1.108)
      - -12.36
      - +0.003 (fast)
      - 0
