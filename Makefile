@@ -57,6 +57,13 @@ ECO_ROUTE ?= full
 # and on run P (final) five pins that the fresh global route put at 0.67 to 0.91 ns came out at
 # 1.01 to 1.03 ns, so the final revision repairs to a quarter below the limit.
 ECO_SLEW_MARGIN ?= $(if $(filter final,$(REVISION)),25,5)
+# Repair at the ECO's fresh global route: electrical only, or timing too (flow/eco.tcl)
+ECO_GLOBAL_REPAIR ?= $(if $(filter final,$(REVISION)),timing,electrical)
+# Incremental ECO cycles on the ECO stage's routed database (flow/eco_incremental.tcl), each with
+# up to ECO_INCREMENTAL_ROUNDS detailed-route rounds of ten iterations; with none, the ECO
+# stage's database is the final one
+ECO_INCREMENTAL_CYCLES ?= $(if $(filter final,$(REVISION)),2,0)
+ECO_INCREMENTAL_ROUNDS ?= 3
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -64,7 +71,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS SYNTH_DELAY_PS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY ESTIMATE_PLACE SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
-  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN HOLD_MEND ECO_ROUTE ECO_SLEW_MARGIN GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS CLONE_GATES_AT
+  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN HOLD_MEND ECO_ROUTE ECO_SLEW_MARGIN ECO_GLOBAL_REPAIR ECO_INCREMENTAL_CYCLES ECO_INCREMENTAL_ROUNDS GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS CLONE_GATES_AT
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
@@ -99,7 +106,7 @@ flow-ci: check-floorplan test-floorplan-check
 # Stage inputs. A stage reruns when the content of its inputs or settings changes.
 # The OpenROAD stages run in this order, each from the database of the one before.
 flow_common = flow/common.tcl flow/rc.tcl
-STAGES = floorplan pdn ties global_place scan resize detail_place cts global_route detail_route eco
+STAGES = floorplan pdn ties global_place scan resize detail_place cts global_route detail_route eco eco_incremental
 synth_inputs = $(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/abc.script
 synth_settings = $(CANCEL_MULTS) $(DEFINES) $(SYNTH_DELAY_PS)
 floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl $(flow_common)
@@ -116,8 +123,10 @@ cts_settings = $(CLOCK_GATE_LOADS) $(CTS_CLUSTER_DIAMETER) $(CLOCK_REPEATER_DIST
 global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.tcl flow/sram_pins.tcl $(flow_common) $(SDC_FILES)
 global_route_settings = $(HOLD_MARGIN) $(HOLD_MEND) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_ROUNDS)
 detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)
-eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
-eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(ECO_SLEW_MARGIN) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
+eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
+eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(ECO_SLEW_MARGIN) $(ECO_GLOBAL_REPAIR) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
+eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental.tcl flow/eco_procs.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
+eco_incremental_settings = $(HOLD_MARGIN) $(ECO_INCREMENTAL_CYCLES) $(ECO_INCREMENTAL_ROUNDS)
 
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%.stamp $(BUILD)/%.odb
@@ -133,7 +142,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 
 # Global and detailed routing, the latter in its own stage and in the ECO, take their own thread
 # counts; each count is pinned, so that a run repeats exactly
-stage_threads = $(if $(filter detail_route eco,$(1)),$(ROUTE_THREADS),$(if $(filter global_route,$(1)),$(GLOBAL_ROUTE_THREADS),$(THREADS)))
+stage_threads = $(if $(filter detail_route eco eco_incremental,$(1)),$(ROUTE_THREADS),$(if $(filter global_route,$(1)),$(GLOBAL_ROUTE_THREADS),$(THREADS)))
 
 $(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
 	THREADS=$(call stage_threads,$*) openroad -no_splash -exit -threads $(call stage_threads,$*) flow/$*.tcl \
@@ -152,10 +161,12 @@ $(BUILD)/clock_%.rpt: $(BUILD)/%.odb scripts/clock_report.tcl flow/rc.tcl
 	done > $@
 	@cat $@
 
-# The final database is the routed one after the ECO stage, and the GDS is streamed from its DEF
-$(BUILD)/final.odb: $(BUILD)/eco.odb
-	cp $(BUILD)/eco.odb $@
-	cp $(BUILD)/eco.def $(BUILD)/final.def
+# The final database is the routed one after the ECO stage, or after its incremental cycles where
+# there are any, and the GDS is streamed from its DEF
+eco_last = $(if $(filter 0,$(ECO_INCREMENTAL_CYCLES)),eco,eco_incremental)
+$(BUILD)/final.odb: $(BUILD)/$(eco_last).odb
+	cp $(BUILD)/$(eco_last).odb $@
+	cp $(BUILD)/$(eco_last).def $(BUILD)/final.def
 
 # Gate netlist of the final database, for the project's own checks
 $(BUILD)/final.v: $(BUILD)/final.odb scripts/write_netlist.tcl

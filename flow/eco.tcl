@@ -9,125 +9,9 @@ read_constraints
 read_corner_spef $build/detail_route.spef {slow fast}
 set block [ord::get_db_block]
 
-# The guides that the routed wires were made from
-proc saved_guides {block} {
-  set guides [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set saved {}
-    foreach guide [$net getGuides] {
-      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    dict set guides [$net getName] $saved
-  }
-  return $guides
-}
+source $flow_dir/eco_procs.tcl
 set routed_guides [saved_guides $block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-proc summary {} {
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  return [format "worst slack %.3f ns, total %.2f ns, hold %.3f ns, slew violations %d, capacitance violations %d" \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $slew $capacitance]
-}
-
-# Cells in buckets of 20 um, to find the neighbours of a box
-proc bucket_cells {block} {
-  global buckets bucket_size
-  set bucket_size [expr {20 * [$block getDbUnitsPerMicron]}]
-  set buckets [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    for {set i [expr {[$box xMin] / $bucket_size}]} {$i <= [$box xMax] / $bucket_size} {incr i} {
-      for {set j [expr {[$box yMin] / $bucket_size}]} {$j <= [$box yMax] / $bucket_size} {incr j} {
-        dict lappend buckets $i,$j $inst
-      }
-    }
-  }
-}
-
-# Signal nets of every cell within $margin of a box
-proc nets_near {xl yl xh yh margin} {
-  global buckets bucket_size
-  set xl [expr {$xl - $margin}]
-  set yl [expr {$yl - $margin}]
-  set xh [expr {$xh + $margin}]
-  set yh [expr {$yh + $margin}]
-  set nets {}
-  for {set i [expr {$xl / $bucket_size}]} {$i <= $xh / $bucket_size} {incr i} {
-    for {set j [expr {$yl / $bucket_size}]} {$j <= $yh / $bucket_size} {incr j} {
-      if {![dict exists $buckets $i,$j]} continue
-      foreach inst [dict get $buckets $i,$j] {
-        set box [$inst getBBox]
-        if {[$box xMax] < $xl || [$box xMin] > $xh || [$box yMax] < $yl || [$box yMin] > $yh} continue
-        foreach term [$inst getITerms] {
-          set net [$term getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets [$net getName]
-          }
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# Guides on Metal2 and Metal3 in buckets of 20 um, to find the nets whose wires may pass a point
-proc bucket_guides {guide_sets} {
-  global guide_buckets bucket_size
-  set guide_buckets [dict create]
-  foreach guides $guide_sets {
-    dict for {name items} $guides {
-      foreach item $items {
-        lassign $item layer via box
-        if {[$layer getName] ni {Metal2 Metal3}} continue
-        set xl [$box xMin]
-        set yl [$box yMin]
-        set xh [$box xMax]
-        set yh [$box yMax]
-        for {set i [expr {$xl / $bucket_size}]} {$i <= $xh / $bucket_size} {incr i} {
-          for {set j [expr {$yl / $bucket_size}]} {$j <= $yh / $bucket_size} {incr j} {
-            dict lappend guide_buckets $i,$j [list $name $xl $yl $xh $yh]
-          }
-        }
-      }
-    }
-  }
-}
-
-proc nets_through {x y} {
-  global guide_buckets bucket_size
-  set key [expr {$x / $bucket_size}],[expr {$y / $bucket_size}]
-  set nets {}
-  if {[dict exists $guide_buckets $key]} {
-    foreach entry [dict get $guide_buckets $key] {
-      lassign $entry name xl yl xh yh
-      if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} { lappend nets $name }
-    }
-  }
-  return $nets
-}
-
-# Pins of every net, with the master, place and orientation of each pin's cell
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set terms {}
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      lappend terms [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    foreach term [$net getBTerms] {
-      lappend terms [$term getName]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
 
 set report [open $build/eco.rpt w]
 puts $report "routed: [summary]"
@@ -376,16 +260,29 @@ if {$needed} {
     # routed again from an incremental global route, so that the other guides and the clock
     # nets stay as they are. With a slew margin above the base's 5%, with which the base was
     # signed off, it also runs where a pin only comes within the margin of its limit.
+    #
+    # With ECO_GLOBAL_REPAIR = timing (the final revision) setup and hold are repaired here too.
+    # The repair above works on the extracted wires, which this route replaces: on run P it took
+    # the flow's slack from -0.134 to +0.010 ns and this estimate read -0.401 ns, on run Q from
+    # -1.248 to -0.059 ns and -0.419 ns. The estimate, fitted to extraction, predicts the routed
+    # slack within about 0.15 ns, so the repair aims at the wires that will be routed.
+    set timing_repair [expr {$::env(ECO_GLOBAL_REPAIR) eq "timing"
+      && ([sta::worst_slack -max] < 0.1 || [sta::worst_slack -min] < 0)}]
     set near_limit [expr {$::env(ECO_SLEW_MARGIN) > 5
       && [sta::max_slew_check_slack_limit] < $::env(ECO_SLEW_MARGIN) / 100.0}]
-    if {$near_limit || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
-        || [sta::max_fanout_violation_count] > 0} {
+    if {$timing_repair || $near_limit || [sta::max_slew_violation_count] > 0
+        || [sta::max_capacitance_violation_count] > 0 || [sta::max_fanout_violation_count] > 0} {
       set existing [dict create]
       foreach inst [$block getInsts] {
         dict set existing [$inst getName] [[$inst getMaster] getName]
       }
       global_route -start_incremental
       repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
+      if {$timing_repair} {
+        repair_timing -setup -setup_margin 0.1 -max_passes 5
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
+      }
       set locked {}
       set changed 0
       foreach inst [$block getInsts] {
@@ -398,14 +295,14 @@ if {$needed} {
           incr changed
         }
       }
-      puts $report "global route, electrical repair: $changed cells added or resized"
+      puts $report "global route, [expr {$timing_repair ? "timing and electrical" : "electrical"}] repair: $changed cells added or resized"
       detailed_placement
       foreach inst $locked {
         $inst setPlacementStatus PLACED
       }
       global_route -end_incremental -congestion_report_file $build/eco_congestion_repair.rpt
       estimate_parasitics -global_routing
-      puts $report "global route, electrical repair: [summary]"
+      puts $report "global route, [expr {$timing_repair ? "timing and electrical" : "electrical"}] repair: [summary]"
       flush $report
     }
 

@@ -1,0 +1,269 @@
+# Incremental ECO on the ECO stage's routed database. The ECO stage routes every net again, and
+# each full route moves slack and slew: on run P its repair took the flow's slack to +0.010 ns,
+# and the new wires left -0.261 ns and five pins over the slew limit at sign-off. Here what that
+# route left is repaired against its own extracted wires, the new and resized cells are legalized
+# with every other cell locked, and only the changed nets and the nets of the cells beside them
+# are routed again, so that every other wire, and the slack it gives, stays as it is.
+#
+# Each cycle: repair, legalization, incremental global route for the guides of the changed nets,
+# detailed route of those nets alone (untouched nets keep their wires and lose their guides, so
+# that the router leaves them be), antenna diodes where the new wires need them, extraction and
+# the timing summary. A cycle's database is kept only if it is clean after routing and no figure
+# got worse; otherwise the database before it stands, and the report says why.
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/route_layers.tcl
+set flow_dir [file dirname [info script]]
+source $flow_dir/eco_procs.tcl
+read_db $build/eco.odb
+set ::clock_tree_built 1
+read_constraints
+read_corner_spef $build/eco.spef {slow fast}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+set report [open $build/eco_incremental.rpt w]
+proc note {text} {
+  global report
+  puts $report $text
+  flush $report
+  puts "eco_incremental: $text"
+}
+
+# The figures that a cycle must not make worse: setup and hold slack (0 where met), slew and
+# capacitance violations
+proc figures {} {
+  list [expr {min([sta::worst_slack -max], 0.0)}] [expr {min([sta::worst_slack -min], 0.0)}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+proc clean {figures} {
+  lassign $figures setup hold slew capacitance
+  expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0}
+}
+proc no_worse {new old} {
+  lassign $new setup hold slew capacitance
+  lassign $old setup0 hold0 slew0 capacitance0
+  expr {$setup >= $setup0 - 0.001 && $hold >= $hold0 - 0.001 && $slew <= $slew0 && $capacitance <= $capacitance0}
+}
+
+# Violations in a detailed router's report, and the nets of each and of the cells around it
+proc drc_nets {file} {
+  global dbu
+  set nets [dict create]
+  set count 0
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+      incr count
+      foreach item [regexp -all -inline {net:\S+} $line] {
+        dict set nets [string range $item 4 end] 1
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> xl yl xh yh]} {
+      foreach name [nets_near [expr {round($xl * $dbu)}] [expr {round($yl * $dbu)}] \
+                      [expr {round($xh * $dbu)}] [expr {round($yh * $dbu)}] [expr {3 * $dbu}]] {
+        dict set nets $name 1
+      }
+      foreach name [nets_through [expr {round(($xl + $xh) / 2 * $dbu)}] [expr {round(($yl + $yh) / 2 * $dbu)}]] {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $handle
+  return [list $count [dict keys $nets]]
+}
+
+# Routes the nets of $route (a dict of name to guides) and no other: every other net loses its
+# guides and keeps its wires. Up to $rounds rounds of ten iterations, each taking the nets of the
+# violations that the one before left, with their guides from $guides. Returns the violations left.
+proc route_nets {route guides rounds label} {
+  global block build fill_cells
+  set violations -1
+  for {set round 1} {$round <= $rounds && [dict size $route] > 0} {incr round} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      $net clearGuides
+      set name [$net getName]
+      if {![dict exists $route $name]} continue
+      if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      foreach item [dict get $route $name] {
+        lassign $item layer via box congested
+        odb::dbGuide_create $net $layer $via $box $congested
+      }
+    }
+    note "$label, round $round: [dict size $route] nets routed"
+    filler_placement $fill_cells
+    global_connect
+    set_routing_layers -signal Metal2-Metal5
+    detailed_route -output_drc $build/eco_incremental_drc.rpt -droute_end_iter 10 -verbose 1
+    remove_fillers
+    bucket_cells $block
+    lassign [drc_nets $build/eco_incremental_drc.rpt] violations names
+    note "$label, round $round: $violations violations left"
+    if {$violations == 0} break
+    set route [dict create]
+    foreach name $names {
+      if {[dict exists $guides $name] && [llength [dict get $guides $name]] > 0} {
+        dict set route $name [dict get $guides $name]
+      }
+    }
+  }
+  return $violations
+}
+
+proc extracted_figures {cycle} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $build/eco_incremental_$cycle.spef
+  read_corner_spef $build/eco_incremental_$cycle.spef {slow fast}
+  return [figures]
+}
+
+# The ECO stage's database stands until a cycle improves on it
+file copy -force $build/eco.odb $build/eco_incremental.odb
+file copy -force $build/eco.def $build/eco_incremental.def
+set kept [figures]
+note "routed (ECO stage): [summary]"
+# The guides that the wires were made from, kept for the nets routed again beside a change and
+# put back after each cycle, so that each global route starts from guides as the stage's do
+set all_guides [saved_guides $block]
+proc restore_guides {guides} {
+  global block
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    $net clearGuides
+    set name [$net getName]
+    if {![dict exists $guides $name]} continue
+    foreach item [dict get $guides $name] {
+      lassign $item layer via box congested
+      odb::dbGuide_create $net $layer $via $box $congested
+    }
+  }
+}
+
+for {set cycle 1} {$cycle <= $::env(ECO_INCREMENTAL_CYCLES) && ![clean $kept]} {incr cycle} {
+  set routed_guides $all_guides
+  set before [net_pins $block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route_layers
+  global_route -start_incremental
+
+  # The wires stay, so the margins are those of sign-off's own extraction: setup to 0.05 ns and
+  # slew to 10% below the limit. A new net has no extracted parasitics until the extraction below,
+  # which judges the cycle.
+  repair_design -slew_margin 10 -cap_margin 5
+  repair_timing -setup -setup_margin 0.05 -max_passes 5
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_design -slew_margin 10 -cap_margin 5
+
+  # Only new and resized cells move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set legal [expr {![catch {detailed_placement} message]}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$legal} {
+    note "cycle $cycle: legalization with unchanged cells locked failed ($message); the database before it stands"
+    break
+  }
+  set added 0
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} { incr added }
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed_cells $inst
+    }
+  }
+  note "cycle $cycle: [llength $changed_cells] cells added or resized ($added added); repaired: [summary]"
+
+  # The nets whose pins changed get the new guides, and the nets of the cells within 2 um of a new
+  # or resized cell their old ones, since pin access there needs room on Metal2
+  set after [net_pins $block]
+  set touched [dict create]
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set touched $name 1
+  }
+  global_route -end_incremental -congestion_report_file $build/eco_incremental_congestion.rpt
+  set new_guides [saved_guides $block]
+  bucket_cells $block
+  bucket_guides [list $routed_guides $new_guides]
+  set route [dict create]
+  dict for {name _} $touched {
+    dict set route $name [dict get $new_guides $name]
+  }
+  foreach inst $changed_cells {
+    set box [$inst getBBox]
+    foreach name [nets_near [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {2 * $dbu}]] {
+      if {![dict exists $route $name] && [dict exists $routed_guides $name]} {
+        dict set route $name [dict get $routed_guides $name]
+      }
+    }
+  }
+  # Guides for a later round: the new ones for changed nets, the old ones for the rest
+  set guides $routed_guides
+  dict for {name _} $touched {
+    dict set guides $name [dict get $new_guides $name]
+  }
+  note "cycle $cycle: [dict size $touched] nets changed, [dict size $route] nets to route"
+  set violations [route_nets $route $guides $::env(ECO_INCREMENTAL_ROUNDS) "cycle $cycle"]
+  if {$violations != 0} {
+    note "cycle $cycle: the incremental route left $violations violations; the database before it stands"
+    break
+  }
+
+  # Antenna diodes where the new wires need them, and the nets that they change routed the same way
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set before_diodes [net_pins $block]
+    set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
+    if {!$repaired} break
+    set route [dict create]
+    dict for {name pins} [net_pins $block] {
+      if {[dict exists $before_diodes $name] && [dict get $before_diodes $name] eq $pins} continue
+      if {[dict exists $guides $name]} { dict set route $name [dict get $guides $name] }
+    }
+    note "cycle $cycle, antenna pass $pass: diodes added, [dict size $route] nets changed"
+    set violations [route_nets $route $guides $::env(ECO_INCREMENTAL_ROUNDS) "cycle $cycle, antenna pass $pass"]
+    if {$violations != 0} break
+  }
+  if {$violations != 0} {
+    note "cycle $cycle: the antenna route left $violations violations; the database before it stands"
+    break
+  }
+  restore_guides $guides
+  filler_placement $fill_cells
+  global_connect
+  check_antennas -report_file $build/eco_incremental_antennas.rpt
+
+  set new [extracted_figures $cycle]
+  note "cycle $cycle, extracted: [summary]"
+  if {![no_worse $new $kept]} {
+    note "cycle $cycle made a figure worse ($new against $kept); the database before it stands"
+    break
+  }
+  write_db $build/eco_incremental.odb
+  write_def $build/eco_incremental.def
+  set kept $new
+  set all_guides $guides
+  note "cycle $cycle kept"
+}
+note "final: [expr {[clean $kept] ? "clean" : "not clean"}] (setup, hold, slew, capacitance: $kept)"
+close $report
