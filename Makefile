@@ -60,10 +60,11 @@ ECO_SLEW_MARGIN ?= $(if $(filter final,$(REVISION)),25,5)
 # Repair at the ECO's fresh global route: electrical only, or timing too (flow/eco.tcl)
 ECO_GLOBAL_REPAIR ?= $(if $(filter final,$(REVISION)),timing,electrical)
 # Incremental ECO cycles on the ECO stage's routed database (flow/eco_incremental.tcl), each with
-# up to ECO_INCREMENTAL_ROUNDS detailed-route rounds of ten iterations; with none, the ECO
-# stage's database is the final one
-ECO_INCREMENTAL_CYCLES ?= $(if $(filter final,$(REVISION)),2,0)
-ECO_INCREMENTAL_ROUNDS ?= 3
+# up to ECO_INCREMENTAL_ROUNDS detailed-route rounds of up to ECO_INCREMENTAL_ITERATIONS
+# iterations; with none, the ECO stage's database is the final one
+ECO_INCREMENTAL_CYCLES ?= $(if $(filter final,$(REVISION)),1,0)
+ECO_INCREMENTAL_ROUNDS ?= 1
+ECO_INCREMENTAL_ITERATIONS ?= 30
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -71,7 +72,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS SYNTH_DELAY_PS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY ESTIMATE_PLACE SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
-  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN HOLD_MEND ECO_ROUTE ECO_SLEW_MARGIN ECO_GLOBAL_REPAIR ECO_INCREMENTAL_CYCLES ECO_INCREMENTAL_ROUNDS GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS CLONE_GATES_AT
+  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN HOLD_MEND ECO_ROUTE ECO_SLEW_MARGIN ECO_GLOBAL_REPAIR ECO_INCREMENTAL_CYCLES ECO_INCREMENTAL_ROUNDS ECO_INCREMENTAL_ITERATIONS GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS CLONE_GATES_AT
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
@@ -126,7 +127,7 @@ detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_com
 eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(ECO_SLEW_MARGIN) $(ECO_GLOBAL_REPAIR) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
 eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental.tcl flow/eco_procs.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
-eco_incremental_settings = $(HOLD_MARGIN) $(ECO_INCREMENTAL_CYCLES) $(ECO_INCREMENTAL_ROUNDS)
+eco_incremental_settings = $(HOLD_MARGIN) $(ECO_INCREMENTAL_CYCLES) $(ECO_INCREMENTAL_ROUNDS) $(ECO_INCREMENTAL_ITERATIONS)
 
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%.stamp $(BUILD)/%.odb

@@ -73,8 +73,14 @@ proc drc_nets {file} {
 }
 
 # Routes the nets of $route (a dict of name to guides) and no other: every other net loses its
-# guides and keeps its wires. Up to $rounds rounds of ten iterations, each taking the nets of the
-# violations that the one before left, with their guides from $guides. Returns the violations left.
+# guides and keeps its wires. Up to $rounds rounds of ECO_INCREMENTAL_ITERATIONS iterations, each
+# taking the nets of the violations that the one before left and those of the cells around them,
+# with their guides from $guides. Returns the violations left. On run R's first routed database, after a
+# cycle's repair (84 cells, 1,596 nets), a first round of ten iterations went from 12,019
+# violations to 53, still falling (98, 87, 87, 57, 57, 53 over its last six), and a second round
+# over 868 nets around those 53 stood at 169 after eight: a new round's first iteration routes all
+# its nets again. So one round runs longer instead, into the router's later iterations, as the
+# stages' own routes do (the ECO's full reroute went 13, 7, 7, 7, 1, 1, 0 over its last ones).
 proc route_nets {route guides rounds label} {
   global block build fill_cells
   set violations -1
@@ -96,7 +102,7 @@ proc route_nets {route guides rounds label} {
     filler_placement $fill_cells
     global_connect
     set_routing_layers -signal Metal2-Metal5
-    detailed_route -output_drc $build/eco_incremental_drc.rpt -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc $build/eco_incremental_drc.rpt -droute_end_iter $::env(ECO_INCREMENTAL_ITERATIONS) -verbose 1
     remove_fillers
     bucket_cells $block
     lassign [drc_nets $build/eco_incremental_drc.rpt] violations names
@@ -118,6 +124,73 @@ proc extracted_figures {cycle} {
   write_spef $build/eco_incremental_$cycle.spef
   read_corner_spef $build/eco_incremental_$cycle.spef {slow fast}
   return [figures]
+}
+
+# Useful skew where repair has no more to give: a register whose setup slack at D is negative, while the paths that it launches have room, gets its clock later by one cell between its
+# clock pin and the tree, sized to the shortfall and $margin, and in a second round another where it is still
+# short. The tree builder gives gated branches their registers about 0.3 ns earlier than the
+# ungated ones (run R: u_receive3.tap registers behind their clock gates' clones at 2.28 ns, the
+# delta registers that launch their 27-gate update path at 2.58 ns), and repair at global route
+# took nothing off those paths (-0.419 to -0.417 ns). Hold repair after it takes up what the later
+# clocks cost at the registers' inputs. Delays at the slow corner with one clock pin as load and
+# 0.1 ns of input slew, from the kit's Liberty; each output slews under 0.05 ns there.
+# Returns the number of cells inserted.
+proc delay_capture_clocks {margin {rounds 2}} {
+  global skew_count
+  if {![info exists skew_count]} { set skew_count 0 }
+  set block [ord::get_db_block]
+  set cells {sg13g2_buf_2 0.14 sg13g2_dlygate4sd1_1 0.24 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd3_1 0.60}
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set ends [lmap end $ends {list [get_full_name [$end pin]] [$end slack]}]
+    set changed 0
+    foreach end $ends {
+      lassign $end pin_name slack
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      # Registers only, not clock gates or SRAMs
+      if {![string match sg13g2_sdf* $master] && ![string match sg13g2_df* $master]} continue
+      set clock_term [$inst findITerm CLK]
+      set q_term [$inst findITerm Q]
+      if {$clock_term eq "NULL" || $q_term eq "NULL" || [$q_term getNet] eq "NULL"} continue
+      set name [$inst getName]
+      set q_slack [get_property [get_pins $name/Q] slack_max]
+      if {$q_slack eq "" || $q_slack eq "INF"} { set q_slack 1e9 }
+      # The smallest cell that covers the shortfall, or the largest that the launched paths allow
+      set shortfall [expr {$margin - $slack * 1e9}]
+      set choice ""
+      foreach {cell delay} $cells {
+        if {$q_slack < $delay + $margin} break
+        set choice $cell
+        if {$delay >= $shortfall} break
+      }
+      if {$choice eq ""} continue
+      # Made in the database, not by insert_buffer, which legalizes each new cell on its own and
+      # stopped in the placer (SIGFPE in pointOffMacro) in a session that had not placed; the
+      # legalization of the ECO places the cells with every other cell locked
+      incr skew_count
+      set clock_net [$clock_term getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $choice] useful_skew_$skew_count]
+      set net [odb::dbNet_create $block useful_skew_net_$skew_count]
+      $net setSigType CLOCK
+      $clock_term disconnect
+      $clock_term connect $net
+      [$buffer findITerm A] connect $clock_net
+      [$buffer findITerm X] connect $net
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr inserted
+      incr changed
+    }
+    puts "delay_capture_clocks: round [expr {$round + 1}], [llength $ends] endpoints under 0, $changed cells"
+    if {$changed == 0} break
+  }
+  return $inserted
 }
 
 # The ECO stage's database stands until a cycle improves on it
@@ -150,14 +223,21 @@ for {set cycle 1} {$cycle <= $::env(ECO_INCREMENTAL_CYCLES) && ![clean $kept]} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   remove_fillers
+  # Chains of single-load buffers that setup repair at the ECO's global route strung on its paths
+  # (run R: seven sg13g2_buf_1 in a row, 0.80 ns, on u_cancel0.u_spine.update_minus4 to scaled)
+  # go first, before the global router starts: with its incremental mode started, remove_buffers
+  # stopped the session with GRT-0703 (no segment connects to the pin position).
+  note "cycle $cycle: chained buffers removed: [remove_buffer_chains]"
   global_route_layers
   global_route -start_incremental
 
   # The wires stay, so the margins are those of sign-off's own extraction: setup to 0.05 ns and
   # slew to 10% below the limit. A new net has no extracted parasitics until the extraction below,
-  # which judges the cycle.
+  # which judges the cycle. Where setup repair leaves endpoints, their registers' clocks come later.
   repair_design -slew_margin 10 -cap_margin 5
   repair_timing -setup -setup_margin 0.05 -max_passes 5
+  note "cycle $cycle: setup repair: [summary]"
+  note "cycle $cycle: clock delay cells for useful skew: [delay_capture_clocks 0.05]"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   repair_design -slew_margin 10 -cap_margin 5
 
