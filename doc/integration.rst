@@ -430,9 +430,10 @@ has the same limits apart from the cell ceiling.
 The comparison of the two placed revisions (``make check-compare
 REVISION=final``) passed on the final revision's first placement against run
 D's: the same die, core, 12 SRAMs in the same places and orientations, and
-133 pins. The final revision meets setup after the clock tree (run P,
-+0.005 ns on placement parasitics); after its ECO stage it reads -0.261 ns
-at sign-off (see "What is not signed off"), so its figures will change.
+133 pins. The final revision meets setup after the clock tree (runs P and
+R, +0.005 and +0.000 ns on placement parasitics); after its ECO stage it
+reads -0.232 ns at sign-off (run R, see "What is not signed off"), so its
+figures will change.
 
 Hand-off views
 --------------
@@ -533,17 +534,18 @@ on run I), which costs setup margin but no sign-off check. Sign-off's DRC
 does not check density, and its LVS takes the SRAMs as black boxes. The IR
 figures assume ideal TopMetal1 feeds, as above.
 
-The final revision is not signed off. Its RTL, bench, coverage and mutants
-pass. Its best routed database (run P, the whole flow with the ECO stage)
-was judged by sign-off on its layout and timing groups and, in a run of
-their own, the decks: setup -0.261 ns at the slow corner on three
-endpoints of receive unit 3's slicer error, and five pins at up to 1.034
-ns of slew against 1 ns at the slow corner. Hold (+0.030 ns at the fast
-corner), clocks, antenna, routing, DRC, LVS, IR drop (0.13%) and power
-(146.96 mW) pass. The slicer error has since been restructured (review
-case C4), and that RTL has not yet been through a routed run that
-sign-off passes. The hand-off views of the final revision are built from
-run P's database with ``make handoff check-handoff REVISION=final`` and
-read back, but they carry those misses and are for trial integration
+The final revision is not signed off. Its best routed database (run R,
+the whole flow with the ECO stage, from an empty build folder) was judged
+by a whole sign-off run: setup -0.232 ns at the slow corner on 59
+endpoints, the receive units' FFE tap update (the step register to the
+tap registers, which their clock gates' clones clock about 0.3 ns early),
+and four pins at 1.068 ns of slew against 1 ns at the slow corner. Hold
+(+0.046 ns at the fast corner), clocks, frozen placement, antenna,
+routing, DRC, LVS, IR drop (0.19% on VDD, 0.10% on VSS), power (146.3 mW)
+and every function check pass. Both misses stand in the sign-off's
+pending list. The hand-off views of the final revision were built from
+run P's database (setup -0.261 ns, five slew pins) with ``make handoff
+check-handoff REVISION=final`` and read back; those of run R were not
+built. They carry those misses and are for trial integration
 only. The run record "Closure of the final revision" lists what stands in
 the way.

@@ -193,9 +193,13 @@ proc delay_capture_clocks {margin {rounds 2}} {
   return $inserted
 }
 
-# The ECO stage's database stands until a cycle improves on it
-file copy -force $build/eco.odb $build/eco_incremental.odb
-file copy -force $build/eco.def $build/eco_incremental.def
+# The ECO stage's database stands until a cycle improves on it. The copies take the time of this
+# run, since a copy keeps its source's, and make then took the stage's output for older than its
+# inputs and ran the stage again (run R).
+foreach suffix {odb def} {
+  file copy -force $build/eco.$suffix $build/eco_incremental.$suffix
+  file mtime $build/eco_incremental.$suffix [clock seconds]
+}
 set kept [figures]
 note "routed (ECO stage): [summary]"
 # The guides that the wires were made from, kept for the nets routed again beside a change and

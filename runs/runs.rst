@@ -600,3 +600,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - not judged
      - not measured
      - closure_final
+   * - run R: final revision from an empty build folder, flow of commit 9a045b8 (repair at the ECO's global route) and e5cc5cb (incremental ECO stage)
+     - 42,314 cells
+     - ECO stage's final database (detailed and antenna route 62 min, ECO 2 h 11 min); the incremental ECO's cycle not kept (17 routing violations)
+     - -0.232 (sign-off and flow's extraction, slow corner, 59 endpoints; ECO's global route -0.419, -0.417 after its repair; incremental ECO repaired +0.053 before its route)
+     - -4.718
+     - +0.046 (fast)
+     - 0
+     - whole sign-off 1.6d, SIGNOFF FAIL (slack, electrical, record; 28 pass): DRC, LVS, antenna, routing, frozen, clocks, IR and power pass; 4 slew violations at slow (1.068 ns)
+     - 1,172,300 um2 (sign-off), 4.75 m of wire, 146.3 mW
+     - closure_final, signoff_timing_final

@@ -13,8 +13,8 @@ adds a 4-tap decision-feedback equalizer per pair in the same outline
 
 ![final revision, routed](runs/layout_final.png)
 
-The final revision as run P left it (the ECO stage's final database at
-commit 5fd3d9a, the one that sign-off judged; not signed off; written by
+The final revision as run R left it (the ECO stage's final database, flow
+of commit 9a045b8, the one that sign-off judged; not signed off; written by
 scripts/layout_image.tcl): the same outline, SRAM places and pins as the
 base. The base revision's picture after its ECO stage is runs/layout.png.
 
@@ -52,31 +52,38 @@ What closed it (runs/closure_base.rst, runs H and I):
 
 The final revision is not signed off, and release 1.0 has not been
 declared. Its DFE is specified, reviewed, implemented and passes its bench.
-Run P (runs/closure_final.rst) built it from an empty build folder through
-the ECO stage in about three and a half hours: detailed routing clean in
-47 min, antenna repair, and the ECO's repair, full reroute and five
-antenna passes, with no antenna violation left. Sign-off of its final
-database on the layout and timing groups (no function checks and no
-decks in that run) fails on two checks only: setup -0.261 ns at the slow
-corner on three endpoints of receive unit 3's slicer error (`y_wide` to
-`err_value`), and five pins at up to 1.034 ns of slew against 1 ns at the
-slow corner. Hold (+0.030 ns at fast), clocks, antenna, routing, frozen
-placement, IR drop (0.128%) and power pass, and a run of the decks alone
-passes DRC and LVS. The slicer error is now formed
-in three parts side by side (commit 4abf712, final revision only; 4.31 to
-1.88 ns at synthesis), and the ECO's electrical repairs in the final
-revision work to 25% below the slew limit (commit 7a2c418). Run Q, the
-whole flow again with both, placed differently from run P: its first
-routed database reads -1.330 ns by the flow's extraction, on a
-two-gate detour that global route's repair left between a canceller's
-pass schedule and a history unit, with receive unit 3's FFE tap updates
-next at about -0.25 ns. The slicer error is no longer among its worst
-paths. Its ECO stage took the flow's figure from -1.248 to -0.059 ns on the
-extracted wires and had not finished its reroute when this was written.
+Run R (runs/closure_final.rst) built it from an empty build folder on a
+fresh machine through the ECO stage and the new incremental ECO stage in
+about three and a half hours, and sign-off's whole run judged its final
+database: SIGNOFF FAIL, 28 checks passed, failed slack, electrical and record. It fails on two checks: setup -0.232 ns at
+the slow corner on 59 of 20,046 endpoints (total -4.718 ns; the receive
+units' FFE tap update, 27 gates from the step register to the tap
+register, whose clock comes about 0.3 ns earlier behind a clone of its
+clock gate), and four pins at 1.068 ns of slew against 1 ns at the slow
+corner. Hold (+0.046 ns at fast), clocks, frozen placement, DRC, LVS,
+antenna, routing, IR drop, power, and the function checks (bench,
+coverage, mutants, gate simulation, equivalence) pass. The flow's own
+extraction reads the same setup figure as sign-off, to the picosecond.
 
-On run P's final database the hand-off views were built and read back, and
-the project's four-state runs (scan and routed netlists) and scan shift
-through all eight chains (8,599 flip-flops) pass.
+What run R tried (commits 9a045b8 and e5cc5cb): setup and hold repair on
+the ECO's fresh global route as well as on the extracted wires, which
+cleared hold and slew at the estimate but strung buffer chains on the
+paths it could not mend (-0.419 to -0.417 ns, total -25 to -57 ns); and an
+incremental ECO stage on the routed database, which keeps every untouched
+wire: it took the chains out and repaired the routed database to +0.053
+ns with 22 cells, but the detailed router left 17 violations on the 457
+nets that it routed again, so the stage kept the ECO's database, as it is
+written to. Useful skew (a later clock on registers short at their inputs
+whose launched paths have room) is part of that stage and took the global
+route's estimate from -0.417 to -0.078 ns in a trial; on the routed
+database the repair alone reached the margin.
+
+Run P (commit 5fd3d9a), judged on its layout and timing groups, missed
+setup by 0.261 ns on three slicer-error endpoints (since restructured,
+commit 4abf712) and slew on five pins. On run P's final database the
+hand-off views were built and read back, and the project's four-state
+runs (scan and routed netlists) and scan shift through all eight chains
+(8,599 flip-flops) pass.
 
 Earlier runs of the final revision: run N was routed clean only in 3 h 53
 min, with setup -3.342 ns at its detailed-route checkpoint; run O cloned
@@ -94,32 +101,49 @@ whole sign-off runs with `--record`. runs/signoff.csv and the worst path of
 each mode and corner with the IR drop (runs/signoff_timing_base.rst) are
 run I's.
 
-| target | specification | base: run I (clean rebuild, after its ECO, sign-off, recorded) | final: run P, the ECO stage's final database (sign-off of the layout and timing groups, not recorded) |
+| target | specification | base: run I (clean rebuild, after its ECO, sign-off, recorded) | final: run R, the ECO stage's final database (whole sign-off run, not recorded) |
 |---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | setup +0.101 ns at the slow corner, passes at every corner | setup -0.261 ns at the slow corner on 3 endpoints (receive unit 3's slicer error, since restructured); +1.940 ns at typ |
-| ring clock and scan shift | 25 MHz (40 ns) | passes (shift setup +24.80 ns at slow) | passes (shift setup +24.95 ns at slow) |
-| hold | every corner, both modes | +0.030 ns (fast corner), passes at every corner | +0.030 ns (fast corner), passes at every corner |
-| electrical | Liberty's and the SDC's limits | passes | 5 pins over the slew limit at slow (worst 1.034 ns), none at typ |
-| clock tree | clock slew 150 ps at typ | passes | passes (worst clock slew 130 ps); register arrivals up to 2.477 ns at slow, skew 0.461 ns by sign-off's measure |
-| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles (bench) |
-| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles (bench) |
-| size | about 31,000 cells (estimate) | 36,533 synthesized, 1,037,900 um2 of cells | 42,401 synthesized (42,314 with the restructured error), 1,170,752 um2 of cells |
+| core clock | 140 MHz (7.142 ns) | setup +0.101 ns at the slow corner, passes at every corner | setup -0.232 ns at the slow corner on 59 of 20,046 endpoints (the receive units' FFE tap update); +1.972 ns at typ |
+| ring clock and scan shift | 25 MHz (40 ns) | passes (shift setup +24.80 ns at slow) | passes (shift setup +25.00 ns at slow) |
+| hold | every corner, both modes | +0.030 ns (fast corner), passes at every corner | +0.046 ns (fast corner), passes at every corner |
+| electrical | Liberty's and the SDC's limits | passes | 4 pins over the slew limit at slow (1.068 ns), none at typ |
+| clock tree | clock slew 150 ps at typ | passes | passes (worst clock slew 149.75 ps); port registers within 0.110 ns of their mean at slow |
+| throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles |
+| ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles |
+| size | about 31,000 cells (estimate) | 36,533 synthesized, 1,037,900 um2 of cells | 42,302 synthesized (sign-off's count), 1,172,300 um2 of cells |
 | utilization | 52% at RTL freeze, near 56% for the final | 0.534 after global placement (runs/closure_base.rst, run H) | 0.605 after global placement, 0.707 after detailed placement (run N) |
-| routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | DRC, LVS, routing and antenna pass; 4.67 m of wire |
-| power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | 146.96 mW; IR drop 0.128%, static with ideal TopMetal1 feeds |
-| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, coverage, gate simulation and mutants pass at commit 4abf712 (two survivors, equivalent, under Open); four-state run and scan shift pass on run P's routed netlist |
-| verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | not judged whole; the partial run fails slack and electrical, 14 checks pass |
+| routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | DRC, LVS, routing and antenna pass; 4.75 m of wire |
+| power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | 146.3 mW; IR drop 0.194% (VDD) and 0.103% (VSS), static with ideal TopMetal1 feeds |
+| function | bench on RTL and netlists, coverage, mutants, equivalence | all pass (mutants with five survivors, listed under Open) | bench, coverage, equivalence, gate simulation and mutants pass (two survivors, equivalent, under Open) |
+| verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | SIGNOFF FAIL on slack, electrical and record (28 checks pass); with those three in signoff/pending, SIGNOFF OPEN |
 
 Run I: RTL of commit 9b6bcac, flow of commit f89d9a0, from an empty build
-folder. Run P: commit 5fd3d9a, from an empty build folder through the ECO
-stage, judged by sign-off 1.6d with `--only` on the layout and timing
-groups and, separately, the decks. Records in runs/closure_base.rst and
+folder. Run R: RTL of commit 4abf712, flow of commit 9a045b8 through the
+ECO stage and e5cc5cb for the incremental ECO stage (whose cycle was not
+kept), from an empty build folder, judged by a whole run of sign-off 1.6d
+(SIGNOFF FAIL); with the pending rows for its three failed checks, a run
+of those checks reads them OPEN (the whole run was not repeated). Records in runs/closure_base.rst and
 runs/closure_final.rst; every run is in runs/runs.rst.
 
 The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 `die_area_um2` (at most 2,699,330 um2) in both revisions.
 
 ## What was done in this pass
+
+- The final revision went through the whole flow again from an empty build
+  folder (run R) and through a whole sign-off run for the first time since
+  run O: DRC, LVS, antenna, frozen placement, clocks, IR drop, power and
+  every function check pass; setup (-0.232 ns, 59 endpoints), slew (four
+  pins) and record fail, and stand in signoff/pending.
+- The ECO stage of the final revision also repairs setup and hold on its
+  fresh global route (`ECO_GLOBAL_REPAIR`, commit 9a045b8), and a new
+  incremental ECO stage (flow/eco_incremental.tcl, commit e5cc5cb) repairs
+  the ECO's routed database on its extracted wires, with useful skew where
+  setup repair stops, and routes only the changed nets and their
+  neighbours. On run R it repaired to +0.053 ns, and its route left 17
+  violations, so the ECO's database stands (runs/closure_final.rst).
+
+Before, in the same pass:
 
 - The final revision went through the whole flow with its ECO stage for
   the first time (run P, from an empty build folder): antenna clean, and
@@ -231,16 +255,17 @@ Earlier:
   revision's were built and read back from run P's final database, which
   is not signed off (setup -0.261 ns at slow, hold +0.030 ns at fast in the
   read-back, as in sign-off).
-- The final revision is not signed off. Run P's final database misses
-  setup by 0.261 ns on three slicer-error endpoints and the slew limit on
-  five pins; both fixes are committed but not yet through a routed run.
-  Its function checks and the decks were not part of that sign-off run.
-  The ECO stage's full reroute moves slack and slew on nets it did not
-  repair (runs/closure_final.rst), and its antenna passes took five rounds
-  and 50 minutes. Register arrivals at the slow corner spread by about
-  0.46 ns by sign-off's measure. Its cells take 13% more area than the
-  base's by synthesis (42,401 cells, 895,400 um2) where the plan allows
-  about 8%.
+- The final revision is not signed off (signoff/pending holds its three
+  rows). Run R's final database misses setup by 0.232 ns on 59 endpoints
+  (the receive units' FFE tap update) and the slew limit on four pins
+  (1.068 ns); the record check fails, as no run of the final revision has
+  passed to be recorded. The ECO stage's full reroute moves slack and slew
+  on nets that it did not repair, and the incremental ECO stage that keeps
+  the untouched wires repaired run R's routed database to +0.053 ns but
+  its route left 17 violations, so it kept the ECO's database; its antenna
+  passes took five rounds and about an hour (runs/closure_final.rst). Its
+  cells take 13% more area than the base's by synthesis (42,401 cells,
+  895,400 um2) where the plan allows about 8%.
 - A ring reset can copy the reset configuration into the core at its
   assertion, depending on the update flag (review case D14); the interface
   now says so.
