@@ -193,6 +193,23 @@ proc delay_capture_clocks {margin {rounds 2}} {
   return $inserted
 }
 
+# Nets whose guides on Metal2 or Metal3 overlap a box: those whose wires may pass over a cell
+proc nets_over {xl yl xh yh} {
+  global guide_buckets bucket_size
+  set nets [dict create]
+  for {set i [expr {$xl / $bucket_size}]} {$i <= $xh / $bucket_size} {incr i} {
+    for {set j [expr {$yl / $bucket_size}]} {$j <= $yh / $bucket_size} {incr j} {
+      if {![dict exists $guide_buckets $i,$j]} continue
+      foreach entry [dict get $guide_buckets $i,$j] {
+        lassign $entry name gxl gyl gxh gyh
+        if {$gxh < $xl || $gxl > $xh || $gyh < $yl || $gyl > $yh} continue
+        dict set nets $name 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 # The ECO stage's database stands until a cycle improves on it. The copies take the time of this
 # run, since a copy keeps its source's, and make then took the stage's output for older than its
 # inputs and ran the stage again (run R).
@@ -275,7 +292,10 @@ for {set cycle 1} {$cycle <= $::env(ECO_INCREMENTAL_CYCLES) && ![clean $kept]} {
   note "cycle $cycle: [llength $changed_cells] cells added or resized ($added added); repaired: [summary]"
 
   # The nets whose pins changed get the new guides, and the nets of the cells within 2 um of a new
-  # or resized cell their old ones, since pin access there needs room on Metal2
+  # or resized cell their old ones, since pin access there needs room on Metal2. So do the nets
+  # whose guides cross a new or resized cell, since their wires may pass over its pins: without
+  # them run R's route of 457 nets left 17 violations, with them (725 nets, tried in a scratch
+  # folder on the same database) 1.
   set after [net_pins $block]
   set touched [dict create]
   dict for {name pins} $after {
@@ -294,6 +314,7 @@ for {set cycle 1} {$cycle <= $::env(ECO_INCREMENTAL_CYCLES) && ![clean $kept]} {
   dict for {name _} $touched {
     dict set route $name [dict get $new_guides $name]
   }
+  set over_total 0
   foreach inst $changed_cells {
     set box [$inst getBBox]
     foreach name [nets_near [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {2 * $dbu}]] {
@@ -301,7 +322,14 @@ for {set cycle 1} {$cycle <= $::env(ECO_INCREMENTAL_CYCLES) && ![clean $kept]} {
         dict set route $name [dict get $routed_guides $name]
       }
     }
+    foreach name [nets_over [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {![dict exists $route $name] && [dict exists $routed_guides $name]} {
+        dict set route $name [dict get $routed_guides $name]
+        incr over_total
+      }
+    }
   }
+  note "cycle $cycle: nets whose guides cross a changed cell: $over_total"
   # Guides for a later round: the new ones for changed nets, the old ones for the rest
   set guides $routed_guides
   dict for {name _} $touched {

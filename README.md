@@ -141,7 +141,10 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
   the ECO's routed database on its extracted wires, with useful skew where
   setup repair stops, and routes only the changed nets and their
   neighbours. On run R it repaired to +0.053 ns, and its route left 17
-  violations, so the ECO's database stands (runs/closure_final.rst).
+  violations, so the ECO's database stands (runs/closure_final.rst). In a
+  scratch folder on the same database, routing also the nets whose guides
+  cross a changed cell left 1 violation; the stage now does so, which has
+  not yet been through a make run or sign-off.
 
 Before, in the same pass:
 
