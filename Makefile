@@ -61,9 +61,12 @@ ECO_SLEW_MARGIN ?= $(if $(filter final,$(REVISION)),25,5)
 ECO_GLOBAL_REPAIR ?= $(if $(filter final,$(REVISION)),timing,electrical)
 # Incremental ECO cycles on the ECO stage's routed database (flow/eco_incremental.tcl), each with
 # up to ECO_INCREMENTAL_ROUNDS detailed-route rounds of up to ECO_INCREMENTAL_ITERATIONS
-# iterations; with none, the ECO stage's database is the final one
-ECO_INCREMENTAL_CYCLES ?= $(if $(filter final,$(REVISION)),1,0)
-ECO_INCREMENTAL_ROUNDS ?= 1
+# iterations; with none, the ECO stage's database is the final one. A second cycle repairs what the
+# first leaves against the first one's extracted wires: within a cycle, a net that repair changes
+# keeps the parasitics of its old wire until the cycle's extraction (run R: the new buffer on
+# u_cancel2.error_value[11] left its driver at 1.07 ns there).
+ECO_INCREMENTAL_CYCLES ?= $(if $(filter final,$(REVISION)),2,0)
+ECO_INCREMENTAL_ROUNDS ?= 2
 ECO_INCREMENTAL_ITERATIONS ?= 30
 
 # Kit

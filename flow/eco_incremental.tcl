@@ -46,9 +46,8 @@ proc no_worse {new old} {
   expr {$setup >= $setup0 - 0.001 && $hold >= $hold0 - 0.001 && $slew <= $slew0 && $capacitance <= $capacitance0}
 }
 
-# Violations in a detailed router's report, and the nets of each and of the cells around it
+# Violations in a detailed router's report, and the nets that each names
 proc drc_nets {file} {
-  global dbu
   set nets [dict create]
   set count 0
   set handle [open $file]
@@ -58,14 +57,6 @@ proc drc_nets {file} {
       foreach item [regexp -all -inline {net:\S+} $line] {
         dict set nets [string range $item 4 end] 1
       }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> xl yl xh yh]} {
-      foreach name [nets_near [expr {round($xl * $dbu)}] [expr {round($yl * $dbu)}] \
-                      [expr {round($xh * $dbu)}] [expr {round($yh * $dbu)}] [expr {3 * $dbu}]] {
-        dict set nets $name 1
-      }
-      foreach name [nets_through [expr {round(($xl + $xh) / 2 * $dbu)}] [expr {round(($yl + $yh) / 2 * $dbu)}]] {
-        dict set nets $name 1
-      }
     }
   }
   close $handle
@@ -73,14 +64,19 @@ proc drc_nets {file} {
 }
 
 # Routes the nets of $route (a dict of name to guides) and no other: every other net loses its
-# guides and keeps its wires. Up to $rounds rounds of ECO_INCREMENTAL_ITERATIONS iterations, each
-# taking the nets of the violations that the one before left and those of the cells around them,
-# with their guides from $guides. Returns the violations left. On run R's first routed database, after a
-# cycle's repair (84 cells, 1,596 nets), a first round of ten iterations went from 12,019
-# violations to 53, still falling (98, 87, 87, 57, 57, 53 over its last six), and a second round
-# over 868 nets around those 53 stood at 169 after eight: a new round's first iteration routes all
-# its nets again. So one round runs longer instead, into the router's later iterations, as the
-# stages' own routes do (the ECO's full reroute went 13, 7, 7, 7, 1, 1, 0 over its last ones).
+# guides and keeps its wires. Up to $rounds rounds of ECO_INCREMENTAL_ITERATIONS iterations; each
+# after the first routes again only the nets that the violations left by the one before name,
+# with their guides from $guides, since a net that the round before did not route keeps its wire
+# as a fixed shape that the routed net beside it may not be able to pass. Returns the violations
+# left. On run R's first routed database, after a cycle's repair (84 cells, 1,596 nets), a first
+# round of ten iterations went from 12,019 violations to 53, still falling, and a second round over
+# 868 nets around those 53 stood at 169 after eight: a new round's first iteration routes all its
+# nets again. So the first round runs long, into the router's later iterations, as the stages' own
+# routes do (the ECO's full reroute went 13, 7, 7, 7, 1, 1, 0 over its last ones). On run R's ECO
+# database the first round (725 nets) left one Metal2 short between a routed net (net6237) and the
+# wire of one that it had not routed (active_delay[5]); a second round over the 42 nets within
+# 3 um of it stood at 2 violations, and one over those two nets alone went 33, 2, 0 in three
+# iterations (scratch runs on the failed route's database).
 proc route_nets {route guides rounds label} {
   global block build fill_cells
   set violations -1
@@ -104,7 +100,6 @@ proc route_nets {route guides rounds label} {
     set_routing_layers -signal Metal2-Metal5
     detailed_route -output_drc $build/eco_incremental_drc.rpt -droute_end_iter $::env(ECO_INCREMENTAL_ITERATIONS) -verbose 1
     remove_fillers
-    bucket_cells $block
     lassign [drc_nets $build/eco_incremental_drc.rpt] violations names
     note "$label, round $round: $violations violations left"
     if {$violations == 0} break
