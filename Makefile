@@ -66,7 +66,7 @@ ECO_GLOBAL_REPAIR ?= $(if $(filter final,$(REVISION)),timing,electrical)
 # keeps the parasitics of its old wire until the cycle's extraction (run R: the new buffer on
 # u_cancel2.error_value[11] left its driver at 1.07 ns there).
 ECO_INCREMENTAL_CYCLES ?= $(if $(filter final,$(REVISION)),2,0)
-ECO_INCREMENTAL_ROUNDS ?= 2
+ECO_INCREMENTAL_ROUNDS ?= 3
 ECO_INCREMENTAL_ITERATIONS ?= 30
 
 # Kit

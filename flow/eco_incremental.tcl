@@ -65,9 +65,9 @@ proc drc_nets {file} {
 
 # Routes the nets of $route (a dict of name to guides) and no other: every other net loses its
 # guides and keeps its wires. Up to $rounds rounds of ECO_INCREMENTAL_ITERATIONS iterations; each
-# after the first routes again only the nets that the violations left by the one before name,
-# with their guides from $guides, since a net that the round before did not route keeps its wire
-# as a fixed shape that the routed net beside it may not be able to pass. Returns the violations
+# after the first routes again only nets that the violations left by the one before name, with
+# their guides from $guides, since a net that the round before did not route keeps its wire as a
+# fixed shape that the routed net beside it may not be able to pass. Returns the violations
 # left. On run R's first routed database, after a cycle's repair (84 cells, 1,596 nets), a first
 # round of ten iterations went from 12,019 violations to 53, still falling, and a second round over
 # 868 nets around those 53 stood at 169 after eight: a new round's first iteration routes all its
@@ -75,8 +75,11 @@ proc drc_nets {file} {
 # routes do (the ECO's full reroute went 13, 7, 7, 7, 1, 1, 0 over its last ones). On run R's ECO
 # database the first round (725 nets) left one Metal2 short between a routed net (net6237) and the
 # wire of one that it had not routed (active_delay[5]); a second round over the 42 nets within
-# 3 um of it stood at 2 violations, and one over those two nets alone went 33, 2, 0 in three
-# iterations (scratch runs on the failed route's database).
+# 3 um of it stood at 2 violations, one over those two nets went 33, 2, 0 in three iterations on
+# the failed route's database read again (scratch) but 34, 3, 1 and stood at 1 within the stage's
+# session, and one over active_delay[5] alone, the net that the first round had left, went 16, 0
+# (scratch). So a later round routes the nets named that the round before left as fixed wires,
+# and all the nets named where it routed them all.
 proc route_nets {route guides rounds label} {
   global block build fill_cells
   set violations -1
@@ -103,6 +106,9 @@ proc route_nets {route guides rounds label} {
     lassign [drc_nets $build/eco_incremental_drc.rpt] violations names
     note "$label, round $round: $violations violations left"
     if {$violations == 0} break
+    # The nets named that this round left as fixed wires, or all of them where it routed them all
+    set unrouted [lmap name $names {expr {[dict exists $route $name] ? [continue] : $name}}]
+    if {[llength $unrouted] > 0} { set names $unrouted }
     set route [dict create]
     foreach name $names {
       if {[dict exists $guides $name] && [llength [dict get $guides $name]] > 0} {
