@@ -129,7 +129,7 @@ global_route_settings = $(HOLD_MARGIN) $(HOLD_MEND) $(GLOBAL_ROUTE_OVERFLOW) $(G
 detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)
 eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(ECO_SLEW_MARGIN) $(ECO_GLOBAL_REPAIR) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
-eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental.tcl flow/eco_procs.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
+eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental.tcl flow/eco_incremental_route.tcl flow/eco_incremental_procs.tcl flow/eco_procs.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_incremental_settings = $(HOLD_MARGIN) $(ECO_INCREMENTAL_CYCLES) $(ECO_INCREMENTAL_ROUNDS) $(ECO_INCREMENTAL_ITERATIONS)
 
 .SECONDEXPANSION:

@@ -5,127 +5,44 @@
 # with every other cell locked, and only the changed nets and the nets of the cells beside them
 # are routed again, so that every other wire, and the slack it gives, stays as it is.
 #
-# Each cycle: repair, legalization, incremental global route for the guides of the changed nets,
-# detailed route of those nets alone (untouched nets keep their wires and lose their guides, so
-# that the router leaves them be), antenna diodes where the new wires need them, extraction and
-# the timing summary. A cycle's database is kept only if it is clean after routing and no figure
-# got worse; otherwise the database before it stands, and the report says why.
+# Each cycle: repair, legalization and incremental global route for the guides of the changed nets
+# here; then, in sessions of their own (flow/eco_incremental_route.tcl), detailed route of those
+# nets alone (untouched nets keep their wires and lose their guides, so that the router leaves
+# them be), antenna diodes where the new wires need them, extraction and the timing summary. A
+# cycle's database is kept only if it is clean after routing and no figure got worse; otherwise
+# the database before it stands, and the report says why. The first cycle starts from the ECO
+# stage's database, a later one (ECO_INCREMENTAL_CYCLE) from the database that the cycle before
+# kept, with that cycle's extracted parasitics.
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/route_layers.tcl
 set flow_dir [file dirname [info script]]
 source $flow_dir/eco_procs.tcl
-read_db $build/eco.odb
+set cycle [expr {[info exists ::env(ECO_INCREMENTAL_CYCLE)] ? $::env(ECO_INCREMENTAL_CYCLE) : 1}]
+if {$cycle == 1} {
+  read_db $build/eco.odb
+} else {
+  read_db $build/eco_incremental.odb
+}
 set ::clock_tree_built 1
 read_constraints
-read_corner_spef $build/eco.spef {slow fast}
+if {$cycle == 1} {
+  read_corner_spef $build/eco.spef {slow fast}
+} else {
+  read_corner_spef $build/eco_incremental_[expr {$cycle - 1}].spef {slow fast}
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-set report [open $build/eco_incremental.rpt w]
-proc note {text} {
-  global report
-  puts $report $text
-  flush $report
-  puts "eco_incremental: $text"
-}
-
-# The figures that a cycle must not make worse: setup and hold slack (0 where met), slew and
-# capacitance violations
-proc figures {} {
-  list [expr {min([sta::worst_slack -max], 0.0)}] [expr {min([sta::worst_slack -min], 0.0)}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
-}
-proc clean {figures} {
-  lassign $figures setup hold slew capacitance
-  expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0}
-}
-proc no_worse {new old} {
-  lassign $new setup hold slew capacitance
-  lassign $old setup0 hold0 slew0 capacitance0
-  expr {$setup >= $setup0 - 0.001 && $hold >= $hold0 - 0.001 && $slew <= $slew0 && $capacitance <= $capacitance0}
-}
-
-# Violations in a detailed router's report, and the nets that each names
-proc drc_nets {file} {
-  set nets [dict create]
-  set count 0
-  set handle [open $file]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*srcs:} $line]} {
-      incr count
-      foreach item [regexp -all -inline {net:\S+} $line] {
-        dict set nets [string range $item 4 end] 1
-      }
-    }
+# Names of the useful-skew cells go on from those of earlier cycles
+set skew_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^useful_skew_([0-9]+)$} [$inst getName] -> number] && $number > $skew_count} {
+    set skew_count $number
   }
-  close $handle
-  return [list $count [dict keys $nets]]
 }
 
-# Routes the nets of $route (a dict of name to guides) and no other: every other net loses its
-# guides and keeps its wires. Up to $rounds rounds of ECO_INCREMENTAL_ITERATIONS iterations; each
-# after the first routes again only nets that the violations left by the one before name, with
-# their guides from $guides, since a net that the round before did not route keeps its wire as a
-# fixed shape that the routed net beside it may not be able to pass. Returns the violations
-# left. On run R's first routed database, after a cycle's repair (84 cells, 1,596 nets), a first
-# round of ten iterations went from 12,019 violations to 53, still falling, and a second round over
-# 868 nets around those 53 stood at 169 after eight: a new round's first iteration routes all its
-# nets again. So the first round runs long, into the router's later iterations, as the stages' own
-# routes do (the ECO's full reroute went 13, 7, 7, 7, 1, 1, 0 over its last ones). On run R's ECO
-# database the first round (725 nets) left one Metal2 short between a routed net (net6237) and the
-# wire of one that it had not routed (active_delay[5]); a second round over the 42 nets within
-# 3 um of it stood at 2 violations, one over those two nets went 33, 2, 0 in three iterations on
-# the failed route's database read again (scratch) but 34, 3, 1 and stood at 1 within the stage's
-# session, and one over active_delay[5] alone, the net that the first round had left, went 16, 0
-# (scratch). So a later round routes the nets named that the round before left as fixed wires,
-# and all the nets named where it routed them all.
-proc route_nets {route guides rounds label} {
-  global block build fill_cells
-  set violations -1
-  for {set round 1} {$round <= $rounds && [dict size $route] > 0} {incr round} {
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} continue
-      $net clearGuides
-      set name [$net getName]
-      if {![dict exists $route $name]} continue
-      if {[set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      foreach item [dict get $route $name] {
-        lassign $item layer via box congested
-        odb::dbGuide_create $net $layer $via $box $congested
-      }
-    }
-    note "$label, round $round: [dict size $route] nets routed"
-    filler_placement $fill_cells
-    global_connect
-    set_routing_layers -signal Metal2-Metal5
-    detailed_route -output_drc $build/eco_incremental_drc.rpt -droute_end_iter $::env(ECO_INCREMENTAL_ITERATIONS) -verbose 1
-    remove_fillers
-    lassign [drc_nets $build/eco_incremental_drc.rpt] violations names
-    note "$label, round $round: $violations violations left"
-    if {$violations == 0} break
-    # The nets named that this round left as fixed wires, or all of them where it routed them all
-    set unrouted [lmap name $names {expr {[dict exists $route $name] ? [continue] : $name}}]
-    if {[llength $unrouted] > 0} { set names $unrouted }
-    set route [dict create]
-    foreach name $names {
-      if {[dict exists $guides $name] && [llength [dict get $guides $name]] > 0} {
-        dict set route $name [dict get $guides $name]
-      }
-    }
-  }
-  return $violations
-}
-
-proc extracted_figures {cycle} {
-  global build platform
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $build/eco_incremental_$cycle.spef
-  read_corner_spef $build/eco_incremental_$cycle.spef {slow fast}
-  return [figures]
-}
+set report [open $build/eco_incremental.rpt [expr {$cycle == 1 ? "w" : "a"}]]
+source $flow_dir/eco_incremental_procs.tcl
 
 # Useful skew where repair has no more to give: a register whose setup slack at D is negative, while the paths that it launches have room, gets its clock later by one cell between its
 # clock pin and the tree, sized to the shortfall and $margin, and in a second round another where it is still
@@ -214,30 +131,24 @@ proc nets_over {xl yl xh yh} {
 # The ECO stage's database stands until a cycle improves on it. The copies take the time of this
 # run, since a copy keeps its source's, and make then took the stage's output for older than its
 # inputs and ran the stage again (run R).
-foreach suffix {odb def} {
-  file copy -force $build/eco.$suffix $build/eco_incremental.$suffix
-  file mtime $build/eco_incremental.$suffix [clock seconds]
-}
 set kept [figures]
-note "routed (ECO stage): [summary]"
+if {$cycle == 1} {
+  foreach suffix {odb def} {
+    file copy -force $build/eco.$suffix $build/eco_incremental.$suffix
+    file mtime $build/eco_incremental.$suffix [clock seconds]
+  }
+  note "routed (ECO stage): [summary]"
+}
+if {$cycle > $::env(ECO_INCREMENTAL_CYCLES) || [clean $kept]} {
+  note "final: [expr {[clean $kept] ? "clean" : "not clean"}] (setup, hold, slew, capacitance: $kept)"
+  close $report
+  exit
+}
 # The guides that the wires were made from, kept for the nets routed again beside a change and
 # put back after each cycle, so that each global route starts from guides as the stage's do
 set all_guides [saved_guides $block]
-proc restore_guides {guides} {
-  global block
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    $net clearGuides
-    set name [$net getName]
-    if {![dict exists $guides $name]} continue
-    foreach item [dict get $guides $name] {
-      lassign $item layer via box congested
-      odb::dbGuide_create $net $layer $via $box $congested
-    }
-  }
-}
-
-for {set cycle 1} {$cycle <= $::env(ECO_INCREMENTAL_CYCLES) && ![clean $kept]} {incr cycle} {
+# One cycle, in a loop that a failed legalization leaves early
+while 1 {
   set routed_guides $all_guides
   set before [net_pins $block]
   set masters [dict create]
@@ -337,46 +248,15 @@ for {set cycle 1} {$cycle <= $::env(ECO_INCREMENTAL_CYCLES) && ![clean $kept]} {
     dict set guides $name [dict get $new_guides $name]
   }
   note "cycle $cycle: [dict size $touched] nets changed, [dict size $route] nets to route"
-  set violations [route_nets $route $guides $::env(ECO_INCREMENTAL_ROUNDS) "cycle $cycle"]
-  if {$violations != 0} {
-    note "cycle $cycle: the incremental route left $violations violations; the database before it stands"
-    break
-  }
 
-  # Antenna diodes where the new wires need them, and the nets that they change routed the same way
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set before_diodes [net_pins $block]
-    set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
-    if {!$repaired} break
-    set route [dict create]
-    dict for {name pins} [net_pins $block] {
-      if {[dict exists $before_diodes $name] && [dict get $before_diodes $name] eq $pins} continue
-      if {[dict exists $guides $name]} { dict set route $name [dict get $guides $name] }
-    }
-    note "cycle $cycle, antenna pass $pass: diodes added, [dict size $route] nets changed"
-    set violations [route_nets $route $guides $::env(ECO_INCREMENTAL_ROUNDS) "cycle $cycle, antenna pass $pass"]
-    if {$violations != 0} break
-  }
-  if {$violations != 0} {
-    note "cycle $cycle: the antenna route left $violations violations; the database before it stands"
-    break
-  }
+  # The routes and what follows them, in a session of their own: the database carries every net's
+  # guides (new ones for the changed nets, old ones for the rest), and the state the names to route
   restore_guides $guides
-  filler_placement $fill_cells
-  global_connect
-  check_antennas -report_file $build/eco_incremental_antennas.rpt
-
-  set new [extracted_figures $cycle]
-  note "cycle $cycle, extracted: [summary]"
-  if {![no_worse $new $kept]} {
-    note "cycle $cycle made a figure worse ($new against $kept); the database before it stands"
-    break
-  }
-  write_db $build/eco_incremental.odb
-  write_def $build/eco_incremental.def
-  set kept $new
-  set all_guides $guides
-  note "cycle $cycle kept"
+  write_db $build/eco_incremental_route.odb
+  write_route_state [dict create cycle $cycle phase route pass 0 round 1 names [dict keys $route] kept $kept]
+  close $report
+  exec openroad -no_splash -exit -threads $::env(THREADS) $flow_dir/eco_incremental_route.tcl >@ stdout 2>@ stderr
+  exit
 }
 note "final: [expr {[clean $kept] ? "clean" : "not clean"}] (setup, hold, slew, capacitance: $kept)"
 close $report
