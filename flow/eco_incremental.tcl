@@ -111,6 +111,44 @@ proc delay_capture_clocks {margin {rounds 2}} {
   return $inserted
 }
 
+# The flow's timing counts an antenna diode's pin in a net's fanout, and sign-off's does not: on
+# run R's ECO database fourteen drivers read 9 to 17 against the limit of 8 here (gain937/X 17,
+# and 8 at sign-off). repair_design then split those nets, and gave the four channel mouths'
+# broadcast nets sg13g2_buf_1 fanout buffers whose new nets crossed the core (fanout10562, 0.60 pF
+# and 1,359 um of wire), which left -2.139 ns and 99 slew pins at the cycle's extraction
+# (scratch run, same database). So while repair runs, the diodes are off their nets (no fanout
+# over the limit is then left), and they go back on the same nets after it; a diode whose net
+# repair removed goes with it. Returns a list of diodes and their nets' names.
+proc detach_diodes {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    set term [$inst findITerm A]
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    lappend detached [list [$inst getName] [$net getName]]
+    $term disconnect
+  }
+  return $detached
+}
+# Puts the diodes back; returns how many were removed since their nets are gone
+proc attach_diodes {detached} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach item $detached {
+    lassign $item inst_name net_name
+    set inst [$block findInst $inst_name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      odb::dbInst_destroy $inst
+      incr removed
+    } else {
+      [$inst findITerm A] connect $net
+    }
+  }
+  return $removed
+}
+
 # Nets whose guides on Metal2 or Metal3 overlap a box: those whose wires may pass over a cell
 proc nets_over {xl yl xh yh} {
   global guide_buckets bucket_size
@@ -167,12 +205,14 @@ while 1 {
   # The wires stay, so the margins are those of sign-off's own extraction: setup to 0.05 ns and
   # slew to 10% below the limit. A new net has no extracted parasitics until the extraction below,
   # which judges the cycle. Where setup repair leaves endpoints, their registers' clocks come later.
+  set detached [detach_diodes]
   repair_design -slew_margin 10 -cap_margin 5
   repair_timing -setup -setup_margin 0.05 -max_passes 5
   note "cycle $cycle: setup repair: [summary]"
   note "cycle $cycle: clock delay cells for useful skew: [delay_capture_clocks 0.05]"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   repair_design -slew_margin 10 -cap_margin 5
+  note "cycle $cycle: antenna diodes off their nets during repair: [llength $detached], [attach_diodes $detached] of them removed with their nets"
 
   # Only new and resized cells move in legalization
   set locked {}
