@@ -25,6 +25,11 @@ if {$cycle == 1} {
 }
 set ::clock_tree_built 1
 read_constraints
+# Placement estimates first and the extracted parasitics over them: repair estimates again only
+# the nets that it changes, so those get wire from the placement, and every other net keeps its
+# extracted wire. With the extracted parasitics alone a new net had none: run R's cycle read
+# +0.053 ns after repair and -0.275 ns (hold -0.016 ns) at its extraction.
+estimate_parasitics -placement
 if {$cycle == 1} {
   read_corner_spef $build/eco.spef {slow fast}
 } else {
