@@ -61,11 +61,11 @@ ECO_SLEW_MARGIN ?= $(if $(filter final,$(REVISION)),25,5)
 ECO_GLOBAL_REPAIR ?= $(if $(filter final,$(REVISION)),timing,electrical)
 # Incremental ECO cycles on the ECO stage's routed database (flow/eco_incremental.tcl), each with
 # up to ECO_INCREMENTAL_ROUNDS detailed-route rounds of up to ECO_INCREMENTAL_ITERATIONS
-# iterations; with none, the ECO stage's database is the final one. A second cycle repairs what the
-# first leaves against the first one's extracted wires: within a cycle, a net that repair changes
-# keeps the parasitics of its old wire until the cycle's extraction (run R: the new buffer on
-# u_cancel2.error_value[11] left its driver at 1.07 ns there).
-ECO_INCREMENTAL_CYCLES ?= $(if $(filter final,$(REVISION)),2,0)
+# iterations; with none, the ECO stage's database is the final one. Each later cycle repairs what the
+# one before left, kept or not, against its extracted wires: within a cycle, a net that repair
+# changes keeps its old wire's parasitics, or has none where it is new, until the cycle's
+# extraction (run R: +0.053 ns after the first cycle's repair, -0.275 ns extracted).
+ECO_INCREMENTAL_CYCLES ?= $(if $(filter final,$(REVISION)),3,0)
 ECO_INCREMENTAL_ROUNDS ?= 3
 ECO_INCREMENTAL_ITERATIONS ?= 30
 

@@ -12,7 +12,7 @@
 # cycle's database is kept only if it is clean after routing and no figure got worse; otherwise
 # the database before it stands, and the report says why. The first cycle starts from the ECO
 # stage's database, a later one (ECO_INCREMENTAL_CYCLE) from the database that the cycle before
-# kept, with that cycle's extracted parasitics.
+# ended with, kept or not, with that cycle's extracted parasitics.
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/route_layers.tcl
 set flow_dir [file dirname [info script]]
@@ -21,15 +21,10 @@ set cycle [expr {[info exists ::env(ECO_INCREMENTAL_CYCLE)] ? $::env(ECO_INCREME
 if {$cycle == 1} {
   read_db $build/eco.odb
 } else {
-  read_db $build/eco_incremental.odb
+  read_db $build/eco_incremental_cycle.odb
 }
 set ::clock_tree_built 1
 read_constraints
-# Placement estimates first and the extracted parasitics over them: repair estimates again only
-# the nets that it changes, so those get wire from the placement, and every other net keeps its
-# extracted wire. With the extracted parasitics alone a new net had none: run R's cycle read
-# +0.053 ns after repair and -0.275 ns (hold -0.016 ns) at its extraction.
-estimate_parasitics -placement
 if {$cycle == 1} {
   read_corner_spef $build/eco.spef {slow fast}
 } else {
@@ -174,7 +169,10 @@ proc nets_over {xl yl xh yh} {
 # The ECO stage's database stands until a cycle improves on it. The copies take the time of this
 # run, since a copy keeps its source's, and make then took the stage's output for older than its
 # inputs and ran the stage again (run R).
-set kept [figures]
+# The figures of the database that stands: this one's in the first cycle, and in a later one those
+# that the cycles before handed on (a cycle goes on from the one before even where that one was
+# not kept, since its repair then reads that cycle's extracted wires)
+set kept [expr {$cycle == 1 ? [figures] : $::env(ECO_INCREMENTAL_KEPT)}]
 if {$cycle == 1} {
   foreach suffix {odb def} {
     file copy -force $build/eco.$suffix $build/eco_incremental.$suffix

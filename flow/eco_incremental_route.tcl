@@ -113,16 +113,22 @@ write_spef $build/eco_incremental_$cycle.spef
 read_corner_spef $build/eco_incremental_$cycle.spef {slow fast}
 set new [figures]
 note "cycle $cycle, extracted: [summary]"
-if {![no_worse $new $kept]} {
-  stop "cycle $cycle made a figure worse ($new against $kept); the database before it stands"
+write_db $build/eco_incremental_cycle.odb
+if {[no_worse $new $kept]} {
+  write_db $build/eco_incremental.odb
+  write_def $build/eco_incremental.def
+  set kept $new
+  note "cycle $cycle kept"
+} else {
+  note "cycle $cycle made a figure worse ($new against $kept); the database before it stands"
 }
-write_db $build/eco_incremental.odb
-write_def $build/eco_incremental.def
-set kept $new
-note "cycle $cycle kept"
+# Within a cycle a net that repair changes has no extracted wire until the cycle's extraction (run
+# R's first cycle read +0.053 ns after repair and -0.275 ns extracted), so the next cycle repairs
+# this one's database against its extracted wires, kept or not
 if {$cycle < $::env(ECO_INCREMENTAL_CYCLES) && ![clean $kept]} {
   close $report
   set ::env(ECO_INCREMENTAL_CYCLE) [expr {$cycle + 1}]
+  set ::env(ECO_INCREMENTAL_KEPT) $kept
   exec openroad -no_splash -exit -threads $::env(THREADS) $flow_dir/eco_incremental.tcl >@ stdout 2>@ stderr
   exit
 }
