@@ -73,7 +73,13 @@ note "$label, round $round: [dict size $route] nets routed"
 filler_placement $fill_cells
 global_connect
 set_routing_layers -signal Metal2-Metal5
-detailed_route -output_drc $build/eco_incremental_drc.rpt -droute_end_iter $::env(ECO_INCREMENTAL_ITERATIONS) -verbose 1
+# A route that the router stops is a failed cycle, not a failed stage: run R's second cycle stopped
+# in its first iteration on unchanged tie nets near the core's edges (DRT-1010, non-orthogonal
+# Metal2 wire, 75 nets)
+if {[catch {detailed_route -output_drc $build/eco_incremental_drc.rpt \
+              -droute_end_iter $::env(ECO_INCREMENTAL_ITERATIONS) -verbose 1} message]} {
+  stop "$label, round $round: the router stopped ($message); the database before it stands"
+}
 remove_fillers
 lassign [drc_nets $build/eco_incremental_drc.rpt] violations violation_nets
 note "$label, round $round: $violations violations left"
