@@ -130,6 +130,22 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 
 ## What was done in this pass
 
+- The incremental ECO stage of the final revision was taken through make
+  runs on run R's ECO database (runs/closure_final.rst, "The incremental
+  stage after run R"). Its last short, between a net routed again and one
+  kept as a fixed wire, cleared only in a router session that had not run
+  the global router, so each of its detailed routes now runs in a session
+  of its own; antenna diodes stay off their nets while it repairs, since
+  the flow's timing counts them in a net's fanout and sign-off's does
+  not; and each later cycle repairs the one before on its extracted wires.
+  Its first cycle then routed clean with no slew pin over but setup at
+  -0.275 ns (the repair can't see the wire of the nets it changes), and
+  its second stopped in the router (DRT-1010) on tie-net wires. Run R's
+  ECO database still stands as the final revision's best; nothing new was
+  signed off.
+
+Before, in the same pass:
+
 - The final revision went through the whole flow again from an empty build
   folder (run R) and through a whole sign-off run for the first time since
   run O: DRC, LVS, antenna, frozen placement, clocks, IR drop, power and
@@ -140,13 +156,8 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
   incremental ECO stage (flow/eco_incremental.tcl, commit e5cc5cb) repairs
   the ECO's routed database on its extracted wires, with useful skew where
   setup repair stops, and routes only the changed nets and their
-  neighbours. On run R it repaired to +0.053 ns, and its route left 17
-  violations, so the ECO's database stands (runs/closure_final.rst). In a
-  scratch folder on the same database, routing also the nets whose guides
-  cross a changed cell left 1 violation; the stage now does so, which has
-  not yet been through a make run or sign-off.
-
-Before, in the same pass:
+  neighbours. On run R its route left 17 violations, so the ECO's
+  database stands.
 
 - The final revision went through the whole flow with its ECO stage for
   the first time (run P, from an empty build folder): antenna clean, and
@@ -264,8 +275,9 @@ Earlier:
   (1.068 ns); the record check fails, as no run of the final revision has
   passed to be recorded. The ECO stage's full reroute moves slack and slew
   on nets that it did not repair, and the incremental ECO stage that keeps
-  the untouched wires repaired run R's routed database to +0.053 ns but
-  its route left 17 violations, so it kept the ECO's database; its antenna
+  the untouched wires has not yet improved on it (its route now runs
+  clean, but its repair can't see the new wires; runs/closure_final.rst);
+  the ECO stage's antenna
   passes took five rounds and about an hour (runs/closure_final.rst). Its
   cells take 13% more area than the base's by synthesis (42,401 cells,
   895,400 um2) where the plan allows about 8%.
