@@ -78,6 +78,21 @@ whose launched paths have room) is part of that stage and took the global
 route's estimate from -0.417 to -0.078 ns in a trial; on the routed
 database the repair alone reached the margin.
 
+On run R's final database the project's own checks pass (`make
+check-xprop-netlist check-scan check-compare REVISION=final`, after the
+incremental stage's last make run left that database in place): the
+four-state runs on the scan and final netlists, scan shift through all
+eight chains (8,599 flip-flops) on both, and the comparison of its placed
+database with the base's (same die and core, 12 SRAMs, 133 pins). Its
+hand-off views have not been built.
+
+Since run R, the incremental stage routes clean, each detailed route in a
+session of its own, but its repair reads the nets it changes without
+their new wire, and its cycles have not yet improved on run R's database
+(first cycle: no slew pin over, setup -0.275 ns, hold -0.016 ns; the
+second stopped in the router); runs/closure_final.rst, "The incremental
+stage after run R".
+
 Run P (commit 5fd3d9a), judged on its layout and timing groups, missed
 setup by 0.261 ns on three slicer-error endpoints (since restructured,
 commit 4abf712) and slew on five pins. On run P's final database the
