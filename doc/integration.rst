@@ -544,8 +544,8 @@ and four pins at 1.068 ns of slew against 1 ns at the slow corner. Hold
 routing, DRC, LVS, IR drop (0.19% on VDD, 0.10% on VSS), power (146.3 mW)
 and every function check pass. Both misses stand in the sign-off's
 pending list. The hand-off views of the final revision were built from
-run P's database (setup -0.261 ns, five slew pins) with ``make handoff
-check-handoff REVISION=final`` and read back; those of run R were not
-built. They carry those misses and are for trial integration
-only. The run record "Closure of the final revision" lists what stands in
+run R's database with ``make handoff check-handoff REVISION=final`` and
+read back (setup -0.232 ns at the slow corner, hold +0.046 ns at the fast
+one, in the read-back's own timing of the Liberty and SPEF views). They
+carry those misses and are for trial integration only. The run record "Closure of the final revision" lists what stands in
 the way.

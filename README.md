@@ -84,7 +84,10 @@ incremental stage's last make run left that database in place): the
 four-state runs on the scan and final netlists, scan shift through all
 eight chains (8,599 flip-flops) on both, and the comparison of its placed
 database with the base's (same die and core, 12 SRAMs, 133 pins). Its
-hand-off views have not been built.
+hand-off views were built and read back (`make handoff check-handoff
+REVISION=final`): setup -0.232 ns at slow and hold +0.046 ns at fast in
+the read-back's own timing of the Liberty and SPEF views, as in sign-off;
+they are views of a database that is not signed off.
 
 Since run R, the incremental stage routes clean, each detailed route in a
 session of its own, but its repair reads the nets it changes without
@@ -281,8 +284,8 @@ Earlier:
 - Hand-off views of run I (`make handoff check-handoff` in its clone) built
   and read back: setup +0.101 ns at slow, hold +0.030 ns at fast in the
   read-back's own timing of the Liberty and SPEF views. The final
-  revision's were built and read back from run P's final database, which
-  is not signed off (setup -0.261 ns at slow, hold +0.030 ns at fast in the
+  revision's were built and read back from run R's final database, which
+  is not signed off (setup -0.232 ns at slow, hold +0.046 ns at fast in the
   read-back, as in sign-off).
 - The final revision is not signed off (signoff/pending holds its three
   rows). Run R's final database misses setup by 0.232 ns on 59 endpoints
