@@ -143,7 +143,10 @@ Core port behaviour
 
 Every cycle out of reset, the history takes the two symbols of each pair from
 ``tx_sym``. A cycle with ``tx_valid`` low stores code 0 for both symbols and
-sets the sticky ``tx_gap`` status bit.
+sets the sticky ``tx_gap`` status bit. At the edge at which the core leaves
+reset no input is taken: the history holds code 0 for that edge's two
+symbols, which are symbols 0 and 1 of the window rule, and ``tx_gap`` is not
+set.
 
 Every accepted ``adc_valid`` gives exactly one ``dec_valid`` pulse, 7 cycles
 later. If ``adc_valid`` is sampled high at edge E0, ``dec_valid`` and the four
@@ -184,8 +187,9 @@ rule below.
      - write data, most significant byte first (any value for a read)
      - read data for a read with status 0, else zero
 
-A node forwards every frame it is not addressed by one cycle later, with the
-hop count of a request decremented and a response unchanged. A frame whose
+A node forwards every frame it is not addressed by one cycle later: a byte
+sampled at edge c is driven from the output register from edge c + 1, with
+the hop count of a request decremented and a response unchanged. A frame whose
 first byte is 0xFF is a response, so the first byte alone tells a node what
 to do with a frame. A request that arrives with H = 0 is addressed to this
 node. The node forwards nothing for
@@ -196,11 +200,15 @@ the core through the crossings (about six ring cycles) with margin.
 
 A frame whose first byte arrives from edge c0 + 8 to edge c0 + 23 after a
 frame addressed to this node would collide with the response. It is
-discarded, not forwarded, and sets the sticky ``frame_error`` bit. The ring
+discarded, not forwarded, and sets the sticky ``frame_error`` bit. Only a
+complete request that the node executes opens this window: a frame for this
+node that is cut short or discarded opens none of its own. A RING_STATUS read
+returns ``frame_error`` as it stood before any frame that collides with its
+response. The ring
 master must therefore leave 24 cycles between the first byte of a frame for
 this node and the first byte of the next frame. A frame cut short (valid low
 before byte 7) sets ``frame_error``. If it is for another node it is forwarded
-as received. If it is for this node it is neither forwarded nor executed, and
+as far as received, with the hop count of a request decremented. If it is for this node it is neither forwarded nor executed, and
 it gets no response. Bytes ignored while the node waits after its reset set
 nothing.
 
@@ -227,7 +235,8 @@ Status codes
        adapts was written
    * - 3
      - ADDRESS
-     - the address is not mapped, or a read-only register was written
+     - the address is not mapped, or a read-only register was written,
+       also while the core is in reset
 
 A request that ends with a status other than 0 changes nothing.
 
@@ -330,16 +339,17 @@ Pair p (0 to 3) has its registers at base B = 0x0010 * (p + 1).
      - bits 15:0 DFE tap b1 to b4 (final only), two's complement with 15
        fraction bits, from -16384 to 16383, read sign-extended
 
-A DELAY write stores the written value bits 15:0 clamped to the range 48 to
-1400. Read-back gives the stored value. Bits that no field names read 0, and
+A DELAY write stores the written value bits 15:0, read as an unsigned
+number, clamped to the range 48 to 1400. Read-back gives the stored value. Bits that no field names read 0, and
 writes to them are ignored.
 
 A configuration write reaches the core's copy within 8 ring cycles after the
 edge that samples the frame's last byte. After a ring reset the copy of the
 reset values lands within 8 ring cycles after the node leaves reset. After a
 core reset the coefficient clear starts within 4 cycles after the core leaves
-reset and takes 256 cycles, and the configuration copy lands within 8 ring
-cycles after ``core_ready`` rises in the ring domain.
+reset and takes 256 cycles. The configuration copy can land at any edge
+after the core leaves reset, during the clear included, and lands within 8
+ring cycles after ``core_ready`` rises in the ring domain.
 
 Coefficient memory
 ~~~~~~~~~~~~~~~~~~
@@ -353,8 +363,8 @@ the ring, or as zero after the clear that follows a core reset, and a pass
 leaves them unchanged.
 
 A coefficient access is taken only while the pair's ``cancel_enable`` is 0 in
-the core (see ACTIVE) and no coefficient clear is running, else it returns
-BUSY or NOT_READY.
+the core (see ACTIVE), the last pass that started before has finished, and no
+coefficient clear is running, else it returns BUSY or NOT_READY.
 
 FFE taps
 ~~~~~~~~
@@ -376,6 +386,14 @@ sample that arrives while the correction runs cancels it, and the write then
 takes effect at that sample's edge E0 + 2. So a write of f1 to f7 never takes
 effect at edges E0 + 7 to E0 + 17 of a sample, or E0 + 15 to E0 + 25 of one
 that updates the FFE.
+
+A sample updates the FFE if ``ffe_adapt`` is set and ``train`` clear in the
+core's copy at its edge E0 + 6, even when a later copy clears ``ffe_adapt``.
+Its update of tap f_i is written at edge E0 + 11 + i and adds to the tap as
+it stands after edge E0 + 10 + i (in the final revision f1 to f4 take none
+while ``dfe_adapt`` is set in the same copy). A write served after such a copy that takes
+effect at or before edge E0 + 10 + i therefore gets that update on top, and
+one that takes effect later replaces the updated tap.
 
 DFE taps
 ~~~~~~~~
@@ -442,33 +460,49 @@ inputs at the third.
        arrives
      - the ring answers the copy request with an update between frames
    * - ``ring_rst_n`` low
-     - runs on its last configuration copy, or on the reset values if the
-       update flag stood at 1 (see below)
-     - configuration returns to reset values, the update flag to 0,
-       ``ring_out_valid`` stays low, frames are ignored
+     - runs on its last configuration copy (see below)
+     - CONTROL, DELAY and STEP keep their values, SCRATCH and RING_STATUS
+       return to reset values, the update flag to 0, ``ring_out_valid``
+       stays low, frames are ignored
    * - ``ring_rst_n`` released
      - takes the reset configuration in one copy
-     - after leaving reset the node waits until it samples
+     - CONTROL, DELAY and STEP take their reset values at the fourth rising
+       edge of ``ring_clk`` after ``ring_rst_n`` rises, the edge after the
+       first at which the domain acts, and the update flag changes at that
+       edge;
+       after leaving reset the node waits until it samples
        ``ring_in_valid`` low, then accepts a frame from the next edge
 
 A core reset alone therefore ends with the core holding exactly what the ring
 reads back. A ring reset alone ends with the core holding the reset values.
 The number of writes before either reset does not matter.
 
-The update flag is reset asynchronously with the rest of the ring domain. If
-it stood at 1 when ``ring_rst_n`` fell, the core sees that change as an update
-and copies the registers, which are then already at their reset values. That
-copy lands at the third or fourth rising edge of ``clk`` after ``ring_rst_n``
-falls, while the ring is still in reset. If the flag stood at 0, the core keeps
-its last copy until the reset ends. In both cases the core copies the reset
-values again after the release, as given under Register map. Counting from
-the end of the last ring reset, the flag changes once at that end, once for
-every write of CONTROL, DELAY or STEP, and once for every answer to a core
-copy request. While ``rst_n`` is low the core's copy request stays high, and
-the ring node answers it again at least 16 ring cycles after each answer,
-between frames. After a core reset the flag's value therefore depends on how
-long that reset lasted, and the ring master cannot tell which of the two
-cases a later ring reset will be.
+CONTROL, DELAY and STEP are not reset asynchronously, since the core may be
+copying them when ``ring_rst_n`` falls: they keep their values until the reset
+ends and then take their reset values in one edge, with the update flag's
+change. The update flag is reset asynchronously with the rest of the ring
+domain. If it had stood at 1 for at least two ``clk`` periods when
+``ring_rst_n`` fell, the core sees that change as an update and copies the
+registers, which still hold their values from before the reset. That copy
+lands at the third or fourth rising edge of ``clk`` after ``ring_rst_n``
+falls, while the ring is still in reset. After a shorter time at 1, or if the
+flag stood at 0, the core keeps its last copy until the reset ends. In every
+case the core copies the reset values after the release, as given under
+Register map. Counting from the end of the last ring reset, the flag changes
+once at that end, at the edge at which the registers take their reset
+values, once for every write of CONTROL, DELAY or STEP, and once for every
+answer to a core copy request. While ``rst_n`` is low the core's copy request
+stays high, and the ring node answers it again at least 16 ring cycles after
+each answer, between frames. After a core reset the flag's value therefore
+depends on how long that reset lasted, and the ring master cannot tell which
+of the two cases a later ring reset will be.
+
+Neither reset changes what the other domain may be capturing. A ring reset
+does not touch the address, data and direction of a core request, so a
+request whose synchronized request the core has already seen is executed as
+launched. A core reset does not touch the status and read data of the core's
+answer, so a ring that takes the answer after the core reset started takes it
+as the core gave it.
 
 Where requests meet
 -------------------

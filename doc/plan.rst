@@ -347,11 +347,15 @@ The pass for a predicted sample starts 36 cycles before the sample's predicted
 arrival edge, so the pass for place j + 2 starts during the interval after
 place j. At its start the pass takes D, ``cancel_enable``, ``cancel_adapt``,
 ``train`` and ``cancel_step`` from the core's configuration copy and holds them for the pass and
-for the error of its sample. A pass starts only while the timing is locked,
-``cancel_enable`` is set and no coefficient clear runs. Once started it always
-finishes, including its updates, even if the lock drops during it. Its
-estimate is used only if the lock that predicted the sample still holds when
-the sample arrives at the predicted edge.
+for the error of its sample. A pass starts at edge P, 36 cycles before the
+predicted edge, only while the timing is locked, ``cancel_enable`` is set and
+no coefficient clear runs: a departure at edge P - 1 or earlier stops it. A
+departure at edge P itself does not stop the pass, which uses the stored
+errors as they were before it. Once started a pass always finishes, including
+its updates, even if the lock drops during it. Its estimate is used only if
+the lock that predicted the sample still holds when the sample arrives at the
+predicted edge: any lock loss between the pass's start and its sample voids
+the estimate, even if the timing has locked again.
 
 A sample has an estimate if its pass ran and the history held its whole
 window, that is n - D - (T - 1) >= 0 counting symbols from the end of the
@@ -703,7 +707,10 @@ Each domain has its own reset, asserted asynchronously and released through
 ``urx_reset_sync``. Configuration is written in the ring domain. After each
 write, and once after a ring reset ends, the ring node toggles an update flag,
 which is synchronized into the core. The core then copies the whole register
-set in one cycle. After a core reset ends the core raises a copy request level,
+set in one cycle. The registers that the core copies are kept out of the ring
+reset and take their reset values at the edge that toggles the flag after
+that reset, so a ring reset never changes them while a copy may be under
+way. After a core reset ends the core raises a copy request level,
 which is synchronized into the ring domain. The ring answers it with a toggle
 between frames, and the core drops the request at the copy. Every copy is
 enabled from the synchronized flag, never from a reset synchronizer.
@@ -711,7 +718,10 @@ enabled from the synchronized flag, never from a reset synchronizer.
 Core registers and the coefficient memory are reached by a four-phase request
 and acknowledge handshake. The ring holds address, data and direction stable
 while its request is high, and the core holds status and read data stable
-while its acknowledge is high. A core-ready level, synchronized into the ring
+while its acknowledge is high. The request fields are kept out of the ring
+reset and the answer out of the core reset, since a reset of one side clears
+only its own request or acknowledge and may land while the other side takes
+the fields or the answer. A core-ready level, synchronized into the ring
 domain, tells the ring node whether to issue a request at all. The response
 slot of 16 ring cycles covers two synchronizer delays each way and the core
 access.

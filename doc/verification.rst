@@ -455,11 +455,11 @@ is likewise left to the model's copies. The edge at which the node answers a
 copy request is checked only against the interface's bound, a copy by 8 ring
 cycles after ``core_ready`` rises (see Surviving mutants below).
 
-The interface does not say whether the history holds the two symbols of the
-edge at which the core leaves reset. The RTL counts them, as code 0, and
-gives an estimate to a window that starts there, while the model starts the
-history one edge later. The bench therefore keeps the windows it aims at
-that start at least 8 symbols away from it.
+At the edge at which the core leaves reset the history holds code 0 for both
+symbols, as the interface states, and a window that starts there gets an
+estimate. The model starts its history one edge later, so the bench keeps
+the windows it aims at at least 8 symbols away from that start, and that
+edge's symbols are not checked.
 
 The FFE and the DFE adapt together for 1,500 samples in the workload. The
 drift of case D4 takes hundreds of thousands of samples, so the bench only

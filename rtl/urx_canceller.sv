@@ -225,10 +225,11 @@ module urx_canceller #(
         end
     end
 
-    // A pass runs while enabled and after the clear. It estimates if the history holds its whole window,
-    // and it updates if the stored error of its set was formed under the same delay.
+    // A pass runs while enabled, after the clear and unless the lock is lost in its start cycle. It
+    // estimates if the history holds its whole window, and it updates if the stored error of its set was
+    // formed under the same delay.
     assign window = pass_full | ({1'b0, pass_base} >= {1'b0, pass_delay} + 12'(T - 1));
-    assign pass_run = pass_start & pass_enable & ~clear_busy;
+    assign pass_run = pass_start & ~lock_lost & pass_enable & ~clear_busy;
     assign read_current = pass_run & window;
     assign read_previous = pass_run & pass_adapt & next_valid & (next_delay == pass_delay);
     assign pass_word0 = {pass_set, 5'd0} - {4'd0, pass_set, 1'b0};
@@ -360,6 +361,29 @@ module urx_canceller #(
             tail_delay <= context_delay;
             tail_train <= context_train;
             tail_base <= context_base;
+        end
+    end
+
+    // Lock of the pass: set when a pass starts under the lock and cleared by any lock loss until its sum
+    // completes, so that an estimate is used only under the lock that predicted its pass
+    logic context_lock;
+    logic tail_lock;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            context_lock <= 1'b0;
+            tail_lock <= 1'b0;
+        end else begin
+            if (pass_start) begin
+                context_lock <= ~lock_lost;
+            end else if (lock_lost) begin
+                context_lock <= 1'b0;
+            end
+            if (request_last) begin
+                tail_lock <= context_lock & ~lock_lost;
+            end else if (lock_lost) begin
+                tail_lock <= 1'b0;
+            end
         end
     end
 
@@ -525,7 +549,7 @@ module urx_canceller #(
         end else if (!locked) begin
             est_ready <= 1'b0;
         end else if (sum_last) begin
-            est_ready <= tail_estimate;
+            est_ready <= tail_estimate & tail_lock & ~lock_lost;
         end
     end
 

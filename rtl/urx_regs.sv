@@ -1,6 +1,7 @@
 // Ring-domain register file: decodes each command from the ring node, answers ring registers at once and
 // passes core addresses to the request and acknowledge handshake. It toggles the update flag after each
-// configuration write, once after the ring reset ends and, between frames, while the core asks for a copy.
+// configuration write, once at the second edge after the ring reset ends and, between frames, while the
+// core asks for a copy.
 
 module urx_regs #(
   parameter int REVISION = 1
@@ -59,9 +60,14 @@ module urx_regs #(
   assign core_register = (block_space && cmd_address[1:0] == 2'd2) || (pair_space && offset >= 4'd3) || memory_space;
   assign read_only = (block_space && cmd_address[1:0] == 2'd0) || (pair_space && offset == 4'd3);
 
-  // Configuration bank, clocked only on writes and in reset (see the FFE taps in the receive unit)
+  // Configuration bank, clocked only on writes, in reset and at its load after reset (see the FFE taps in
+  // the receive unit). CONTROL, DELAY and STEP are kept out of the ring reset, since the core may be copying
+  // them when it falls: they hold their values through the reset and take their reset values at the second
+  // edge after it, together with the update flag's change. SCRATCH, which the core never reads, is reset.
   logic        bank_clock;
   logic        bank_write;
+  logic        bank_load;
+  logic        started;
   logic [31:0] scratch;
   logic [15:0] delay_clamped;
 
@@ -70,9 +76,20 @@ module urx_regs #(
                        : (cmd_wdata[15:0] > DELAY_MAX) ? DELAY_MAX
                        : cmd_wdata[15:0];
 
+  // The load is one cycle from a register that the reset clears, so the reset can only end it.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      started <= 1'b0;
+      bank_load <= 1'b0;
+    end else begin
+      started <= 1'b1;
+      bank_load <= !started;
+    end
+  end
+
   urx_clock_gate u_bank_gate (
     .clk(ring_clk),
-    .enable(bank_write || !ring_rst_n),
+    .enable(bank_write || bank_load || !ring_rst_n),
     .test_enable(scan_en),
     .clk_gated(bank_clock)
   );
@@ -80,23 +97,25 @@ module urx_regs #(
   always_ff @(posedge bank_clock or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       scratch <= '0;
-      for (int p = 0; p < 4; p++) begin
+    end else if (bank_write && block_space && cmd_address[1:0] == 2'd1) begin
+      scratch <= cmd_wdata;
+    end
+  end
+
+  always_ff @(posedge bank_clock) begin
+    for (int p = 0; p < 4; p++) begin
+      if (bank_load) begin
         control[p] <= '0;
         delay[p] <= 11'd48;
         step[p] <= STEP_RESET;
-      end
-    end else begin
-      if (block_space && cmd_address[1:0] == 2'd1) begin
-        scratch <= cmd_wdata;
-      end
-      for (int p = 0; p < 4; p++) begin
-        if (pair_space && pair == 2'(p) && offset == 4'd0) begin
+      end else if (bank_write && pair_space && pair == 2'(p)) begin
+        if (offset == 4'd0) begin
           control[p] <= {FINAL ? cmd_wdata[4] : 1'b0, cmd_wdata[3:0]};
         end
-        if (pair_space && pair == 2'(p) && offset == 4'd1) begin
+        if (offset == 4'd1) begin
           delay[p] <= delay_clamped[10:0];
         end
-        if (pair_space && pair == 2'(p) && offset == 4'd2) begin
+        if (offset == 4'd2) begin
           step[p] <= {FINAL ? cmd_wdata[19:16] : 4'd0, cmd_wdata[11:8], cmd_wdata[3:0]};
         end
       end
@@ -187,24 +206,22 @@ module urx_regs #(
     end
   end
 
-  // Update flag
-  logic       booted;
+  // Update flag, changed with the bank's load after reset, after each configuration write and for a copy
+  // request
   logic [3:0] holdoff;
   logic       config_write;
   logic       copy_answer;
   logic       toggle;
 
   assign config_write = bank_write && pair_space;
-  assign copy_answer = copy_request && holdoff == 4'd0 && !write_near;
-  assign toggle = config_write || !booted || copy_answer;
+  assign copy_answer = copy_request && started && holdoff == 4'd0 && !write_near;
+  assign toggle = config_write || bank_load || copy_answer;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      booted <= 1'b0;
       holdoff <= '0;
       update_flag <= 1'b0;
     end else begin
-      booted <= 1'b1;
       if (toggle) begin
         update_flag <= !update_flag;
         holdoff <= 4'd15;

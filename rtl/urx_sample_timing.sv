@@ -70,7 +70,8 @@ module urx_sample_timing (
     // 25 cycles after place j, or 26 when either interval on the way is 33, and is high in the cycle before
     // the start. The set is issued a cycle earlier still, so that each canceller holds it when it looks up
     // the stored error of that set ahead of the start. No sample is due in the cycle of the issue, so with
-    // no departure in it the timing is still locked in the next cycle, in which the start is decided.
+    // no departure in it the timing is still locked in the next cycle, the start cycle, in which a departure
+    // still stops the pass in each canceller.
     assign issue_next = locked & (since == PASS_POINT - 6'd2 + {5'd0, (place == 4'd14) | (place == 4'd15)});
     assign issue_due = locked & ~departure & (since == PASS_POINT - 6'd1 + {5'd0, (place == 4'd14) | (place == 4'd15)});
     assign pass_step_extra = (place[2:0] == 3'd6) | (place[2:0] == 3'd7);

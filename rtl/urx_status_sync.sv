@@ -1,6 +1,8 @@
 // Core register and memory access from the ring by a four-phase request and acknowledge handshake.
 // The ring side holds address, data and direction while its request is high, and the core side holds
-// status and read data while its acknowledge is high. The core decodes the address and answers from its
+// status and read data while its acknowledge is high. Neither reset touches the registers that the
+// other domain captures: the request fields are kept out of the ring reset and the answer out of the
+// core reset, so a reset of one side never changes them while the other side may take them. The core decodes the address and answers from its
 // status bits, the configuration copy, the FFE tap ports and the coefficient ports. In the final revision
 // the DFE taps share the FFE tap port's index, data and answer, with a request line of their own.
 
@@ -84,18 +86,12 @@ module urx_status_sync (
     if (!ring_rst_n) begin
       ring_state <= RING_IDLE;
       request <= 1'b0;
-      hold_write <= 1'b0;
-      hold_address <= '0;
-      hold_wdata <= '0;
     end else begin
       case (ring_state)
         RING_IDLE: begin
           if (ring_start) begin
             ring_state <= RING_WAIT;
             request <= 1'b1;
-            hold_write <= ring_write;
-            hold_address <= ring_address;
-            hold_wdata <= ring_wdata;
           end
         end
         RING_WAIT: begin
@@ -114,6 +110,16 @@ module urx_status_sync (
   end
 
   assign ring_idle = ring_state == RING_IDLE && !acknowledge_sync;
+
+  // Request fields, loaded with the request and kept out of the ring reset: a ring reset that clears the
+  // request while the core takes the fields leaves the fields as launched
+  always_ff @(posedge ring_clk) begin
+    if (ring_state == RING_IDLE && ring_start) begin
+      hold_write <= ring_write;
+      hold_address <= ring_address;
+      hold_wdata <= ring_wdata;
+    end
+  end
 
   // Answer taken while the acknowledge is seen high
   logic [1:0]  answer_status;
@@ -278,8 +284,8 @@ module urx_status_sync (
   end
 `endif
 
-  // Handshake and answer. The request synchronizer leaves reset at 0 whatever the ring drives, so a low
-  // request counts only once the synchronizer has settled.
+  // Handshake. The request synchronizer leaves reset at 0 whatever the ring drives, so a low request
+  // counts only once the synchronizer has settled.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
@@ -289,8 +295,6 @@ module urx_status_sync (
       command_write <= 1'b0;
       command_address <= '0;
       command_wdata <= '0;
-      answer_status <= STATUS_OK;
-      answer_rdata <= '0;
     end else begin
       if (settle != 2'd3) begin
         settle <= settle + 2'd1;
@@ -306,38 +310,20 @@ module urx_status_sync (
             command_write <= hold_write;
             command_address <= hold_address;
             command_wdata <= hold_wdata;
-            answer_status <= STATUS_NOT_READY;
-            answer_rdata <= '0;
           end
         end
         CORE_EXECUTE: begin
-          answer_status <= STATUS_OK;
-          answer_rdata <= '0;
           if (tap_access || memory_access) begin
             core_state <= CORE_WAIT;
           end else begin
             core_state <= CORE_ACKNOWLEDGE;
             acknowledge <= 1'b1;
-            if (status_space) begin
-              answer_rdata <= command_write ? 32'd0 : status_word;
-            end else if (pair_space && offset == 4'd3 && !command_write) begin
-              answer_rdata <= {11'd0, active_control[pair], 5'd0, active_delay[pair]};
-            end else if (!(pair_space && offset >= 4'd12)) begin
-              answer_status <= STATUS_ADDRESS;
-            end
           end
         end
         CORE_WAIT: begin
-          if (tap_access && tap_done[pair]) begin
+          if ((tap_access && tap_done[pair]) || (memory_access && acc_done[memory_pair])) begin
             core_state <= CORE_ACKNOWLEDGE;
             acknowledge <= 1'b1;
-            answer_status <= tap_status[pair];
-            answer_rdata <= (tap_status[pair] == STATUS_OK && !command_write) ? 32'($signed(tap_rdata[pair])) : 32'd0;
-          end else if (memory_access && acc_done[memory_pair]) begin
-            core_state <= CORE_ACKNOWLEDGE;
-            acknowledge <= 1'b1;
-            answer_status <= acc_status[memory_pair];
-            answer_rdata <= (acc_status[memory_pair] == STATUS_OK && !command_write) ? acc_rdata[memory_pair] : 32'd0;
           end
         end
         default: begin
@@ -348,6 +334,44 @@ module urx_status_sync (
         end
       endcase
     end
+  end
+
+  // Answer, loaded in the cycle that raises the acknowledge and kept out of the core reset: a core reset
+  // that clears the acknowledge while the ring takes the answer leaves the answer as given. In reset the
+  // state is idle with the synchronized request low, so nothing loads.
+  always_ff @(posedge clk) begin
+    case (core_state)
+      CORE_IDLE: begin
+        if (request_sync && seen_low) begin
+          answer_status <= STATUS_NOT_READY;
+          answer_rdata <= '0;
+        end
+      end
+      CORE_EXECUTE: begin
+        answer_status <= STATUS_OK;
+        answer_rdata <= '0;
+        if (!(tap_access || memory_access)) begin
+          if (status_space) begin
+            answer_rdata <= command_write ? 32'd0 : status_word;
+          end else if (pair_space && offset == 4'd3 && !command_write) begin
+            answer_rdata <= {11'd0, active_control[pair], 5'd0, active_delay[pair]};
+          end else if (!(pair_space && offset >= 4'd12)) begin
+            answer_status <= STATUS_ADDRESS;
+          end
+        end
+      end
+      CORE_WAIT: begin
+        if (tap_access && tap_done[pair]) begin
+          answer_status <= tap_status[pair];
+          answer_rdata <= (tap_status[pair] == STATUS_OK && !command_write) ? 32'($signed(tap_rdata[pair])) : 32'd0;
+        end else if (memory_access && acc_done[memory_pair]) begin
+          answer_status <= acc_status[memory_pair];
+          answer_rdata <= (acc_status[memory_pair] == STATUS_OK && !command_write) ? acc_rdata[memory_pair] : 32'd0;
+        end
+      end
+      default: begin
+      end
+    endcase
   end
 
 endmodule

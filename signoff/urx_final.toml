@@ -60,14 +60,14 @@ reason = "core reset pin, asserted asynchronously and released through urx_reset
 [[crossing]]
 scheme = "qualified"
 from = ["ring_control", "ring_delay", "ring_step"]
-reason = "configuration held in the ring domain, copied into the core only on a change of the synchronized update flag"
+reason = "configuration held in the ring domain and out of its reset, copied into the core only on a change of the synchronized update flag; a ring reset leaves it unchanged until the reset ends, when it takes its reset values at the edge that changes the flag"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_sync.hold_write", "u_status_sync.hold_wdata", "u_status_sync.hold_address"]
-reason = "request fields held while the request is high, taken by the core only after the synchronized request rises"
+reason = "request fields held while the request is high and out of the ring reset, taken by the core only after the synchronized request rises; a ring reset clears the request alone"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_sync.answer_status", "u_status_sync.answer_rdata"]
-reason = "answer held while the acknowledge is high, taken by the ring only after the synchronized acknowledge rises"
+reason = "answer held while the acknowledge is high and out of the core reset, taken by the ring only after the synchronized acknowledge rises; a core reset clears the acknowledge alone and leaves the answer as given"

@@ -274,10 +274,6 @@ Earlier:
   cycles of `core_ready` rising in the ring domain) still allows. In the
   final revision, `pending_data[14]` cleared on a refused access is never
   read, since a refused access cannot meet a pending write.
-- The interface does not say whether the history holds the two symbols of
-  the edge at which the core leaves reset; the RTL counts them and the
-  model does not, so the bench keeps its pass windows 8 symbols clear of
-  that boundary (doc/verification.rst).
 - Clock: the aim of under 2 ns of insertion and under 0.2 ns of spread at
   the slow corner is not met (register arrivals average about 2.3 ns at
   the slow corner after the tree, 2.21 to 2.60 ns on run I).
