@@ -153,6 +153,8 @@ package urx_model_pkg;
     int     pass_place;
     longint pass_n;
     longint pass_arrival;
+    int     pass_losses;
+    int     losses;
   } timing_event_t;
 
   // sample timing, shared by all pairs and all candidates
@@ -243,8 +245,14 @@ package urx_model_pkg;
 
     function timing_event_t step(longint cycle, bit adc_valid, bit tx_valid);
       timing_event_t ev;
+      bit pass_due;
+      int losses_before;
       ev = '{default: 0};
       if (!running(cycle)) return ev;
+
+      // A departure at the pass edge itself does not stop the pass.
+      pass_due = locked && pass_scheduled && cycle == pass_edge;
+      losses_before = loss_count;
 
       if (!tx_valid) begin
         if (!tx_gap_flag) changed[2] = cycle;
@@ -293,13 +301,15 @@ package urx_model_pkg;
       end
 
       // pass for the sample two places ahead
-      if (locked && pass_scheduled && cycle == pass_edge) begin
+      if (pass_due) begin
         ev.pass_start = 1;
         ev.pass_place = pass_place;
         ev.pass_n = symbol_base(pass_place, pass_arrival);
         ev.pass_arrival = pass_arrival;
+        ev.pass_losses = losses_before;
         pass_scheduled = 0;
       end
+      ev.losses = loss_count;
       return ev;
     endfunction
 
@@ -349,18 +359,16 @@ package urx_model_pkg;
     int           error;
     bit           has_estimate;
     int           estimate;
+    int           losses;
   } pass_t;
 
-  // A change that has not landed by last moves to the second window if there is one.
+  // An optional change lands within its window or never.
   typedef struct {
     pair_config_t settings;
     longint       first;
     longint       last;
-    longint       second_first;
-    longint       second_last;
+    bit           optional;
   } pending_config_t;
-
-  localparam longint OPEN_WINDOW = longint'(1) << 60;
 
   typedef struct {
     int     index;
@@ -543,13 +551,12 @@ package urx_model_pkg;
         change.settings = ring_config;
         change.first = copy_from;
         change.last = copy_to;
-        change.second_first = 0;
-        change.second_last = 0;
+        change.optional = 0;
         pending_config.push_back(change);
       end
     endfunction
 
-    function void post_config(pair_config_t next, longint first, longint last, bit second = 0);
+    function void post_config(pair_config_t next, longint first, longint last, bit optional = 0);
       pending_config_t change;
       pair_config_t latest;
       latest = (pending_config.size() > 0) ? pending_config[$].settings : settings;
@@ -557,23 +564,8 @@ package urx_model_pkg;
       change.settings = next;
       change.first = first;
       change.last = last;
-      change.second_first = second ? OPEN_WINDOW : 0;
-      change.second_last = second ? OPEN_WINDOW : 0;
+      change.optional = optional;
       pending_config.push_back(change);
-    endfunction
-
-    // closes the windows left open at a ring reset
-    function void close_windows(longint first, longint last);
-      foreach (pending_config[i]) begin
-        if (pending_config[i].first == OPEN_WINDOW) begin
-          pending_config[i].first = first;
-          pending_config[i].last = last;
-        end
-        if (pending_config[i].second_first == OPEN_WINDOW) begin
-          pending_config[i].second_first = first;
-          pending_config[i].second_last = last;
-        end
-      end
     endfunction
 
     function void post_tap(int index, int value, longint first, longint last);
@@ -704,8 +696,7 @@ package urx_model_pkg;
         end
       end
 
-      if (ev.lock_lost) foreach (err_valid[i]) err_valid[i] = 0;
-
+      // a pass that starts at the edge of a departure takes the errors from before it
       if (ev.pass_start && settings.cancel_enable && !clearing) begin
         pass_t p;
         p = '{default: 0};
@@ -715,10 +706,14 @@ package urx_model_pkg;
         p.settings = settings;
         p.update = settings.cancel_adapt && err_valid[p.set] && err_delay[p.set] == int'(settings.delay);
         p.error = err_value[p.set];
+        p.losses = ev.pass_losses;
         passes.push_back(p);
       end
 
-      if (ev.accepted) sample(cycle, ev, x, have_done && ev.predicted, done);
+      if (ev.lock_lost) foreach (err_valid[i]) err_valid[i] = 0;
+
+      // any lock loss since the pass started voids its estimate, even after a new lock
+      if (ev.accepted) sample(cycle, ev, x, have_done && ev.predicted && done.losses == ev.losses, done);
     endfunction
 
     function void sample(longint cycle, timing_event_t ev, int x, bit have_pass, pass_t p);
@@ -870,13 +865,10 @@ package urx_model_pkg;
       split = 0;
       if (!m.in_reset && m.pending_config.size() > 0 && cycle >= m.pending_config[0].first) begin
         if (cycle >= m.pending_config[0].last) begin
-          if (m.pending_config[0].second_last != 0) begin
+          if (m.pending_config[0].optional) begin
             urx_pair_model other;
             other = m.copy();
-            other.pending_config[0].first = other.pending_config[0].second_first;
-            other.pending_config[0].last = other.pending_config[0].second_last;
-            other.pending_config[0].second_first = 0;
-            other.pending_config[0].second_last = 0;
+            void'(other.pending_config.pop_front());
             work.push_back(other);
           end
           m.settings = m.pending_config.pop_front().settings;

@@ -48,7 +48,6 @@ module urx_tb;
     EV_COEF_CHECK,
     EV_FFE_CHECK,
     EV_DFE_CHECK,
-    EV_CONFIG_DUE,
     EV_BUCKET
   } event_kind_t;
 
@@ -317,8 +316,6 @@ module urx_tb;
         foreach (candidates[ev.pair][i]) candidates[ev.pair][i].watch_tap(ev.word, int'($signed(ev.value)), ev.last);
       end
 
-      EV_CONFIG_DUE: foreach (candidates[ev.pair][i]) candidates[ev.pair][i].close_windows(ev.first, ev.last);
-
       EV_BUCKET: bucket = int'($signed(ev.value));
 
       default: ;
@@ -488,6 +485,8 @@ module urx_tb;
   int     early_amount = 0;
   int     extra_place = -1;
   int     extra_offset = 0;
+  int     slip_place = -1;
+  int     slip_amount = 0;
   longint sample_count = 0;
   longint quiet_from = -1;
   longint quiet_to = -1;
@@ -503,6 +502,12 @@ module urx_tb;
     last_nominal_place = nominal_place;
     nominal_edge += (nominal_place == 15) ? 33 : 32;
     nominal_place = (nominal_place + 1) % 16;
+    // an early sample that the cadence takes as a new place 15, so that the next one locks again
+    if (slip_place == nominal_place) begin
+      nominal_edge -= slip_amount;
+      nominal_place = 15;
+      slip_place = -1;
+    end
     signal.next_far_symbols();
     present_edge = nominal_edge;
     if (drop_place == nominal_place) begin
@@ -946,19 +951,24 @@ module urx_tb;
   logic [31:0] request_data;
   logic [1:0]  request_expected;
   longint      request_start;
+  bit          request_raw;
+  logic [1:0]  request_status;
   logic [31:0] request_result;
   bit          request_busy = 0;
 
+  // A raw request leaves its status and data to the caller, and the model knows nothing of it.
   task automatic execute_request();
     logic [1:0] status;
     logic [31:0] read_data;
     ring_access(request_write, request_address, request_data, request_start, status, read_data);
+    request_status = status;
+    request_result = read_data;
+    if (request_raw) return;
     if (status !== request_expected)
       fail($sformatf("%s 0x%04x gave status %0d, expected %0d", request_write ? "write" : "read", request_address,
                      status, request_expected));
     if (status === OK && request_write) apply_write(request_address, request_data, last_sent, last_answered);
     if (status === OK && !request_write) check_read(request_address, read_data, last_sent, last_answered);
-    request_result = read_data;
   endtask
 
   initial begin
@@ -970,16 +980,23 @@ module urx_tb;
   end
 
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected,
-                        output logic [31:0] read_data, input longint start = -1);
+                        output logic [31:0] read_data, input longint start = -1, input bit raw = 0);
     while (request_busy) @(negedge ring_clk);
     request_write = write;
     request_address = address;
     request_data = data;
     request_expected = expected;
     request_start = start;
+    request_raw = raw;
     request_busy = 1;
     while (request_busy) @(negedge ring_clk);
     read_data = request_result;
+  endtask
+
+  task automatic raw_read(input logic [15:0] address, output logic [1:0] status, output logic [31:0] data,
+                          input longint start = -1);
+    access(0, address, 32'h0, OK, data, start, 1);
+    status = request_status;
   endtask
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected = OK,
@@ -1090,30 +1107,60 @@ module urx_tb;
     end
   end
 
-  // If the update flag stood at 1, the core copies the reset values at the third or fourth clock
-  // edge after the fall, else only after the release. The flag follows from the writes since the
-  // last ring reset, unless a core reset came since, and then the model keeps both outcomes. The
-  // first window opens 7 cycles early, because the FFE and the DFE take their bits in the cycle
-  // after edge 5 of a sample that the model handles at its edge 0.
-  task automatic assert_ring_reset(input int parity = -1);
+  // CONTROL, DELAY and STEP keep their values through a ring reset. If the update flag stood at 1,
+  // the core copies them at the third or fourth clock edge after the fall, else it keeps its last
+  // copy. The flag follows from the writes since the last ring reset, unless a core reset came
+  // since, and then the copy may or may not happen. The window opens 7 cycles early, because the
+  // FFE and the DFE take their bits in the cycle after edge 5 of a sample that the model handles at
+  // its edge 0.
+  function automatic void drop_ring_reset(input longint copy_from = -1);
     model_event_t ev;
-    @(negedge ring_clk);
-    while (parity >= 0 && (ring_cycle - ring_release_edge) % 2 != parity) @(negedge ring_clk);
-    #1.0;
     ring_rst_n = 0;
-    ring_defaults();
+    if (copy_from < 0) copy_from = cycle - 5;
     if (update_flag >= 0) flag_resets[update_flag]++;
     for (int p = 0; p < 4 && update_flag != 0; p++) begin
-      ev = new_event(EV_CONFIG, cycle - 5);
+      ev = new_event(EV_CONFIG, copy_from);
       ev.pair = p;
       ev.settings = ring_config(p);
-      ev.first = cycle - 5;
+      ev.first = copy_from;
       ev.last = cycle + 5;
       ev.word = update_flag < 0;
       post(ev);
     end
+    ring_defaults();
     update_flag = -1;
+  endfunction
+
+  task automatic assert_ring_reset(input int parity = -1);
+    @(negedge ring_clk);
+    while (parity >= 0 && (ring_cycle - ring_release_edge) % 2 != parity) @(negedge ring_clk);
+    #1.0;
+    drop_ring_reset();
   endtask
+
+  // Drops rst_n, or ring_rst_n, in the middle of the core cycle that begins offset core edges after
+  // the ring edge that samples the last byte of a frame starting at c0, and returns the time from
+  // that ring edge. A ring reset opens the model's copy window where a configuration write in the
+  // frame opens it.
+  task automatic reset_after_last_byte(input longint c0, input int offset, input bit ring, output realtime after);
+    longint sent;
+    realtime last_byte;
+    while (ring_cycle < c0 + 6) @(negedge ring_clk);
+    last_byte = ring_edge_time + RING_PERIOD;
+    sent = core_cycle_at(c0 + 7);
+    if (cycle > sent + offset) fail($sformatf("reset %0d cycles after the last byte missed", offset));
+    while (cycle < sent + offset) @(negedge clk);
+    after = $realtime - last_byte;
+    if (ring) drop_ring_reset(sent - 27);
+    else assert_core_reset_now();
+  endtask
+
+  // The node raises its core request, or toggles the update flag for a configuration write, at the
+  // ring edge after the one that samples the last byte. The core's two-stage synchronizer has taken
+  // that change by the second clock edge after it, and a reset from then on cannot stop it.
+  function automatic bit change_seen(longint c0, int offset);
+    return core_cycle_at(c0 + 7) + offset >= core_cycle_at(c0 + 8) + 2;
+  endfunction
 
   // returns the first edge that accepts a frame
   task automatic release_ring_reset(output longint accept_from);
@@ -1131,11 +1178,6 @@ module urx_tb;
       ev = new_event(EV_CONFIG, released - 27);
       ev.pair = p;
       ev.settings = ring_config(p);
-      ev.first = released - 27;
-      ev.last = released + RING_RESET_COPY;
-      post(ev);
-      ev = new_event(EV_CONFIG_DUE, released - 27);
-      ev.pair = p;
       ev.first = released - 27;
       ev.last = released + RING_RESET_COPY;
       post(ev);
@@ -1552,6 +1594,68 @@ module urx_tb;
     compare_active();
     estimate_boundary();
     foreign_frames_at_reset();
+    core_reset_at_answer();
+  endtask
+
+  // Ring reads of FFE0, ACTIVE, STATUS and a coefficient word, each with the core reset falling in
+  // one core cycle from before the core's answer to past the ring's capture of it. A request still
+  // pending at the reset is answered NOT_READY, and an answer that the core gave before it reaches
+  // the ring as given. STATUS is read once the timing has locked, so that it holds 1 and not the 0
+  // of a core just out of reset.
+  task automatic core_reset_at_answer();
+    logic [15:0] addresses[4];
+    int first_offset[4] = '{8, 9, 9, 14};
+    int last_offset[4] = '{27, 22, 22, 28};
+    addresses[0] = pair_address(2, FFE0);
+    addresses[1] = pair_address(2, ACTIVE);
+    addresses[2] = STATUS_ADDRESS;
+    addresses[3] = coef_address(2, 0, 240);
+    write_register(pair_address(2, CONTROL), 32'h0);
+    write_register(pair_address(2, DELAY), 32'd700);
+    for (int r = 0; r < 4; r++) begin
+      int outcomes[2] = '{0, 0};
+      for (int k = first_offset[r]; k <= last_offset[r]; k++) begin
+        logic [31:0] expected;
+        logic [31:0] data;
+        logic [1:0] status;
+        longint c0;
+        realtime after;
+        case (r)
+          0: expected = 32'h0000_4000;
+          1: expected = active_image(ring_config(2));
+          2: begin
+            expected = '0;
+            for (int n = 0; n < 8 && !expected[0]; n++) raw_read(addresses[r], status, expected);
+            if (expected != 32'h1) fail($sformatf("STATUS reads 0x%08x before the core reset, not 0x00000001", expected));
+          end
+          default: begin
+            expected = 32'h1234_5678 ^ 32'(k);
+            write_register(addresses[r], expected);
+          end
+        endcase
+        @(negedge ring_clk);
+        c0 = ring_cycle + 2;
+        while (c0 < last_frame_start + 24) c0++;
+        fork
+          raw_read(addresses[r], status, data, c0);
+          reset_after_last_byte(c0, k, 0, after);
+        join
+        if (status == OK && data != expected)
+          fail($sformatf("read of 0x%04x with the core reset %0d cycles after its last byte gave OK and 0x%08x, not 0x%08x",
+                         addresses[r], k, data, expected));
+        if (status != OK && status != NOT_READY)
+          fail($sformatf("read of 0x%04x with the core reset %0d cycles after its last byte gave status %0d",
+                         addresses[r], k, status));
+        outcomes[status == OK]++;
+        release_core_reset();
+        wait_cycles(260);
+        wait_core_ready();
+      end
+      $display("read of 0x%04x with the core reset %0d to %0d cycles after its last byte: NOT_READY %0d times, OK %0d times",
+               addresses[r], first_offset[r], last_offset[r], outcomes[0], outcomes[1]);
+      if (outcomes[0] == 0 || outcomes[1] == 0)
+        fail($sformatf("the core resets around the read of 0x%04x did not meet both outcomes", addresses[r]));
+    end
   endtask
 
   // Frames for other nodes, back to back, drive the ring while the core leaves reset. The node must
@@ -1717,10 +1821,11 @@ module urx_tb;
     wait_samples(48);
 
     // The update flag follows from the number of writes since the last ring reset. When it stands at
-    // 1, the core takes the reset values at the fall and its cancellers stop while the ring is still
-    // in reset, which the decisions show. Each value meets a reset at an even and at an odd number of
-    // ring cycles after the release. Large taps are preloaded, and they do not adapt here, so that the
-    // model's copies for the crossing delay merge again.
+    // 1, the core copies the registers at the fall, which still hold their values, so its cancellers
+    // run on through the reset and stop only at the copy of the reset values after the release, which
+    // the decisions show. Each value meets a reset at an even and at an odd number of ring cycles
+    // after the release. Large taps are preloaded, and they do not adapt here, so that the model's
+    // copies for the crossing delay merge again.
     for (int p = 0; p < 4; p++) begin
       resolve_coefficients(p, 8);
       for (int s = 0; s < 8; s++) write_register(coef_address(p, 0, 30 * s + 29), 32'h2000_e000);
@@ -1736,6 +1841,149 @@ module urx_tb;
     end
     $display("ring resets with the update flag known: %0d at 0, %0d at 1", flag_resets[0], flag_resets[1]);
     if (flag_resets[0] < 2 || flag_resets[1] < 2) fail("ring resets did not meet each value of the update flag twice");
+    ring_reset_at_copy();
+    ring_reset_at_request();
+  endtask
+
+  localparam int REQUEST_FIRST = -2;
+  localparam int REQUEST_LAST = 12;
+  localparam int COPY_FIRST = 0;
+  localparam int COPY_LAST = 14;
+
+  // Ring writes of FFE0 of pair 2 (0x0034) and of coefficient word 0x1434, each with ring_rst_n
+  // falling in one core cycle from before the frame's last byte to past the core's capture of the
+  // request. The frame gets no response. The core executes the write as launched or not at all, so
+  // the word holds its old or the written value, and the words that the write would hit with an
+  // address bit lost (FFE0 of pairs 0 and 1, word 0x1034) keep theirs. A write cut short is not
+  // executed, and one whose request the core had seen is. Samples are held back, so that a write
+  // the model does not know of changes no decision, and a landed write is undone.
+  task automatic ring_reset_at_request();
+    logic [15:0] targets[2];
+    logic [15:0] neighbours[3];
+    int owner[3] = '{0, 0, 1};
+    logic [31:0] target_values[2];
+    logic [31:0] neighbour_values[3];
+    logic [31:0] data;
+    logic [1:0] status;
+    longint accept_from;
+    int landed[2] = '{0, 0};
+    int dropped[2] = '{0, 0};
+    targets[0] = pair_address(2, FFE0);
+    targets[1] = coef_address(2, 0, 52);
+    neighbours[0] = pair_address(0, FFE0);
+    neighbours[1] = pair_address(1, FFE0);
+    neighbours[2] = coef_address(0, 0, 52);
+    quiet_from = cycle;
+    quiet_to = longint'(1) << 60;
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), 32'h0);
+    wait_config_settled();
+    write_register(targets[1], 32'h0000_0777);
+    write_register(neighbours[2], 32'h0000_0999);
+    foreach (targets[t]) raw_read(targets[t], status, target_values[t]);
+    foreach (neighbours[n]) raw_read(neighbours[n], status, neighbour_values[n]);
+
+    for (int k = REQUEST_FIRST; k <= REQUEST_LAST; k++)
+      for (int t = 0; t < 2; t++) begin
+        logic [7:0] bytes[8];
+        longint c0;
+        longint started;
+        realtime after;
+        bit seen;
+        frame_bytes(1, targets[t], 32'h0000_1234, bytes);
+        @(negedge ring_clk);
+        c0 = ring_cycle + 2;
+        while (c0 < last_frame_start + 24 || c0 < ring_accept_from) c0++;
+        seen = change_seen(c0, k);
+        fork
+          send_frame(bytes, 8, c0, started);
+          reset_after_last_byte(c0, k, 1, after);
+        join
+        wait_cycles(30);
+        release_ring_reset(accept_from);
+
+        raw_read(targets[t], status, data);
+        if (status != OK || (data != target_values[t] && data != 32'h0000_1234))
+          fail($sformatf("write of 0x%04x with ring_rst_n falling %0d cycles after its last byte: read back %0d 0x%08x, not 0x%08x or 0x00001234",
+                         targets[t], k, status, data, target_values[t]));
+        if (after < 0.0 && data == 32'h0000_1234)
+          fail($sformatf("write of 0x%04x executed, though ring_rst_n fell %0.1f ns before its last byte was sampled", targets[t],
+                         -after));
+        if (seen && data != 32'h0000_1234)
+          fail($sformatf("write of 0x%04x not executed, though ring_rst_n fell %0.1f ns after its last byte, when the core had seen its request",
+                         targets[t], after));
+        if (data == 32'h0000_1234) begin
+          landed[t]++;
+          write_register(targets[t], target_values[t]);
+        end else begin
+          dropped[t]++;
+        end
+        for (int n = 0; n < 3; n++) begin
+          if (owner[n] != t) continue;
+          raw_read(neighbours[n], status, data);
+          if (status != OK || data != neighbour_values[n])
+            fail($sformatf("write of 0x%04x with ring_rst_n falling %0d cycles after its last byte: 0x%04x reads %0d 0x%08x, not 0x%08x",
+                           targets[t], k, neighbours[n], status, data, neighbour_values[n]));
+        end
+      end
+    for (int t = 0; t < 2; t++) begin
+      $display("write of 0x%04x with ring_rst_n falling %0d to %0d cycles after its last byte: executed %0d times, dropped %0d times",
+               targets[t], REQUEST_FIRST, REQUEST_LAST, landed[t], dropped[t]);
+      if (landed[t] == 0 || dropped[t] == 0)
+        fail($sformatf("the ring resets around the write of 0x%04x did not meet both outcomes", targets[t]));
+    end
+    quiet_to = cycle + 2;
+    wait_samples(40);
+    compare_active();
+  endtask
+
+  // Configuration writes of pair 1, each with ring_rst_n falling in one core cycle from the frame's
+  // last byte to past the core's copy. CONTROL, DELAY and STEP keep their values through the reset,
+  // so the core runs on the whole old or the whole new set until it copies the reset values after
+  // the release. The model keeps both until the core has seen the write's flag change, and only the
+  // new set after that. A torn or cleared copy shows in the pair's decisions and taps during the
+  // reset.
+  task automatic ring_reset_at_copy();
+    longint accept_from;
+    for (int k = COPY_FIRST; k <= COPY_LAST; k++) begin
+      logic [7:0] bytes[8];
+      logic [31:0] value;
+      longint c0;
+      longint started;
+      realtime after;
+      int offset;
+      configure_pair(1, 300, 32'h0602, ENABLE | ADAPT | TRAIN);
+      wait_config_settled();
+      wait_samples(2);
+      offset = (k + 3) % 3;
+      case (offset)
+        CONTROL: begin
+          value = ENABLE | TRAIN;
+          control[1] = value;
+        end
+        DELAY: begin
+          value = 32'd900;
+          delay_register[1] = value;
+        end
+        default: begin
+          value = 32'h0605;
+          step_register[1] = value;
+        end
+      endcase
+      frame_bytes(1, pair_address(1, offset), value, bytes);
+      @(negedge ring_clk);
+      c0 = ring_cycle + 2;
+      while (c0 < last_frame_start + 24 || c0 < ring_accept_from) c0++;
+      update_flag = change_seen(c0, k) ? 1 : -1;
+      fork
+        send_frame(bytes, 8, c0, started);
+        reset_after_last_byte(c0, k, 1, after);
+      join
+      wait_samples(6);
+      release_ring_reset(accept_from);
+      wait_config_settled();
+      check_register(pair_address(1, ACTIVE));
+      resolve_coefficients(1, 8);
+    end
   endtask
 
   // departures of the sample cadence at both delay limits, and all word alignments of both windows
@@ -1783,6 +2031,73 @@ module urx_tb;
         for (int a = 0; a < 8; a++)
           if (alignment_seen[p][w][a] == 0)
             fail($sformatf("pair %0d never used word alignment %0d of the %s window", p, a, w ? "update" : "estimate"));
+    departure_at_pass_start();
+    relock_after_early_sample();
+  endtask
+
+  // The pass of place j + 2 starts at P, 28 cycles after the sample of place j. A sample of place
+  // j + 1 five cycles early departs at P - 1 and stops that pass, and one four cycles early departs
+  // at P and lets it run with the errors stored before it. Pair 0 is halted well before the timing
+  // locks again, and every word of the set in SRAM 0 is read back, since a pass rewrites them all.
+  task automatic departure_at_pass_start();
+    for (int k = 0; k < 2; k++) begin
+      int set;
+      longint departure;
+      longint pass_edge;
+      write_register(pair_address(0, CONTROL), ENABLE | ADAPT | TRAIN);
+      wait_samples(28);
+      while (nominal_place < 4 || nominal_place > 12) @(negedge clk);
+      early_place = 2 + k;
+      early_amount = 5 - k;
+      set = 3 + k;
+      while (early_place >= 0) @(negedge clk);
+      departure = present_edge;
+      pass_edge = nominal_edge + 32 - PASS_LEAD;
+      while (cycle <= departure) @(negedge clk);
+      write_register(pair_address(0, CONTROL), ADAPT | TRAIN);
+
+      // the set must have had an error to update with, or the read-back shows nothing
+      wait_model(pass_edge - 2);
+      if (!candidates[0][0].err_valid[set] || !candidates[0][0].settings.cancel_adapt)
+        fail($sformatf("pair 0: set %0d had no valid error before the departure at cycle %0d", set, departure));
+      $display("pair 0: sample of place %0d at cycle %0d, %0d cycles before the pass of set %0d, which %s", 2 + k, departure,
+               pass_edge - departure, set, string'((departure < pass_edge) ? "is stopped" : "runs"));
+      wait_config_settled();
+      for (int w = 0; w < 30; w++) check_register(coef_address(0, 0, 30 * set + w));
+      for (int w = 0; w < 30; w += 14) check_register(coef_address(0, 1, 30 * set + w));
+    end
+    write_register(pair_address(0, CONTROL), ENABLE | ADAPT | TRAIN);
+  endtask
+
+  // A sample 2 to 5 cycles early drops the lock, and the next one, 33 cycles later, locks again as
+  // place 0. Place 1 of the new lock must be decided without an estimate, even where the pass for
+  // the old place j + 2 ran, and so stores no error for set 1 and does not adapt the DFE. The last
+  // three cases are on place 15, whose pass start lies 3 cycles before its predicted arrival.
+  task automatic relock_after_early_sample();
+    int places[6] = '{5, 6, 7, 15, 15, 15};
+    int amounts[6] = '{3, 4, 5, 2, 3, 4};
+    for (int p = 0; p < 4; p++)
+      write_register(pair_address(p, CONTROL), ENABLE | ADAPT | ((p % 2 == 0) ? TRAIN : (FINAL ? DFE_ADAPT : 0)));
+    wait_samples(24);
+    foreach (places[i]) begin
+      slip_place = places[i];
+      slip_amount = amounts[i];
+      while (slip_place >= 0) @(negedge clk);
+      wait_samples(14);
+    end
+
+    // Set 1 is updated with place 1's error at place 9, if one was stored.
+    for (int p = 0; p < 4; p++) write_register(pair_address(p, CONTROL), ADAPT | TRAIN);
+    wait_config_settled();
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        check_register(coef_address(p, b, 30));
+        check_register(coef_address(p, b, 59));
+      end
+      resolve_coefficients(p, 4);
+    end
+    for (int p = 1; p < 4 && FINAL; p += 2)
+      for (int j = 0; j < 4; j++) check_register(dfe_address(p, j));
   endtask
 
   // halt and re-enable with the same D at each of the 16 arrival phases
