@@ -129,21 +129,31 @@ shared machine with a load average of 3 to 5 (18.1 s together):
        symbol or 8 after it, which the taps of that set show after its next
        pass. Frames for other nodes then run back to back while the core
        leaves reset, and ACTIVE read just after ``core_ready`` must equal the
-       ring's configuration.
+       ring's configuration. Last, ``rst_n`` falls once in each core cycle
+       from the ring access's last byte to past the ring's capture of the
+       answer, for reads of FFE0, ACTIVE, STATUS and a coefficient word:
+       every answer must be NOT_READY or OK with the register's value, and
+       both must occur.
      - R1, R3, R7, S2, D12
-     - 1.2 s
+     - 2.5 s
    * - ``ring_reset``
      - Ring resets in mid-traffic after one, two and three writes, with a
        frame during the reset, an access at the first edge that accepts a
        frame, and a frame still running when the node leaves reset. ACTIVE
        must return to the reset values and the core's behaviour must follow,
-       with the copy of the reset values at the fall of ``ring_rst_n`` when
-       the update flag stood at 1 and after the release when it stood at 0.
-       Four more resets, with large taps preloaded and the cancellers
-       enabled, meet each value of the flag at an even and at an odd number
-       of ring cycles after the release.
+       with a copy of the values from before the reset at the fall of
+       ``ring_rst_n`` when the update flag stood at 1, and the reset values
+       after the release. Four more resets, with large taps preloaded and the
+       cancellers enabled, meet each value of the flag at an even and at an
+       odd number of ring cycles after the release. Then ``ring_rst_n`` falls
+       once in each core cycle around the core's capture of a request (FFE0
+       of pair 2 and coefficient word 0x1434 written), which must land whole
+       or not at all with FFE0 of pairs 0 and 1 and word 0x1034 unchanged,
+       and around the core's copy of a CONTROL, DELAY or STEP write of pair
+       1, where the decisions and taps during the reset must fit the whole
+       old or the whole new configuration.
      - R1, D14
-     - 0.9 s
+     - 1.8 s
    * - ``limits``
      - Pairs at D = 48 and 1400 (and 300, 900) with one ``adc_valid`` dropped,
        added 4 and 26 cycles after a sample, delayed by 2, delayed by 1 after
@@ -152,9 +162,15 @@ shared machine with a load average of 3 to 5 (18.1 s together):
        STATUS check and a write-one-to-clear. D is then stepped over eight
        values at each limit, and every word alignment of both history
        windows must occur at both limits. Coefficient words are read back at
-       the end.
+       the end. Pair 0 at D = 48, adapting in training, then gets a sample 5
+       cycles early, one edge before the pass start of the place after it,
+       and one 4 cycles early, at that start edge, with the set's 30 words
+       read back against the model. Last, a sample 3, 4 or 5 cycles early
+       (2 to 4 at place 15) is followed by one 33 cycles later that locks
+       again: place 1 of the new lock must be decided without an estimate on
+       every pair, and in the final revision the DFE must treat it so.
      - R2, R10, S3
-     - 1.1 s
+     - 1.7 s
    * - ``phases``
      - Halt and re-enable with the same D until the first pass after the
        enable has fallen on each of the 16 places, with halts shorter and
@@ -206,6 +222,11 @@ with ``BENCH FAIL``.
 The times of ``offsets`` here and of ``offsets`` and ``dfe_access`` below are
 estimates, scaled by the cycles that their last checks added (3% and 19%),
 because the machine was too busy to time them again in the same conditions.
+The times of ``core_reset``, ``ring_reset`` and ``limits`` were taken with
+their latest tests on a machine busy with two layout runs (the workload took
+5.4 s there), so they read high against the rest. Together the final
+revision's runs took 48.5 s on that machine, over the 40 s that sign-off
+asks for its benches (the bench check does not time them and passed).
 
 FFE convergence
 ~~~~~~~~~~~~~~~
@@ -284,7 +305,8 @@ DFE runs
 
 The final revision's bench has the seven runs above and five more for the
 decision feedback, twelve in all, which took 33.6 s together in the same
-conditions (the workload alone 7.3 s, and offsets 5.1 s). The five share one
+conditions before the latest tests of ``core_reset``, ``ring_reset`` and
+``limits`` were added (the workload alone 7.3 s, and offsets 5.1 s). The five share one
 channel, which ``dfe_limits`` replaces on pairs 0 and 1 for a while. The echo
 is zero, the canceller is enabled with zero taps so that every sample after
 the lock has an estimate, FFE0 is 0x7878 (a level L then gives y = 128 L) and
@@ -426,11 +448,12 @@ is what ``dfe_isi`` compares with.
        one before.
      - 1.3 s
 
-The copy of the reset values at the fall of ``ring_rst_n`` is seen by
-``dfe_resets``. In a scratch copy of the bench whose model takes the reset
-values only after the release, that run failed with 132 errors, the first a
-decision of pair 0 just after a ring reset, while ``ring_reset``,
-``core_reset`` and ``dfe_access`` passed.
+Each test of the last three paragraphs above was run on the RTL before the
+mend of the pass start, the lock of a pass's estimate and the two reset
+crossings, and failed there: the RTL's assertion that an estimate's set is
+the sample's set, a coefficient word off the model, OK with data 0 from a
+read of FFE0, a write missing after the core had taken its request, and a
+decision off the model during a ring reset.
 
 Not covered
 ~~~~~~~~~~~
@@ -439,9 +462,7 @@ Not covered by this testbench: the four-state run of R7 (unknown values after
 reset), the flow runs R4, R8, R9 and R11, and scan.
 That no SRAM port pair meets on one address is asserted in the RTL, not here.
 The model keeps its copies per pair, so the bench does not check that one
-configuration copy reaches all four pairs at the same edge. The case of an
-early sample followed by a 33-cycle interval that ends at the edge an earlier
-pass predicted is not driven. The phases run aims each re-enable at one pass,
+configuration copy reaches all four pairs at the same edge. The phases run aims each re-enable at one pass,
 but the crossing can move it by one sample, so it makes up to six attempts
 per place and fails if a place is never reached.
 
@@ -454,6 +475,15 @@ a core reset, which of the two copies of the reset values a ring reset takes
 is likewise left to the model's copies. The edge at which the node answers a
 copy request is checked only against the interface's bound, a copy by 8 ring
 cycles after ``core_ready`` rises (see Surviving mutants below).
+
+The tests of a ring reset at the core's capture of a request take the
+request as launched at the ring edge after the one that samples the frame's
+last byte, and as seen by the core two core edges later, which the interface
+does not state. With the RTL before the mend the core executed a read of
+address 0 there, which changes no register, so that test sees the fault only
+as a write that should have landed and did not. A ring read cannot run during
+a ring reset, so the copy test judges whole old or whole new configurations
+through decisions and taps, and reads ACTIVE only after the release.
 
 At the edge at which the core leaves reset the history holds code 0 for both
 symbols, as the interface states, and a window that starts there gets an
