@@ -19,6 +19,7 @@ module urx_canceller #(
     input  logic [10:0]               delay,
     input  logic [3:0]                cancel_step,
     input  logic                      sample_accept,
+    input  logic                      sample_arrival,
     input  logic                      sample_predicted,
     input  logic [2:0]                sample_set,
     input  logic                      locked,
@@ -227,9 +228,11 @@ module urx_canceller #(
 
     // A pass runs while enabled, after the clear and unless the lock is lost in its start cycle. It
     // estimates if the history holds its whole window, and it updates if the stored error of its set was
-    // formed under the same delay.
+    // formed under the same delay. In the start cycle the timing is locked and no sample is due, so the
+    // lock loss there is any arrival. We take it from the input register, since the sample timing's
+    // lock loss comes too late to reach the history launches across the die in the same cycle.
     assign window = pass_full | ({1'b0, pass_base} >= {1'b0, pass_delay} + 12'(T - 1));
-    assign pass_run = pass_start & ~lock_lost & pass_enable & ~clear_busy;
+    assign pass_run = pass_start & ~sample_arrival & pass_enable & ~clear_busy;
     assign read_current = pass_run & window;
     assign read_previous = pass_run & pass_adapt & next_valid & (next_delay == pass_delay);
     assign pass_word0 = {pass_set, 5'd0} - {4'd0, pass_set, 1'b0};
@@ -677,6 +680,7 @@ module urx_canceller #(
         if (rst_n && pass_start) begin
             assert (next_valid == error_valid[pass_set] && next_delay == error_delay[pass_set]);
             assert (locked);
+            assert (lock_lost == sample_arrival);
         end
         if (rst_n && read_previous) begin
             assert (error_base[pass_set] == pass_base - 11'd513);
