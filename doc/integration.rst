@@ -9,12 +9,19 @@ chip. The die is 2,005.92 by 1,345.68 um with a core of 1,990.56 by
 1,330.56 um, and both revisions keep exactly this outline. What each port
 means is given in the interface document.
 
-The base revision is signed off by run I (a clean rebuild at commit
-f89d9a0, SIGNOFF PASS in sign-off 1.6d; the run record "Closure of the base
-revision"): 143.4 mW at the workload, a static drop of 0.14% on VDD
-(1.72 mV) and 0.16% on VSS (1.91 mV), setup +0.101 ns at the slow corner and
-hold +0.030 ns at the fast one (runs/signoff_timing_base.rst). Where a
-figure below names an earlier run, it has not been taken again from run I.
+The present RTL (commit d6a4632) is not signed off in either revision and
+has no hand-off views. Its changes against the RTL of commit f89d9a0 are a
+pass start gated by the sample input register, an estimate tied to the
+lock that predicted its pass, and the reset crossings of the core access
+and the configuration copy. They leave the ports, the outline and the pin
+order as they were (doc/pin_order.rst, regenerated from run S's placement).
+The figures below are of earlier RTL. The base revision at commit f89d9a0
+was signed off by run I (SIGNOFF PASS in sign-off 1.6d; the run record
+"Closure of the base revision"): 143.4 mW at the workload, a static drop of
+0.14% on VDD (1.72 mV) and 0.16% on VSS (1.91 mV), setup +0.101 ns at the
+slow corner and hold +0.030 ns at the fast one
+(runs/signoff_timing_base.rst). Where a figure below names an earlier run,
+it has not been taken again from run I.
 
 Figures below come from run B of the base revision (RTL of commit 95c49b6,
 flow of commit 251aefb) and from the whole sign-off run on its routed
@@ -193,8 +200,9 @@ Either reset may be applied alone at any time, and the two need no order
 between them. While a domain is in reset its ports take nothing, and
 ``dec_valid`` or ``ring_out_valid`` stays low. After ``rst_n`` rises the
 core clears its coefficient SRAMs for 256 cycles, and until then the ring
-gets NOT_READY for every core register. The interface document gives the
-full behaviour of each reset. In ``scan_mode`` both synchronizers are
+gets NOT_READY for every core register. A ring reset leaves the
+configuration in force until it ends, and the core then takes the reset
+values. The interface document gives the full behaviour of each reset. In ``scan_mode`` both synchronizers are
 bypassed and the pins drive the domain resets directly.
 
 Port timing

@@ -610,3 +610,24 @@ Area is the standard-cell area over the core less the SRAMs.
      - whole sign-off 1.6d, SIGNOFF FAIL (slack, electrical, record; 28 pass): DRC, LVS, antenna, routing, frozen, clocks, IR and power pass; 4 slew violations at slow (1.068 ns)
      - 1,172,300 um2 (sign-off), 4.75 m of wire, 146.3 mW
      - closure_final, signoff_timing_final
+   * - run S: base, RTL of commit b015213 (lock loss and reset crossings mended), from an empty build folder
+     - 36,796 cells
+     - ECO stage's repair on the extracted wires; stopped in its full reroute
+     - -0.336 routed, -0.255 after the ECO's repair (flow's extraction, slow corner; global route -0.367)
+     - -1.21 routed, -0.30 repaired
+     - +0.056 after repair (-0.022 routed)
+     - 0
+     - router: clean after nine iterations, antenna route clean; 2 slew pins after repair
+     - 4.04 m of wire
+     - closure_base
+   * - run T: final, RTL of commit b015213, from an empty build folder
+     - 42,395 cells
+     - detailed route, stopped after eight iterations
+     - -0.873 (global route after its round; +0.006 after the tree)
+     - -35.76
+     - -0.056 (global route)
+     - 0
+     - router: 86 violations after its eighth iteration, stopped
+     - not measured
+     - closure_final
+
