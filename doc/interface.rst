@@ -456,8 +456,8 @@ inputs at the third.
    * - ``rst_n`` released
      - all coefficient words of every pair are cleared to zero over 256
        cycles, then ``core_ready`` rises; the core asks the ring for a full
-       copy of the configuration and runs on reset values until the copy
-       arrives
+       copy of the configuration from the end of the reset on, and runs on
+       reset values until the copy arrives, which may be during the clear
      - the ring answers the copy request with an update between frames
    * - ``ring_rst_n`` low
      - runs on its last configuration copy (see below)
