@@ -630,4 +630,24 @@ Area is the standard-cell area over the core less the SRAMs.
      - router: 86 violations after its eighth iteration, stopped
      - not measured
      - closure_final
+   * - run U: base, RTL of commit d6a4632 (lock-loss gate from the sample input register), from an empty build folder
+     - 36,570 cells
+     - global route; stopped in detailed route
+     - -0.863 (global route after its round; -0.193 after the tree, +0.035 after placement)
+     - -35.34
+     - +0.014 (global route)
+     - 0
+     - not routed
+     - not measured
+     - closure_base
+   * - run V: final, RTL of commit d6a4632, from an empty build folder
+     - 42,520 cells
+     - global route; stopped in detailed route
+     - -0.361 (global route after its round; +0.022 after the tree)
+     - -9.55
+     - -0.058 (global route)
+     - 0
+     - not routed
+     - not measured
+     - closure_final
 

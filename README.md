@@ -53,8 +53,13 @@ runs S and T; RTL of commit b015213):
   was stopped in its detailed route after eight iterations (86 violations
   left) to give the machine to run S's ECO stage.
 - The present RTL (commit d6a4632) takes the pass start's lock-loss gate
-  from the sample input register, which run S showed to be needed, and has
-  not been laid out.
+  from the sample input register, which run S showed to be needed. Runs U
+  (base) and V (final) laid it out to global route and were stopped in
+  their detailed routes when the session ended: the lock-loss path is gone
+  from the worst paths, and global route read -0.863 ns for the base (the
+  slicer error of receive unit 3, 0.3 ns of clock skew against it; run I
+  read -0.260 ns there and closed routed) and -0.361 ns for the final
+  revision (its best there so far).
 
 Earlier RTL: the base revision at commit f89d9a0 was signed off by run I
 (SIGNOFF PASS, sign-off 1.6d, runs/signoff.csv recorded from it), and the
