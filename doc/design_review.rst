@@ -382,8 +382,11 @@ the DFE was being verified.
        ``ring_rst_n`` is low. The update flag is reset asynchronously, so when
        it stood at 1 the core copies the reset values three or four cycles
        after ``ring_rst_n`` falls, and DFE adaptation stops there.
-     - The interface states both cases, what changes the flag, and that the
-       copy always lands again after the release. The base is unchanged.
-     - ``+test=dfe_resets``, whose model takes the copy within five cycles
-       of the assertion or after the release; a model that takes it only
-       after the release fails with 132 errors
+     - CONTROL, DELAY and STEP are kept out of the ring reset and take
+       their reset values after the release, with the flag's change, so a
+       copy at the assertion takes the configuration from before the reset
+       and adaptation stops only after the release. The interface states
+       what changes the flag and when each copy lands. Both revisions.
+     - ``+test=dfe_resets`` and ``+test=ring_reset``, whose model takes the
+       copy of the old values within five cycles of the assertion where the
+       flag stood at 1, and the reset values after the release

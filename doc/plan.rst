@@ -238,8 +238,8 @@ sample but leaves its DFE update in place. The feedback runs in every case.
    * - ring reset
      - kept
      - kept, and shifts on
-     - off once the core has copied the reset value of ``dfe_adapt`` (the
-       interface document gives when)
+     - off once the core has copied the reset value of ``dfe_adapt``,
+       after the release (the interface document gives when)
    * - ring write of a tap
      - b_j from the written value, saturated to its range, fraction bits
        cleared
