@@ -206,21 +206,25 @@ test or run.
        run L -0.297 ns)
    * - C4
      - medium
-     - Final revision only, from its sign-off after the ECO stage: the
-       slicer's error, mapped through the slice, the level and an 18-bit
-       difference, was a chain of 22 gates ending on a three-input NAND of
-       the smallest drive, which the kit has in no larger size. It missed
-       setup by 0.261 ns (run P of runs/closure_final.rst, ``y_wide`` to
-       ``err_value``).
-     - The final revision forms the error in three parts side by side and
-       selects by the range of y: inside the slicer's range the low byte
+     - From the final revision's sign-off after the ECO stage, and later
+       the base's global route: the slicer's error, mapped through the
+       slice, the level and an 18-bit difference, was a chain of 22 gates
+       ending on a three-input NAND of the smallest drive, which the kit has
+       in no larger size. It missed setup by 0.261 ns in the final revision
+       (run P of runs/closure_final.rst, ``y_wide`` to ``err_value``) and
+       by 0.863 ns at the base's global route (run U of
+       runs/closure_base.rst).
+     - Both revisions form the error in three parts side by side and
+       select by the range of y: inside the slicer's range the low byte
        less 128, beyond it y less or plus 1920, saturated to 13 bits. The
-       value is the same; the base is unchanged.
-     - every bench run of the final revision (decisions and the taps that
-       the error adapts, against the model's own error), coverage and
-       mutants; a scratch simulation compared both
-       forms on all 2^19 values of ``y_wide`` (not kept); run Q of
-       runs/closure_final.rst
+       value is the same.
+     - an RTL assertion that the three parts equal y less the level,
+       saturated, at every decision of every bench run of both revisions;
+       the bench's decisions and the taps that the error adapts, against
+       the model's own error; coverage and mutants; a SAT proof with
+       Yosys that both forms agree on all 2^19 values of ``y_wide`` (a
+       scratch file, not kept); run Q of runs/closure_final.rst and run W
+       of runs/closure_base.rst
 
 Changes after review
 --------------------

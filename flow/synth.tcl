@@ -15,7 +15,8 @@ read_liberty -lib $sram_lib
 
 # RTL
 plugin -i slang
-set defines [lmap name $::env(DEFINES) { string cat -D $name }]
+# SYNTHESIS leaves out checks that are for simulation only
+set defines [lmap name [concat SYNTHESIS $::env(DEFINES)] { string cat -D $name }]
 read_slang --top urx -G CANCEL_MULTS=$::env(CANCEL_MULTS) {*}$defines --keep-hierarchy --ignore-assertions \
   {*}$::env(RTL_FILES)
 hierarchy -check -top urx

@@ -385,11 +385,11 @@ module urx_receive (
   assign level = 5'(slice) * 5'sd2 + 5'sd1;
   assign error_wide = 18'(y_value) - 18'(level) * 18'sd128;
 
-`ifdef URX_FINAL
-  // The final revision forms the error in three parts side by side, selected by the range of y.
-  // Mapped through the slicer's level as above, its 22 gates were the deepest path, ending on a
+  // The error register takes the error in three parts formed side by side, selected by the range of
+  // y. Mapped through the slicer's level as above, its 22 gates were the deepest path, ending on a
   // sg13g2_nand3_1 that no larger cell can replace. Inside the slicer's range the error is the
-  // low byte less 128, and beyond it y less or plus 1920, saturated.
+  // low byte less 128, and beyond it y less or plus 1920, saturated. The form through the level
+  // stays for the assertion below, which synthesis does not read.
   logic signed [12:0] error_inner;
   logic signed [12:0] error_upper;
   logic signed [12:0] error_lower;
@@ -399,7 +399,6 @@ module urx_receive (
   assign error_upper = (y_wide > 19'sd6015) ? 13'sd4095 : 13'(y_wide - 19'sd1920);
   assign error_lower = (y_wide < -19'sd6016) ? -13'sd4096 : 13'(y_wide + 19'sd1920);
   assign error_next = (y_wide > 19'sd2047) ? error_upper : (y_wide < -19'sd2048) ? error_lower : error_inner;
-`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -410,14 +409,19 @@ module urx_receive (
       decision_valid <= valid5;
       if (valid5) begin
         decision <= slice;
-`ifdef URX_FINAL
         error <= error_next;
-`else
-        error <= saturate13(error_wide);
-`endif
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // The three parts give y less the slicer's level, saturated
+  always @(posedge clk) begin
+    if (rst_n && valid5) begin
+      assert (error_next == saturate13(error_wide));
+    end
+  end
+`endif
 
   assign err_value = error;
   assign err_strobe = decision_valid;
