@@ -455,6 +455,12 @@ the sample's set, a coefficient word off the model, OK with data 0 from a
 read of FFE0, a write missing after the core had taken its request, and a
 decision off the model during a ring reset.
 
+The receive unit asserts at every decision that the error register's input,
+formed in three parts by the range of y, equals y less the slicer's level,
+saturated. On a scratch copy of the RTL of commit 5edb35e with the upper
+part's 1920 changed to 1919, four of the base's eleven bench runs (workload,
+limits, offsets, registers) stopped on that assertion.
+
 Not covered
 ~~~~~~~~~~~
 
