@@ -1,4 +1,11 @@
 # Detailed routing
+#
+# One pass, with no antenna diodes. The ECO stage places them for the wires that it keeps: where
+# timing or the electrical limits need a repair it routes every net again from a fresh global
+# route, removes the diodes of the old wires and runs its own antenna passes, and where nothing
+# needs a repair it runs those passes on this stage's wires (flow/eco.tcl). An antenna pass here
+# was routed and then thrown away by every ECO that repaired (runs I, P and R), and on run V its
+# second detailed route ran for over 40 minutes on one thread before it was stopped.
 source [file dirname [info script]]/common.tcl
 read_db $build/global_route.odb
 if {![grt::have_routes]} {
@@ -9,17 +16,7 @@ if {![grt::have_routes]} {
 set_routing_layers -signal Metal2-Metal5
 detailed_route -output_drc $build/detail_route_drc.rpt -output_maze $build/detail_route_maze.log \
   -drc_report_iter_step 5 -verbose 1
-# A checkpoint before the antenna repair, whose second route can take as long again
-write_db $build/detail_route_first.odb
-
-# Diodes for what the detailed wires still break, and a second pass over those nets
-remove_fillers
-set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-if {$repaired} {
-  detailed_route -output_drc $build/detail_route_drc.rpt -output_maze $build/detail_route_maze.log \
-    -verbose 1
-}
-check_antennas -report_file $build/detail_route_antennas.rpt
-global_connect
 write_db $build/detail_route.odb
+
+# What the wires break before any diode, for the record
+check_antennas -report_file $build/detail_route_antennas.rpt
