@@ -9,11 +9,12 @@ chip. The die is 2,005.92 by 1,345.68 um with a core of 1,990.56 by
 1,330.56 um, and both revisions keep exactly this outline. What each port
 means is given in the interface document.
 
-The present RTL (commit d6a4632) is not signed off in either revision and
+The present RTL (commit 5edb35e) is not signed off in either revision and
 has no hand-off views. Its changes against the RTL of commit f89d9a0 are a
 pass start gated by the sample input register, an estimate tied to the
-lock that predicted its pass, and the reset crossings of the core access
-and the configuration copy. They leave the ports, the outline and the pin
+lock that predicted its pass, the reset crossings of the core access
+and the configuration copy, and the base's slicer error formed in three
+parts as the final revision's is. They leave the ports, the outline and the pin
 order as they were (doc/pin_order.rst, regenerated from run S's placement).
 The figures below are of earlier RTL. The base revision at commit f89d9a0
 was signed off by run I (SIGNOFF PASS in sign-off 1.6d; the run record

@@ -640,14 +640,24 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - not measured
      - closure_base
-   * - run V: final, RTL of commit d6a4632, from an empty build folder
+   * - run V: final, RTL of commit d6a4632 (netlist identical at 5edb35e), from an empty build folder; detailed route started again on its global route database
      - 42,520 cells
-     - global route; stopped in detailed route
-     - -0.361 (global route after its round; +0.022 after the tree)
-     - -9.55
-     - -0.058 (global route)
+     - detailed route's first pass clean (14 iterations, 2 h 8 min at eight threads); its antenna route stopped at 89 violations after seven iterations; ECO stage started on the first pass (14 threads)
+     - -0.152 (flow's extraction of the first pass, slow corner, 2 endpoints; global route -0.361)
+     - -0.24
+     - -0.046
      - 0
-     - not routed
-     - not measured
+     - router: first pass clean; antenna route stopped
+     - 4.76 m of wire
      - closure_final
+   * - run W: base, RTL of commit 5edb35e (slicer error in three parts), from run U's build folder, every stage again
+     - 36,613 cells
+     - detailed route's first pass, at 5 violations from its fifteenth iteration; stopped in its twentieth
+     - -0.678 (global route after its round; -0.052 after the tree, +0.071 after placement)
+     - -49.25
+     - -0.022 (global route)
+     - 0
+     - router: 5 violations (two Metal2 shorts) after 19 iterations
+     - not measured
+     - closure_base
 

@@ -27,39 +27,36 @@ straps shown.
 
 ## Status
 
-Neither revision is signed off at the present RTL (commit d6a4632), and
-release 1.0 has not been declared. The RTL changed in this pass, in both
-revisions, to mend four faults: a departure one edge before a pass start
-now stops the pass, an estimate is used only under the lock that predicted
-its pass (an early sample and an immediate relock had handed place 1 of the
-new lock the old pass's estimate), the core's answer is kept out of the
-core reset, and the request fields and the copied configuration registers
-out of the ring reset. The bench has a test of each that fails on the RTL
-before the mend; bench, coverage and mutants pass in both revisions, and
-CI passed at commit f74cb25. The documents were settled on twelve open
-cases of the interface and plan at the same time.
+Neither revision is signed off at the present RTL (commit 5edb35e), and
+release 1.0 has not been declared. Against the base signed off by run I,
+the RTL mends four faults in both revisions: a departure one edge before a
+pass start now stops the pass, an estimate is used only under the lock
+that predicted its pass, the core's answer is kept out of the core reset,
+and the request fields and the copied configuration registers out of the
+ring reset. The base now also forms the slicer error in three parts, as the
+final revision did, since that path was the base's worst at global route;
+an RTL assertion checks at every decision that the value is the one through
+the slicer's level. The bench has a test of each fault that fails on the
+RTL before the mend; bench, coverage and mutants pass in both revisions,
+and CI passed at commit cec7b0c.
 
-Layout of the mended RTL (runs/closure_base.rst and runs/closure_final.rst,
-runs S and T; RTL of commit b015213):
+Layout of the present RTL (runs/closure_base.rst and
+runs/closure_final.rst):
 
-- Run S (base revision) was routed clean (detailed and antenna route) and
-  read -0.336 ns on its extracted wires, -0.255 ns on three endpoints after
-  the ECO stage's repair, on a new path: the sample timing's lock loss,
-  which now also stops a pass in its start cycle, runs across the die into
-  each pair's history launch. It was stopped in the ECO's full reroute.
-
-- Run T (final revision) was placed, its tree built and globally routed
-  (-0.873 ns after the global route's repair round, run R -1.108 ns), and
-  was stopped in its detailed route after eight iterations (86 violations
-  left) to give the machine to run S's ECO stage.
-- The present RTL (commit d6a4632) takes the pass start's lock-loss gate
-  from the sample input register, which run S showed to be needed. Runs U
-  (base) and V (final) laid it out to global route and were stopped in
-  their detailed routes when the session ended: the lock-loss path is gone
-  from the worst paths, and global route read -0.863 ns for the base (the
-  slicer error of receive unit 3, 0.3 ns of clock skew against it; run I
-  read -0.260 ns there and closed routed) and -0.361 ns for the final
-  revision (its best there so far).
+- Final revision, run V (its netlist is byte-identical at commit 5edb35e):
+  the detailed route's first pass is clean, and the flow's extraction of
+  it reads -0.152 ns at the slow corner on two endpoints (the core
+  answer's read data), hold -0.046 ns and 36 slew pins, before the
+  antenna route and the ECO stage; the FFE tap update that failed run R's
+  sign-off meets there (+0.02 ns). The detailed-route stage is now that
+  one pass, since the ECO stage routes every net again with its own
+  antenna diodes, and the ECO stage was started on it.
+- Base revision, run W: -0.678 ns at global route after its repair round,
+  on receive unit 2's FFE tap update (0.2 ns of clock skew against it);
+  the slicer error is gone from the worst paths. Its detailed route stood
+  at five violations (two Metal2 shorts in receive unit 2) from its
+  fifteenth iteration on, and was stopped in its twentieth to give the
+  machine to the final revision's ECO stage.
 
 Earlier RTL: the base revision at commit f89d9a0 was signed off by run I
 (SIGNOFF PASS, sign-off 1.6d, runs/signoff.csv recorded from it), and the
@@ -119,8 +116,12 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
   access after the last pass, the configuration copy after a core reset,
   the core's first edge out of reset, the FFE update edges against a tap
   write, the update flag at a ring reset and the departure at a pass start.
+- The base's slicer error formed in three parts as the final revision's
+  (review case C4), with an RTL assertion against the form through the
+  slicer's level, which a changed constant makes fail (doc/verification.rst).
 - Both revisions laid out again from an empty build folder on the mended
-  RTL (runs S and T, above); the placement comparison of the final revision
+  RTL (runs S and T, then U to W, in runs/closure_base.rst and
+  runs/closure_final.rst); the placement comparison of the final revision
   with the base passes on them (same die and core, 12 SRAMs, 133 pins), and
   the pin order is unchanged.
 
@@ -128,11 +129,15 @@ Earlier passes are in the run records (runs/) and the commit history.
 
 ## Open
 
-- Sign-off of both revisions at the present RTL: a run of each from an
-  empty build folder, then a whole sign-off run, the project's own checks
-  and the hand-off views. The final revision's setup on the FFE tap update
-  (run R, -0.232 ns) and its area (13% over the base's at synthesis, where
-  the plan allows about 8%) are open as before.
+- Sign-off of both revisions at the present RTL: each revision's layout
+  through the ECO stage, then a whole sign-off run, the project's own
+  checks and the hand-off views. The base's FFE tap update (-0.678 ns at
+  run W's global route) is not yet seen routed. The final revision's area
+  (13% over the base's at synthesis, where the plan allows about 8%) is
+  open as before.
+- Detailed routing is the longest step: each revision's first pass took
+  over two hours at seven or eight threads beside the other (runs V and
+  W).
 - Mutants: sign-off's mutation check passes in both revisions with one
   survivor in each, `u_ring.frame_addressed` inverted in the register
   write's quiet time, which changes nothing that the interface specifies
