@@ -642,7 +642,7 @@ Area is the standard-cell area over the core less the SRAMs.
      - closure_base
    * - run V: final, RTL of commit d6a4632 (netlist identical at 5edb35e), from an empty build folder; detailed route started again on its global route database
      - 42,520 cells
-     - detailed route's first pass clean (14 iterations, 2 h 8 min at eight threads); its antenna route stopped at 89 violations after seven iterations; ECO stage started on the first pass (14 threads)
+     - detailed route's first pass clean (14 iterations, 2 h 8 min at eight threads); its antenna route stopped at 89 violations after seven iterations; ECO stage started on the first pass (14 threads): repaired +0.108 on the extracted wires, -0.393 at its fresh global route, full reroute unfinished at this record
      - -0.152 (flow's extraction of the first pass, slow corner, 2 endpoints; global route -0.361)
      - -0.24
      - -0.046

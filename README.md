@@ -50,7 +50,9 @@ runs/closure_final.rst):
   antenna route and the ECO stage; the FFE tap update that failed run R's
   sign-off meets there (+0.02 ns). The detailed-route stage is now that
   one pass, since the ECO stage routes every net again with its own
-  antenna diodes, and the ECO stage was started on it.
+  antenna diodes, and the ECO stage was started on it: its repair met
+  setup and hold on the extracted wires (+0.108 ns), and its full reroute
+  was still running when this was written.
 - Base revision, run W: -0.678 ns at global route after its repair round,
   on receive unit 2's FFE tap update (0.2 ns of clock skew against it);
   the slicer error is gone from the worst paths. Its detailed route stood
