@@ -485,8 +485,8 @@ domain. If it had stood at 1 for at least two ``clk`` periods when
 ``ring_rst_n`` fell, the core sees that change as an update and copies the
 registers, which still hold their values from before the reset. That copy
 lands at the third or fourth rising edge of ``clk`` after ``ring_rst_n``
-falls, while the ring is still in reset. After a shorter time at 1, or if the
-flag stood at 0, the core keeps its last copy until the reset ends. In every
+falls, while the ring is still in reset. After a shorter time at 1 the core may
+make that copy or not. If the flag stood at 0, the reset makes no copy. In every
 case the core copies the reset values after the release, as given under
 Register map. Counting from the end of the last ring reset, the flag changes
 once at that end, at the edge at which the registers take their reset

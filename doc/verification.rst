@@ -1,6 +1,10 @@
 Verification
 ============
 
+This document gives the checks and what each one checks. What they gave on
+bad inputs and on the netlists of earlier runs is in the run record "Own
+checks on bad inputs and on earlier netlists" (runs/check_trials.rst).
+
 Testbench
 ---------
 
@@ -289,16 +293,7 @@ of 0, and b_j within 320 of 32768 h_j.
      - 5974 to 439, 5932 to 623, 4553 to 620, 2774 to 455 (7.9 to 11.3 dB)
      - 68 (FFE7 of pair 2), 58 (b2 of pair 2); f1 to f4 held at 0
 
-The symbol errors fall from 4 to 56 of 256 to none. With the update sign of
-case C2 put back into both the RTL and the model of a scratch copy, every
-decision still matched the model, but the base workload failed with 28
-errors: the error power rose on every pair (7085 to 11855 on pair 0, 2.2 to
-7.3 dB up), f0 ran into its limit at 32767 on three pairs and 24 taps ended
-more than 320 from the inverse. The other six base runs passed on that copy,
-as before. The first RTL of the final revision adapted f1 to f4 together with
-the DFE. Run on a scratch copy with this bench, it fails the same phase with
-f1 of pair 0 at -1112 instead of 0, among other checks of the later
-specification.
+The symbol errors fall from 4 to 56 of 256 to none.
 
 DFE runs
 ~~~~~~~~
@@ -448,18 +443,9 @@ is what ``dfe_isi`` compares with.
        one before.
      - 1.3 s
 
-Each test of the last three paragraphs above was run on the RTL before the
-mend of the pass start, the lock of a pass's estimate and the two reset
-crossings, and failed there: the RTL's assertion that an estimate's set is
-the sample's set, a coefficient word off the model, OK with data 0 from a
-read of FFE0, a write missing after the core had taken its request, and a
-decision off the model during a ring reset.
-
 The receive unit asserts at every decision that the error register's input,
 formed in three parts by the range of y, equals y less the slicer's level,
-saturated. On a scratch copy of the RTL of commit 5edb35e with the upper
-part's 1920 changed to 1919, four of the base's eleven bench runs (workload,
-limits, offsets, registers) stopped on that assertion.
+saturated.
 
 Not covered
 ~~~~~~~~~~~
@@ -485,9 +471,7 @@ cycles after ``core_ready`` rises (see Surviving mutants below).
 The tests of a ring reset at the core's capture of a request take the
 request as launched at the ring edge after the one that samples the frame's
 last byte, and as seen by the core two core edges later, which the interface
-does not state. With the RTL before the mend the core executed a read of
-address 0 there, which changes no register, so that test sees the fault only
-as a write that should have landed and did not. A ring read cannot run during
+does not state. A ring read cannot run during
 a ring reset, so the copy test judges whole old or whole new configurations
 through decisions and taps, and reads ACTIVE only after the release.
 
@@ -587,14 +571,11 @@ file, a compile error or a time-out is a failure too.
      - ``tests/cases/scan_broken_chain.sh``
      - 40 to 50 s
 
-The scan shift simulation first failed on the routed netlist of run B in
-runs/routed_base.rst, with every chain losing bits from the first shifted-out
-bit on, while the stitched netlist passed. The kit's cell models have no
-delay, so behind a clock tree a flip-flop whose clock passes fewer buffers
-takes its new value before the next flip-flop of the chain samples it.
-``tests/scan/run.sh`` therefore simulates a run-time copy of the cell models
-in which every flip-flop output has 0.1 ns of delay; with it the routed
-netlist passes (72 s), and both bad cases are still rejected on it.
+The kit's cell models have no delay, so behind a clock tree a flip-flop
+whose clock passes fewer buffers would take its new value before the next
+flip-flop of the chain samples it. ``tests/scan/run.sh`` therefore simulates
+a run-time copy of the cell models in which every flip-flop output has 0.1 ns
+of delay.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -620,10 +601,7 @@ design that stalls cannot pass.
 
 The RTL is read with the defines of the revision's design file, so the final
 revision's run (``make check-xprop-rtl-final``, in CI, and ``make check-xprop
-REVISION=final``) includes the DFEs. This pass ran it on the final
-revision's RTL and on run N's synthesized netlist (58 decisions, no unknown
-output, no unknown SRAM control in either); the final revision's scan and
-routed netlists have not been run, since it has no routed database.
+REVISION=final``) includes the DFEs.
 
 The bad cases remove the reset value of ``dec_symbol`` from the RTL and from
 the netlist flip-flop that drives ``dec_symbol[0]``, remove the
@@ -664,12 +642,6 @@ The bad cases cut one chain connection, which the trace must report, and tie
 the scan enable of one flip-flop low, which only the simulation can find. On
 the synthesized netlist, before stitching, the trace fails on all eight
 chains.
-
-On the final revision's stitched netlist of run N (``make check-scan
-REVISION=final`` needs the routed netlist too, so the script ran on the scan
-netlist alone) all eight chains traced complete, 1,172 and six times 1,173
-flip-flops on ``clk`` and 389 on ``ring_clk`` (8,599), and shifted without a
-mismatch; both bad cases were rejected there too.
 
 The check covers the shift only. Capture with ``scan_en`` low, the reset
 bypass in capture, fault coverage, the SRAMs (their BIST ports are tied off)
