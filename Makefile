@@ -152,9 +152,15 @@ $(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
 	THREADS=$(call stage_threads,$*) openroad -no_splash -exit -threads $(call stage_threads,$*) flow/$*.tcl \
 	  > $(BUILD)/$*.log 2>&1 || { tail -30 $(BUILD)/$*.log; exit 1; }
 
-# Extracted parasitics of a routed database
-$(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl $(flow_common)
-	DB=$< SPEF=$@ $(OPENROAD) flow/extract.tcl > $(BUILD)/$*_extract.log 2>&1 || { tail -30 $(BUILD)/$*_extract.log; exit 1; }
+# Extracted parasitics of a routed database, extracted again when the content of the database or
+# of the scripts changes. By their dates alone, a fresh checkout's scripts are newer than every
+# database, and a new extraction differs in its date line, which would run the ECO stage again.
+$(BUILD)/%_extract.stamp: $(BUILD)/%.odb flow/extract.tcl $(flow_common) FORCE
+	@sha256sum $(BUILD)/$*.odb flow/extract.tcl $(flow_common) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/%.spef: $(BUILD)/%_extract.stamp
+	DB=$(BUILD)/$*.odb SPEF=$@ $(OPENROAD) flow/extract.tcl > $(BUILD)/$*_extract.log 2>&1 || { tail -30 $(BUILD)/$*_extract.log; exit 1; }
 
 # Clock latency and skew at each corner, from the database after the tree
 $(BUILD)/clock_%.rpt: $(BUILD)/%.odb scripts/clock_report.tcl flow/rc.tcl
