@@ -57,15 +57,18 @@ ECO_ROUTE ?= full
 # and on run P (final) five pins that the fresh global route put at 0.67 to 0.91 ns came out at
 # 1.01 to 1.03 ns, so the final revision repairs to a quarter below the limit.
 ECO_SLEW_MARGIN ?= $(if $(filter final,$(REVISION)),25,5)
-# Repair at the ECO's fresh global route: electrical only, or timing too (flow/eco.tcl)
-ECO_GLOBAL_REPAIR ?= $(if $(filter final,$(REVISION)),timing,electrical)
+# Repair at the ECO's fresh global route: electrical only, or timing too (flow/eco.tcl). Both
+# revisions repair timing there and run the incremental cycles below, since both now end on the
+# receive units' FFE tap update (base run W at global route, final runs R and V), which the
+# final revision's run V closed so (+0.001 ns after its ECO stage's full reroute).
+ECO_GLOBAL_REPAIR ?= timing
 # Incremental ECO cycles on the ECO stage's routed database (flow/eco_incremental.tcl), each with
 # up to ECO_INCREMENTAL_ROUNDS detailed-route rounds of up to ECO_INCREMENTAL_ITERATIONS
 # iterations; with none, the ECO stage's database is the final one. Each later cycle repairs what the
 # one before left, kept or not, against its extracted wires: within a cycle, a net that repair
 # changes keeps its old wire's parasitics, or has none where it is new, until the cycle's
 # extraction (run R: +0.053 ns after the first cycle's repair, -0.275 ns extracted).
-ECO_INCREMENTAL_CYCLES ?= $(if $(filter final,$(REVISION)),3,0)
+ECO_INCREMENTAL_CYCLES ?= 3
 ECO_INCREMENTAL_ROUNDS ?= 3
 ECO_INCREMENTAL_ITERATIONS ?= 30
 
@@ -133,7 +136,7 @@ eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental
 eco_incremental_settings = $(HOLD_MARGIN) $(ECO_INCREMENTAL_CYCLES) $(ECO_INCREMENTAL_ROUNDS) $(ECO_INCREMENTAL_ITERATIONS)
 
 .SECONDEXPANSION:
-.PRECIOUS: $(BUILD)/%.stamp $(BUILD)/%.odb
+.PRECIOUS: $(BUILD)/%.stamp $(BUILD)/%_extract.stamp $(BUILD)/%.odb
 
 $(BUILD)/synth.stamp $(STAGES:%=$(BUILD)/%.stamp): $(BUILD)/%.stamp: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
