@@ -640,15 +640,15 @@ Area is the standard-cell area over the core less the SRAMs.
      - not routed
      - not measured
      - closure_base
-   * - run V: final, RTL of commit d6a4632 (netlist identical at 5edb35e), from an empty build folder; detailed route started again on its global route database
-     - 42,520 cells
-     - detailed route's first pass clean (14 iterations, 2 h 8 min at eight threads); its antenna route stopped at 89 violations after seven iterations; ECO stage started on the first pass (14 threads): repaired +0.108 on the extracted wires, -0.393 at its fresh global route, full reroute unfinished at this record
-     - -0.152 (flow's extraction of the first pass, slow corner, 2 endpoints; global route -0.361)
-     - -0.24
-     - -0.046
+   * - run V: final, RTL of commit d6a4632 (netlist identical at 5edb35e), from an empty build folder; detailed route started again on its global route database, ECO stage on its first pass
+     - 42,520 cells (sign-off's count 42,508)
+     - sign-off: SIGNOFF PASS (sign-off 1.6d, whole run, recorded). First pass clean (14 iterations); ECO: repaired +0.108 on the extracted wires, -0.393 at its fresh global route, full reroute clean after 14 iterations, five antenna passes; incremental ECO found it clean
+     - +0.001 (sign-off, slow corner; flow's extraction +0.001; first pass -0.152)
+     - 0.00
+     - +0.066 (fast corner, sign-off)
      - 0
-     - router: first pass clean; antenna route stopped
-     - 4.76 m of wire
+     - routing, DRC, LVS and antenna clean
+     - 4.78 m of wire
      - closure_final
    * - run W: base, RTL of commit 5edb35e (slicer error in three parts), from run U's build folder, every stage again
      - 36,613 cells
@@ -660,4 +660,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - router: 5 violations (two Metal2 shorts) after 19 iterations
      - not measured
      - closure_base
-
+   * - run X: base, RTL of commit 5edb35e, from run W's global route database with the one-pass detailed-route stage
+     - 36,613 cells
+     - detailed route clean after 22 iterations (five threads); ECO stage: repaired +0.099 on the extracted wires, -0.857 at its fresh global route after repair; full reroute running at this record
+     - -0.518 (flow's extraction of the detailed route, slow corner)
+     - -25.50
+     - -0.003
+     - 0
+     - router: clean; 126 nets over the antenna ratio before the ECO
+     - 4.04 m of wire
+     - closure_base
