@@ -9,20 +9,25 @@ chip. The die is 2,005.92 by 1,345.68 um with a core of 1,990.56 by
 1,330.56 um, and both revisions keep exactly this outline. What each port
 means is given in the interface document.
 
-The present RTL (commit 5edb35e) is not signed off in either revision and
-has no hand-off views. Its changes against the RTL of commit f89d9a0 are a
-pass start gated by the sample input register, an estimate tied to the
-lock that predicted its pass, the reset crossings of the core access
-and the configuration copy, and the base's slicer error formed in three
-parts as the final revision's is. They leave the ports, the outline and the pin
-order as they were (doc/pin_order.rst, regenerated from run S's placement).
-The figures below are of earlier RTL. The base revision at commit f89d9a0
-was signed off by run I (SIGNOFF PASS in sign-off 1.6d; the run record
-"Closure of the base revision"): 143.4 mW at the workload, a static drop of
-0.14% on VDD (1.72 mV) and 0.16% on VSS (1.91 mV), setup +0.101 ns at the
-slow corner and hold +0.030 ns at the fast one
+The final revision is signed off at the present RTL (commit 5edb35e) by
+run V (SIGNOFF PASS in sign-off 1.6d; the run record "Closure of the final
+revision"): 148.1 mW at the workload, a static drop of 0.23% on VDD (2.75
+mV) and 0.15% on VSS (1.84 mV), setup +0.001 ns at the slow corner and hold
++0.066 ns at the fast one (runs/signoff_timing_final.rst), and its
+hand-off views are built from that database. The base revision is not
+signed off at the present RTL. Against the RTL of commit f89d9a0 the
+present RTL gates the pass start by the sample input register, ties an
+estimate to the lock that predicted its pass, keeps the core access and
+the configuration copy out of the resets of the other domain, and forms
+the base's slicer error in three parts as the final revision's is. These
+changes leave the ports, the outline and the pin order as they were
+(doc/pin_order.rst, regenerated from run S's placement). The base revision
+at commit f89d9a0 was signed off by run I (SIGNOFF PASS in sign-off 1.6d;
+the run record "Closure of the base revision"): 143.4 mW at the workload,
+a static drop of 0.14% on VDD (1.72 mV) and 0.16% on VSS (1.91 mV), setup
++0.101 ns at the slow corner and hold +0.030 ns at the fast one
 (runs/signoff_timing_base.rst). Where a figure below names an earlier run,
-it has not been taken again from run I.
+it has not been taken again from runs I or V.
 
 Figures below come from run B of the base revision (RTL of commit 95c49b6,
 flow of commit 251aefb) and from the whole sign-off run on its routed
@@ -438,11 +443,10 @@ has the same limits apart from the cell ceiling.
 
 The comparison of the two placed revisions (``make check-compare
 REVISION=final``) passed on the final revision's first placement against run
-D's: the same die, core, 12 SRAMs in the same places and orientations, and
-133 pins. The final revision meets setup after the clock tree (runs P and
-R, +0.005 and +0.000 ns on placement parasitics); after its ECO stage it
-reads -0.232 ns at sign-off (run R, see "What is not signed off"), so its
-figures will change.
+D's, and on run V's placement against the base's of run W: the same die,
+core, 12 SRAMs in the same places and orientations, and 133 pins. Run V of
+the final revision, signed off, has 42,508 cells after synthesis (sign-off's
+count) and 1,177,500 um2 of cells.
 
 Hand-off views
 --------------
@@ -488,8 +492,14 @@ clock ports, since the writer would add that cell's delay to every arc.
 ``make check-handoff`` reads every view back and fails on one that is
 missing or unreadable.
 
-No recorded run has yet produced the final database after the ECO stage
-(see below), so no set of views has been built from a recorded layout.
+The final revision's views were built from run V's signed-off database
+with ``make handoff check-handoff REVISION=final`` and read back: abstract
+2,005.92 x 1,345.68 um with 131 signal pins and 27 supply pins on
+TopMetal1 for each rail, netlist of 58,195 instances, and the read-back's
+own timing of the Liberty and SPEF views under each mode: setup +0.001 ns
+and hold +0.147 ns at the slow corner, setup +1.924 ns and hold +0.111 ns
+at typical, and hold +0.066 ns at the fast corner in the functional mode.
+No set of views has been built for the base at the present RTL.
 
 Pin order
 ---------
@@ -536,25 +546,19 @@ edge at y 705.60 um.
 What is not signed off
 ----------------------
 
-The base revision is signed off (run I, SIGNOFF PASS; the pending list
-holds no row of it). Its clock aim of under 2 ns of insertion and under
+The base revision was signed off at the RTL of commit f89d9a0 (run I,
+SIGNOFF PASS) and is not signed off at the present RTL: its layout (run X)
+was in its ECO stage when this note was written, at -0.518 ns after its
+detailed route. On run I its clock aim of under 2 ns of insertion and under
 0.2 ns of register spread at the slow corner is not met (2.21 to 2.60 ns
 on run I), which costs setup margin but no sign-off check. Sign-off's DRC
 does not check density, and its LVS takes the SRAMs as black boxes. The IR
 figures assume ideal TopMetal1 feeds, as above.
 
-The final revision is not signed off. Its best routed database (run R,
-the whole flow with the ECO stage, from an empty build folder) was judged
-by a whole sign-off run: setup -0.232 ns at the slow corner on 59
-endpoints, the receive units' FFE tap update (the step register to the
-tap registers, which their clock gates' clones clock about 0.3 ns early),
-and four pins at 1.068 ns of slew against 1 ns at the slow corner. Hold
-(+0.046 ns at the fast corner), clocks, frozen placement, antenna,
-routing, DRC, LVS, IR drop (0.19% on VDD, 0.10% on VSS), power (146.3 mW)
-and every function check pass. Both misses stand in the sign-off's
-pending list. The hand-off views of the final revision were built from
-run R's database with ``make handoff check-handoff REVISION=final`` and
-read back (setup -0.232 ns at the slow corner, hold +0.046 ns at the fast
-one, in the read-back's own timing of the Liberty and SPEF views). They
-carry those misses and are for trial integration only. The run record "Closure of the final revision" lists what stands in
-the way.
+The final revision is signed off (run V, SIGNOFF PASS; the pending list
+holds no row of it). Its setup slack at the slow corner is +0.001 ns, on
+receive unit 1's FFE tap update: it meets the 140 MHz target with no margin
+beyond sign-off's 5% OCV, so any change to its netlist or layout needs the
+ECO stage and sign-off again. Its clock aim is not met either (port
+registers' clock mean 2.50 ns at the slow corner). Sign-off's DRC and LVS
+and the IR figures are limited as for the base.
