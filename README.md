@@ -41,8 +41,8 @@ the slicer error in three parts as the final revision does, with an RTL
 assertion against the form through the slicer's level. Run X lays the base
 out on the present RTL: its detailed route is clean and reads -0.518 ns
 extracted by the flow, its ECO stage's full reroute -0.711 ns, and its
-first incremental cycle, which repaired that to 0.000 ns, was routing when
-this was written (runs/closure_base.rst). Release 1.0 has not been declared.
+first incremental cycle, which repaired that to 0.000 ns, was stopped in
+its route at the end of this pass (runs/closure_base.rst). Release 1.0 has not been declared.
 
 ## Targets and results
 
@@ -103,6 +103,10 @@ Earlier passes are in the run records (runs/) and the commit history.
 - Base revision at the present RTL: run X's incremental ECO cycles, a
   whole sign-off run, the project's own checks and hand-off views. Its ECO
   stage's full reroute reads -0.711 ns extracted (-0.518 ns before it).
+- The incremental ECO stage copies the ECO stage's database to its own
+  output when it starts, so a run stopped inside it leaves an output that
+  make takes for finished; that copy must be deleted by hand before the
+  stage runs again (done for run X).
 - The final revision meets setup at the slow corner by 0.7 ps; any change
   to its netlist or layout needs the ECO again.
 - The ECO's antenna passes read the repair's return as "diodes added"
