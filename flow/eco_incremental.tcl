@@ -25,11 +25,8 @@ if {$cycle == 1} {
 }
 set ::clock_tree_built 1
 read_constraints
-if {$cycle == 1} {
-  read_corner_spef $build/eco.spef {slow fast}
-} else {
-  read_corner_spef $build/eco_incremental_[expr {$cycle - 1}].spef {slow fast}
-}
+set spef [expr {$cycle == 1 ? "$build/eco.spef" : "$build/eco_incremental_[expr {$cycle - 1}].spef"}]
+read_corner_spef $spef {slow fast}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -206,12 +203,21 @@ while 1 {
   global_route -start_incremental
 
   # The wires stay, so the margins are those of sign-off's own extraction: setup to 0.05 ns and
-  # slew to 10% below the limit. A new net has no extracted parasitics until the extraction below,
-  # which judges the cycle. Where setup repair leaves endpoints, their registers' clocks come later.
+  # slew to 10% below the limit. A new net has no parasitics until the extraction below, which
+  # judges the cycle. Where setup repair leaves endpoints, their registers' clocks come later.
   set detached [detach_diodes]
   repair_design -slew_margin 10 -cap_margin 5
   repair_timing -setup -setup_margin 0.05 -max_passes 5
   note "cycle $cycle: setup repair: [summary]"
+  # Repair's figures for the nets that it changes are not those of their wires: run X's first
+  # cycle read -0.109 ns after setup repair (15 cells resized and 26 pin swaps on u_receive2's tap
+  # update paths, from -0.711 ns), and -0.767 ns extracted after its route, with the path slower,
+  # not faster (run R's first cycle: +0.053 ns after repair, -0.275 ns extracted). The wires of
+  # resized cells' nets stand, so the extracted parasitics are read again before the clocks are
+  # judged; only nets that repair made are left without wires. (An estimate set up beneath the SPEF
+  # stopped the session with EST-0104.)
+  read_corner_spef $spef {slow fast}
+  note "cycle $cycle: after setup repair, with the extracted wires read again: [summary]"
   note "cycle $cycle: clock delay cells for useful skew: [delay_capture_clocks 0.05]"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   repair_design -slew_margin 10 -cap_margin 5

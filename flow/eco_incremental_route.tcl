@@ -112,6 +112,11 @@ restore_guides $guides
 filler_placement $fill_cells
 global_connect
 check_antennas -report_file $build/eco_incremental_antennas.rpt
+# The database goes out before extraction, which orders every net's wires in it: run X's second
+# cycle read the first one's database written after extraction, and its router stopped on the tie
+# nets' ordered wires (DRT-1010, non-orthogonal wire)
+write_db $build/eco_incremental_cycle.odb
+write_def $build/eco_incremental_cycle.def
 set ::clock_tree_built 1
 read_constraints
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
@@ -119,10 +124,11 @@ write_spef $build/eco_incremental_$cycle.spef
 read_corner_spef $build/eco_incremental_$cycle.spef {slow fast}
 set new [figures]
 note "cycle $cycle, extracted: [summary]"
-write_db $build/eco_incremental_cycle.odb
 if {[no_worse $new $kept]} {
-  write_db $build/eco_incremental.odb
-  write_def $build/eco_incremental.def
+  foreach suffix {odb def} {
+    file copy -force $build/eco_incremental_cycle.$suffix $build/eco_incremental.$suffix
+    file mtime $build/eco_incremental.$suffix [clock seconds]
+  }
   set kept $new
   note "cycle $cycle kept"
 } else {
