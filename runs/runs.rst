@@ -662,7 +662,7 @@ Area is the standard-cell area over the core less the SRAMs.
      - closure_base
    * - run X: base, RTL of commit 5edb35e, from run W's global route database with the one-pass detailed-route stage
      - 36,613 cells
-     - detailed route clean after 22 iterations (five threads); ECO stage: repaired +0.099 on the extracted wires, -0.857 at its fresh global route after repair, full reroute clean after 10 iterations, -0.711 extracted (9 slew pins); incremental cycle 1 repaired to 0.000 (50 useful-skew cells), its route running at this record
+     - detailed route clean after 22 iterations (five threads); ECO stage: repaired +0.099 on the extracted wires, -0.857 at its fresh global route after repair, full reroute clean after 10 iterations, -0.711 extracted (9 slew pins); incremental stage (commit e36307f): three cycles, none kept (setup -0.247, -0.034, -0.846 with hold -0.455, -0.547, -0.061 extracted), so the ECO stage's database stands; not signed off
      - -0.518 (flow's extraction of the detailed route, slow corner)
      - -25.50
      - -0.003

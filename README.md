@@ -40,9 +40,14 @@ copied configuration registers out of the ring reset), and the base forms
 the slicer error in three parts as the final revision does, with an RTL
 assertion against the form through the slicer's level. Run X lays the base
 out on the present RTL: its detailed route is clean and reads -0.518 ns
-extracted by the flow, its ECO stage's full reroute -0.711 ns, and its
-first incremental cycle, which repaired that to 0.000 ns, was stopped in
-its route at the end of this pass (runs/closure_base.rst). Release 1.0 has not been declared.
+extracted by the flow, its ECO stage's full reroute -0.711 ns. All of the
+failing endpoints are u_receive2's FFE tap registers, which their clock
+gates' clones clock 0.37 ns before the delta registers that launch the
+27-cell update path. The incremental ECO's three cycles were none of them
+kept (setup -0.247, -0.034 and -0.846 ns with hold misses of 0.455, 0.547
+and 0.061 ns), so run X stands at -0.711 ns, not signed off
+(runs/closure_base.rst, "Run X, incremental ECO stage"). Release 1.0 has
+not been declared.
 
 ## Targets and results
 
@@ -91,6 +96,10 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 - The base revision's ECO stage repairs timing at its fresh global route
   and runs the incremental cycles, as the final revision's does, since its
   worst path is now the same FFE tap update.
+- The incremental ECO now reads the extracted parasitics again after its
+  setup repair, whose own figures for the nets it changes had read 0.5 ns
+  too good, and writes each cycle's database before extraction, which had
+  left wires that the next cycle's router refused (DRT-1010).
 - Interface, Resets: a ring reset that falls less than two `clk` periods
   after the update flag rose may or may not make a copy. Verification now
   states the checks and what they check; what they gave on bad inputs and
@@ -100,9 +109,21 @@ Earlier passes are in the run records (runs/) and the commit history.
 
 ## Open
 
-- Base revision at the present RTL: run X's incremental ECO cycles, a
-  whole sign-off run, the project's own checks and hand-off views. Its ECO
-  stage's full reroute reads -0.711 ns extracted (-0.518 ns before it).
+- Base revision at the present RTL: setup -0.711 ns in the flow's
+  extraction after the ECO stage (run X), on u_receive2's FFE tap update;
+  then a whole sign-off run, the project's own checks and hand-off views.
+  The cause is the 0.37 ns by which the tap registers' gated clocks come
+  early, which the clock tree stage does not balance; the incremental
+  ECO's useful skew did not mend it (next item).
+- The incremental ECO sizes its useful-skew cells with one clock pin as
+  load. On run X they were legalized up to 150 um from their registers and
+  gave about 1.5 ns where 0.84 ns was meant; the hold misses that followed
+  (at scan enable inputs) were repaired on the shared scan enable net,
+  which then missed setup elsewhere. New nets have no wires in the
+  repair's figures, so each cycle is judged only after its route.
+- The incremental ECO's route sessions each start the next and wait for
+  it, so memory grows by about 4 GB a session; on run X the kernel ended
+  one at ten sessions (47 GB), in the third cycle.
 - The incremental ECO stage copies the ECO stage's database to its own
   output when it starts, so a run stopped inside it leaves an output that
   make takes for finished; that copy must be deleted by hand before the
