@@ -41,9 +41,11 @@ the slicer error in three parts as the final revision does, with an RTL
 assertion against the form through the slicer's level. Run X lays the base
 out on the present RTL: its detailed route is clean and reads -0.518 ns
 extracted by the flow, its ECO stage's full reroute -0.711 ns. All of the
-failing endpoints are u_receive2's FFE tap registers, which their clock
-gates' clones clock 0.37 ns before the delta registers that launch the
-27-cell update path. The incremental ECO's three cycles were none of them
+failing endpoints are u_receive2's FFE tap registers: the 27-cell update
+path from the delta registers takes 7.12 ns from the launching clock pin,
+0.51 ns more than the period leaves after setup time and uncertainty, and
+the tap registers, behind their clock gates' clones, are clocked 0.20 ns
+early on top of that (net of reconvergence pessimism). The incremental ECO's three cycles were none of them
 kept (setup -0.247, -0.034 and -0.846 ns with hold misses of 0.455, 0.547
 and 0.061 ns), so run X stands at -0.711 ns, not signed off
 (runs/closure_base.rst, "Run X, incremental ECO stage"). Release 1.0 has
@@ -112,9 +114,9 @@ Earlier passes are in the run records (runs/) and the commit history.
 - Base revision at the present RTL: setup -0.711 ns in the flow's
   extraction after the ECO stage (run X), on u_receive2's FFE tap update;
   then a whole sign-off run, the project's own checks and hand-off views.
-  The cause is the 0.37 ns by which the tap registers' gated clocks come
-  early, which the clock tree stage does not balance; the incremental
-  ECO's useful skew did not mend it (next item).
+  The path itself is 0.51 ns too long for the period, and the tap
+  registers' gated clocks come 0.20 ns early; the incremental ECO's
+  useful skew did not mend it (next item).
 - The incremental ECO sizes its useful-skew cells with one clock pin as
   load. On run X they were legalized up to 150 um from their registers and
   gave about 1.5 ns where 0.84 ns was meant; the hold misses that followed
