@@ -116,7 +116,9 @@ Earlier passes are in the run records (runs/) and the commit history.
   then a whole sign-off run, the project's own checks and hand-off views.
   The path itself is 0.51 ns too long for the period, and the tap
   registers' gated clocks come 0.20 ns early; the incremental ECO's
-  useful skew did not mend it (next item).
+  useful skew did not mend it (next item). The same path takes 6.46 ns in
+  the final revision's run V and has room in the base's u_receive0, so
+  u_receive2's layout of it is the outlier; why was not read.
 - The incremental ECO sizes its useful-skew cells with one clock pin as
   load. On run X they were legalized up to 150 um from their registers and
   gave about 1.5 ns where 0.84 ns was meant; the hold misses that followed
