@@ -41,7 +41,7 @@ the slicer error in three parts as the final revision does, with an RTL
 assertion against the form through the slicer's level. Run X lays the base
 out on the present RTL: its detailed route is clean and reads -0.518 ns
 extracted by the flow, its ECO stage's full reroute -0.711 ns. All of the
-failing endpoints are u_receive2's FFE tap registers: the 27-cell update
+failing endpoints are u_receive2's FFE tap registers: the 26-cell update
 path from the delta registers takes 7.12 ns from the launching clock pin,
 0.51 ns more than the period leaves after setup time and uncertainty, and
 the tap registers, behind their clock gates' clones, are clocked 0.20 ns
