@@ -67,8 +67,10 @@ ECO_GLOBAL_REPAIR ?= timing
 # iterations; with none, the ECO stage's database is the final one. Each later cycle repairs what the
 # one before left, kept or not, against its extracted wires: within a cycle, a net that repair
 # changes keeps its old wire's parasitics, or has none where it is new, until the cycle's
-# extraction (run R: +0.053 ns after the first cycle's repair, -0.275 ns extracted).
-ECO_INCREMENTAL_CYCLES ?= 3
+# extraction (run R: +0.053 ns after the first cycle's repair, -0.275 ns extracted). One cycle:
+# each routing session starts the next and waits for it, so that memory grows with every session,
+# and run X's third cycle ran the machine out of memory; base run Y closed in its first.
+ECO_INCREMENTAL_CYCLES ?= 1
 ECO_INCREMENTAL_ROUNDS ?= 3
 ECO_INCREMENTAL_ITERATIONS ?= 30
 

@@ -30,82 +30,266 @@ read_corner_spef $spef {slow fast}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# Names of the useful-skew cells go on from those of earlier cycles
-set skew_count 0
+# Names of the capture delay cells go on from those of earlier cycles
+set capture_count 0
 foreach inst [$block getInsts] {
-  if {[regexp {^useful_skew_([0-9]+)$} [$inst getName] -> number] && $number > $skew_count} {
-    set skew_count $number
+  if {[regexp {^capture_delay_([0-9]+)$} [$inst getName] -> number] && $number > $capture_count} {
+    set capture_count $number
   }
 }
 
 set report [open $build/eco_incremental.rpt [expr {$cycle == 1 ? "w" : "a"}]]
 source $flow_dir/eco_incremental_procs.tcl
 
-# Useful skew where repair has no more to give: a register whose setup slack at D is negative, while the paths that it launches have room, gets its clock later by one cell between its
-# clock pin and the tree, sized to the shortfall and $margin, and in a second round another where it is still
-# short. The tree builder gives gated branches their registers about 0.3 ns earlier than the
-# ungated ones (run R: u_receive3.tap registers behind their clock gates' clones at 2.28 ns, the
-# delta registers that launch their 27-gate update path at 2.58 ns), and repair at global route
-# took nothing off those paths (-0.419 to -0.417 ns). Hold repair after it takes up what the later
-# clocks cost at the registers' inputs. Delays at the slow corner with one clock pin as load and
-# 0.1 ns of input slew, from the kit's Liberty; each output slews under 0.05 ns there.
-# Returns the number of cells inserted.
-proc delay_capture_clocks {margin {rounds 2}} {
-  global skew_count
-  if {![info exists skew_count]} { set skew_count 0 }
+# Clock skew where repair has no more to give. On run X's ECO database every endpoint under 0 was a
+# tap register of u_receive2 (-0.711 ns): the 26-gate update paths start at delta and tap_base
+# registers whose leaves hang behind the tree builder's clock_delay buffers (late arrival 2.62 ns)
+# and end at tap registers behind clock gates (early arrival 2.24 ns), and the ECO stage's repair
+# had not shortened them (RSZ-0075 on the adder's drivers). Read in a scratch session on that
+# database, before any wire was changed (changed nets without parasitics): the launch steps below
+# took the worst slack to -0.495 ns, the capture steps then to +0.039 ns, with hold at -0.109 ns
+# on the taps' scan inputs, which hold repair takes up.
+
+# The cell that drives the net on an instance's pin
+proc clock_driver {inst term} {
+  set iterm [$inst findITerm $term]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} { return NULL }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return NULL }
+  return [$driver getInst]
+}
+proc load_count {net} {
+  expr {[llength [$net getITerms]] - 1}
+}
+
+# Launch clocks earlier: the register that starts the worst path to an endpoint under $margin,
+# where its own input has 0.5 ns or more, either loses the clock_delay buffer in front of its
+# leaf buffer (where that buffer drives the leaf alone), or moves from its leaf to the leaf's input
+# net (where that net drives fewer than 8 pins, the cells' fanout limit). A buffer taken out is
+# only disconnected here: it is deleted after the global router's incremental mode ends, since
+# remove_buffers inside that mode stopped a session (GRT-0703). Returns the list of such buffers.
+proc advance_launch_clocks {margin {rounds 8}} {
+  set bypassed {}
+  set moved 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set starts [dict create]
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+      set start ""
+      foreach pin [[$end path] pins] {
+        if {$pin ne "NULL" && [string match */CLK [get_full_name $pin]]} { set start $pin }
+      }
+      if {$start ne ""} {
+        dict set starts [get_full_name [$start instance]] [$start instance]
+      }
+    }
+    set changed 0
+    dict for {name cell} $starts {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [$inst findITerm D] eq "NULL"} continue
+      set input_slack [get_property [get_pins $name/D] slack_max]
+      if {$input_slack eq "" || $input_slack eq "INF" || $input_slack < 0.5e-9} continue
+      set leaf [clock_driver $inst CLK]
+      if {$leaf eq "NULL" || ![string match clkbuf_* [$leaf getName]]
+          || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+      set above [clock_driver $leaf A]
+      if {$above ne "NULL" && [string match clock_delay_* [$above getName]]
+          && [load_count [[$above findITerm X] getNet]] == 1} {
+        set net [[$above findITerm A] getNet]
+        [$above findITerm X] disconnect
+        [$above findITerm A] disconnect
+        set term [$leaf findITerm A]
+        $term disconnect
+        $term connect $net
+        lappend bypassed $above
+        incr changed
+        continue
+      }
+      set net [[$leaf findITerm A] getNet]
+      if {[load_count $net] < 8} {
+        set term [$inst findITerm CLK]
+        $term disconnect
+        $term connect $net
+        incr moved
+        incr changed
+      }
+    }
+    puts "advance_launch_clocks: round [expr {$round + 1}], [dict size $starts] startpoints, $changed changes"
+    if {$changed == 0} break
+  }
+  note "launch clocks: [llength $bypassed] clock_delay buffers taken out, $moved registers moved to their leaf's input net"
+  return $bypassed
+}
+
+# Capture clocks later: a register under $margin at an input, clocked by a clock gate whose
+# registers launch with 0.5 ns or more to spare, gets the gate's clock later. Where the cell in
+# front of the gate drives the gate alone and stands in the ladder below, it steps up one rung
+# (sg13g2_buf_4, sg13g2_dlygate4sd1_1 and 4sd2_1 share one footprint, 4sd3_1 is 0.48 um wider);
+# otherwise a new sg13g2_dlygate4sd1_1 goes in front of the gate, placed on it for legalization.
+# Up to three rounds. Returns the counts of steps and new cells.
+proc delay_capture_gates {margin {rounds 3}} {
+  global capture_count
   set block [ord::get_db_block]
-  set cells {sg13g2_buf_2 0.14 sg13g2_dlygate4sd1_1 0.24 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd3_1 0.60}
+  set db [ord::get_db]
+  set ladder {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set steps 0
   set inserted 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
-    set ends [lmap end $ends {list [get_full_name [$end pin]] [$end slack]}]
-    set changed 0
-    foreach end $ends {
-      lassign $end pin_name slack
-      set pin [get_pins -quiet $pin_name]
-      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set gates [dict create]
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+      set pin [$end pin]
+      if {[get_property $pin direction] ne "input"} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL"} continue
-      set master [[$inst getMaster] getName]
-      # Registers only, not clock gates or SRAMs
-      if {![string match sg13g2_sdf* $master] && ![string match sg13g2_df* $master]} continue
-      set clock_term [$inst findITerm CLK]
-      set q_term [$inst findITerm Q]
-      if {$clock_term eq "NULL" || $q_term eq "NULL" || [$q_term getNet] eq "NULL"} continue
-      set name [$inst getName]
-      set q_slack [get_property [get_pins $name/Q] slack_max]
-      if {$q_slack eq "" || $q_slack eq "INF"} { set q_slack 1e9 }
-      # The smallest cell that covers the shortfall, or the largest that the launched paths allow
-      set shortfall [expr {$margin - $slack * 1e9}]
-      set choice ""
-      foreach {cell delay} $cells {
-        if {$q_slack < $delay + $margin} break
-        set choice $cell
-        if {$delay >= $shortfall} break
+      if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+      set gate [clock_driver $inst CLK]
+      if {$gate eq "NULL" || ![string match *lgcp* [[$gate getMaster] getName]]} continue
+      dict set gates [$gate getName] $gate
+    }
+    set changed 0
+    dict for {name gate} $gates {
+      # The gate's registers must have room on the paths that they launch
+      set room 1
+      foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set q [[$term getInst] findITerm Q]
+        if {$q eq "NULL"} continue
+        set q_slack [get_property [get_pins [[$term getInst] getName]/Q] slack_max]
+        if {$q_slack ne "" && $q_slack ne "INF" && $q_slack < 0.5e-9} { set room 0 }
       }
-      if {$choice eq ""} continue
-      # Made in the database, not by insert_buffer, which legalizes each new cell on its own and
-      # stopped in the placer (SIGFPE in pointOffMacro) in a session that had not placed; the
-      # legalization of the ECO places the cells with every other cell locked
-      incr skew_count
-      set clock_net [$clock_term getNet]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $choice] useful_skew_$skew_count]
-      set net [odb::dbNet_create $block useful_skew_net_$skew_count]
+      if {!$room} continue
+      set front [clock_driver $gate CLK]
+      if {$front eq "NULL"} continue
+      set rung [lsearch $ladder [[$front getMaster] getName]]
+      if {([string match clock_delay_* [$front getName]] || [string match capture_delay_* [$front getName]])
+          && [load_count [[$front findITerm X] getNet]] == 1 && $rung >= 0} {
+        if {$rung < [llength $ladder] - 1} {
+          $front swapMaster [$db findMaster [lindex $ladder [expr {$rung + 1}]]]
+          incr steps
+          incr changed
+        }
+        continue
+      }
+      # A new cell in front of the gate, made in the database (insert_buffer legalizes each new
+      # cell on its own, which stopped a session that had not placed: SIGFPE in pointOffMacro)
+      incr capture_count
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] capture_delay_$capture_count]
+      set net [odb::dbNet_create $block capture_delay_net_$capture_count]
       $net setSigType CLOCK
+      set clock_term [$gate findITerm CLK]
+      set clock_net [$clock_term getNet]
       $clock_term disconnect
       $clock_term connect $net
       [$buffer findITerm A] connect $clock_net
       [$buffer findITerm X] connect $net
-      lassign [$inst getLocation] x y
+      lassign [$gate getLocation] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       incr inserted
       incr changed
     }
-    puts "delay_capture_clocks: round [expr {$round + 1}], [llength $ends] endpoints under 0, $changed cells"
+    puts "delay_capture_gates: round [expr {$round + 1}], [dict size $gates] gates, $changed changes"
     if {$changed == 0} break
   }
-  return $inserted
+  return "$steps steps up the ladder, $inserted cells added"
+}
+
+# A net whose pins span more than 200 um (half perimeter of their locations)
+proc long_net {name} {
+  global long_nets
+  if {![info exists long_nets]} { set long_nets [dict create] }
+  if {![dict exists $long_nets $name]} {
+    set net [[ord::get_db_block] findNet $name]
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set long 0
+    if {[llength $xs] > 1} {
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set long [expr {$span > 200 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    }
+    dict set long_nets $name $long
+  }
+  return [dict get $long_nets $name]
+}
+
+# Drivers of pins over the slew limit, sized up one step a round while the limit is broken:
+# buffers only, whose nets stay as they are, so that the extracted wires judge the new size. Run
+# X's ECO database had nine such pins on sg13g2_buf_1 cells that the ECO stage's repair had put on
+# 700 to 1,000 um of wire (load_slew9665, 1.33 ns against 1.00); repair_design in run Y's cycle
+# buffered them again on new nets without parasitics, which read as mended, and all nine were back
+# at the cycle's extraction. Returns the number of steps.
+proc size_slew_drivers {{rounds 4}} {
+  set db [ord::get_db]
+  set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set steps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers [dict create]
+    # The pins over the limit, read from the report, since OpenSTA gives Tcl no list of them
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { error "size_slew_drivers: no pin $name" }
+        lappend pins $pin
+      }
+    }
+    foreach pin $pins {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [set driver [$db_net getFirstOutput]] eq "NULL"} continue
+      set inst [$driver getInst]
+      dict set drivers [$inst getName] $inst
+    }
+    set changed 0
+    dict for {name inst} $drivers {
+      set rung [lsearch $ladder [[$inst getMaster] getName]]
+      if {$rung < 0 || $rung == [llength $ladder] - 1} continue
+      $inst swapMaster [$db findMaster [lindex $ladder [expr {$rung + 1}]]]
+      incr changed
+    }
+    incr steps $changed
+    if {$changed == 0} break
+  }
+  return $steps
+}
+
+# Buffers that repair made in this session, sized to the span of the pins that they drive:
+# repair_design sees no wire on a net that it makes, and in run Y's cycle it put sg13g2_buf_1
+# cells on 700 to 1,000 um of wire (load_slew9665, wire9664), which read 1.2 to 1.33 ns of slew
+# against the limit of 1.00 once routed and extracted. Over 150 um a buffer is at least
+# sg13g2_buf_4, over 400 um sg13g2_buf_8. Returns the number resized.
+proc size_new_buffers {masters} {
+  set db [ord::get_db]
+  set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $masters [$inst getName]]} continue
+    set rung [lsearch $ladder [[$inst getMaster] getName]]
+    if {$rung < 0} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set need [expr {$span > 400 ? 3 : ($span > 150 ? 2 : 0)}]
+    if {$rung < $need} {
+      $inst swapMaster [$db findMaster [lindex $ladder $need]]
+      incr resized
+    }
+  }
+  return $resized
 }
 
 # The flow's timing counts an antenna diode's pin in a net's fanout, and sign-off's does not: on
@@ -204,11 +388,16 @@ while 1 {
 
   # The wires stay, so the margins are those of sign-off's own extraction: setup to 0.05 ns and
   # slew to 10% below the limit. A new net has no parasitics until the extraction below, which
-  # judges the cycle. Where setup repair leaves endpoints, their registers' clocks come later.
+  # judges the cycle. The clocks move first, since repair had left those paths as they were.
   set detached [detach_diodes]
+  set bypassed [advance_launch_clocks 0.05]
+  note "cycle $cycle: capture clock gates: [delay_capture_gates 0.05]"
+  note "cycle $cycle: after the clock steps: [summary]"
+  note "cycle $cycle: slew drivers sized up: [size_slew_drivers] steps, [summary]"
   repair_design -slew_margin 10 -cap_margin 5
   repair_timing -setup -setup_margin 0.05 -max_passes 5
   note "cycle $cycle: setup repair: [summary]"
+  note "cycle $cycle: new buffers sized to their span: [size_new_buffers $masters]"
   # Repair's figures for the nets that it changes are not those of their wires: run X's first
   # cycle read -0.109 ns after setup repair (15 cells resized and 26 pin swaps on u_receive2's tap
   # update paths, from -0.711 ns), and -0.767 ns extracted after its route, with the path slower,
@@ -218,9 +407,9 @@ while 1 {
   # stopped the session with EST-0104.)
   read_corner_spef $spef {slow fast}
   note "cycle $cycle: after setup repair, with the extracted wires read again: [summary]"
-  note "cycle $cycle: clock delay cells for useful skew: [delay_capture_clocks 0.05]"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   repair_design -slew_margin 10 -cap_margin 5
+  note "cycle $cycle: new buffers sized to their span: [size_new_buffers $masters]"
   note "cycle $cycle: antenna diodes off their nets during repair: [llength $detached], [attach_diodes $detached] of them removed with their nets"
 
   # Only new and resized cells move in legalization
@@ -267,7 +456,32 @@ while 1 {
     }
     dict set touched $name 1
   }
+  # Nets that lost their wires with their pins unchanged go too: run Y's cycle left 243 nets of
+  # the whole core without wires and routed none of them (sign-off's parasitics check found them),
+  # 119 of them nets whose antenna diodes were taken off and put back, the rest presumably nets
+  # that repair changed and restored
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} continue
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] 1
+      incr unwired
+    }
+  }
+  note "cycle $cycle: nets without wires whose pins did not change: $unwired"
   global_route -end_incremental -congestion_report_file $build/eco_incremental_congestion.rpt
+  # The clock_delay buffers taken out, and their empty output nets, go now
+  foreach buffer $bypassed {
+    odb::dbInst_destroy $buffer
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict unset touched $name
+      odb::dbNet_destroy $net
+    }
+  }
   set new_guides [saved_guides $block]
   bucket_cells $block
   bucket_guides [list $routed_guides $new_guides]
@@ -275,21 +489,33 @@ while 1 {
   dict for {name _} $touched {
     dict set route $name [dict get $new_guides $name]
   }
+  # Long nets that the cycle does not change keep their wires: run Y's cycle routed again a
+  # broadcast net of 16 pins over 550 by 800 um (net534) only because its guides crossed changed
+  # cells, and its new Metal4 wire broke the antenna rule at a gate (ratio 225 against 200 at
+  # sign-off) where no diode fitted within 95 um. Where such a wire does touch a new cell, the
+  # router names it and the next round routes it.
+  set long_kept [dict create]
   set over_total 0
   foreach inst $changed_cells {
     set box [$inst getBBox]
     foreach name [nets_near [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {2 * $dbu}]] {
       if {![dict exists $route $name] && [dict exists $routed_guides $name]} {
+        if {[$block findNet $name] eq "NULL"} continue
+        if {[long_net $name]} { dict set long_kept $name 1; continue }
         dict set route $name [dict get $routed_guides $name]
       }
     }
     foreach name [nets_over [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
       if {![dict exists $route $name] && [dict exists $routed_guides $name]} {
+        # A net that the cycle took out (a clock_delay buffer's output) is gone
+        if {[$block findNet $name] eq "NULL"} continue
+        if {[long_net $name]} { dict set long_kept $name 1; continue }
         dict set route $name [dict get $routed_guides $name]
         incr over_total
       }
     }
   }
+  note "cycle $cycle: unchanged nets over 200 um left as routed beside changed cells: [dict size $long_kept]"
   note "cycle $cycle: nets whose guides cross a changed cell: $over_total"
   # Guides for a later round: the new ones for changed nets, the old ones for the rest
   set guides $routed_guides

@@ -46,6 +46,17 @@ proc stop {text} {
   exit
 }
 
+# Nets of two or more pins without a wire
+proc unwired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
+
 # The named nets alone
 set route [dict create]
 foreach name $names {
@@ -82,14 +93,15 @@ if {[catch {detailed_route -output_drc $build/eco_incremental_drc.rpt \
 }
 remove_fillers
 lassign [drc_nets $build/eco_incremental_drc.rpt] violations violation_nets
-note "$label, round $round: $violations violations left"
-if {$violations > 0} {
+set open_nets [unwired_nets]
+note "$label, round $round: $violations violations left, [llength $open_nets] nets without wires"
+if {$violations > 0 || [llength $open_nets] > 0} {
   if {$round >= $::env(ECO_INCREMENTAL_ROUNDS)} {
-    stop "$label: the incremental route left $violations violations; the database before it stands"
+    stop "$label: the incremental route left $violations violations and [llength $open_nets] nets without wires; the database before it stands"
   }
   set unrouted [lmap name $violation_nets {expr {[dict exists $route $name] ? [continue] : $name}}]
-  hand_on [dict replace $state round [expr {$round + 1}] names \
-             [expr {[llength $unrouted] > 0 ? $unrouted : $violation_nets}]]
+  set next [expr {[llength $unrouted] > 0 ? $unrouted : $violation_nets}]
+  hand_on [dict replace $state round [expr {$round + 1}] names [lsort -unique [concat $next $open_nets]]]
 }
 
 # Antenna diodes where the new wires need them, up to three passes, and the nets that they change
@@ -111,7 +123,9 @@ if {$pass < 3} {
 restore_guides $guides
 filler_placement $fill_cells
 global_connect
-check_antennas -report_file $build/eco_incremental_antennas.rpt
+set antenna_nets [check_antennas -report_file $build/eco_incremental_antennas.rpt]
+set open_nets [unwired_nets]
+note "cycle $cycle: antenna violations $antenna_nets, nets without wires [llength $open_nets]"
 # The database goes out before extraction, which orders every net's wires in it: run X's second
 # cycle read the first one's database written after extraction, and its router stopped on the tie
 # nets' ordered wires (DRT-1010, non-orthogonal wire)
@@ -124,7 +138,11 @@ write_spef $build/eco_incremental_$cycle.spef
 read_corner_spef $build/eco_incremental_$cycle.spef {slow fast}
 set new [figures]
 note "cycle $cycle, extracted: [summary]"
-if {[no_worse $new $kept]} {
+# The antenna rule and the wires count too: run Y's cycle was kept with one net over the
+# antenna ratio and 243 nets without wires, which sign-off then found
+if {$antenna_nets > 0 || [llength $open_nets] > 0} {
+  note "cycle $cycle has $antenna_nets antenna violations and [llength $open_nets] nets without wires; the database before it stands"
+} elseif {[no_worse $new $kept]} {
   foreach suffix {odb def} {
     file copy -force $build/eco_incremental_cycle.$suffix $build/eco_incremental.$suffix
     file mtime $build/eco_incremental.$suffix [clock seconds]
