@@ -192,29 +192,6 @@ proc delay_capture_gates {margin {rounds 3}} {
   return "$steps steps up the ladder, $inserted cells added"
 }
 
-# A net whose pins span more than 200 um (half perimeter of their locations)
-proc long_net {name} {
-  global long_nets
-  if {![info exists long_nets]} { set long_nets [dict create] }
-  if {![dict exists $long_nets $name]} {
-    set net [[ord::get_db_block] findNet $name]
-    set xs {}
-    set ys {}
-    foreach term [$net getITerms] {
-      lassign [[$term getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set long 0
-    if {[llength $xs] > 1} {
-      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      set long [expr {$span > 200 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    }
-    dict set long_nets $name $long
-  }
-  return [dict get $long_nets $name]
-}
-
 # Drivers of pins over the slew limit, sized up one step a round while the limit is broken:
 # buffers only, whose nets stay as they are, so that the extracted wires judge the new size. Run
 # X's ECO database had nine such pins on sg13g2_buf_1 cells that the ECO stage's repair had put on
@@ -489,19 +466,12 @@ while 1 {
   dict for {name _} $touched {
     dict set route $name [dict get $new_guides $name]
   }
-  # Long nets that the cycle does not change keep their wires: run Y's cycle routed again a
-  # broadcast net of 16 pins over 550 by 800 um (net534) only because its guides crossed changed
-  # cells, and its new Metal4 wire broke the antenna rule at a gate (ratio 225 against 200 at
-  # sign-off) where no diode fitted within 95 um. Where such a wire does touch a new cell, the
-  # router names it and the next round routes it.
-  set long_kept [dict create]
   set over_total 0
   foreach inst $changed_cells {
     set box [$inst getBBox]
     foreach name [nets_near [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {2 * $dbu}]] {
       if {![dict exists $route $name] && [dict exists $routed_guides $name]} {
         if {[$block findNet $name] eq "NULL"} continue
-        if {[long_net $name]} { dict set long_kept $name 1; continue }
         dict set route $name [dict get $routed_guides $name]
       }
     }
@@ -509,13 +479,11 @@ while 1 {
       if {![dict exists $route $name] && [dict exists $routed_guides $name]} {
         # A net that the cycle took out (a clock_delay buffer's output) is gone
         if {[$block findNet $name] eq "NULL"} continue
-        if {[long_net $name]} { dict set long_kept $name 1; continue }
         dict set route $name [dict get $routed_guides $name]
         incr over_total
       }
     }
   }
-  note "cycle $cycle: unchanged nets over 200 um left as routed beside changed cells: [dict size $long_kept]"
   note "cycle $cycle: nets whose guides cross a changed cell: $over_total"
   # Guides for a later round: the new ones for changed nets, the old ones for the rest
   set guides $routed_guides
