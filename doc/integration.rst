@@ -549,7 +549,10 @@ What is not signed off
 The base revision was signed off at the RTL of commit f89d9a0 (run I,
 SIGNOFF PASS) and is not signed off at the present RTL: its layout (run X)
 misses setup by 0.711 ns in the flow's extraction after the ECO stage, on
-receive unit 2's FFE tap update. On run I its clock aim of under 2 ns of insertion and under
+receive unit 2's FFE tap update. The incremental ECO's clock steps met
+setup in the flow's extraction (run Y, +0.080 ns), but that database failed
+sign-off with 243 open nets, one antenna net and nine slew pins, so it is
+no hand-off. On run I its clock aim of under 2 ns of insertion and under
 0.2 ns of register spread at the slow corner is not met (2.21 to 2.60 ns
 on run I), which costs setup margin but no sign-off check. Sign-off's DRC
 does not check density, and its LVS takes the SRAMs as black boxes. The IR

@@ -670,3 +670,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - router: clean; 126 nets over the antenna ratio before the ECO
      - 4.04 m of wire
      - closure_base
+   * - run Y: base, RTL of commit 5edb35e, incremental ECO stage alone from run X's ECO database (clock steps of commit ed2c462 without its checks)
+     - 36,613 cells
+     - incremental ECO, one cycle kept: 4 clock_delay buffers taken out, 4 registers moved, 190 ladder steps and 36 delay cells at clock gates; route clean in one round, three antenna passes; sign-off 1.6d whole run: SIGNOFF FAIL (243 open nets, net534 over the antenna ratio, 9 slew pins)
+     - +0.080 (flow's extraction, slow corner, with the 243 nets unwired)
+     - 0.00
+     - -0.001 (flow); +0.008 (sign-off)
+     - 0
+     - sign-off's DRC clean; 243 opens; 1 antenna net
+     - not measured
+     - closure_base

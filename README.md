@@ -40,15 +40,16 @@ copied configuration registers out of the ring reset), and the base forms
 the slicer error in three parts as the final revision does, with an RTL
 assertion against the form through the slicer's level. Run X lays the base
 out on the present RTL: its detailed route is clean and reads -0.518 ns
-extracted by the flow, its ECO stage's full reroute -0.711 ns. All of the
-failing endpoints are u_receive2's FFE tap registers: the 26-cell update
-path from the delta registers takes 7.12 ns from the launching clock pin,
-0.51 ns more than the period leaves after setup time and uncertainty, and
-the tap registers, behind their clock gates' clones, are clocked 0.20 ns
-early on top of that (net of reconvergence pessimism). The incremental ECO's three cycles were none of them
-kept (setup -0.247, -0.034 and -0.846 ns with hold misses of 0.455, 0.547
-and 0.061 ns), so run X stands at -0.711 ns, not signed off
-(runs/closure_base.rst, "Run X, incremental ECO stage"). Release 1.0 has
+extracted by the flow, its ECO stage's full reroute -0.711 ns, all of it on
+u_receive2's FFE tap update (a ripple carry spread over 130 um in a region
+86% full, launched late from clock_delay branches and captured early behind
+clock gates). The incremental ECO now moves those clocks: run Y took the
+flow's extraction to +0.080 ns, but its whole sign-off run failed, with 243
+nets left without wires by the incremental route, one net over the antenna
+ratio and nine slew pins (runs/closure_base.rst, "Runs Y and Z"). Run Z
+repeats it with checks for each of those faults; it had not ended when
+this pass closed, so the base is not signed off at the present RTL.
+Release 1.0 has
 not been declared.
 
 ## Targets and results
@@ -89,45 +90,42 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 
 ## What was done in this pass
 
-- The final revision routed through its ECO stage on the present RTL and
-  signed off (run V). The ECO's full reroute, repaired at its fresh global
-  route, came out at +0.001 ns in the flow's extraction with no slew pin,
-  so its incremental cycles had nothing to do.
-- Extraction now reruns on the content of its database and scripts, not
-  their dates, so that a fresh checkout does not route the ECO stage again.
-- The base revision's ECO stage repairs timing at its fresh global route
-  and runs the incremental cycles, as the final revision's does, since its
-  worst path is now the same FFE tap update.
-- The incremental ECO now reads the extracted parasitics again after its
-  setup repair, whose own figures for the nets it changes had read 0.5 ns
-  too good, and writes each cycle's database before extraction, which had
-  left wires that the next cycle's router refused (DRT-1010).
-- Interface, Resets: a ring reset that falls less than two `clk` periods
-  after the update flag rose may or may not make a copy. Verification now
-  states the checks and what they check; what they gave on bad inputs and
-  earlier netlists is in runs/check_trials.rst.
+- The incremental ECO stage moves the clocks of failing paths instead of
+  adding a useful-skew cell per register: launching registers lose the
+  clock_delay buffer in front of their leaf or move up to the leaf's input
+  net, and the clock gates of failing capture registers get a slower cell
+  in front of them from a ladder of equal-footprint delay cells. On the
+  base (run Y) that took the flow's extraction from -0.711 to +0.080 ns.
+- Sign-off of run Y found what the stage had not checked: 243 nets without
+  wires after its route sessions, an antenna fault on a long net that it
+  had routed again, and slew on buffers that repair had sized without
+  wires. The stage now routes and counts nets without wires after every
+  detailed route, keeps a cycle only without antenna violations and open
+  nets, and sizes new buffers to the span of their pins (commits ed2c462,
+  4f64461).
+- One incremental cycle by default, since the route sessions nest.
 
 Earlier passes are in the run records (runs/) and the commit history.
 
 ## Open
 
-- Base revision at the present RTL: setup -0.711 ns in the flow's
-  extraction after the ECO stage (run X), on u_receive2's FFE tap update;
-  then a whole sign-off run, the project's own checks and hand-off views.
-  The path itself is 0.51 ns too long for the period, and the tap
-  registers' gated clocks come 0.20 ns early; the incremental ECO's
-  useful skew did not mend it (next item). The same path takes 6.46 ns in
-  the final revision's run V and has room in the base's u_receive0, so
-  u_receive2's layout of it is the outlier; why was not read.
-- The incremental ECO sizes its useful-skew cells with one clock pin as
-  load. On run X they were legalized up to 150 um from their registers and
-  gave about 1.5 ns where 0.84 ns was meant; the hold misses that followed
-  (at scan enable inputs) were repaired on the shared scan enable net,
-  which then missed setup elsewhere. New nets have no wires in the
-  repair's figures, so each cycle is judged only after its route.
+- Base revision at the present RTL: not signed off. Run X's ECO stage
+  stands at -0.711 ns in the flow's extraction; run Y's incremental cycle
+  met setup (+0.080 ns) but failed sign-off with 243 open nets, one antenna
+  net and nine slew pins; run Z, with the stage's new checks, had not ended
+  when this pass closed (runs/closure_base.rst, "Runs Y and Z"). Then a
+  whole sign-off run, the project's own checks and hand-off views.
+- The incremental route sessions run the router with every unchanged net's
+  guides taken away, and some nets come out of it without wires (243 in
+  run Y, 134 after run Z's first round); the stage now routes them in
+  further rounds, but why the router drops them was not read.
 - The incremental ECO's route sessions each start the next and wait for
   it, so memory grows by about 4 GB a session; on run X the kernel ended
-  one at ten sessions (47 GB), in the third cycle.
+  one at ten sessions (47 GB), in the third cycle. The stage now runs one
+  cycle by default.
+- The antenna passes put a diode where the legalizer finds room: on run
+  Y's net534 that was 95 um or more from the gate, in rows with no free
+  three-site gap, and the fault stayed.
 - The incremental ECO stage copies the ECO stage's database to its own
   output when it starts, so a run stopped inside it leaves an output that
   make takes for finished; that copy must be deleted by hand before the
