@@ -680,3 +680,13 @@ Area is the standard-cell area over the core less the SRAMs.
      - sign-off's DRC clean; 243 opens; 1 antenna net
      - not measured
      - closure_base
+   * - run Z: base, RTL of commit 5edb35e, incremental ECO stage alone from run X's ECO database (commit 4f64461; a first attempt with ed2c462 was stopped in its route)
+     - 36,613 cells
+     - incremental ECO, one cycle: same clock steps as run Y; 13 new buffers sized to their span; first route round clean with 134 nets left without wires, second round running when this record was written
+     - -0.003 (after repair, with the extracted wires read again; not yet extracted)
+     - -0.01
+     - +0.051 (after repair)
+     - 0
+     - not yet checked
+     - not measured
+     - closure_base
