@@ -118,9 +118,10 @@ Earlier passes are in the run records (runs/) and the commit history.
 - The incremental route sessions run the router with every unchanged net's
   guides taken away, and some nets come out of it without wires (243 in
   run Y, 134 after run Z's first round); the stage now routes them in
-  further rounds, but why the router drops them was not shown. 115 of run
+  further rounds, but why the router drops them was not found. 115 of run
   Z's 134 carry an antenna diode, which the stage takes off its net during
-  repair and puts back: the first suspect, not yet tried.
+  repair and puts back; a scratch route of five such nets after the same
+  steps dropped none.
 - The incremental ECO's route sessions each start the next and wait for
   it, so memory grows by about 4 GB a session; on run X the kernel ended
   one at ten sessions (47 GB), in the third cycle. The stage now runs one
