@@ -35,6 +35,11 @@ GLOBAL_ROUTE_OVERFLOW ?= 100
 GLOBAL_ROUTE_ITERATIONS ?= 20
 # Rounds of repair and full reroute at global route (flow/global_route.tcl)
 GLOBAL_ROUTE_ROUNDS ?= 1
+# Clock skew stage after global route (flow/clock_skew.tcl): the clocks of paths under this setup
+# slack in ns at the global route's estimate are moved before detailed routing. The base revision
+# has it; the final revision, signed off without it (run V), routes from the global route stage.
+CLOCK_SKEW_MARGIN ?= $(if $(filter final,$(REVISION)),,0.1)
+ROUTE_FROM = $(if $(CLOCK_SKEW_MARGIN),clock_skew,global_route)
 
 # Clock trees (flow/clock_tree.tcl): registers a clock gate or leaf buffer drives and their
 # diameter in um, repeaters on the trunk and the top levels every so many um, SRAM clock pins
@@ -80,7 +85,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export BUILD THREADS RTL_FILES CANCEL_MULTS SYNTH_DELAY_PS DEFINES SDC_FILES UTILIZATION HISTORY_CHANNEL_HEIGHT \
   CORE_WIDTH CORE_HEIGHT PLACE_DENSITY ESTIMATE_PLACE SIGNAL_LAYERS PLATFORM_DIR SRAM_DIR \
-  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN HOLD_MEND ECO_ROUTE ECO_SLEW_MARGIN ECO_GLOBAL_REPAIR ECO_INCREMENTAL_CYCLES ECO_INCREMENTAL_ROUNDS ECO_INCREMENTAL_ITERATIONS GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS CLONE_GATES_AT
+  CLOCK_GATE_LOADS CTS_CLUSTER_DIAMETER CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN HOLD_MEND ECO_ROUTE ECO_SLEW_MARGIN ECO_GLOBAL_REPAIR ECO_INCREMENTAL_CYCLES ECO_INCREMENTAL_ROUNDS ECO_INCREMENTAL_ITERATIONS CLOCK_SKEW_MARGIN ROUTE_FROM GLOBAL_ROUTE_OVERFLOW GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_ROUNDS CLONE_GATES_AT
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
@@ -115,7 +120,7 @@ flow-ci: check-floorplan test-floorplan-check
 # Stage inputs. A stage reruns when the content of its inputs or settings changes.
 # The OpenROAD stages run in this order, each from the database of the one before.
 flow_common = flow/common.tcl flow/rc.tcl
-STAGES = floorplan pdn ties global_place scan resize detail_place cts global_route detail_route eco eco_incremental
+STAGES = floorplan pdn ties global_place scan resize detail_place cts global_route clock_skew detail_route eco eco_incremental
 synth_inputs = $(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/abc.script
 synth_settings = $(CANCEL_MULTS) $(DEFINES) $(SYNTH_DELAY_PS)
 floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl $(flow_common)
@@ -131,10 +136,13 @@ cts_inputs = $(BUILD)/detail_place.odb flow/cts.tcl flow/clock_gates.tcl flow/cl
 cts_settings = $(CLOCK_GATE_LOADS) $(CTS_CLUSTER_DIAMETER) $(CLOCK_REPEATER_DISTANCE) $(SRAM_CLOCK_ADVANCE) $(HOLD_MARGIN)
 global_route_inputs = $(BUILD)/cts.odb flow/global_route.tcl flow/route_layers.tcl flow/sram_pins.tcl $(flow_common) $(SDC_FILES)
 global_route_settings = $(HOLD_MARGIN) $(HOLD_MEND) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_ROUNDS)
-detail_route_inputs = $(BUILD)/global_route.odb flow/detail_route.tcl $(flow_common)
+clock_skew_inputs = $(BUILD)/global_route.odb flow/clock_skew.tcl flow/clock_skew_repair.tcl flow/clock_skew_procs.tcl flow/clock_steps.tcl flow/eco_procs.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
+clock_skew_settings = $(CLOCK_SKEW_MARGIN) $(HOLD_MARGIN) $(HOLD_MEND) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
+detail_route_inputs = $(BUILD)/$(ROUTE_FROM).odb flow/detail_route.tcl $(flow_common)
+detail_route_settings = $(ROUTE_FROM)
 eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(ECO_SLEW_MARGIN) $(ECO_GLOBAL_REPAIR) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
-eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental.tcl flow/eco_incremental_route.tcl flow/eco_incremental_procs.tcl flow/eco_procs.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
+eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental.tcl flow/eco_incremental_route.tcl flow/eco_incremental_procs.tcl flow/clock_steps.tcl flow/eco_procs.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_incremental_settings = $(HOLD_MARGIN) $(ECO_INCREMENTAL_CYCLES) $(ECO_INCREMENTAL_ROUNDS) $(ECO_INCREMENTAL_ITERATIONS)
 
 .SECONDEXPANSION:
@@ -151,7 +159,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 
 # Global and detailed routing, the latter in its own stage and in the ECO, take their own thread
 # counts; each count is pinned, so that a run repeats exactly
-stage_threads = $(if $(filter detail_route eco eco_incremental,$(1)),$(ROUTE_THREADS),$(if $(filter global_route,$(1)),$(GLOBAL_ROUTE_THREADS),$(THREADS)))
+stage_threads = $(if $(filter detail_route eco eco_incremental,$(1)),$(ROUTE_THREADS),$(if $(filter global_route clock_skew,$(1)),$(GLOBAL_ROUTE_THREADS),$(THREADS)))
 
 $(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
 	THREADS=$(call stage_threads,$*) openroad -no_splash -exit -threads $(call stage_threads,$*) flow/$*.tcl \

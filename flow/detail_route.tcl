@@ -7,9 +7,11 @@
 # was routed and then thrown away by every ECO that repaired (runs I, P and R), and on run V its
 # second detailed route ran for over 40 minutes on one thread before it was stopped.
 source [file dirname [info script]]/common.tcl
-read_db $build/global_route.odb
+# From the global route stage, or from the clock skew stage after it (ROUTE_FROM)
+set source [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "global_route"}]
+read_db $build/$source.odb
 if {![grt::have_routes]} {
-  error "global_route.odb holds no global routes"
+  error "$source.odb holds no global routes"
 }
 
 # Detailed routing on Metal2 to Metal5; the global routes never use TopMetal1

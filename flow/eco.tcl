@@ -113,6 +113,18 @@ if {$needed} {
   set report [open $build/eco.rpt a]
   if {$incremental} {
     global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+    # Nets without wires once the incremental mode has ended are routed too (the incremental
+    # ECO's first route round on run Z left 134 unchanged nets without wires)
+    set unwired 0
+    foreach name [unwired_nets] {
+      if {![dict exists $touched_names $name]} {
+        set net [$block findNet $name]
+        lappend touched $net
+        dict set touched_names $name 1
+        incr unwired
+      }
+    }
+    puts $report "nets without wires after the incremental global route: $unwired"
   }
 
   # The global router replaces the guides of every net, and the detailed router then routes
@@ -204,7 +216,11 @@ if {$needed} {
       expr {[dict exists $routed_guides $name] || [dict exists $new_guides $name]}
     }]
     puts $report "route round $round: $violations violations left, [dict size $route] nets around them"
+    # A net left without a wire is an open; the full reroute below takes it
+    set open_nets [llength [unwired_nets]]
+    puts $report "route round $round: $open_nets nets without wires"
     flush $report
+    if {$violations == 0 && $open_nets > 0} { set violations -1 }
     if {$violations == 0} break
   }
 
@@ -341,7 +357,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 check_antennas -report_file $build/eco_antennas.rpt
 global_connect
+# No net may be left without a wire: such a database is written aside, and the stage fails
+set open_nets [unwired_nets]
+puts $report "nets without wires: [llength $open_nets]"
 close $report
+if {[llength $open_nets] > 0} {
+  write_db $build/eco_open.odb
+  error "[llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]"
+}
 
 write_db $build/eco.odb
 write_def $build/eco.def

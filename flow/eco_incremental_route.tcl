@@ -46,17 +46,6 @@ proc stop {text} {
   exit
 }
 
-# Nets of two or more pins without a wire
-proc unwired_nets {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} continue
-    lappend names [$net getName]
-  }
-  return $names
-}
-
 # The named nets alone
 set route [dict create]
 foreach name $names {

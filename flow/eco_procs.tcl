@@ -118,3 +118,14 @@ proc net_pins {block} {
   }
   return $pins
 }
+
+# Nets of two or more pins without a wire
+proc unwired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} continue
+    lappend names [$net getName]
+  }
+  return $names
+}

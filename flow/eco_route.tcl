@@ -2,6 +2,7 @@
 # routes that flow/eco.tcl wrote, the antenna passes, and the ECO's final database. It runs as the
 # detailed-route stage does, in a session that has not run the global router.
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_procs.tcl
 read_db $build/eco_global.odb
 if {![grt::have_routes]} {
   error "eco_global.odb holds no global routes"
@@ -46,7 +47,14 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 }
 check_antennas -report_file $build/eco_antennas.rpt
 global_connect
+# No net may be left without a wire: such a database is written aside, and the stage fails
+set open_nets [unwired_nets]
+puts $report "nets without wires: [llength $open_nets]"
 close $report
+if {[llength $open_nets] > 0} {
+  write_db $build/eco_open.odb
+  error "[llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]"
+}
 
 write_db $build/eco.odb
 write_def $build/eco.def
