@@ -56,8 +56,11 @@ HOLD_MARGIN ?= 0.05
 HOLD_MEND ?= $(if $(filter final,$(REVISION)),names,paths)
 
 # ECO routing: full (every net again from a fresh global route) or incremental (changed nets and
-# neighbours from an incremental global route)
-ECO_ROUTE ?= full
+# neighbours from an incremental global route, one round, and the full form where it leaves a
+# violation or a net without a wire). The base routes its clock steps in the detailed-route stage
+# (CLOCK_SKEW_MARGIN), so its ECO keeps those wires: on run X the full reroute came out 0.19 ns
+# worse than the detailed route that it replaced (-0.711 against -0.518 ns extracted).
+ECO_ROUTE ?= $(if $(filter final,$(REVISION)),full,incremental)
 # Slew margin of the ECO's electrical repairs in percent. The full reroute changes every wire,
 # and on run P (final) five pins that the fresh global route put at 0.67 to 0.91 ns came out at
 # 1.01 to 1.03 ns, so the final revision repairs to a quarter below the limit.
@@ -140,9 +143,9 @@ clock_skew_inputs = $(BUILD)/global_route.odb flow/clock_skew.tcl flow/clock_ske
 clock_skew_settings = $(CLOCK_SKEW_MARGIN) $(HOLD_MARGIN) $(HOLD_MEND) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
 detail_route_inputs = $(BUILD)/$(ROUTE_FROM).odb flow/detail_route.tcl $(flow_common)
 detail_route_settings = $(ROUTE_FROM)
-eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
+eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_procs.tcl flow/eco_buffers.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(ECO_SLEW_MARGIN) $(ECO_GLOBAL_REPAIR) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
-eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental.tcl flow/eco_incremental_route.tcl flow/eco_incremental_procs.tcl flow/clock_steps.tcl flow/eco_procs.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
+eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental.tcl flow/eco_incremental_route.tcl flow/eco_incremental_procs.tcl flow/clock_steps.tcl flow/eco_procs.tcl flow/eco_buffers.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_incremental_settings = $(HOLD_MARGIN) $(ECO_INCREMENTAL_CYCLES) $(ECO_INCREMENTAL_ROUNDS) $(ECO_INCREMENTAL_ITERATIONS)
 
 .SECONDEXPANSION:

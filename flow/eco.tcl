@@ -10,6 +10,7 @@ read_corner_spef $build/detail_route.spef {slow fast}
 set block [ord::get_db_block]
 
 source $flow_dir/eco_procs.tcl
+source $flow_dir/eco_buffers.tcl
 set routed_guides [saved_guides $block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -52,14 +53,33 @@ if {$needed} {
 
   # The flow's corners now carry sign-off's parasitics, so the margins are small
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
-  # Every net is routed again in the full form, which moves routed slack by about 0.1 ns either way
-  repair_timing -setup -setup_margin 0.1 -max_passes 5
-  # Before any global route of this session, where remove_buffers is safe
-  puts $report "chained buffers removed: [remove_buffer_chains]"
+  # Every net is routed again in the full form, which moves routed slack by about 0.1 ns either way.
+  # In the incremental form pins are not swapped: on run AA's routed database the three pin swaps
+  # of setup repair stopped the session with GRT-0703 (no segment connects to the pin position)
+  # inside the global router's incremental mode; without them the same repair resized ten cells.
+  if {$incremental} {
+    repair_timing -setup -setup_margin 0.1 -max_passes 5 -skip_pin_swap
+  } else {
+    repair_timing -setup -setup_margin 0.1 -max_passes 5
+  }
+  # Before any global route of this session, where remove_buffers is safe. In the incremental form
+  # the global router's incremental mode has started, and remove_buffers in that mode stopped an
+  # incremental ECO session (GRT-0703, flow/eco_incremental.tcl), so the chains stay.
+  if {$incremental} {
+    puts $report "chained buffers removed: none (incremental form)"
+  } else {
+    puts $report "chained buffers removed: [remove_buffer_chains]"
+  }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
   # Setup and hold repair left 35 slew violations on run C, so a last electrical pass follows
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
+  # In the incremental form the routed wires stay, and a buffer that repair put on an extracted
+  # net drives the part of that wire it sees without parasitics (run Y: sg13g2_buf_1 on 700 to
+  # 1,000 um); such buffers are sized to their span, as in the incremental ECO
+  if {$incremental} {
+    puts $report "new buffers sized to their span: [size_new_buffers $masters]"
+  }
 
   # Only new and resized cells move in legalization
   set locked {}

@@ -17,6 +17,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/route_layers.tcl
 set flow_dir [file dirname [info script]]
 source $flow_dir/eco_procs.tcl
+source $flow_dir/eco_buffers.tcl
 set cycle [expr {[info exists ::env(ECO_INCREMENTAL_CYCLE)] ? $::env(ECO_INCREMENTAL_CYCLE) : 1}]
 if {$cycle == 1} {
   read_db $build/eco.odb
@@ -87,38 +88,6 @@ proc size_slew_drivers {{rounds 4}} {
     if {$changed == 0} break
   }
   return $steps
-}
-
-# Buffers that repair made in this session, sized to the span of the pins that they drive:
-# repair_design sees no wire on a net that it makes, and in run Y's cycle it put sg13g2_buf_1
-# cells on 700 to 1,000 um of wire (load_slew9665, wire9664), which read 1.2 to 1.33 ns of slew
-# against the limit of 1.00 once routed and extracted. Over 150 um a buffer is at least
-# sg13g2_buf_4, over 400 um sg13g2_buf_8. Returns the number resized.
-proc size_new_buffers {masters} {
-  set db [ord::get_db]
-  set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set resized 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $masters [$inst getName]]} continue
-    set rung [lsearch $ladder [[$inst getMaster] getName]]
-    if {$rung < 0} continue
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    set xs {}
-    set ys {}
-    foreach term [$net getITerms] {
-      lassign [[$term getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    set need [expr {$span > 400 ? 3 : ($span > 150 ? 2 : 0)}]
-    if {$rung < $need} {
-      $inst swapMaster [$db findMaster [lindex $ladder $need]]
-      incr resized
-    }
-  }
-  return $resized
 }
 
 # The flow's timing counts an antenna diode's pin in a net's fanout, and sign-off's does not: on
