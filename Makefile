@@ -143,9 +143,9 @@ clock_skew_inputs = $(BUILD)/global_route.odb flow/clock_skew.tcl flow/clock_ske
 clock_skew_settings = $(CLOCK_SKEW_MARGIN) $(HOLD_MARGIN) $(HOLD_MEND) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
 detail_route_inputs = $(BUILD)/$(ROUTE_FROM).odb flow/detail_route.tcl $(flow_common)
 detail_route_settings = $(ROUTE_FROM)
-eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_procs.tcl flow/eco_buffers.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
-eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(ECO_SLEW_MARGIN) $(ECO_GLOBAL_REPAIR) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS)
-eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental.tcl flow/eco_incremental_route.tcl flow/eco_incremental_procs.tcl flow/clock_steps.tcl flow/eco_procs.tcl flow/eco_buffers.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
+eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_procs.tcl flow/eco_common.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
+eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(ECO_SLEW_MARGIN) $(ECO_GLOBAL_REPAIR) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS) $(ECO_INCREMENTAL_ITERATIONS)
+eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental.tcl flow/eco_incremental_route.tcl flow/eco_incremental_procs.tcl flow/clock_steps.tcl flow/eco_procs.tcl flow/eco_common.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_incremental_settings = $(HOLD_MARGIN) $(ECO_INCREMENTAL_CYCLES) $(ECO_INCREMENTAL_ROUNDS) $(ECO_INCREMENTAL_ITERATIONS)
 
 .SECONDEXPANSION:

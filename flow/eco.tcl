@@ -10,7 +10,7 @@ read_corner_spef $build/detail_route.spef {slow fast}
 set block [ord::get_db_block]
 
 source $flow_dir/eco_procs.tcl
-source $flow_dir/eco_buffers.tcl
+source $flow_dir/eco_common.tcl
 set routed_guides [saved_guides $block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -170,15 +170,22 @@ if {$needed} {
     foreach name [nets_near [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {2 * $dbu}]] {
       if {![dict exists $route $name]} { dict set route $name old }
     }
+    # And the nets whose guides cross it, whose wires may pass over its pins, as the incremental
+    # ECO routes them (run AA's round without them: 31 shorts left after ten iterations)
+    foreach name [nets_over [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {![dict exists $route $name] && [dict exists $routed_guides $name] && [$block findNet $name] ne "NULL"} {
+        dict set route $name old
+      }
+    }
   }
   global_connect
   set_routing_layers -signal Metal2-Metal5
   # Run D's rounds stopped at 64 to 86 violations, each round at its sixth iteration, and more
   # rounds with more nets around the violations did not clear them (64, 67, 71, 75). With the
   # router's own schedule the first round still stood at 61 after its tenth iteration, the
-  # eleventh taking over five minutes. So one round of ten iterations is tried, and where it
-  # leaves violations every net is routed again below. That round costs about 20 minutes and
-  # has not yet given a clean database, so it runs only with ECO_ROUTE=incremental.
+  # eleventh taking over five minutes. So one round of up to ECO_INCREMENTAL_ITERATIONS iterations
+  # is tried, and where it leaves violations every net is routed again below. It runs only with
+  # ECO_ROUTE=incremental (the base; on run AA ten iterations went 3,167, 793, 603 and down to 31).
   set violations [expr {$incremental ? 0 : -1}]
   for {set round 1} {$incremental && $round <= 1 && [dict size $route] > 0} {incr round} {
     foreach net [$block getNets] {
@@ -205,7 +212,7 @@ if {$needed} {
     flush $report
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $::env(ECO_INCREMENTAL_ITERATIONS) -verbose 1
     remove_fillers
 
     # The nets of every violation left, and those of the cells around it

@@ -17,7 +17,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/route_layers.tcl
 set flow_dir [file dirname [info script]]
 source $flow_dir/eco_procs.tcl
-source $flow_dir/eco_buffers.tcl
+source $flow_dir/eco_common.tcl
 set cycle [expr {[info exists ::env(ECO_INCREMENTAL_CYCLE)] ? $::env(ECO_INCREMENTAL_CYCLE) : 1}]
 if {$cycle == 1} {
   read_db $build/eco.odb
@@ -126,23 +126,6 @@ proc attach_diodes {detached} {
     }
   }
   return $removed
-}
-
-# Nets whose guides on Metal2 or Metal3 overlap a box: those whose wires may pass over a cell
-proc nets_over {xl yl xh yh} {
-  global guide_buckets bucket_size
-  set nets [dict create]
-  for {set i [expr {$xl / $bucket_size}]} {$i <= $xh / $bucket_size} {incr i} {
-    for {set j [expr {$yl / $bucket_size}]} {$j <= $yh / $bucket_size} {incr j} {
-      if {![dict exists $guide_buckets $i,$j]} continue
-      foreach entry [dict get $guide_buckets $i,$j] {
-        lassign $entry name gxl gyl gxh gyh
-        if {$gxh < $xl || $gxl > $xh || $gyh < $yl || $gyl > $yh} continue
-        dict set nets $name 1
-      }
-    }
-  }
-  return [dict keys $nets]
 }
 
 # The ECO stage's database stands until a cycle improves on it. The copies take the time of this

@@ -1,4 +1,5 @@
-# Sizing of the buffers that an ECO session's repair makes (flow/eco.tcl, flow/eco_incremental.tcl)
+# Procedures of the two ECO stages (flow/eco.tcl, flow/eco_incremental.tcl) that the clock skew
+# stage does not use
 
 # Buffers that repair made in this session, sized to the span of the pins that they drive:
 # repair_design sees no wire on a net that it makes, and in run Y's cycle it put sg13g2_buf_1
@@ -30,4 +31,21 @@ proc size_new_buffers {masters} {
     }
   }
   return $resized
+}
+
+# Nets whose guides on Metal2 or Metal3 overlap a box: those whose wires may pass over a cell
+proc nets_over {xl yl xh yh} {
+  global guide_buckets bucket_size
+  set nets [dict create]
+  for {set i [expr {$xl / $bucket_size}]} {$i <= $xh / $bucket_size} {incr i} {
+    for {set j [expr {$yl / $bucket_size}]} {$j <= $yh / $bucket_size} {incr j} {
+      if {![dict exists $guide_buckets $i,$j]} continue
+      foreach entry [dict get $guide_buckets $i,$j] {
+        lassign $entry name gxl gyl gxh gyh
+        if {$gxh < $xl || $gxl > $xh || $gyh < $yl || $gyl > $yh} continue
+        dict set nets $name 1
+      }
+    }
+  }
+  return [dict keys $nets]
 }
