@@ -546,17 +546,22 @@ edge at y 705.60 um.
 What is not signed off
 ----------------------
 
-The base revision was signed off at the RTL of commit f89d9a0 (run I,
-SIGNOFF PASS) and is not signed off at the present RTL: its layout (run X)
-misses setup by 0.711 ns in the flow's extraction after the ECO stage, on
-receive unit 2's FFE tap update. The incremental ECO's clock steps met
-setup in the flow's extraction (run Y, +0.080 ns), but that database failed
-sign-off with 243 open nets, one antenna net and nine slew pins, so it is
-no hand-off. On run I its clock aim of under 2 ns of insertion and under
-0.2 ns of register spread at the slow corner is not met (2.21 to 2.60 ns
-on run I), which costs setup margin but no sign-off check. Sign-off's DRC
-does not check density, and its LVS takes the SRAMs as black boxes. The IR
-figures assume ideal TopMetal1 feeds, as above.
+The base revision is not signed off at the present RTL. Its last
+signed-off layout is run I (RTL of commit 9b6bcac, flow of commit
+f89d9a0, SIGNOFF PASS), and that layout still has the four faults that the
+present RTL mends in both revisions (a core reset just after an answered
+ring access gives status OK with data 0; place 1 after an early sample and
+an immediate relock is decided with the old pass's estimate; a ring reset
+at the core's capture of a request or configuration copy can leave a mix
+of launched and cleared bits; a departure one edge before a pass start
+does not stop the pass), so it is no hand-off for the present RTL. The
+present RTL's base layout (run AA) is routed and reads -0.142 ns in the
+flow's extraction before its ECO stage, which was not finished; it has no
+sign-off run. On run I the clock aim of under 2 ns of insertion and under
+0.2 ns of register spread at the slow corner is not met (2.21 to 2.60 ns),
+which costs setup margin but no sign-off check. Sign-off's DRC does not
+check density, and its LVS takes the SRAMs as black boxes. The IR figures
+assume ideal TopMetal1 feeds, as above.
 
 The final revision is signed off (run V, SIGNOFF PASS; the pending list
 holds no row of it). Its setup slack at the slow corner is +0.001 ns, on

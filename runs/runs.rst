@@ -682,11 +682,21 @@ Area is the standard-cell area over the core less the SRAMs.
      - closure_base
    * - run Z: base, RTL of commit 5edb35e, incremental ECO stage alone from run X's ECO database (commit 4f64461; a first attempt with ed2c462 was stopped in its route)
      - 36,613 cells
-     - incremental ECO, one cycle: same clock steps as run Y; 13 new buffers sized to their span; first route round clean with 134 nets left without wires, second round running when this record was written
-     - -0.003 (after repair, with the extracted wires read again; not yet extracted)
+     - incremental ECO, one cycle: same clock steps as run Y; 13 new buffers sized to their span; first route round clean with 134 nets left without wires; ended with its session in the second round, never extracted
+     - -0.003 (after repair, with the extracted wires read again; not extracted)
      - -0.01
      - +0.051 (after repair)
      - 0
-     - not yet checked
+     - not checked
      - not measured
+     - closure_base
+   * - run AA: base, RTL of commit 5edb35e, from an empty build folder, with the clock skew stage (commit 69c912a) and the ECO's incremental form (commits 52c87ea, ebd4eb5)
+     - 36,613 cells
+     - clock skew stage: 18 clock_delay buffers taken out, 14 registers moved, 219 ladder steps and 119 delay cells at clock gates, -0.247 ns at its global route after repair; detailed route clean after 11 iterations (1 hour at fourteen threads); ECO, incremental form: repaired +0.032 in its own view, round of 854 nets clean after 28 iterations, no net without a wire; first antenna pass at 22 violations when stopped; not signed off
+     - -0.142 (flow's extraction of the detailed route, slow corner)
+     - -0.75
+     - +0.020 (flow's extraction)
+     - 0
+     - router: clean; 135 nets over the antenna ratio before the ECO
+     - 4.05 m of wire (detailed route)
      - closure_base

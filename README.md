@@ -31,26 +31,24 @@ runs/signoff.csv (runs/closure_final.rst, "Whole sign-off run"). Its setup
 slack at the slow corner is +0.001 ns, on receive unit 1's FFE tap update:
 met, with no margin beyond sign-off's own.
 
-The base revision is not signed off at the present RTL. Run I signed off
-the base at commit f89d9a0; since then the RTL mends four faults in both
-revisions (a departure one edge before a pass start stops the pass, an
-estimate is used only under the lock that predicted its pass, the core's
-answer is kept out of the core reset, and the request fields and the
-copied configuration registers out of the ring reset), and the base forms
-the slicer error in three parts as the final revision does, with an RTL
-assertion against the form through the slicer's level. Run X lays the base
-out on the present RTL: its detailed route is clean and reads -0.518 ns
-extracted by the flow, its ECO stage's full reroute -0.711 ns, all of it on
-u_receive2's FFE tap update (a ripple carry spread over 130 um in a region
-86% full, launched late from clock_delay branches and captured early behind
-clock gates). The incremental ECO now moves those clocks: run Y took the
-flow's extraction to +0.080 ns, but its whole sign-off run failed, with 243
-nets left without wires by the incremental route, one net over the antenna
-ratio and nine slew pins (runs/closure_base.rst, "Runs Y and Z"). Run Z
-repeats it with checks for each of those faults; it had not ended when
-this pass closed, so the base is not signed off at the present RTL.
-Release 1.0 has
-not been declared.
+The base revision is not signed off at the present RTL. Its last
+signed-off layout is run I (RTL of commit 9b6bcac, flow of commit
+f89d9a0), and that layout still has the four faults that the present RTL
+mends in both revisions: a core reset just after the core has answered a
+ring access gives status OK with data 0; after an early sample and an
+immediate relock, place 1 of the new lock is decided with the old pass's
+estimate; a ring reset at the core's capture of a request or of a
+configuration copy can leave a mix of launched and cleared bits; and a
+departure one edge before a pass start does not stop the pass. Run I's
+layout is therefore no hand-off for the present RTL.
+
+The base at the present RTL is run AA (runs/closure_base.rst, "Run AA"):
+from an empty build folder, with the clock skew stage between global and
+detailed route, its detailed route is clean and reads -0.142 ns in the
+flow's extraction (nine slew pins, hold +0.020 ns); its ECO stage repaired
+that to +0.032 ns in its own view and routed the changed nets clean, and
+its first antenna pass stood at 22 violations when this pass closed. It has
+no sign-off run. Release 1.0 has not been declared.
 
 ## Targets and results
 
@@ -81,47 +79,40 @@ Run I: RTL of commit 9b6bcac, flow of commit f89d9a0, from an empty build
 folder. Run V: RTL of commit d6a4632, whose final netlist is byte-identical
 at commit 5edb35e; from an empty build folder through global route; its
 detailed route's first pass was written by that stage before it lost its
-antenna pass, and its ECO stage ran with the flow of commit 2d967d1. Records in
+antenna pass, and its ECO stage ran with the flow of commit 2d967d1. The
+flow has since gained the base's clock skew stage and the ECO's
+incremental form with its open-net checks; the final revision still routes
+from its global route stage and takes the ECO's full form
+(`CLOCK_SKEW_MARGIN` and `ECO_ROUTE` are set by revision), and it has not
+been built again with the present flow. Records in
 runs/closure_base.rst and runs/closure_final.rst; every run is in
 runs/runs.rst.
 
 The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 `die_area_um2` (at most 2,699,330 um2) in both revisions.
 
-## What was done in this pass
-
-- The incremental ECO stage moves the clocks of failing paths instead of
-  adding a useful-skew cell per register: launching registers lose the
-  clock_delay buffer in front of their leaf or move up to the leaf's input
-  net, and the clock gates of failing capture registers get a slower cell
-  in front of them from a ladder of equal-footprint delay cells. On the
-  base (run Y) that took the flow's extraction from -0.711 to +0.080 ns.
-- Sign-off of run Y found what the stage had not checked: 243 nets without
-  wires after its route sessions, an antenna fault on a long net that it
-  had routed again, and slew on buffers that repair had sized without
-  wires. The stage now routes and counts nets without wires after every
-  detailed route, keeps a cycle only without antenna violations and open
-  nets, and sizes new buffers to the span of their pins (commits ed2c462,
-  4f64461).
-- One incremental cycle by default, since the route sessions nest.
-
-Earlier passes are in the run records (runs/) and the commit history.
-
 ## Open
 
-- Base revision at the present RTL: not signed off. Run X's ECO stage
-  stands at -0.711 ns in the flow's extraction; run Y's incremental cycle
-  met setup (+0.080 ns) but failed sign-off with 243 open nets, one antenna
-  net and nine slew pins; run Z, with the stage's new checks, had not ended
-  when this pass closed (runs/closure_base.rst, "Runs Y and Z"). Then a
-  whole sign-off run, the project's own checks and hand-off views.
-- The incremental route sessions run the router with every unchanged net's
-  guides taken away, and some nets come out of it without wires (243 in
-  run Y, 134 after run Z's first round); the stage now routes them in
-  further rounds, but why the router drops them was not found. 115 of run
-  Z's 134 carry an antenna diode, which the stage takes off its net during
-  repair and puts back; a scratch route of five such nets after the same
-  steps dropped none.
+- Base revision at the present RTL: not signed off (run AA's ECO stage
+  unfinished; see Status). Then its whole sign-off run, the project's own
+  checks, the hand-off views and the final revision's placement
+  comparison against it.
+- The ECO stage's antenna passes in its incremental form route the diode
+  nets with every other net's guides taken away; run AA's first pass stood
+  at 22 violations from its ninth iteration on. Giving the nets around each
+  new diode their guides, as the route round does around changed cells,
+  is the next step; it is not written.
+- The global router's incremental mode takes the wires of every net that
+  it saw change, even where the net's pins end as they were (shown on run
+  AA's routed database). The ECO stages now route every net left without a
+  wire after that mode, and fail where one is left at their end; run AA's
+  ECO found 42 such nets and routed them.
+- The clock skew stage repairs in a second session, since every repair
+  after its clock steps in the same session stopped with EST-0104, and
+  right after the steps the estimate's worst slack read -22.2 ns where no
+  path was under -0.23 ns; that figure's source was not found.
+- In the ECO's incremental form setup repair swaps no pins (pin swaps
+  stopped the session with GRT-0703), and buffer chains stay.
 - The incremental ECO's route sessions each start the next and wait for
   it, so memory grows by about 4 GB a session; on run X the kernel ended
   one at ten sessions (47 GB), in the third cycle. The stage now runs one
@@ -140,9 +131,10 @@ Earlier passes are in the run records (runs/) and the commit history.
   routed for nothing (about 15 minutes).
 - The final revision's area (13% over the base's at synthesis, where the
   plan allows about 8%) is open as before.
-- Detailed routing is the longest step: a first pass takes about 2 to 3
-  hours at five to eight threads beside another run, the ECO's full
-  reroute about as long again with its antenna passes.
+- Detailed routing is the longest step: the base's first pass took 1 hour
+  at fourteen threads on run AA (about 3 hours at five threads beside
+  another run on run X), the ECO's full reroute about as long again with
+  its antenna passes.
 - Mutants: sign-off's mutation check passes in both revisions with one
   survivor in each, `u_ring.frame_addressed` inverted in the register
   write's quiet time, which changes nothing that the interface specifies
