@@ -370,17 +370,32 @@ if {$needed} {
 write_db $build/eco_routed.odb
 
 # Diodes for antenna violations that routing left or the new wires made, and their nets
-# rerouted, up to three times
+# rerouted, up to three times. Here every other net has lost its guides, so the nets around each
+# new diode, and those whose guides cross it, are routed again from the guides that their wires
+# were made from: routed with the diode nets alone, run AA's first pass stood at 22 violations
+# from its eighth iteration to its fourteenth, where it was stopped.
+set guide_sets [list $routed_guides]
+if {[info exists new_guides]} { lappend guide_sets $new_guides }
 set_routing_layers -signal Metal2-Metal5
 for {set pass 1} {$pass <= 3} {incr pass} {
   remove_fillers
+  set diodes_before [diode_names]
   set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
   filler_placement $fill_cells
   puts $report "antenna pass $pass: [expr {$repaired ? "diodes added" : "nothing to repair"}]"
   flush $report
   if {!$repaired} break
+  puts $report "antenna pass $pass: nets around the new diodes routed again: [reroute_around_diodes $diodes_before $guide_sets]"
   global_connect
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $::env(ECO_INCREMENTAL_ITERATIONS) -verbose 1
+  set left 0
+  set handle [open $build/eco_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:} $line]} { incr left }
+  }
+  close $handle
+  puts $report "antenna pass $pass: $left violations left"
+  flush $report
 }
 check_antennas -report_file $build/eco_antennas.rpt
 global_connect

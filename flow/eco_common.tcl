@@ -49,3 +49,62 @@ proc nets_over {xl yl xh yh} {
   }
   return [dict keys $nets]
 }
+
+# Names of the antenna diodes in the design
+proc diode_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} { dict set names [$inst getName] 1 }
+  }
+  return $names
+}
+
+# The nets within 2 um of each diode not in $before, and the nets whose Metal2 or Metal3 guides
+# cross it, other than the diodes' own nets and nets that have guides, lose their wires and get
+# their guides back from $guide_sets (dicts of net name to guides; a later one wins), so that an
+# antenna pass's route can move them aside for the new diodes. Returns how many.
+proc reroute_around_diodes {before guide_sets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set diodes {}
+  set own [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists $before [$inst getName]]} continue
+    lappend diodes $inst
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL"} { dict set own [$net getName] 1 }
+  }
+  bucket_cells $block
+  bucket_guides $guide_sets
+  set around [dict create]
+  foreach inst $diodes {
+    set box [$inst getBBox]
+    foreach name [nets_near [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {2 * $dbu}]] {
+      dict set around $name 1
+    }
+    foreach name [nets_over [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      dict set around $name 1
+    }
+  }
+  set given 0
+  dict for {name _} $around {
+    if {[dict exists $own $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getGuides]] > 0} continue
+    set items {}
+    foreach guides $guide_sets {
+      if {[dict exists $guides $name] && [llength [dict get $guides $name]] > 0} { set items [dict get $guides $name] }
+    }
+    if {[llength $items] == 0} continue
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach item $items {
+      lassign $item layer via box congested
+      odb::dbGuide_create $net $layer $via $box $congested
+    }
+    incr given
+  }
+  return $given
+}

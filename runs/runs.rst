@@ -692,7 +692,7 @@ Area is the standard-cell area over the core less the SRAMs.
      - closure_base
    * - run AA: base, RTL of commit 5edb35e, from an empty build folder, with the clock skew stage (commit 69c912a) and the ECO's incremental form (commits 52c87ea, ebd4eb5)
      - 36,613 cells
-     - clock skew stage: 18 clock_delay buffers taken out, 14 registers moved, 219 ladder steps and 119 delay cells at clock gates, -0.247 ns at its global route after repair; detailed route clean after 11 iterations (1 hour at fourteen threads); ECO, incremental form: repaired +0.032 in its own view, round of 854 nets clean after 28 iterations, no net without a wire; first antenna pass at 22 violations when stopped; not signed off
+     - clock skew stage: 18 clock_delay buffers taken out, 14 registers moved, 219 ladder steps and 119 delay cells at clock gates, -0.247 ns at its global route after repair; detailed route clean after 11 iterations (1 hour at fourteen threads); ECO, incremental form: repaired +0.032 in its own view, round of 854 nets clean after 28 iterations, no net without a wire; first antenna pass at 22 violations from its 8th to its 14th iteration, stopped; not signed off
      - -0.142 (flow's extraction of the detailed route, slow corner)
      - -0.75
      - +0.020 (flow's extraction)

@@ -47,8 +47,8 @@ from an empty build folder, with the clock skew stage between global and
 detailed route, its detailed route is clean and reads -0.142 ns in the
 flow's extraction (nine slew pins, hold +0.020 ns); its ECO stage repaired
 that to +0.032 ns in its own view and routed the changed nets clean, and
-its first antenna pass stood at 22 violations when this pass closed. It has
-no sign-off run. Release 1.0 has not been declared.
+its first antenna pass stood at 22 violations when it was stopped. It has
+no ECO database and no sign-off run. Release 1.0 has not been declared.
 
 ## Targets and results
 
@@ -97,11 +97,13 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
   unfinished; see Status). Then its whole sign-off run, the project's own
   checks, the hand-off views and the final revision's placement
   comparison against it.
-- The ECO stage's antenna passes in its incremental form route the diode
-  nets with every other net's guides taken away; run AA's first pass stood
-  at 22 violations from its ninth iteration on. Giving the nets around each
-  new diode their guides, as the route round does around changed cells,
-  is the next step; it is not written.
+- The ECO stage's antenna passes in its incremental form routed the diode
+  nets with every other net's guides taken away, and run AA's first pass
+  stood at 22 violations from its eighth iteration to its fourteenth. The
+  passes now route the nets around each new diode again from their saved
+  guides; tried in a scratch session on run AA's database, that route
+  stood at 7 violations from its fourteenth iteration and was not clean.
+  The stage itself has not run that code.
 - The global router's incremental mode takes the wires of every net that
   it saw change, even where the net's pins end as they were (shown on run
   AA's routed database). The ECO stages now route every net left without a
