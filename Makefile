@@ -70,9 +70,9 @@ ECO_SLEW_MARGIN ?= $(if $(filter final,$(REVISION)),25,5)
 # receive units' FFE tap update (base run W at global route, final runs R and V), which the
 # final revision's run V closed so (+0.001 ns after its ECO stage's full reroute).
 ECO_GLOBAL_REPAIR ?= timing
-# Incremental ECO cycles on the ECO stage's routed database (flow/eco_incremental.tcl), each with
+# Incremental ECO cycles on the antenna stage's routed database (flow/eco_incremental.tcl), each with
 # up to ECO_INCREMENTAL_ROUNDS detailed-route rounds of up to ECO_INCREMENTAL_ITERATIONS
-# iterations; with none, the ECO stage's database is the final one. Each later cycle repairs what the
+# iterations; with none, the antenna stage's database is the final one. Each later cycle repairs what the
 # one before left, kept or not, against its extracted wires: within a cycle, a net that repair
 # changes keeps its old wire's parasitics, or has none where it is new, until the cycle's
 # extraction (run R: +0.053 ns after the first cycle's repair, -0.275 ns extracted). One cycle:
@@ -123,7 +123,7 @@ flow-ci: check-floorplan test-floorplan-check
 # Stage inputs. A stage reruns when the content of its inputs or settings changes.
 # The OpenROAD stages run in this order, each from the database of the one before.
 flow_common = flow/common.tcl flow/rc.tcl
-STAGES = floorplan pdn ties global_place scan resize detail_place cts global_route clock_skew detail_route eco eco_incremental
+STAGES = floorplan pdn ties global_place scan resize detail_place cts global_route clock_skew detail_route eco antenna eco_incremental
 synth_inputs = $(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/abc.script
 synth_settings = $(CANCEL_MULTS) $(DEFINES) $(SYNTH_DELAY_PS)
 floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl $(flow_common)
@@ -145,7 +145,9 @@ detail_route_inputs = $(BUILD)/$(ROUTE_FROM).odb flow/detail_route.tcl $(flow_co
 detail_route_settings = $(ROUTE_FROM)
 eco_inputs = $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef flow/eco.tcl flow/eco_procs.tcl flow/eco_common.tcl flow/eco_route.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_settings = $(HOLD_MARGIN) $(ECO_ROUTE) $(ECO_SLEW_MARGIN) $(ECO_GLOBAL_REPAIR) $(GLOBAL_ROUTE_OVERFLOW) $(GLOBAL_ROUTE_ITERATIONS) $(ECO_INCREMENTAL_ITERATIONS)
-eco_incremental_inputs = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_incremental.tcl flow/eco_incremental_route.tcl flow/eco_incremental_procs.tcl flow/clock_steps.tcl flow/eco_procs.tcl flow/eco_common.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
+antenna_inputs = $(BUILD)/eco.odb flow/antenna.tcl flow/eco_procs.tcl $(flow_common)
+antenna_settings =
+eco_incremental_inputs = $(BUILD)/antenna.odb $(BUILD)/antenna.spef flow/eco_incremental.tcl flow/eco_incremental_route.tcl flow/eco_incremental_procs.tcl flow/clock_steps.tcl flow/eco_procs.tcl flow/eco_common.tcl flow/route_layers.tcl $(flow_common) $(SDC_FILES)
 eco_incremental_settings = $(HOLD_MARGIN) $(ECO_INCREMENTAL_CYCLES) $(ECO_INCREMENTAL_ROUNDS) $(ECO_INCREMENTAL_ITERATIONS)
 
 .SECONDEXPANSION:
@@ -160,9 +162,9 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(YOSYS) -l $(BUILD)/synth.log -c flow/synth.tcl
 	@grep -E "cells$$|Chip area" $(BUILD)/synth.stat.txt
 
-# Global and detailed routing, the latter in its own stage and in the ECO, take their own thread
+# Global and detailed routing, the latter in its own stage, the ECO and the antenna stage, take their own thread
 # counts; each count is pinned, so that a run repeats exactly
-stage_threads = $(if $(filter detail_route eco eco_incremental,$(1)),$(ROUTE_THREADS),$(if $(filter global_route clock_skew,$(1)),$(GLOBAL_ROUTE_THREADS),$(THREADS)))
+stage_threads = $(if $(filter detail_route eco antenna eco_incremental,$(1)),$(ROUTE_THREADS),$(if $(filter global_route clock_skew,$(1)),$(GLOBAL_ROUTE_THREADS),$(THREADS)))
 
 $(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
 	THREADS=$(call stage_threads,$*) openroad -no_splash -exit -threads $(call stage_threads,$*) flow/$*.tcl \
@@ -187,9 +189,9 @@ $(BUILD)/clock_%.rpt: $(BUILD)/%.odb scripts/clock_report.tcl flow/rc.tcl
 	done > $@
 	@cat $@
 
-# The final database is the routed one after the ECO stage, or after its incremental cycles where
-# there are any, and the GDS is streamed from its DEF
-eco_last = $(if $(filter 0,$(ECO_INCREMENTAL_CYCLES)),eco,eco_incremental)
+# The final database is the routed one after the ECO and antenna stages, or after the incremental
+# cycles where there are any, and the GDS is streamed from its DEF
+eco_last = $(if $(filter 0,$(ECO_INCREMENTAL_CYCLES)),antenna,eco_incremental)
 $(BUILD)/final.odb: $(BUILD)/$(eco_last).odb
 	cp $(BUILD)/$(eco_last).odb $@
 	cp $(BUILD)/$(eco_last).def $(BUILD)/final.def

@@ -36,7 +36,7 @@ if {$needed} {
   if {$incremental} {
     global_route -start_incremental
   } else {
-    # The antenna diodes belong to the old wires, and the antenna passes below place them again
+    # The antenna diodes belong to the old wires, and the antenna stage places them again
     # for the new ones. Left in, each counts as a load: on run F's routed database 17 nets read
     # over the fanout limit of 8 only by their diodes, and repair_design split them with
     # sg13g2_buf_1 cells that drove 0.34 and 0.41 pF once routed (-1.72 ns).
@@ -187,6 +187,7 @@ if {$needed} {
   # is tried, and where it leaves violations every net is routed again below. It runs only with
   # ECO_ROUTE=incremental (the base; on run AA ten iterations went 3,167, 793, 603 and down to 31).
   set violations [expr {$incremental ? 0 : -1}]
+  set wire_guides [dict create]
   for {set round 1} {$incremental && $round <= 1 && [dict size $route] > 0} {incr round} {
     foreach net [$block getNets] {
       if {[$net isSpecial]} continue
@@ -207,6 +208,7 @@ if {$needed} {
         lassign $item layer via box congested
         odb::dbGuide_create $net $layer $via $box $congested
       }
+      dict set wire_guides $name $items
     }
     puts $report "route round $round: [dict size $route] nets"
     flush $report
@@ -349,8 +351,8 @@ if {$needed} {
       flush $report
     }
 
-    # The detailed route, its antenna passes and the final database come from a session of their
-    # own (flow/eco_route.tcl), as the detailed-route stage's do: routed in this session, where
+    # The detailed route and the stage's database come from a session of their own
+    # (flow/eco_route.tcl), as the detailed-route stage's do: routed in this session, where
     # the global router's layers reach TopMetal1, run G's reroute put six short signal jumpers on
     # TopMetal1 although set_routing_layers had been given Metal2 to Metal5 again (and the
     # detailed router's own layer arguments are no longer accepted, DRT-0509), and the detailed
@@ -360,44 +362,26 @@ if {$needed} {
     exec openroad -no_splash -exit -threads $::env(THREADS) $flow_dir/eco_route.tcl >@ stdout 2>@ stderr
     exit
   }
+  # Each net gets back the guides that its wires were made from: those of the route round for the
+  # nets that it routed, the detailed-route stage's for the others, and the incremental global
+  # route's for a net that only it has guides for. The antenna stage (flow/antenna.tcl) routes
+  # from them the nets that its diodes change, with every other net's wires and guides in place.
   foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     $net clearGuides
+    set name [$net getName]
+    set items {}
+    foreach guides [list $new_guides $routed_guides $wire_guides] {
+      if {[dict exists $guides $name] && [llength [dict get $guides $name]] > 0} { set items [dict get $guides $name] }
+    }
+    foreach item $items {
+      lassign $item layer via box congested
+      odb::dbGuide_create $net $layer $via $box $congested
+    }
   }
-}
-
-# The routed database before the antenna passes, since an antenna pass after a full reroute
-# once aborted inside the router (run B)
-write_db $build/eco_routed.odb
-
-# Diodes for antenna violations that routing left or the new wires made, and their nets
-# rerouted, up to three times. Here every other net has lost its guides, so the nets around each
-# new diode, and those whose guides cross it, are routed again from the guides that their wires
-# were made from: routed with the diode nets alone, run AA's first pass stood at 22 violations
-# from its eighth iteration to its fourteenth, where it was stopped.
-set guide_sets [list $routed_guides]
-if {[info exists new_guides]} { lappend guide_sets $new_guides }
-set_routing_layers -signal Metal2-Metal5
-for {set pass 1} {$pass <= 3} {incr pass} {
-  remove_fillers
-  set diodes_before [diode_names]
-  set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
   filler_placement $fill_cells
-  puts $report "antenna pass $pass: [expr {$repaired ? "diodes added" : "nothing to repair"}]"
-  flush $report
-  if {!$repaired} break
-  puts $report "antenna pass $pass: nets around the new diodes routed again: [reroute_around_diodes $diodes_before $guide_sets]"
-  global_connect
-  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $::env(ECO_INCREMENTAL_ITERATIONS) -verbose 1
-  set left 0
-  set handle [open $build/eco_drc.rpt]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*srcs:} $line]} { incr left }
-  }
-  close $handle
-  puts $report "antenna pass $pass: $left violations left"
-  flush $report
 }
-check_antennas -report_file $build/eco_antennas.rpt
+
 global_connect
 # No net may be left without a wire: such a database is written aside, and the stage fails
 set open_nets [unwired_nets]

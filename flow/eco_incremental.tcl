@@ -1,4 +1,4 @@
-# Incremental ECO on the ECO stage's routed database. The ECO stage routes every net again, and
+# Incremental ECO on the antenna stage's routed database. The ECO stage routes every net again, and
 # each full route moves slack and slew: on run P its repair took the flow's slack to +0.010 ns,
 # and the new wires left -0.261 ns and five pins over the slew limit at sign-off. Here what that
 # route left is repaired against its own extracted wires, the new and resized cells are legalized
@@ -10,7 +10,7 @@
 # nets alone (untouched nets keep their wires and lose their guides, so that the router leaves
 # them be), antenna diodes where the new wires need them, extraction and the timing summary. A
 # cycle's database is kept only if it is clean after routing and no figure got worse; otherwise
-# the database before it stands, and the report says why. The first cycle starts from the ECO
+# the database before it stands, and the report says why. The first cycle starts from the antenna
 # stage's database, a later one (ECO_INCREMENTAL_CYCLE) from the database that the cycle before
 # ended with, kept or not, with that cycle's extracted parasitics.
 source [file dirname [info script]]/common.tcl
@@ -20,13 +20,13 @@ source $flow_dir/eco_procs.tcl
 source $flow_dir/eco_common.tcl
 set cycle [expr {[info exists ::env(ECO_INCREMENTAL_CYCLE)] ? $::env(ECO_INCREMENTAL_CYCLE) : 1}]
 if {$cycle == 1} {
-  read_db $build/eco.odb
+  read_db $build/antenna.odb
 } else {
   read_db $build/eco_incremental_cycle.odb
 }
 set ::clock_tree_built 1
 read_constraints
-set spef [expr {$cycle == 1 ? "$build/eco.spef" : "$build/eco_incremental_[expr {$cycle - 1}].spef"}]
+set spef [expr {$cycle == 1 ? "$build/antenna.spef" : "$build/eco_incremental_[expr {$cycle - 1}].spef"}]
 read_corner_spef $spef {slow fast}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -128,7 +128,7 @@ proc attach_diodes {detached} {
   return $removed
 }
 
-# The ECO stage's database stands until a cycle improves on it. The copies take the time of this
+# The antenna stage's database stands until a cycle improves on it. The copies take the time of this
 # run, since a copy keeps its source's, and make then took the stage's output for older than its
 # inputs and ran the stage again (run R).
 # The figures of the database that stands: this one's in the first cycle, and in a later one those
@@ -137,10 +137,10 @@ proc attach_diodes {detached} {
 set kept [expr {$cycle == 1 ? [figures] : $::env(ECO_INCREMENTAL_KEPT)}]
 if {$cycle == 1} {
   foreach suffix {odb def} {
-    file copy -force $build/eco.$suffix $build/eco_incremental.$suffix
+    file copy -force $build/antenna.$suffix $build/eco_incremental.$suffix
     file mtime $build/eco_incremental.$suffix [clock seconds]
   }
-  note "routed (ECO stage): [summary]"
+  note "routed (antenna stage): [summary]"
 }
 if {$cycle > $::env(ECO_INCREMENTAL_CYCLES) || [clean $kept]} {
   note "final: [expr {[clean $kept] ? "clean" : "not clean"}] (setup, hold, slew, capacitance: $kept)"

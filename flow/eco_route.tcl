@@ -1,6 +1,6 @@
 # ECO stage, full form, second session: detailed routing of the repaired placement from the global
-# routes that flow/eco.tcl wrote, the antenna passes, and the ECO's final database. It runs as the
-# detailed-route stage does, in a session that has not run the global router.
+# routes that flow/eco.tcl wrote, and the stage's database. It runs as the detailed-route stage
+# does, in a session that has not run the global router.
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_procs.tcl
 read_db $build/eco_global.odb
@@ -27,25 +27,6 @@ detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 puts $report "full reroute: [drc_count $build/eco_drc.rpt] violations left"
 flush $report
 
-# The routed database before the antenna passes, with its filler cells
-write_db $build/eco_routed.odb
-
-# Diodes for antenna violations that the new wires make, and their nets routed again, up to
-# five times: each pass's reroute can make a violation of its own (run G's third pass added
-# diodes and its reroute left one net over the ratio)
-for {set pass 1} {$pass <= 5} {incr pass} {
-  remove_fillers
-  set repaired [repair_antennas sg13g2_antennanp -ratio_margin 10]
-  filler_placement $fill_cells
-  puts $report "antenna pass $pass: [expr {$repaired ? "diodes added" : "nothing to repair"}]"
-  flush $report
-  if {!$repaired} break
-  global_connect
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-  puts $report "antenna pass $pass: [drc_count $build/eco_drc.rpt] violations left"
-  flush $report
-}
-check_antennas -report_file $build/eco_antennas.rpt
 global_connect
 # No net may be left without a wire: such a database is written aside, and the stage fails
 set open_nets [unwired_nets]
@@ -56,5 +37,7 @@ if {[llength $open_nets] > 0} {
   error "[llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]"
 }
 
+# Every net keeps the guides of this route, from which the antenna stage (flow/antenna.tcl)
+# routes the nets that its diodes change
 write_db $build/eco.odb
 write_def $build/eco.def
