@@ -380,6 +380,11 @@ Detailed routing stays on Metal2 to Metal5. After global routing the flow repair
 setup and hold on the routed estimate, adds sg13g2_antennanp diodes where the
 wires need them, and places fill cells (sg13g2_fill_1 to sg13g2_fill_8, no
 decap cells) before detailed routing. The ECO stage repairs what the
-extracted routed design still misses and reroutes only the nets it touches.
+extracted routed design still misses: the base reroutes only the nets it
+touches and their neighbours, the final revision every net. The antenna
+stage then adds sg13g2_antennanp diodes where the routed wires need them and
+routes the nets that they change, in a session of its own, with every other
+net's wires and guides in place, and the incremental ECO stage repairs what
+is left against the extracted wires.
 The GDS is streamed by KLayout from the final DEF with the kit's LEF, GDS and
 layer map, read where they lie at run time.

@@ -555,9 +555,10 @@ an immediate relock is decided with the old pass's estimate; a ring reset
 at the core's capture of a request or configuration copy can leave a mix
 of launched and cleared bits; a departure one edge before a pass start
 does not stop the pass), so it is no hand-off for the present RTL. The
-present RTL's base layout (run AA) is routed and reads -0.142 ns in the
-flow's extraction before its ECO stage, which was not finished; it has no
-sign-off run. On run I the clock aim of under 2 ns of insertion and under
+present RTL's base layout (run AB) is routed, repaired by the ECO stage
+and antenna-clean, and reads -0.094 ns in the flow's extraction after its
+antenna stage; it was stopped in its incremental ECO stage's first
+cycle and has no sign-off run. On run I the clock aim of under 2 ns of insertion and under
 0.2 ns of register spread at the slow corner is not met (2.21 to 2.60 ns),
 which costs setup margin but no sign-off check. Sign-off's DRC does not
 check density, and its LVS takes the SRAMs as black boxes. The IR figures

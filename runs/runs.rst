@@ -700,3 +700,23 @@ Area is the standard-cell area over the core less the SRAMs.
      - router: clean; 135 nets over the antenna ratio before the ECO
      - 4.05 m of wire (detailed route)
      - closure_base
+   * - run AB: base, RTL of commit 5edb35e, from an empty build folder, flow of commit 16c52fa (antenna stage)
+     - 36,613 cells
+     - up to the ECO stage as run AA; ECO round of 854 nets clean after 28 iterations, no net without a wire; antenna stage: 181, 15 and 5 diodes in three passes, each route clean, no net over the antenna ratio, no net without a wire (50 min); incremental ECO, cycle 1: repaired to -0.005 in its own view, round of 1,336 nets clean after 27 iterations, no net without a wire; stopped in its antenna pass's route of six nets; not signed off
+     - -0.094 (flow's extraction of the antenna stage's database, slow corner)
+     - -1.14
+     - +0.050 (flow's extraction)
+     - 0
+     - router: clean after each antenna pass; 0 nets over the antenna ratio
+     - 4.06 m of wire (antenna stage)
+     - closure_base
+   * - run AC: final, RTL of commit 5edb35e, from an empty build folder, flow of commit 16c52fa
+     - 42,520 cells
+     - detailed route and the ECO stage's repair as run V, figure for figure; stopped in the ECO's full reroute after four iterations (39,510, 20,907, 19,657, 2,204), as run V's
+     - -0.152 (flow's extraction of the detailed route, slow corner)
+     - -0.24
+     - -0.046 (flow's extraction)
+     - 0
+     - router: detailed route clean after 14 iterations
+     - not measured
+     - closure_final

@@ -42,13 +42,18 @@ configuration copy can leave a mix of launched and cleared bits; and a
 departure one edge before a pass start does not stop the pass. Run I's
 layout is therefore no hand-off for the present RTL.
 
-The base at the present RTL is run AA (runs/closure_base.rst, "Run AA"):
-from an empty build folder, with the clock skew stage between global and
-detailed route, its detailed route is clean and reads -0.142 ns in the
-flow's extraction (nine slew pins, hold +0.020 ns); its ECO stage repaired
-that to +0.032 ns in its own view and routed the changed nets clean, and
-its first antenna pass stood at 22 violations when it was stopped. It has
-no ECO database and no sign-off run. Release 1.0 has not been declared.
+The base at the present RTL is run AB (runs/closure_base.rst, "Run AB"),
+`make` from an empty build folder with the flow of commit 16c52fa: its
+detailed route is clean and reads -0.142 ns in the flow's extraction; the
+ECO stage repaired it and routed the changed nets clean; the antenna stage
+added 201 diodes in three passes, each routed clean, and left no net over
+the antenna ratio and none without a wire; that database reads -0.094 ns
+(total -1.14 ns, hold +0.050 ns, seven slew pins) in the flow's
+extraction. The incremental ECO stage's first cycle repaired that to
+-0.005 ns in its own view and routed the 1,336 nets around its changes
+clean; the run was stopped in the route of that cycle's antenna pass, so
+it has no final database and no sign-off run. Release 1.0 has not been
+declared.
 
 ## Targets and results
 
@@ -80,11 +85,16 @@ folder. Run V: RTL of commit d6a4632, whose final netlist is byte-identical
 at commit 5edb35e; from an empty build folder through global route; its
 detailed route's first pass was written by that stage before it lost its
 antenna pass, and its ECO stage ran with the flow of commit 2d967d1. The
-flow has since gained the base's clock skew stage and the ECO's
-incremental form with its open-net checks; the final revision still routes
-from its global route stage and takes the ECO's full form
-(`CLOCK_SKEW_MARGIN` and `ECO_ROUTE` are set by revision), and it has not
-been built again with the present flow. Records in
+flow has since gained the base's clock skew stage, the ECO's incremental
+form with its open-net checks, and the antenna stage, which now runs the
+antenna passes that the ECO stage's full form ran in its own session; the
+final revision still routes from its global route stage and takes the
+ECO's full form (`CLOCK_SKEW_MARGIN` and `ECO_ROUTE` are set by revision).
+It has not been built through with the present flow: run AC, `make` from
+an empty build folder with the flow of commit 16c52fa, repeated run V's
+figures through the ECO stage's repair and the first four iterations of
+its full reroute, and was stopped there (runs/closure_final.rst, "Run
+AC"). Records in
 runs/closure_base.rst and runs/closure_final.rst; every run is in
 runs/runs.rst.
 
@@ -93,26 +103,41 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 
 ## Open
 
-- Base revision at the present RTL: not signed off (run AA's ECO stage
-  unfinished; see Status). Then its whole sign-off run, the project's own
-  checks, the hand-off views and the final revision's placement
-  comparison against it.
-- The ECO stage's antenna passes in its incremental form routed the diode
-  nets with every other net's guides taken away, and run AA's first pass
-  stood at 22 violations from its eighth iteration to its fourteenth. The
-  passes now route the nets around each new diode again from their saved
-  guides; tried in a scratch session on run AA's database, that route
-  stood at 7 violations from its fourteenth iteration and was not clean.
-  The stage itself has not run that code.
+- Base revision at the present RTL: not signed off (see Status). Then
+  its whole sign-off run, the project's own checks, the hand-off views and
+  the final revision's placement comparison against it.
+- `make signoff` from an empty build folder has not been seen to finish
+  with the present flow in either revision: run AB (base) was stopped in
+  its incremental ECO stage's first cycle, past the antenna stage that
+  now takes the ECO stage's antenna passes (those left nets without
+  wires; commit 16c52fa), and run AC (final) in the ECO stage's full
+  reroute. From an empty folder the base takes
+  about five hours to that point and the final revision longer, with
+  sign-off's own run of about 40 minutes after each.
+- The final revision has not been built through with the present flow
+  (see Targets and results).
 - The global router's incremental mode takes the wires of every net that
   it saw change, even where the net's pins end as they were (shown on run
-  AA's routed database). The ECO stages now route every net left without a
-  wire after that mode, and fail where one is left at their end; run AA's
+  AA's routed database). The ECO stages route every net left without a
+  wire after that mode, and fail where one is left at their end; run AB's
   ECO found 42 such nets and routed them.
+- Within one session the global router's antenna repair takes the wires
+  of nets that that session's incremental global route, or its own pass
+  before, changed, and where such a net has no guides no route makes it
+  again (commit 16c52fa gives the scratch case). The antenna stage
+  therefore runs in a session of its own with every net's guides in place;
+  run AB's second pass still took the wires of 156 nets for 15 diodes,
+  and its route made them all again. The incremental ECO's route sessions
+  run the repair after a route in the same session and route only the
+  nets whose pins it changed; the check at the end of each cycle keeps a
+  cycle only with no net without a wire.
 - The clock skew stage repairs in a second session, since every repair
   after its clock steps in the same session stopped with EST-0104, and
   right after the steps the estimate's worst slack read -22.2 ns where no
-  path was under -0.23 ns; that figure's source was not found.
+  path was under -0.23 ns; that figure's source was not found. The
+  incremental ECO stage read -2.866 ns right after its clock steps on run
+  AB, and +0.070 ns after setup repair of 47 cells; that reading is not
+  explained either.
 - In the ECO's incremental form setup repair swaps no pins (pin swaps
   stopped the session with GRT-0703), and buffer chains stay.
 - The incremental ECO's route sessions each start the next and wait for
@@ -122,21 +147,18 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 - The antenna passes put a diode where the legalizer finds room: on run
   Y's net534 that was 95 um or more from the gate, in rows with no free
   three-site gap, and the fault stayed.
-- The incremental ECO stage copies the ECO stage's database to its own
+- The incremental ECO stage copies the antenna stage's database to its own
   output when it starts, so a run stopped inside it leaves an output that
   make takes for finished; that copy must be deleted by hand before the
   stage runs again (done for run X).
 - The final revision meets setup at the slow corner by 0.7 ps; any change
   to its netlist or layout needs the ECO again.
-- The ECO's antenna passes read the repair's return as "diodes added"
-  where the router's check found no violation, so run V's passes 4 and 5
-  routed for nothing (about 15 minutes).
 - The final revision's area (13% over the base's at synthesis, where the
   plan allows about 8%) is open as before.
 - Detailed routing is the longest step: the base's first pass took 1 hour
-  at fourteen threads on run AA (about 3 hours at five threads beside
-  another run on run X), the ECO's full reroute about as long again with
-  its antenna passes.
+  at fourteen threads on run AA (1 h 48 min beside the final revision's
+  on run AB), the ECO's full reroute about as long again, and run AB's
+  antenna stage 50 minutes.
 - Mutants: sign-off's mutation check passes in both revisions with one
   survivor in each, `u_ring.frame_addressed` inverted in the register
   write's quiet time, which changes nothing that the interface specifies
