@@ -90,6 +90,57 @@ proc size_slew_drivers {{rounds 4}} {
   return $steps
 }
 
+# A buffer next to each driver that is no buffer and still drives a pin over the slew limit in the
+# extracted wires, after repair: repair_design judges nets by wire-load models here (EST-0027, no
+# estimate beneath the SPEF), and on run AD (final) it left _63772_ (sg13g2_nor2_2, the largest
+# NOR2) driving 0.188 pF over 356 um at 1.22 ns, which sign-off read as 1.366 ns against 1 ns.
+# The buffer takes the driver's place on the net, so that the net keeps its name, its loads and its
+# antenna diode, and the driver gets a new net to the buffer alone. Clock nets are left to the
+# tree's own checks. Returns the number of buffers added.
+proc buffer_slew_drivers {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { error "buffer_slew_drivers: no pin $name" }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+      dict set nets [$db_net getName] $db_net
+    }
+  }
+  set added 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[lsearch $ladder [[$inst getMaster] getName]] >= 0} continue
+    set number 1
+    while {[$block findInst slew_buffer_$number] ne "NULL" || [$block findNet slew_buffer_net_$number] ne "NULL"} {
+      incr number
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] slew_buffer_$number]
+    set front [odb::dbNet_create $block slew_buffer_net_$number]
+    $driver disconnect
+    $driver connect $front
+    [$buffer findITerm A] connect $front
+    [$buffer findITerm X] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "buffer_slew_drivers: [$inst getName] ([[$inst getMaster] getName]) on $name, slew_buffer_$number"
+    incr added
+  }
+  return $added
+}
+
 # The flow's timing counts an antenna diode's pin in a net's fanout, and sign-off's does not: on
 # run R's ECO database fourteen drivers read 9 to 17 against the limit of 8 here (gain937/X 17,
 # and 8 at sign-off). repair_design then split those nets, and gave the four channel mouths'
@@ -191,6 +242,7 @@ while 1 {
   note "cycle $cycle: after setup repair, with the extracted wires read again: [summary]"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   repair_design -slew_margin 10 -cap_margin 5
+  note "cycle $cycle: buffers at drivers still over the slew limit: [buffer_slew_drivers], [summary]"
   note "cycle $cycle: new buffers sized to their span: [size_new_buffers $masters]"
   note "cycle $cycle: antenna diodes off their nets during repair: [llength $detached], [attach_diodes $detached] of them removed with their nets"
 
