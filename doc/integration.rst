@@ -9,13 +9,14 @@ chip. The die is 2,005.92 by 1,345.68 um with a core of 1,990.56 by
 1,330.56 um, and both revisions keep exactly this outline. What each port
 means is given in the interface document.
 
-The final revision is signed off at the present RTL (commit 5edb35e) by
-run V (SIGNOFF PASS in sign-off 1.6d; the run record "Closure of the final
-revision"): 148.1 mW at the workload, a static drop of 0.23% on VDD (2.75
-mV) and 0.15% on VSS (1.84 mV), setup +0.001 ns at the slow corner and hold
-+0.066 ns at the fast one (runs/signoff_timing_final.rst), and its
-hand-off views are built from that database. The base revision is not
-signed off at the present RTL. Against the RTL of commit f89d9a0 the
+The final revision is signed off at the present RTL (commit 5edb35e) and
+the present flow by run AE (SIGNOFF PASS in sign-off 1.6d; the run record
+"Closure of the final revision", "Run AE"): 148.1 mW at the workload, a
+static drop of 0.23% on VDD (2.75 mV) and 0.15% on VSS (1.84 mV), setup
++0.048 ns at the slow corner and hold +0.064 ns at the fast one (runs/signoff_timing_final.rst). Its hand-off
+views were built from run V's database (the same RTL, signed off with the
+flow of commit 2d967d1) and have not been built again from run AE's. The
+base revision is not signed off at the present RTL. Against the RTL of commit f89d9a0 the
 present RTL gates the pass start by the sample input register, ties an
 estimate to the lock that predicted its pass, keeps the core access and
 the configuration copy out of the resets of the other domain, and forms
@@ -555,19 +556,21 @@ an immediate relock is decided with the old pass's estimate; a ring reset
 at the core's capture of a request or configuration copy can leave a mix
 of launched and cleared bits; a departure one edge before a pass start
 does not stop the pass), so it is no hand-off for the present RTL. The
-present RTL's base layout (run AB) is routed, repaired by the ECO stage
-and antenna-clean, and reads -0.094 ns in the flow's extraction after its
-antenna stage; it was stopped in its incremental ECO stage's first
-cycle and has no sign-off run. On run I the clock aim of under 2 ns of insertion and under
+present RTL's base layout (runs AB and AD) is routed, repaired by the ECO
+stage and antenna-clean, and failed sign-off in run AD on setup (-0.094
+ns at the slow corner, 21 endpoints) and slew (7 pins, worst 1.114 ns
+against 1 ns), with DRC, LVS, hold and the rest passing; its incremental
+ECO cycle was not kept, since its antenna passes left two nets over the
+antenna ratio. On run I the clock aim of under 2 ns of insertion and under
 0.2 ns of register spread at the slow corner is not met (2.21 to 2.60 ns),
 which costs setup margin but no sign-off check. Sign-off's DRC does not
 check density, and its LVS takes the SRAMs as black boxes. The IR figures
 assume ideal TopMetal1 feeds, as above.
 
-The final revision is signed off (run V, SIGNOFF PASS; the pending list
-holds no row of it). Its setup slack at the slow corner is +0.001 ns, on
-receive unit 1's FFE tap update: it meets the 140 MHz target with no margin
-beyond sign-off's 5% OCV, so any change to its netlist or layout needs the
-ECO stage and sign-off again. Its clock aim is not met either (port
+The final revision is signed off (run AE, SIGNOFF PASS; the pending list
+holds no row of it). Its setup slack at the slow corner is +0.048 ns: it
+meets the 140 MHz target with little margin beyond sign-off's 5% OCV, so
+any change to its netlist or layout needs the ECO stage and sign-off
+again. Its hand-off views are run V's, as above. Its clock aim is not met either (port
 registers' clock mean 2.50 ns at the slow corner). Sign-off's DRC and LVS
 and the IR figures are limited as for the base.

@@ -712,11 +712,41 @@ Area is the standard-cell area over the core less the SRAMs.
      - closure_base
    * - run AC: final, RTL of commit 5edb35e, from an empty build folder, flow of commit 16c52fa
      - 42,520 cells
-     - detailed route and the ECO stage's repair as run V, figure for figure; stopped in the ECO's full reroute after four iterations (39,510, 20,907, 19,657, 2,204), as run V's
+     - detailed route and the ECO stage's repair as run V, figure for figure; the ECO's full reroute clean after 14 iterations (2 h 18 min at the lowest priority); make, started before the antenna stage was in the Makefile, then stopped at the incremental ECO stage (no antenna.odb)
      - -0.152 (flow's extraction of the detailed route, slow corner)
      - -0.24
      - -0.046 (flow's extraction)
      - 0
-     - router: detailed route clean after 14 iterations
+     - router: detailed route and full reroute clean after 14 iterations each
      - not measured
      - closure_final
+   * - run AD: base, RTL of commit 5edb35e, ``make signoff-revision`` from run AB's antenna stage database, flow of commit 98accfd
+     - 36,613 cells
+     - incremental ECO, cycle 1 as run AB to its clean round of 1,336 nets; three antenna passes (6, 3 and 2 nets changed; the first took three rounds, 25 and 30 violations before clean) left two nets over the antenna ratio, so the cycle was not kept (extracted -0.051, 4 slew pins) and the antenna stage's database stands; sign-off 1.6d whole run: SIGNOFF FAIL (setup and slew)
+     - -0.094 (sign-off, slow corner; 21 endpoints, -0.763 in all)
+     - -0.76
+     - +0.050 (fast corner, sign-off)
+     - 0
+     - sign-off: DRC, routing, LVS and antenna pass; 7 pins over the slew limit (worst 1.114 ns against 1 ns)
+     - 4.06 m of wire
+     - closure_base
+   * - run AD: final, RTL of commit 5edb35e, ``make signoff-revision`` from run AC's ECO database, flow of commit 98accfd
+     - 42,520 cells
+     - antenna stage: 186 and 9 diodes in two passes, each route clean, no net over the antenna ratio or without a wire (46 min); incremental ECO, cycle 1: 57 chained buffers removed, 2 clock_delay buffers taken out, 309 nets routed clean, one antenna pass (1 net), kept (extracted +0.045, 3 slew pins); sign-off 1.6d whole run: SIGNOFF FAIL (slew only)
+     - +0.045 (sign-off, slow corner)
+     - 0.00
+     - +0.063 (fast corner, sign-off)
+     - 0
+     - sign-off: DRC, routing, LVS and antenna pass; 3 pins on one net over the slew limit (1.366 ns against 1 ns)
+     - 4.78 m of wire
+     - closure_final
+   * - run AE: base, RTL of commit 5edb35e, incremental ECO stage again with the flow of commit 3e70e3f on run AD's folder
+     - 36,613 cells
+     - incremental ECO, cycle 1: 3 buffers at slew drivers, +0.006 with no slew pin in its own view after repair; 1,389 nets routed clean in two rounds; first antenna pass as run AD's (25 violations, 37 nets without wires after its first round); stopped in its second round; not signed off
+     - +0.006 (after repair, in the cycle's own view; not extracted)
+     - 0.00
+     - +0.051 (after repair)
+     - 0
+     - not checked
+     - not measured
+     - closure_base

@@ -13,8 +13,9 @@ adds a 4-tap decision-feedback equalizer per pair in the same outline
 
 ![final revision, routed](runs/layout_final.png)
 
-The final revision as run V left it (the ECO stage's final database, RTL of
-commit 5edb35e, signed off; written by scripts/layout_image.tcl): the same
+The final revision as run AE left it (the incremental ECO stage's final
+database, RTL of commit 5edb35e, flow of commit 3e70e3f, signed off;
+written by scripts/layout_image.tcl): the same
 outline, SRAM places and pins as the base. The base revision's picture
 (runs/layout.png) is run I's (runs/closure_base.rst, a clean rebuild at
 commit f89d9a0 on the RTL of commit 9b6bcac, as judged by its whole
@@ -25,35 +26,43 @@ TopMetal1 supply straps shown.
 
 ## Status
 
-The final revision is signed off at the present RTL (commit 5edb35e): run
-V, SIGNOFF PASS in a whole run of sign-off 1.6d, recorded in
-runs/signoff.csv (runs/closure_final.rst, "Whole sign-off run"). Its setup
-slack at the slow corner is +0.001 ns, on receive unit 1's FFE tap update:
-met, with no margin beyond sign-off's own.
+The final revision is signed off at the present RTL (commit 5edb35e) with
+the present flow: run AE, `make signoff-revision REVISION=final` with the
+flow of commit 3e70e3f, SIGNOFF PASS in a whole run of sign-off 1.6d,
+recorded in runs/signoff.csv (runs/closure_final.rst, "Run AE"). Its setup
+slack at the slow corner is +0.048 ns (into receive unit 1's history
+registers from the ADC valid input register) and its hold slack at the
+fast corner +0.064 ns. Run AE went on from the ECO stage's database of run AC, which
+`make` built from an empty build folder; its antenna stage and incremental
+ECO ran in runs AD and AE. Run V (flow of commit 2d967d1) signed off the
+same RTL before; the hand-off views are still run V's.
 
-The base revision is not signed off at the present RTL. Its last
-signed-off layout is run I (RTL of commit 9b6bcac, flow of commit
-f89d9a0), and that layout still has the four faults that the present RTL
-mends in both revisions: a core reset just after the core has answered a
-ring access gives status OK with data 0; after an early sample and an
-immediate relock, place 1 of the new lock is decided with the old pass's
-estimate; a ring reset at the core's capture of a request or of a
-configuration copy can leave a mix of launched and cleared bits; and a
-departure one edge before a pass start does not stop the pass. Run I's
-layout is therefore no hand-off for the present RTL.
-
-The base at the present RTL is run AB (runs/closure_base.rst, "Run AB"),
-`make` from an empty build folder with the flow of commit 16c52fa: its
-detailed route is clean and reads -0.142 ns in the flow's extraction; the
-ECO stage repaired it and routed the changed nets clean; the antenna stage
-added 201 diodes in three passes, each routed clean, and left no net over
-the antenna ratio and none without a wire; that database reads -0.094 ns
-(total -1.14 ns, hold +0.050 ns, seven slew pins) in the flow's
-extraction. The incremental ECO stage's first cycle repaired that to
--0.005 ns in its own view and routed the 1,336 nets around its changes
-clean; the run was stopped in the route of that cycle's antenna pass, so
-it has no final database and no sign-off run. Release 1.0 has not been
-declared.
+The base revision is not signed off at the present RTL. Run AD,
+`make signoff-revision REVISION=base` on run AB's build folder (built by
+`make` from an empty folder) with the flow of commit 98accfd, finished
+with SIGNOFF FAIL: setup -0.094 ns at the slow corner (21 endpoints, -0.763
+ns in all, on receive unit 2's FFE tap update) and 7 pins over the slew
+limit (worst 1.114 ns against 1 ns); DRC, LVS, routing, antenna, hold
+(+0.050 ns), IR, power and the function checks passed. Its incremental ECO
+cycle had repaired both in its own view, but its antenna passes left two
+nets over the antenna ratio, so the cycle was not kept and the antenna
+stage's database was signed off as it was (runs/closure_base.rst, "Run
+AD"). With commit 3e70e3f the base's incremental ECO stage runs again; that
+run (run AE of the base, at the lowest priority beside the final
+revision's) put a buffer at three slew drivers, one of them run AD's worst
+pin's, read +0.006 ns with no slew pin in its own view after repair,
+routed its 1,389 nets clean, and was stopped at landing in its first
+antenna pass, whose first round had gone as run AD's (25 violations, 37
+nets without wires). Its last signed-off
+layout is run I (RTL of commit 9b6bcac, flow of commit f89d9a0), and that
+layout still has the four faults that the present RTL mends in both
+revisions: a core reset just after the core has answered a ring access
+gives status OK with data 0; after an early sample and an immediate
+relock, place 1 of the new lock is decided with the old pass's estimate; a
+ring reset at the core's capture of a request or of a configuration copy
+can leave a mix of launched and cleared bits; and a departure one edge
+before a pass start does not stop the pass. Run I's layout is therefore no
+hand-off for the present RTL. Release 1.0 has not been declared.
 
 ## Targets and results
 
@@ -62,18 +71,18 @@ corner 1.08 V and 125 C with 1.12 times the extracted capacitance, fast
 corner 1.32 V and -40 C with 0.88 times), from whole sign-off runs with
 `--record`. runs/signoff.csv holds both runs' figures; the worst path of
 each mode and corner with the IR drop is in runs/signoff_timing_base.rst
-(run I) and runs/signoff_timing_final.rst (run V).
+(run I) and runs/signoff_timing_final.rst (run AE).
 
-| target | specification | base: run I (RTL of commit 9b6bcac, before the present RTL) | final: run V (present RTL) |
+| target | specification | base: run I (RTL of commit 9b6bcac, before the present RTL) | final: run AE (present RTL and flow) |
 |---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | setup +0.101 ns at the slow corner, passes at every corner | setup +0.001 ns at the slow corner (receive unit 1's FFE tap update), passes at every corner; +1.925 ns at typ |
-| ring clock and scan shift | 25 MHz (40 ns) | passes (shift setup +24.80 ns at slow) | passes (shift setup +24.87 ns at slow) |
-| hold | every corner, both modes | +0.030 ns (fast corner), passes at every corner | +0.066 ns (fast corner), passes at every corner |
-| electrical | Liberty's and the SDC's limits | passes | passes (worst slew 0.960 ns against 1 ns at slow) |
-| clock tree | clock slew 150 ps at typ | passes | passes (worst clock slew 135.3 ps); port registers within 0.161 ns of their mean (2.504 ns) at slow |
+| core clock | 140 MHz (7.142 ns) | setup +0.101 ns at the slow corner, passes at every corner | setup +0.048 ns at the slow corner (ADC valid input register to receive unit 1's history registers), passes at every corner; +1.910 ns at typ |
+| ring clock and scan shift | 25 MHz (40 ns) | passes (shift setup +24.80 ns at slow) | passes (shift setup +24.81 ns at slow) |
+| hold | every corner, both modes | +0.030 ns (fast corner), passes at every corner | +0.064 ns (fast corner), passes at every corner |
+| electrical | Liberty's and the SDC's limits | passes | passes (worst slew 0.924 ns against 1 ns at slow) |
+| clock tree | clock slew 150 ps at typ | passes | passes (worst clock slew 129.2 ps); port registers within 0.151 ns of their mean (2.503 ns) at slow |
 | throughput | one decision per pair per upstream symbol (32.0625 cycles) | 32.062 cycles | 32.062 cycles |
 | ADC sample to decision | 15 cycles at most | 8 cycles | 8 cycles |
-| size | about 31,000 cells (estimate) | 36,533 synthesized, 1,037,900 um2 of cells | 42,508 synthesized (sign-off's count), 1,177,500 um2 of cells |
+| size | about 31,000 cells (estimate) | 36,533 synthesized, 1,037,900 um2 of cells | 42,508 synthesized (sign-off's count), 1,177,200 um2 of cells |
 | utilization | 52% at RTL freeze, near 56% for the final | 0.534 after global placement (runs/closure_base.rst, run H) | 0.605 after global placement, 0.707 after detailed placement (run N) |
 | routing, DRC, LVS | no violation, no waiver | DRC, LVS, routing and antenna clean; 4.04 m of wire | DRC, LVS, routing and antenna clean; 4.78 m of wire |
 | power, IR drop | 3% per rail | 143.4 mW; IR drop in runs/signoff_timing_base.rst | 148.1 mW; IR drop 0.23% (VDD) and 0.15% (VSS), static with ideal TopMetal1 feeds |
@@ -81,20 +90,13 @@ each mode and corner with the IR drop is in runs/signoff_timing_base.rst
 | verdict | SIGNOFF PASS in both revisions | SIGNOFF PASS | SIGNOFF PASS |
 
 Run I: RTL of commit 9b6bcac, flow of commit f89d9a0, from an empty build
-folder. Run V: RTL of commit d6a4632, whose final netlist is byte-identical
-at commit 5edb35e; from an empty build folder through global route; its
-detailed route's first pass was written by that stage before it lost its
-antenna pass, and its ECO stage ran with the flow of commit 2d967d1. The
-flow has since gained the base's clock skew stage, the ECO's incremental
-form with its open-net checks, and the antenna stage, which now runs the
-antenna passes that the ECO stage's full form ran in its own session; the
-final revision still routes from its global route stage and takes the
-ECO's full form (`CLOCK_SKEW_MARGIN` and `ECO_ROUTE` are set by revision).
-It has not been built through with the present flow: run AC, `make` from
-an empty build folder with the flow of commit 16c52fa, repeated run V's
-figures through the ECO stage's repair and the first four iterations of
-its full reroute, and was stopped there (runs/closure_final.rst, "Run
-AC"). Records in
+folder. Run AE: RTL of commit 5edb35e; `make` from an empty build folder
+through the ECO stage with the flow of commit 16c52fa (run AC), then the
+antenna stage (run AD, flow of commit 98accfd, whose stage scripts are
+16c52fa's), then the incremental ECO stage and sign-off with the flow of
+commit 3e70e3f; every stage's stamp matches commit 3e70e3f. The final
+revision routes from its global route stage and takes the ECO's full form
+(`CLOCK_SKEW_MARGIN` and `ECO_ROUTE` are set by revision). Records in
 runs/closure_base.rst and runs/closure_final.rst; every run is in
 runs/runs.rst.
 
@@ -103,19 +105,18 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
 
 ## Open
 
-- Base revision at the present RTL: not signed off (see Status). Then
-  its whole sign-off run, the project's own checks, the hand-off views and
-  the final revision's placement comparison against it.
-- `make signoff` from an empty build folder has not been seen to finish
-  with the present flow in either revision: run AB (base) was stopped in
-  its incremental ECO stage's first cycle, past the antenna stage that
-  now takes the ECO stage's antenna passes (those left nets without
-  wires; commit 16c52fa), and run AC (final) in the ECO stage's full
-  reroute. From an empty folder the base takes
-  about five hours to that point and the final revision longer, with
-  sign-off's own run of about 40 minutes after each.
-- The final revision has not been built through with the present flow
-  (see Targets and results).
+- Base revision at the present RTL: not signed off (see Status; run AD's
+  misses: setup -0.094 ns at the slow corner, 21 endpoints, -0.763 ns in
+  all; 7 pins over the slew limit, worst 1.114 ns against 1 ns). Then its
+  whole sign-off run, the project's own checks, the hand-off views and the
+  final revision's placement comparison against it.
+- `make signoff` has not been seen to run through from an empty build
+  folder in one go with the present flow. The final revision's signed-off
+  database came from a folder that `make` built from empty in three runs
+  (AC, AD, AE, each started again where the one before stopped), and the
+  base's from run AB's folder in run AD. From an empty folder the base
+  takes about six hours to its sign-off run and the final revision about
+  seven, with sign-off's own run of 40 to 70 minutes after each.
 - The global router's incremental mode takes the wires of every net that
   it saw change, even where the net's pins end as they were (shown on run
   AA's routed database). The ECO stages route every net left without a
@@ -129,8 +130,15 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
   run AB's second pass still took the wires of 156 nets for 15 diodes,
   and its route made them all again. The incremental ECO's route sessions
   run the repair after a route in the same session and route only the
-  nets whose pins it changed; the check at the end of each cycle keeps a
-  cycle only with no net without a wire.
+  nets whose pins it changed, with every other net's wires fixed: on the
+  base's run AD the repair took the wires of 37, 38 and 24 nets in its
+  three passes, and the first pass's rounds stood at 25 and 30 violations
+  before a third was clean; after three passes two nets were still over
+  the antenna ratio, so the cycle was not kept. The check at the end of
+  each cycle keeps a cycle only with no net without a wire and none over
+  the antenna ratio. A scratch route of run AD's database in a new session
+  with every net's guides in place, as the antenna stage routes, was clean
+  in four iterations; the route sessions do not work that way yet.
 - The clock skew stage repairs in a second session, since every repair
   after its clock steps in the same session stopped with EST-0104, and
   right after the steps the estimate's worst slack read -22.2 ns where no
@@ -151,14 +159,24 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
   output when it starts, so a run stopped inside it leaves an output that
   make takes for finished; that copy must be deleted by hand before the
   stage runs again (done for run X).
-- The final revision meets setup at the slow corner by 0.7 ps; any change
-  to its netlist or layout needs the ECO again.
+- The final revision meets setup at the slow corner by 0.048 ns (run
+  AE); any change to its netlist or layout needs the ECO again. Its
+  hand-off views were built from run V's database, not run AE's, and have
+  not been built again.
+- In the incremental ECO's repair session, repair_design judges nets by
+  wire-load models (EST-0027), so it takes a long net for mended where the
+  extracted wires still break the slew limit (run AD, final: a NOR2 over
+  356 um, 1.366 ns at sign-off). The stage now puts a buffer at each such
+  driver that is not a buffer (commit 3e70e3f: one on run AE of the final,
+  three on run AE of the base); a buffer driver over the limit is only
+  sized up.
 - The final revision's area (13% over the base's at synthesis, where the
   plan allows about 8%) is open as before.
 - Detailed routing is the longest step: the base's first pass took 1 hour
   at fourteen threads on run AA (1 h 48 min beside the final revision's
-  on run AB), the ECO's full reroute about as long again, and run AB's
-  antenna stage 50 minutes.
+  on run AB), the ECO's full reroute about as long again (the final
+  revision's took 2 h 18 min at the lowest priority on run AC), and run
+  AB's antenna stage 50 minutes.
 - Mutants: sign-off's mutation check passes in both revisions with one
   survivor in each, `u_ring.frame_addressed` inverted in the register
   write's quiet time, which changes nothing that the interface specifies
@@ -170,7 +188,7 @@ The die, 2,005.92 x 1,345.68 um, is 2,699,326 um2, within the goal on
   40 s that sign-off asks for (doc/verification.rst).
 - Clock: the aim of under 2 ns of insertion and under 0.2 ns of spread at
   the slow corner is not met (port registers' clock mean 2.50 ns at the
-  slow corner on run V).
+  slow corner on run AE).
 - IR drop is judged with every TopMetal1 pin shape as an ideal supply.
 
 ## Using the repository
