@@ -444,10 +444,12 @@ has the same limits apart from the cell ceiling.
 
 The comparison of the two placed revisions (``make check-compare
 REVISION=final``) passed on the final revision's first placement against run
-D's, and on run V's placement against the base's of run W: the same die,
-core, 12 SRAMs in the same places and orientations, and 133 pins. Run V of
-the final revision, signed off, has 42,508 cells after synthesis (sign-off's
-count) and 1,177,500 um2 of cells.
+D's, on run V's placement against the base's of run W, and, in run AE's
+``make signoff-revision``, on run AC's placement (the one that run AE
+signed off) against the base's of run AB: the same die, core, 12 SRAMs in
+the same places and orientations, and 133 pins. Run AE of the final
+revision, signed off, has 42,508 cells after synthesis (sign-off's count)
+and 1,177,200 um2 of cells.
 
 Hand-off views
 --------------
